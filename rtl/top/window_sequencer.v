@@ -1,0 +1,356 @@
+// ============================================================================
+// window_sequencer.v
+// Frame readout through the two-row window buffer
+// ============================================================================
+
+module window_sequencer (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+    input  wire         macro_off,
+
+    // Router
+    input  wire         frame_start,
+    output reg          frame_finished,
+
+    // Partitions, index 0 NW, 1 NE, 2 SW, 3 SE
+    output reg  [3:0]   part_readout_valid,
+    output wire [47:0]  part_readout_addr,
+    input  wire [3:0]   part_readout_data_valid,
+    input  wire [255:0] part_readout_data,
+    input  wire [3:0]   part_readout_frame_ready,
+    output reg          part_readout_frame_done,
+    input  wire [3:0]   part_readout_credit,
+
+    // Feature port
+    output reg          feature_valid,
+    input  wire         feature_ready,
+    output reg  [63:0]  feature_data,
+    output reg          feature_last,
+
+    // Test
+    input  wire         bist_en,
+    input  wire         bist_access,
+    input  wire         bist_write,
+    input  wire         bist_read,
+    input  wire [7:0]   bist_addr,
+    input  wire         bist_data,
+    output wire [63:0]  bist_rdata
+);
+
+    localparam [1:0] STATE_IDLE   = 2'd0;
+    localparam [1:0] STATE_WAIT   = 2'd1;
+    localparam [1:0] STATE_STREAM = 2'd2;
+
+    localparam [14:0] FRAME_WORDS = 15'd16384;
+
+    reg  [1:0]  state;
+    reg  [3:0]  frame_ready_seen;
+    reg  [3:0]  armed;
+    reg  [3:0]  credit_seen;
+    reg  [3:0]  response_valid;
+    reg  [63:0] response_data [0:3];
+    reg  [14:0] request_count;
+    reg  [14:0] write_count;
+    reg  [14:0] read_count;
+    reg  [1:0]  current_part;
+    reg  [4:0]  pending;
+    reg  [11:0] request_addr [0:3];
+    reg         read_stage1;
+    reg         read_stage2;
+    reg         last_stage1;
+    reg         last_stage2;
+    reg  [1:0]  reserved;
+    reg         skid_valid;
+    reg  [63:0] skid_data;
+    reg         skid_last;
+    wire [3:0]  credit;
+    wire [63:0] buffer_rdata;
+
+    // ========================================================================
+    // Arrival registers
+    // ========================================================================
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_ready_seen <= 4'd0;
+            credit_seen      <= 4'd0;
+            response_valid   <= 4'd0;
+        end else begin
+            frame_ready_seen <= part_readout_frame_ready;
+            credit_seen      <= part_readout_credit;
+            response_valid   <= part_readout_data_valid;
+        end
+    end
+
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : arrival
+            // No load enable, so the boundary path is wire alone
+            always @(posedge clk) begin
+                response_data[part] <= part_readout_data[64 * part +: 64];
+            end
+        end
+    endgenerate
+
+    // ========================================================================
+    // Frame state
+    // ========================================================================
+
+    // A partition's frame_ready level must be seen low after each frame_done,
+    // so that the level left from the last frame never starts the next one.
+    wire all_ready   = ((frame_ready_seen & armed) == 4'hF);
+    wire response    = (response_valid != 4'd0);
+    wire last_write  = response && (write_count == FRAME_WORDS - 15'd1);
+    wire transfer    = feature_valid && feature_ready;
+    wire frame_ended = transfer && feature_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= STATE_IDLE;
+        end else begin
+            case (state)
+                STATE_IDLE: begin
+                    if (frame_start) begin
+                        state <= STATE_WAIT;
+                    end
+                end
+                STATE_WAIT: begin
+                    if (all_ready) begin
+                        state <= STATE_STREAM;
+                    end
+                end
+                default: begin
+                    if (frame_ended) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            armed                   <= 4'd0;
+            part_readout_frame_done <= 1'b0;
+            frame_finished          <= 1'b0;
+        end else begin
+            part_readout_frame_done <= last_write;
+            frame_finished          <= frame_ended;
+            if (last_write) begin
+                armed <= 4'd0;
+            end else begin
+                armed <= armed | ~frame_ready_seen;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Read requests
+    // ========================================================================
+
+    // Requests go out in raster order. A new partition is asked only when
+    // every response of the last one has arrived, so the buffer is written in
+    // raster order too, one word a cycle at most. A request also needs its
+    // buffer slot, which the word 256 sites earlier frees when it is read.
+    wire [6:0]  request_x     = request_count[6:0];
+    wire [6:0]  request_y     = request_count[13:7];
+    wire [1:0]  request_part  = {request_y[6], request_x[6]};
+    wire [14:0] buffer_used   = request_count - read_count;
+    wire        slot_free     = (buffer_used < 15'd256);
+    wire        part_free     = (request_part == current_part) || (pending == 5'd0);
+    wire        request_issue = (state == STATE_STREAM) && !request_count[14] && credit[request_part] && part_free && slot_free;
+    wire [3:0]  request_send  = request_issue ? (4'd1 << request_part) : 4'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            part_readout_valid <= 4'd0;
+            request_count      <= 15'd0;
+            current_part       <= 2'd0;
+        end else begin
+            part_readout_valid <= request_send;
+            if (state == STATE_IDLE) begin
+                request_count <= 15'd0;
+            end else if (request_issue) begin
+                request_count <= request_count + 15'd1;
+                current_part  <= request_part;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= 5'd0;
+        end else if (request_issue && !response) begin
+            pending <= pending + 5'd1;
+        end else if (response && !request_issue) begin
+            pending <= pending - 5'd1;
+        end
+    end
+
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : request
+            always @(posedge clk) begin
+                if (request_send[part]) begin
+                    request_addr[part] <= {request_y[5:0], request_x[5:0]};
+                end
+            end
+
+            credit_counter #(
+                .WIDTH   (3),
+                .INITIAL (4)
+            ) u_credit (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .spend     (request_send[part]),
+                .regain    (credit_seen[part]),
+                .available (credit[part])
+            );
+
+            assign part_readout_addr[12 * part +: 12] = request_addr[part];
+        end
+    endgenerate
+
+    // ========================================================================
+    // Buffer
+    // ========================================================================
+
+    // Responses are written as they arrive and win the port. At most one
+    // partition answers at a time.
+    wire [63:0] write_data = (response_valid[0] ? response_data[0] : 64'd0)
+                           | (response_valid[1] ? response_data[1] : 64'd0)
+                           | (response_valid[2] ? response_data[2] : 64'd0)
+                           | (response_valid[3] ? response_data[3] : 64'd0);
+
+    // A buffer read lands two cycles after it is issued, so it is issued only
+    // when the output register and the skid register can hold it.
+    wire drain_issue = (state == STATE_STREAM) && !response && (read_count < write_count) && (reserved != 2'd2);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_count <= 15'd0;
+            read_count  <= 15'd0;
+        end else if (state == STATE_IDLE) begin
+            write_count <= 15'd0;
+            read_count  <= 15'd0;
+        end else begin
+            if (response) begin
+                write_count <= write_count + 15'd1;
+            end
+            if (drain_issue) begin
+                read_count <= read_count + 15'd1;
+            end
+        end
+    end
+
+    sram_256x64 u_buffer (
+        .clk       (clk),
+        .men       ((response || drain_issue) && !macro_off),
+        .wen       (response),
+        .ren       (drain_issue),
+        .addr      (response ? write_count[7:0] : read_count[7:0]),
+        .din       (write_data),
+        .rdata     (buffer_rdata),
+        .bist_en   (bist_en),
+        .bist_men  (bist_access && !macro_off),
+        .bist_wen  (bist_write),
+        .bist_ren  (bist_read),
+        .bist_addr (bist_addr),
+        .bist_din  ({64{bist_data}})
+    );
+
+    assign bist_rdata = buffer_rdata;
+
+    // ========================================================================
+    // Feature port
+    // ========================================================================
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
+            last_stage1 <= 1'b0;
+            last_stage2 <= 1'b0;
+        end else begin
+            read_stage1 <= drain_issue;
+            read_stage2 <= read_stage1;
+            last_stage1 <= drain_issue && (read_count == FRAME_WORDS - 15'd1);
+            last_stage2 <= last_stage1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reserved <= 2'd0;
+        end else if (drain_issue && !transfer) begin
+            reserved <= reserved + 2'd1;
+        end else if (transfer && !drain_issue) begin
+            reserved <= reserved - 2'd1;
+        end
+    end
+
+    // After every transfer feature_valid drops for one cycle, so the port
+    // never carries two words in consecutive cycles.
+    wire output_load = !feature_valid && (skid_valid || read_stage2);
+    wire output_skid = !feature_valid && skid_valid;
+    wire skid_load   = read_stage2 && (feature_valid || skid_valid);
+    wire output_clk;
+    wire skid_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            feature_valid <= 1'b0;
+            skid_valid    <= 1'b0;
+        end else begin
+            if (transfer) begin
+                feature_valid <= 1'b0;
+            end else if (output_load) begin
+                feature_valid <= 1'b1;
+            end
+            if (skid_load) begin
+                skid_valid <= 1'b1;
+            end else if (output_skid) begin
+                skid_valid <= 1'b0;
+            end
+        end
+    end
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_load),
+        .test_enable (test_mode),
+        .gclk        (output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        feature_data <= skid_valid ? skid_data : buffer_rdata;
+    end
+
+    always @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            feature_last <= 1'b0;
+        end else begin
+            feature_last <= skid_valid ? skid_last : last_stage2;
+        end
+    end
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (test_mode),
+        .gclk        (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_data <= buffer_rdata;
+    end
+
+    always @(posedge skid_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_last <= 1'b0;
+        end else begin
+            skid_last <= last_stage2;
+        end
+    end
+
+endmodule
