@@ -27,8 +27,8 @@ asynchronous reset, synchronized for deassertion inside its own domain.
    ``tck``   ``trst_n``  20 MHz     TAP
    ========  ==========  =========  =======================================================
 
-Every flip-flop of a domain is reset by that domain's synchronized reset, except the
-frame bus stages and the bank contents. The event FIFO is emptied by either ``rst_n``
+Every control flip-flop of a domain is reset by that domain's synchronized reset.
+Datapath registers, the frame bus stages and the bank contents hold no reset. The event FIFO is emptied by either ``rst_n``
 or ``rrst_n``.
 
 Word formats
@@ -176,12 +176,14 @@ rate.
 Stream time
 -----------
 
-The stream must carry its timestamps in order, within 16,384 us of each other. While
-no word arrives the top's idle time keeper advances the stream time itself: after each
-1,024 us without a word on the event FIFO's read side (counted in ``tick`` cycles of
-``clk``), the router sends every partition a time word 1,024 us after the last stream
-time. A still scene or a long reset of ``rclk`` therefore still decays the map. The
-count restarts with every word that the router takes from the FIFO.
+The stream must carry its timestamps in order, and two successive timestamps (of
+events or TIME packets) must lie within 16,384 us of each other. While no word arrives
+the top's idle time keeper advances the stream time itself: after each 1,024 us without
+a word on the event FIFO's read side (counted in ``tick`` cycles of ``clk``), the router
+sends every partition a time word 1,024 us after the last stream time, which then
+becomes the stream time. A still scene or a long reset of ``rclk`` therefore still
+decays the map. The count restarts with every word that the router takes from the FIFO.
+After ``rst_n`` the keeper waits for the first timestamp of the stream.
 
 Top ports
 =========
@@ -248,7 +250,9 @@ input whatever the resets do.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001.
+The TAP has the IEEE 1149.1 state machine, a 4-bit instruction register that captures
+0001, and the IDCODE and BYPASS instructions. The block has no boundary-scan register,
+so EXTEST and SAMPLE/PRELOAD are not provided and their codes select the bypass bit.
 ``trst_n`` and five cycles of ``tms`` high both reach Test-Logic-Reset, which selects
 IDCODE.
 
@@ -335,8 +339,9 @@ Event and time words
 
 The router sends at most one word a cycle to a partition, on ``event_`` or on
 ``time_``, never both in one cycle. An event word has the stream layout with ``x`` and
-``y`` replaced by 7-bit two's complement local coordinates from -1 to 64, so that an
-event whose window reaches over the partition edge can be copied to it. A command word
+``y`` replaced by local coordinates from -1 to 64, each sent as the local value modulo 128
+(-1 as 127), so that an event whose window reaches over the partition edge can be
+copied to it. A command word
 is the configuration packet, unchanged. Time words carry a stream time. The partition
 queues 8 words in arrival order and returns one credit on ``event_dequeue`` for each
 word that leaves the queue. The router starts with 8 credits per partition and never
@@ -347,9 +352,11 @@ event to every partition that owns one of its active sites, so an event on a par
 edge reaches two partitions and one at the array centre four.
 
 When the router dispatches an event with timestamp ``t``, every partition that the
-event does not reach, and whose last received stamp lies 16 us or more before ``t``,
-gets a time word with ``t`` in the same cycle. TIME packets and idle time words go to
-all four partitions.
+event does not reach, and that has received no stamp since reset or whose last received
+stamp lies 16 us or more before ``t``, gets a time word with ``t`` in the same cycle.
+TIME packets and idle time words go to all four partitions. A time word enters the
+partition's queue and spends a credit like any other word, and every partition that a
+word or its time words go to must have a credit before the router sends any of them.
 
 Read port
 ---------
@@ -422,21 +429,23 @@ Resets
 
 .. table:: What each reset alone does
 
-   =========  ===========================================================================
-   Reset      Effect
-   =========  ===========================================================================
-   ``rst_n``  Resets the router, decoder, sequencer, MBIST controller and all four
-              partitions (queues, scoreboards, weights, half-life codes, refresh state,
-              frame state), and empties the FIFO. Words in flight are lost. Bank
-              contents and the frame bus are kept. ``event_ready`` is low.
-              ``feature_valid`` is low. A frame in progress is abandoned.
-   ``rrst_n`` Empties the FIFO, words in it are lost, and holds ``event_ready`` low.
-              Words that the router has already taken are processed. The idle time
-              keeper goes on counting.
-   ``trst_n`` Resets the TAP to Test-Logic-Reset, clears ``test_mode`` and the MBIST
-              start bit, which stops a run in progress. Functional traffic is
-              unaffected.
-   =========  ===========================================================================
+   ==========  ===========================================================================
+   Reset       Effect
+   ==========  ===========================================================================
+   ``rst_n``   Resets the router, decoder, sequencer, MBIST controller and all four
+               partitions (queues, scoreboards, weights, half-life codes, refresh state,
+               frame state), and empties the FIFO. An MBIST run in progress starts again
+               from its first element when ``rst_n`` ends, since start is still 1.
+               Words in flight are lost. Bank
+               contents and the frame bus are kept. ``event_ready`` is low.
+               ``feature_valid`` is low. A frame in progress is abandoned.
+   ``rrst_n``  Empties the FIFO, words in it are lost, and holds ``event_ready`` low.
+               Words that the router has already taken are processed. The idle time
+               keeper goes on counting.
+   ``trst_n``  Resets the TAP to Test-Logic-Reset, clears ``test_mode`` and the MBIST
+               start bit, which stops a run in progress. Functional traffic is
+               unaffected.
+   ==========  ===========================================================================
 
 The first cycle after a reset ends is an ordinary cycle: a word offered on the event
 port once ``event_ready`` is high is taken, a FRAME packet right after ``rst_n``

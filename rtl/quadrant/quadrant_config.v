@@ -42,6 +42,11 @@ module quadrant_config (
         request_value <= value;
     end
 
+    // The register gates stay open while the partition is in reset. The
+    // reset net has no falling edge when it powers up low, and a simulator
+    // then resets these flops only on a clock edge.
+    wire reset_active = !rst_n;
+
     // ------------------------------------------------------------------------
     // Weights, by polarity, offset and channel
     // ------------------------------------------------------------------------
@@ -63,7 +68,7 @@ module quadrant_config (
 
                     clock_gate u_gate (
                         .clk         (clk),
-                        .enable      (weight_request && request_index == ENTRY),
+                        .enable      (reset_active || (weight_request && request_index == ENTRY)),
                         .test_enable (test_mode),
                         .gclk        (clk_weight)
                     );
@@ -112,7 +117,7 @@ module quadrant_config (
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (decay_request && request_index[2:0] == ENTRY),
+                .enable      (reset_active || (decay_request && request_index[2:0] == ENTRY)),
                 .test_enable (test_mode),
                 .gclk        (clk_decay)
             );

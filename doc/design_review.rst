@@ -1,0 +1,222 @@
+=============================
+Bracciano-SCE Design Review
+=============================
+
+.. sectnum::
+
+The architecture plan of the sparse convolution engine was reviewed against the
+requirements before design work began. The review worked concrete cases through the
+plan: area and pin counts against the floorplan, timing budgets across the boundary and
+the corners, the clock and power plans, and the design's own hazards. Only faults that
+could be shown with a failing case were kept. The plan was then fixed, and the fixes
+are part of the Bracciano-SCE Specification and the Bracciano-SCE Interface and
+Register Map.
+
+A finding is high when it loses a word, gives a wrong result or makes the design
+untestable, medium when it misses a target, leaves a path untimed or biases a result,
+and low when it leaves the contract open. The runs named under "Covered by" are the testbench runs,
+protocol models and project checks of the Bracciano-SCE Specification, section
+Verification.
+
+Review of the plan
+==================
+
+The review of the plan gave the nine findings in the following table.
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Event A issues at cycle 0 and writes its four-site bank at 5, 7, 9 and 11. Event B
+       lies far away, finds the queue empty and issues at 9, so its reads of the same
+       bank at 9 and 11 meet A's writes on a single-port macro and one access is lost. A
+       readout read at cycle 8 or a stall released on an odd cycle does the same.
+     - high
+     - One free-running even/odd phase shared by all lanes. Banks read only on even
+       and write only on odd cycles, and all issues wait for an even cycle.
+     - pipeline model, ``overlap`` run (gaps of 9, 11 and 13 cycles, a readout read
+       between two events)
+   * - 2
+     - The router fills a partition's last free queue entry at cycle n. The word
+       arrives at n + 3 and the registered full flag stops the router only at n + 4, so
+       the words sent at n + 1 to n + 3 are lost, a configuration packet possibly in one
+       partition only.
+     - high
+     - Credit flow control with 8 credits per partition, which cover the round trip.
+       The sequencer reserves buffer space before each read request, so responses need
+       no back-pressure. A skid buffer precedes the feature port.
+     - ``backpressure`` run, stream model
+   * - 3
+     - With readout requests always waiting and events back to back, alternating
+       events and readout slots gives 10 cycles per event instead of 8 for the whole of
+       each frame readout.
+     - high
+     - A readout read takes an even slot that the current event leaves free in its
+       bank. Only a request that has waited long takes a slot of its own (threshold
+       changed to 64 cycles, see change 1).
+     - ``workload`` run with a frame in progress, ``overlap`` run with one centre
+       parity, pipeline model
+   * - 4
+     - A site written at 1,000 us and next touched at 66,546 us reads an elapsed time of
+       10 us and keeps its value where it should have decayed to about zero. Most sites
+       of a still scene are idle that long.
+     - high
+     - Signed elapsed time with a negative value taken as zero, time words to all
+       partitions, a refresh of each site at least once in 16.4 ms,
+       and stream stamps within 16,384 us of each other.
+     - ``time`` run (70 ms in time packets alone, a time packet older than a queued
+       event), pipeline model
+   * - 5
+     - With all partition ports registered, ``scan_en`` reaches a partition two edges
+       after the tester lowers it. At the capture pulse the partition's flip-flops still
+       shift, and the next two shift edges capture.
+     - high
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` are
+       exempt from the register rule, and ``scan_en`` is a buffered tree.
+     - scan chain simulation on the final netlist with a capture pulse between two
+       loads
+   * - 6
+     - The lockup latch that ends a partition chain launches on the falling edge. At
+       50 MHz its path to the west pin arrives about 11.7 ns after the rising edge
+       against 3.4 ns required, and in shift under 1 ns remains.
+     - medium
+     - Each partition chain passes through one rising-edge scan flip-flop beside the
+       west pins before its ``scan_out``.
+     - top timing in ``shift`` and ``capture``, scan chain simulation
+   * - 7
+     - The FIFO's Liberty times ``A_DOUT`` only from ``A_CLK``, which is ``rclk``. March
+       reads through port A reach the ``clk`` comparator as an unsynchronized crossing,
+       and the 6.62 ns read path is never timed.
+     - medium
+     - Each March element on the FIFO writes through port A's BIST port and reads
+       through port B's, both clocked by ``clk``.
+     - ``mbist`` mode timing, crossings check, ``mbist`` run
+   * - 8
+     - With the FIFO and the window buffer in R0 across the die, the north and south
+       bands are about 240 and 140 um tall over 3,650 um. They hold about 2% logic
+       against the 40 um channel target and cost about 7% of the die.
+     - medium
+     - Both macros turned R90 at the two ends of a 300 um spine, with 40 um strips north
+       and south. Pin access and DRC of the turned macros are proved first, with the R0
+       bands as the fallback.
+     - turned macro trial through routing and DRC, floorplan check in CI
+   * - 9
+     - Event A at (1, 1) issues at cycle 0 and writes address 0 of its four-site bank at
+       5. A clear right behind it zeroes address 0 at cycle 2, so the site holds A's
+       value after the clear, and both write the same port from 5 to 11.
+     - medium
+     - A clear waits until the events ahead of it have written back, and the words
+       behind it wait for its last write.
+     - ``config`` run, pipeline model
+
+The recomputed partition area, bank read path, frame bus delay, latency, macro input
+hold, scan flip-flop count and IR split held. They are derived in the Bracciano-SCE
+Specification.
+
+Second review
+=============
+
+A second review worked cases through the plan and the interface contract. The five
+cases in the following table are settled by the Bracciano-SCE Interface and Register
+Map as it stands.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The stream goes quiet for more than about 33 ms. No word arrives, so no refresh
+       runs, and the next word's 16-bit elapsed time wraps to a negative value that
+       counts as zero. Old features are never decayed.
+     - high
+     - The top's idle time keeper sends all partitions a time word after each
+       1,024 us without a word, so the refresh keeps running.
+     - ``time`` run (a quiet gap over 33 ms with ``tick`` set low), stream model
+   * - 2
+     - A FRAME request and a CLEAR had no order between them. A frame could show a map
+       partly zeroed by a later clear, or a clear behind a frame could zero sites that
+       the frame had still to read.
+     - high
+     - FRAME is a marker through all partition queues, and the frame starts when all
+       four partitions have reached it. A clear waits until the frame's last read.
+     - ``config`` run, stream model
+   * - 3
+     - "Active site" was not defined. Whether a zero site is updated, and what an event
+       on the array edge does with the sites outside, were left open, so the RTL and
+       the model could differ.
+     - low
+     - A site is active when it lies inside the 128x128 array, whatever its value.
+     - ``boundary`` run
+   * - 4
+     - A fixed rounding constant repeats the same rounding at every sweep. With a
+       half-life code of 15 a refresh each 16,384 us gives ``k`` = 724, so with ``r`` =
+       512 a magnitude of 1 stays 1 for ever, and with ``r`` = 0 small values drain
+       faster than the true rate.
+     - medium
+     - The refresh's rounding constant is ``bitreverse10`` of the sweep count. It runs
+       through 0 to 1023 over successive sweeps, so the error averages out.
+     - ``time`` run (long half-lives over many sweeps)
+   * - 5
+     - A refresh in a free slot could pass an event still in the queue. A site stamped
+       900 is refreshed to 1,010 while an event at 1,000 waits. The event then reads
+       an elapsed time of -10, takes 0 and restamps the site 1,000, so the interval
+       from 1,000 to 1,010 is decayed twice.
+     - high
+     - Refreshes are issued in stream order at the partition's issue stage, driven by
+       the timestamps of the words in order. Time words travel in the queue with the
+       events.
+     - pipeline model, ``time`` run (a refresh due behind a stalled event)
+
+Changes in the implementation
+=============================
+
+The implementation changed the plan in the four places given in the following table.
+
+.. list-table:: Changes to the plan
+   :header-rows: 1
+   :widths: 4 26 52 18
+
+   * - No.
+     - Change
+     - Reason
+     - Covered by
+   * - 1
+     - A readout request takes a slot of its own after 64 cycles, not 16.
+     - With random interior events the request's bank is the current event's four-site
+       bank one time in four, so a 16-cycle threshold (two events) fires on about one
+       request in sixteen. During a frame a partition serves about two requests per
+       event, and the own slots would cost about 0.25 cycles per event. At 64 cycles the
+       threshold fires on one request in 65,536, and the longest response stays inside
+       80 cycles.
+     - ``workload`` run, ``overlap`` run, pipeline model
+   * - 2
+     - Refreshes are issued in stream order, not in free slots.
+     - Second review case 5, and so that the map is a function of the word stream
+       alone. Each refresh now costs one issue of 2 cycles per 16 us of stream time,
+       0.125% of the issue cycles, so the sustained rate at real-time stamps is about
+       8.01 cycles per event.
+     - pipeline model, ``time`` run, ``workload`` run
+   * - 3
+     - A FRAME is held in the router while a frame is in progress.
+     - The partitions and the sequencer keep the state of one frame, and a second
+       marker in a partition queue would report a frame that cannot start. The words
+       behind the held FRAME wait with it, so events stop until the current frame has
+       left the feature port.
+     - ``config`` run (FRAME behind FRAME), stream model
+   * - 4
+     - The MBIST data register has an inject field.
+     - It inverts the expected bit of one target's March reads, so that a tester and
+       the testbench can prove each fail path, the four bank flags of a partition, the
+       FIFO flag and the window buffer flag, without a faulty macro.
+     - ``mbist`` run (each inject value)

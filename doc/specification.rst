@@ -1,0 +1,865 @@
+=============================
+Bracciano-SCE Specification
+=============================
+
+.. sectnum::
+
+Bracciano-SCE is the event-driven sparse convolution engine of a 128x128 neuromorphic
+vision sensor, built in IHP SG13G2 for a 100 MHz core clock. It keeps six INT8 feature
+channels and a timestamp for each pixel site and updates them event by event. Each
+event from the pixel arbiter decays each active site of its 3x3 neighborhood by the
+time since that site's last update, adds the weight for the site's offset and the
+event's polarity with saturation, and writes the site back with the event's timestamp.
+The feature map is streamed out on request. A site never has two updates in flight.
+
+The ports, word formats, registers, update arithmetic and the outcome wherever two
+requests meet are fixed in the Bracciano-SCE Interface and Register Map. This document
+cites that contract by section and gives the architecture, floorplan, budgets and
+verification plan behind it.
+
+Design overview
+===============
+
+The design has two levels. The top, ``sparse_conv``, holds the event FIFO, the router,
+the configuration decoder with the idle time keeper, the window sequencer with the
+readout merge, the frame bus stages, the TAP and the MBIST controller. The partition,
+``quadrant``, is hardened once and placed four times. Each instance owns one 64x64
+quadrant of the map, stored in four single-port banks with one lane each.
+
+The four instances own the quadrants given in the following table.
+
+.. table:: Partition instances
+
+   =================  ============  ============  ===========
+   Instance           Columns x     Rows y        Orientation
+   =================  ============  ============  ===========
+   ``u_quadrant_nw``  0 to 63       0 to 63       R0
+   ``u_quadrant_ne``  64 to 127     0 to 63       MY
+   ``u_quadrant_sw``  0 to 63       64 to 127     R0
+   ``u_quadrant_se``  64 to 127     64 to 127     MY
+   =================  ============  ============  ===========
+
+Row 0 lies at the north edge, next to the pixel array. The design uses the kit's
+standard cells and SRAM macros and nothing else.
+
+The planned size as placed is given in the following table. The cell counts are
+standard cells without the macros.
+
+.. table:: Planned size
+
+   ===============  =======  ======  ===============================================
+   Level            Cells    Macros  Macros
+   ===============  =======  ======  ===============================================
+   ``quadrant``     18,000   4       1024x64 banks
+   ``sparse_conv``  10,000   2       512x32 event FIFO, 256x64 window buffer
+   Whole die        82,000   18      four partitions and the top
+   ===============  =======  ======  ===============================================
+
+The parameter ``CHANNEL_UNITS`` sets the number of channel units in each lane. The
+planned value is 6, and 3 to 6 are accepted. It moves the partition's area more than
+any other choice, and it sets the bank port schedule of section `Bank port schedule`_.
+
+Clocks and resets
+=================
+
+The three clocks, their resets and the logic of each domain are listed in the
+Bracciano-SCE Interface and Register Map, section Clocks and resets. The clocks are
+asynchronous to each other in functional operation. The signals that pass between
+domains cross in one of the ways given in the following table.
+
+.. table:: Clock-domain crossings
+
+   ==========================  ===========  ===========  ==========================================
+   Signal                      From         To           Scheme
+   ==========================  ===========  ===========  ==========================================
+   FIFO write pointer          ``rclk``     ``clk``      Gray code, two-flop synchronizer per bit
+   FIFO read pointer           ``clk``      ``rclk``     Gray code, two-flop synchronizer per bit
+   FIFO words                  ``rclk``     ``clk``      held in the macro, read behind the pointer
+   MBIST start                 ``tck``      ``clk``      two-flop synchronizer
+   MBIST inject                ``tck``      ``clk``      written with start, stable before it
+   MBIST done                  ``clk``      ``tck``      two-flop synchronizer
+   MBIST fail flags            ``clk``      ``tck``      sticky, read only after done
+   ``test_mode``               ``tck``      all logic    static while scan runs
+   ``rst_n``                   pin          ``clk``,     reset synchronizer in each domain
+                                            ``rclk``
+   ``rrst_n``                  pin          ``rclk``,    reset synchronizer in each domain
+                                            ``clk``
+   ``trst_n``                  pin          ``tck``      reset synchronizer
+   ==========================  ===========  ===========  ==========================================
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in
+each domain that it resets. ``rst_n`` has its own synchronizer at the top and one
+inside each partition, and is also synchronized into ``rclk`` to empty the FIFO's write
+side and hold ``event_ready`` low. ``rrst_n`` is synchronized into ``clk`` to empty the
+FIFO's read side.
+
+What a reset of one domain alone does is given in the Bracciano-SCE Interface and
+Register Map, section Resets. Two implementation rules follow from it:
+
+- The synchronizers of one reset in one domain can release one cycle apart, and the
+  top can leave reset a cycle before a partition. No word can reach a partition in
+  that cycle, because the FIFO is empty after ``rst_n`` and the first word needs the
+  FIFO's pointer synchronizer (two ``clk`` cycles) and the router and spine registers
+  before it arrives.
+- While ``test_mode`` is high, all reset synchronizers except the TAP's are bypassed.
+  ``rst_n`` and ``rrst_n`` then reach the flip-flops straight from their pins under the
+  tester's control.
+
+No port takes a transfer while the logic behind it is in reset. ``event_ready`` and
+``feature_valid`` are held low as the interface states, and a partition's ports are fed
+only by top logic that ``rst_n`` resets too.
+
+Each partition keeps a free-running even/odd phase, a register that toggles on each
+``clk`` cycle from reset and is shared by its four lanes. The four partitions need not
+agree on the phase, because no port depends on it.
+
+Modes
+=====
+
+The design is signed off in four modes, which differ in the clocks and in the test
+controls, as the following table gives.
+
+.. table:: Modes
+
+   ===========  ==========  ==========  ==========  ===========  ==========  ==========
+   Mode         ``clk``     ``rclk``    ``tck``     test_mode    scan_en     BIST enable
+   ===========  ==========  ==========  ==========  ===========  ==========  ==========
+   ``func``     100 MHz     80 MHz      20 MHz      0            0           0
+   ``shift``    25 MHz      25 MHz      20 MHz      1            1           0
+   ``capture``  50 MHz      50 MHz      20 MHz      1            0           0
+   ``mbist``    100 MHz     80 MHz      20 MHz      0            0           1
+   ===========  ==========  ==========  ==========  ===========  ==========  ==========
+
+In ``shift`` and ``capture``, ``clk`` and ``rclk`` are each driven by a tester clock of
+the stated frequency and are timed as one clock, because scan chains cross between
+them through lockup latches. ``mbist`` is ``func`` with the BIST enable held at 1. Setup
+is signed off at the slow corner and hold at the slow and fast corners in all modes.
+
+Top
+===
+
+The top's units and where they are placed are given in the following table.
+
+.. table:: Top units
+
+   ==============================  ==========  ================================
+   Unit                            Clock       Place
+   ==============================  ==========  ================================
+   Event FIFO                      ``rclk``,   spine, north end
+                                   ``clk``
+   Router                          ``clk``     spine, below the FIFO
+   Configuration decoder           ``clk``     spine, beside the router
+   Idle time keeper                ``clk``     spine, beside the router
+   Event distribution registers    ``clk``     spine, facing each partition's pins
+   Window sequencer, readout       ``clk``     spine, south part
+   merge
+   Window buffer                   ``clk``     spine, south end
+   Frame bus stages                ``clk``     north strip and south strip
+   MBIST controller                ``clk``     spine
+   TAP                             ``tck``     west end of the channel
+   ==============================  ==========  ================================
+
+Event FIFO
+----------
+
+The FIFO is a two-port 512x32 macro, written on ``rclk`` through port A and read on
+``clk`` through port B. Full and empty come from 10-bit Gray pointers (9 address bits
+and a wrap bit) that cross in two-flop synchronizers. The read data is registered at
+the macro's pins. The FIFO holds a word until the router has credit for all of its
+targets.
+
+Router and idle time keeper
+---------------------------
+
+The router takes at most one word a cycle from the FIFO and sends it to each
+partition that it goes to in the same cycle, with the local coordinates and time words
+of the Bracciano-SCE Interface and Register Map, section Event and time words. Each
+signal into a partition leaves an event distribution register in the spine.
+
+A credit spent by the router returns after about six register stages: the router's output
+register, the spine register and the partition's input register on the way in, and the
+partition's ``event_dequeue`` register, the spine register and the router's counter on
+the way back. The 8 credits per partition cover this round trip, and credit does not
+limit a partition that takes one word a cycle.
+
+The router holds a FRAME packet while a frame is in progress. The stream is in order,
+and the words behind the FRAME wait with it. A second FRAME therefore stops event
+processing for the rest of the current frame, at least 32,768 cycles for a whole frame
+(section `Window sequencer`_), and longer while ``feature_ready`` is low. A CLEAR behind
+a FRAME has the same effect inside the partitions.
+
+The idle time keeper counts ``tick`` cycles of ``clk`` per microsecond in an 8-bit
+prescaler and microseconds in a 10-bit counter. It restarts with each word that the
+router takes, and after 1,024 microseconds without one it has the router send the time
+word of the Bracciano-SCE Interface and Register Map, section Stream time.
+
+Configuration decoder
+---------------------
+
+The decoder splits a configuration packet into command, index and value. It keeps
+``tick``, passes WEIGHT, DECAY, CLEAR and FRAME to the router for all four partitions,
+turns TIME into a time word for all four, and drops the reserved commands.
+
+Window sequencer
+----------------
+
+The sequencer starts a frame when all four partitions report ``readout_frame_ready``.
+It requests the sites in raster order, columns 0 to 63 of a row from the west
+partition and 64 to 127 from the east one, with at most 4 requests outstanding per
+partition. A response is not refused, because the sequencer reserves a buffer entry
+before each request. Responses from two partitions that arrive in one cycle are written in turn
+from the merge's holding registers. The sequencer pulses ``readout_frame_done`` to all
+four partitions when the frame's last response has arrived, and releases a held FRAME
+when the frame's last word has left the feature port.
+
+The window buffer is a single-port 256x64 macro that holds two rows, and one row fills
+while the other drains. The feature port's output registers are preceded by a
+two-entry skid buffer, because the buffer's read data is registered and
+``feature_ready`` may fall in any cycle.
+
+Each word passes the buffer's single port twice, once written and once read, and the
+port therefore delivers at most one word every two cycles. A frame of 16,384 words takes at
+least 2 x 16,384 = 32,768 cycles, 327.7 us. During a frame each partition serves 64
+requests for each 128-word row, one request in 4 cycles of the 256-cycle row time.
+
+Frame bus
+---------
+
+``frame_in`` passes through exactly two flip-flop stages on ``clk``, the first in the
+north strip beside the north pins and the second in the south strip beside the south
+pins. The stages have no reset and are on the top's scan chains.
+
+TAP and MBIST controller
+------------------------
+
+The TAP, its instructions and the MBIST data register are specified in the
+Bracciano-SCE Interface and Register Map, section TAP. Its flip-flops are on ``tck`` and
+stay off the scan chains, because the TAP holds the SCAN instruction and ``test_mode``
+while the chains shift. The MBIST controller runs on ``clk`` and is described in
+section `MBIST`_.
+
+Partition
+=========
+
+The partition receives event, command and time words in stream order and processes
+them in the units given in the following table.
+
+.. table:: Partition units
+
+   ===========================  ==================================================
+   Unit                         Function
+   ===========================  ==================================================
+   Input register and queue     8 words in arrival order, one credit per dequeue
+   Site decoder                 nine sites to bank, address, offset and activity
+   Scoreboard                   3 or more entries, overlap check in one cycle
+   Issue controller             phase, slots, refresh, readout slots, drains
+   Weight and decay registers   864 weight bits, 24 half-life bits
+   Lanes                        4, one per bank, ``CHANNEL_UNITS`` units each
+   Readout port                 4 requests in order, registered response
+   BIST comparators             one per bank, sticky fail flag
+   ===========================  ==================================================
+
+The weight registers hold 2 polarities x 9 offsets x 6 channels x 8 bits = 864 bits, the
+largest register group of the partition. Clock gates (``sg13g2_slgcp_1``) gate the weight
+registers, the lanes of idle banks and the other register groups with an enable. Clock
+gates, synchronizers and macros each sit behind a wrapper.
+
+Lane pipeline
+-------------
+
+Each bank has one lane, and the lane is the only user of its bank's port. Bank ``b``
+holds the sites with ``x mod 2 = b mod 2`` and ``y mod 2 = b div 2`` at address
+``{y[5:1], x[5:1]}``. The arithmetic of each stage is given in the Bracciano-SCE
+Interface and Register Map, section Update arithmetic. A site read at cycle ``r`` passes
+the stages given in the following table.
+
+.. table:: Lane stages with one pass
+
+   =========  ===============================================================
+   Cycle      Stage
+   =========  ===============================================================
+   r          bank read
+   r + 1      read data register at the macro's pins
+   r + 2      elapsed time, then per channel ``n``, ``f`` and the factor ``k``
+   r + 3      magnitude times ``k``
+   r + 4      rounding and shift, sign, weight add and saturation into the
+              write data register
+   r + 5      bank write
+   =========  ===============================================================
+
+The bank loop runs from the read data register through decay and add back to the same
+bank over four register stages. The read data register is placed at the macro's pins
+because the macro's slow clock-to-output is 7.35 ns (section `Memories`_).
+
+With fewer than 6 channel units a site passes the units in two passes. The second pass
+follows the first by two cycles through the same units. Each unit stage then still
+works on one phase of the clock, and the write data register is loaded after the
+second pass. The write then lands at ``r + 7``.
+
+Bank port schedule
+------------------
+
+A bank port reads on even cycles and writes on odd cycles of the partition's phase,
+and events, refreshes, readout reads and the clear issue only on even cycles. A 3x3
+window puts four sites in one bank, two in two others and one in the last. The bank
+with four sites sets the schedule.
+
+With ``CHANNEL_UNITS`` 6 an interior event reads its four-site bank at cycles 0, 2, 4
+and 6 after issue and writes it at 5, 7, 9 and 11. The next event issues at cycle 8.
+The busiest bank port is then busy in each cycle from cycle 4 on, as the following
+table shows for two interior events whose four-site banks are the same.
+
+.. table:: Four-site bank with one pass
+
+   =====  ===========  ===========
+   Cycle  Event A      Event B
+   =====  ===========  ===========
+   0      read 1
+   2      read 2
+   4      read 3
+   5      write 1
+   6      read 4
+   7      write 2
+   8                   read 1
+   9      write 3
+   10                  read 2
+   11     write 4
+   12                  read 3
+   13                  write 1
+   14                  read 4
+   15                  write 2
+   =====  ===========  ===========
+
+With ``CHANNEL_UNITS`` 3 to 5 a site takes two passes, and the four-site bank is read at
+cycles 0, 4, 8 and 12 and written at 7, 11, 15 and 19. The next event issues at cycle
+16, with its reads at 16, 20, 24 and 28. The two-site banks are read at 0 and 4 and the
+one-site bank at 0, and all banks keep free even slots in this schedule.
+
+An event holds the issue stage for ``2 x P x N`` cycles, where ``P`` is the number of
+passes and ``N`` the largest number of active sites in one bank. The resulting cycles
+per event are given in the following table.
+
+.. table:: Cycles per event
+
+   ========================================  ===  ==============  ===================
+   Active sites in the partition             N    One pass (6)    Two passes (3 to 5)
+   ========================================  ===  ==============  ===================
+   9, a window inside the partition          4    8               16
+   6, two columns or two rows                2    4               8
+   3, one column or one row                  2    4               8
+   4, 2, 1, and a refresh (2x2 block)        1    2               4
+   ========================================  ===  ==============  ===================
+
+An odd issue gap cannot make a read and a write meet. Issue waits for an even cycle,
+and the distance between two issues is always even. Reads then land on even cycles
+and writes, at ``r + 5`` or ``r + 7``, on an odd one, whatever the gap. An event
+that finds the queue empty and could start at an odd cycle 9, while the event before it
+writes the same bank at 9 and 11, waits for cycle 10 instead.
+
+Issue and scoreboard
+--------------------
+
+In each odd cycle the issue controller decides what issues in the next even cycle. The
+head of the queue is compared with all scoreboard entries in that one cycle. An event
+stalls while its centre lies within two columns and two rows of an entry's event
+centre. A refresh of the 2x2 block at local column ``2i`` and row ``2j`` overlaps an
+event centred at ``(cx, cy)`` when ``2i - 1 <= cx <= 2i + 2`` and
+``2j - 1 <= cy <= 2j + 2``, and stalls or is stalled on the same terms. Two refreshes
+never overlap.
+
+An entry is held from issue until the entry's last write lands. With one pass an
+interior event is held for 12 cycles, and two 2-cycle issues (refreshes or corner
+events) can follow it in that time. The scoreboard therefore needs at least three
+entries. With two passes an interior event is held for 20 cycles and the next issue
+comes at 16, which leaves two in flight.
+
+The words at the head of the queue are handled as follows:
+
+- Before a word with a timestamp is issued, the refreshes that it makes due are
+  issued first, in stream order, by the rule of the Bracciano-SCE Interface and
+  Register Map, section Refresh. A refresh takes one even slot in all four banks.
+- A time word causes its refreshes and then leaves the queue without a bank slot.
+- WEIGHT and DECAY wait until the scoreboard is empty, then write their register.
+- CLEAR waits until the scoreboard is empty and no frame is in progress, then writes
+  address 0 to 1023 of the four banks on odd cycles, 1,024 writes in 2,048 cycles. The
+  words behind it wait for its last write.
+- FRAME waits until the scoreboard is empty, then raises ``readout_frame_ready`` and
+  leaves the queue. The flag stays high until ``readout_frame_done``.
+
+Readout requests are served by the rule of the Bracciano-SCE Interface and Register
+Map, section Read port. A read takes an even slot that the current event, refresh or
+clear leaves free in the site's bank, and a request that has waited 64 cycles takes a
+slot of its own. A free slot exists unless the current update uses four slots of that
+bank. With random interior events that happens in one event of four, and a request
+misses for 16 cycles (two events) in 1 case of 16 and for 64 cycles (eight events) in
+1 of 65,536. The worst case is four requests waiting on a bank that each event
+blocks. The oldest takes its own slot at most 8 cycles after reaching 64, the others
+follow 2 cycles apart, and the youngest, which arrived at least 3 cycles after the
+oldest, is answered about 79 cycles after its request once the port, read data and
+response registers are counted. This meets the interface's 80 cycles with about one
+cycle to spare.
+
+Latency
+-------
+
+An event is accepted when the partition's input register takes it. With nothing
+stalling it, the event passes the steps given in the following table.
+
+.. table:: Latency of an unstalled interior event
+
+   ============  ========================================================
+   Cycle         Step
+   ============  ========================================================
+   0             input register (acceptance)
+   1             queue write
+   2             queue head register
+   3             site decode
+   4             scoreboard check and issue decision
+   5 or 6        first read, in whichever cycle is even
+   11 or 12      last read (one pass)
+   16 or 17      last write (one pass)
+   17 or 18      last read (two passes)
+   24 or 25      last write (two passes)
+   ============  ========================================================
+
+With ``CHANNEL_UNITS`` 6 the last write lands 16 cycles after acceptance, or 17 with the
+phase wait, inside the 20 cycles allowed. With 3 to 5 channel units it lands at 24 or
+25 cycles. The 20-cycle bound therefore holds only at the planned value of 6.
+
+Refresh and throughput
+----------------------
+
+A refresh costs one issue of 2 cycles (4 with two passes) for each 16 us of stream
+time in each partition. At real time, 16 us is 1,600 cycles of ``clk``, and refresh
+takes 2 / 1,600 = 0.125% of the issue cycles. A busiest partition that takes an
+interior event every 8 cycles therefore averages 8 x 1.00125 = 8.01 cycles per event
+over a long run at real-time stamps. A jump in stream time of ``T`` us issues ``T / 16``
+refreshes in a row before the word that caused it, at most 1,024 refreshes (2,048
+cycles) for the largest allowed jump of 16,384 us.
+
+The sustained rates per partition are given in the following table.
+
+.. table:: Partition throughput
+
+   ==============================  ==================  ==========================
+   Case                            Cycles per event    Events per second at 100 MHz
+   ==============================  ==================  ==========================
+   Interior events, one pass       8                   12.5 million
+   Interior events, two passes     16                  6.25 million
+   ==============================  ==================  ==========================
+
+Memories
+========
+
+The design has 18 macros, all with their own BIST ports, as given in the following
+table. The margin is what the 10 ns period leaves for the wire and the setup of the
+register at the macro's pins, after the 0.3 ns setup uncertainty and the
+clock-to-output with the 5% late derate.
+
+.. table:: Macros
+
+   ====================================  =====  ===============  ======  ===============  =======
+   Macro                                 Count  Size (um)        Turn    Clock-to-output  Margin
+   ====================================  =====  ===============  ======  ===============  =======
+   ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  16     784.48 x 336.46  R0, MX  7.35 ns          1.98 ns
+   ``RM_IHPSG13_2P_512x32_c2_bm_bist``   1      685.49 x 219.77  R90     6.62 ns          2.75 ns
+   ``RM_IHPSG13_1P_256x64_c2_bm_bist``   1      784.48 x 118.78  R90     5.22 ns          4.22 ns
+   ====================================  =====  ===============  ======  ===============  =======
+
+For the bank, 10 - 0.3 - 7.35 x 1.05 = 1.98 ns. Each macro sits behind a wrapper with
+these connections:
+
+- ``A_DLY`` and ``B_DLY`` tied to 1 and the bit masks tied to all ones.
+- ``A_CLK`` and ``A_BIST_CLK`` of a single-port macro on the same ``clk`` net, because
+  the Liberty times ``A_DOUT`` from ``A_CLK`` alone.
+- On the FIFO, ``A_CLK`` on ``rclk`` and ``A_BIST_CLK``, ``B_CLK`` and ``B_BIST_CLK``
+  on ``clk``.
+- ``VDDARRAY!`` joined to ``VDD``.
+- All outputs registered at the macro's pins.
+
+The signal pins lie on the macro's bottom edge, data spread along its length and
+address and clocks at its centre. The supply pins are Metal4 stripes across the macro,
+and the macro blocks Metal1 to Metal4.
+
+Test
+====
+
+Scan chains
+-----------
+
+Scan uses mux-D flip-flops. The 20 chains are given in the following table. Each chain
+has its own ``scan_in`` and ``scan_out`` bit, and all share ``scan_en``.
+
+.. table:: Scan chains
+
+   =================  ======  ============  ============================================
+   Level              Chains  Bits          Ends with
+   =================  ======  ============  ============================================
+   ``sparse_conv``    4       0 to 3        top scan flip-flops
+   ``u_quadrant_nw``  4       4 to 7        lockup latch, then retiming flip-flop at top
+   ``u_quadrant_ne``  4       8 to 11       lockup latch, then retiming flip-flop at top
+   ``u_quadrant_sw``  4       12 to 15      lockup latch, then retiming flip-flop at top
+   ``u_quadrant_se``  4       16 to 19      lockup latch, then retiming flip-flop at top
+   =================  ======  ============  ============================================
+
+Chains are ordered by placement. At each level the longest chain is at most 3% longer
+than the shortest, and no chain holds more than 1,000 flip-flops. A partition holds an
+estimated 3,100 to 3,600 scan flip-flops, which gives four chains of 775 to 900.
+The retiming flip-flop counts in its chain's length.
+
+A lockup latch ends each partition chain, and one sits wherever a top chain passes
+from ``clk`` to ``rclk`` flip-flops or back. At the top, each partition chain then
+passes through one rising-edge scan flip-flop beside the west scan pins before its
+``scan_out``. The latch launches on the falling edge, and its path across the die to
+the pin would fail in capture and keep under 1 ns in shift. The retiming flip-flop
+launches on the rising edge next to the pin (section `Port budgets`_).
+
+While ``test_mode`` is high, the clock gates are forced on, the reset synchronizers are
+bypassed (section `Clocks and resets`_), and the macros are disabled while ``scan_en``
+is high. The TAP's flip-flops are not on any chain.
+
+MBIST
+-----
+
+The MBIST controller runs March C- on ``clk`` through the BIST port of all 18
+macros in parallel. The elements and their operations are given in the following
+table.
+
+.. table:: March C- elements
+
+   =======  =========  ==========  ==========
+   Element  Order      Operations  Per address
+   =======  =========  ==========  ==========
+   M0       any        w0          1
+   M1       up         r0, w1      2
+   M2       up         r1, w0      2
+   M3       down       r0, w1      2
+   M4       down       r1, w0      2
+   M5       any        r0          1
+   =======  =========  ==========  ==========
+
+One address sequence of 1,024 serves all depths. A macro takes part only while the
+address lies within its depth (512 for the FIFO, 256 for the window buffer), and each
+macro sees a correct March order. With one operation a cycle the run takes
+10 x 1,024 = 10,240 cycles plus the pipeline and the synchronizers, about 10,300 cycles
+or 103 us, inside the 15,000 allowed with 4,700 cycles (31%) to spare.
+
+The data bit is replicated to all bits of a word. The partitions receive the sequence
+on their ``bist_`` ports and compare their banks locally. The top compares the FIFO and
+the window buffer. On the FIFO, each element writes through port A's BIST port and
+reads through port B's, both clocked by ``clk``, because port A's read data is timed
+only from ``rclk``. The macros allow no access in the cycle before and the cycle after
+the BIST enable changes, and the controller leaves a cycle idle on each side.
+
+Floorplan
+=========
+
+Partition outline
+-----------------
+
+The partition is a near square at 52% utilization, macros included. The four banks
+cover 4 x 784.48 x 336.46 = 1,055,785 um2. An outline of side ``S`` for a cell area
+``A`` follows from ``S = sqrt((1,055,785 + A) / 0.52)``, as the following table gives.
+
+.. table:: Partition outline against cell area
+
+   ==================  ==========  ====================
+   Cell area (um2)     Side (um)   Between bank rows
+   ==================  ==========  ====================
+   300,000             1,615       942 um
+   400,000             1,673       1,000 um
+   447,000             1,700       1,027 um
+   500,000             1,730       1,057 um
+   ==================  ==========  ====================
+
+The planned outline of 1,700 um holds 447,000 um2 of cells, an average of 24.8 um2 for
+each of the 18,000 planned cells. Two banks side by side need 2 x 784.48 = 1,569 um of
+width. The side cannot fall below about 1,570 um, a floor that utilization alone would
+set only for less than 224,000 um2 of cells. The outline is fixed at RTL freeze from the
+measured cell area.
+
+Two banks stand along the north edge in R0 and two along the south edge in MX, with
+all four pin edges facing a central logic band. The band is the side less the two bank
+heights (1,700 - 2 x 336.46 = 1,027 um at the planned side) less the banks' keep-outs.
+Each lane sits against its bank's pin edge. The shared control sits in the band near
+the east edge, which is the spine edge, and all 163 ports lie on that edge inside the
+band's height. Banks block Metal1 to Metal4, so only Metal5 crosses them.
+
+Top die
+-------
+
+The top places the partitions 2x2, NW and SW in R0 and NE and SE in MY. All four spine
+edges then face a vertical spine of 300 um. The die follows from the partition side,
+as the following table gives for the planned 1,700 um.
+
+.. table:: Top floorplan across the die
+
+   ==============================  ============  ===============================
+   Part                            Size (um)     Holds
+   ==============================  ============  ===============================
+   West and east partitions        2 x 1,700     four partitions
+   Spine                           300           macros and the top's logic
+   Ring and edge, west and east    150           core ring, test pin clearance
+   Die width                       3,850
+   North and south partitions      2 x 1,700
+   Channel between rows            40            test wires from the west pins
+   North and south strips          2 x 40        event input, frame bus stages,
+                                                 feature output
+   Ring and edge, north and south  80            core ring
+   Die height                      3,600
+   ==============================  ============  ===============================
+
+The partitions take 4 x 1,700 x 1,700 = 11.56 mm2 of the 13.86 mm2 die, 83%. Plain
+channels are at most 40 um. The FIFO stands at the spine's north end and the window
+buffer at its south end, both turned R90. They take 219.77 and 118.78 um of the
+spine's width and leave 80 and 181 um beside them for the frame bus and logic. The
+spine holds the router, the decoder, the sequencer, the readout merge, the MBIST
+controller, the event distribution registers and the frame bus. At 25 um2 a cell, the
+average that fills the planned partition, the top's 10,000 cells need about
+250,000 um2, under a third of the spine's area left by the two macros.
+
+The ports lie on the edges given in the following table.
+
+.. table:: Top pins by edge
+
+   =======  =====  ======================================================
+   Edge     Pins   Ports
+   =======  =====  ======================================================
+   North    166    ``event_*``, ``frame_in``, ``clk``, ``rst_n``, ``rclk``,
+                   ``rrst_n``
+   South    195    ``feature_*``, ``frame_out``
+   West     46     ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
+                   ``scan_en``, ``scan_in``, ``scan_out``
+   =======  =====  ======================================================
+
+The test wires reach the spine through the channel between the partition rows. The
+TAP, the 16 retiming flip-flops and the root of the ``scan_en`` tree sit at the west end
+of that channel, beside the test pins.
+
+The turned macros' pin access and the kit's DRC on them are proved on a trial
+placement before the floorplan is fixed. If either fails, the macros go back to R0 in
+north and south bands across the die, and the 40 um channel target is reported as
+missed.
+
+Power grid
+==========
+
+The layers of each level are given in the following table.
+
+.. table:: Layers
+
+   ===============  ===================  =================================================
+   Level            Signals              Supply
+   ===============  ===================  =================================================
+   ``quadrant``     Metal1 to Metal5     Metal1 rails, Metal5 straps across the banks'
+                                         Metal4 pins and the band, TopMetal1 straps
+                                         as supply pins
+   ``sparse_conv``  up to TopMetal1      core ring on TopMetal1 and TopMetal2, TopMetal2
+                                         straps across the die, TopMetal1 straps in
+                                         the spine and strips
+   ===============  ===================  =================================================
+
+The ring is fed from five taps per rail, three on the west side and two on the east.
+The TopMetal2 straps run the full die width, are fed from both ends of the ring, and
+land on the partitions' TopMetal1 pins. The turned macros' Metal4 supply pins run east
+to west, and the spine's TopMetal1 straps cross them with stacked vias. The ring's west
+and east sides carry the most current and set its width.
+
+The limit is shared between the levels, because their static drops add. Static
+drop scales with current, which gives the split in the following table.
+
+.. table:: Static IR drop budget
+
+   =========================================  ===========  ==================
+   Bound                                      Drop         At 1.20 V
+   =========================================  ===========  ==================
+   Both levels, 1.25 x workload power         2.0%
+   Both levels, workload power (2.0 / 1.25)   1.6%         19.2 mV
+   Top, ring to partition pins and top cells  1.1%         13.2 mV
+   Partition, TopMetal1 pins to the cells     0.5%         6.0 mV
+   =========================================  ===========  ==================
+
+At 1.25 times the workload power the two shares become 1.375% and 0.625%, which add to
+the 2% allowed. The top takes the larger share because its current runs from the die
+edge across half the die, while a partition's grid spans one outline over dense straps.
+
+Budgets
+=======
+
+Timing
+------
+
+Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners, with extracted parasitics, 5% OCV, a setup uncertainty of 3% of the period and
+a hold uncertainty of 50 ps. Hold buffers stay under 10% of the cell area at each
+level. The input hold of the macros is expected to take 3 to 5% of the cell area.
+
+Port budgets
+------------
+
+Each top port budget leaves the time in the following table inside the die, after the
+outside delay and the setup uncertainty.
+
+.. table:: Top port budgets
+
+   ===================  ==========  ========  ===========  =====================
+   Ports                Clock       Period    Outside      Inside
+   ===================  ==========  ========  ===========  =====================
+   ``event_*``          ``rclk``    12.5 ns   5.0 ns       7.1 ns
+   ``feature_*``        ``clk``     10 ns     4.5 ns       5.2 ns
+   ``frame_in``         ``clk``     10 ns     5.5 ns       4.2 ns
+   ``frame_out``        ``clk``     10 ns     5.0 ns       4.7 ns
+   ``tms``, ``tdi``     ``tck``     50 ns     20 ns        28.5 ns
+   ``tdo``              ``tck``     50 ns     20 ns        3.5 ns from the
+                                                           falling edge
+   all ports, shift     tester      40 ns     16 ns        22.8 ns
+   all ports, capture   tester      20 ns     16 ns        3.4 ns
+   ===================  ==========  ========  ===========  =====================
+
+Two of these set the floorplan. ``tdo`` changes on the falling edge at 25 ns and must
+reach the pin by 28.5 ns, which puts its flip-flop beside the west pin. In capture,
+3.4 ns is left from a chain's last flip-flop to its ``scan_out`` pin, and the partition
+chains therefore end in the retiming flip-flops beside the west pins. The ``scan_en`` tree cannot reach all
+flip-flops across the die in 3.4 ns, so capture holds ``scan_en`` at 0 by case analysis
+(the tester lowers it before the capture pulse). The tree is timed in shift, where
+``scan_en`` is not held constant and 22.8 ns remain. The frame bus path from the north stage to the south stage has a whole
+period, 9.7 ns, for about 3,500 um of wire.
+
+Partition boundary
+------------------
+
+Each functional partition port is registered inside the partition, and each top
+signal to a partition leaves a register in the spine. A boundary path is then a
+clock-to-output, the wire and a setup. The partition is therefore constrained with
+input and output delays of 40% of the period in all modes, 4.0 ns in ``func`` and
+``mbist``, which leaves 5.7 ns inside the partition and 4.0 ns for the top's side and
+the clock skew between the levels. ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+``scan_in`` and ``scan_out`` are exempt from the register rule. ``scan_en`` is a buffered
+tree, ``test_mode`` is static, ``rst_n`` is synchronized inside the partition, and
+``scan_in`` enters the first chain flip-flop while ``scan_out`` leaves the lockup latch.
+These are timed flat across both levels.
+
+Performance
+-----------
+
+The throughput and latency targets and the planned figures derived above are summarized
+in the following table.
+
+.. table:: Performance budgets
+
+   ===========================================  ==========  =================================
+   Target                                       Limit       Planned
+   ===========================================  ==========  =================================
+   Cycles per event, every neighbor active      8           8 (8.01 with refresh at real time)
+   Cycles per event at 3 channel units          16          16
+   Last write after acceptance, unstalled       20          16 or 17 (24 or 25 at 3 to 5 units)
+   Refresh share of issue cycles                            0.125%
+   Feature port                                             one word every 2 cycles at most
+   MBIST run                                    15,000      about 10,300 cycles
+   Readout response                             80          about 79 cycles worst case
+   ===========================================  ==========  =================================
+
+Verification
+============
+
+Reference model and testbench
+-----------------------------
+
+The reference model follows the Bracciano-SCE Interface and Register Map word by word
+and gives the expected site words, feature frames and register values. The top-level
+testbench is self-checking against it and is written from the interface and this
+document, not from the RTL. It has the runs given in the following table.
+
+.. table:: Testbench runs
+
+   ================  ==========================================================================
+   Run               Stimulus and checks
+   ================  ==========================================================================
+   ``workload``      Sustained interior events into the busiest partition with every neighbor
+                     active, random centres and a frame readout in progress. Checks each
+                     feature word, prints ``FIGURE cycles_per_event`` and gives the activity
+                     for power.
+   ``boundary``      Events on the array edges and corners, one column or row from a
+                     partition edge (local coordinates -1 and 64 in the neighbor) and at the
+                     centre corner. Checks the active sites and the copies to neighbors.
+   ``overlap``       Windows within two columns and two rows, issue gaps of 9, 11 and 13
+                     cycles, a readout read between two events, and a run of events with one
+                     centre parity for the bounded readout wait.
+   ``config``        WEIGHT and DECAY among events, out-of-range indices, TICK, a CLEAR right
+                     behind an event and an event right behind a CLEAR, a CLEAR behind a
+                     FRAME, and a FRAME behind a FRAME.
+   ``backpressure``  A burst into one saturated partition with configuration packets inside,
+                     checked word by word, ``event_valid`` held across a low ``event_ready``
+                     and ``feature_ready`` low for random stretches.
+   ``time``          A gap of 70 ms of stream time in time packets alone, a quiet gap of more
+                     than 33 ms with no words, a time packet older than a queued event,
+                     long half-lives over many sweeps, and a refresh due behind a stalled
+                     event. ``tick`` is set low to shorten the microsecond.
+   ``resets``        Each reset alone in mid-traffic, and a word, a FRAME and a TAP access in
+                     the first cycle after each reset ends.
+   ``mbist``         IDCODE, BYPASS and SCAN through the TAP, then an MBIST run for each
+                     inject value. Checks done, the fail flags and the cycle count against
+                     15,000.
+   ================  ==========================================================================
+
+The runs together stay under 40 seconds. Each run also passes on the synthesized and
+the final netlists. The testbench sees only the top's ports, so the latency of
+section `Latency`_ is held by an assertion in the partition's RTL and by the pipeline
+model.
+
+Protocol models
+---------------
+
+The ordering rules are model-checked in Murphi before the issue RTL is written, at the
+smallest size at which requests collide. The two models are given in the following
+table, and run by ``make model`` outside CI.
+
+.. table:: Protocol models
+
+   ==================  ===============================================  ===============================
+   Model               Scope                                            Checks
+   ==================  ===============================================  ===============================
+   Stream model        router, partition queues and credits, time       no lost or reordered word, all
+                       words, the idle time keeper, FRAME markers and   partitions see one order, no
+                       the hold, CLEAR, the sequencer's frame           deadlock, an unexpected message
+                       handshake                                        is an error
+   Pipeline model      one partition's issue stage and lanes, cycle by  no bank port conflict, no site
+                       cycle: phase, slot schedule, scoreboard,         with two updates in flight, an
+                       refresh in stream order, readout slots and own   update reads the one before it,
+                       slots, WEIGHT, DECAY and CLEAR drains            bounded readout wait, latency
+   ==================  ===============================================  ===============================
+
+The models reduce the design to the smallest map, queue depth and timestamp width at
+which two windows, a refresh and a readout read can meet, and leave out idle fields.
+Each model states its sizes and what it leaves out, and each counterexample becomes a
+testbench case.
+
+Sign-off and project checks
+---------------------------
+
+The ``signoff`` command checks each level in all modes, covering the testbench on RTL and
+netlists, coverage and mutants, equivalence, crossings, timing at both corners with
+parasitics, port budgets and skew at the port registers, electrical limits, placement,
+routing, antennas, the grid, static IR drop, DRC and LVS. The targets it does not
+measure are covered by the project's own checks given in the following table.
+
+.. table:: Project checks
+
+   ==============================  ==========================================================
+   Check                           Target
+   ==============================  ==========================================================
+   Scan chain simulation           shift through each chain on the final netlist, with a
+                                   capture pulse between two loads and the captured values
+                                   checked
+   Reset simulation (Icarus)       no control output unknown after reset, four-state
+   Flat timing                     both levels together, all modes, boundary paths included
+   Chain balance and length        within 3% at each level, at most 1,000 flip-flops
+   Hold buffers                    under 10% of the cell area at each level
+   Floorplan                       52% utilization, keep-outs, pin sides, macro orientation,
+                                   channels of at most 40 um, routing layers
+   Turned macro trial              pin access and DRC of the R90 macros before the floorplan
+                                   is fixed
+   ==============================  ==========================================================
+
+The figures that come from these runs are recorded with the runs. This document gives
+the rules and the planned values only.

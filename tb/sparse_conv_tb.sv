@@ -1,0 +1,938 @@
+// ----------------------------------------------------------------------------
+// sparse_conv_tb.sv  Self-checking top-level testbench
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module sparse_conv_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int SITES       = 16384;
+  localparam int STIM_DEPTH  = 1 << 14;
+  localparam int CHECK_DEPTH = 1 << 16;
+
+  localparam logic [7:0] OP_WORD     = 8'h00;
+  localparam logic [7:0] OP_WAIT     = 8'h01;
+  localparam logic [7:0] OP_FRAMES   = 8'h02;
+  localparam logic [7:0] OP_READY    = 8'h03;
+  localparam logic [7:0] OP_MEASURE  = 8'h04;
+  localparam logic [7:0] OP_RESET    = 8'h05;
+  localparam logic [7:0] OP_IDLE     = 8'h06;
+  localparam logic [7:0] OP_LIMIT    = 8'h07;
+  localparam logic [7:0] OP_MARK     = 8'h08;
+  localparam logic [7:0] OP_UNTIL    = 8'h09;
+  localparam logic [7:0] OP_TAP      = 8'h0A;
+  localparam logic [7:0] OP_WATCHDOG = 8'h0B;
+  localparam logic [7:0] OP_SEEN     = 8'h0C;
+  localparam logic [7:0] OP_END      = 8'h0F;
+
+  localparam logic [3:0] REC_PATCH   = 4'd1;
+  localparam logic [3:0] REC_HISTORY = 4'd2;
+  localparam logic [3:0] REC_TAINT   = 4'd3;
+  localparam logic [3:0] REC_DENSE   = 4'd4;
+  localparam logic [3:0] REC_FRAME   = 4'd5;
+  localparam logic [3:0] REC_END     = 4'd6;
+  localparam logic [3:0] REC_ZERO    = 4'd7;
+
+  localparam logic [31:0] IDCODE     = 32'h15CE0001;
+  localparam logic [3:0]  IR_IDCODE  = 4'b0001;
+  localparam logic [3:0]  IR_SCAN    = 4'b0010;
+  localparam logic [3:0]  IR_MBIST   = 4'b0011;
+  localparam logic [3:0]  IR_BYPASS  = 4'b1111;
+
+  localparam int MBIST_FIRST_READ = 10800;
+  localparam int MBIST_LIMIT      = 15000;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // Clocks, and the flags that gate checks, are set before time 0, because a
+  // gate-level run fills every other variable with random values.
+  real  clk_period = 10.0;
+  logic clk        = 1'b0;
+  logic rclk       = 1'b0;
+  logic tck        = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 10.0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #6.25 rclk = ~rclk;
+  end
+
+  // tck runs through the power-up reset, then only in the runs that use the TAP.
+  bit   tck_enable = 1'b1;
+
+  initial begin
+    #11.3;
+    forever begin
+      #25.0;
+      if (tck_enable || tck)
+        tck = ~tck;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  // Resets fall just after time 0, so that every reset has an edge to act on.
+  logic         rst_n  = 1'b1;
+  logic         rrst_n = 1'b1;
+  logic         trst_n = 1'b1;
+  logic         event_valid;
+  wire          event_ready;
+  logic [31:0]  event_data;
+  wire          feature_valid;
+  logic         feature_ready;
+  wire  [63:0]  feature_data;
+  wire          feature_last;
+  logic [127:0] frame_in;
+  wire  [127:0] frame_out;
+  logic         tms;
+  logic         tdi;
+  wire          tdo;
+  logic         scan_en;
+  logic [19:0]  scan_in;
+  wire  [19:0]  scan_out;
+
+  sparse_conv dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rclk          (rclk),
+    .rrst_n        (rrst_n),
+    .event_valid   (event_valid),
+    .event_ready   (event_ready),
+    .event_data    (event_data),
+    .feature_valid (feature_valid),
+    .feature_ready (feature_ready),
+    .feature_data  (feature_data),
+    .feature_last  (feature_last),
+    .frame_in      (frame_in),
+    .frame_out     (frame_out),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  string        test_name;
+  logic [47:0]  stim_mem  [STIM_DEPTH];
+  logic [95:0]  check_mem [CHECK_DEPTH];
+  logic [63:0]  dense_mem [SITES];
+
+  logic [63:0]  image     [SITES];
+  bit           taint     [SITES];
+  int           alt_first [SITES];
+  int           alt_count [SITES];
+
+  longint       clk_count = 0;
+  longint       watchdog_limit;
+  bit           checks_on = 1'b0;
+  int           accepted;
+  longint       last_accept_clk;
+  longint       idle_limit;
+  bit           idle_exempt;
+  longint       mark_clk;
+  int           ready_mode;
+  int           ready_stretch;
+
+  int           check_pointer;
+  bit           frame_loaded;
+  bit           frame_abandonable;
+  int           frame_cause;
+  int           frame_index;
+  int           word_index;
+  int           frames_done;
+  bit           frames_finished;
+  int           frames_abandoned;
+  longint       last_feature_clk;
+  bit           hold_pending;
+  logic [63:0]  hold_data;
+  logic         hold_last;
+  int           words_checked;
+  int           words_tainted;
+  int           words_history;
+
+  bit           measure_armed;
+  int           measure_delay;
+  bit           window_open;
+  longint       window_start_clk;
+  realtime      window_start_time;
+  int           window_words;
+  int           part_count [4];
+  longint       part_first [4];
+  longint       part_last  [4];
+
+  logic [127:0] frame_in_last;
+  logic [127:0] frame_in_before;
+
+  bit           reset_request = 1'b0;
+  int           reset_kind;
+  int           reset_cycles;
+  bit           tap_request   = 1'b0;
+  bit           tap_busy;
+  bit           tap_watch     = 1'b0;
+  longint       mbist_worst;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  // The caller is held here, because $finish lets the time step run to its end.
+  task automatic fail(input string message);
+    $display("[%0t] ERROR %s: %s", $time, test_name, message);
+    $display("BENCH FAIL");
+    $finish;
+    forever #1000;
+  endtask
+
+  function automatic logic [63:0] unrotate(input logic [63:0] stored);
+    return {stored[15:0], stored[63:16]};
+  endfunction
+
+  function automatic string site_name(input int site);
+    return $sformatf("site %0d (x %0d, y %0d)", site, site % 128, site / 128);
+  endfunction
+
+  // ==========================================================================
+  // Expected frames
+  // ==========================================================================
+  task automatic load_frame();
+    logic [95:0] record;
+    logic [3:0]  kind;
+    int          site;
+    logic [63:0] value;
+    string       name;
+    for (int index = 0; index < SITES; index++)
+      alt_count[index] = 0;
+    forever begin
+      if (check_pointer >= CHECK_DEPTH)
+        fail("expected records run past the end of the file");
+      record = check_mem[check_pointer];
+      kind   = record[3:0];
+      site   = int'(record[17:4]);
+      value  = unrotate(record[95:32]);
+      case (kind)
+        REC_PATCH: begin
+          image[site] = value;
+          taint[site] = 1'b0;
+        end
+        REC_HISTORY: begin
+          if (alt_count[site] == 0)
+            alt_first[site] = check_pointer;
+          alt_count[site] = alt_count[site] + 1;
+        end
+        REC_TAINT: begin
+          taint[site] = 1'b1;
+        end
+        REC_DENSE: begin
+          name = $sformatf("tests/cases/%s_image%0d.hex", test_name, int'(value[15:0]));
+          for (int index = 0; index < SITES; index++)
+            dense_mem[index] = '1;
+          $readmemh(name, dense_mem);
+          for (int index = 0; index < SITES; index++) begin
+            if (dense_mem[index] === '1)
+              fail($sformatf("image file %s is short", name));
+            image[index] = unrotate(dense_mem[index]);
+            taint[index] = 1'b0;
+          end
+        end
+        REC_ZERO: begin
+          for (int index = 0; index < SITES; index++) begin
+            image[index] = '0;
+            taint[index] = 1'b0;
+          end
+        end
+        REC_FRAME: begin
+          frame_loaded      = 1'b1;
+          frame_abandonable = record[4];
+          frame_cause       = int'(record[31:18]);
+          frame_index       = int'(value[15:0]);
+          word_index        = 0;
+          check_pointer     = check_pointer + 1;
+          return;
+        end
+        REC_END: begin
+          frame_loaded    = 1'b0;
+          frames_finished = 1'b1;
+          return;
+        end
+        default: fail($sformatf("bad expected record %h at %0d", record, check_pointer));
+      endcase
+      check_pointer = check_pointer + 1;
+    end
+  endtask
+
+  task automatic finish_frame(input bit abandoned);
+    if (abandoned) begin
+      $display("[%0t] frame %0d abandoned by rst_n after %0d words", $time, frame_index, word_index);
+      frames_abandoned = frames_abandoned + 1;
+    end else begin
+      $display("[%0t] frame %0d checked", $time, frame_index);
+    end
+    frames_done  = frames_done + 1;
+    frame_loaded = 1'b0;
+    load_frame();
+  endtask
+
+  task automatic check_word(input logic [63:0] data, input logic last);
+    int          site;
+    bit          match;
+    logic [95:0] record;
+    string       allowed;
+    site  = word_index;
+    match = 1'b0;
+    if (taint[site]) begin
+      match         = 1'b1;
+      words_tainted = words_tainted + 1;
+    end else if (data == image[site]) begin
+      match = 1'b1;
+    end else begin
+      for (int index = 0; index < alt_count[site]; index++) begin
+        record = check_mem[alt_first[site] + index];
+        if (int'(record[31:18]) < accepted && unrotate(record[95:32]) == data)
+          match = 1'b1;
+      end
+      if (match)
+        words_history = words_history + 1;
+    end
+    if (!match) begin
+      allowed = $sformatf("%h", image[site]);
+      for (int index = 0; index < alt_count[site]; index++) begin
+        record  = check_mem[alt_first[site] + index];
+        allowed = {allowed, $sformatf(" %h(word %0d)", unrotate(record[95:32]), int'(record[31:18]))};
+      end
+      fail($sformatf("frame %0d %s: feature_data %h, model allows %s (%0d words accepted)",
+                     frame_index, site_name(site), data, allowed, accepted));
+    end
+    if (last !== (site == SITES - 1))
+      fail($sformatf("frame %0d %s: feature_last %b", frame_index, site_name(site), last));
+    words_checked = words_checked + 1;
+    word_index    = word_index + 1;
+    if (word_index == SITES)
+      finish_frame(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Core clock monitor
+  // ==========================================================================
+  always @(posedge clk) begin
+    // frame bus, two stages
+    if (clk_count >= 3 && frame_out !== frame_in_before)
+      fail($sformatf("frame_out %h, frame_in two cycles earlier %h", frame_out, frame_in_before));
+    frame_in_before = frame_in_last;
+    frame_in_last   = frame_in;
+
+    if (checks_on) begin
+      if (clk_count > watchdog_limit)
+        fail($sformatf("watchdog after %0d cycles", clk_count));
+
+      if (idle_limit > 0 && !idle_exempt && clk_count - last_accept_clk > idle_limit)
+        fail($sformatf("no word accepted for %0d cycles (%0d so far, %0d frames done), so the idle time keeper may have run",
+                       clk_count - last_accept_clk, accepted, frames_done));
+
+      if (!rst_n) begin
+        if (feature_valid !== 1'b0)
+          fail("feature_valid high while rst_n is asserted");
+        hold_pending = 1'b0;
+        if (frame_loaded && frame_cause < accepted) begin
+          if (!frame_abandonable)
+            fail($sformatf("frame %0d was expected to survive rst_n", frame_index));
+          finish_frame(1'b1);
+        end
+      end else begin
+        // feature port protocol
+        if (hold_pending && (feature_valid !== 1'b1 || feature_data !== hold_data || feature_last !== hold_last))
+          fail("feature word changed while feature_ready was low");
+        if (feature_valid === 1'b1 && !(frame_loaded && frame_cause < accepted))
+          fail("feature_valid without a FRAME request");
+        if (measure_armed && feature_valid === 1'b1) begin
+          measure_armed     = 1'b0;
+          window_open       = 1'b1;
+          window_start_clk  = clk_count + measure_delay;
+          window_start_time = $realtime + measure_delay * clk_period;
+        end
+        hold_pending = feature_valid === 1'b1 && !feature_ready;
+        hold_data    = feature_data;
+        hold_last    = feature_last;
+        if (feature_valid === 1'b1 && feature_ready) begin
+          if (clk_count - last_feature_clk < 2)
+            fail("two feature words in consecutive cycles");
+          last_feature_clk = clk_count;
+          if (window_open && clk_count >= window_start_clk)
+            window_words = window_words + 1;
+          check_word(feature_data, feature_last);
+        end
+      end
+    end
+    clk_count = clk_count + 1;
+  end
+
+  // Inputs change on the falling edge, away from every sampling edge.
+  always @(negedge clk) begin
+    frame_in = {$urandom, $urandom, $urandom, $urandom};
+    if (ready_mode == 0) begin
+      feature_ready = 1'b1;
+    end else if (ready_stretch > 0) begin
+      ready_stretch = ready_stretch - 1;
+    end else begin
+      feature_ready = ~feature_ready;
+      ready_stretch = feature_ready ? 50 + int'($urandom % 350) : 1 + int'($urandom % 120);
+    end
+  end
+
+  // ==========================================================================
+  // Event port during reset
+  // ==========================================================================
+  always @(posedge rclk) begin
+    if (checks_on && (!rst_n || !rrst_n) && event_ready !== 1'b0)
+      fail("event_ready high while a reset is asserted");
+  end
+
+  // ==========================================================================
+  // Event port driver
+  // ==========================================================================
+  task automatic count_event(input logic [31:0] value);
+    int partition;
+    if (!window_open || clk_count < window_start_clk || value[31])
+      return;
+    partition = (value[23:17] >= 64 ? 2 : 0) + (value[30:24] >= 64 ? 1 : 0);
+    if (part_count[partition] == 0)
+      part_first[partition] = clk_count;
+    part_last[partition]  = clk_count;
+    part_count[partition] = part_count[partition] + 1;
+  endtask
+
+  task automatic send_word(input logic [31:0] value, input int gap);
+    if (gap > 0) begin
+      @(negedge rclk);
+      event_valid = 1'b0;
+      event_data  = $urandom;
+      repeat (gap - 1) begin
+        @(negedge rclk);
+        event_data = $urandom;
+      end
+    end
+    @(negedge rclk);
+    event_valid = 1'b1;
+    event_data  = value;
+    forever begin
+      @(posedge rclk);
+      if (event_ready === 1'b1)
+        break;
+    end
+    accepted        = accepted + 1;
+    last_accept_clk = clk_count;
+    idle_exempt     = 1'b0;
+    count_event(value);
+  endtask
+
+  task automatic release_port();
+    if (event_valid) begin
+      @(negedge rclk);
+      event_valid = 1'b0;
+      event_data  = $urandom;
+    end
+  endtask
+
+  task automatic close_window();
+    int     busiest;
+    real    cycles_per_event;
+    real    worst;
+    if (!window_open)
+      fail("the measured window never opened: no frame started");
+    busiest = 0;
+    worst   = 0.0;
+    for (int partition = 0; partition < 4; partition++) begin
+      if (part_count[partition] < 2)
+        fail($sformatf("partition %0d took %0d events in the window", partition, part_count[partition]));
+      cycles_per_event = real'(part_last[partition] - part_first[partition]) / real'(part_count[partition] - 1);
+      $display("window partition %0d: %0d events, %.3f cycles per event", partition, part_count[partition],
+               cycles_per_event);
+      if (part_count[partition] > part_count[busiest] ||
+          (part_count[partition] == part_count[busiest] && cycles_per_event > worst)) begin
+        busiest = partition;
+        worst   = cycles_per_event;
+      end
+    end
+    $display("window: %0d feature words delivered beside the events", window_words);
+    $display("FIGURE cycles_per_event %.2f", worst);
+    $display("FIGURE window_start_ns %.0f", window_start_time);
+    $display("FIGURE window_end_ns %.0f", $realtime);
+    window_open = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic assert_reset(input int kind, input int cycles);
+    #(clk_period * 0.3);
+    if (kind == 0) begin
+      rst_n = 1'b0;
+      $display("[%0t] rst_n asserted for %0d cycles", $time, cycles);
+    end else begin
+      rrst_n = 1'b0;
+      $display("[%0t] rrst_n asserted for %0d cycles", $time, cycles);
+    end
+  endtask
+
+  task automatic release_reset(input int kind, input int cycles);
+    repeat (cycles) @(posedge clk);
+    #(clk_period * 0.37);
+    if (kind == 0)
+      rst_n = 1'b1;
+    else
+      rrst_n = 1'b1;
+    repeat (5) @(posedge rclk);
+    if (rst_n && rrst_n && event_ready !== 1'b1)
+      fail("event_ready still low four rclk cycles after reset");
+  endtask
+
+  // Releases run beside the stimulus, so the next word waits at the port.
+  always @(posedge clk) begin
+    if (reset_request) begin
+      reset_request = 1'b0;
+      release_reset(reset_kind, reset_cycles);
+    end
+  end
+
+  // ==========================================================================
+  // TAP
+  // ==========================================================================
+  logic tdo_rise;
+
+  always @(posedge tck)
+    tdo_rise = tdo;
+
+  always @(negedge tck) begin
+    if (tap_watch && trst_n && tdo !== tdo_rise)
+      fail("tdo changed on a rising edge of tck");
+  end
+
+  task automatic tap_cycle(input bit tms_value, input bit tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(input int cycles);
+    logic unused;
+    repeat (cycles) tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    logic       unused;
+    logic [3:0] captured;
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      tap_cycle(bit_index == 3, code[bit_index], captured[bit_index]);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b", captured));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
+                        output realtime capture_time, output realtime update_time);
+    logic unused;
+    data_out = '0;
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    capture_time = $realtime;
+    for (int bit_index = 0; bit_index < length; bit_index++)
+      tap_cycle(bit_index == length - 1, data_in[bit_index], data_out[bit_index]);
+    tap_cycle(1'b1, 1'b0, unused);
+    update_time = $realtime;
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  // trst_n alone, then an access on the first tck after it ends
+  task automatic tap_reset_pulse();
+    tap_watch = 1'b0;
+    @(negedge tck);
+    #7;
+    trst_n = 1'b0;
+    repeat (3) @(negedge tck);
+    tms = 1'b0;
+    #5;
+    trst_n = 1'b1;
+    tap_watch = 1'b1;
+    @(posedge tck);
+  endtask
+
+  task automatic check_idcode(input string when);
+    logic [63:0] data_out;
+    realtime     capture_time;
+    realtime     update_time;
+    tap_dr(40, 64'hA5, data_out, capture_time, update_time);
+    if (data_out[31:0] !== IDCODE || data_out[39:32] !== 8'hA5)
+      fail($sformatf("IDCODE %s: shifted out %h", when, data_out[39:0]));
+    $display("[%0t] IDCODE %h %s", $time, data_out[31:0], when);
+  endtask
+
+  task automatic check_bypass(input logic [3:0] code);
+    logic [63:0] data_out;
+    realtime     capture_time;
+    realtime     update_time;
+    tap_ir(code);
+    tap_dr(9, 64'h0_6C, data_out, capture_time, update_time);
+    if (data_out[8:0] !== 9'h0D8)
+      fail($sformatf("one-bit register under instruction %b: shifted out %b", code, data_out[8:0]));
+  endtask
+
+  // MBIST data register: start, done, fail, bank flags, FIFO, window buffer, inject
+  function automatic logic [23:0] mbist_expected(input int inject);
+    logic [23:0] value;
+    value        = '0;
+    value[0]     = 1'b1;
+    value[1]     = 1'b1;
+    value[23:21] = inject[2:0];
+    if (inject >= 1 && inject <= 4) begin
+      value[2] = 1'b1;
+      for (int bank = 0; bank < 4; bank++)
+        value[3 + 4 * (inject - 1) + bank] = 1'b1;
+    end else if (inject == 5) begin
+      value[2]  = 1'b1;
+      value[19] = 1'b1;
+    end else if (inject == 6) begin
+      value[2]  = 1'b1;
+      value[20] = 1'b1;
+    end
+    return value;
+  endfunction
+
+  task automatic wait_clk_after(input realtime origin, input int cycles);
+    while ($realtime < origin + cycles * clk_period)
+      @(posedge clk);
+  endtask
+
+  task automatic mbist_run(input int inject);
+    logic [63:0] data_out;
+    logic [23:0] command;
+    realtime     capture_time;
+    realtime     update_time;
+    realtime     start_time;
+    longint      elapsed;
+    command = {inject[2:0], 20'b0, 1'b1};
+    tap_dr(24, {40'b0, command}, data_out, capture_time, start_time);
+    wait_clk_after(start_time, MBIST_FIRST_READ);
+    tap_dr(24, {40'b0, command}, data_out, capture_time, update_time);
+    if (data_out[1] !== 1'b1) begin
+      wait_clk_after(start_time, MBIST_LIMIT - 150);
+      tap_dr(24, {40'b0, command}, data_out, capture_time, update_time);
+    end
+    elapsed = longint'((capture_time - start_time) / clk_period);
+    if (data_out[1] !== 1'b1)
+      fail($sformatf("MBIST inject %0d not done %0d cycles after start: %h", inject, elapsed, data_out[23:0]));
+    if (data_out[23:0] !== mbist_expected(inject))
+      fail($sformatf("MBIST inject %0d read %h, expected %h", inject, data_out[23:0], mbist_expected(inject)));
+    if (elapsed > mbist_worst)
+      mbist_worst = elapsed;
+    $display("[%0t] MBIST inject %0d: %h, done at the read %0d cycles after start", $time, inject, data_out[23:0],
+             elapsed);
+
+    // Start 0 ends the run and clears done and the flags.
+    command[0] = 1'b0;
+    tap_dr(24, {40'b0, command}, data_out, capture_time, update_time);
+    tap_idle(4);
+    tap_dr(24, {40'b0, command}, data_out, capture_time, update_time);
+    if (data_out[23:0] !== {inject[2:0], 21'b0})
+      fail($sformatf("MBIST after start 0 read %h", data_out[23:0]));
+  endtask
+
+  task automatic tap_suite();
+    logic [63:0] data_out;
+    realtime     capture_time;
+    realtime     update_time;
+    realtime     start_time;
+    tap_busy = 1'b1;
+
+    // identification and one-bit registers
+    tap_reset_pulse();
+    check_idcode("after trst_n");
+    check_bypass(IR_BYPASS);
+    check_bypass(4'b0000);
+    check_bypass(4'b0101);
+    check_bypass(4'b1000);
+    check_bypass(IR_SCAN);
+    tap_ir(IR_IDCODE);
+    check_idcode("after IR load");
+    tap_ir(IR_BYPASS);
+    repeat (5) tap_cycle(1'b1, 1'b0, data_out[0]);
+    tap_cycle(1'b0, 1'b0, data_out[0]);
+    check_idcode("after five cycles of tms high");
+
+    // March runs, clean and with each inject target
+    tap_ir(IR_MBIST);
+    tap_dr(24, 64'h0, data_out, capture_time, update_time);
+    if (data_out[23:0] !== 24'h0)
+      fail($sformatf("MBIST register after reset %h", data_out[23:0]));
+    for (int inject = 0; inject < 7; inject++)
+      mbist_run(inject);
+
+    // rst_n in mid-run starts it again from its first element
+    tap_dr(24, 64'h1, data_out, capture_time, start_time);
+    wait_clk_after(start_time, 3000);
+    assert_reset(0, 20);
+    release_reset(0, 20);
+    start_time = $realtime;
+    wait_clk_after(start_time, MBIST_FIRST_READ - 2500);
+    tap_dr(24, 64'h1, data_out, capture_time, update_time);
+    if (data_out[23:0] !== 24'h1)
+      fail($sformatf("MBIST after rst_n in mid-run read %h, so the run did not start again", data_out[23:0]));
+    wait_clk_after(start_time, MBIST_FIRST_READ);
+    tap_dr(24, 64'h1, data_out, capture_time, update_time);
+    if (data_out[23:0] !== mbist_expected(0))
+      fail($sformatf("MBIST run started again by rst_n read %h", data_out[23:0]));
+    $display("[%0t] MBIST run started again after rst_n: %h", $time, data_out[23:0]);
+    tap_dr(24, 64'h0, data_out, capture_time, update_time);
+
+    // trst_n in mid-run stops it
+    tap_dr(24, 64'h1, data_out, capture_time, start_time);
+    wait_clk_after(start_time, 3000);
+    tap_reset_pulse();
+    check_idcode("after trst_n during MBIST");
+    tap_ir(IR_MBIST);
+    tap_dr(24, 64'h0, data_out, capture_time, update_time);
+    if (data_out[23:0] !== 24'h0)
+      fail($sformatf("MBIST register after trst_n in mid-run %h", data_out[23:0]));
+    wait_clk_after(start_time, MBIST_FIRST_READ + 700);
+    tap_dr(24, 64'h0, data_out, capture_time, update_time);
+    if (data_out[23:0] !== 24'h0)
+      fail($sformatf("MBIST run went on after trst_n: %h", data_out[23:0]));
+    tap_ir(IR_IDCODE);
+    $display("[%0t] MBIST every run done at its read, at most %0d cycles after start", $time, mbist_worst);
+    tap_busy = 1'b0;
+  endtask
+
+  // trst_n beside the event traffic
+  always @(posedge tck) begin
+    if (tap_request) begin
+      tap_request = 1'b0;
+      tap_reset_pulse();
+      check_idcode("right after trst_n in mid-traffic");
+      tap_busy = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin
+    logic [47:0] op;
+    int          pointer;
+    string       name;
+
+    $timeformat(-9, 1, " ns", 0);
+    event_valid   = 1'b0;
+    event_data    = '0;
+    feature_ready = 1'b0;
+    frame_in      = '0;
+    tms           = 1'b1;
+    tdi           = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+
+    clk_count         = 0;
+    watchdog_limit    = 64'd500000;
+    checks_on         = 1'b0;
+    accepted          = 0;
+    last_accept_clk   = 0;
+    idle_limit        = 0;
+    idle_exempt       = 1'b0;
+    mark_clk          = 0;
+    ready_mode        = 0;
+    ready_stretch     = 0;
+    check_pointer     = 0;
+    frame_loaded      = 1'b0;
+    frame_abandonable = 1'b0;
+    frame_cause       = 0;
+    frame_index       = 0;
+    word_index        = 0;
+    frames_done       = 0;
+    frames_finished   = 1'b0;
+    frames_abandoned  = 0;
+    last_feature_clk  = 0;
+    hold_pending      = 1'b0;
+    hold_data         = '0;
+    hold_last         = 1'b0;
+    words_checked     = 0;
+    words_tainted     = 0;
+    words_history     = 0;
+    measure_armed     = 1'b0;
+    measure_delay     = 0;
+    window_open       = 1'b0;
+    window_start_clk  = 0;
+    window_start_time = 0;
+    window_words      = 0;
+    frame_in_last     = '0;
+    frame_in_before   = '0;
+    reset_request     = 1'b0;
+    reset_kind        = 0;
+    reset_cycles      = 0;
+    tap_request       = 1'b0;
+    tap_busy          = 1'b0;
+    tap_watch         = 1'b0;
+    tdo_rise          = 1'b0;
+    mbist_worst       = 0;
+    for (int partition = 0; partition < 4; partition++) begin
+      part_count[partition] = 0;
+      part_first[partition] = 0;
+      part_last[partition]  = 0;
+    end
+    for (int index = 0; index < SITES; index++) begin
+      image[index]     = '0;
+      taint[index]     = 1'b0;
+      alt_first[index] = 0;
+      alt_count[index] = 0;
+    end
+
+    // stimulus and expected frames
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    // Unread entries stay all ones, which no operation or record uses.
+    for (int index = 0; index < STIM_DEPTH; index++)
+      stim_mem[index] = '1;
+    for (int index = 0; index < CHECK_DEPTH; index++)
+      check_mem[index] = '1;
+    name = $sformatf("tests/cases/%s_stim.hex", test_name);
+    $readmemh(name, stim_mem);
+    name = $sformatf("tests/cases/%s_check.hex", test_name);
+    $readmemh(name, check_mem);
+    if (stim_mem[0][47:40] !== OP_WATCHDOG)
+      fail($sformatf("no stimulus for test %s", test_name));
+
+    // power-up reset of every domain
+    #1;
+    rst_n  = 1'b0;
+    rrst_n = 1'b0;
+    trst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    #2.9 trst_n = 1'b1;
+    tap_watch = 1'b1;
+    repeat (3) @(posedge clk);
+    #4.1 rrst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #3.3 rst_n = 1'b1;
+    load_frame();
+    last_accept_clk = clk_count;
+    checks_on       = 1'b1;
+    tck_enable      = 1'b0;
+    for (int index = 0; index < STIM_DEPTH && stim_mem[index][47:40] != OP_END; index++)
+      if (stim_mem[index][47:40] == OP_TAP)
+        tck_enable = 1'b1;
+    repeat (8) @(posedge rclk);
+    if (event_ready !== 1'b1)
+      fail("event_ready low after the power-up reset");
+    $display("test %s, clk period %.3f ns", test_name, clk_period);
+
+    // stimulus
+    pointer = 0;
+    forever begin
+      if (pointer >= STIM_DEPTH)
+        fail("stimulus ends without an end mark");
+      op = stim_mem[pointer];
+      pointer = pointer + 1;
+      case (op[47:40])
+        OP_WORD: begin
+          send_word(op[31:0], int'(op[39:32]));
+        end
+        OP_WAIT: begin
+          release_port();
+          repeat (int'(op[31:0])) @(posedge clk);
+        end
+        OP_FRAMES: begin
+          release_port();
+          while (frames_done < int'(op[31:0]))
+            @(posedge clk);
+        end
+        OP_READY: begin
+          ready_mode = int'(op[31:0]);
+        end
+        OP_MEASURE: begin
+          if (op[39:32] == 0) begin
+            measure_armed = 1'b1;
+            measure_delay = int'(op[31:0]);
+          end else begin
+            close_window();
+          end
+        end
+        OP_RESET: begin
+          if (op[39:32] != 0)
+            idle_exempt = 1'b1;
+          reset_kind    = int'(op[39:32]);
+          reset_cycles  = int'(op[31:0]);
+          assert_reset(reset_kind, reset_cycles);
+          reset_request = 1'b1;
+        end
+        OP_IDLE: begin
+          release_port();
+          idle_exempt = 1'b1;
+          while (clk_count < last_accept_clk + longint'(op[31:0]))
+            @(posedge clk);
+        end
+        OP_LIMIT: begin
+          idle_limit = longint'(op[31:0]);
+        end
+        OP_MARK: begin
+          mark_clk = clk_count;
+        end
+        OP_UNTIL: begin
+          release_port();
+          while (clk_count < mark_clk + longint'(op[31:0]))
+            @(posedge clk);
+        end
+        OP_TAP: begin
+          if (op[39:32] == 0) begin
+            tap_busy    = 1'b1;
+            tap_request = 1'b1;
+          end else begin
+            release_port();
+            idle_exempt = 1'b1;
+            tap_suite();
+          end
+        end
+        OP_WATCHDOG: begin
+          watchdog_limit = longint'(op[31:0]);
+        end
+        OP_SEEN: begin
+          release_port();
+          while (frames_done <= int'(op[39:32]) && !(frame_index == int'(op[39:32]) && word_index >= int'(op[31:0])))
+            @(posedge clk);
+        end
+        OP_END: begin
+          release_port();
+          break;
+        end
+        default: fail($sformatf("bad stimulus operation %h at %0d", op, pointer - 1));
+      endcase
+    end
+
+    // drain
+    while (!frames_finished || tap_busy)
+      @(posedge clk);
+    repeat (400) @(posedge clk);
+    $display("%0d words accepted, %0d frames (%0d abandoned), %0d feature words checked, %0d matched a later update, %0d skipped as unknown, %0d cycles",
+             accepted, frames_done, frames_abandoned, words_checked, words_history, words_tainted, clk_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
