@@ -222,8 +222,8 @@ Event port
 
 A word is taken on a rising edge of ``rclk`` with ``event_valid`` and ``event_ready``
 both high. ``event_ready`` is registered and is low while ``rrst_n`` or ``rst_n`` is
-asserted and for the cycles that their synchronizers need after release (at most four
-``rclk`` cycles after the later of the two). ``event_valid`` may stay high across a
+asserted. After the later of the two is released, away from an ``rclk`` edge, it rises
+on the third rising edge: two for the reset synchronizer and one for the register. ``event_valid`` may stay high across a
 low ``event_ready``. ``event_data`` is ignored without ``event_valid``.
 
 The FIFO holds 512 words. Words leave it in order on ``clk`` at up to one a cycle,

@@ -4,7 +4,9 @@
 // ============================================================================
 
 module quadrant #(
-    parameter CHANNEL_UNITS = 6
+    // 3 to 6 are accepted. Three units take each site in two passes at the
+    // same 8 cycles per event and come nearest the planned 18,000 cells.
+    parameter CHANNEL_UNITS = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,

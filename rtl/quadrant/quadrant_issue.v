@@ -146,23 +146,21 @@ module quadrant_issue #(
     // Event slots
     // ------------------------------------------------------------------------
 
+    // Every slot reads one site per bank with one pass or two, because a
+    // lane takes a new site every second cycle in both cases.
     wire [2:0] slot;
     wire       event_reading;
-    wire       slot_reads;
     wire [1:0] site_index;
     wire [2:0] span_less;
-    wire [2:0] last_read_slot;
     wire       event_done;
     wire [3:0] span_slots;
 
     assign slot = item_busy ? item_slot : 3'd0;
     assign event_reading = event_issue || (issue_cycle && item_busy && issued);
-    assign slot_reads = (PASSES == 1) || !slot[0];
-    assign site_index = (PASSES == 1) ? slot[1:0] : slot[2:1];
+    assign site_index = slot[1:0];
     assign span_less = span - 3'd1;
-    assign last_read_slot = (PASSES == 1) ? span_less : {span_less[1:0], 1'b0};
-    assign event_done = event_reading && (slot == last_read_slot);
-    assign span_slots = refresh_issue ? PASSES : (span * PASSES);
+    assign event_done = event_reading && (slot == span_less);
+    assign span_slots = refresh_issue ? 4'd1 : {1'b0, span};
 
     assign consume = event_done || stamp_pass || config_apply || clear_start || frame_mark || drop;
     assign load = issue_cycle && (!held || consume) && queue_valid;
@@ -174,7 +172,7 @@ module quadrant_issue #(
     // Held until the decision after the last write of the item
     wire [4:0] event_count;
 
-    assign event_count = (PASSES == 1) ? ({1'b0, span_less, 1'b0} + WRITE_DELAY) : ({span_less, 2'b00} + WRITE_DELAY);
+    assign event_count = {1'b0, span_less, 1'b0} + WRITE_DELAY;
     assign insert = event_issue || refresh_issue;
     assign insert_count = due_hit ? WRITE_DELAY : event_count;
 
@@ -231,7 +229,7 @@ module quadrant_issue #(
             assign row_step = row_pick ? 2'd2 : row_list[1:0];
             assign site_address = {row, column};
 
-            assign lane_event[lane] = event_reading && slot_reads && site_valid;
+            assign lane_event[lane] = event_reading && site_valid;
             assign lane_busy[lane] = lane_event[lane] || refresh_issue;
 
             assign read_valid[lane] = lane_busy[lane] || (readout_take && readout_bank == lane);

@@ -39,6 +39,7 @@ module quadrant_lane #(
     // A site read in cycle r is written back in cycle r + WRITE_DELAY.
     localparam WRITE_DELAY = 2 * PASSES + 3;
     localparam ROUND_DEPTH = 3 + PASSES;
+    localparam STAMP_DEPTH = 4 + PASSES;
 
     integer stage;
 
@@ -48,7 +49,7 @@ module quadrant_lane #(
 
     reg        tag_valid   [0:WRITE_DELAY-1];
     reg [9:0]  tag_address [0:WRITE_DELAY-1];
-    reg [15:0] tag_stamp   [0:4];
+    reg [15:0] tag_stamp   [0:STAMP_DEPTH-1];
     reg [9:0]  tag_round   [0:ROUND_DEPTH-1];
     reg [5:0]  tag_select  [0:3];
 
@@ -73,7 +74,7 @@ module quadrant_lane #(
         for (stage = 1; stage < WRITE_DELAY; stage = stage + 1) begin
             tag_address[stage] <= tag_address[stage-1];
         end
-        for (stage = 1; stage < 5; stage = stage + 1) begin
+        for (stage = 1; stage < STAMP_DEPTH; stage = stage + 1) begin
             tag_stamp[stage] <= tag_stamp[stage-1];
         end
         for (stage = 1; stage < ROUND_DEPTH; stage = stage + 1) begin
@@ -190,7 +191,7 @@ module quadrant_lane #(
 
     clock_gate u_gate_low (
         .clk         (clk),
-        .enable      (tag_valid[4] || clear_write),
+        .enable      (tag_valid[4] || (PASSES == 1 && clear_write)),
         .test_enable (test_mode),
         .gclk        (clk_low)
     );
@@ -217,7 +218,6 @@ module quadrant_lane #(
     wire [4*UNITS-1:0] unit_half_life;
     wire [8*UNITS-1:0] unit_weight;
     wire [8*UNITS-1:0] unit_result;
-    wire [47:0]        channel_data;
 
     genvar unit;
 
@@ -228,23 +228,14 @@ module quadrant_lane #(
             wire                second_pass;
             wire                add_second_pass;
             wire                clk_hold;
-            wire                clk_high;
             reg  [14:0]         hold_elapsed;
             reg  [8*HIGH-1:0]   hold_value;
-            reg  [8*HIGH-1:0]   high_data;
 
             clock_gate u_gate_hold (
                 .clk         (clk),
                 .enable      (tag_valid[2]),
                 .test_enable (test_mode),
                 .gclk        (clk_hold)
-            );
-
-            clock_gate u_gate_high (
-                .clk         (clk),
-                .enable      (tag_valid[5] || clear_write),
-                .test_enable (test_mode),
-                .gclk        (clk_high)
             );
 
             // Channels of the second pass wait here while the first pass runs
@@ -270,19 +261,12 @@ module quadrant_lane #(
                     assign unit_weight[8*unit +: 8] = site_weight[8*unit +: 8];
                 end
             end
-
-            always @(posedge clk_high) begin
-                high_data <= clear_write ? {(8*HIGH){1'b0}} : unit_result[8*HIGH-1:0];
-            end
-
-            assign channel_data = {high_data, low_data};
         end else begin : one_pass
             assign pass_elapsed = elapsed;
             assign product_round = tag_round[3];
             assign unit_value = read_data[47:0];
             assign unit_half_life = half_life;
             assign unit_weight = site_weight;
-            assign channel_data = low_data;
         end
     endgenerate
 
@@ -305,11 +289,43 @@ module quadrant_lane #(
     // Write data
     // ------------------------------------------------------------------------
 
-    always @(posedge clk_low) begin
-        low_data <= clear_write ? {(8*UNITS){1'b0}} : unit_result;
-        write_stamp <= clear_write ? 16'd0 : tag_stamp[4];
-    end
+    generate
+        if (PASSES > 1) begin : two_pass_write
+            localparam HIGH = 6 - UNITS;
 
-    assign write_data = {write_stamp, channel_data};
+            wire               clk_high;
+            reg  [8*UNITS-1:0] first_result;
+            reg  [8*HIGH-1:0]  high_data;
+
+            clock_gate u_gate_high (
+                .clk         (clk),
+                .enable      (tag_valid[5] || clear_write),
+                .test_enable (test_mode),
+                .gclk        (clk_high)
+            );
+
+            // The next site's first half is loaded at the end of r + 6, before
+            // this site is written in r + 7. The first half therefore waits a
+            // cycle, and the whole word is loaded with the second half.
+            always @(posedge clk_low) begin
+                first_result <= unit_result;
+            end
+
+            always @(posedge clk_high) begin
+                low_data <= clear_write ? {(8*UNITS){1'b0}} : first_result;
+                high_data <= clear_write ? {(8*HIGH){1'b0}} : unit_result[8*HIGH-1:0];
+                write_stamp <= clear_write ? 16'd0 : tag_stamp[5];
+            end
+
+            assign write_data = {write_stamp, high_data, low_data};
+        end else begin : one_pass_write
+            always @(posedge clk_low) begin
+                low_data <= clear_write ? {(8*UNITS){1'b0}} : unit_result;
+                write_stamp <= clear_write ? 16'd0 : tag_stamp[4];
+            end
+
+            assign write_data = {write_stamp, low_data};
+        end
+    endgenerate
 
 endmodule
