@@ -55,9 +55,26 @@ standard cells without the macros.
    Whole die        82,000   18      four partitions and the top
    ===============  =======  ======  ===============================================
 
-The parameter ``CHANNEL_UNITS`` sets the number of channel units in each lane. The
-planned value is 6, and 3 to 6 are accepted. It moves the partition's area more than
-any other choice, and it sets the bank port schedule of section `Bank port schedule`_.
+The parameter ``CHANNEL_UNITS`` sets the number of channel units in each lane. The plan
+named 6, and 3 to 6 are accepted. It moves the partition's area more than any other
+choice. The first mapped synthesis of the partition with the slow library, banks
+included, gave the cell counts in the following table.
+
+.. table:: Partition cells by CHANNEL_UNITS
+
+   =============  ======  ===============  ================
+   CHANNEL_UNITS  Cells   Area (um2)       Cycles per event
+   =============  ======  ===============  ================
+   3              18,377  363,782          8
+   4              21,150  399,146          8
+   5              23,909  434,097          8
+   6              26,232  446,113          8
+   =============  ======  ===============  ================
+
+Three units come nearest the planned 18,000 cells and are the design's value. They take
+each site in two passes without losing throughput (section `Bank port schedule`_). The
+counts are before scan, clock tree and repair, from a Yosys and ABC mapping outside the
+flow, and the flow's own synthesis figures are recorded in the run records.
 
 Clocks and resets
 =================
@@ -291,10 +308,12 @@ The bank loop runs from the read data register through decay and add back to the
 bank over four register stages. The read data register is placed at the macro's pins
 because the macro's slow clock-to-output is 7.35 ns (section `Memories`_).
 
-With fewer than 6 channel units a site passes the units in two passes. The second pass
-follows the first by two cycles through the same units. Each unit stage then still
-works on one phase of the clock, and the write data register is loaded after the
-second pass. The write then lands at ``r + 7``.
+With fewer than 6 channel units a site passes the units in two passes on consecutive
+cycles, channels 0 to ``CHANNEL_UNITS - 1`` first and the rest one cycle later. The
+first half is held in its own register at ``r + 4``, the whole word is loaded into the
+write data register at ``r + 5``, and the write lands at ``r + 7``. A bank reads only
+on even cycles, so the units take a new site every two cycles at every accepted value
+and the second pass costs no throughput.
 
 Bank port schedule
 ------------------
@@ -330,25 +349,24 @@ table shows for two interior events whose four-site banks are the same.
    15                  write 2
    =====  ===========  ===========
 
-With ``CHANNEL_UNITS`` 3 to 5 a site takes two passes, and the four-site bank is read at
-cycles 0, 4, 8 and 12 and written at 7, 11, 15 and 19. The next event issues at cycle
-16, with its reads at 16, 20, 24 and 28. The two-site banks are read at 0 and 4 and the
-one-site bank at 0, and all banks keep free even slots in this schedule.
+With ``CHANNEL_UNITS`` 3 to 5 the four-site bank is read at the same cycles 0, 2, 4 and
+6 and written at 7, 9, 11 and 13. The next event issues at cycle 8, and its reads at 8,
+10, 12 and 14 fall between those writes, since reads stay even and writes odd.
 
-An event holds the issue stage for ``2 x P x N`` cycles, where ``P`` is the number of
-passes and ``N`` the largest number of active sites in one bank. The resulting cycles
+An event holds the issue stage for ``2 x N`` cycles, where ``N`` is the largest number
+of active sites in one bank, at every accepted ``CHANNEL_UNITS``. The resulting cycles
 per event are given in the following table.
 
 .. table:: Cycles per event
 
-   ========================================  ===  ==============  ===================
-   Active sites in the partition             N    One pass (6)    Two passes (3 to 5)
-   ========================================  ===  ==============  ===================
-   9, a window inside the partition          4    8               16
-   6, two columns or two rows                2    4               8
-   3, one column or one row                  2    4               8
-   4, 2, 1, and a refresh (2x2 block)        1    2               4
-   ========================================  ===  ==============  ===================
+   ========================================  ===  ================
+   Active sites in the partition             N    Cycles per event
+   ========================================  ===  ================
+   9, a window inside the partition          4    8
+   6, two columns or two rows                2    4
+   3, one column or one row                  2    4
+   4, 2, 1, and a refresh (2x2 block)        1    2
+   ========================================  ===  ================
 
 An odd issue gap cannot make a read and a write meet. Issue waits for an even cycle,
 and the distance between two issues is always even. Reads then land on even cycles
@@ -368,10 +386,9 @@ event centred at ``(cx, cy)`` when ``2i - 1 <= cx <= 2i + 2`` and
 never overlap.
 
 An entry is held from issue until the entry's last write lands. With one pass an
-interior event is held for 12 cycles, and two 2-cycle issues (refreshes or corner
-events) can follow it in that time. The scoreboard therefore needs at least three
-entries. With two passes an interior event is held for 20 cycles and the next issue
-comes at 16, which leaves two in flight.
+interior event is held for 12 cycles and a refresh for 6, and with two passes for 14
+and 8. Refreshes and corner events can issue every 2 cycles, so up to four items are in
+flight, and the scoreboard has four entries.
 
 The words at the head of the queue are handled as follows:
 
@@ -416,21 +433,19 @@ stalling it, the event passes the steps given in the following table.
    3             site decode
    4             scoreboard check and issue decision
    5 or 6        first read, in whichever cycle is even
-   11 or 12      last read (one pass)
-   16 or 17      last write (one pass)
-   17 or 18      last read (two passes)
-   24 or 25      last write (two passes)
+   11 or 12      last read
+   16 or 17      last write (one pass, ``CHANNEL_UNITS`` 6)
+   18 or 19      last write (two passes, ``CHANNEL_UNITS`` 3 to 5)
    ============  ========================================================
 
-With ``CHANNEL_UNITS`` 6 the last write lands 16 cycles after acceptance, or 17 with the
-phase wait, inside the 20 cycles allowed. With 3 to 5 channel units it lands at 24 or
-25 cycles. The 20-cycle bound therefore holds only at the planned value of 6.
+The last write lands 16 or 17 cycles after acceptance with one pass and 18 or 19 with
+two, inside the 20 cycles allowed at every accepted ``CHANNEL_UNITS``.
 
 Refresh and throughput
 ----------------------
 
-A refresh costs one issue of 2 cycles (4 with two passes) for each 16 us of stream
-time in each partition. At real time, 16 us is 1,600 cycles of ``clk``, and refresh
+A refresh costs one issue of 2 cycles for each 16 us of stream time in each
+partition. At real time, 16 us is 1,600 cycles of ``clk``, and refresh
 takes 2 / 1,600 = 0.125% of the issue cycles. A busiest partition that takes an
 interior event every 8 cycles therefore averages 8 x 1.00125 = 8.01 cycles per event
 over a long run at real-time stamps. A jump in stream time of ``T`` us issues ``T / 16``
@@ -444,8 +459,7 @@ The sustained rates per partition are given in the following table.
    ==============================  ==================  ==========================
    Case                            Cycles per event    Events per second at 100 MHz
    ==============================  ==================  ==========================
-   Interior events, one pass       8                   12.5 million
-   Interior events, two passes     16                  6.25 million
+   Interior events                 8                   12.5 million
    ==============================  ==================  ==========================
 
 Memories

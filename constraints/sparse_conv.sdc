@@ -1,0 +1,174 @@
+# ==============================================================================
+# sparse_conv.sdc
+# Top-level constraints for every sign-off mode
+# ==============================================================================
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift capture mbist}} {
+    error "sparse_conv.sdc: unknown mode '$mode' (func, shift, capture or mbist)"
+}
+set test_modes [expr {$mode in {shift capture}}]
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+# In shift and capture the tester drives clk and rclk, one channel each, at
+# the same period and phase.
+set core_period    [dict get {func 10.0 mbist 10.0 shift 40.0 capture 20.0} $mode]
+set readout_period [dict get {func 12.5 mbist 12.5 shift 40.0 capture 20.0} $mode]
+set tap_period     50.0
+
+create_clock -name clk  -period $core_period    [get_ports clk]
+create_clock -name rclk -period $readout_period [get_ports rclk]
+create_clock -name tck  -period $tap_period     [get_ports tck]
+
+foreach {clock period} [list clk $core_period rclk $readout_period tck $tap_period] {
+    set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
+    set_clock_uncertainty -hold  0.05                    [get_clocks $clock]
+}
+
+# ==============================================================================
+# On-chip variation
+# ==============================================================================
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ==============================================================================
+# Mode pins
+# ==============================================================================
+
+# test_mode comes from the TAP's SCAN instruction and is static: high in
+# shift and capture, low otherwise.
+set_case_analysis $test_modes [get_pins u_tap.test_mode_q_reg/Q]
+
+# scan_en is held high in shift and low in capture and functional modes.
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+
+if {$mode eq "mbist"} {
+    # The MBIST enable register stays high for a whole March run, so only the
+    # BIST ports of the macros and partitions are timed in this mode.
+    set_case_analysis 1 [get_pins u_mbist.bist_en_q_reg/Q]
+}
+
+# ==============================================================================
+# Drive and load
+# ==============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ==============================================================================
+# Port delays
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+set core    [at_mean_arrival clk]
+set readout [at_mean_arrival rclk]
+set tap     [at_mean_arrival tck]
+
+# Event port, north edge
+set event_inputs [get_ports {event_valid event_data[*]}]
+set event_output [get_ports event_ready]
+set event_budget [expr {$test_modes ? 16.0 : 5.0}]
+
+set_input_delay  {*}$readout -max $event_budget $event_inputs
+set_input_delay  {*}$readout -min 0.0           $event_inputs
+set_output_delay {*}$readout -max $event_budget $event_output
+set_output_delay {*}$readout -min 0.0           $event_output
+
+# Feature port, south edge
+set feature_input   [get_ports feature_ready]
+set feature_outputs [get_ports {feature_valid feature_data[*] feature_last}]
+set feature_budget  [expr {$test_modes ? 16.0 : 4.5}]
+
+set_input_delay  {*}$core -max $feature_budget $feature_input
+set_input_delay  {*}$core -min 0.0             $feature_input
+set_output_delay {*}$core -max $feature_budget $feature_outputs
+set_output_delay {*}$core -min 0.0             $feature_outputs
+
+# Frame bus, in on the north edge and out on the south edge
+set frame_inputs  [get_ports {frame_in[*]}]
+set frame_outputs [get_ports {frame_out[*]}]
+
+set_input_delay  {*}$core -max [expr {$test_modes ? 16.0 : 5.5}] $frame_inputs
+set_input_delay  {*}$core -min 0.0                               $frame_inputs
+set_output_delay {*}$core -max [expr {$test_modes ? 16.0 : 5.0}] $frame_outputs
+set_output_delay {*}$core -min 0.0                               $frame_outputs
+
+# TAP, west edge
+set tap_inputs [get_ports {tms tdi}]
+
+set_input_delay  {*}$tap -max 20.0 $tap_inputs
+set_input_delay  {*}$tap -min 0.0  $tap_inputs
+set_output_delay {*}$tap -max 20.0 [get_ports tdo]
+set_output_delay {*}$tap -min 0.0  [get_ports tdo]
+
+# Scan, west edge
+set top_chain_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set top_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+
+set_input_delay  {*}$core -max 16.0 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core -min 0.0  [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0  [get_ports {scan_out[*]}]
+
+# A top chain may start or end in the readout domain.
+set_input_delay  {*}$readout -max 16.0 -add_delay $top_chain_inputs
+set_input_delay  {*}$readout -min 0.0  -add_delay $top_chain_inputs
+set_output_delay {*}$readout -max 16.0 -add_delay $top_chain_outputs
+set_output_delay {*}$readout -min 0.0  -add_delay $top_chain_outputs
+
+if {!$test_modes} {
+    # The chains carry no data while scan_en is low, and the tester drives no
+    # scan pin in these modes.
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to   [get_ports {scan_out[*]}]
+
+    # The retiming flops behind the partitions' lockup latches feed only
+    # scan_out, so their half-cycle paths from the latches are left out.
+    set_false_path -to [get_pins u_scan_retime_*.q*_reg/D]
+}
+
+# ==============================================================================
+# Asynchronous resets
+# ==============================================================================
+
+# Each reset is asynchronous and meets only reset synchronizers, or their
+# bypass in test modes: bound it and drop its hold check. The zero input
+# delays only name the clock that each is released into.
+foreach {port clock} [list rst_n $core rrst_n $readout trst_n $tap] {
+    set_input_delay {*}$clock -max 0.0 [get_ports $port]
+    set_input_delay {*}$clock -min 0.0 [get_ports $port]
+}
+set resets [get_ports {rst_n rrst_n trst_n}]
+set_max_delay 10.0 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# ==============================================================================
+# Event FIFO pointers
+# ==============================================================================
+
+# The Gray-coded pointers cross into two-flop synchronizers, which must see
+# one bit change at a time: bound the skew between the bits and drop hold.
+set write_pointer_sync [get_pins u_fifo.wptr_bit*.u_wptr_sync.stage1_reg/D]
+set read_pointer_sync  [get_pins u_fifo.rptr_bit*.u_rptr_sync.stage1_reg/D]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rclk] -to $write_pointer_sync
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk]  -to $read_pointer_sync
+set_false_path -hold -from [get_clocks rclk] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks clk]  -to $read_pointer_sync
+
+# ==============================================================================
+# TAP and MBIST
+# ==============================================================================
+
+# start crosses to clk, done to tck, each through a two-flop synchronizer, and
+# inject and the fail flags are held while they are read on the other side.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
