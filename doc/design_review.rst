@@ -40,7 +40,7 @@ The review of the plan gave the nine findings in the following table.
      - high
      - One free-running even/odd phase shared by all lanes. Banks read only on even
        and write only on odd cycles, and all issues wait for an even cycle.
-     - pipeline model, ``overlap`` run (gaps of 9, 11 and 13 cycles, a readout read
+     - pipeline model, ``ordering`` run (gaps of 9, 11 and 13 cycles, a readout read
        between two events)
    * - 2
      - The router fills a partition's last free queue entry at cycle n. The word
@@ -60,7 +60,7 @@ The review of the plan gave the nine findings in the following table.
      - A readout read takes an even slot that the current event leaves free in its
        bank. Only a request that has waited long takes a slot of its own (threshold
        changed to 64 cycles, see change 1).
-     - ``workload`` run with a frame in progress, ``overlap`` run with one centre
+     - ``workload`` run with a frame in progress, ``ordering`` run with one centre
        parity, pipeline model
    * - 4
      - A site written at 1,000 us and next touched at 66,546 us reads an elapsed time of
@@ -113,7 +113,7 @@ The review of the plan gave the nine findings in the following table.
      - medium
      - A clear waits until the events ahead of it have written back, and the words
        behind it wait for its last write.
-     - ``config`` run, pipeline model
+     - ``ordering`` run, pipeline model
 
 The recomputed partition area, bank read path, frame bus delay, latency, macro input
 hold, scan flip-flop count and IR split held. They are derived in the Bracciano-SCE
@@ -150,14 +150,14 @@ Map as it stands.
      - high
      - FRAME is a marker through all partition queues, and the frame starts when all
        four partitions have reached it. A clear waits until the frame's last read.
-     - ``config`` run, stream model
+     - ``ordering`` run, stream model
    * - 3
      - "Active site" was not defined. Whether a zero site is updated, and what an event
        on the array edge does with the sites outside, were left open, so the RTL and
        the model could differ.
      - low
      - A site is active when it lies inside the 128x128 array, whatever its value.
-     - ``boundary`` run
+     - ``ordering`` run
    * - 4
      - A fixed rounding constant repeats the same rounding at every sweep. With a
        half-life code of 15 a refresh each 16,384 us gives ``k`` = 724, so with ``r`` =
@@ -199,7 +199,7 @@ The implementation changed the plan in the four places given in the following ta
        event, and the own slots would cost about 0.25 cycles per event. At 64 cycles the
        threshold fires on one request in 65,536, and the longest response stays inside
        80 cycles.
-     - ``workload`` run, ``overlap`` run, pipeline model
+     - ``workload`` run, ``ordering`` run, pipeline model
    * - 2
      - Refreshes are issued in stream order, not in free slots.
      - Second review case 5, and so that the map is a function of the word stream
@@ -213,7 +213,7 @@ The implementation changed the plan in the four places given in the following ta
        marker in a partition queue would report a frame that cannot start. The words
        behind the held FRAME wait with it, so events stop until the current frame has
        left the feature port.
-     - ``config`` run (FRAME behind FRAME), stream model
+     - ``ordering`` run (FRAME behind FRAME), stream model
    * - 4
      - The MBIST data register has an inject field.
      - It inverts the expected bit of one target's March reads, so that a tester and

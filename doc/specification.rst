@@ -765,8 +765,7 @@ in the following table.
    Target                                       Limit       Planned
    ===========================================  ==========  =================================
    Cycles per event, every neighbor active      8           8 (8.01 with refresh at real time)
-   Cycles per event at 3 channel units          16          16
-   Last write after acceptance, unstalled       20          16 or 17 (24 or 25 at 3 to 5 units)
+   Last write after acceptance, unstalled       20          18 or 19 at 3 units (16 or 17 at 6)
    Refresh share of issue cycles                            0.125%
    Feature port                                             one word every 2 cycles at most
    MBIST run                                    15,000      about 10,300 cycles
@@ -793,15 +792,12 @@ document, not from the RTL. It has the runs given in the following table.
                      active, random centres and a frame readout in progress. Checks each
                      feature word, prints ``FIGURE cycles_per_event`` and gives the activity
                      for power.
-   ``boundary``      Events on the array edges and corners, one column or row from a
+   ``ordering``      Events on the array edges and corners, one column or row from a
                      partition edge (local coordinates -1 and 64 in the neighbor) and at the
-                     centre corner. Checks the active sites and the copies to neighbors.
-   ``overlap``       Windows within two columns and two rows, issue gaps of 9, 11 and 13
-                     cycles, a readout read between two events, and a run of events with one
-                     centre parity for the bounded readout wait.
-   ``config``        WEIGHT and DECAY among events, out-of-range indices, TICK, a CLEAR right
-                     behind an event and an event right behind a CLEAR, a CLEAR behind a
-                     FRAME, and a FRAME behind a FRAME.
+                     centre corner. Windows within two columns and two rows, issue gaps of
+                     9, 11 and 13 cycles, a frame read between two events. WEIGHT and DECAY
+                     among events, out-of-range indices, a CLEAR right behind an event and
+                     an event right behind a CLEAR, FRAME then CLEAR and CLEAR then FRAME.
    ``backpressure``  A burst into one saturated partition with configuration packets inside,
                      checked word by word, ``event_valid`` held across a low ``event_ready``
                      and ``feature_ready`` low for random stretches.
@@ -809,17 +805,17 @@ document, not from the RTL. It has the runs given in the following table.
                      than 33 ms with no words, a time packet older than a queued event,
                      long half-lives over many sweeps, and a refresh due behind a stalled
                      event. ``tick`` is set low to shorten the microsecond.
-   ``resets``        Each reset alone in mid-traffic, and a word, a FRAME and a TAP access in
+   ``reset``         Each reset alone in mid-traffic, and a word, a FRAME and a TAP access in
                      the first cycle after each reset ends.
    ``mbist``         IDCODE, BYPASS and SCAN through the TAP, then an MBIST run for each
                      inject value. Checks done, the fail flags and the cycle count against
                      15,000.
    ================  ==========================================================================
 
-The runs together stay under 40 seconds. Each run also passes on the synthesized and
-the final netlists. The testbench sees only the top's ports, so the latency of
-section `Latency`_ is held by an assertion in the partition's RTL and by the pipeline
-model.
+The runs together stay under 40 seconds. Each run must also pass on the synthesized
+and the final netlists. The testbench sees only the top's ports, so the latency of
+section `Latency`_ rests on the schedule above and on the pipeline model, and no
+simulation in the repository measures it.
 
 Protocol models
 ---------------

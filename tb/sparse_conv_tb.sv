@@ -140,6 +140,8 @@ module sparse_conv_tb;
   longint       clk_count = 0;
   longint       watchdog_limit;
   bit           checks_on = 1'b0;
+  bit           port_checks_on = 1'b0;
+  realtime      rclk_rise_time = 0;
   int           accepted;
   longint       last_accept_clk;
   longint       idle_limit;
@@ -396,9 +398,31 @@ module sparse_conv_tb;
   // Event port during reset
   // ==========================================================================
   always @(posedge rclk) begin
-    if (checks_on && (!rst_n || !rrst_n) && event_ready !== 1'b0)
+    rclk_rise_time = $realtime;
+    if (port_checks_on && (!rst_n || !rrst_n) && event_ready !== 1'b0)
       fail("event_ready high while a reset is asserted");
   end
+
+  // Called at the release of the later reset. event_ready is sampled on the
+  // falling edge after each rising edge, so the rising edge that raises it is
+  // known exactly.
+  task automatic check_ready_rise(input string released);
+    realtime release_time;
+    release_time = $realtime;
+    if (release_time - rclk_rise_time < 0.25)
+      fail($sformatf("%s released %.2f ns after an rclk edge, too close to count edges", released,
+                     release_time - rclk_rise_time));
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      @(posedge rclk);
+      if (edge_number == 1 && $realtime - release_time < 0.25)
+        fail($sformatf("%s released %.2f ns before an rclk edge, too close to count edges", released,
+                       $realtime - release_time));
+      @(negedge rclk);
+      if (event_ready !== (edge_number == 3))
+        fail($sformatf("event_ready %b after rclk edge %0d from the release of %s, expected to rise on edge 3",
+                       event_ready, edge_number, released));
+    end
+  endtask
 
   // ==========================================================================
   // Event port driver
@@ -476,27 +500,38 @@ module sparse_conv_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
+  // Kind 0 is rst_n, 1 rrst_n, and 2 both, with rrst_n released 7 cycles
+  // after rst_n.
   task automatic assert_reset(input int kind, input int cycles);
     #(clk_period * 0.3);
     if (kind == 0) begin
       rst_n = 1'b0;
       $display("[%0t] rst_n asserted for %0d cycles", $time, cycles);
-    end else begin
+    end else if (kind == 1) begin
       rrst_n = 1'b0;
       $display("[%0t] rrst_n asserted for %0d cycles", $time, cycles);
+    end else begin
+      rst_n  = 1'b0;
+      rrst_n = 1'b0;
+      $display("[%0t] rst_n and rrst_n asserted for %0d cycles, rrst_n 7 more", $time, cycles);
     end
   endtask
 
   task automatic release_reset(input int kind, input int cycles);
     repeat (cycles) @(posedge clk);
     #(clk_period * 0.37);
-    if (kind == 0)
-      rst_n = 1'b1;
-    else
+    if (kind == 1) begin
       rrst_n = 1'b1;
-    repeat (5) @(posedge rclk);
-    if (rst_n && rrst_n && event_ready !== 1'b1)
-      fail("event_ready still low four rclk cycles after reset");
+    end else begin
+      rst_n = 1'b1;
+    end
+    if (kind == 2) begin
+      repeat (7) @(posedge clk);
+      #(clk_period * 0.37);
+      rrst_n = 1'b1;
+    end
+    if (rst_n && rrst_n)
+      check_ready_rise(kind == 0 ? "rst_n" : "rrst_n");
   endtask
 
   // Releases run beside the stimulus, so the next word waits at the port.
@@ -825,6 +860,7 @@ module sparse_conv_tb;
     rrst_n = 1'b0;
     trst_n = 1'b0;
     repeat (20) @(posedge clk);
+    port_checks_on = 1'b1;
     #2.9 trst_n = 1'b1;
     tap_watch = 1'b1;
     repeat (3) @(posedge clk);
@@ -838,7 +874,8 @@ module sparse_conv_tb;
     for (int index = 0; index < STIM_DEPTH && stim_mem[index][47:40] != OP_END; index++)
       if (stim_mem[index][47:40] == OP_TAP)
         tck_enable = 1'b1;
-    repeat (8) @(posedge rclk);
+    check_ready_rise("rst_n after power-up");
+    repeat (5) @(posedge rclk);
     if (event_ready !== 1'b1)
       fail("event_ready low after the power-up reset");
     $display("test %s, clk period %.3f ns", test_name, clk_period);

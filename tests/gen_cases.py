@@ -25,7 +25,7 @@ OP_WAIT = 0x01       # data: clk cycles
 OP_FRAMES = 0x02     # data: frames finished before going on
 OP_READY = 0x03      # data: 0 high, 1 random stretches
 OP_MEASURE = 0x04    # arg 0: open window at the first feature word plus data cycles, arg 1: close
-OP_RESET = 0x05      # arg 0 rst_n, 1 rrst_n; data: clk cycles held
+OP_RESET = 0x05      # arg 0 rst_n, 1 rrst_n, 2 both; data: clk cycles held
 OP_IDLE = 0x06       # data: clk cycles after the last accepted word, without words
 OP_LIMIT = 0x07      # data: longest allowed clk cycles between accepted words
 OP_MARK = 0x08       # start of a timed section
@@ -174,7 +174,7 @@ class Case:
 
     def reset(self, kind, cycles):
         self.op(OP_RESET, kind, cycles)
-        if kind == 0:
+        if kind != 1:
             self.engine.reset_core()
             self.tick = 100
             self.stamp = None
@@ -468,11 +468,12 @@ def ordering():
             case.event(2 * rng.randint(33, 62), 2 * rng.randint(1, 30), stamp, gap=gap)
 
     # Frame then clear shows the old map, clear then frame shows zeros. The
-    # second frame is cut short by rst_n once its first rows are checked.
+    # second frame is cut short by rst_n and rrst_n once its first rows are
+    # checked, and rrst_n is released last.
     case.clear()
     case.frame()
     case.seen(6 * 128)
-    case.reset(0, 20)
+    case.reset(2, 20)
     return case
 
 
@@ -584,9 +585,53 @@ def time_case():
     case.time(stamp)
     for x, y in sites[36:]:
         case.event(x, y, (stamp - 9) & 0xFFFF)
+
+    # Events right behind the refresh of their own block
+    for trial in range(8):
+        stamp += rng.randint(20, 40)
+        case.time(stamp)
+        refresh_behind_event(case, trial % 4, stamp)
+        stamp = case.stamp
+
+    # A gap of 700 us is shorter than one idle period and sends no time word.
+    # A word sent early would refresh blocks beyond the stream time.
+    case.set_tick(4)
+    assert case.idle(700) == 0
+    case.set_tick(100)
     case.frame()
     case.wait_frames()
     return case
+
+
+def refresh_behind_event(case, index, stamp):
+    """An event on the next refresh block, then one whose stamp refreshes it"""
+    partition = case.engine.partitions[index]
+    block_x = 2 * (partition.pointer % 32)
+    block_y = 2 * (partition.pointer // 32)
+    centre_x = partition.x0 + block_x + 1
+    centre_y = partition.y0 + block_y + 1
+    case.event(centre_x, centre_y, stamp, polarity=1)
+
+    # Pick a stamp and polarity for which a read of the block ahead of the
+    # refresh's write would give another word, so that the frame shows it.
+    due = partition.due
+    rounding = sce.bitreverse10(partition.sweep)
+    for delay in range(16):
+        target = (due + delay) & 0xFFFF
+        for polarity in (0, 1):
+            for dy in (0, 1):
+                for dx in (0, 1):
+                    local = (block_y + dy) * sce.HALF + block_x + dx
+                    word = partition.sites[local]
+                    weights = partition.weight[polarity][dy * 3 + dx]
+                    refreshed = sce.update_site(word, due, partition.half_life, rounding)
+                    ordered = sce.update_site(refreshed, target, partition.half_life, 512, weights)
+                    early = sce.update_site(word, target, partition.half_life, 512, weights)
+                    if ordered != early:
+                        case.event(centre_x, centre_y, target, polarity=polarity)
+                        assert partition.pointer == ((block_y // 2) * 32 + block_x // 2 + 1) % 1024
+                        return
+    raise sce.ModelError("no event tells the refresh of %s block apart" % sce.NAMES[index])
 
 
 # ----------------------------------------------------------------------------
