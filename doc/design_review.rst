@@ -60,8 +60,9 @@ The review of the plan gave the nine findings in the following table.
      - A readout read takes an even slot that the current event leaves free in its
        bank. Only a request that has waited long takes a slot of its own (threshold
        changed to 64 cycles, see change 1).
-     - ``workload`` run with a frame in progress, ``ordering`` run with one centre
-       parity, pipeline model
+     - ``workload`` run: a frame in progress during the measured window, then 1,100
+       events centred on one parity with the gap between feature words bounded,
+       pipeline model
    * - 4
      - A site written at 1,000 us and next touched at 66,546 us reads an elapsed time of
        10 us and keeps its value where it should have decayed to about zero. Most sites

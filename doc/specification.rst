@@ -791,7 +791,9 @@ document, not from the RTL. It has the runs given in the following table.
    ``workload``      Sustained interior events into the busiest partition with every neighbor
                      active, random centres and a frame readout in progress. Checks each
                      feature word, prints ``FIGURE cycles_per_event`` and gives the activity
-                     for power.
+                     for power. Then 1,100 events centred on one parity while the frame
+                     reads their four-site bank, with the gap between feature words held
+                     to 96 cycles and the event rate to 9.14 cycles per event.
    ``ordering``      Events on the array edges and corners, one column or row from a
                      partition edge (local coordinates -1 and 64 in the neighbor) and at the
                      centre corner. Windows within two columns and two rows, issue gaps of

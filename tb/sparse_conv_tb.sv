@@ -25,6 +25,7 @@ module sparse_conv_tb;
   localparam logic [7:0] OP_TAP      = 8'h0A;
   localparam logic [7:0] OP_WATCHDOG = 8'h0B;
   localparam logic [7:0] OP_SEEN     = 8'h0C;
+  localparam logic [7:0] OP_STRETCH  = 8'h0D;
   localparam logic [7:0] OP_END      = 8'h0F;
 
   localparam logic [3:0] REC_PATCH   = 4'd1;
@@ -43,6 +44,20 @@ module sparse_conv_tb;
 
   localparam int MBIST_FIRST_READ = 10800;
   localparam int MBIST_LIMIT      = 15000;
+
+  // Readout beside a blocked bank. A request is answered within 80 cycles at
+  // the partition. The next request needs only the credit of the response
+  // three ahead, which is back before the word ahead leaves the port, and
+  // both words take the same response path. With feature_ready high two
+  // feature words therefore lie at most 80 cycles apart, plus the top's
+  // request and credit registers and the buffer port's turns, allowed 16.
+  // Only a request that has waited 64 cycles takes a slot of its own, and at
+  // most 4 wait at once, so at most one own slot falls in every 16 cycles.
+  // Each delays the issue by 2 cycles, so an event takes at most
+  // 8 x 16 / 14 = 9.14 cycles. The bank must show at least one half row.
+  localparam int  READOUT_GAP_LIMIT   = 80 + 16;
+  localparam real BLOCKED_EVENT_LIMIT = 8.0 * 16.0 / 14.0;
+  localparam int  BLOCKED_WORDS_MIN   = 32;
 
   // ==========================================================================
   // Clocks
@@ -177,6 +192,20 @@ module sparse_conv_tb;
   longint       part_first [4];
   longint       part_last  [4];
 
+  bit           stretch_watch;
+  bit           stretch_open;
+  bit           stretch_counting;
+  int           stretch_partition;
+  int           stretch_bank;
+  longint       stretch_origin;
+  longint       stretch_worst;
+  int           stretch_words;
+  int           stretch_bank_words;
+  int           stretch_events;
+  int           stretch_unpaced;
+  longint       stretch_first;
+  longint       stretch_last;
+
   logic [127:0] frame_in_last;
   logic [127:0] frame_in_before;
 
@@ -277,6 +306,11 @@ module sparse_conv_tb;
   endtask
 
   task automatic finish_frame(input bit abandoned);
+    if (stretch_watch) begin
+      $display("[%0t] blocked-bank readout: longest gap between feature words %0d cycles (limit %0d)", $time,
+               stretch_worst, READOUT_GAP_LIMIT);
+      stretch_watch = 1'b0;
+    end
     if (abandoned) begin
       $display("[%0t] frame %0d abandoned by rst_n after %0d words", $time, frame_index, word_index);
       frames_abandoned = frames_abandoned + 1;
@@ -374,7 +408,12 @@ module sparse_conv_tb;
           last_feature_clk = clk_count;
           if (window_open && clk_count >= window_start_clk)
             window_words = window_words + 1;
+          if (stretch_watch)
+            watch_word();
           check_word(feature_data, feature_last);
+        end else if (stretch_watch && clk_count - stretch_origin > READOUT_GAP_LIMIT) begin
+          fail($sformatf("no feature word for %0d cycles beside the blocked-bank events, frame %0d at word %0d",
+                         clk_count - stretch_origin, frame_index, word_index));
         end
       end
     end
@@ -439,6 +478,8 @@ module sparse_conv_tb;
   endtask
 
   task automatic send_word(input logic [31:0] value, input int gap);
+    bit waited;
+    waited = 1'b0;
     if (gap > 0) begin
       @(negedge rclk);
       event_valid = 1'b0;
@@ -455,11 +496,20 @@ module sparse_conv_tb;
       @(posedge rclk);
       if (event_ready === 1'b1)
         break;
+      waited = 1'b1;
     end
     accepted        = accepted + 1;
     last_accept_clk = clk_count;
     idle_exempt     = 1'b0;
     count_event(value);
+    if (stretch_counting && !value[31]) begin
+      if (stretch_events == 0)
+        stretch_first = clk_count;
+      stretch_last   = clk_count;
+      stretch_events = stretch_events + 1;
+      if (!waited)
+        stretch_unpaced = stretch_unpaced + 1;
+    end
   endtask
 
   task automatic release_port();
@@ -495,6 +545,71 @@ module sparse_conv_tb;
     $display("FIGURE window_start_ns %.0f", window_start_time);
     $display("FIGURE window_end_ns %.0f", $realtime);
     window_open = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Readout beside a blocked bank
+  // ==========================================================================
+  // The watch holds from the stretch's first event to the frame's last word.
+  task automatic open_stretch(input logic [31:0] data);
+    if (ready_mode != 0)
+      fail("the blocked-bank stretch needs feature_ready high");
+    if (!frame_loaded || frame_cause >= accepted || frames_finished)
+      fail("the blocked-bank stretch has no frame in progress");
+    stretch_watch      = 1'b1;
+    stretch_open       = 1'b1;
+    stretch_counting   = 1'b0;
+    stretch_partition  = int'(data[1:0]);
+    stretch_bank       = int'(data[3:2]);
+    stretch_origin     = clk_count;
+    stretch_worst      = 0;
+    stretch_words      = 0;
+    stretch_bank_words = 0;
+    stretch_events     = 0;
+    stretch_unpaced    = 0;
+  endtask
+
+  task automatic watch_word();
+    int site;
+    int column;
+    int row;
+    site = word_index;
+    column = site % 128;
+    row    = site / 128;
+    if (clk_count - stretch_origin > stretch_worst)
+      stretch_worst = clk_count - stretch_origin;
+    stretch_origin = clk_count;
+    if (!stretch_open || (row >= 64 ? 2 : 0) + (column >= 64 ? 1 : 0) != stretch_partition)
+      return;
+    stretch_words = stretch_words + 1;
+    if ((row % 2) * 2 + column % 2 == stretch_bank)
+      stretch_bank_words = stretch_bank_words + 1;
+  endtask
+
+  // The gap watch runs on after the stretch's last event, which still waits
+  // in the FIFO.
+  task automatic close_stretch();
+    real cycles_per_event;
+    if (!stretch_watch)
+      fail("the frame ended inside the blocked-bank stretch");
+    if (stretch_events < 2)
+      fail($sformatf("the blocked-bank stretch counted %0d events", stretch_events));
+
+    // A word taken at once means the FIFO was not full and the port did not
+    // show the partition's rate.
+    if (stretch_unpaced != 0)
+      fail($sformatf("%0d of the blocked-bank stretch's counted events found event_ready high", stretch_unpaced));
+    cycles_per_event = real'(stretch_last - stretch_first) / real'(stretch_events - 1);
+    $display("[%0t] blocked-bank stretch in partition %0d: %0d events at %.3f cycles per event, %0d of its feature words, %0d from bank %0d",
+             $time, stretch_partition, stretch_events, cycles_per_event, stretch_words, stretch_bank_words,
+             stretch_bank);
+    if (cycles_per_event > BLOCKED_EVENT_LIMIT)
+      fail($sformatf("events beside the blocked-bank readout took %.3f cycles each, limit %.2f", cycles_per_event,
+                     BLOCKED_EVENT_LIMIT));
+    if (stretch_bank_words < BLOCKED_WORDS_MIN)
+      fail($sformatf("only %0d feature words of the blocked bank came out beside its events", stretch_bank_words));
+    stretch_open     = 1'b0;
+    stretch_counting = 1'b0;
   endtask
 
   // ==========================================================================
@@ -817,6 +932,19 @@ module sparse_conv_tb;
     window_start_clk  = 0;
     window_start_time = 0;
     window_words      = 0;
+    stretch_watch      = 1'b0;
+    stretch_open       = 1'b0;
+    stretch_counting   = 1'b0;
+    stretch_partition  = 0;
+    stretch_bank       = 0;
+    stretch_origin     = 0;
+    stretch_worst      = 0;
+    stretch_words      = 0;
+    stretch_bank_words = 0;
+    stretch_events     = 0;
+    stretch_unpaced    = 0;
+    stretch_first      = 0;
+    stretch_last       = 0;
     frame_in_last     = '0;
     frame_in_before   = '0;
     reset_request     = 1'b0;
@@ -953,6 +1081,14 @@ module sparse_conv_tb;
           release_port();
           while (frames_done <= int'(op[39:32]) && !(frame_index == int'(op[39:32]) && word_index >= int'(op[31:0])))
             @(posedge clk);
+        end
+        OP_STRETCH: begin
+          if (op[39:32] == 0)
+            open_stretch(op[31:0]);
+          else if (op[39:32] == 1)
+            stretch_counting = 1'b1;
+          else
+            close_stretch();
         end
         OP_END: begin
           release_port();

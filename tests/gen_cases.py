@@ -33,6 +33,7 @@ OP_UNTIL = 0x09      # data: clk cycles after the mark
 OP_TAP = 0x0A        # arg 0: trst_n pulse and IDCODE, arg 1: TAP and MBIST suite
 OP_WATCHDOG = 0x0B   # data: clk cycles for the whole run
 OP_SEEN = 0x0C       # arg: frame, data: its words delivered before going on
+OP_STRETCH = 0x0D    # arg 0: watch readout, data {bank, partition}; arg 1: count events; arg 2: rate check
 OP_END = 0x0F
 
 # Expected records, {value[47:0], value[63:48], cause[31:18], site[17:4], type[3:0]}.
@@ -53,6 +54,11 @@ DENSE_LIMIT = 9000
 IDLE_MARGIN = 0.6
 
 STAMP_SPREAD = 16384
+
+# The FIFO's 512 words and the partition queue lie between the port and the
+# issue stage, so the rate is counted from the stretch's 600th word.
+STRETCH_EVENTS = 1100
+STRETCH_RATE_FROM = 600
 
 
 def rotate(value):
@@ -324,6 +330,21 @@ def workload():
     after = [partition.refreshes for partition in case.engine.partitions]
     if before != after:
         raise sce.ModelError("refresh inside the measured stretch")
+
+    # Readout beside a blocked bank. NW takes back-to-back interior events,
+    # all centred on an even column and row, so every event reads bank 3 (odd
+    # column, odd row) in all four slots while the same frame reads NW's rows.
+    partition, bank = 0, 3
+    centres = [(x, y) for y in range(2, 63, 2) for x in range(2, 63, 2)]
+    case.op(OP_STRETCH, 0, (bank << 2) | partition)
+    for number in range(STRETCH_EVENTS):
+        if number == STRETCH_RATE_FROM:
+            case.op(OP_STRETCH, 1, 0)
+        x, y = case.interior(partition, centres)
+        case.event(x, y, case.stamp)
+    case.op(OP_STRETCH, 2, 0)
+    if after != [partition.refreshes for partition in case.engine.partitions]:
+        raise sce.ModelError("refresh inside the blocked-bank stretch")
     case.wait_frames()
     return case
 
