@@ -178,12 +178,14 @@ Stream time
 
 The stream must carry its timestamps in order, and two successive timestamps (of
 events or TIME packets) must lie within 16,384 us of each other. While no word arrives
-the top's idle time keeper advances the stream time itself: after each 1,024 us without
-a word on the event FIFO's read side (counted in ``tick`` cycles of ``clk``), the router
-sends every partition a time word 1,024 us after the last stream time, which then
-becomes the stream time. A still scene or a long reset of ``rclk`` therefore still
-decays the map. The count restarts with every word that the router takes from the FIFO.
-After ``rst_n`` the keeper waits for the first timestamp of the stream.
+the top's idle time keeper advances the stream time itself: after each 1,024 us in
+which the FIFO is empty and the router holds no word (counted in ``tick`` cycles of
+``clk``), the router sends every partition a time word 1,024 us after the last stream
+time, which then becomes the stream time. A still scene or a long reset of ``rclk``
+therefore still decays the map. The count restarts whenever a word is in the FIFO's
+output or held by the router, so a word that waits for credits is never overtaken by
+an idle time word. After ``rst_n`` the keeper waits for the first timestamp of the
+stream.
 
 Top ports
 =========
@@ -406,7 +408,9 @@ Outcome where requests meet
                                            never a mix
    CLEAR behind a FRAME                    the clear waits until the frame's last read
    FRAME behind a FRAME                    the second waits in the router until the
-                                           first frame's last word has left the port
+                                           first frame's last word has left the port,
+                                           and starts only once all four
+                                           ``readout_frame_ready`` have been seen low
    refresh against events                  refreshes run at their place in stream order
                                            and wait for overlapping updates like an
                                            event

@@ -263,11 +263,13 @@ module router (
         end
     end
 
+    // The keeper counts only while no word waits anywhere on its way in. A
+    // word held back by credits would otherwise be overtaken by a later stamp.
     idle_timer u_idle_timer (
         .clk     (clk),
         .rst_n   (rst_n),
         .tick    (tick),
-        .restart (fifo_pop || !stream_known),
+        .restart (fifo_pop || !stream_known || incoming_valid || held_valid),
         .sent    (idle_go),
         .pending (idle_pending)
     );
