@@ -41,6 +41,7 @@ module quadrant_lane #(
     localparam ROUND_DEPTH = 3 + PASSES;
     localparam STAMP_DEPTH = 4 + PASSES;
 
+    integer valid_stage;
     integer stage;
 
     // ------------------------------------------------------------------------
@@ -55,13 +56,13 @@ module quadrant_lane #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (stage = 0; stage < WRITE_DELAY; stage = stage + 1) begin
-                tag_valid[stage] <= 1'b0;
+            for (valid_stage = 0; valid_stage < WRITE_DELAY; valid_stage = valid_stage + 1) begin
+                tag_valid[valid_stage] <= 1'b0;
             end
         end else begin
             tag_valid[0] <= issue_cycle && read_valid && read_update;
-            for (stage = 1; stage < WRITE_DELAY; stage = stage + 1) begin
-                tag_valid[stage] <= tag_valid[stage-1];
+            for (valid_stage = 1; valid_stage < WRITE_DELAY; valid_stage = valid_stage + 1) begin
+                tag_valid[valid_stage] <= tag_valid[valid_stage-1];
             end
         end
     end

@@ -53,17 +53,29 @@ module window_sequencer (
     reg  [14:0] request_count;
     reg  [14:0] write_count;
     reg  [14:0] read_count;
+    reg  [8:0]  slots_used;
+    reg  [8:0]  words_stored;
+    reg         words_available;
     reg  [1:0]  current_part;
     reg  [4:0]  pending;
     reg  [11:0] request_addr [0:3];
+    reg         buffer_men;
+    reg         buffer_wen;
+    reg         buffer_ren;
+    reg  [7:0]  buffer_addr;
+    reg  [63:0] buffer_din;
     reg         read_stage1;
     reg         read_stage2;
+    reg         read_stage3;
     reg         last_stage1;
     reg         last_stage2;
+    reg         last_stage3;
     reg  [1:0]  reserved;
-    reg         skid_valid;
-    reg  [63:0] skid_data;
-    reg         skid_last;
+    reg  [1:0]  skid_valid;
+    reg  [63:0] first_data;
+    reg         first_last;
+    reg  [63:0] second_data;
+    reg         second_last;
     wire [3:0]  credit;
     wire [63:0] buffer_rdata;
 
@@ -156,8 +168,7 @@ module window_sequencer (
     wire [6:0]  request_x     = request_count[6:0];
     wire [6:0]  request_y     = request_count[13:7];
     wire [1:0]  request_part  = {request_y[6], request_x[6]};
-    wire [14:0] buffer_used   = request_count - read_count;
-    wire        slot_free     = (buffer_used < 15'd256);
+    wire        slot_free     = !slots_used[8];
     wire        part_free     = (request_part == current_part) || (pending == 5'd0);
     wire        request_issue = (state == STATE_STREAM) && !request_count[14] && credit[request_part] && part_free && slot_free;
     wire [3:0]  request_send  = request_issue ? (4'd1 << request_part) : 4'd0;
@@ -222,9 +233,9 @@ module window_sequencer (
                            | (response_valid[2] ? response_data[2] : 64'd0)
                            | (response_valid[3] ? response_data[3] : 64'd0);
 
-    // A buffer read lands two cycles after it is issued, so it is issued only
-    // when the output register and the skid register can hold it.
-    wire drain_issue = (state == STATE_STREAM) && !response && (read_count < write_count) && (reserved != 2'd2);
+    // A read is issued only when the output register and both skid entries
+    // can hold every word between issue and transfer.
+    wire drain_issue = (state == STATE_STREAM) && !response && words_available && (reserved != 2'd3);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -243,13 +254,64 @@ module window_sequencer (
         end
     end
 
+    // Buffer levels are kept as counts beside the word counters, so neither
+    // the request nor the drain decision compares two counters. slots_used
+    // reaches 256 only when every slot is taken.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slots_used <= 9'd0;
+        end else if (state == STATE_IDLE) begin
+            slots_used <= 9'd0;
+        end else if (request_issue && !drain_issue) begin
+            slots_used <= slots_used + 9'd1;
+        end else if (drain_issue && !request_issue) begin
+            slots_used <= slots_used - 9'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            words_stored    <= 9'd0;
+            words_available <= 1'b0;
+        end else if (state == STATE_IDLE) begin
+            words_stored    <= 9'd0;
+            words_available <= 1'b0;
+        end else if (response) begin
+            words_stored    <= words_stored + 9'd1;
+            words_available <= 1'b1;
+        end else if (drain_issue) begin
+            words_stored    <= words_stored - 9'd1;
+            words_available <= (words_stored != 9'd1);
+        end
+    end
+
+    // Every macro input leaves a register with no logic behind it, because
+    // the macro stands at the south end of the spine, away from the counters.
+    // Only men passes the static gate that keeps the macro off in shift.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_men <= 1'b0;
+            buffer_wen <= 1'b0;
+            buffer_ren <= 1'b0;
+        end else begin
+            buffer_men <= response || drain_issue;
+            buffer_wen <= response;
+            buffer_ren <= drain_issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        buffer_addr <= response ? write_count[7:0] : read_count[7:0];
+        buffer_din  <= write_data;
+    end
+
     sram_256x64 u_buffer (
         .clk       (clk),
-        .men       ((response || drain_issue) && !macro_off),
-        .wen       (response),
-        .ren       (drain_issue),
-        .addr      (response ? write_count[7:0] : read_count[7:0]),
-        .din       (write_data),
+        .men       (buffer_men && !macro_off),
+        .wen       (buffer_wen),
+        .ren       (buffer_ren),
+        .addr      (buffer_addr),
+        .din       (buffer_din),
         .rdata     (buffer_rdata),
         .bist_en   (bist_en),
         .bist_men  (bist_access && !macro_off),
@@ -265,17 +327,22 @@ module window_sequencer (
     // Feature port
     // ========================================================================
 
+    // Read data lands three cycles after the drain decision
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_stage1 <= 1'b0;
             read_stage2 <= 1'b0;
+            read_stage3 <= 1'b0;
             last_stage1 <= 1'b0;
             last_stage2 <= 1'b0;
+            last_stage3 <= 1'b0;
         end else begin
             read_stage1 <= drain_issue;
             read_stage2 <= read_stage1;
+            read_stage3 <= read_stage2;
             last_stage1 <= drain_issue && (read_count == FRAME_WORDS - 15'd1);
             last_stage2 <= last_stage1;
+            last_stage3 <= last_stage2;
         end
     end
 
@@ -290,31 +357,38 @@ module window_sequencer (
     end
 
     // After every transfer feature_valid drops for one cycle, so the port
-    // never carries two words in consecutive cycles.
-    wire output_load = !feature_valid && (skid_valid || read_stage2);
-    wire output_skid = !feature_valid && skid_valid;
-    wire skid_load   = read_stage2 && (feature_valid || skid_valid);
+    // never carries two words in consecutive cycles. Words wait in the skid
+    // entries in arrival order, entry 0 first.
+    wire output_load = !feature_valid && (skid_valid[0] || read_stage3);
+    wire skid_pop    = !feature_valid && skid_valid[0];
+    wire skid_push   = read_stage3 && (feature_valid || skid_valid[0]);
+    wire first_load  = skid_pop ? (skid_valid[1] || skid_push) : (skid_push && !skid_valid[0]);
+    wire second_load = skid_push && (skid_pop ? skid_valid[1] : skid_valid[0]);
     wire output_clk;
-    wire skid_clk;
+    wire first_clk;
+    wire second_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             feature_valid <= 1'b0;
-            skid_valid    <= 1'b0;
+            skid_valid    <= 2'b00;
         end else begin
             if (transfer) begin
                 feature_valid <= 1'b0;
             end else if (output_load) begin
                 feature_valid <= 1'b1;
             end
-            if (skid_load) begin
-                skid_valid <= 1'b1;
-            end else if (output_skid) begin
-                skid_valid <= 1'b0;
+            if (skid_pop) begin
+                skid_valid[0] <= skid_valid[1] || skid_push;
+                skid_valid[1] <= skid_valid[1] && skid_push;
+            end else if (skid_push) begin
+                skid_valid[0] <= 1'b1;
+                skid_valid[1] <= skid_valid[0];
             end
         end
     end
 
+    // Output register
     clock_gate u_output_gate (
         .clk         (clk),
         .enable      (output_load),
@@ -323,33 +397,54 @@ module window_sequencer (
     );
 
     always @(posedge output_clk) begin
-        feature_data <= skid_valid ? skid_data : buffer_rdata;
+        feature_data <= skid_valid[0] ? first_data : buffer_rdata;
     end
 
     always @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
             feature_last <= 1'b0;
         end else begin
-            feature_last <= skid_valid ? skid_last : last_stage2;
+            feature_last <= skid_valid[0] ? first_last : last_stage3;
         end
     end
 
-    clock_gate u_skid_gate (
+    // Entry 0 loads from entry 1 whenever entry 1 is full, because entry 1
+    // can be full only while entry 0 is being emptied.
+    clock_gate u_first_gate (
         .clk         (clk),
-        .enable      (skid_load),
+        .enable      (first_load),
         .test_enable (test_mode),
-        .gclk        (skid_clk)
+        .gclk        (first_clk)
     );
 
-    always @(posedge skid_clk) begin
-        skid_data <= buffer_rdata;
+    always @(posedge first_clk) begin
+        first_data <= skid_valid[1] ? second_data : buffer_rdata;
     end
 
-    always @(posedge skid_clk or negedge rst_n) begin
+    always @(posedge first_clk or negedge rst_n) begin
         if (!rst_n) begin
-            skid_last <= 1'b0;
+            first_last <= 1'b0;
         end else begin
-            skid_last <= last_stage2;
+            first_last <= skid_valid[1] ? second_last : last_stage3;
+        end
+    end
+
+    clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (second_load),
+        .test_enable (test_mode),
+        .gclk        (second_clk)
+    );
+
+    always @(posedge second_clk) begin
+        second_data <= buffer_rdata;
+    end
+
+    always @(posedge second_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_last <= 1'b0;
+        end else begin
+            second_last <= last_stage3;
         end
     end
 
