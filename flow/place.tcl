@@ -1,0 +1,43 @@
+# ============================================================================
+# place.tcl : electrical repair and detailed placement
+# ============================================================================
+
+source flow/util.tcl
+read_checkpoint global
+read_constraints func
+set_layers
+
+# ----------------------------------------------------------------------------
+# Repair and legalisation
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Setup is repaired in the functional mode, the tightest for setup, so that
+# the long control paths into the lane guides start from positive slack.
+repair_timing -setup -setup_margin $setup_margin
+global_connect
+adopt_into_guides
+if {[llength $displacement]} {
+  detailed_placement -max_displacement $displacement
+} else {
+  detailed_placement
+}
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and checkpoint
+# ----------------------------------------------------------------------------
+check_macros
+check_supplies
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $out/place_$net.rpt} result]} {
+    utl::error FLW 22 "power grid check failed on $net: $result"
+  }
+}
+check_constrained func
+report_area $out/placed_area.txt
+write_db $out/placed.odb
+write_def $out/placed.def
+save_layout_image $out/placed.png

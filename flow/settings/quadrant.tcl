@@ -1,0 +1,52 @@
+# ============================================================================
+# quadrant.tcl : partition settings by stage
+# ============================================================================
+
+set top_module  quadrant
+set rtl_groups  {common quadrant}
+set black_boxes {}
+set macros      {RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Square outline; QUADRANT_SIDE overrides it once the cell area is measured.
+set side          [expr {[info exists ::env(QUADRANT_SIDE)] ? $::env(QUADRANT_SIDE) : 1700.0}]
+set core_margin   2.4
+set bank_pattern  {*u_bank*}
+set bank_halo     10.0
+set bank_gap      20.0
+set lane_depth    180.0
+set pin_layers    {Metal3}
+# Lane b owns bank b, the banks taken in name order
+set lane_patterns {
+  {lane\[0\].u_lane.*} {lane\[1\].u_lane.*} {lane\[2\].u_lane.*} {lane\[3\].u_lane.*}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Timing-driven placement stops in its rebuffering (RSZ-2008) once the lane
+# guides hold their logic cones, so it is left off.
+set place_bins    {}
+set skip_io_pass  1
+set timing_driven 0
+set displacement  {}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.44
+set tm1_strap_width    6.0
+set tm1_strap_pitch    60.0
+set tm1_strap_offset   20.0
+set bank_strap_width   3.0
+set bank_strap_spacing 5.0
+set bank_strap_pitch   42.0
+set bank_strap_offset  6.0

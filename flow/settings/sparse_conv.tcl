@@ -1,0 +1,80 @@
+# ============================================================================
+# sparse_conv.tcl : top settings by stage
+# ============================================================================
+
+set top_module  sparse_conv
+set rtl_groups  {common top}
+# Partitions by RTL groups, each a black box that its abstract stands for
+set black_boxes {quadrant {common quadrant}}
+set macros      {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The die follows from the partition outline: two partitions and the spine
+# across, two partitions, both strips and the channel between them upright.
+# A spine just under 300 um leaves the FIFO a channel under 40 um each side.
+set ring_margin       60.0
+set spine_width       299.0
+set strip_height      40.0
+set channel_height    38.0
+set macro_halo        10.0
+set west_pin_span     600.0
+set partition_names   {u_quadrant_nw u_quadrant_ne u_quadrant_sw u_quadrant_se}
+set fifo_pattern      {*u_fifo*}
+set window_pattern    {*u_window*}
+set north_strip_cells {u_frame_north.*}
+set south_strip_cells {u_frame_south.*}
+set north_pins        {event_* frame_in* clk rst_n rclk rrst_n}
+set south_pins        {feature_* frame_out*}
+set west_pins         {tck trst_n tms tdi tdo scan_*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The top's few cells spread over a large die: the stock bin grid made the
+# first placement pass diverge (GPL-0305), and so did a first pass without
+# the pins, since the strip guides then hold cells tied to nothing.
+# Timing-driven placement stopped in its rebuffering (RSZ-2008).
+set place_bins      128
+set skip_io_pass    0
+set timing_driven   0
+# Cells beside the partitions may lie far from the nearest free row (um).
+set displacement    {600 600}
+# The picture needs a larger scale to draw the cells, and no pin layer, which
+# the partitions' obstructions would cover.
+set image_width     1600
+set pin_layer_shown none
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+set route_adjustment 0.3
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set ring_width        20.0
+set ring_spacing      4.0
+set ring_offset       4.0
+set tm2_strap_width   10.0
+set tm2_strap_pitch   100.0
+set tm2_strap_offset  40.0
+set tm1_strap_width   6.0
+set tm1_strap_pitch   60.0
+set macro_strap_width 5.0
+set macro_strap_pitch 60.0
+# Depth of the short VDD! pins along a macro's pin edge
+set pin_band_depth    38.8
+set rail_width        0.44
+set tap_length        40.0
+# Supply taps on the ring (side and height in um), the IR analysis sources
+set ring_taps {
+  west  900.0
+  west 1800.0
+  west 2700.0
+  east 1200.0
+  east 2400.0
+}

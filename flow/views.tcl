@@ -1,0 +1,24 @@
+# ============================================================================
+# views.tcl : partition Liberty view of one corner
+# ============================================================================
+
+source flow/util.tcl
+set corner $::env(FLOW_CORNER)
+
+# One corner a session: with several loaded, every view gets the slow
+# clock-to-output, which hides hold misses at the top.
+read_views $corner
+read_db $out/placed.odb
+
+# write_timing_model counts the port driver into every arc, so the views are
+# written from the constraints without it.
+rename set_driving_cell constraints_driving_cell
+proc set_driving_cell {args} {}
+read_constraints func
+rename set_driving_cell {}
+rename constraints_driving_cell set_driving_cell
+
+set_layers
+estimate_parasitics -placement
+write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
+  $out/${top_module}_$corner.lib
