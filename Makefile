@@ -33,7 +33,8 @@ SDC_HELPER = /opt/signoff/sdc.tcl
 quadrant_RTL      = $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/quadrant/*.v)
 sparse_conv_RTL   = $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/quadrant/*.v $(RTL_DIR)/top/*.v)
 quadrant_VIEWS    =
-sparse_conv_VIEWS = $(PARTITION_DIR)/quadrant.lef $(PARTITION_DIR)/quadrant_slow.lib
+sparse_conv_VIEWS = $(PARTITION_DIR)/quadrant.lef $(PARTITION_DIR)/quadrant_slow.lib \
+                    $(PARTITION_DIR)/scan_chains.txt
 
 settings = flow/settings/$(1).tcl $(COMMON_TCL)
 sdc      = $(SDC_DIR)/$(1).sdc $(SDC_HELPER)
@@ -79,9 +80,9 @@ pdn-%: floorplan-%
 
 global-%: pdn-%
 	@$(STAGE) $* global \
-	  "flow/global_place.tcl flow/floorplan/$*_pins.tcl $(call settings,$*) $(call sdc,$*) \
-	   $(call built,$*,pdn.odb) $($*_VIEWS)" \
-	  "global.odb" \
+	  "flow/global_place.tcl flow/scan.tcl flow/floorplan/$*_pins.tcl $(call settings,$*) \
+	   $(call sdc,$*) $(call built,$*,pdn.odb) $($*_VIEWS)" \
+	  "global.odb scan_chains.txt" \
 	  "$(RUN_ROAD) flow/global_place.tcl"
 
 place-%: global-%

@@ -129,8 +129,11 @@ if {!$test_modes} {
     set_false_path -from [get_ports {scan_in[*]}]
     set_false_path -to   [get_ports {scan_out[*]}]
 
-    # The retiming flops behind the partitions' lockup latches feed only
-    # scan_out, so their half-cycle paths from the latches are left out.
+    # Proof: each retiming flop's Q drives only its scan_out port and its own
+    # SCD pin (the netlist's scan_chains.txt and scripts/check_floorplan.tcl
+    # trace it), and scan_out is false above, so nothing that such a flop
+    # captures in these modes reaches a functional output. Their half-cycle
+    # paths from the partitions' lockup latches are timed in shift and capture.
     set_false_path -to [get_pins u_scan_retime_*.q*_reg/D]
 }
 

@@ -24,6 +24,9 @@ source flow/floorplan/$::env(FLOW_LEVEL)_pins.tcl
 if {$timing_driven} { lappend options -timing_driven }
 global_placement {*}$options -routability_driven
 
+# Scan chains
+source flow/scan.tcl
+
 # Cells added by placement need their supplies and the guide of their loads.
 global_connect
 adopt_into_guides

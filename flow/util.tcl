@@ -56,22 +56,59 @@ proc read_constraints {mode} {
   }
 }
 
+proc matches_buffer {master} {
+  foreach pattern $::buffer_cells {
+    if {[string match $pattern $master]} { return 1 }
+  }
+  return 0
+}
+
 # Unconstrained endpoints and unclocked registers stop the stage. The other
 # findings of check_setup are printed for the constraints' owner. A pin that
 # matches a pattern in WAIVE_UNCONSTRAINED is only reported, for a named run.
+# Outside shift and capture the constraints cut every path from scan_in, so
+# the pins that scan_in drives, directly or through buffers (the chains'
+# first scan data pins), have no arrival and are reported without stopping
+# the stage.
 proc check_constrained {mode} {
   check_setup -verbose
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock
   set text [string trim [utl::teeStringEnd]]
   set waived [expr {[info exists ::env(WAIVE_UNCONSTRAINED)] ? $::env(WAIVE_UNCONSTRAINED) : ""}]
+  set heads {}
+  set nets {}
+  if {$mode ni {shift capture}} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[matches_buffer [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } else {
+        dict set heads "[plain_name $inst]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+  }
   set open 0
   foreach line [split $text \n] {
     set pin [string trim $line]
     if {![string match "  *" $line]} continue
     set match 0
     foreach pattern $waived { if {[string match $pattern $pin]} { set match 1 } }
-    if {$match} {
+    if {[dict exists $heads $pin]} {
+      utl::info FLW 28 "$pin takes only scan_in, which mode $mode cuts"
+    } elseif {$match} {
       utl::warn FLW 25 "unconstrained $pin waived for this run"
     } else {
       incr open

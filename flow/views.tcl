@@ -18,6 +18,11 @@ read_constraints func
 rename set_driving_cell {}
 rename constraints_driving_cell set_driving_cell
 
+# The functional mode cuts the scan ports, which would leave scan_in without
+# arcs, so the cut is lifted for the views.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+
 set_layers
 estimate_parasitics -placement
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \

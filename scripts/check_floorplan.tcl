@@ -142,11 +142,90 @@ set expected_layer [dict get {quadrant Metal5 sparse_conv TopMetal1} $level]
 judge [expr {$max_signal_layer eq $expected_layer}] routing_layer_setting \
   "flow routes signals up to $max_signal_layer, target $expected_layer"
 
-set chains [dict get {quadrant 4 sparse_conv 4} $level]
-set longest [expr {int(ceil(double($scan_flops) / $chains))}]
 judge [expr {$plain_flops == 0}] scan_flops "$scan_flops scan flops, $plain_flops flops without scan"
-judge [expr {$longest <= $flops_per_chain_limit}] chain_length \
-  "$scan_flops scan flops in $chains chains, at most $longest each (limit $flops_per_chain_limit)"
+
+# Chains: from each scan_in port through SCD pins, and through lockup latches,
+# to the scan_out port of the same index
+# Repair may buffer a chain net, so the search passes through buffers.
+proc next_element {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set deeper {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$name eq "SCD"} { return [list flop $inst] }
+        if {$name eq "D" && [string match sg13g2_dl* $master]} { return [list latch $inst] }
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend deeper [$out getNet] }
+          }
+        }
+      }
+    }
+    set nets $deeper
+  }
+  return {}
+}
+
+# The port net at a chain's end, through buffers
+proc reaches_port {net port} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set deeper {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend deeper [$out getNet] }
+          }
+        }
+      }
+    }
+    set nets $deeper
+  }
+  return 0
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+set lengths {}
+set broken {}
+for {set index 0} {$index < 4} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set latches 0
+  set seen {}
+  while {$net ne "NULL"} {
+    set element [next_element $net]
+    if {![llength $element]} break
+    lassign $element kind inst
+    if {[dict exists $seen [$inst getName]]} break
+    dict set seen [$inst getName] 1
+    if {$kind eq "flop"} { incr length } else { incr latches }
+    set net [output_net $inst]
+  }
+  set ends_at_port [expr {$net ne "NULL" && [reaches_port $net "scan_out\[$index\]"]}]
+  if {!$ends_at_port} { lappend broken $index }
+  lappend lengths $length
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
+judge [expr {[llength $broken] == 0}] chains_stitched \
+  "chain lengths $lengths; chains not reaching their scan_out: [expr {[llength $broken] ? $broken : {none}}]"
+judge [expr {$longest <= $flops_per_chain_limit}] chain_length "longest chain $longest flops, limit $flops_per_chain_limit"
+judge [expr {$spread <= 3.0}] chain_balance [format "chains within %.2f%% of the longest, limit 3%%" $spread]
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -191,19 +270,20 @@ if {$level eq "quadrant"} {
   judge [expr {[llength $misplaced] == 0}] pins_on_spine_edge \
     "[llength $misplaced] signal pins off the east edge's band [lrange $misplaced 0 4]"
 
+  # The keep-out holds whatever the stage: no placement row may reach into a
+  # bank's halo, so no legalized cell can sit there.
   set crowded 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
-    lassign [box_um [$inst getBBox]] cx0 cy0 cx1 cy1
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
     foreach macro $macros {
       lassign [box_um [$macro getBBox]] x0 y0 x1 y1
-      if {$cx1 > $x0 - $bank_halo + 0.01 && $cx0 < $x1 + $bank_halo - 0.01 &&
-          $cy1 > $y0 - $bank_halo + 0.01 && $cy0 < $y1 + $bank_halo - 0.01} {
+      if {$rx1 > $x0 - $bank_halo + 0.01 && $rx0 < $x1 + $bank_halo - 0.01 &&
+          $ry1 > $y0 - $bank_halo + 0.01 && $ry0 < $y1 + $bank_halo - 0.01} {
         incr crowded
       }
     }
   }
-  judge [expr {$crowded == 0}] bank_keepout "$crowded cells inside the ${bank_halo} um keep-out of a bank"
+  judge [expr {$crowded == 0}] bank_keepout "$crowded rows inside the ${bank_halo} um keep-out of a bank"
 }
 
 # ----------------------------------------------------------------------------
@@ -259,6 +339,23 @@ if {$level eq "sparse_conv"} {
       if {!$found} { judge 0 macro_$end "$name missing" }
     }
   }
+
+  # Each retiming flop's Q reaches only its scan_out port, which the
+  # functional modes' false path to the flops' D pins relies on.
+  set retime 0
+  set stray {}
+  foreach inst [$block getInsts] {
+    if {![string match u_scan_retime_* [$inst getName]]} continue
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    incr retime
+    set net [output_net $inst]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1 ||
+        ![string match scan_out* [[lindex [$net getBTerms] 0] getName]]} {
+      lappend stray [$inst getName]
+    }
+  }
+  judge [expr {$retime == 16 && [llength $stray] == 0}] retime_fanout \
+    "$retime retiming flops, [llength $stray] driving more than their scan_out [lrange $stray 0 3]"
 
   set sides {
     north {event_* frame_in* clk rst_n rclk rrst_n}

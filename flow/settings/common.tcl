@@ -71,10 +71,24 @@ set scan_enable_port scan_en
 set tie_group_size   8
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains are stitched after global placement. The stripe height sets how
+# finely each chain's band is walked (um).
+set scan_chains      4
+set scan_chain_limit 1000
+set scan_balance_pct 3.0
+set scan_stripe      50.0
+set lockup_latch     sg13g2_dllrq_1
+set scan_out_buffer  sg13g2_buf_1
+set sync_first_stage {*.stage1_reg}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density    0.60
 set guide_fill       0.45
+set buffer_cells     {sg13g2_buf_*}
 set slew_margin      20
 set cap_margin       20
 set setup_margin     0.05

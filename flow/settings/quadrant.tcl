@@ -34,6 +34,14 @@ set timing_driven 0
 set displacement  {}
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Every chain ends in a lockup latch that drives its scan_out.
+set scan_skipped   {}
+set scan_retime    {}
+set scan_end_latch 1
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 set min_signal_layer Metal2

@@ -16,7 +16,8 @@ set macros      {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 # A spine just under 300 um leaves the FIFO a channel under 40 um each side.
 set ring_margin       60.0
 set spine_width       299.0
-set strip_height      40.0
+# Ten rows: a strip rounds up to whole rows, and 40 um would become 41.58.
+set strip_height      37.8
 set channel_height    38.0
 set macro_halo        10.0
 set west_pin_span     600.0
@@ -45,6 +46,15 @@ set displacement    {600 600}
 # the partitions' obstructions would cover.
 set image_width     1600
 set pin_layer_shown none
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# TAP flops stay off the chains. The retiming flops carry the partitions'
+# chains to their scan_out bits, so they are on none of the top's own.
+set scan_skipped   {u_tap.*}
+set scan_retime    {u_scan_retime_*}
+set scan_end_latch 0
 
 # ----------------------------------------------------------------------------
 # Routing layers
