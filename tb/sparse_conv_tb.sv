@@ -26,6 +26,7 @@ module sparse_conv_tb;
   localparam logic [7:0] OP_WATCHDOG = 8'h0B;
   localparam logic [7:0] OP_SEEN     = 8'h0C;
   localparam logic [7:0] OP_STRETCH  = 8'h0D;
+  localparam logic [7:0] OP_BEHIND   = 8'h0E;
   localparam logic [7:0] OP_END      = 8'h0F;
 
   localparam logic [3:0] REC_PATCH   = 4'd1;
@@ -58,6 +59,14 @@ module sparse_conv_tb;
   localparam int  READOUT_GAP_LIMIT   = 80 + 16;
   localparam real BLOCKED_EVENT_LIMIT = 8.0 * 16.0 / 14.0;
   localparam int  BLOCKED_WORDS_MIN   = 32;
+
+  // A FRAME behind a frame in progress. Its frame must start this many cycles
+  // later, counted from the end of the frame ahead, than that frame did from
+  // its own request. Otherwise the partitions had written back the words
+  // between the two FRAMEs before the second was let through, and an early
+  // start would go unseen. It is judged once the frame's words are checked,
+  // because an early start also starts soon.
+  localparam int  BEHIND_MARGIN       = 16;
 
   // ==========================================================================
   // Clocks
@@ -206,6 +215,16 @@ module sparse_conv_tb;
   longint       stretch_first;
   longint       stretch_last;
 
+  longint       accept_clk [STIM_DEPTH];
+  longint       frame_end_clk;
+  longint       start_latency;
+  bit           behind_armed;
+  bit           behind_started;
+  int           behind_frame;
+  longint       behind_wait;
+  longint       behind_latency;
+  longint       behind_reference;
+
   logic [127:0] frame_in_last;
   logic [127:0] frame_in_before;
 
@@ -306,6 +325,16 @@ module sparse_conv_tb;
   endtask
 
   task automatic finish_frame(input bit abandoned);
+    frame_end_clk = clk_count;
+    if (behind_started && frame_index == behind_frame) begin
+      if (behind_latency <= behind_reference + BEHIND_MARGIN)
+        fail($sformatf("frame %0d started %0d cycles after the frame ahead ended, which took %0d from its request, so the words between the FRAMEs were already written back",
+                       frame_index, behind_latency, behind_reference));
+      $display("[%0t] frame %0d: FRAME taken %0d cycles before the frame ahead ended, frame started %0d cycles after that end (the frame ahead %0d from its request)",
+               $time, frame_index, behind_wait, behind_latency, behind_reference);
+      behind_armed   = 1'b0;
+      behind_started = 1'b0;
+    end
     if (stretch_watch) begin
       $display("[%0t] blocked-bank readout: longest gap between feature words %0d cycles (limit %0d)", $time,
                stretch_worst, READOUT_GAP_LIMIT);
@@ -320,6 +349,27 @@ module sparse_conv_tb;
     frames_done  = frames_done + 1;
     frame_loaded = 1'b0;
     load_frame();
+  endtask
+
+  // A frame is timed from its request, or from the end of the frame ahead
+  // when its request came before that end.
+  task automatic start_frame();
+    longint requested;
+    longint origin;
+    longint latency;
+    requested = accept_clk[frame_cause];
+    origin    = requested > frame_end_clk ? requested : frame_end_clk;
+    latency   = clk_count - origin;
+    if (behind_armed && frame_index == behind_frame) begin
+      if (requested >= frame_end_clk)
+        fail($sformatf("FRAME of frame %0d taken %0d cycles after the frame ahead ended, so it never waited",
+                       frame_index, requested - frame_end_clk));
+      behind_started   = 1'b1;
+      behind_wait      = frame_end_clk - requested;
+      behind_latency   = latency;
+      behind_reference = start_latency;
+    end
+    start_latency = latency;
   endtask
 
   task automatic check_word(input logic [63:0] data, input logic last);
@@ -410,6 +460,8 @@ module sparse_conv_tb;
             window_words = window_words + 1;
           if (stretch_watch)
             watch_word();
+          if (word_index == 0)
+            start_frame();
           check_word(feature_data, feature_last);
         end else if (stretch_watch && clk_count - stretch_origin > READOUT_GAP_LIMIT) begin
           fail($sformatf("no feature word for %0d cycles beside the blocked-bank events, frame %0d at word %0d",
@@ -498,6 +550,7 @@ module sparse_conv_tb;
         break;
       waited = 1'b1;
     end
+    accept_clk[accepted] = clk_count;
     accepted        = accepted + 1;
     last_accept_clk = clk_count;
     idle_exempt     = 1'b0;
@@ -945,6 +998,14 @@ module sparse_conv_tb;
     stretch_unpaced    = 0;
     stretch_first      = 0;
     stretch_last       = 0;
+    frame_end_clk     = 0;
+    start_latency     = 0;
+    behind_armed      = 1'b0;
+    behind_started    = 1'b0;
+    behind_frame      = 0;
+    behind_wait       = 0;
+    behind_latency    = 0;
+    behind_reference  = 0;
     frame_in_last     = '0;
     frame_in_before   = '0;
     reset_request     = 1'b0;
@@ -971,8 +1032,10 @@ module sparse_conv_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     // Unread entries stay all ones, which no operation or record uses.
-    for (int index = 0; index < STIM_DEPTH; index++)
-      stim_mem[index] = '1;
+    for (int index = 0; index < STIM_DEPTH; index++) begin
+      stim_mem[index]   = '1;
+      accept_clk[index] = 0;
+    end
     for (int index = 0; index < CHECK_DEPTH; index++)
       check_mem[index] = '1;
     name = $sformatf("tests/cases/%s_stim.hex", test_name);
@@ -1090,6 +1153,10 @@ module sparse_conv_tb;
           else
             close_stretch();
         end
+        OP_BEHIND: begin
+          behind_armed = 1'b1;
+          behind_frame = int'(op[31:0]);
+        end
         OP_END: begin
           release_port();
           break;
@@ -1101,6 +1168,8 @@ module sparse_conv_tb;
     // drain
     while (!frames_finished || tap_busy)
       @(posedge clk);
+    if (behind_armed)
+      fail($sformatf("frame %0d, requested behind a frame in progress, never came out", behind_frame));
     repeat (400) @(posedge clk);
     $display("%0d words accepted, %0d frames (%0d abandoned), %0d feature words checked, %0d matched a later update, %0d skipped as unknown, %0d cycles",
              accepted, frames_done, frames_abandoned, words_checked, words_history, words_tainted, clk_count);

@@ -34,6 +34,7 @@ OP_TAP = 0x0A        # arg 0: trst_n pulse and IDCODE, arg 1: TAP and MBIST suit
 OP_WATCHDOG = 0x0B   # data: clk cycles for the whole run
 OP_SEEN = 0x0C       # arg: frame, data: its words delivered before going on
 OP_STRETCH = 0x0D    # arg 0: watch readout, data {bank, partition}; arg 1: count events; arg 2: rate check
+OP_BEHIND = 0x0E     # data: frame that must start late, behind the frame in progress
 OP_END = 0x0F
 
 # Expected records, {value[47:0], value[63:48], cause[31:18], site[17:4], type[3:0]}.
@@ -59,6 +60,12 @@ STAMP_SPREAD = 16384
 # issue stage, so the rate is counted from the stretch's 600th word.
 STRETCH_EVENTS = 1100
 STRETCH_RATE_FROM = 600
+
+# Words of the frame ahead still to come when the burst starts, tuned so that
+# the second FRAME reaches the router about 40 cycles before that frame ends.
+BURST_LEAD = 72
+BURST_EVENTS = 20
+BURST_CENTRES = ((7, 1), (8, 0), (8, 1), (7, 0))
 
 
 def rotate(value):
@@ -749,8 +756,46 @@ def reset_case():
     case.reset(0, 40)
     case.frame()
     case.ready(0)
-    case.wait_frames()
+
+    # A second FRAME right behind that frame, cut short by rst_n once the
+    # region of the burst between the two has been read
+    frame_behind_frame(case, (stamp + 200) & 0xFFFF)
     return case
+
+
+def frame_behind_frame(case, stamp):
+    """A FRAME that waits in the router while the frame ahead finishes"""
+    # rst_n has cleared every weight, so one channel per offset gets a small
+    # positive weight and each event of the burst adds to every site it reaches.
+    for offset in range(9):
+        case.weight(1, offset, offset % 6, 1 + offset % 3)
+
+    # The burst is timed to fill NW's queue just before the frame ahead ends,
+    # so the second FRAME waits in the router and is let through with NW
+    # still busy. An early start then reads the region before its last write.
+    case.seen(sce.SITES - BURST_LEAD)
+    region = sorted({(y + dy) * sce.ARRAY + x + dx for x, y in BURST_CENTRES
+                     for dy in (-1, 0, 1) for dx in (-1, 0, 1) if x + dx >= 0 and y + dy >= 0})
+    refreshes = [partition.refreshes for partition in case.engine.partitions]
+    images = [[case.engine.site(site) for site in region]]
+    for number in range(BURST_EVENTS):
+        centre_x, centre_y = BURST_CENTRES[number % len(BURST_CENTRES)]
+        case.event(centre_x, centre_y, (stamp + (number * 15) // BURST_EVENTS) & 0xFFFF, polarity=1)
+        images.append([case.engine.site(site) for site in region])
+    if images[-1] in images[:-1]:
+        raise sce.ModelError("the burst ends on a region image that an earlier point shows")
+    if refreshes != [partition.refreshes for partition in case.engine.partitions]:
+        raise sce.ModelError("a refresh inside the burst")
+
+    case.op(OP_BEHIND, 0, len(case.engine.frames))
+    case.frame()
+    frame = case.engine.frames[-1]
+    if frame.taint & set(region):
+        raise sce.ModelError("the burst region is tainted")
+    case.seen(4 * sce.ARRAY)
+    case.reset(0, 20)
+    if any(site in region for site, _, _ in frame.history):
+        raise sce.ModelError("a word behind the second FRAME changes the burst region")
 
 
 # ----------------------------------------------------------------------------
