@@ -46,8 +46,13 @@ set_timing_derate -late  1.05
 # shift and capture, low otherwise.
 set_case_analysis $test_modes [get_pins u_tap.test_mode_q_reg/Q]
 
-# scan_en is held high in shift and low in capture and functional modes.
-set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+# scan_en is left free in shift, so that its buffer tree to every scan flop is
+# timed at the shift clock, and held low in capture and functional modes. At
+# 50 MHz the tester's 16 ns port delay would leave 3.4 ns to cross the die, so
+# the tester changes scan_en only between shift cycles.
+if {$mode ne "shift"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 if {$mode eq "mbist"} {
     # The MBIST enable register stays high for a whole March run, so only the

@@ -182,7 +182,7 @@ Map as it stands.
 Changes in the implementation
 =============================
 
-The implementation changed the plan in the four places given in the following table.
+The implementation changed the plan in the places given in the following table.
 
 .. list-table:: Changes to the plan
    :header-rows: 1
@@ -221,3 +221,32 @@ The implementation changed the plan in the four places given in the following ta
        the testbench can prove each fail path, the four bank flags of a partition, the
        FIFO flag and the window buffer flag, without a faulty macro.
      - ``mbist`` run (each inject value)
+   * - 5
+     - ``scan_en`` is timed in shift only, and held at 0 by case analysis in capture.
+     - In capture the tester's 16 ns port delay leaves 3.4 ns of the 20 ns period to
+       reach every scan flop across a 3.8 mm die. The tester changes ``scan_en``
+       between shift cycles, and its buffer tree is timed at the 40 ns shift clock.
+     - shift-mode timing at both levels
+   * - 6
+     - Below six channel units a site takes its two passes on consecutive cycles and
+       is written at ``r + 7``.
+     - A bank reads only on even cycles, so the units are idle half the time at six
+       units. The plan's 16 cycles per event at three units become 8, and the last
+       write lands 18 or 19 cycles after acceptance, inside 20. Three units come
+       nearest the planned 18,000 cells.
+     - ``workload`` run (7.99 cycles per event at three units)
+   * - 7
+     - A FRAME right behind a finished frame starts only once all four
+       ``readout_frame_ready`` have been seen low.
+     - The stream model found the frame-done pulse and the ready levels crossing the
+       boundary registers in opposite directions: the sequencer saw the old frame's
+       ready levels for two cycles and could start the new frame before any partition
+       reached its marker.
+     - stream model, ``ordering`` run (a burst between two FRAMEs)
+   * - 8
+     - The idle time keeper counts only while no word waits in the FIFO or the
+       router.
+     - Counting from the last word taken, it could send an idle time word ahead of a
+       word held back by credits, whose stamp would then be older than the stream
+       time.
+     - ``time`` run for the idle count; no run yet holds a word back for 1,024 us

@@ -142,7 +142,7 @@ controls, as the following table gives.
    Mode         ``clk``     ``rclk``    ``tck``     test_mode    scan_en     BIST enable
    ===========  ==========  ==========  ==========  ===========  ==========  ==========
    ``func``     100 MHz     80 MHz      20 MHz      0            0           0
-   ``shift``    25 MHz      25 MHz      20 MHz      1            1           0
+   ``shift``    25 MHz      25 MHz      20 MHz      1            timed       0
    ``capture``  50 MHz      50 MHz      20 MHz      1            0           0
    ``mbist``    100 MHz     80 MHz      20 MHz      0            0           1
    ===========  ==========  ==========  ==========  ===========  ==========  ==========
@@ -822,8 +822,8 @@ simulation in the repository measures it.
 Protocol models
 ---------------
 
-The ordering rules are model-checked in Murphi before the issue RTL is written, at the
-smallest size at which requests collide. The two models are given in the following
+The ordering rules are model-checked in Murphi at the smallest size at which requests
+collide. The two models are given in the following
 table, and run by ``make model`` outside CI.
 
 .. table:: Protocol models
@@ -838,7 +838,7 @@ table, and run by ``make model`` outside CI.
    Pipeline model      one partition's issue stage and lanes, cycle by  no bank port conflict, no site
                        cycle: phase, slot schedule, scoreboard,         with two updates in flight, an
                        refresh in stream order, readout slots and own   update reads the one before it,
-                       slots, WEIGHT, DECAY and CLEAR drains            bounded readout wait, latency
+                       slots, WEIGHT, DECAY and CLEAR drains            bounded readout wait
    ==================  ===============================================  ===============================
 
 The models reduce the design to the smallest map, queue depth and timestamp width at
@@ -857,21 +857,22 @@ measure are covered by the project's own checks given in the following table.
 
 .. table:: Project checks
 
-   ==============================  ==========================================================
-   Check                           Target
-   ==============================  ==========================================================
-   Scan chain simulation           shift through each chain on the final netlist, with a
-                                   capture pulse between two loads and the captured values
-                                   checked
-   Reset simulation (Icarus)       no control output unknown after reset, four-state
-   Flat timing                     both levels together, all modes, boundary paths included
-   Chain balance and length        within 3% at each level, at most 1,000 flip-flops
-   Hold buffers                    under 10% of the cell area at each level
-   Floorplan                       52% utilization, keep-outs, pin sides, macro orientation,
-                                   channels of at most 40 um, routing layers
-   Turned macro trial              pin access and DRC of the R90 macros before the floorplan
-                                   is fixed
-   ==============================  ==========================================================
+   ==============================  =====================================================  ================================
+   Check                           Target                                                 Script
+   ==============================  =====================================================  ================================
+   Scan chain simulation           shift through each chain on the final netlist, with    not written yet
+                                   a capture pulse between two loads and the captured
+                                   values checked
+   Reset simulation (Icarus)       no control output unknown after reset, four-state      not written yet
+   Flat timing                     both levels together, all modes, boundary paths        not written yet
+   Chain balance and length        within 3% at each level, at most 1,000 flip-flops      ``scripts/check_floorplan.tcl``
+   Hold buffers                    under 10% of the cell area at each level               not written yet
+   Floorplan                       52% utilization, keep-outs, pin sides, macro           ``scripts/check_floorplan.tcl``
+                                   orientation, channels of at most 40 um, routing
+                                   layers
+   Turned macro trial              pin access and DRC of the R90 macros before the        ``make trial-sparse_conv``
+                                   floorplan is fixed                                     (global route only)
+   ==============================  =====================================================  ================================
 
 The figures that come from these runs are recorded with the runs. This document gives
 the rules and the planned values only.

@@ -58,6 +58,14 @@ set tie_low_net [odb::dbNet_create $block scan_data_low]
 set tie [odb::dbInst_create $block $tie_low_master scan_data_low]
 [$tie findITerm $tie_low_port] connect $tie_low_net
 foreach inst $scan_flops { [$inst findITerm SCD] connect $tie_low_net }
+
+# Flops kept off the chains (the TAP's) hold their scan enable low, so that
+# scan_en reaches only chain flops.
+foreach inst $scan_flops {
+  foreach pattern $scan_skipped {
+    if {[string match $pattern [$inst getName]]} { [$inst findITerm SCE] connect $tie_low_net }
+  }
+}
 tie_in_groups $tie_high_cell $tie_high_port $tie_group_size
 tie_in_groups $tie_low_cell $tie_low_port $tie_group_size
 

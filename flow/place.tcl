@@ -11,13 +11,22 @@ set_layers
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+
+# The mode pins are constant in the functional mode, and repair leaves a
+# constant net alone. scan_en and test_mode reach thousands of pins, so they
+# are freed for the electrical repair and held again for timing repair.
+set mode_pins [get_ports -quiet [list $scan_enable_port test_mode]]
+foreach pin $test_mode_pins { set mode_pins [concat $mode_pins [get_pins -quiet $pin]] }
+foreach pin $mode_pins { unset_case_analysis $pin }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach pin $mode_pins { set_case_analysis 0 $pin }
 
 # Setup is repaired in the functional mode, the tightest for setup, so that
 # the long control paths into the lane guides start from positive slack.
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 adopt_into_guides
+if {[info exists guide_join_distance]} { join_guides_near $guide_join_distance }
 if {[llength $displacement]} {
   detailed_placement -max_displacement $displacement
 } else {

@@ -436,6 +436,30 @@ proc adopt_into_guides {} {
   }
 }
 
+# Repair can drop a repeater of a long net beside a guide whose rows only its
+# members may use. Such a cell, within near um of the guide, joins it.
+proc join_guides_near {near} {
+  set block [ord::get_db_block]
+  set margin [dbu $near]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    foreach group [$block getGroups] {
+      set joined 0
+      foreach guide [[$group getRegion] getBoundaries] {
+        if {[$box xMin] >= [$guide xMin] - $margin && [$box xMax] <= [$guide xMax] + $margin &&
+            [$box yMin] >= [$guide yMin] - $margin && [$box yMax] <= [$guide yMax] + $margin} {
+          $group addInst $inst
+          utl::info FLW 31 "[$inst getName] joins guide [$group getName]"
+          set joined 1
+          break
+        }
+      }
+      if {$joined} break
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------

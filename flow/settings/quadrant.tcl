@@ -58,3 +58,8 @@ set bank_strap_width   3.0
 set bank_strap_spacing 5.0
 set bank_strap_pitch   42.0
 set bank_strap_offset  6.0
+
+# ----------------------------------------------------------------------------
+# Mode pins held by case analysis that the electrical repair must still buffer
+# ----------------------------------------------------------------------------
+set test_mode_pins {}

@@ -18,7 +18,7 @@ set ring_margin       60.0
 set spine_width       299.0
 # Ten rows: a strip rounds up to whole rows, and 40 um would become 41.58.
 set strip_height      37.8
-set channel_height    38.0
+set channel_height    37.8
 set macro_halo        10.0
 set west_pin_span     600.0
 set partition_names   {u_quadrant_nw u_quadrant_ne u_quadrant_sw u_quadrant_se}
@@ -40,8 +40,12 @@ set west_pins         {tck trst_n tms tdi tdo scan_*}
 set place_bins      128
 set skip_io_pass    0
 set timing_driven   0
-# Cells beside the partitions may lie far from the nearest free row (um).
-set displacement    {600 600}
+# Cells beside the partitions may lie far from the nearest free row (um). The
+# electrical repair can drop a repeater of a long test net over a partition,
+# up to half its 1,700 um side from the nearest row.
+set displacement    {1000 1000}
+# Repeaters of the test nets from the west pins land in or beside the strips.
+set guide_join_distance 20.0
 # The picture needs a larger scale to draw the cells, and no pin layer, which
 # the partitions' obstructions would cover.
 set image_width     1600
@@ -88,3 +92,8 @@ set ring_taps {
   east 1200.0
   east 2400.0
 }
+
+# ----------------------------------------------------------------------------
+# Mode pins held by case analysis that the electrical repair must still buffer
+# ----------------------------------------------------------------------------
+set test_mode_pins {u_tap.test_mode_q_reg/Q}
