@@ -416,7 +416,8 @@ proc guide_region {name box insts} {
   if {$region eq "NULL"} { utl::error FLW 19 "region $name exists already" }
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  $region setRegionType EXCLUSIVE
+  # A level may let other cells use a guide's rows too (guide_type INCLUSIVE).
+  $region setRegionType [expr {[info exists ::guide_type] ? $::guide_type : "EXCLUSIVE"}]
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts { $group addInst $inst }
   set fill [expr {[cell_area $insts] / (($x1 - $x0) * ($y1 - $y0))}]

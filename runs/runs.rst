@@ -23,6 +23,8 @@ macros. Area is the standard-cell area after placement.
    sparse_conv  turned macros, trial global route              global route       none      none       none      87        none   none
    sparse_conv  chains stitched                                placement          -0.164    -1.022     -0.591    none      none   156,238
    sparse_conv  strips and channel at ten rows                 placement          +0.036    0          -0.645    none      none   156,610
+   sparse_conv  scan_en timed in shift, mode nets buffered     failed, DPL-0036   none      none       none      none      none   none
+   sparse_conv  repeaters join strip guides, guides inclusive  failed, DPL-0036   none      none       none      none      none   none
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),

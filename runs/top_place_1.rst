@@ -62,3 +62,25 @@ every pin and routed all 684 nets, with 87 overflows (Metal4 51, TopMetal1 21, M
 14) near the FIFO's south end. 131 FIFO pins lie off the routing grid. Detailed routing
 and the kit's DRC on the turned macros were not run, so that half of the plan's proof is
 still open, and the macros stay in R90.
+
+Timing ``scan_en`` in shift then made the flow buffer the ``scan_en`` and ``test_mode``
+nets, which the functional mode had left constant and unbuffered. Three repeaters of
+those nets landed where detailed placement could not reach a free row (DPL-0036). Two
+lay in the strips, whose rows the strip guides reserved, and now join the guides, which
+also no longer close their rows to other cells. One remains:
+
+.. code-block:: text
+
+   WIRE411 sg13g2_buf_8 at 253.887 2867.888 group NULL
+     pin X net scan_out[0]
+   [INFO DPL-0005] Max displacement: +/- 2083 sites horizontally, +/- 264 rows vertically.
+   [ERROR DPL-0036] Detailed placement failed.
+
+It drives the ``scan_out[0]`` pin, which lies on the west edge at y = 2,081 um, 250 um
+north of the channel between the partition rows. Repair put the repeater along the net
+at y = 2,868 um, over the NW partition, and the nearest free rows are further than the
+displacement that the placer allows. The west test pins are spread 600 um around that
+channel, beside the partitions, while the plan brings them in through the channel. The
+fixes that follow are to place the test pins within the channel's rows and to keep
+repair's repeaters off the partitions. Neither was run, so the top has no placement on
+the committed flow.

@@ -44,8 +44,11 @@ set timing_driven   0
 # electrical repair can drop a repeater of a long test net over a partition,
 # up to half its 1,700 um side from the nearest row.
 set displacement    {1000 1000}
-# Repeaters of the test nets from the west pins land in or beside the strips.
+# Repeaters of the test nets from the west pins land in or beside the strips,
+# whose rows are the only ones near the west edge, so the strip guides hold
+# the frame stages without closing their rows to other cells.
 set guide_join_distance 20.0
+set guide_type          INCLUSIVE
 # The picture needs a larger scale to draw the cells, and no pin layer, which
 # the partitions' obstructions would cover.
 set image_width     1600
