@@ -25,6 +25,7 @@ macros. Area is the standard-cell area after placement.
    sparse_conv  strips and channel at ten rows                 placement          +0.036    0          -0.645    none      none   156,610
    sparse_conv  scan_en timed in shift, mode nets buffered     failed, DPL-0036   none      none       none      none      none   none
    sparse_conv  repeaters join strip guides, guides inclusive  failed, DPL-0036   none      none       none      none      none   none
+   sparse_conv  test pins within 60 um of the row channel      placement          +0.017    0          -0.678    none      none   158,286
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),

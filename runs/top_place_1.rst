@@ -76,11 +76,24 @@ also no longer close their rows to other cells. One remains:
    [INFO DPL-0005] Max displacement: +/- 2083 sites horizontally, +/- 264 rows vertically.
    [ERROR DPL-0036] Detailed placement failed.
 
-It drives the ``scan_out[0]`` pin, which lies on the west edge at y = 2,081 um, 250 um
+It drives the ``scan_out[0]`` pin, which lay on the west edge at y = 2,081 um, 250 um
 north of the channel between the partition rows. Repair put the repeater along the net
-at y = 2,868 um, over the NW partition, and the nearest free rows are further than the
-displacement that the placer allows. The west test pins are spread 600 um around that
-channel, beside the partitions, while the plan brings them in through the channel. The
-fixes that follow are to place the test pins within the channel's rows and to keep
-repair's repeaters off the partitions. Neither was run, so the top has no placement on
-the committed flow.
+at y = 2,868 um, over the NW partition, further from a free row than the placer allows.
+The west test pins had been spread 600 um around that channel, beside the partitions,
+while the plan brings them in through the channel. They now lie within 60 um centred on
+the channel (46 pins at the 1.26 um pin spacing need 58 um; the channel is 37.8 um), so
+their drivers and repeaters sit in the channel's rows, and the top places again.
+
+.. table:: Top placement with the test pins at the channel (ns)
+
+   ========  ========  ========  ========
+   Mode      WNS       TNS       Hold
+   ========  ========  ========  ========
+   func      +0.017    0         -0.678
+   shift     +2.241    0         -0.678
+   capture   +0.678    0         -0.678
+   mbist     +0.017    0         -0.678
+   ========  ========  ========  ========
+
+The shift figure now includes the ``scan_en`` tree, which is timed in shift. The run has
+5,463 cells (158,286 um2), and the floorplan check passes all 23 items.

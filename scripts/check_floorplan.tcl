@@ -191,6 +191,13 @@ proc reaches_port {net port} {
   return 0
 }
 
+proc output_net_any {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} { return [$iterm getNet] }
@@ -348,11 +355,29 @@ if {$level eq "sparse_conv"} {
     if {![string match u_scan_retime_* [$inst getName]]} continue
     if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
     incr retime
-    set net [output_net $inst]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1 ||
-        ![string match scan_out* [[lindex [$net getBTerms] 0] getName]]} {
-      lappend stray [$inst getName]
+    # Walk the net through repair's buffers: every load must be a buffer or
+    # the one scan_out port.
+    set nets [list [output_net $inst]]
+    set ports 0
+    set others 0
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} { incr others; continue }
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { incr ports } else { incr others }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
+          lappend nets [output_net_any $load]
+        } else {
+          incr others
+        }
+      }
     }
+    if {$ports != 1 || $others} { lappend stray [$inst getName] }
   }
   judge [expr {$retime == 16 && [llength $stray] == 0}] retime_fanout \
     "$retime retiming flops, [llength $stray] driving more than their scan_out [lrange $stray 0 3]"

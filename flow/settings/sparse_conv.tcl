@@ -20,7 +20,9 @@ set spine_width       299.0
 set strip_height      37.8
 set channel_height    37.8
 set macro_halo        10.0
-set west_pin_span     600.0
+# The 46 test pins at 1.26 um need 58 um, centred on the 37.8 um channel
+# between the partition rows, so that their drivers sit in its rows.
+set west_pin_span     60.0
 set partition_names   {u_quadrant_nw u_quadrant_ne u_quadrant_sw u_quadrant_se}
 set fifo_pattern      {*u_fifo*}
 set window_pattern    {*u_window*}

@@ -16,18 +16,16 @@ clock trees, routing, GDS and the whole sign-off run are still to come.
 
 ## Targets and results
 
-The figures are from the flow at commit `eab8808` (through placement, slow corner,
-placement parasitics, ideal clocks) unless a row names another source. The top's
-figures come from the last run that placed it, at 17:22 on the flow of `dd26a55` with
-the channel set to ten rows; the flow as committed now stops in the top's detailed
-placement (see Open items). Runs are recorded in `runs/`.
+The figures are from the flow of the commit that added this table (through placement,
+slow corner, placement parasitics, ideal clocks) unless a row names another source.
+Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 100 MHz | partition WNS -0.073 ns, top +0.036 ns (placed, top from the run before scan_en was timed) | `make place-*` |
+| Core clock, slow corner (1.08 V, 125 C) | 100 MHz | partition WNS -0.073 ns, top +0.017 ns (placed) | `make place-*` |
 | Readout clock, TCK | 80 MHz, 20 MHz, asynchronous | constrained, bounded crossings; no path fails at placement | `constraints/` |
-| Shift, capture | 25 MHz, 50 MHz | partition +6.012 and +1.890 ns, top +2.115 and +0.853 ns with scan_en held in shift (placed) | `make place-*` |
-| Hold, slow and fast corners, every mode | 0 ns | not met yet: -0.725 ns (partition) and -0.645 ns (top), slow corner, ideal clocks, no hold repair | `make place-*` |
+| Shift, capture | 25 MHz, 50 MHz | partition +6.012 and +1.890 ns, top +2.241 and +0.678 ns (placed) | `make place-*` |
+| Hold, slow and fast corners, every mode | 0 ns | not met yet: -0.725 ns (partition) and -0.678 ns (top), slow corner, ideal clocks, no hold repair | `make place-*` |
 | Port delays, uncertainty, 5% OCV | as specified | set in the SDC; both levels' early sign-off passes | `.ci/run` |
 | Partition outline | near square, 52% | 1,699.68 x 1,697.22 um, 52.2% with macros | `scripts/check_floorplan.tcl` |
 | Top floorplan | 2x2, mirrored about the spine | NW, SW R0; NE, SE MY; spine 299 um; FIFO and buffer R90 at its ends | `scripts/check_floorplan.tcl` |
@@ -42,18 +40,12 @@ placement (see Open items). Runs are recorded in `runs/`.
 | MBIST, all macros in parallel | at most 15,000 cycles | at most 10,815 cycles, on RTL | bench run `mbist` |
 | Throughput, every neighbor active | at most 8 cycles per event | 7.99 | bench run `workload` |
 | Last write after acceptance | at most 20 cycles | 18 or 19 by the schedule; not measured by a repository run | specification, Latency |
-| Cells | about 18,000 a partition, 10,000 top | 18,262 and 4,418 at synthesis (21,363 and 5,177 placed) | `make synth-*` |
+| Cells | about 18,000 a partition, 10,000 top | 18,262 and 4,418 at synthesis (21,363 and 5,463 placed) | `make synth-*` |
 | Testbench, coverage, mutants | six runs; 90% lines and branches; 26 of 30, 14 of 20 | all pass; 99.4% lines, 96.7% branches; 26 of 30, 18 of 20 | `signoff run --only bench,coverage,mutants` |
 
 ## Open items
 
 Open, with their reasons in `signoff/pending`:
-
-- The top's detailed placement fails (DPL-0036) since the test nets are buffered: repair
-  puts a repeater of the `scan_out[0]` net over the NW partition, out of the placer's
-  reach of a free row. The west test pins are spread 600 um around the channel between
-  the partition rows, beside the partitions, where the plan brings them in through the
-  channel. The partition places cleanly.
 
 - Clock trees, routing, antenna repair, fill and GDS at both levels, and so every
   layout, deck and timing check of the whole sign-off. No whole `signoff run` has been
