@@ -16,9 +16,11 @@ clock trees, routing, GDS and the whole sign-off run are still to come.
 
 ## Targets and results
 
-The figures are from the flow of the commit that added this table (through placement,
-slow corner, placement parasitics, ideal clocks) unless a row names another source.
-Runs are recorded in `runs/`.
+The figures are from the flow at commit `d80ae63` (through placement, slow corner,
+placement parasitics, ideal clocks) unless a row names another source. The testbench,
+coverage and mutant figures come from `signoff` runs on the RTL of the same day's
+commits `fd977e7` to `c926644`, which the later commits left unchanged. Runs are recorded
+in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
