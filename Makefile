@@ -130,17 +130,22 @@ route-%: cts-%
 	@echo "$*: mode, WNS, TNS and hold slack (ns) after routing, extracted"
 	@cat $(call built,$*,route_timing.txt)
 
-# Timing ECO on the routed database, one session a mode, on extracted wires
+# Timing ECO on the routed database, one session a round, on extracted wires.
+# A round runs only where its mode misses setup or the hold margin; the second
+# functional round takes up what the test modes' hold repair and the reroute
+# moved, and the last round repairs antenna ratios that rerouted nets broke.
+ECO_ROUNDS = func capture shift mbist func antenna
 eco-%: route-%
 	@$(STAGE) $* eco \
 	  "flow/eco.tcl flow/extract.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
 	   $(call built,$*,routed.odb) $($*_VIEWS)" \
 	  "eco.odb eco_timing.txt" \
-	  "from=routed && \
-	   for mode in $(REPAIR_MODES); do \
-	     FLOW_FROM=\$$from $(RUN_ROAD) flow/extract.tcl && \
-	     FLOW_MODE=\$$mode FLOW_FROM=\$$from FLOW_TO=eco_\$$mode $(RUN_ROAD) flow/eco.tcl || exit 1; \
-	     from=eco_\$$mode; done && \
+	  "from=routed && round=0 && \
+	   for mode in $(ECO_ROUNDS); do \
+	     round=\$$((round + 1)); \
+	     if [ \$$mode != antenna ]; then FLOW_FROM=\$$from $(RUN_ROAD) flow/extract.tcl || exit 1; fi; \
+	     FLOW_MODE=\$$mode FLOW_FROM=\$$from FLOW_TO=eco_\$${round}_\$$mode $(RUN_ROAD) flow/eco.tcl || exit 1; \
+	     from=eco_\$${round}_\$$mode; done && \
 	   cp \$$BUILD_DIR/\$$from.odb \$$BUILD_DIR/eco.odb && \
 	   $(call mode_timing,eco,extracted,eco_timing.txt)"
 	@echo "$*: mode, WNS, TNS and hold slack (ns) after the ECO, extracted"
@@ -183,21 +188,28 @@ trial-sparse_conv: place-sparse_conv
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels to GDS, the sign-off runs, then the project's own scripts. Each
-# step runs even when an earlier one fails, and the target fails at the end.
+# Both levels to GDS, the sign-off runs, then the project's own scripts. The
+# partition's sign-off run goes side by side with the top's layout (make -j2).
+# Each step runs even when an earlier one fails, and the target fails at the
+# end; a level's exit status stands in SIGNOFF_OUT/LEVEL.status.
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
 .PHONY: signoff signoff-runs own-checks
-signoff: final-quadrant views-quadrant final-sparse_conv
+signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-runs || status=1; \
+	for level in quadrant sparse_conv; do \
+	  grep -qx 0 $(SIGNOFF_OUT)/$$level.status 2>/dev/null || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-signoff-runs:
-	@status=0; \
-	signoff run signoff/quadrant.toml --out $(SIGNOFF_OUT)/quadrant || status=1; \
-	signoff run signoff/sparse_conv.toml --out $(SIGNOFF_OUT)/sparse_conv || status=1; \
-	exit $$status
+signoff-runs: signoff-run-quadrant signoff-run-sparse_conv
+
+signoff-run-%: final-%
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$*.status; rc=0; \
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1 || rc=$$?; \
+	echo $$rc > $(SIGNOFF_OUT)/$*.status; \
+	echo "signoff run $*: exit $$rc, log in $(SIGNOFF_OUT)/$*.log"; tail -n 60 $(SIGNOFF_OUT)/$*.log
 
 OWN_OUT = $(BUILD_ROOT)/own
 own-checks:

@@ -7,9 +7,51 @@ set mode   $::env(FLOW_MODE)
 set source $::env(FLOW_FROM)
 set target $::env(FLOW_TO)
 read_routed_checkpoint $source
+set_thread_count $route_threads
+
+# ----------------------------------------------------------------------------
+# Antenna round
+# ----------------------------------------------------------------------------
+# The last round repairs the antenna ratios that rerouted nets broke again:
+# diodes where the checker finds violations, then one more detailed route.
+if {$mode eq "antenna"} {
+  check_antennas
+  set nets [ant::antenna_violation_count]
+  utl::info FLW 65 "antenna round: $nets violating nets"
+  if {$nets && [catch {
+    remove_fillers
+    global_route -start_incremental
+    unset_dont_use [get_lib_cells $antenna_diode]
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+    global_route -end_incremental
+    check_placement -verbose
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $out/${target}_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+  } message]} {
+    # A failed round keeps the database that it started from, and says so;
+    # sign-off's antenna check judges what is left.
+    utl::warn FLW 66 "antenna round failed, database kept as it was: $message"
+    file copy -force $out/$source.odb $out/$target.odb
+    exit
+  }
+  check_antennas -report_file $out/${target}_antenna.rpt
+  check_supplies
+  write_db $out/$target.odb
+  exit
+}
+
 read_constraints $mode
 set_layers
-set_thread_count $route_threads
+
+# The extracted wires stand for every net that the repair leaves alone. The
+# placement estimate goes in first, so that nets which the repair makes or
+# splits are estimated (on the scaled wire values) rather than left without
+# parasitics, which stopped all buffering (RSZ-0075). The incremental global
+# route starts ahead of both, or the estimator reports EST-0104.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 foreach corner $repair_corners { read_spef -corner $corner $out/$source.spef }
 
 # Hold is repaired to a small margin over the extracted slack.
@@ -20,7 +62,7 @@ utl::info FLW 60 [format "mode %s before the ECO: setup %.3f ns, hold %.3f ns" $
   [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
 if {$setup_before >= 0 && $hold_before >= [sta::time_ui_sta $eco_hold_margin]} {
   utl::info FLW 61 "mode $mode needs no ECO"
-  write_db $out/$target.odb
+  file copy -force $out/$source.odb $out/$target.odb
   exit
 }
 
@@ -40,12 +82,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-remove_fillers
-global_route -start_incremental
-if {$mode eq "func"} {
-  repair_design -slew_margin 0 -cap_margin 0
-  if {$setup_before < 0} { repair_timing -setup -setup_margin 0.0 -skip_pin_swap }
-}
+# Slew and load are repaired in the functional mode; setup in every mode
+# that misses it (capture reaches the scan ports at the top).
+if {$mode eq "func"} { repair_design -slew_margin 0 -cap_margin 0 }
+if {$setup_before < 0} { repair_timing -setup -setup_margin 0.0 -skip_pin_swap }
 if {$hold_before < [sta::time_ui_sta $eco_hold_margin]} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0 \
     -max_buffer_percent $hold_buffer_percent
