@@ -98,13 +98,6 @@ from   = ["rst_n"]
 modes  = ["func", "mbist"]
 reason = "the reset is released through a two-flop synchronizer"
 
-# In functional modes the chains carry nothing and the SDC cuts the scan
-# inputs, which the crossing search then takes as asynchronous.
-[[crossing]]
-scheme = "static"
-from   = ["scan_in*"]
-modes  = ["func", "mbist"]
-reason = "the tester or the board holds the scan inputs static outside shift and capture"
 
 # ==============================================================================
 # Allowed structures
