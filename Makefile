@@ -134,17 +134,24 @@ route-%: cts-%
 # A round runs only where its mode misses setup or the hold margin; the second
 # functional round takes up what the test modes' hold repair and the reroute
 # moved, and the last round repairs antenna ratios that rerouted nets broke.
-ECO_ROUNDS = func capture shift mbist func antenna
+# The top takes fewer rounds, and its rounds go on past a resizer error
+# (flow/eco_guarded.tcl).
+ECO_ROUNDS_quadrant    = func capture shift mbist func antenna
+ECO_ROUNDS_sparse_conv = func capture shift antenna
+ECO_TCL_quadrant       = flow/eco.tcl
+ECO_TCL_sparse_conv    = flow/eco_guarded.tcl
+ECO_INPUTS_quadrant    = flow/eco.tcl
+ECO_INPUTS_sparse_conv = flow/eco_guarded.tcl flow/eco.tcl
 eco-%: route-%
 	@$(STAGE) $* eco \
-	  "flow/eco.tcl flow/extract.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
+	  "$(ECO_INPUTS_$*) flow/extract.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
 	   $(call built,$*,routed.odb) $($*_VIEWS)" \
 	  "eco.odb eco_timing.txt" \
 	  "from=routed && round=0 && \
-	   for mode in $(ECO_ROUNDS); do \
+	   for mode in $(ECO_ROUNDS_$*); do \
 	     round=\$$((round + 1)); \
 	     if [ \$$mode != antenna ]; then FLOW_FROM=\$$from $(RUN_ROAD) flow/extract.tcl || exit 1; fi; \
-	     FLOW_MODE=\$$mode FLOW_FROM=\$$from FLOW_TO=eco_\$${round}_\$$mode $(RUN_ROAD) flow/eco.tcl || exit 1; \
+	     FLOW_MODE=\$$mode FLOW_FROM=\$$from FLOW_TO=eco_\$${round}_\$$mode $(RUN_ROAD) $(ECO_TCL_$*) || exit 1; \
 	     from=eco_\$${round}_\$$mode; done && \
 	   cp \$$BUILD_DIR/\$$from.odb \$$BUILD_DIR/eco.odb && \
 	   $(call mode_timing,eco,extracted,eco_timing.txt)"
@@ -192,7 +199,9 @@ trial-sparse_conv: place-sparse_conv
 # partition's sign-off run goes side by side with the top's layout (make -j2).
 # Each step runs even when an earlier one fails, and the target fails at the
 # end; a level's exit status stands in SIGNOFF_OUT/LEVEL.status.
-SIGNOFF_OUT = $(BUILD_ROOT)/signoff
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
+SIGNOFF_OUT  = $(BUILD_ROOT)/signoff
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-runs own-checks
 signoff:
 	@status=0; \
@@ -207,7 +216,7 @@ signoff-runs: signoff-run-quadrant signoff-run-sparse_conv
 
 signoff-run-%: final-%
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$*.status; rc=0; \
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1 || rc=$$?; \
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/$*.log 2>&1 || rc=$$?; \
 	echo $$rc > $(SIGNOFF_OUT)/$*.status; \
 	echo "signoff run $*: exit $$rc, log in $(SIGNOFF_OUT)/$*.log"; tail -n 60 $(SIGNOFF_OUT)/$*.log
 

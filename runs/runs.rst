@@ -40,6 +40,8 @@ standard-cell area after placement.
    sparse_conv  top's own layer reserves                       detailed route     -1.815    -3.628     -2.206    0         0      224,614
    quadrant     clean checkout, scaled estimates               detailed route     -3.156    -307.976   -0.250    0         0      not kept
    quadrant     ECO, functional round                          ECO                -1.219    -35.613    -0.025    none      0      not kept
+   quadrant     ECO with estimated new nets, six rounds        ECO                +0.053    0          +0.004    none      0      515,696
+   quadrant     whole sign-off run from make signoff           sign-off           -0.258    -2.515     +0.003    0         clean  515,700
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
