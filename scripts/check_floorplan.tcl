@@ -147,9 +147,15 @@ judge [expr {$plain_flops == 0}] scan_flops "$scan_flops scan flops, $plain_flop
 # Chains: from each scan_in port through SCD pins, and through lockup latches,
 # to the scan_out port of the same index
 # Repair may buffer a chain net, so the search passes through buffers.
+# Buffers and delay cells followed between two chain elements. The ECO's
+# hold repair strung nine delay cells on one top chain step, so the limit
+# stands well above that.
+set buffer_depth 64
+
 proc next_element {net} {
+  global buffer_depth
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < $buffer_depth && [llength $nets]} {incr depth} {
     set deeper {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -172,8 +178,9 @@ proc next_element {net} {
 
 # The port net at a chain's end, through buffers
 proc reaches_port {net port} {
+  global buffer_depth
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < $buffer_depth && [llength $nets]} {incr depth} {
     set deeper {}
     foreach net $nets {
       foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
