@@ -42,6 +42,9 @@ standard-cell area after placement.
    quadrant     ECO, functional round                          ECO                -1.219    -35.613    -0.025    none      0      not kept
    quadrant     ECO with estimated new nets, six rounds        ECO                +0.053    0          +0.004    none      0      515,696
    quadrant     whole sign-off run from make signoff           sign-off           -0.258    -2.515     +0.003    0         clean  515,700
+   sparse_conv  make signoff, routed on final partition views  detailed route     -11.865   -389.464   -2.232    0         0      not kept
+   sparse_conv  ECO, four rounds, past RSZ-0074                ECO                -9.041    -35.041    +0.042    none      0      235,685
+   sparse_conv  sign-off run without DRC                       sign-off           -11.347   -45.45     +0.019    0         n/a    235,690
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -49,6 +52,12 @@ The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``)
 ``quadrant_route_1.rst`` (the first routed partition and the wire correlation),
 ``quadrant_signoff_1.rst`` (its whole sign-off run), ``quadrant_route_2.rst`` (the
 partition on scaled estimates from a clean checkout), ``top_route_1.rst`` (the first
-routed top) and ``eco_1.rst`` (the ECO stage's trials). The pictures ``quadrant_placed.png``
+routed top and, added later, the cause of its late clocks), ``eco_1.rst`` (the ECO
+stage's trials), ``eco_2.rst`` (the partition's ECO rounds from ``make signoff``),
+``quadrant_signoff_2.rst`` (the partition's whole sign-off run) and ``top_route_2.rst``
+(the top from ``make signoff``, its sign-off and the frame bus as the cause of its
+detours). The pictures ``quadrant_placed.png``
 and ``sparse_conv_placed.png`` show the last placement of each level, and
-``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts.
+``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
+``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``.
+Area in the rows from the ECO on is the final cell area.

@@ -60,3 +60,44 @@ A trial in a scratch build kept the north and south pins over the spine: the ove
 before the iterations fell to 35,005, still from the frame nets, since the strip guides
 still spread the stage flops. Guides limited to the spine (72% full), or reaching 300
 or 700 um beyond it, stopped global placement (GPL-0305). Neither change is in the flow.
+
+Sign-off
+--------
+
+The whole run, ``signoff run signoff/sparse_conv.toml --record --out
+build/signoff/sparse_conv`` from ``make signoff``, started at 03:35 beside the end of the
+partition's run. To have the other checks' figures and a record while the kit's DRC
+ran, the same configuration ran once more with every check but ``drc`` (``--only ...
+--record --out build/signoff_nodrc/sparse_conv``, 1,164 s). Its verdict was SIGNOFF
+FAIL, all of it on stale pending rows and open items:
+
+.. table:: Top checks by result (run without DRC)
+
+   ========  ===================================================================================
+   Result    Checks
+   ========  ===================================================================================
+   passed    lock, size, design, bench, coverage, mutants
+   clean     gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+             power, IR, LVS, corners, parasitics, sdc, goals, record: every item passed
+             but a stale pending row, now removed
+   missed    slack, electrical, clocks, antenna, constrained, exceptions, levels
+   not run   drc (see below)
+   ========  ===================================================================================
+
+.. code-block:: text
+
+   setup_slack_ns=-11.347 hold_slack_ns=0.018773 cell_area_um2=2.3569e+05
+   die_area_um2=1.3856e+07 wire_length_um=2.5353e+06 power_mw=171.59 synth_cells=4412
+   drop/VDD: 0.55425 % (at most 1.1), drop/VSS: 0.50642 % (at most 1.1)
+   lvs top/sparse_conv: compared 63207 instances, 9744 nets and 409 ports
+   coverage: lines 99.458 %, branches 96.863 %; mutants: 26 of 30, control 18 of 20
+
+In the whole run, LVS was open on one item (``inside/quadrant``: nothing showed the
+partition clean), since that run had started before the partition's run wrote its
+report; in the later run the partition's own LVS pass served. ``levels`` stays open
+until the partition's whole run is a pass.
+
+The kit's DRC in the whole run had not ended when these records were written: it
+splits the deck into six parts, of which two ended and four had run for 50 to 80
+minutes on the 112 MB GDS, against 45 minutes for the whole partition. The top has no
+DRC figure and its whole run no verdict yet.

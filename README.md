@@ -9,88 +9,116 @@ holds the event FIFO, router, configuration decoder, window sequencer, frame bus
 stages, TAP and MBIST controller, and places the hardened partition `quadrant` four
 times. Each partition owns a 64x64 quadrant in four 1024x64 banks.
 
-![The first routed top: four partitions, the spine with the FIFO and window buffer turned R90, strips and channel](runs/sparse_conv_routed.png)
+![The final top from make signoff: four partitions, the spine with the FIFO and window buffer turned R90, strips and channel](runs/sparse_conv_final.png)
 
-The design is not signed off. Both levels have clock trees and have been routed: the
-partition to GDS with a whole sign-off run (DRC and LVS clean, timing missed), the top
-through detailed routing. A whole run of both levels from a clean checkout was started
-and reached the partition's ECO stage, so the first full pass stays open. RTL is
-frozen at commit `466f4f3` (specification, RTL freeze).
+The design is not signed off. `make signoff` has built both levels from a clean
+checkout to a final database and GDS, run the partition's whole sign-off and every own
+script, and run every check of the top's sign-off but the kit's DRC, which had not
+ended when this landed; the misses are listed below and in `signoff/pending`. The
+partition passes 25 checks, among them DRC, LVS, equivalence, gate-level simulation,
+crossings, power and IR, and misses setup by 0.258 ns. The top misses setup by
+11.347 ns: global route takes the frame bus and the nets beside the FIFO round the
+partitions (`runs/top_route_2.rst`). RTL is frozen at commit `466f4f3`
+(specification, RTL freeze).
 
 ## Targets and results
 
 Figures name their source. "Placed" is the slow corner with placement parasitics and
 ideal clocks, "tree" adds the built trees, both corners and the flow's scaled wire
-estimates, "routed" is extracted with the kit's rules. The flow figures are from commit
-`9e9e79a` unless a row says otherwise; the testbench, coverage and mutant figures come
-from `signoff` runs on the frozen RTL. Runs are recorded in `runs/`.
+estimates, "routed" is extracted with the kit's rules, "sign-off" is `signoff run` on
+the final database. Unless a row says otherwise, the figures are from the `make signoff`
+run in a clean checkout at commit `57db91a` (the partition's stages through its ECO at
+`f76e918`, with the same inputs), recorded in `runs/eco_2.rst`,
+`runs/quadrant_signoff_2.rst` and `runs/top_route_2.rst`. The testbench, coverage and
+mutant figures come from the same sign-off runs on the frozen RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 100 MHz | partition -0.062 ns (tree), -3.156 ns (routed), -1.219 ns after one ECO round; top +0.046 ns (tree), -1.815 ns (routed, `4273d4b`) | `runs/quadrant_route_2.rst`, `runs/top_route_1.rst` |
-| Readout clock, TCK | 80 MHz, 20 MHz, asynchronous | constrained, bounded crossings; met after the top's tree | `make cts-sparse_conv` |
-| Shift, capture | 25 MHz, 50 MHz | partition +0.882 and +0.414 ns; top +1.983 and -0.982 ns (tree; capture misses on the scan ports) | `make cts-*` |
-| Hold, slow and fast corners, every mode | 0 ns | partition +0.080 ns (tree), -0.250 ns (routed); top +0.081 ns (tree), -2.206 ns (routed: register arrival 4.8 to 7.6 ns against 1.9 to 2.1 ns at the partitions' pins) | `make cts-*`, `runs/top_route_1.rst` |
-| Hold buffers | under 10% of cell area | partition 2.99%, top 6.06% (tree, commit `32fd94f`) | `scripts/hold_buffers.tcl` |
-| Clock tree | kit fanout 8 | partition arrival 1.733 to 2.017 ns slow, 0.747 to 0.868 ns fast; top 3.481 to 3.960 ns slow (commit `32fd94f`) | `scripts/clock_tree.tcl` |
-| DRC and LVS, partition | kit's deck, no marker; LVS clean | both clean on the first routed partition | `runs/quadrant_signoff_1.rst` |
-| Partition sign-off, first routed layout | SIGNOFF PASS | FAIL: slack (-9.471 ns), electrical, clocks (one leaf at 222 ps), antenna (9 nets), netlist checks not run; the rest clean | `runs/quadrant_signoff_1.rst` |
-| Port delays, uncertainty, 5% OCV | as specified | set in the SDC; both levels' early sign-off passes | `.ci/run` |
-| Partition outline | near square, 52% | 1,699.68 x 1,697.22 um; 53.9% after the first route | `flow/final.tcl` |
+| Core clock, slow corner (1.08 V, 125 C) | 100 MHz | partition -0.062 ns (tree), -3.156 ns (routed), +0.053 ns after the ECO, -0.258 ns at sign-off (22 endpoints); top -0.092 ns (tree), -11.865 ns (routed), -9.041 ns after the ECO, -11.347 ns at sign-off | `runs/eco_2.rst`, `runs/quadrant_signoff_2.rst`, `runs/top_route_2.rst` |
+| Readout clock, TCK | 80 MHz, 20 MHz, asynchronous | constrained, bounded crossings, except scan data pins between clk and rclk at the top | sign-off `constrained` |
+| Shift, capture | 25 MHz, 50 MHz | partition +1.204 and +0.343 ns after the ECO; top +2.102 and -4.190 ns after the ECO, capture -4.827 ns at sign-off (event_valid into the FIFO) | `runs/eco_2.rst`, `runs/top_route_2.rst` |
+| Hold, slow and fast corners, every mode | 0 ns | partition +0.004 ns after the ECO, +0.003 ns at sign-off; top +0.042 ns after the ECO, +0.019 ns at sign-off | `runs/eco_2.rst`, `runs/top_route_2.rst` |
+| Hold buffers | under 10% of cell area | partition 3.28%; top 10.27%, over (final databases) | `scripts/hold_buffers.tcl` |
+| Clock tree | kit fanout 8; 150 ps slew at the typical corner | partition: register arrival 2.066 to 2.871 ns slow; one leaf of 6 pins at 412 ps, one root buffer with 16 sinks. Top: register arrival 5.247 to 8.165 ns slow, partitions' pins 3.252 to 3.601 ns; 8 pins up to 2,539 ps and port skew up to 1.54 ns on detoured tree nets, delaybuf_5_tck with 15 sinks | `scripts/clock_tree.tcl`, sign-off `clocks`, `electrical` |
+| DRC and LVS | kit's deck, no marker; LVS clean | partition both clean; top LVS clean; the top's DRC had not ended when this landed (over 80 minutes) | `runs/quadrant_signoff_2.rst`, `runs/top_route_2.rst` |
+| Partition sign-off | SIGNOFF PASS | not passed: 25 checks pass; slack, electrical, clocks and antenna open | `runs/quadrant_signoff_2.rst` |
+| Top sign-off | SIGNOFF PASS | not passed: 23 checks clean, among them LVS, gatesim, equiv, crossings, power and IR; slack, electrical, clocks, antenna, constrained, exceptions and levels open; the kit's DRC still running when this landed | `runs/top_route_2.rst` |
+| Port delays, uncertainty, 5% OCV | as specified | set in the SDC; both levels' sdc check passes | sign-off `sdc` |
+| Partition outline | near square, 52% | 1,699.68 x 1,697.22 um at 54.9%; 515,696 um2 of cells and 1,055,785 um2 of banks need about 1,738 x 1,738 um at 52% | `runs/eco_2.rst` |
 | Top floorplan | 2x2, mirrored about the spine | NW, SW R0; NE, SE MY; spine 299 um; FIFO and buffer R90 at its ends | `scripts/check_floorplan.tcl` |
 | Plain channels | at most 40 um | 37.8 um between the partition rows and in both strips | `scripts/check_floorplan.tcl` |
-| Pin edges | events, frame in north; features, frame out south; test west | all pins on their edges | `scripts/check_floorplan.tcl` |
+| Pin edges | events, frame in north; features, frame out south; test west | all pins on their edges; the frame bus pins spread over the whole edge, the cause of the top's detours | `scripts/check_floorplan.tcl`, `runs/top_route_2.rst` |
 | Layers | partition Metal1-Metal5 and TopMetal1 grid; top to TopMetal1, TopMetal2 grid | as set; Metal5 straps over the partition's logic band missing | flow settings |
 | Supply taps | five a rail, three west, two east | five a rail in the core ring | `build/sparse_conv/ring_taps.txt` |
-| Static IR | 2% at 1.25 x workload power (1.1% top, 0.5% partition) | not measured on a final database; the script runs on the placed ones | `scripts/ir_drop.tcl` |
+| Static IR | 2% at 1.25 x workload power (1.1% top, 0.5% partition) | at 1.25 x workload power (own script): partition 0.025%, top 0.594% on 214 mW (limits 0.625% and 1.375% at that power); sign-off at workload power: partition 0.047%, top 0.554% | `scripts/ir_drop.tcl`, sign-off `ir` |
+| Power, workload | none set | partition 35.89 mW, top 171.6 mW with the partitions' views, typical corner | sign-off `power` |
 | Scan chains | four a level, within 3%, at most 1,000 | partition 4 x 913; top 454, 454, 455, 455; 16 partition chains of 914 through the top | `scripts/scan_chains.tcl` |
 | Lockup latches | at clock changes and partition chain ends | one at each partition chain end, one in top chain 1 | `scripts/scan_chains.tcl` |
-| Scan shift and capture, netlist | every chain | all 20 top and 4 partition chains flush; 16,442 and 3,652 flops capture as the synthesis netlist (placed netlists) | `scripts/scan_shift/run.sh` |
-| MBIST and TAP, netlist | IDCODE, BYPASS, March run | IDCODE 0x15CE0001, one-bit bypass, clean and injected runs read right (placed netlists) | `scripts/netlist_sim/mbist_tap.sh` |
-| No unknown control output after reset | four-state | 19 signals judged, none unknown (placed netlists) | `scripts/netlist_sim/reset_x.sh` |
-| MBIST, all macros in parallel | at most 15,000 cycles | at most 10,815 cycles on RTL; 10,305 on the placed netlist | bench run `mbist`, `mbist_tap.sh` |
-| Throughput, every neighbor active | at most 8 cycles per event | 7.99 | bench run `workload` |
+| Scan shift and capture, netlist | every chain | all 20 top and 4 partition chains flush; 16,442 and 3,652 flops capture as the synthesis netlist (final netlists) | `scripts/scan_shift/run.sh` |
+| MBIST and TAP, netlist | IDCODE, BYPASS, March run | IDCODE 0x15CE0001, one-bit bypass, clean and injected runs read right (final netlists, 549 s of the script's 570 s limit) | `scripts/netlist_sim/mbist_tap.sh` |
+| No unknown control output after reset | four-state | 19 signals judged, none unknown (final netlists) | `scripts/netlist_sim/reset_x.sh` |
+| MBIST, all macros in parallel | at most 15,000 cycles | at most 10,815 cycles on RTL; 10,305 on the final netlists | bench run `mbist`, `mbist_tap.sh` |
+| Throughput, every neighbor active | at most 8 cycles per event | 7.99 (8 in sign-off's rounded figure) | bench run `workload` |
 | Last write after acceptance | at most 20 cycles | 18 or 19 by the schedule; not measured by a repository run | specification, Latency |
-| Cells | about 18,000 a partition, 10,000 top | 18,262 and 4,418 at synthesis; 24,678 in the first routed partition | `make synth-*`, `flow/final.tcl` |
-| Testbench, coverage, mutants | six runs; 90% lines and branches; 26 of 30, 14 of 20 | all pass; 99.4% lines, 96.7% branches; 26 of 30, 18 of 20 | `signoff run --only bench,coverage,mutants` |
+| Cells | about 18,000 a partition, 10,000 top | 18,258 and 4,412 at synthesis; 25,863 and 10,019 in the final databases | sign-off `size`, `final_area.txt` |
+| Testbench, coverage, mutants | six runs; 90% lines and branches; 26 of 30, 14 of 20 | all runs pass at both levels; partition 99.45% lines, 99.06% branches, 26 of 30 and 17 of 20; top 99.46% lines, 96.86% branches, 26 of 30 and 18 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| Sign-off figures | within 2% of the record | recorded in `runs/signoff.csv` with `--record`: the partition's whole run, the top's run without DRC | sign-off `record` |
 
 ## Open items
 
 Open, with their reasons in `signoff/pending`:
 
-- The first full pass: the whole run from a clean checkout (`make signoff`)
-  reached the partition's ECO stage only, so neither level has a final database, GDS
-  and sign-off run from the flow's own stage order at the current commit, and the own
-  scripts have not run on final netlists.
-- The partition missed func setup by 3.156 ns after routing on scaled estimates, where
-  global route read +0.52 ns on the LEF's layer values; the ECO stage's first round on
-  the extracted wires brought it to -1.219 ns (hold -0.025 ns), and its other rounds had
-  not finished (`runs/quadrant_route_2.rst`).
-- The routed top's tree came out 1.3 to 3.7 ns later at its registers than estimated,
-  against the partitions' pins, so hold misses by 2.206 ns (`runs/top_route_1.rst`).
-  The clock nets are to be held to Metal4 and Metal5 and their estimate correlated.
-- The whole sign-off run of the first routed partition (LEF wire estimates,
-  `runs/quadrant_signoff_1.rst`) was clean in lock, design, size, bench, coverage,
-  mutants, placement, grid, macros, corners, exceptions, constrained, sdc, routing, LVS,
-  DRC and goals, and missed slack, electrical (slew and load on long nets, one clock
-  buffer with fanout 16), clocks (one leaf slew of 222 ps at the typical corner) and
-  antenna (9 nets at ratios up to 236). The netlist checks did not run, since the netlist
-  could not be read until the final stage renamed nets that share a cell's name.
-- The top's capture mode misses on the scan ports by 0.982 ns after its tree, since
-  setup is repaired in the functional mode only.
-- The kit's DRC on the turned FIFO and window buffer has not run on a routed top.
+- The top's routing. The 128 frame bus pins spread over the north and south edges and
+  the strip guides over the die's width, so the two frame stages sit up to 3.7 mm
+  apart across the partitions, which block every layer below TopMetal2. Global route
+  clears the overflow by taking those nets, and then the event port, FIFO nets and two
+  clock-tree nets, round the partitions: 30 nets of 5.9 to 7.7 mm for pin boxes under
+  1.7 mm. Setup misses by 11.347 ns, capture by 4.827 ns, clock slew reaches 2,539 ps
+  and port skew 1.54 ns, and slew and load break their limits on those nets
+  (`runs/top_route_2.rst`). Pins over the spine alone cut the overflow before rerouting
+  from 43,723 to 35,005 tracks in a trial; strip guides near the spine stopped global
+  placement (GPL-0305). A floorplan that keeps the frame stages over the spine is the
+  next step.
+- The partition misses setup by 0.258 ns at sign-off (22 endpoints from
+  `u_issue.issue_cycle_reg`), where the flow's own extraction read +0.053 ns: sign-off
+  takes 1.12 times the nominal capacitance at the slow corner, which the flow does not.
+- Electrical limits at the partition: 503 pins over the slew limit and 307 over the
+  load limit at the slow corner, on the reset tree's `buf_1` cells and the
+  configuration weight registers' outputs, and one clock buffer with 16 sinks.
+- Clock slew at the partition: one leaf of 6 pins at 412 ps at the typical corner.
+- Antennas: 4 partition nets (one at a ratio of 495) and 1 top net (268) after the ECO's
+  antenna round; every ECO round reroutes all nets on bank pins. The partition's inputs
+  have no antenna values in its abstract, so sign-off does not judge them at the top.
+- The top's constraints: scan data pins between `clk` and `rclk` have no bound in any
+  mode, and two false paths on the top chain outputs match no path.
+- The top's `levels` check waits for a passing partition run. The kit's DRC on the
+  top, and so on the turned FIFO and window buffer, was still running in the whole
+  sign-off run (four of its six decks after more than 80 minutes) when this landed, so
+  the top's whole run has no verdict yet.
 - pdngen stops (PDN-0178, PDN-0179) when Metal5 straps cross the partition's logic band,
   so only the straps over the banks are in.
 - `rrst_n` clears the FIFO's read side asynchronously while the router samples it, a
   reset-domain crossing that no check judges.
-- The flat timing script fails on four boundary nets without parasitics: synthesis
-  merged the partition's `readout_data_valid` and `readout_credit` registers into one
-  flop that drives both ports.
+- The own scripts on the final netlists (`make own-checks` in the clean checkout at
+  `57db91a`): scan shift and capture, the four-state reset simulation, MBIST and TAP,
+  chains, clock trees and IR drop pass. The top's IR check found no workload power in
+  that run, since the top's sign-off run had not ended; run again with
+  `WORKLOAD_MW=171.59` from the top's sign-off run without DRC, it passed (0.594%). The top's hold buffers take 10.27% of its cell area, over the 10%
+  limit, after the ECO's capture round put 248 delay cells on paths that the detoured
+  tree clocks late. Flat timing fails: setup -11.374 ns and hold -0.050 ns at the slow
+  corner (3 endpoints), -0.019 ns at the fast corner (8), and four boundary nets
+  without parasitics, where synthesis merged the partition's `readout_data_valid` and
+  `readout_credit` registers into one flop that drives both ports. The MBIST netlist
+  simulation took 549 s of the script's 570 s limit. The floorplan check at that
+  commit read top chain 1 as broken, since it followed eight buffers and the ECO put
+  nine delay cells on one step; it follows 64 since `273c021` and passes all 23 items
+  on the same database.
 
 Closed: the specification, the interface and register map, the review record, the two
 Murphi models, the reference model, the full RTL of both levels (frozen), the testbench,
-the constraints by mode, the flow through placement, trees, routing, ECO, final database
-and GDS, and the project's own scripts, each seen to fail on a spoiled input.
+the constraints by mode, the flow from synthesis to GDS with `make signoff` from a clean
+checkout, the partition's whole sign-off run, and the project's own scripts, each seen
+to fail on a spoiled input.
 
 ## Building and testing
 
@@ -102,13 +130,14 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command (about 10 minutes) |
-| `make signoff` | both levels to GDS, both sign-off runs, then every own script (about four hours) |
+| `make signoff` | both levels to GDS, both sign-off runs (the partition's beside the top's layout), then every own script (about four hours); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make ci` | the partition through global placement, with its scan chains |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | a level through that stage (LEVEL is `quadrant` or `sparse_conv`) |
 | `make views-quadrant` | the partition's abstract and one Liberty view a corner for the top |
 | `make own-checks` | the project's own scripts on both levels' final databases and netlists |
 | `make model` | the two Murphi protocol models (outside CI, about 6 minutes) |
 | `scripts/rc_correlation/run.sh LEVEL ODB OUT` | extracted against estimated wire parasitics, the source of the flow's scale factors |
+| `scripts/route_detours.py DEF` | a report of routed nets over 1 mm and three times their pin box |
 
 `.ci/run` runs `signoff` for lock, design, bench, coverage and mutants, the partition's
 flow to global placement and its views, the top's synthesis, the early sign-off of both
