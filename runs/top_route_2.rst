@@ -98,6 +98,7 @@ report; in the later run the partition's own LVS pass served. ``levels`` stays o
 until the partition's whole run is a pass.
 
 The kit's DRC in the whole run had not ended when these records were written: it
-splits the deck into six parts, of which two ended and four had run for 50 to 80
-minutes on the 112 MB GDS, against 45 minutes for the whole partition. The top has no
+splits the deck into six parts and runs the wells deck after them; after 90 minutes on
+the 112 MB GDS three parts had ended, three and the wells deck were running, against
+45 minutes for the partition's whole DRC. The top has no
 DRC figure and its whole run no verdict yet.

@@ -40,7 +40,7 @@ mutant figures come from the same sign-off runs on the frozen RTL.
 | Hold, slow and fast corners, every mode | 0 ns | partition +0.004 ns after the ECO, +0.003 ns at sign-off; top +0.042 ns after the ECO, +0.019 ns at sign-off | `runs/eco_2.rst`, `runs/top_route_2.rst` |
 | Hold buffers | under 10% of cell area | partition 3.28%; top 10.27%, over (final databases) | `scripts/hold_buffers.tcl` |
 | Clock tree | kit fanout 8; 150 ps slew at the typical corner | partition: register arrival 2.066 to 2.871 ns slow; one leaf of 6 pins at 412 ps, one root buffer with 16 sinks. Top: register arrival 5.247 to 8.165 ns slow, partitions' pins 3.252 to 3.601 ns; 8 pins up to 2,539 ps and port skew up to 1.54 ns on detoured tree nets, delaybuf_5_tck with 15 sinks | `scripts/clock_tree.tcl`, sign-off `clocks`, `electrical` |
-| DRC and LVS | kit's deck, no marker; LVS clean | partition both clean; top LVS clean; the top's DRC had not ended when this landed (over 80 minutes) | `runs/quadrant_signoff_2.rst`, `runs/top_route_2.rst` |
+| DRC and LVS | kit's deck, no marker; LVS clean | partition both clean; top LVS clean; the top's DRC had not ended when this landed (over 90 minutes) | `runs/quadrant_signoff_2.rst`, `runs/top_route_2.rst` |
 | Partition sign-off | SIGNOFF PASS | not passed: 25 checks pass; slack, electrical, clocks and antenna open | `runs/quadrant_signoff_2.rst` |
 | Top sign-off | SIGNOFF PASS | not passed: 23 checks clean, among them LVS, gatesim, equiv, crossings, power and IR; slack, electrical, clocks, antenna, constrained, exceptions and levels open; the kit's DRC still running when this landed | `runs/top_route_2.rst` |
 | Port delays, uncertainty, 5% OCV | as specified | set in the SDC; both levels' sdc check passes | sign-off `sdc` |
@@ -93,7 +93,7 @@ Open, with their reasons in `signoff/pending`:
   mode, and two false paths on the top chain outputs match no path.
 - The top's `levels` check waits for a passing partition run. The kit's DRC on the
   top, and so on the turned FIFO and window buffer, was still running in the whole
-  sign-off run (four of its six decks after more than 80 minutes) when this landed, so
+  sign-off run (three of its six deck parts and the wells deck after more than 90 minutes) when this landed, so
   the top's whole run has no verdict yet.
 - pdngen stops (PDN-0178, PDN-0179) when Metal5 straps cross the partition's logic band,
   so only the straps over the banks are in.
