@@ -97,8 +97,10 @@ partition clean), since that run had started before the partition's run wrote it
 report; in the later run the partition's own LVS pass served. ``levels`` stays open
 until the partition's whole run is a pass.
 
-The kit's DRC in the whole run had not ended when these records were written: it
-splits the deck into six parts and runs the wells deck after them; after 90 minutes on
-the 112 MB GDS three parts had ended, three and the wells deck were running, against
-45 minutes for the partition's whole DRC. The top has no
+The kit's DRC in the whole run gave no result. Sign-off splits the deck into six
+parts, runs four at once on the flat 112 MB GDS, then the wells and front decks. The
+kernel's log shows three parts killed for memory (``Out of memory: Killed process``,
+17.1, 19.1 and 17.7 GB resident) about 20, 25 and 80 minutes in, while the own scripts, CI runs
+and the run without DRC shared the machine; the partition's whole DRC took 45 minutes.
+Two hours in, three parts and the front deck were still running. The top has no
 DRC figure and its whole run no verdict yet.
