@@ -104,9 +104,9 @@ Open, with their reasons in `signoff/pending`:
   `57db91a`): scan shift and capture, the four-state reset simulation, MBIST and TAP,
   chains, clock trees and IR drop pass. The top's IR check found no workload power in
   that run, since the top's sign-off run had not ended; run again with
-  `WORKLOAD_MW=171.59` from the top's sign-off run without DRC, it passed (0.594%). The top's hold buffers take 10.27% of its cell area, over the 10%
-  limit, after the ECO's capture round put 248 delay cells on paths that the detoured
-  tree clocks late. Flat timing fails: setup -11.374 ns and hold -0.050 ns at the slow
+  `WORKLOAD_MW=171.59` from the top's sign-off run without DRC, it passed (0.594%).
+  The top's hold buffers take 10.27% of its cell area, over the 10% limit, after the
+  ECO's capture round put 248 delay cells on paths that the detoured tree clocks late. Flat timing fails: setup -11.374 ns and hold -0.050 ns at the slow
   corner (3 endpoints), -0.019 ns at the fast corner (8), and four boundary nets
   without parasitics, where synthesis merged the partition's `readout_data_valid` and
   `readout_credit` registers into one flop that drives both ports. The MBIST netlist
