@@ -154,3 +154,13 @@ sources.VSS = [
     ["TopMetal1", 3772.40, 1200.0],
     ["TopMetal1", 3772.40, 2400.0],
 ]
+
+# ==============================================================================
+# Decks
+# ==============================================================================
+
+# The top holds over 10,000 cells, so the extra rules are left out, as at a
+# release. Flat, they need 12 to 19 GB a part, and four parts at once exceed
+# the build machine. The partition's own run keeps them.
+[decks]
+extra_rules = false
