@@ -45,6 +45,7 @@ standard-cell area after placement.
    sparse_conv  make signoff, routed on final partition views  detailed route     -11.865   -389.464   -2.232    0         0      not kept
    sparse_conv  ECO, four rounds, past RSZ-0074                ECO                -9.041    -35.041    +0.042    none      0      235,685
    sparse_conv  sign-off run without DRC                       sign-off           -11.347   -45.45     +0.019    0         n/a    235,690
+   sparse_conv  the kit's DRC alone, extra rules out           sign-off (drc)     n/a       n/a        n/a       n/a       clean  235,690
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -55,8 +56,8 @@ partition on scaled estimates from a clean checkout), ``top_route_1.rst`` (the f
 routed top and, added later, the cause of its late clocks), ``eco_1.rst`` (the ECO
 stage's trials), ``eco_2.rst`` (the partition's ECO rounds from ``make signoff``),
 ``quadrant_signoff_2.rst`` (the partition's whole sign-off run) and ``top_route_2.rst``
-(the top from ``make signoff``, its sign-off and the frame bus as the cause of its
-detours). The pictures ``quadrant_placed.png``
+(the top from ``make signoff``, its sign-off, its DRC run and the frame bus as the
+cause of its detours). The pictures ``quadrant_placed.png``
 and ``sparse_conv_placed.png`` show the last placement of each level, and
 ``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
 ``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``.

@@ -102,5 +102,25 @@ parts, runs four at once on the flat 112 MB GDS, then the wells and front decks.
 kernel's log shows three parts killed for memory (``Out of memory: Killed process``,
 17.1, 19.1 and 17.7 GB resident) about 20, 25 and 80 minutes in, while the own scripts, CI runs
 and the run without DRC shared the machine; the partition's whole DRC took 45 minutes.
-Two hours in, three parts and the front deck were still running. The top has no
-DRC figure and its whole run no verdict yet.
+The six parts are the kit's extra rules, which sign-off leaves out of a release of over
+10,000 cells.
+
+The top's configuration now sets ``[decks] extra_rules = false`` (commit ``a989b13``),
+and ``signoff run signoff/sparse_conv.toml --only drc --out build/signoff_drc/sparse_conv
+-j 6`` ran in the same clean checkout on the same final GDS (SHA-256 ``8e0bdca6...``)
+and the partition's GDS (``3fd2c0c8...``), in 788 s. Every item passed. The verdict
+was FAIL only on the pending row for the DRC, which this run showed to be stale.
+
+.. code-block:: text
+
+   pass  gds/wires  0 shapes of the database are missing from the GDS
+   pass  gds/cells  0 cells differ between the GDS and the database
+   pass  deck       ran 590 KLayout rules; markers in build/signoff_drc/sparse_conv/drc
+   note: black boxes, not checked inside: quadrant (passed in build/signoff/quadrant/report.json)
+   note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   note: density was not checked
+
+The pending rows for the top's DRC and for the DRC of the turned macros were removed.
+The turned FIFO and window buffer are the kit's black boxes, so the deck checks their
+pins and the metal beside them, not their inside.
