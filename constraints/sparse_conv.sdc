@@ -117,35 +117,41 @@ set_output_delay {*}$tap -min 0.0  [get_ports tdo]
 set top_chain_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set top_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
-set_input_delay  {*}$core -max 16.0 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core -min 0.0  [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core -max 16.0 [get_ports scan_en]
+set_input_delay  {*}$core -min 0.0  [get_ports scan_en]
 set_output_delay {*}$core -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0  [get_ports {scan_out[*]}]
-
-# A top chain may start or end in the readout domain.
-set_input_delay  {*}$readout -max 16.0 -add_delay $top_chain_inputs
-set_input_delay  {*}$readout -min 0.0  -add_delay $top_chain_inputs
 set_output_delay {*}$readout -max 16.0 -add_delay $top_chain_outputs
 set_output_delay {*}$readout -min 0.0  -add_delay $top_chain_outputs
 
-# The stitching decides which chain meets the readout flops, so each top
-# chain port carries both references. The tester drives a chain pin against
-# the clock of the flop that it meets, so the reference of the other clock is
-# cut; its early arrival would otherwise take hold delay cells that break
-# capture setup.
-# Until the flow stitches the chains, these pins reach no flop.
-if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]]]} {
-    set_false_path -from [get_clocks rclk] -through $top_chain_inputs  -to [get_clocks clk]
-    set_false_path -from [get_clocks clk]  -through $top_chain_inputs  -to [get_clocks rclk]
-    set_false_path -from [get_clocks clk]  -through $top_chain_outputs -to [get_clocks rclk]
-    set_false_path -from [get_clocks rclk] -through $top_chain_outputs -to [get_clocks clk]
-}
+if {$test_modes} {
+    set_input_delay {*}$core -max 16.0 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core -min 0.0  [get_ports {scan_in[*]}]
 
-if {!$test_modes} {
-    # The chains carry no data while scan_en is low, and the tester drives no
-    # scan pin in these modes.
-    set_false_path -from [get_ports {scan_in[*]}]
-    set_false_path -to   [get_ports {scan_out[*]}]
+    # A top chain may start in the readout domain, and the stitching decides
+    # which does, so each top chain input carries both references. The tester
+    # drives a chain pin against the clock of the flop that it meets. The
+    # other reference keeps its setup check, at the same period and phase, and
+    # loses its hold check, whose early arrival through the other tree would
+    # take hold delay cells that break capture setup.
+    set_input_delay {*}$readout -max 16.0 -add_delay $top_chain_inputs
+    set_input_delay {*}$readout -min 0.0  -add_delay $top_chain_inputs
+    # Until the flow stitches the chains, these pins reach no flop.
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]]]} {
+        set_false_path -hold -from [get_clocks rclk] -through $top_chain_inputs -to [get_clocks clk]
+        set_false_path -hold -from [get_clocks clk]  -through $top_chain_inputs -to [get_clocks rclk]
+    }
+} else {
+    # The chains carry no data while scan_en is low, and the tester or the
+    # board holds the scan inputs static. As for the resets, the zero input
+    # delay only names a clock, and the bound runs from the pin.
+    set_input_delay -clock clk -max 0.0 [get_ports {scan_in[*]}]
+    set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+    set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+
+    # No scan output is read outside shift and capture.
+    set_false_path -to [get_ports {scan_out[*]}]
 
     # Proof: each retiming flop's Q drives only its scan_out port and its own
     # SCD pin (the netlist's scan_chains.txt and scripts/check_floorplan.tcl
