@@ -603,8 +603,8 @@ Top die
 -------
 
 The top places the partitions 2x2, NW and SW in R0 and NE and SE in MY. All four spine
-edges then face a vertical spine of 300 um. The die follows from the partition side,
-as the following table gives for the planned 1,700 um.
+edges then face a vertical spine of 360 um. The die follows from the partition side,
+as the following table gives for the built 1,699.68 um.
 
 .. table:: Top floorplan across the die
 
@@ -612,25 +612,36 @@ as the following table gives for the planned 1,700 um.
    Part                            Size (um)     Holds
    ==============================  ============  ===============================
    West and east partitions        2 x 1,700     four partitions
-   Spine                           300           macros and the top's logic
-   Ring and edge, west and east    150           core ring, test pin clearance
-   Die width                       3,850
-   North and south partitions      2 x 1,700
-   Channel between rows            40            test wires from the west pins
-   North and south strips          2 x 40        event input, frame bus stages,
+   Spine                           360           macros and the top's logic
+   Ring and edge, west and east    120           core ring, test pin clearance
+   Die width                       3,879
+   North and south partitions      2 x 1,697
+   Channel between rows            38            test wires from the west pins
+   North and south strips          2 x 38        event input, frame bus stages,
                                                  feature output
-   Ring and edge, north and south  80            core ring
-   Die height                      3,600
+   Ring and edge, north and south  121           core ring
+   Die height                      3,629
    ==============================  ============  ===============================
 
-The partitions take 4 x 1,700 x 1,700 = 11.56 mm2 of the 13.86 mm2 die, 83%. Plain
+The partitions take 4 x 1,700 x 1,697 = 11.54 mm2 of the 14.08 mm2 die, 82%. Plain
 channels are at most 40 um. The FIFO stands at the spine's north end and the window
 buffer at its south end, both turned R90. They take 219.77 and 118.78 um of the
-spine's width and leave 80 and 181 um beside them for the frame bus and logic. The
-spine holds the router, the decoder, the sequencer, the readout merge, the MBIST
-controller, the event distribution registers and the frame bus. At 25 um2 a cell, the
-average that fills the planned partition, the top's 10,000 cells need about
-250,000 um2, under a third of the spine's area left by the two macros.
+spine's width and leave 140 and 241 um beside them. Every wire from north to south
+passes the FIFO in the two channels beside it, since the FIFO blocks Metal1 to Metal4
+and the partitions every signal layer. Those channels carry the 128-bit frame bus, the
+event port and the FIFO's own pin nets. With the planned 300 um spine (40 um a side),
+global route took the frame bus round the partitions, and at 340 um it still needed 30
+congestion passes after the tree. At 360 um it needed five, so the spine is 20% wider
+than planned and the die 1.6% larger. The spine holds the router, the decoder, the
+sequencer, the readout merge, the MBIST controller, the event distribution registers
+and the frame bus. At 25 um2 a cell, the average that fills the planned partition, the
+top's 10,000 cells need about 250,000 um2, under a third of the spine's area left by
+the two macros.
+
+Each frame stage is fixed as an array of 128 flip-flops in 22 columns and six rows,
+centred on the spine's axis in its strip, bit b in column b / 6, so that the bus runs
+straight down the spine. The bus pins lie within 150 um of the spine on either side,
+over their stage.
 
 The ports lie on the edges given in the following table.
 

@@ -52,7 +52,9 @@ set_layers
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
-foreach corner $repair_corners { read_spef -corner $corner $out/$source.spef }
+# Sign-off scales the extracted capacitance by corner, and so do the copies
+# that flow/extract.tcl writes for the repair.
+foreach corner $repair_corners { read_spef -corner $corner $out/${source}_$corner.spef }
 
 # Hold is repaired to a small margin over the extracted slack.
 set eco_hold_margin 0.05
@@ -60,7 +62,8 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before  [sta::worst_slack_cmd min]
 utl::info FLW 60 [format "mode %s before the ECO: setup %.3f ns, hold %.3f ns" $mode \
   [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
-if {$setup_before >= 0 && $hold_before >= [sta::time_ui_sta $eco_hold_margin]} {
+# The functional rounds always run, for the electrical repair.
+if {$mode ne "func" && $setup_before >= 0 && $hold_before >= [sta::time_ui_sta $eco_hold_margin]} {
   utl::info FLW 61 "mode $mode needs no ECO"
   file copy -force $out/$source.odb $out/$target.odb
   exit
@@ -84,7 +87,7 @@ foreach inst [$block getInsts] {
 
 # Slew and load are repaired in the functional mode; setup in every mode
 # that misses it (capture reaches the scan ports at the top).
-if {$mode eq "func"} { repair_design -slew_margin 0 -cap_margin 0 }
+if {$mode eq "func"} { repair_design -slew_margin $slew_margin -cap_margin $cap_margin }
 if {$setup_before < 0} { repair_timing -setup -setup_margin 0.0 -skip_pin_swap }
 if {$hold_before < [sta::time_ui_sta $eco_hold_margin]} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0 \

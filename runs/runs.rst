@@ -46,6 +46,10 @@ standard-cell area after placement.
    sparse_conv  ECO, four rounds, past RSZ-0074                ECO                -9.041    -35.041    +0.042    none      0      235,685
    sparse_conv  sign-off run without DRC                       sign-off           -11.347   -45.45     +0.019    0         n/a    235,690
    sparse_conv  the kit's DRC alone, extra rules out           sign-off (drc)     n/a       n/a        n/a       n/a       clean  235,690
+   sparse_conv  frame stages fixed on the spine, 299 um spine   global route       none      none       none      378       none   none
+   sparse_conv  340 um spine                                   global route       none      none       none      3         none   none
+   sparse_conv  360 um spine, to routing                       detailed route     -0.672    -36.422    -0.210    0         0      not kept
+   both         ECO with hand-split nets                       stopped, GRT-0703  none      none       none      none      none   none
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -57,7 +61,8 @@ routed top and, added later, the cause of its late clocks), ``eco_1.rst`` (the E
 stage's trials), ``eco_2.rst`` (the partition's ECO rounds from ``make signoff``),
 ``quadrant_signoff_2.rst`` (the partition's whole sign-off run) and ``top_route_2.rst``
 (the top from ``make signoff``, its sign-off, its DRC run and the frame bus as the
-cause of its detours). The pictures ``quadrant_placed.png``
+cause of its detours) and ``top_floorplan_1.rst`` (the frame stages fixed on a
+360 um spine, and the ECO with hand-split nets). The pictures ``quadrant_placed.png``
 and ``sparse_conv_placed.png`` show the last placement of each level, and
 ``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
 ``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``.

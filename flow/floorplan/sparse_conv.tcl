@@ -71,15 +71,6 @@ foreach macro [list $fifo $window] end {north south} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
-# Strip guides
-# ----------------------------------------------------------------------------
-# Each frame stage stays in its own strip beside its pins.
-set north_strip [list $core_x0 [expr {$y_north + $partition_height}] $core_x1 $core_y1]
-set south_strip [list $core_x0 $core_y0 $core_x1 $y_south]
-guide_region north_strip $north_strip [guide_cells $north_strip_cells]
-guide_region south_strip $south_strip [guide_cells $south_strip_cells]
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 source flow/floorplan/sparse_conv_pins.tcl

@@ -13,9 +13,12 @@ set macros      {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 # ----------------------------------------------------------------------------
 # The die follows from the partition outline: two partitions and the spine
 # across, two partitions, both strips and the channel between them upright.
-# A spine just under 300 um leaves the FIFO a channel under 40 um each side.
+# The frame bus and the FIFO's pin nets share the two channels beside the
+# FIFO, the only way north to south. At 299 um (39 um a side) global route
+# took the bus round the partitions, and at 340 um it still needed 30 passes
+# after the tree. 360 um leaves 70 um a side.
 set ring_margin       60.0
-set spine_width       299.0
+set spine_width       360.0
 # Ten rows: a strip rounds up to whole rows, and 40 um would become 41.58.
 set strip_height      37.8
 set channel_height    37.8
@@ -26,8 +29,12 @@ set west_pin_span     60.0
 set partition_names   {u_quadrant_nw u_quadrant_ne u_quadrant_sw u_quadrant_se}
 set fifo_pattern      {*u_fifo*}
 set window_pattern    {*u_window*}
-set north_strip_cells {u_frame_north.*}
-set south_strip_cells {u_frame_south.*}
+# Each frame stage is an array of 6 rows centred on the spine's axis, and
+# its pins stand within the spine's width plus the span on either side.
+set frame_stages      {u_frame_north north u_frame_south south}
+set frame_stage_rows  6
+set frame_stage_pitch 20.16
+set bus_pin_span      150.0
 set north_pins        {event_* frame_in* clk rst_n rclk rrst_n}
 set south_pins        {feature_* frame_out*}
 set west_pins         {tck trst_n tms tdi tdo scan_*}
@@ -44,14 +51,9 @@ set skip_io_pass    0
 set timing_driven   0
 # Cells beside the partitions may lie far from the nearest free row (um). The
 # electrical repair can drop a repeater of a long net over a partition, where
-# the nearest rows outside the strip guides, in the spine or the channel
-# between the partition rows, can be nearly a partition's 1,700 um side away.
+# the nearest rows, in the spine or the channel between the partition rows,
+# can be nearly a partition's 1,700 um side away.
 set displacement    {2000 2000}
-# Repeaters of the test nets from the west pins land in or beside the strips,
-# whose rows are the only ones near the west edge, so the strip guides hold
-# the frame stages without closing their rows to other cells.
-set guide_join_distance 20.0
-set guide_type          INCLUSIVE
 # The picture needs a larger scale to draw the cells, and no pin layer, which
 # the partitions' obstructions would cover.
 set image_width     1600
