@@ -2,16 +2,23 @@
 # eco_guarded.tcl : the ECO round of eco.tcl, kept going past a resizer error
 # ============================================================================
 
-# At the top, the capture round's setup repair stopped with RSZ-0074 (no tree
-# from the global routes of a net that global route had taken round a
-# partition), which ended the whole stage. Here a repair that stops with an
-# error keeps the changes that it made before, says so, and the round goes on
-# to legalise and route them.
+# At the top, setup repair stopped with RSZ-0074 (no tree from the global
+# routes of a net) and GRT-0703 (no routing segment at a pin), either of
+# which ended the whole stage. Here a repair that stops with an error keeps
+# the changes that it made before, says so, and the round goes on to legalise
+# and route them. A setup repair that stops is run once more with sizing
+# moves alone, which leave every net's topology as routed.
 foreach command {repair_design repair_timing} {
   rename $command eco_unguarded_$command
   proc $command {args} [format {
     if {[catch {eco_unguarded_%1$s {*}$args} message]} {
       utl::warn FLW 67 "%1$s stopped, its changes so far stand: $message"
+      if {"%1$s" eq "repair_timing" && "-setup" in $args} {
+        set sizing [concat $args -skip_buffering -skip_buffer_removal -skip_gate_cloning]
+        if {[catch {eco_unguarded_repair_timing {*}$sizing} message]} {
+          utl::warn FLW 72 "sizing-only setup repair stopped too: $message"
+        }
+      }
     }
   } $command]
 }
