@@ -88,3 +88,23 @@ routing segment at a pin). Both runs were stopped, and that ECO is not in the fl
 The flow's ECO now reads the extracted parasitics with sign-off's capacitance scale at
 each corner (1.12 slow, 0.88 fast), repairs slew and load with the flow's margins, and
 runs its functional rounds even when timing is met.
+
+After the ECO
+-------------
+
+With that ECO and the sizing-only retry of ``flow/eco_guarded.tcl`` (``fe93923``), the
+trial's four rounds (func, capture, shift, antenna) ended as follows, on the flow's
+nominal extraction (``eco_timing.txt``):
+
+.. code-block:: text
+
+   func         -0.254     -2.528      0.049
+   shift         2.733      0.000      0.049
+   capture      -0.858     -2.906      0.049
+
+The functional round's setup repair stopped on GRT-0703 and its sizing-only retry took
+the slow-corner slack on sign-off's scale from -1.465 to -0.663 ns. The capture round
+stopped on RSZ-0074 and its retry reached -1.027 ns at ``scan_out[2]``. The antenna
+round began with 12 violating nets. Sign-off did not run on this trial, and the
+partition's ECO with the new parasitics had not finished its first round when this
+record was written.

@@ -21,6 +21,15 @@ crossings, power and IR, and misses setup by 0.258 ns. The top misses setup by
 partitions (`runs/top_route_2.rst`). RTL is frozen at commit `466f4f3`
 (specification, RTL freeze).
 
+Since that run, the top's floorplan fixes both frame stages as arrays on the spine's
+axis, with the bus pins over the spine, on a spine widened to 360 um (`d77a37d`). In a
+scratch build on the same partition views, the top then routed with no detour over
+1.2 mm and read -0.672 ns in the functional mode after routing, against -11.865 ns
+(`runs/top_floorplan_1.rst`). The top's SDC now bounds every crossing between `clk`
+and `rclk` (`b6b2876`), and the ECO reads sign-off's capacitance scale by corner. A
+`make signoff` run at these commits has not been made, so the table below still
+gives the figures of `57db91a`.
+
 ## Targets and results
 
 Figures name their source. "Placed" is the slow corner with placement parasitics and
@@ -35,7 +44,7 @@ mutant figures come from the same sign-off runs on the frozen RTL.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 100 MHz | partition -0.062 ns (tree), -3.156 ns (routed), +0.053 ns after the ECO, -0.258 ns at sign-off (22 endpoints); top -0.092 ns (tree), -11.865 ns (routed), -9.041 ns after the ECO, -11.347 ns at sign-off | `runs/eco_2.rst`, `runs/quadrant_signoff_2.rst`, `runs/top_route_2.rst` |
-| Readout clock, TCK | 80 MHz, 20 MHz, asynchronous | constrained, bounded crossings, except scan data pins between clk and rclk at the top | sign-off `constrained` |
+| Readout clock, TCK | 80 MHz, 20 MHz, asynchronous | constrained, bounded crossings, except scan data pins between clk and rclk at the top; with the SDC of `b6b2876`, `constrained`, `exceptions` and `sdc` pass on the same final database | sign-off `constrained`, `exceptions`, `sdc` |
 | Shift, capture | 25 MHz, 50 MHz | partition +1.204 and +0.343 ns after the ECO; top +2.102 and -4.190 ns after the ECO, capture -4.827 ns at sign-off (event_valid into the FIFO) | `runs/eco_2.rst`, `runs/top_route_2.rst` |
 | Hold, slow and fast corners, every mode | 0 ns | partition +0.004 ns after the ECO, +0.003 ns at sign-off; top +0.042 ns after the ECO, +0.019 ns at sign-off | `runs/eco_2.rst`, `runs/top_route_2.rst` |
 | Hold buffers | under 10% of cell area | partition 3.28%; top 10.27%, over (final databases) | `scripts/hold_buffers.tcl` |
@@ -45,9 +54,9 @@ mutant figures come from the same sign-off runs on the frozen RTL.
 | Top sign-off | SIGNOFF PASS | not passed: 23 checks clean, among them LVS, gatesim, equiv, crossings, power and IR; slack, electrical, clocks, antenna, constrained, exceptions and levels open; DRC clean in a run of its own | `runs/top_route_2.rst` |
 | Port delays, uncertainty, 5% OCV | as specified | set in the SDC; both levels' sdc check passes | sign-off `sdc` |
 | Partition outline | near square, 52% | 1,699.68 x 1,697.22 um at 54.9%; 515,696 um2 of cells and 1,055,785 um2 of banks need about 1,738 x 1,738 um at 52% | `runs/eco_2.rst` |
-| Top floorplan | 2x2, mirrored about the spine | NW, SW R0; NE, SE MY; spine 299 um; FIFO and buffer R90 at its ends | `scripts/check_floorplan.tcl` |
+| Top floorplan | 2x2, mirrored about the spine | NW, SW R0; NE, SE MY; spine 299 um; FIFO and buffer R90 at its ends. Since `d77a37d` the spine is 360 um and the die 3,879.36 x 3,628.80 um (the check passes on the trial's routed database) | `scripts/check_floorplan.tcl`, `runs/top_floorplan_1.rst` |
 | Plain channels | at most 40 um | 37.8 um between the partition rows and in both strips | `scripts/check_floorplan.tcl` |
-| Pin edges | events, frame in north; features, frame out south; test west | all pins on their edges; the frame bus pins spread over the whole edge, the cause of the top's detours | `scripts/check_floorplan.tcl`, `runs/top_route_2.rst` |
+| Pin edges | events, frame in north; features, frame out south; test west | all pins on their edges; the frame bus pins spread over the whole edge, the cause of the top's detours. Since `d77a37d` the north and south pins lie within 150 um of the spine | `scripts/check_floorplan.tcl`, `runs/top_route_2.rst`, `runs/top_floorplan_1.rst` |
 | Layers | partition Metal1-Metal5 and TopMetal1 grid; top to TopMetal1, TopMetal2 grid | as set; Metal5 straps over the partition's logic band missing | flow settings |
 | Supply taps | five a rail, three west, two east | five a rail in the core ring | `build/sparse_conv/ring_taps.txt` |
 | Static IR | 2% at 1.25 x workload power (1.1% top, 0.5% partition) | at 1.25 x workload power (own script): partition 0.025%, top 0.594% on 214 mW (limits 0.625% and 1.375% at that power); sign-off at workload power: partition 0.047%, top 0.554% | `scripts/ir_drop.tcl`, sign-off `ir` |
@@ -68,17 +77,17 @@ mutant figures come from the same sign-off runs on the frozen RTL.
 
 Open, with their reasons in `signoff/pending`:
 
-- The top's routing. The 128 frame bus pins spread over the north and south edges and
-  the strip guides over the die's width, so the two frame stages sit up to 3.7 mm
-  apart across the partitions, which block every layer below TopMetal2. Global route
-  clears the overflow by taking those nets, and then the event port, FIFO nets and two
-  clock-tree nets, round the partitions: 30 nets of 5.9 to 7.7 mm for pin boxes under
-  1.7 mm. Setup misses by 11.347 ns, capture by 4.827 ns, clock slew reaches 2,539 ps
-  and port skew 1.54 ns, and slew and load break their limits on those nets
-  (`runs/top_route_2.rst`). Pins over the spine alone cut the overflow before rerouting
-  from 43,723 to 35,005 tracks in a trial; strip guides near the spine stopped global
-  placement (GPL-0305). A floorplan that keeps the frame stages over the spine is the
-  next step.
+- The top's routing at `57db91a`. The 128 frame bus pins spread over the north and
+  south edges and the strip guides over the die's width, so the two frame stages sat
+  up to 3.7 mm apart across the partitions, which block every layer below TopMetal2.
+  Global route took those nets, the event port, FIFO nets and two clock-tree nets
+  round the partitions: setup missed by 11.347 ns, capture by 4.827 ns, clock slew
+  reached 2,539 ps and port skew 1.54 ns (`runs/top_route_2.rst`). The floorplan of
+  `d77a37d` removes the detours in a trial (`runs/top_floorplan_1.rst`). After that
+  trial's four ECO rounds the top reads -0.254 ns functional, -0.858 ns capture and
+  +0.049 ns hold (flow extraction, nominal capacitance), with the worst path inside the
+  router. Its setup repair stops on GRT-0703 (no routing segment at a pin) or RSZ-0074
+  and is then run again with sizing moves alone. Sign-off has not run on it.
 - The partition misses setup by 0.258 ns at sign-off (22 endpoints from
   `u_issue.issue_cycle_reg`), where the flow's own extraction read +0.053 ns: sign-off
   takes 1.12 times the nominal capacitance at the slow corner, which the flow does not.
