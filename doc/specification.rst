@@ -592,6 +592,14 @@ width. The side cannot fall below about 1,570 um, a floor that utilization alone
 set only for less than 224,000 um2 of cells. The outline is fixed at RTL freeze from the
 measured cell area.
 
+Utilization is measured on the placed database, before the clock tree, as the placed
+standard-cell area plus the four banks over the die area. At RTL freeze the outline is
+1,699.68 x 1,697.22 um (2,884,731 um2, within the limit of 2,890,000 um2 on the die
+area); the placed database held 438,691 um2 of cells, so (438,691 + 1,055,785) /
+2,884,731 gives 51.8%. The final database holds more cells than the placed one (clock
+tree, hold buffers and repair): at the 57db91a run it held 515,696 um2, which gives
+54.9% of the core area of 2,863,771 um2 (the die less the core margin).
+
 Two banks stand along the north edge in R0 and two along the south edge in MX, with
 all four pin edges facing a central logic band. The band is the side less the two bank
 heights (1,700 - 2 x 336.46 = 1,027 um at the planned side) less the banks' keep-outs.

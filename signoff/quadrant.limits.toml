@@ -39,3 +39,9 @@ uncertainty_ns = [0.05, 0.6]
 [[goal]]
 figure = "bench_cycles_per_event"
 max    = 8
+
+# Outline at RTL freeze: near square at 52% utilization as placed, banks included
+# (438,691 um2 of placed cells and 1,055,785 um2 of banks; 1,699.68 x 1,697.22 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 2890000
