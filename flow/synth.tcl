@@ -36,6 +36,9 @@ dict for {name groups} $black_boxes {
 read_slang --threads $threads --top $top_module {*}[rtl_files $rtl_groups]
 hierarchy -check -top $top_module
 
+# Immediate assertions are for simulation only
+chformal -remove
+
 # ----------------------------------------------------------------------------
 # Generic synthesis, flat within the level
 # ----------------------------------------------------------------------------

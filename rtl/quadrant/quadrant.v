@@ -253,6 +253,15 @@ module quadrant #(
 
     // Lane b owns the bank of sites with x mod 2 = b mod 2 and y mod 2 = b div 2
     genvar bank;
+    wire [3:0] lane_phase;
+
+    // Each lane keeps its own copy of the issue phase
+    always @(posedge clk) begin
+        if (reset_n && !test_mode) begin
+            assert (lane_phase == {4{issue_cycle}})
+                else $error("lane issue phase %b, issue unit %b", lane_phase, issue_cycle);
+        end
+    end
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : lane
@@ -263,7 +272,7 @@ module quadrant #(
                 .rst_n         (reset_n),
                 .test_mode     (test_mode),
                 .macro_disable (macro_disable),
-                .issue_cycle   (issue_cycle),
+                .issue_cycle   (lane_phase[bank]),
                 .read_valid    (read_valid[bank]),
                 .read_update   (read_update[bank]),
                 .read_address  (read_address[10*bank +: 10]),

@@ -10,7 +10,7 @@ module quadrant_lane #(
     input  wire        rst_n,
     input  wire        test_mode,
     input  wire        macro_disable,
-    input  wire        issue_cycle,
+    output reg         issue_cycle,
     input  wire        read_valid,
     input  wire        read_update,
     input  wire [9:0]  read_address,
@@ -43,6 +43,24 @@ module quadrant_lane #(
 
     integer valid_stage;
     integer stage;
+
+    // ------------------------------------------------------------------------
+    // Issue phase
+    // ------------------------------------------------------------------------
+
+    // Each lane counts the issue phase itself. The issue unit's phase flop
+    // drove every lane's port registers across the logic band and missed
+    // setup there. All copies leave the same reset together and toggle every
+    // cycle, so they stay equal to the issue unit's issue_cycle.
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_cycle <= 1'b0;
+        end else begin
+            issue_cycle <= !issue_cycle;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Site tags

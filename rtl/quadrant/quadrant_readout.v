@@ -141,13 +141,30 @@ module quadrant_readout (
             response_valid[0] <= 1'b0;
             response_valid[1] <= 1'b0;
             response_valid[2] <= 1'b0;
-            readout_data_valid <= 1'b0;
-            readout_credit <= 1'b0;
         end else begin
             response_valid[0] <= take;
             response_valid[1] <= response_valid[0];
             response_valid[2] <= response_valid[1];
+        end
+    end
+
+    // Port registers
+    // The two ports carry equal values. Each keeps its own flop, so that each
+    // port is a net of its own across the partition boundary.
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            readout_data_valid <= 1'b0;
+        end else begin
             readout_data_valid <= response_valid[2];
+        end
+    end
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            readout_credit <= 1'b0;
+        end else begin
             readout_credit <= response_valid[2];
         end
     end
