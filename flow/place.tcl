@@ -8,6 +8,28 @@ read_constraints func
 set_layers
 
 # ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+# Left to the electrical repair, the synchronised reset became chains of
+# single-drive buffers whose routed wires broke the slew and load limits.
+# The net that the synchroniser's output feeds is distributed by location
+# first, within each placement guide.
+if {[info exists reset_sync_reg]} {
+  set sync_net  [[[[ord::get_db_block] findInst $reset_sync_reg] findITerm Q] getNet]
+  set reset_net $sync_net
+  foreach iterm [$sync_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+          [llength [[$output getNet] getITerms]] > [llength [$reset_net getITerms]]} {
+        set reset_net [$output getNet]
+      }
+    }
+  }
+  build_buffer_tree $reset_net $reset_buffers $reset_fanout reset_tree
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

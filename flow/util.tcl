@@ -570,3 +570,98 @@ proc guard_partition_pins {} {
   }
   utl::info FLW 53 "$count diodes guard the partition pins"
 }
+
+# ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+# Items are {x y payload}. They are split along the longer side of their box,
+# in proportion to the groups each side will hold, until no group has more
+# than size items and, given a span in dbu, no group's box measures more than
+# span in width and height together.
+proc split_groups {items size {span 0}} {
+  set count [llength $items]
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $size && ($span == 0 || $width + $height <= $span))} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
+  set left [expr {round(double($count) * ($groups / 2) / $groups)}]
+  return [concat [split_groups [lrange $sorted 0 $left-1] $size $span] \
+                 [split_groups [lrange $sorted $left end] $size $span]]
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer at the centre of a group of loads takes them over from the net.
+# Returns the buffer's input as an item.
+proc drive_group {net master name group} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  set x 0
+  set y 0
+  foreach item $group {
+    lassign $item item_x item_y iterm
+    $iterm disconnect
+    $iterm connect $output
+    incr x $item_x
+    incr y $item_y
+  }
+  [$buffer findITerm X] connect $output
+  [$buffer findITerm A] connect $net
+  $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  set input [$buffer findITerm A]
+  return [concat [iterm_center $input] [list $input]]
+}
+
+# Each group of at most size loads gets a buffer, and the buffers are grouped
+# again until the net drives at most size loads. Loads are grouped within
+# their placement guide first, and that guide takes the buffers. The cells
+# are given by level from the loads up, the last serving every level above.
+proc build_buffer_tree {net cells size prefix} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set group [[$iterm getInst] getGroup]
+    dict lappend loads [expr {$group eq "NULL" ? "" : [$group getName]}] \
+      [concat [iterm_center $iterm] [list $iterm]]
+  }
+  set count 0
+  set tops {}
+  dict for {guide items} $loads {
+    set level 0
+    while {[llength $items] > $size} {
+      set master [[ord::get_db] findMaster [lindex $cells [expr {min($level, [llength $cells] - 1)}]]]
+      set next {}
+      foreach group [split_groups $items $size] {
+        set item [drive_group $net $master ${prefix}_$count $group]
+        if {$guide ne ""} { [$block findGroup $guide] addInst [[lindex $item 2] getInst] }
+        lappend next $item
+        incr count
+      }
+      set items $next
+      incr level
+    }
+    lappend tops {*}$items
+  }
+  set master [[ord::get_db] findMaster [lindex $cells end]]
+  while {[llength $tops] > $size} {
+    set next {}
+    foreach group [split_groups $tops $size] {
+      lappend next [drive_group $net $master ${prefix}_$count $group]
+      incr count
+    }
+    set tops $next
+  }
+  utl::info FLW 73 "$count buffers distribute [$net getName]"
+}
+

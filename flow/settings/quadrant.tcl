@@ -32,6 +32,9 @@ set place_bins    {}
 set skip_io_pass  1
 set timing_driven 0
 set displacement  {}
+set reset_sync_reg u_reset_sync.stage2_reg
+set reset_buffers  {sg13g2_buf_4 sg13g2_buf_8}
+set reset_fanout   8
 
 # ----------------------------------------------------------------------------
 # Scan chains
