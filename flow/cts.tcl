@@ -21,6 +21,17 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -macro_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
+# The tree builder clusters no net of fewer than 200 sinks. In such a gated
+# tree it buffered only the last level of a compact H-tree, so one root drove
+# 16 leaf buffers, and registers apart from their cluster hung on the nearest
+# branch however far, on leaf nets of up to 800 um. Far registers and
+# over-wide tree nets therefore get buffers of their own. Buffering every
+# branch point (-branching_point_buffers_distance 50) mended the fanout too,
+# but deepened every gated tree for 0.15 ns more skew at the slow corner.
+if {[info exists cts_leaf_reach]} {
+  buffer_far_sinks $cts_leaf_reach $cts_leaf_buffer $cts_cluster_size
+}
+
 # The tree builder can drop a buffer beyond the core near a clock pin, so any
 # such cell is moved to the core's edge ahead of legalisation.
 set block [ord::get_db_block]

@@ -665,3 +665,53 @@ proc build_buffer_tree {net cells size prefix} {
   utl::info FLW 73 "$count buffers distribute [$net getName]"
 }
 
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+# The tree builder hangs a register that lies apart from its cluster on the
+# nearest branch, however far. Clock pins beyond reach um of their tree
+# buffer are grouped, at most size a group, and each group gets a buffer of
+# its own beside it.
+proc buffer_far_sinks {reach cell size} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set limit  [dbu $reach]
+  set count  0
+  set moved  0
+  set split  0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+    lassign [iterm_center $output] x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match *CLK [[$iterm getMTerm] getName]]} continue
+      if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [iterm_center $iterm] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $limit} {
+        lappend far [list $load_x $load_y $iterm]
+      }
+    }
+    if {[llength $far]} {
+      foreach group [split_groups $far $size $limit] {
+        drive_group $net $master clkbuf_far_$count $group
+        incr count
+        incr moved [llength $group]
+      }
+    }
+
+    # A tree net that still drives more than size loads is split.
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [concat [iterm_center $iterm] [list $iterm]] }
+    }
+    if {[llength $loads] <= $size} continue
+    foreach group [split_groups $loads $size] {
+      drive_group $net $master clkbuf_split_$split $group
+      incr split
+    }
+  }
+  utl::info FLW 74 "$count buffers take $moved clock pins beyond $reach um of their tree buffer"
+  utl::info FLW 75 "$split buffers split tree nets of more than $size loads"
+}
