@@ -50,6 +50,9 @@ standard-cell area after placement.
    sparse_conv  340 um spine                                   global route       none      none       none      3         none   none
    sparse_conv  360 um spine, to routing                       detailed route     -0.672    -36.422    -0.210    0         0      not kept
    both         ECO with hand-split nets                       stopped, GRT-0703  none      none       none      none      none   none
+   quadrant     Metal5 straps, per-lane phase flops            clock tree         -0.305    -13.843    +0.080    none      none   463,465
+   quadrant     timing-driven global placement                 failed, RSZ-2008   none      none       none      none      none   none
+   quadrant     reset tree, far clock pins buffered            clock tree         -0.255    -10.926    +0.080    none      none   464,648
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -59,10 +62,12 @@ The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``)
 partition on scaled estimates from a clean checkout), ``top_route_1.rst`` (the first
 routed top and, added later, the cause of its late clocks), ``eco_1.rst`` (the ECO
 stage's trials), ``eco_2.rst`` (the partition's ECO rounds from ``make signoff``),
-``quadrant_signoff_2.rst`` (the partition's whole sign-off run) and ``top_route_2.rst``
+``quadrant_signoff_2.rst`` (the partition's whole sign-off run), ``top_route_2.rst``
 (the top from ``make signoff``, its sign-off, its DRC run and the frame bus as the
-cause of its detours) and ``top_floorplan_1.rst`` (the frame stages fixed on a
-360 um spine, and the ECO with hand-split nets). The pictures ``quadrant_placed.png``
+cause of its detours), ``top_floorplan_1.rst`` (the frame stages fixed on a
+360 um spine, and the ECO with hand-split nets) and ``quadrant_cts_pdn_1.rst`` (the
+partition's Metal5 straps, clock leaves, reset tree, the stop of timing-driven
+placement and the weight registers' nets). The pictures ``quadrant_placed.png``
 and ``sparse_conv_placed.png`` show the last placement of each level, and
 ``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
 ``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``.

@@ -26,8 +26,8 @@ set lane_patterns {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# Timing-driven placement stops in its rebuffering (RSZ-2008) once the lane
-# guides hold their logic cones, so it is left off.
+# Timing-driven placement stops in the resizer's rebuffering (RSZ-2008) at
+# its first pass, with or without the lane guides, so it is left off.
 set place_bins    {}
 set skip_io_pass  1
 set timing_driven 0
