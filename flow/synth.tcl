@@ -39,6 +39,9 @@ hierarchy -check -top $top_module
 # Immediate assertions are for simulation only
 chformal -remove
 
+# Wires that must survive as nets, for the placement guides
+foreach wire $kept_wires { setattr -set keep 1 $wire }
+
 # ----------------------------------------------------------------------------
 # Generic synthesis, flat within the level
 # ----------------------------------------------------------------------------

@@ -403,7 +403,20 @@ proc dbu {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicr
 # A guide holds the cells that match its patterns, and every cell whose loads
 # all lie in the guide already: the logic cones that feed only its
 # registers, their ties and, after repair, their buffers. The placer keeps
-# other cells out of a guide.
+# other cells out of a guide. A cone is cut at the nets that guide_stops
+# names, so that the logic ahead of them is placed by its own inputs.
+proc stops_cone {inst} {
+  if {![info exists ::guide_stops]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    set name [string map {\\ ""} [$net getName]]
+    foreach pattern $::guide_stops {
+      if {[string match $pattern $name]} { return 1 }
+    }
+  }
+  return 0
+}
+
 proc adopt_cells {members} {
   set inside {}
   foreach inst $members { dict set inside $inst 1 }
@@ -412,6 +425,7 @@ proc adopt_cells {members} {
     set inst [lindex $queue end]
     set queue [lrange $queue 0 end-1]
     if {[dict exists $inside $inst] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    if {[stops_cone $inst]} continue
     set loads 0
     set outside 0
     foreach iterm [$inst getITerms] {

@@ -4,6 +4,8 @@
 
 set top_module  quadrant
 set rtl_groups  {common quadrant}
+# The selected weights stay nets of their own, so that the guides can stop there
+set kept_wires  {w:u_config.lane_weight}
 set black_boxes {}
 set macros      {RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
@@ -32,6 +34,11 @@ set place_bins    {}
 set skip_io_pass  1
 set timing_driven 0
 set displacement  {}
+# Every weight register feeds all four lanes. With each lane's weight
+# multiplexer adopted into its lane guide, the 864 weight nets crossed the
+# band to all four guides and crowded the middle of it. The multiplexers now
+# stay out of the guides, and only the 192 selected weights cross.
+set guide_stops   {u_config.lane_weight*}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -4,6 +4,7 @@
 
 set top_module  sparse_conv
 set rtl_groups  {common top}
+set kept_wires  {}
 # Partitions by RTL groups, each a black box that its abstract stands for
 set black_boxes {quadrant {common quadrant}}
 set macros      {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
