@@ -9,12 +9,12 @@
 # TopMetal2 straps land on.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $band_strap_width \
+  -spacing $band_strap_spacing -pitch $band_strap_pitch -offset $band_strap_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width \
   -pitch $tm1_strap_pitch -offset $tm1_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-
-# Metal5 straps over the band are left out. With them pdngen cannot stack the
-# rails beside each strap up to TopMetal1 and stops (PDN-0178, PDN-0179).
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
 # Banks

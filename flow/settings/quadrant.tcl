@@ -58,6 +58,14 @@ set max_signal_layer Metal5
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width         0.44
+# Metal5 runs along the rails, so its straps lie over row centres and the
+# rails reach TopMetal1 by stacks between them. A strap over a rail cuts that
+# rail's stack, and straps of 2.2 um left the rails beside them without one
+# (PDN-0178); 1.2 um straps leave every rail its stack.
+set band_strap_width   1.2
+set band_strap_spacing 2.58
+set band_strap_pitch   37.8
+set band_strap_offset  1.29
 set tm1_strap_width    6.0
 set tm1_strap_pitch    60.0
 set tm1_strap_offset   20.0
