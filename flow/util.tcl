@@ -637,9 +637,10 @@ proc drive_group {net master name group} {
 }
 
 # Each group of at most size loads gets a buffer, and the buffers are grouped
-# again until the net drives at most size loads. Loads are grouped within
-# their placement guide first, and that guide takes the buffers. The cells
-# are given by level from the loads up, the last serving every level above.
+# again until at most size remain, which a buffer beside the driver takes.
+# Loads are grouped within their placement guide first, and that guide takes
+# the buffers. The cells are given by level from the loads up, the last
+# serving every level above.
 proc build_buffer_tree {net cells size prefix} {
   set block [ord::get_db_block]
   set loads {}
@@ -675,6 +676,13 @@ proc build_buffer_tree {net cells size prefix} {
       incr count
     }
     set tops $next
+  }
+
+  # The top level can span the block, so a buffer beside the driver takes it.
+  set root [[lindex [drive_group $net $master ${prefix}_$count $tops] 2] getInst]
+  incr count
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { $root setLocation {*}[iterm_center $iterm] }
   }
   utl::info FLW 73 "$count buffers distribute [$net getName]"
 }
