@@ -143,15 +143,50 @@ the clean checkout's routed database, one repair buffer's net on
 ``u_config.weight_polarity[1].weight_offset[7].weight_channel[2].weight[4]_reg`` takes
 4,478 um of wire, while every pin of that register's nets lies within a half-perimeter
 of 927 um. The ten longest such nets take 3,400 to 4,500 um. The routing data was not
-examined further, so the cause of the detours is left to the routing item.
+examined further here.
 
-Two fixes would keep these nets short. In the flow, the select trees would stay out of
-the lane guides, so that they are placed beside the registers and only the 192 selected
-bits cross the band. The adoption into guides cannot tell those cells apart from the
-lanes' own logic in the flattened netlist. In the RTL, ``u_config`` would register each
-lane's selected weight (``lane_weight``, 192 flops beside the weight registers). The
-guides would then hold no select logic, but the selected weight would arrive one cycle
+Two fixes would keep these nets short. In the flow, the select trees stay out of the
+lane guides, so that they are placed beside the registers and only the 192 selected bits
+cross the band. Main has since done this at ``bd936b0`` (synthesis keeps
+``u_config.lane_weight`` as nets, and the guides stop there), which was merged into this
+branch after the runs above. In the RTL, ``u_config`` would register each lane's
+selected weight (192 flops beside the weight registers). The guides would then hold no
+select logic without help from synthesis, but the selected weight would arrive one cycle
 after ``weight_select``, which the lanes' schedule must allow. The RTL was not changed.
+
+After merging main
+------------------
+
+Main's guide stops (``bd936b0``) were merged at ``433b235``. In that run the electrical
+repair upsized the reset mux instead of buffering its net, and the tree's top level,
+which spans the band from the mux at the east edge, read 1.385 ns of slew at typ. A
+``buf_8`` beside the mux now takes that level (``90f2b28``). ``make cts-quadrant`` at
+``90f2b28`` gives the figures in the following table.
+
+.. table:: Partition at ``90f2b28``, scaled estimates
+
+   ======================================  ========================================
+   Figure                                  Value
+   ======================================  ========================================
+   Placement, func WNS / TNS               -0.795 / -56.827 ns
+   Cell area after placement               450,256 um2
+   After the tree, func WNS / TNS          -0.427 / -2.977 ns
+   After the tree, shift / capture         +4.024 / +0.668 ns
+   Hold slack / hold buffers               +0.081 ns / 814
+   Clock nets over fanout 8                none (8)
+   Worst clock-pin slew, typ / slow        0.102 / 0.142 ns, none over 150 ps
+   Register skew, slow / fast              0.759 / 0.345 ns
+   Far-pin and split buffers               117 for 180 pins, 4
+   Reset tree                              153 buf_4, 25 buf_8, misses none
+   Worst slew on the reset nets, slow      1.161 ns (top level, limit 2.507)
+   stage2 to RESET_B, after the tree       2.57 ns
+   ======================================  ========================================
+
+The worst func path after the tree runs from ``lane[0].u_lane.tag_select[3][4]_reg`` to
+``lane[1].u_lane.site_weight[11]_reg`` (-0.43 ns), the next from
+``lane[2].u_lane.tag_stamp[2][1]_reg`` to a ``decay_base`` register in the same lane
+(-0.26 ns). The reset tree's top level still carries the largest slew on the reset nets,
+and a repeater halfway along it is the next step if routing raises it toward the limit.
 
 Not checked
 -----------

@@ -53,6 +53,7 @@ standard-cell area after placement.
    quadrant     Metal5 straps, per-lane phase flops            clock tree         -0.305    -13.843    +0.080    none      none   463,465
    quadrant     timing-driven global placement                 failed, RSZ-2008   none      none       none      none      none   none
    quadrant     reset tree, far clock pins buffered            clock tree         -0.255    -10.926    +0.080    none      none   464,648
+   quadrant     with guide stops, reset root buffer            clock tree         -0.427    -2.977     +0.081    none      none   450,256
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
