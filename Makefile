@@ -108,7 +108,7 @@ place-%: global-%
 REPAIR_MODES = func capture shift mbist
 cts-%: place-%
 	@$(STAGE) $* cts \
-	  "flow/cts.tcl flow/repair.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
+	  "flow/cts.tcl flow/latency.tcl flow/repair.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
 	   $(call built,$*,placed.odb) $($*_VIEWS)" \
 	  "cts.odb cts_timing.txt" \
 	  "$(RUN_ROAD) flow/cts.tcl && from=tree && \

@@ -772,6 +772,60 @@ tree, ``test_mode`` is static, ``rst_n`` is synchronized inside the partition, a
 ``scan_in`` enters the first chain flip-flop while ``scan_out`` leaves the lockup latch.
 These are timed flat across both levels.
 
+Clock trees
+-----------
+
+Each level builds its trees from its own clock pin. The top balances its registers to
+the partitions' registers, which arrive at the partition's clock pin latency plus the
+partition's own latency. The top takes that latency from the partition's timing view,
+as the midpoint of the view's ``min_clock_tree_path`` (earliest register, early
+derate) and ``max_clock_tree_path`` (latest register, late derate). Latencies are read
+midway between the early and the late arrival, and the skew between the levels is the
+mean latency of the top registers that launch into or capture from a partition's
+functional pins, less that partition's clock pin latency and view latency.
+
+The budgets follow from the port budgets. Every port path counts from the mean clock
+arrival at the registers through a reference pin, which shares no clock path with the
+register at the other end, so the 5% derates cost each port path 0.1 ns for every ns of
+latency. A boundary path has 4.0 ns on the top's side (section `Partition boundary`_),
+of which about 0.5 ns go to the spine register's clock-to-output and up to 1.5 ns to
+the wire to the partition pin. A top latency of 6.0 ns costs 0.6 ns there and leaves
+1.4 ns for skew on setup. In ``capture`` the tester leaves 3.4 ns inside for every
+port path (section `Port budgets`_), and 6.0 ns of latency leave 2.8 ns of it for
+logic, wire and setup. The partition's share of the latency, 3.0 ns, costs 0.3 ns of
+the 5.7 ns inside the partition.
+
+Hold decides the skew between the levels. The partition's minimum port delays are
+0 ns at its mean arrival, so a skew of either sign comes off the shortest boundary
+paths on one side, and what they do not cover is repaired with delay cells on up to
+151 boundary registers per partition, against the 10% hold buffer limit. The
+partition's tree is built of short wires and scales less with the corner than the
+top's long tree (1.96 against 2.23 from slow to fast), so a tree balanced at the slow
+corner leaves the top about 0.35 ns early at the fast corner. That cost 48 delay cells
+on the partition inputs, 0.4% of the top's cell area (``runs/top_cts_1.rst``). The skew
+between the levels is held to 0.3 ns at the slow corner, where setup has 1.4 ns, and
+to 0.5 ns at the fast corner.
+
+In ``shift`` and ``capture``, ``clk`` and ``rclk`` are one tester clock, and the top
+chain pins and the chains cross between the two trees. The ``rclk`` registers are
+therefore held to the mean latency of the ``clk`` registers within 0.3 ns at both
+corners, which costs the ``rclk`` port paths the derate on the added latency.
+
+The budgets are given in the following table.
+
+.. table:: Clock tree budgets
+
+   ==================================================  ==========  ==========
+   Budget                                              Slow        Fast
+   ==================================================  ==========  ==========
+   Partition latency, clock pin to mean register       3.0 ns
+   Top latency, clock pin to mean ``clk`` register     6.0 ns
+   Skew between the levels, each partition             0.30 ns     0.50 ns
+   ``rclk`` registers against ``clk`` registers        0.30 ns     0.30 ns
+   ==================================================  ==========  ==========
+
+``scripts/clock_tree.tcl`` holds each level's database to these budgets.
+
 Performance
 -----------
 
@@ -893,8 +947,7 @@ measure are covered by the project's own checks given in the following table.
    Hold buffers                    under 10% of the cell area at each level               ``scripts/hold_buffers.tcl``
    Static IR drop                  2% at 1.25 times the workload's power, split 1.1% top  ``scripts/ir_drop.tcl``
                                    and 0.5% partition at the workload's power
-   Clock trees                     insertion delay and skew per clock and corner          ``scripts/clock_tree.tcl``
-                                   (figures only)
+   Clock trees                     latency and skew against the clock tree budgets        ``scripts/clock_tree.tcl``
    Floorplan                       52% utilization, keep-outs, pin sides, macro           ``scripts/check_floorplan.tcl``
                                    orientation, channels of at most 40 um, routing
                                    layers

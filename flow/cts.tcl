@@ -3,6 +3,38 @@
 # ============================================================================
 
 source flow/util.tcl
+source flow/latency.tcl
+
+# ----------------------------------------------------------------------------
+# Partition views for the tree builder
+# ----------------------------------------------------------------------------
+# The tree builder balances a partition's clock pin to the view's
+# max_clock_tree_path, its latest register with the late derate, while the
+# port budgets count from the partition's mean arrival. It reads a copy of
+# each view whose max path is the midpoint of the view's two paths.
+set partition_views $partition
+if {[dict size $black_boxes]} {
+  set partition $out/cts_views
+  file mkdir $partition
+  set pattern {(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.eE]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.eE]+("\);)}
+  foreach name [dict keys $black_boxes] {
+    file copy -force $partition_views/$name.lef $partition/$name.lef
+    foreach corner $repair_corners {
+      set view $partition_views/${name}_$corner.lib
+      set middle [format %.5f [view_clock_latency $view]]
+      set handle [open $view]
+      set text [read $handle]
+      close $handle
+      if {![regsub $pattern $text "\\1$middle\\2$middle\\3" text]} {
+        utl::error FLW 73 "$view has no max_clock_tree_path to rewrite"
+      }
+      set handle [open $partition/${name}_$corner.lib w]
+      puts -nonewline $handle $text
+      close $handle
+    }
+  }
+}
+
 read_corner_views $repair_corners
 read_db $out/placed.odb
 set_dont_use [get_lib_cells $resize_dont_use]
@@ -34,6 +66,99 @@ foreach inst [$block getInsts] {
     utl::info FLW 54 "[$inst getName] moved into the core"
     $inst setLocation $x $y
   }
+}
+
+# ----------------------------------------------------------------------------
+# Balance by hand
+# ----------------------------------------------------------------------------
+# The tree builder balances neither a partition against the top's registers
+# that face it nor two clocks against each other. Buffers go in one at a
+# time ahead of a partition's clock pin, or at the root of a clock, while
+# its sinks are early at the slow corner.
+proc slow_latency {pin} {
+  dict for {key value} [clock_pin_latency $pin] {
+    if {[lindex $key 1] eq "slow"} { return $value }
+  }
+  utl::error FLW 74 "[get_full_name $pin] has no clock arrival at the slow corner"
+}
+
+proc mean_latency {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [slow_latency $pin]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# A buffer goes in ahead of the loads, or of all loads of the net, and
+# stays only if it brings the sinks closer to their target.
+proc balance_step {net loads name early_of} {
+  set before [{*}$early_of]
+  set options [list -buffer_cell $::balance_buffer -net $net -buffer_name $name]
+  if {[llength $loads]} { lappend options -load_pins $loads }
+  set block [ord::get_db_block]
+  set others [lmap inst [$block getInsts] { if {[string match $name* [$inst getName]]} { set inst } else continue }]
+  insert_buffer {*}$options
+  foreach inst [$block getInsts] {
+    if {[string match $name* [$inst getName]] && $inst ni $others} { set buffer $inst }
+  }
+  estimate_parasitics -placement
+  if {abs([{*}$early_of]) < abs($before)} { return 1 }
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  return 0
+}
+
+foreach inst [macro_insts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $black_boxes $master]} continue
+  set instance [$inst getName]
+  set clock_pin [get_pins -of_objects [get_cells $instance] -filter "is_clock==1"]
+  set view [view_clock_latency $partition_views/${master}_slow.lib]
+  set target [mean_latency [boundary_registers $instance]]
+  set early_of [list apply {{target pin view} {expr {$target - [mean_latency $pin] - $view}}} \
+    $target $clock_pin $view]
+  set buffers 0
+  while {$buffers < 64 && [{*}$early_of] > 0 &&
+         [balance_step [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin balance_$instance $early_of]} {
+    incr buffers
+  }
+  utl::info FLW 75 [format "%s: boundary registers %.3f ns, clock pin %.3f + view %.3f ns, %d buffers" \
+    $instance $target [mean_latency $clock_pin] $view $buffers]
+}
+
+if {[info exists balanced_clocks]} {
+  lassign $balanced_clocks reference delayed
+  set target [mean_latency [register_clock_pins $reference]]
+  set delayed_pins [register_clock_pins $delayed]
+  set root [[[ord::get_db_block] findBTerm $delayed] getNet]
+  set early_of [list apply {{target pins} {expr {$target - [mean_latency $pins]}}} $target $delayed_pins]
+  set buffers 0
+  while {$buffers < 64 && [{*}$early_of] > 0 &&
+         [balance_step [$root getName] {} balance_$delayed $early_of]} {
+    incr buffers
+  }
+  utl::info FLW 76 [format "%s registers %.3f ns, %s registers %.3f ns, %d buffers at the root" \
+    $reference $target $delayed [mean_latency $delayed_pins] $buffers]
 }
 
 global_connect

@@ -2,8 +2,11 @@
 # clock_tree.tcl : insertion delay and skew of each clock by corner
 # ============================================================================
 # openroad -no_init -exit scripts/clock_tree.tcl, with LEVEL, ODB and OUTDIR in
-# the environment, and MODE (default func). SPOIL=1 takes the clock off one
-# register in memory first, which must fail.
+# the environment, and MODE (default func). The budgets are the
+# specification's, section Clock trees. SPOIL=1 takes the clock off one
+# register and puts eight buffers ahead of a partition's clock pin (at the
+# top) or at the clock root (in the partition) in memory first, and the
+# check must fail on both.
 
 set level  $::env(LEVEL)
 set odb    $::env(ODB)
@@ -15,9 +18,16 @@ foreach {name value} [list FLOW_LEVEL $level BUILD_DIR build/$level PARTITION_DI
   if {![info exists ::env($name)]} { set ::env($name) $value }
 }
 source flow/util.tcl
+source flow/latency.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 file mkdir $outdir
 set corners $repair_corners
+
+# Budgets in ns: mean register latency from the clock pin at the slow
+# corner, skew between the levels and between clk and rclk by corner
+set latency_budget    {quadrant 3.0 sparse_conv 6.0}
+set level_skew_budget {slow 0.30 fast 0.50}
+set clock_skew_budget {slow 0.30 fast 0.30}
 
 proc stop {message} {
   puts "FAIL $message"
@@ -41,6 +51,21 @@ if {$spoil} {
       break
     }
   }
+  set spoiled_net [[$block findBTerm clk] getNet]
+  set spoiled_loads {}
+  foreach inst [macro_insts] {
+    if {[dict exists $black_boxes [[$inst getMaster] getName]]} {
+      set spoiled_net [[$inst findITerm clk] getNet]
+      set spoiled_loads [list [$inst getName]/clk]
+      break
+    }
+  }
+  for {set count 0} {$count < 8} {incr count} {
+    set options [list -buffer_cell sg13g2_buf_4 -net [$spoiled_net getName] -buffer_name spoiled_delay]
+    if {[llength $spoiled_loads]} { lappend options -load_pins [get_pins $spoiled_loads] }
+    insert_buffer {*}$options
+  }
+  puts "spoiled: eight buffers ahead of [expr {[llength $spoiled_loads] ? $spoiled_loads : {the clock root}}]"
 }
 
 set tree_cells 0
@@ -73,10 +98,6 @@ sta::worst_slack_cmd max
 # ----------------------------------------------------------------------------
 # Latency at each clock pin
 # ----------------------------------------------------------------------------
-# A pin's latency is the arrival of its clock's rising source edge, midway
-# between the early and the late path, which takes out most of the 5% derate
-# of the constraints. Path tags read "index corner edge+side clock edge
-# (clock prop)".
 proc sink_kind {pin} {
   set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
   if {![$master isBlock]} { return registers }
@@ -85,46 +106,22 @@ proc sink_kind {pin} {
 }
 
 set times {}
+set latency_of {}
 set unclocked {}
-set ideal {}
 foreach pin [all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  set found {}
-  foreach transition {rise fall} {
-    foreach side {min max} {
-      set paths [$vertex path_iterator $transition $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ \S+ [v^](min|max) unclocked } [$path tag]]} continue
-        if {![regexp {^\S+ (\S+) [v^](?:min|max) (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] \
-              -> corner clock edge how]} {
-          $paths finish
-          stop "unparsed path tag at [get_full_name $pin]: [$path tag]"
-        }
-        if {$how eq "ideal"} { dict set ideal $clock 1 }
-        if {$edge ne "^"} continue
-        set latency [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
-        dict lappend found [list $clock $corner] $side $latency
-      }
-      $paths finish
-    }
-  }
+  if {[catch {clock_pin_latency $pin} found]} { stop $found }
   if {![dict size $found]} {
     lappend unclocked [get_full_name $pin]
     continue
   }
   set kind [sink_kind $pin]
-  dict for {key values} $found {
-    set early {}
-    set late {}
-    foreach {side value} $values { if {$side eq "min"} { lappend early $value } else { lappend late $value } }
-    if {![llength $early] || ![llength $late]} {
-      stop "[get_full_name $pin] has no [expr {[llength $early] ? {late} : {early}}] arrival of [lindex $key 0]"
-    }
-    set middle [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2.0}]
+  dict for {key middle} $found {
     dict lappend times [list {*}$key $kind] $middle
+    dict set latency_of [get_full_name $pin] [lindex $key 1] $middle
   }
 }
+
+proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
 # ----------------------------------------------------------------------------
 # Table
@@ -140,22 +137,75 @@ foreach corner $corners {
       set values [dict get $times $key]
       set low  [tcl::mathfunc::min {*}$values]
       set high [tcl::mathfunc::max {*}$values]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set mean [mean $values]
       puts $report [format "%-6s %-6s %-11s %6d %8.3f %8.3f %8.3f %8.3f" $corner $clock $kind [llength $values] \
-        [sta::time_sta_ui $low] [sta::time_sta_ui $high] [sta::time_sta_ui $mean] [sta::time_sta_ui [expr {$high - $low}]]]
+        $low $high $mean [expr {$high - $low}]]
     }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Budgets
+# ----------------------------------------------------------------------------
+set faults 0
+set limit [dict get $latency_budget $level]
+if {![dict exists $times [list clk slow registers]]} { stop "no clk register latency at the slow corner" }
+set latency [mean [dict get $times [list clk slow registers]]]
+set verdict [expr {$latency <= $limit ? "PASS" : "FAIL"}]
+puts $report [format "%s latency clk registers %.3f ns at slow, budget %.1f" $verdict $latency $limit]
+if {$verdict eq "FAIL"} { incr faults }
+
+# A partition's registers arrive at its clock pin's latency plus the view's,
+# and the top's registers at its functional pins are held to that.
+foreach inst [macro_insts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $black_boxes $master]} continue
+  set instance [plain_name $inst]
+  set clock_pin [get_full_name [get_pins -of_objects [get_cells $instance] -filter "is_clock==1"]]
+  set registers [lmap pin [boundary_registers $instance] { get_full_name $pin }]
+  if {![llength $registers]} { stop "no top register faces $instance" }
+  foreach corner $corners {
+    if {[catch {view_clock_latency $partition/${master}_$corner.lib} view]} { stop $view }
+    if {$corner eq "slow"} {
+      set verdict [expr {$view <= [dict get $latency_budget $master] ? "PASS" : "FAIL"}]
+      puts $report [format "%s latency %s view %.3f ns at slow, budget %.1f" $verdict $instance $view \
+        [dict get $latency_budget $master]]
+      if {$verdict eq "FAIL"} { incr faults }
+    }
+    set values {}
+    foreach name $registers {
+      if {[dict exists $latency_of $name $corner]} { lappend values [dict get $latency_of $name $corner] }
+    }
+    if {![dict exists $latency_of $clock_pin $corner] || ![llength $values]} {
+      stop "$instance has no clock arrival at $corner"
+    }
+    set pin_latency [dict get $latency_of $clock_pin $corner]
+    set skew [expr {[mean $values] - $pin_latency - $view}]
+    set verdict [expr {abs($skew) <= [dict get $level_skew_budget $corner] ? "PASS" : "FAIL"}]
+    puts $report [format "%s skew between levels %s %s %+.3f ns (%d top registers %.3f, pin %.3f, view %.3f), budget %.2f" \
+      $verdict $instance $corner $skew [llength $values] [mean $values] $pin_latency $view [dict get $level_skew_budget $corner]]
+    if {$verdict eq "FAIL"} { incr faults }
+  }
+}
+
+# In shift and capture clk and rclk are one tester clock.
+if {[info exists balanced_clocks]} {
+  lassign $balanced_clocks reference delayed
+  foreach corner $corners {
+    set keys [list [list $reference $corner registers] [list $delayed $corner registers]]
+    foreach key $keys { if {![dict exists $times $key]} { stop "no $key latency" } }
+    set skew [expr {[mean [dict get $times [lindex $keys 1]]] - [mean [dict get $times [lindex $keys 0]]]}]
+    set verdict [expr {abs($skew) <= [dict get $clock_skew_budget $corner] ? "PASS" : "FAIL"}]
+    puts $report [format "%s skew %s against %s %s %+.3f ns, budget %.2f" $verdict $delayed $reference $corner \
+      $skew [dict get $clock_skew_budget $corner]]
+    if {$verdict eq "FAIL"} { incr faults }
   }
 }
 close $report
 puts [exec cat $outdir/clock_tree.txt]
 
-set faults 0
 if {[llength $unclocked]} {
   puts "FAIL [llength $unclocked] clock pins without a clock arrival: [lrange $unclocked 0 3]"
-  incr faults
-}
-if {[dict size $ideal]} {
-  puts "FAIL ideal clocks: [dict keys $ideal]"
   incr faults
 }
 foreach clock [all_clocks] {
@@ -168,4 +218,4 @@ foreach clock [all_clocks] {
   }
 }
 if {$faults} { exit 1 }
-puts "clock tree figures: every register clock pin has a propagated arrival at both corners"
+puts "clock tree figures: every register clock pin has a propagated arrival at both corners, within the budgets"

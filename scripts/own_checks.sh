@@ -28,11 +28,11 @@ mkdir -p "$outdir/spoiled"
 passed=0
 failed=0
 
-# The miss that each spoiled copy must show
+# The misses that each spoiled copy must show, separated by semicolons
 declare -A spoiled_miss=(
   [scan_chains]='^FAIL chain_0 '
   [hold_buffers]='^FAIL hold_buffer_area '
-  [clock_tree]='^FAIL 1 clock pins without a clock arrival'
+  [clock_tree]='^FAIL 1 clock pins without a clock arrival;^FAIL (latency|skew) '
   [ir_drop]='^FAIL drop_VDD '
 )
 
@@ -59,7 +59,12 @@ for check in scan_chains hold_buffers clock_tree ir_drop; do
   SPOIL=1 OUTDIR=$outdir/spoiled openroad -no_init -exit scripts/$check.tcl \
     >"$outdir/spoiled/$check.log" 2>&1
   status=$?
-  if [ $status -ne 0 ] && grep -qE "${spoiled_miss[$check]}" "$outdir/spoiled/$check.log"; then
+  shown=yes
+  IFS=';' read -ra misses <<< "${spoiled_miss[$check]}"
+  for miss in "${misses[@]}"; do
+    grep -qE "$miss" "$outdir/spoiled/$check.log" || shown=no
+  done
+  if [ $status -ne 0 ] && [ $shown = yes ]; then
     passed=$((passed + 1))
     echo "=== $check on a spoiled copy: failed as it must, in $((SECONDS - start)) s"
   else
@@ -67,7 +72,9 @@ for check in scan_chains hold_buffers clock_tree ir_drop; do
     echo "=== $check on a spoiled copy: did not show its miss, status $status," \
       "in $((SECONDS - start)) s (log $outdir/spoiled/$check.log)"
   fi
-  grep -E "${spoiled_miss[$check]}" "$outdir/spoiled/$check.log" | sed 's/^/    /'
+  for miss in "${misses[@]}"; do
+    grep -E "$miss" "$outdir/spoiled/$check.log" | sed 's/^/    /'
+  done
 
 done
 

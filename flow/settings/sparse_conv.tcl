@@ -122,3 +122,7 @@ set test_mode_pins {u_tap.test_mode_q_reg/Q}
 # The window buffer's data pins need about 1.4 ns of hold at the slow corner,
 # some five delay cells each, which is more than a tenth of the top's cells.
 set hold_buffer_percent 30
+# In shift and capture the tester drives clk and rclk at one phase and the
+# chains cross between them, so rclk is delayed at its root to clk's mean.
+set balanced_clocks {clk rclk}
+set balance_buffer  sg13g2_buf_4
