@@ -14,12 +14,15 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup is repaired in the functional mode only, the tightest for setup. Each
-# mode then repairs its own hold paths: shift times the scan data pins, and
-# capture the bypassed clock gates and resets.
+# Setup is repaired in the functional mode, and in capture, where the
+# tester's 16 ns leave 3.4 ns for the port paths. Each mode then repairs its
+# own hold paths: shift times the scan data pins, and capture the bypassed
+# clock gates and resets.
 set hold_before [sta::worst_slack_cmd min]
 if {$mode eq "func"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+if {$mode in {func capture}} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 \
