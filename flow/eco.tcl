@@ -86,9 +86,12 @@ foreach inst [$block getInsts] {
 }
 
 # Slew and load are repaired in the functional mode; setup in every mode
-# that misses it (capture reaches the scan ports at the top).
+# that misses it (capture reaches the scan ports at the top), with the
+# level's own options (eco_setup_options).
 if {$mode eq "func"} { repair_design -slew_margin $slew_margin -cap_margin $cap_margin }
-if {$setup_before < 0} { repair_timing -setup -setup_margin 0.0 -skip_pin_swap }
+set setup_options {-setup_margin 0.0 -skip_pin_swap}
+if {[info exists eco_setup_options]} { lappend setup_options {*}$eco_setup_options }
+if {$setup_before < 0} { repair_timing -setup {*}$setup_options }
 if {$hold_before < [sta::time_ui_sta $eco_hold_margin]} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0 \
     -max_buffer_percent $hold_buffer_percent

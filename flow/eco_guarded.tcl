@@ -2,12 +2,13 @@
 # eco_guarded.tcl : the ECO round of eco.tcl, kept going past a resizer error
 # ============================================================================
 
-# At the top, setup repair stopped with RSZ-0074 (no tree from the global
-# routes of a net) and GRT-0703 (no routing segment at a pin), either of
-# which ended the whole stage. Here a repair that stops with an error keeps
-# the changes that it made before, says so, and the round goes on to legalise
-# and route them. A setup repair that stops is run once more with sizing
-# moves alone, which leave every net's topology as routed.
+# Rebuffering a routed net builds its new tree from the net's routes, and
+# stops the whole stage with RSZ-0074 where those reach only some of its pins
+# (net246, the event_valid fanout into the FIFO, reached 1 of 8 in capture).
+# Here a repair that stops with an error keeps the changes that it made
+# before, says so, and the round goes on to legalise and route them. A setup
+# repair that stops is run once more with sizing moves alone, which leave
+# every net's topology as routed.
 foreach command {repair_design repair_timing} {
   rename $command eco_unguarded_$command
   proc $command {args} [format {

@@ -86,6 +86,15 @@ set route_adjustment 0.3
 set route_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Removing a buffer joins the global routes of its two nets, which the
+# incremental router cannot do on routes read back from the routed database:
+# setup repair stopped with GRT-0703 when it took out the hold buffer between
+# u_mbist.addr_q[4] and the FIFO's B_BIST_ADDR[4]. The ECO keeps its buffers.
+set eco_setup_options {-skip_buffer_removal}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 set ring_width        20.0
