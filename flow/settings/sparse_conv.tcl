@@ -87,6 +87,15 @@ set route_adjustment 0.3
 set route_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Removing a buffer joins the global routes of its two nets, which the
+# incremental router cannot do on routes read back from the routed database:
+# setup repair stopped with GRT-0703 when it took out the hold buffer between
+# u_mbist.addr_q[4] and the FIFO's B_BIST_ADDR[4]. The ECO keeps its buffers.
+set eco_setup_options {-skip_buffer_removal}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 set ring_width        20.0
@@ -123,3 +132,7 @@ set test_mode_pins {u_tap.test_mode_q_reg/Q}
 # The window buffer's data pins need about 1.4 ns of hold at the slow corner,
 # some five delay cells each, which is more than a tenth of the top's cells.
 set hold_buffer_percent 30
+# In shift and capture the tester drives clk and rclk at one phase and the
+# chains cross between them, so rclk is delayed at its root to clk's mean.
+set balanced_clocks {clk rclk}
+set balance_buffer  sg13g2_buf_4
