@@ -69,6 +69,41 @@ find_models() {
     [ -r "$file" ] || fail "kit model $file is missing"
   done
   note "macro models: $(grep -ho '^ *RM_IHPSG13_[A-Za-z0-9_]*' "$quadrant_netlist" "$top_netlist" | sort -u | tr -d ' ' | tr '\n' ' ')"
+  strip_zero_paths "$cell_dir/sg13g2_stdcell.v" "$out_dir/sg13g2_stdcell.v"
+  model_files[0]=$out_dir/sg13g2_stdcell.v
+}
+
+# Icarus makes every module path an event of its own, and the kit's
+# combinational cells hold nothing but zero-delay paths, so a copy of the cell
+# models leaves those out. Flops, latches and clock gates keep their specify
+# blocks, whose timing checks drive the delayed nets and whose paths
+# clock_to_q delays. A removed path with a delay stops the run.
+strip_zero_paths() {
+  local source=$1 target=$2
+  awk '
+    /^[ \t]*module[ \t]/ { inside = 1; count = 0; timed = 0 }
+    inside {
+      lines[++count] = $0
+      if ($0 ~ /delayed_/) timed = 1
+      if ($0 !~ /^[ \t]*endmodule/) next
+      skip = 0
+      for (line = 1; line <= count; line++) {
+        if (!timed && lines[line] ~ /^[ \t]*specify[ \t]*$/) { skip = 1; removed++ }
+        if (!skip) print lines[line]
+        if (skip && lines[line] ~ /=[ \t]*\(/ && lines[line] !~ /=[ \t]*\(0\.0,[ \t]*0\.0\)/) delayed++
+        if (skip && lines[line] ~ /^[ \t]*endspecify/) skip = 0
+      }
+      inside = 0
+      next
+    }
+    { print }
+    END {
+      print removed + 0 > "/dev/stderr"
+      exit (delayed > 0 || removed == 0) ? 3 : 0
+    }
+  ' "$source" >"$target" 2>"$target.removed" \
+    || fail "$source has a combinational path with a delay, or none was found"
+  note "kit cells: zero-delay paths of $(cat "$target.removed") combinational cells left out"
 }
 
 # ----------------------------------------------------------------------------
