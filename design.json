@@ -56,6 +56,7 @@
       "+test=backpressure",
       "+test=time",
       "+test=reset",
+      "+test=readout_reset",
       "+test=mbist"
     ]
   },

@@ -40,6 +40,7 @@
       "+test=backpressure",
       "+test=time",
       "+test=reset",
+      "+test=readout_reset",
       "+test=mbist"
     ]
   },

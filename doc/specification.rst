@@ -804,39 +804,50 @@ document, not from the RTL. It has the runs given in the following table.
 
 .. table:: Testbench runs
 
-   ================  ==========================================================================
-   Run               Stimulus and checks
-   ================  ==========================================================================
-   ``workload``      Sustained interior events into the busiest partition with every neighbor
-                     active, random centres and a frame readout in progress. Checks each
-                     feature word, prints ``FIGURE cycles_per_event`` and gives the activity
-                     for power. Then 1,100 events centred on one parity while the frame
-                     reads their four-site bank, with the gap between feature words held
-                     to 96 cycles and the event rate to 9.14 cycles per event.
-   ``ordering``      Events on the array edges and corners, one column or row from a
-                     partition edge (local coordinates -1 and 64 in the neighbor) and at the
-                     centre corner. Windows within two columns and two rows, issue gaps of
-                     9, 11 and 13 cycles, a frame read between two events. WEIGHT and DECAY
-                     among events, out-of-range indices, a CLEAR right behind an event and
-                     an event right behind a CLEAR, FRAME then CLEAR and CLEAR then FRAME.
-   ``backpressure``  A burst into one saturated partition with configuration packets inside,
-                     checked word by word, ``event_valid`` held across a low ``event_ready``
-                     and ``feature_ready`` low for random stretches.
-   ``time``          A gap of 70 ms of stream time in time packets alone, a quiet gap of more
-                     than 33 ms with no words, a time packet older than a queued event,
-                     long half-lives over many sweeps, and a refresh due behind a stalled
-                     event. ``tick`` is set low to shorten the microsecond.
-   ``reset``         Each reset alone in mid-traffic, and a word, a FRAME and a TAP access in
-                     the first cycle after each reset ends.
-   ``mbist``         IDCODE, BYPASS and SCAN through the TAP, then an MBIST run for each
-                     inject value. Checks done, the fail flags and the cycle count against
-                     15,000.
-   ================  ==========================================================================
+   ===================  ==========================================================================
+   Run                  Stimulus and checks
+   ===================  ==========================================================================
+   ``workload``         Sustained interior events into the busiest partition with every neighbor
+                        active, random centres and a frame readout in progress. Checks each
+                        feature word, prints ``FIGURE cycles_per_event`` and gives the activity
+                        for power. Then 1,100 events centred on one parity while the frame
+                        reads their four-site bank, with the gap between feature words held
+                        to 96 cycles and the event rate to 9.14 cycles per event.
+   ``ordering``         Events on the array edges and corners, one column or row from a
+                        partition edge (local coordinates -1 and 64 in the neighbor) and at the
+                        centre corner. Windows within two columns and two rows, issue gaps of
+                        9, 11 and 13 cycles, a frame read between two events. WEIGHT and DECAY
+                        among events, out-of-range indices, a CLEAR right behind an event and
+                        an event right behind a CLEAR, FRAME then CLEAR and CLEAR then FRAME.
+   ``backpressure``     A burst into one saturated partition with configuration packets inside,
+                        checked word by word, ``event_valid`` held across a low ``event_ready``
+                        and ``feature_ready`` low for random stretches.
+   ``time``             A gap of 70 ms of stream time in time packets alone, a quiet gap of more
+                        than 33 ms with no words, a time packet older than a queued event,
+                        long half-lives over many sweeps, and a refresh due behind a stalled
+                        event. ``tick`` is set low to shorten the microsecond.
+   ``reset``            Each reset alone in mid-traffic, and a word, a FRAME and a TAP access in
+                        the first cycle after each reset ends.
+   ``readout_reset``    ``rrst_n`` alone, asserted and released 0.5, 0.25, 0.1 and 0.02 ns
+                        before a ``clk`` edge, on it, as far after it and 4.3 ns after it, 2 to
+                        5 cycles after the last word of a 24-word burst, while the router is
+                        still taking the burst, 40 times. The word offered through the reset
+                        must be taken on the third ``rclk`` edge after the release. Every site
+                        is updated once at most, so the frame shows each of the burst's last
+                        14 words applied once or not at all, every other word exactly once,
+                        and no word taken twice or read again from before the reset.
+   ``mbist``            IDCODE, BYPASS and SCAN through the TAP, then an MBIST run for each
+                        inject value. Checks done, the fail flags and the cycle count against
+                        15,000.
+   ===================  ==========================================================================
 
 The runs together stay under 40 seconds. Each run must also pass on the synthesized
 and the final netlists. The testbench sees only the top's ports, so the latency of
 section `Latency`_ rests on the schedule above and on the pipeline model, and no
 simulation in the repository measures it.
+
+Verilator simulates two states, so an unknown value that reaches a partition shows in
+these runs only as a wrong word, which the frame check finds.
 
 Protocol models
 ---------------

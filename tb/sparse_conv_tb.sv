@@ -28,6 +28,7 @@ module sparse_conv_tb;
   localparam logic [7:0] OP_STRETCH  = 8'h0D;
   localparam logic [7:0] OP_BEHIND   = 8'h0E;
   localparam logic [7:0] OP_END      = 8'h0F;
+  localparam logic [7:0] OP_EDGE     = 8'h10;
 
   localparam logic [3:0] REC_PATCH   = 4'd1;
   localparam logic [3:0] REC_HISTORY = 4'd2;
@@ -68,6 +69,12 @@ module sparse_conv_tb;
   // because an early start also starts soon.
   localparam int  BEHIND_MARGIN       = 16;
 
+  // rrst_n near a clk edge. The bench moves a reset to a later clk edge when
+  // it would fall this close to an rclk edge, so that the port checks and the
+  // edge count of event_ready stay exact.
+  localparam real RCLK_PERIOD         = 12.5;
+  localparam real RCLK_CLEARANCE      = 1.0;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -86,7 +93,7 @@ module sparse_conv_tb;
 
   initial begin
     #3.1;
-    forever #6.25 rclk = ~rclk;
+    forever #(RCLK_PERIOD / 2.0) rclk = ~rclk;
   end
 
   // tck runs through the power-up reset, then only in the runs that use the TAP.
@@ -231,6 +238,7 @@ module sparse_conv_tb;
   bit           reset_request = 1'b0;
   int           reset_kind;
   int           reset_cycles;
+  real          edge_offset;
   bit           tap_request   = 1'b0;
   bit           tap_busy;
   bit           tap_watch     = 1'b0;
@@ -669,7 +677,7 @@ module sparse_conv_tb;
   // Resets
   // ==========================================================================
   // Kind 0 is rst_n, 1 rrst_n, and 2 both, with rrst_n released 7 cycles
-  // after rst_n.
+  // after rst_n. Kind 3 is rrst_n near a clk edge, asserted by edge_reset.
   task automatic assert_reset(input int kind, input int cycles);
     #(clk_period * 0.3);
     if (kind == 0) begin
@@ -687,12 +695,16 @@ module sparse_conv_tb;
 
   task automatic release_reset(input int kind, input int cycles);
     repeat (cycles) @(posedge clk);
-    #(clk_period * 0.37);
-    if (kind == 1) begin
-      rrst_n = 1'b1;
+    if (kind == 3) begin
+      wait_edge_offset(edge_offset);
+      $display("[%0t] rrst_n released %.3f ns from a clk edge", $realtime, edge_offset);
     end else begin
-      rst_n = 1'b1;
+      #(clk_period * 0.37);
     end
+    if (kind == 1 || kind == 3)
+      rrst_n = 1'b1;
+    else
+      rst_n = 1'b1;
     if (kind == 2) begin
       repeat (7) @(posedge clk);
       #(clk_period * 0.37);
@@ -700,6 +712,45 @@ module sparse_conv_tb;
     end
     if (rst_n && rrst_n)
       check_ready_rise(kind == 0 ? "rst_n" : "rrst_n");
+  endtask
+
+  function automatic real rclk_distance(input realtime moment);
+    real phase;
+    phase = (moment - rclk_rise_time) - RCLK_PERIOD * $floor((moment - rclk_rise_time) / RCLK_PERIOD);
+    return phase < RCLK_PERIOD - phase ? phase : RCLK_PERIOD - phase;
+  endfunction
+
+  // Called on a clk edge. Waits until the offset from this clk edge, or from
+  // the next when negative, moving on by whole cycles until that point keeps
+  // clear of the rclk edges.
+  task automatic wait_edge_offset(input real offset);
+    realtime moment;
+    forever begin
+      moment = $realtime + (offset < 0.0 ? clk_period + offset : offset);
+      if (rclk_distance(moment) >= RCLK_CLEARANCE)
+        break;
+      @(posedge clk);
+    end
+    if (offset < 0.0)
+      #(clk_period + offset);
+    else if (offset > 0.0)
+      #(offset);
+  endtask
+
+  // rrst_n alone near a clk edge, a given number of clk cycles after the last
+  // word was taken at the port, while the router still takes the words before
+  // it. The release waits beside the stimulus, so the next word is offered
+  // through the reset and taken in the first cycle that event_ready allows.
+  task automatic edge_reset(input int cycles, input int delay, input real offset);
+    repeat (delay) @(posedge clk);
+    wait_edge_offset(offset);
+    rrst_n = 1'b0;
+    $display("[%0t] rrst_n asserted %.3f ns from a clk edge, %0d cycles after the last word, for %0d cycles",
+             $realtime, offset, clk_count - last_accept_clk, cycles);
+    edge_offset   = offset;
+    reset_kind    = 3;
+    reset_cycles  = cycles;
+    reset_request = 1'b1;
   endtask
 
   // Releases run beside the stimulus, so the next word waits at the port.
@@ -1011,6 +1062,7 @@ module sparse_conv_tb;
     reset_request     = 1'b0;
     reset_kind        = 0;
     reset_cycles      = 0;
+    edge_offset       = 0.0;
     tap_request       = 1'b0;
     tap_busy          = 1'b0;
     tap_watch         = 1'b0;
@@ -1156,6 +1208,10 @@ module sparse_conv_tb;
         OP_BEHIND: begin
           behind_armed = 1'b1;
           behind_frame = int'(op[31:0]);
+        end
+        OP_EDGE: begin
+          release_port();
+          edge_reset(int'(op[39:32]), int'(op[23:16]), real'($signed(op[15:0])) / 1000.0);
         end
         OP_END: begin
           release_port();

@@ -36,6 +36,7 @@ OP_SEEN = 0x0C       # arg: frame, data: its words delivered before going on
 OP_STRETCH = 0x0D    # arg 0: watch readout, data {bank, partition}; arg 1: count events; arg 2: rate check
 OP_BEHIND = 0x0E     # data: frame that must start late, behind the frame in progress
 OP_END = 0x0F
+OP_EDGE = 0x10       # arg: clk cycles held; data {delay[23:16], offset_ps[15:0]}: rrst_n near a clk edge
 
 # Expected records, {value[47:0], value[63:48], cause[31:18], site[17:4], type[3:0]}.
 # The stamp is rotated to the bottom so that zero channels cost no digits.
@@ -73,10 +74,14 @@ def rotate(value):
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, either=False):
         self.name = name
         self.rng = random.Random(seed)
         self.engine = sce.Engine()
+        # Words tagged "either" reach the engine and skip the shadow, so a site
+        # that one of them touches may show either engine's value.
+        self.shadow = sce.Engine() if either else None
+        self.either_sites = set()
         self.ops = []
         self.count = 0
         self.stamp = None
@@ -97,13 +102,19 @@ class Case:
         cause = self.count
         self.count += 1
         self.op(OP_WORD, gap, value)
-        if tag != "lost":
+        if tag == "either":
+            if self.shadow is None:
+                raise sce.ModelError("an either word in a case without a shadow engine")
+            self.engine.take(value, cause, "certain")
+        elif tag != "lost":
             self.engine.take(value, cause, tag)
+            if self.shadow is not None:
+                self.shadow.take(value, cause, tag)
         self.cycles += 2 + gap
         return cause
 
     def check_stamp(self, stamp, tag):
-        if tag != "certain" or self.stamp is None:
+        if tag not in ("certain", "either") or self.stamp is None:
             return
         if abs(sce.signed16(stamp - self.stamp)) >= STAMP_SPREAD:
             raise sce.ModelError("stream stamps too far apart")
@@ -114,6 +125,13 @@ class Case:
         self.check_stamp(stamp, tag)
         if tag == "certain":
             self.stamp = stamp
+        elif tag == "either":
+            if stamp != self.stamp:
+                raise sce.ModelError("an either event must carry the stream time")
+            window = {(x + dx, y + dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)}
+            if window & self.either_sites:
+                raise sce.ModelError("two either events share a site")
+            self.either_sites |= window
         self.cycles += 8
         return self.word(sce.event_word(x, y, polarity, stamp), tag, gap)
 
@@ -169,6 +187,8 @@ class Case:
 
     def wait_frames(self):
         self.engine.close_frames()
+        if self.shadow is not None:
+            self.shadow.close_frames()
         self.op(OP_FRAMES, 0, len(self.engine.frames))
 
     def seen(self, words):
@@ -275,6 +295,13 @@ class Case:
                     earliest[key] = cause
             for (site, value), cause in sorted(earliest.items()):
                 records.append((REC_HISTORY, site, cause, value))
+            if self.shadow is not None:
+                other = self.shadow.frames[frame.number]
+                if other.history or frame.history or other.taint:
+                    raise sce.ModelError("a frame with either words needs a quiet map")
+                for site in range(sce.SITES):
+                    if other.image[site] != frame.image[site] and site not in frame.taint:
+                        records.append((REC_HISTORY, site, 0, other.image[site]))
             records.append((REC_FRAME, 1 if frame.abandonable else 0, frame.cause, frame.number))
         records.append((REC_END, 0, 0, 0))
 
@@ -799,6 +826,70 @@ def frame_behind_frame(case, stamp):
 
 
 # ----------------------------------------------------------------------------
+# rrst_n alone, asserted and released near a clk edge
+# ----------------------------------------------------------------------------
+
+# Offsets from the clk edge in ps, and clk edges from the release of the port
+# to the edge, which the bench moves on while the point lies within 1 ns of an
+# rclk edge. The burst's last words are still on their way through the FIFO
+# then, so the router is taking words at those edges.
+EDGE_OFFSETS_PS = (-500, -250, -100, -20, 0, 20, 100, 250, 500, 4300)
+EDGE_DELAYS = (1, 2, 3, 4)
+EDGE_HOLD = 8
+
+# Six words per partition stay inside its 8 credits, so the router never waits
+# for credit. The last 14 words, 17.5 cycles of the port, may still be in the
+# FIFO at the edge, and may be lost or taken.
+EDGE_BURST = 24
+EDGE_UNSURE = 14
+EDGE_AFTER = 4
+
+
+def readout_reset():
+    """rrst_n alone. The Bracciano-SCE Interface and Register Map, section
+    Resets: it empties the FIFO, whose words are lost, and holds event_ready
+    low, and words that the router has already taken are processed. So each
+    word of the burst's tail is processed once or not at all, every earlier
+    word once, and no word from before the release is taken again."""
+    case = Case("readout_reset", 19, either=True)
+    rng = case.rng
+    case.clear()
+    stamp = 4000
+    case.time(stamp)
+
+    # Every site is updated once at most, so a word taken twice, or an old
+    # word read again from the FIFO, shows twice the weight.
+    case.random_weights(4, 40)
+    case.drain()
+
+    blocks = []
+    for partition in range(4):
+        centres = [(64 * (partition & 1) + 1 + 3 * column, 64 * (partition >> 1) + 1 + 3 * row)
+                   for row in range(21) for column in range(21)]
+        rng.shuffle(centres)
+        blocks.append(centres)
+
+    for delay in EDGE_DELAYS:
+        for offset in EDGE_OFFSETS_PS:
+            for number in range(EDGE_BURST):
+                x, y = blocks[number % 4].pop()
+                tag = "either" if number >= EDGE_BURST - EDGE_UNSURE else "certain"
+                case.event(x, y, stamp, tag=tag)
+            case.op(OP_EDGE, EDGE_HOLD, (delay << 16) | (offset & 0xFFFF))
+            case.cycles += EDGE_HOLD + 20
+
+            # The first of these waits at the port through the reset.
+            for number in range(EDGE_AFTER):
+                x, y = blocks[number % 4].pop()
+                case.event(x, y, stamp)
+            case.wait(200)
+
+    case.frame()
+    case.wait_frames()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # TAP and MBIST, then functional use again
 # ----------------------------------------------------------------------------
 
@@ -835,6 +926,7 @@ BUILDERS = {
     "backpressure": backpressure,
     "time": time_case,
     "reset": reset_case,
+    "readout_reset": readout_reset,
     "mbist": mbist,
 }
 
