@@ -847,7 +847,8 @@ section `Latency`_ rests on the schedule above and on the pipeline model, and no
 simulation in the repository measures it.
 
 Verilator simulates two states, so an unknown value that reaches a partition shows in
-these runs only as a wrong word, which the frame check finds.
+these runs only as a wrong word, which the frame check finds. The unknowns script runs
+``readout_reset`` in four states (section `Sign-off and project checks`_).
 
 Protocol models
 ---------------
@@ -897,6 +898,9 @@ measure are covered by the project's own checks given in the following table.
                                    TAP on the final netlist, and a run with a fault
                                    injected
    Reset simulation (Icarus)       no control output unknown after reset, four-state      ``scripts/netlist_sim/reset_x.sh``
+   Unknowns near a reset (Icarus)  run ``readout_reset`` on the RTL, four-state, with no  ``scripts/unknowns/run.sh``
+                                   unknown at a partition port or top output after the
+                                   power-up reset (data beside its valid)
    Flat timing                     both levels together, all modes, slow and fast         ``scripts/flat_timing/run.sh``
                                    corners, boundary paths
    Chain balance and length        within 3% at each level, at most 1,000 flip-flops,     ``scripts/scan_chains.tcl``
