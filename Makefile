@@ -237,6 +237,7 @@ own-checks:
 	  scripts/netlist_sim/$$sim.sh $(BUILD_ROOT)/quadrant/final.v $(BUILD_ROOT)/sparse_conv/final.v \
 	    $(OWN_OUT)/$$sim || status=1; \
 	done; \
+	scripts/latency/run.sh $(OWN_OUT)/latency || status=1; \
 	scripts/unknowns/run.sh $(OWN_OUT)/unknowns || status=1; \
 	exit $$status
 

@@ -57,6 +57,7 @@
       "+test=time",
       "+test=reset",
       "+test=readout_reset",
+      "+test=latency",
       "+test=mbist"
     ]
   },

@@ -41,6 +41,7 @@
       "+test=time",
       "+test=reset",
       "+test=readout_reset",
+      "+test=latency",
       "+test=mbist"
     ]
   },

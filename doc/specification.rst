@@ -441,6 +441,15 @@ stalling it, the event passes the steps given in the following table.
 The last write lands 16 or 17 cycles after acceptance with one pass and 18 or 19 with
 two, inside the 20 cycles allowed at every accepted ``CHANNEL_UNITS``.
 
+The limit applies to an uncontended event. An event is uncontended when its partition
+took no word, wrote no bank and had no read request open in the 20 cycles before its
+acceptance, and when from its acceptance to its last write every bank write goes once
+to one of its own sites and no read request is made or open. Words may be accepted
+behind it. A second write to one of its sites within 20 cycles of its last write, such
+as a refresh of the same block issued ahead of it, makes it contended. The latency is
+counted in ``clk`` edges, from the edge at which the input register takes the word to
+the edge at which a bank takes the event's last site.
+
 Refresh and throughput
 ----------------------
 
@@ -836,15 +845,19 @@ document, not from the RTL. It has the runs given in the following table.
                         is updated once at most, so the frame shows each of the burst's last
                         14 words applied once or not at all, every other word exactly once,
                         and no word taken twice or read again from before the reset.
+   ``latency``          Isolated events of every window shape, bank parity and arrival phase,
+                        each into an idle partition, and checked in a frame. The latency
+                        script measures their last writes (section `Latency`_).
    ``mbist``            IDCODE, BYPASS and SCAN through the TAP, then an MBIST run for each
                         inject value. Checks done, the fail flags and the cycle count against
                         15,000.
    ===================  ==========================================================================
 
 The runs together stay under 40 seconds. Each run must also pass on the synthesized
-and the final netlists. The testbench sees only the top's ports, so the latency of
-section `Latency`_ rests on the schedule above and on the pipeline model, and no
-simulation in the repository measures it.
+and the final netlists. The testbench sees only the top's ports, because ``signoff``
+refuses a bench that reaches inside the design. The latency of section `Latency`_ is
+therefore measured by the project's latency script, which builds the same testbench
+with a monitor bound into each partition.
 
 Verilator simulates two states, so an unknown value that reaches a partition shows in
 these runs only as a wrong word, which the frame check finds. The unknowns script runs
@@ -898,6 +911,9 @@ measure are covered by the project's own checks given in the following table.
                                    TAP on the final netlist, and a run with a fault
                                    injected
    Reset simulation (Icarus)       no control output unknown after reset, four-state      ``scripts/netlist_sim/reset_x.sh``
+   Latency                         last write of every uncontended event within 20        ``scripts/latency/run.sh``
+                                   cycles of its entry, over every testbench run on the
+                                   RTL, and ``FIGURE last_write_cycles``
    Unknowns near a reset (Icarus)  run ``readout_reset`` on the RTL, four-state, with no  ``scripts/unknowns/run.sh``
                                    unknown at a partition port or top output after the
                                    power-up reset (data beside its valid)

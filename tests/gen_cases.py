@@ -890,6 +890,52 @@ def readout_reset():
 
 
 # ----------------------------------------------------------------------------
+# Isolated events, each into an idle partition
+# ----------------------------------------------------------------------------
+
+# Wide enough for the partition to write back and for its queue to empty, so
+# that every event meets an idle partition. The spread moves the arrival over
+# both phases.
+ISOLATED_GAP = (48, 57)
+
+
+def latency():
+    """Single events of every window shape and bank parity into idle
+    partitions, for the latency measurement"""
+    case = Case("latency", 20)
+    rng = case.rng
+    case.clear()
+    stamp = 6000
+    case.time(stamp)
+    case.random_weights(-60, 60)
+    for channel in range(6):
+        case.decay(channel, rng.randint(6, 12))
+    case.drain()
+
+    centres = []
+    for y in (10, 11, 40, 41, 74, 75, 100, 101):
+        for x in (20, 21, 50, 51, 80, 81, 110, 111):
+            centres.append((x, y))
+    edges = (0, 1, 62, 63, 64, 65, 126, 127)
+    for a in edges:
+        for b in (0, 1, 30, 63, 64, 97, 126, 127):
+            centres.append((a, b))
+            centres.append((b, a))
+    rng.shuffle(centres)
+
+    for number, (x, y) in enumerate(centres):
+        if number % 40 == 39:
+            stamp += 20
+            case.time(stamp)
+        case.event(x, y, stamp)
+        case.wait(rng.randint(*ISOLATED_GAP))
+
+    case.frame()
+    case.wait_frames()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # TAP and MBIST, then functional use again
 # ----------------------------------------------------------------------------
 
@@ -927,6 +973,7 @@ BUILDERS = {
     "time": time_case,
     "reset": reset_case,
     "readout_reset": readout_reset,
+    "latency": latency,
     "mbist": mbist,
 }
 

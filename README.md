@@ -68,9 +68,10 @@ mutant figures come from the same sign-off runs on the frozen RTL.
 | No unknown control output after reset | four-state | 19 signals judged, none unknown (final netlists) | `scripts/netlist_sim/reset_x.sh` |
 | MBIST, all macros in parallel | at most 15,000 cycles | at most 10,815 cycles on RTL; 10,305 on the final netlists | bench run `mbist`, `mbist_tap.sh` |
 | Throughput, every neighbor active | at most 8 cycles per event | 7.99 (8 in sign-off's rounded figure) | bench run `workload` |
-| Last write after acceptance | at most 20 cycles | 18 or 19 by the schedule; not measured by a repository run | specification, Latency |
+| Last write after acceptance | at most 20 cycles, uncontended | worst 19 over 426 uncontended events in all eight runs (18 or 19 for nine-site windows, 12 to 15 for smaller ones), RTL at `466f4f3` | `scripts/latency/run.sh` |
+| `rrst_n` alone near a `clk` edge | taken words processed, none twice or from before the reset; no unknown | 40 trials from -0.5 to +4.3 ns pass on the RTL at `466f4f3`; 0 unknowns at the partition ports and outputs in four states | bench run `readout_reset`, `scripts/unknowns/run.sh` |
 | Cells | about 18,000 a partition, 10,000 top | 18,258 and 4,412 at synthesis; 25,863 and 10,019 in the final databases | sign-off `size`, `final_area.txt` |
-| Testbench, coverage, mutants | six runs; 90% lines and branches; 26 of 30, 14 of 20 | all runs pass at both levels; partition 99.45% lines, 99.06% branches, 26 of 30 and 17 of 20; top 99.46% lines, 96.86% branches, 26 of 30 and 18 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| Testbench, coverage, mutants | eight runs; 90% lines and branches; 26 of 30, 14 of 20 | all eight pass on the RTL at both levels, with coverage unchanged; the gate-level and mutant figures are from the six runs of the freeze; partition 99.45% lines, 99.06% branches, 26 of 30 and 17 of 20; top 99.46% lines, 96.86% branches, 26 of 30 and 18 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | Sign-off figures | within 2% of the record | recorded in `runs/signoff.csv` with `--record`: the partition's whole run, the top's run without DRC | sign-off `record` |
 
 ## Open items
@@ -147,14 +148,17 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 | `make ci` | the partition through global placement, with its scan chains |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | a level through that stage (LEVEL is `quadrant` or `sparse_conv`) |
 | `make views-quadrant` | the partition's abstract and one Liberty view a corner for the top |
-| `make own-checks` | the project's own scripts on both levels' final databases and netlists |
+| `make own-checks` | the project's own scripts on both levels' final databases and netlists, and the latency and unknowns scripts on the RTL |
+| `scripts/latency/run.sh [OUT]` | every testbench run with a monitor in each partition: last write of each uncontended event, `FIGURE last_write_cycles` |
+| `scripts/unknowns/run.sh [OUT]` | the `readout_reset` run in Icarus, four-state, with no unknown at a partition port or top output |
 | `make model` | the two Murphi protocol models (outside CI, about 6 minutes) |
 | `scripts/rc_correlation/run.sh LEVEL ODB OUT` | extracted against estimated wire parasitics, the source of the flow's scale factors |
 | `scripts/route_detours.py DEF` | a report of routed nets over 1 mm and three times their pin box |
 
 `.ci/run` runs `signoff` for lock, design, bench, coverage and mutants, the partition's
 flow to global placement and its views, the top's synthesis, the early sign-off of both
-levels and the floorplan check, which must also fail on a damaged copy of the database.
+levels, the latency script and the floorplan check. The last two must also fail on a
+spoiled input.
 `build/` may be a link to a folder outside the checkout. Each flow stage keeps a hash
 of its inputs and runs again only when their content changes. The own scripts under
 `scripts/` each have a spoiled mode (`SPOIL=1`) that must fail.
