@@ -56,6 +56,8 @@
       "+test=backpressure",
       "+test=time",
       "+test=reset",
+      "+test=readout_reset",
+      "+test=latency",
       "+test=mbist"
     ]
   },

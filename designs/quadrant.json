@@ -40,6 +40,8 @@
       "+test=backpressure",
       "+test=time",
       "+test=reset",
+      "+test=readout_reset",
+      "+test=latency",
       "+test=mbist"
     ]
   },

@@ -441,6 +441,15 @@ stalling it, the event passes the steps given in the following table.
 The last write lands 16 or 17 cycles after acceptance with one pass and 18 or 19 with
 two, inside the 20 cycles allowed at every accepted ``CHANNEL_UNITS``.
 
+The limit applies to an uncontended event. An event is uncontended when its partition
+took no word, wrote no bank and had no read request open in the 20 cycles before its
+acceptance, and when from its acceptance to its last write every bank write goes once
+to one of its own sites and no read request is made or open. Words may be accepted
+behind it. A second write to one of its sites within 20 cycles of its last write, such
+as a refresh of the same block issued ahead of it, makes it contended. The latency is
+counted in ``clk`` edges, from the edge at which the input register takes the word to
+the edge at which a bank takes the event's last site.
+
 Refresh and throughput
 ----------------------
 
@@ -858,39 +867,55 @@ document, not from the RTL. It has the runs given in the following table.
 
 .. table:: Testbench runs
 
-   ================  ==========================================================================
-   Run               Stimulus and checks
-   ================  ==========================================================================
-   ``workload``      Sustained interior events into the busiest partition with every neighbor
-                     active, random centres and a frame readout in progress. Checks each
-                     feature word, prints ``FIGURE cycles_per_event`` and gives the activity
-                     for power. Then 1,100 events centred on one parity while the frame
-                     reads their four-site bank, with the gap between feature words held
-                     to 96 cycles and the event rate to 9.14 cycles per event.
-   ``ordering``      Events on the array edges and corners, one column or row from a
-                     partition edge (local coordinates -1 and 64 in the neighbor) and at the
-                     centre corner. Windows within two columns and two rows, issue gaps of
-                     9, 11 and 13 cycles, a frame read between two events. WEIGHT and DECAY
-                     among events, out-of-range indices, a CLEAR right behind an event and
-                     an event right behind a CLEAR, FRAME then CLEAR and CLEAR then FRAME.
-   ``backpressure``  A burst into one saturated partition with configuration packets inside,
-                     checked word by word, ``event_valid`` held across a low ``event_ready``
-                     and ``feature_ready`` low for random stretches.
-   ``time``          A gap of 70 ms of stream time in time packets alone, a quiet gap of more
-                     than 33 ms with no words, a time packet older than a queued event,
-                     long half-lives over many sweeps, and a refresh due behind a stalled
-                     event. ``tick`` is set low to shorten the microsecond.
-   ``reset``         Each reset alone in mid-traffic, and a word, a FRAME and a TAP access in
-                     the first cycle after each reset ends.
-   ``mbist``         IDCODE, BYPASS and SCAN through the TAP, then an MBIST run for each
-                     inject value. Checks done, the fail flags and the cycle count against
-                     15,000.
-   ================  ==========================================================================
+   ===================  ==========================================================================
+   Run                  Stimulus and checks
+   ===================  ==========================================================================
+   ``workload``         Sustained interior events into the busiest partition with every neighbor
+                        active, random centres and a frame readout in progress. Checks each
+                        feature word, prints ``FIGURE cycles_per_event`` and gives the activity
+                        for power. Then 1,100 events centred on one parity while the frame
+                        reads their four-site bank, with the gap between feature words held
+                        to 96 cycles and the event rate to 9.14 cycles per event.
+   ``ordering``         Events on the array edges and corners, one column or row from a
+                        partition edge (local coordinates -1 and 64 in the neighbor) and at the
+                        centre corner. Windows within two columns and two rows, issue gaps of
+                        9, 11 and 13 cycles, a frame read between two events. WEIGHT and DECAY
+                        among events, out-of-range indices, a CLEAR right behind an event and
+                        an event right behind a CLEAR, FRAME then CLEAR and CLEAR then FRAME.
+   ``backpressure``     A burst into one saturated partition with configuration packets inside,
+                        checked word by word, ``event_valid`` held across a low ``event_ready``
+                        and ``feature_ready`` low for random stretches.
+   ``time``             A gap of 70 ms of stream time in time packets alone, a quiet gap of more
+                        than 33 ms with no words, a time packet older than a queued event,
+                        long half-lives over many sweeps, and a refresh due behind a stalled
+                        event. ``tick`` is set low to shorten the microsecond.
+   ``reset``            Each reset alone in mid-traffic, and a word, a FRAME and a TAP access in
+                        the first cycle after each reset ends.
+   ``readout_reset``    ``rrst_n`` alone, asserted and released 0.5, 0.25, 0.1 and 0.02 ns
+                        before a ``clk`` edge, on it, as far after it and 4.3 ns after it, 2 to
+                        5 cycles after the last word of a 24-word burst, while the router is
+                        still taking the burst, 40 times. The word offered through the reset
+                        must be taken on the third ``rclk`` edge after the release. Every site
+                        is updated once at most, so the frame shows each of the burst's last
+                        14 words applied once or not at all, every other word exactly once,
+                        and no word taken twice or read again from before the reset.
+   ``latency``          Isolated events of every window shape, bank parity and arrival phase,
+                        each into an idle partition, and checked in a frame. The latency
+                        script measures their last writes (section `Latency`_).
+   ``mbist``            IDCODE, BYPASS and SCAN through the TAP, then an MBIST run for each
+                        inject value. Checks done, the fail flags and the cycle count against
+                        15,000.
+   ===================  ==========================================================================
 
 The runs together stay under 40 seconds. Each run must also pass on the synthesized
-and the final netlists. The testbench sees only the top's ports, so the latency of
-section `Latency`_ rests on the schedule above and on the pipeline model, and no
-simulation in the repository measures it.
+and the final netlists. The testbench sees only the top's ports, because ``signoff``
+refuses a bench that reaches inside the design. The latency of section `Latency`_ is
+therefore measured by the project's latency script, which builds the same testbench
+with a monitor bound into each partition.
+
+Verilator simulates two states, so an unknown value that reaches a partition shows in
+these runs only as a wrong word, which the frame check finds. The unknowns script runs
+``readout_reset`` in four states (section `Sign-off and project checks`_).
 
 Protocol models
 ---------------
@@ -940,6 +965,12 @@ measure are covered by the project's own checks given in the following table.
                                    TAP on the final netlist, and a run with a fault
                                    injected
    Reset simulation (Icarus)       no control output unknown after reset, four-state      ``scripts/netlist_sim/reset_x.sh``
+   Latency                         last write of every uncontended event within 20        ``scripts/latency/run.sh``
+                                   cycles of its entry, over every testbench run on the
+                                   RTL, and ``FIGURE last_write_cycles``
+   Unknowns near a reset (Icarus)  run ``readout_reset`` on the RTL, four-state, with no  ``scripts/unknowns/run.sh``
+                                   unknown at a partition port or top output after the
+                                   power-up reset (data beside its valid)
    Flat timing                     both levels together, all modes, slow and fast         ``scripts/flat_timing/run.sh``
                                    corners, boundary paths
    Chain balance and length        within 3% at each level, at most 1,000 flip-flops,     ``scripts/scan_chains.tcl``
