@@ -15,29 +15,35 @@ set_thread_count $route_threads
 # The last round repairs the antenna ratios that rerouted nets broke again:
 # diodes where the checker finds violations, then one more detailed route.
 if {$mode eq "antenna"} {
-  check_antennas
-  set nets [ant::antenna_violation_count]
-  utl::info FLW 65 "antenna round: $nets violating nets"
-  if {$nets && [catch {
-    remove_fillers
-    global_route -start_incremental
-    unset_dont_use [get_lib_cells $antenna_diode]
-    repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-    global_route -end_incremental
-    check_placement -verbose
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $out/${target}_drc.rpt -verbose 1 -droute_end_iter $route_iterations
-  } message]} {
-    # A failed round keeps the database that it started from, and says so;
-    # sign-off's antenna check judges what is left.
-    utl::warn FLW 66 "antenna round failed, database kept as it was: $message"
-    file copy -force $out/$source.odb $out/$target.odb
-    exit
+  # Each pass reroutes the nets that took diodes, which can break the ratio on
+  # others, so the passes go on until none is left, three at most.
+  set antenna_passes 3
+  file copy -force $out/$source.odb $out/$target.odb
+  for {set pass 1} {$pass <= $antenna_passes} {incr pass} {
+    check_antennas
+    set nets [ant::antenna_violation_count]
+    utl::info FLW 65 "antenna round, pass $pass: $nets violating nets"
+    if {!$nets} break
+    if {[catch {
+      remove_fillers
+      global_route -start_incremental
+      unset_dont_use [get_lib_cells $antenna_diode]
+      repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+      global_route -end_incremental
+      check_placement -verbose
+      filler_placement $fill_cells
+      global_connect
+      detailed_route -output_drc $out/${target}_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+    } message]} {
+      # A failed pass leaves the database of the pass before, and says so;
+      # sign-off's antenna check judges what is left.
+      utl::warn FLW 66 "antenna pass $pass failed, the database of the pass before stands: $message"
+      exit
+    }
+    check_supplies
+    write_db $out/$target.odb
   }
   check_antennas -report_file $out/${target}_antenna.rpt
-  check_supplies
-  write_db $out/$target.odb
   exit
 }
 
