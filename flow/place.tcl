@@ -33,6 +33,7 @@ if {[info exists reset_sync_reg]} {
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+set port_buffer sg13g2_buf_4
 
 # The mode pins are constant in the functional mode, and repair leaves a
 # constant net alone. scan_en and test_mode reach thousands of pins, so they
@@ -40,6 +41,19 @@ estimate_parasitics -placement
 set mode_pins [get_ports -quiet [list $scan_enable_port test_mode]]
 foreach pin $test_mode_pins { set mode_pins [concat $mode_pins [get_pins -quiet $pin]] }
 foreach pin $mode_pins { unset_case_analysis $pin }
+
+# Every port that switches gets a buffer of its own (sign-off's electrical
+# check), which later repair must not remove.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer} { set_dont_touch [get_cells [plain_name $inst]] }
+  }
+}
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 foreach pin $mode_pins { set_case_analysis 0 $pin }
 
