@@ -45,6 +45,7 @@ foreach pin $mode_pins { unset_case_analysis $pin }
 # Every port that switches gets a buffer of its own (sign-off's electrical
 # check), which later repair must not remove.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+global_connect
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
