@@ -43,15 +43,14 @@ foreach pin $test_mode_pins { set mode_pins [concat $mode_pins [get_pins -quiet 
 foreach pin $mode_pins { unset_case_analysis $pin }
 
 # Every port that switches gets a buffer of its own (sign-off's electrical
-# check), which later repair must not remove.
+# check). The port's own net is set dont_touch, so that no repair removes the
+# buffer or puts another cell between it and the port.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-global_connect
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $port_buffer} { set_dont_touch [get_cells [plain_name $inst]] }
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1 &&
+      [[[lindex [$net getITerms] 0] getInst] getMaster] eq [[ord::get_db] findMaster $port_buffer]} {
+    set_dont_touch [get_nets [string map {\\ ""} [$net getName]]]
   }
 }
 
