@@ -123,7 +123,7 @@ cts-%: place-%
 # Global route, antenna repair, fill and detailed route
 route-%: cts-%
 	@$(STAGE) $* route \
-	  "flow/route.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
+	  "flow/route.tcl flow/port_nets.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
 	   $(call built,$*,cts.odb) $($*_VIEWS)" \
 	  "routed.odb route_timing.txt" \
 	  "$(RUN_ROAD) flow/route.tcl && $(call mode_timing,routed,extracted,route_timing.txt)"
@@ -144,7 +144,7 @@ ECO_INPUTS_quadrant    = flow/eco.tcl
 ECO_INPUTS_sparse_conv = flow/eco_guarded.tcl flow/eco.tcl
 eco-%: route-%
 	@$(STAGE) $* eco \
-	  "$(ECO_INPUTS_$*) flow/extract.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
+	  "$(ECO_INPUTS_$*) flow/port_nets.tcl flow/extract.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
 	   $(call built,$*,routed.odb) $($*_VIEWS)" \
 	  "eco.odb eco_timing.txt" \
 	  "from=routed && round=0 && \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/util.tcl
+source flow/port_nets.tcl
 set mode   $::env(FLOW_MODE)
 set source $::env(FLOW_FROM)
 set target $::env(FLOW_TO)
@@ -28,7 +29,9 @@ if {$mode eq "antenna"} {
       remove_fillers
       global_route -start_incremental
       unset_dont_use [get_lib_cells $antenna_diode]
+      hold_port_nets 0
       repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+      hold_port_nets 1
       global_route -end_incremental
       check_placement -verbose
       filler_placement $fill_cells
@@ -148,6 +151,7 @@ foreach inst [macro_insts] {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
   }
 }
+hold_port_nets 0
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -162,4 +166,5 @@ global_connect
 detailed_route -output_drc $out/${target}_drc.rpt -verbose 1 -droute_end_iter $route_iterations
 check_antennas -report_file $out/${target}_antenna.rpt
 check_supplies
+hold_port_nets 1
 write_db $out/$target.odb

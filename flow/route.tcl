@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/util.tcl
+source flow/port_nets.tcl
 read_routed_checkpoint cts
 read_constraints func
 set_layers
@@ -54,7 +55,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 unset_dont_use [get_lib_cells $antenna_diode]
+hold_port_nets 0
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+hold_port_nets 1
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -75,7 +78,9 @@ for {set round 0} {$round < 1} {incr round} {
   utl::info FLW 51 "antenna round $round: $nets violating nets"
   if {!$nets} break
   remove_fillers
+  hold_port_nets 0
   repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+  hold_port_nets 1
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $out/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations
