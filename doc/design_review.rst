@@ -250,3 +250,17 @@ The implementation changed the plan in the places given in the following table.
        word held back by credits, whose stamp would then be older than the stream
        time.
      - ``time`` run for the idle count; no run yet holds a word back for 1,024 us
+   * - 9
+     - Each lane keeps its own copy of the partition's issue phase flop.
+     - At the partition's sign-off at ``57db91a`` the one issue phase flop drove every
+       lane's port registers across the logic band and missed setup by 0.258 ns at 22
+       endpoints. The copies leave the same reset together and toggle every cycle, and
+       an immediate assertion in the partition compares each with the issue unit's
+       flop.
+     - every bench run (the assertion), partition ``slack`` at sign-off
+   * - 10
+     - ``readout_data_valid`` and ``readout_credit`` keep a flop each.
+     - Synthesis had merged the two equal port registers into one flop driving two
+       ports, so that at the top the two ports were one net without parasitics of its
+       own in flat timing.
+     - ``structure`` and flat timing across the levels
