@@ -48,6 +48,9 @@ set west_pins         {tck trst_n tms tdi tdo scan_*}
 # the pins, since the strip guides then hold cells tied to nothing.
 # Timing-driven placement stopped in its rebuffering (RSZ-2008).
 set place_bins      128
+# The logic at the FIFO's pin edge packed to the flow's 60% and left global
+# route overflowing there at 21% mean usage, with most of the spine empty.
+set place_density   0.40
 set skip_io_pass    0
 set timing_driven   0
 # Cells beside the partitions may lie far from the nearest free row (um). The
