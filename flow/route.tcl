@@ -37,7 +37,10 @@ if {[llength [dict keys $black_boxes]]} {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -verbose \
+# A level may hand a few overflowing gcells to the detailed router
+# (route_overflow_allowed), which checks every wire against the rules itself.
+set overflow_option [expr {[info exists route_overflow_allowed] ? {-allow_congestion} : {}}]
+global_route -congestion_iterations 50 -verbose {*}$overflow_option \
   -congestion_report_file $out/route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -88,6 +88,11 @@ set route_adjustment 0.3
 # The spine below the FIFO is the top's one crowded place: the partition's
 # reserves left 18 overflows there (Metal2 to TopMetal1) at 24% mean usage.
 set route_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# Global route leaves about 25 gcells over by one or two tracks along the
+# FIFO's south edge, where the spine's channels beside it end, at 21% mean
+# usage. Its passes and net rule removals did not clear them in 40 minutes, so
+# the detailed router takes them.
+set route_overflow_allowed 1
 
 # ----------------------------------------------------------------------------
 # ECO
