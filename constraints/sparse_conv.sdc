@@ -186,7 +186,7 @@ set_max_delay 10.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ==============================================================================
-# Event FIFO pointers
+# Event FIFO crossings
 # ==============================================================================
 
 # The Gray-coded pointers cross into two-flop synchronizers, which must see
@@ -197,6 +197,13 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rclk] -to $write_poin
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk]  -to $read_pointer_sync
 set_false_path -hold -from [get_clocks rclk] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks clk]  -to $read_pointer_sync
+
+# The write side's reset enters a two-flop synchronizer on clk that flushes the
+# read side. Its fall comes from the reset pins, bounded above, and its release
+# is launched by rclk: bound it as the pointers and drop hold.
+set write_reset_sync [get_pins u_fifo.u_flush_sync.stage1_reg/D]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rclk] -to $write_reset_sync
+set_false_path -hold -from [get_clocks rclk] -to $write_reset_sync
 
 # ==============================================================================
 # TAP and MBIST

@@ -22,7 +22,8 @@ asynchronous reset, synchronized for deassertion inside its own domain.
    ========  ==========  =========  =======================================================
    Clock     Reset       Frequency  Logic
    ========  ==========  =========  =======================================================
-   ``clk``   ``rst_n``   100 MHz    router, decoder, sequencer, frame bus, MBIST, partitions
+   ``clk``   ``rst_n``   100 MHz    FIFO read side, router, decoder, sequencer, frame bus,
+                                    MBIST, partitions
    ``rclk``  ``rrst_n``  80 MHz     event port and FIFO write side
    ``tck``   ``trst_n``  20 MHz     TAP
    ========  ==========  =========  =======================================================
@@ -439,14 +440,14 @@ Resets
    ==========  ===========================================================================
    ``rst_n``   Resets the router, decoder, sequencer, MBIST controller and all four
                partitions (queues, scoreboards, weights, half-life codes, refresh state,
-               frame state), and empties the FIFO. An MBIST run in progress starts again
-               from its first element when ``rst_n`` ends, since start is still 1.
-               Words in flight are lost. Bank
-               contents and the frame bus are kept. ``event_ready`` is low.
-               ``feature_valid`` is low. A frame in progress is abandoned.
-   ``rrst_n``  Empties the FIFO, words in it are lost, and holds ``event_ready`` low.
-               Words that the router has already taken are processed. The idle time
-               keeper goes on counting.
+               frame state), and both sides of the FIFO, which it empties. An MBIST run
+               in progress starts again from its first element when ``rst_n`` ends,
+               since start is still 1. Words in flight are lost. Bank contents and the
+               frame bus are kept. ``event_ready`` is low. ``feature_valid`` is low. A
+               frame in progress is abandoned.
+   ``rrst_n``  Resets the FIFO's write side and empties the FIFO, and holds
+               ``event_ready`` low. Words that the router has already taken are
+               processed. The idle time keeper goes on counting.
    ``trst_n``  Resets the TAP to Test-Logic-Reset, clears ``test_mode`` and the MBIST
                start bit, which stops a run in progress. Functional traffic is
                unaffected.
@@ -456,3 +457,36 @@ The first cycle after a reset ends is an ordinary cycle: a word offered on the e
 port once ``event_ready`` is high is taken, a FRAME packet right after ``rst_n``
 produces a frame, and the TAP answers in Run-Test/Idle on the first ``tck`` after
 ``trst_n`` rises.
+
+Event FIFO
+----------
+
+The FIFO's write side is on ``rclk`` and is reset by either reset pin. Its read side
+is on ``clk``, with the router that reads it. ``rrst_n`` reaches the read side only as
+a flush that the write side's reset starts through a two-flop synchronizer, so the
+router sees the read side change at ``clk`` edges only. What each reset alone does to
+each side is given in the following table.
+
+.. table:: Event FIFO under each reset alone
+
+   ==========  ===============================================  =============================================
+   Reset       Write side (``rclk``)                            Read side (``clk``)
+   ==========  ===============================================  =============================================
+   ``rst_n``   Reset at once, and released on the second        Reset at once with the router. It stays empty
+               ``rclk`` edge after ``rst_n`` rises.             until the write side's release has crossed
+               ``event_ready`` rises on the third.              into ``clk``.
+   ``rrst_n``  Reset at once, and released on the second        Not reset. The third to fifth ``clk`` edge
+               ``rclk`` edge after ``rrst_n`` rises.            after ``rrst_n`` falls empties it, and it
+               ``event_ready`` rises on the third.              stays empty until the write side's release
+                                                                has crossed into ``clk``.
+   ==========  ===============================================  =============================================
+
+Of the words in the FIFO when ``rrst_n`` falls, the router may still take up to five,
+oldest first, before the flush, and the rest are lost. How many it takes is free. No
+word is taken twice or out of order, and the first word that the router takes after
+the flush is the first word accepted on the event port after ``rrst_n`` rises.
+
+``rrst_n`` must stay low for at least four ``rclk`` cycles (50 ns). A shorter pulse
+still empties both sides, but ``event_ready`` may then rise some cycles later than
+section `Event port`_ gives, because the write side can briefly compare against the
+read side's pointer from before the flush.

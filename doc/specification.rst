@@ -99,16 +99,19 @@ domains cross in one of the ways given in the following table.
    ``test_mode``               ``tck``      all logic    static while scan runs
    ``rst_n``                   pin          ``clk``,     reset synchronizer in each domain
                                             ``rclk``
-   ``rrst_n``                  pin          ``rclk``,    reset synchronizer in each domain
-                                            ``clk``
+   ``rrst_n``                  pin          ``rclk``     reset synchronizer
+   FIFO write-side reset       ``rclk``     ``clk``      two-flop synchronizer, flushes the FIFO's
+                                                         read side at a ``clk`` edge
    ``trst_n``                  pin          ``tck``      reset synchronizer
    ==========================  ===========  ===========  ==========================================
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in
-each domain that it resets. ``rst_n`` has its own synchronizer at the top and one
-inside each partition, and is also synchronized into ``rclk`` to empty the FIFO's write
-side and hold ``event_ready`` low. ``rrst_n`` is synchronized into ``clk`` to empty the
-FIFO's read side.
+each domain that it resets. ``rst_n`` has its own synchronizer at the top, which also
+resets the FIFO's read side with the router, and one inside each partition. It is also
+synchronized into ``rclk`` to empty the FIFO's write side and hold ``event_ready`` low.
+``rrst_n`` resets only ``rclk`` logic. It empties the FIFO's read side through the
+write side's reset, which crosses into ``clk`` as a synchronous flush (section
+`Event FIFO`_), so no ``clk`` register changes between ``clk`` edges because of it.
 
 What a reset of one domain alone does is given in the Bracciano-SCE Interface and
 Register Map, section Resets. Two implementation rules follow from it:
@@ -118,9 +121,10 @@ Register Map, section Resets. Two implementation rules follow from it:
   that cycle, because the FIFO is empty after ``rst_n`` and the first word needs the
   FIFO's pointer synchronizer (two ``clk`` cycles) and the router and spine registers
   before it arrives.
-- While ``test_mode`` is high, all reset synchronizers except the TAP's are bypassed.
-  ``rst_n`` and ``rrst_n`` then reach the flip-flops straight from their pins under the
-  tester's control.
+- While ``test_mode`` is high, all reset synchronizers except the TAP's are bypassed,
+  and so is the FIFO's flush synchronizer. ``rst_n`` and ``rrst_n`` then reach the
+  flip-flops straight from their pins under the tester's control, ``rrst_n`` on the
+  read side as the flush.
 
 No port takes a transfer while the logic behind it is in reset. ``event_ready`` and
 ``feature_valid`` are held low as the interface states, and a partition's ports are fed
@@ -184,6 +188,28 @@ The FIFO is a two-port 512x32 macro, written on ``rclk`` through port A and read
 and a wrap bit) that cross in two-flop synchronizers. The read data is registered at
 the macro's pins. The FIFO holds a word until the router has credit for all of its
 targets.
+
+The write side is reset by ``rst_n`` and ``rrst_n`` together, at once, and released
+in ``rclk``. The read side is reset by ``rst_n`` with the router. The write side's
+reset also enters a two-flop synchronizer on ``clk``, and every ``clk`` edge at which
+its output is low clears the read pointer, the reads in the macro and its pin register,
+the four-word output queue and the read side's copy of the write pointer. The write
+pointer's own synchronizers are left alone. The router therefore sees the read side
+change at ``clk`` edges only.
+
+The write pointer falls to 0 when the write side is reset, so the read side may see
+the jump, or a mixture of old and zero bits, before the flush. Both start from the
+same reset net and are bounded to one ``clk`` period from it, so the jump can lead the
+flush by at most two edges, one for the wires and one for a synchronizer that resolves
+late. A read issued on the jumped pointer reaches the output queue four edges after
+the pointer enters its synchronizer's second stage, and the flush clears it one edge
+earlier at the latest. A word already in the queue stays valid until the flush and
+may be taken in order. The flush lasts until the release has crossed into ``clk``.
+The write side's reset is low for at least one ``rclk`` cycle, longer than the
+pointer's 0 needs to settle, so the first pointer value after the flush is one that
+was written after the release, and the read pointer starts again from 0. A pulse on
+``rrst_n`` too short for ``clk`` is stretched to that cycle by the write side's
+synchronizer, so the flush is never missed.
 
 Router and idle time keeper
 ---------------------------
@@ -912,11 +938,25 @@ the rules and the planned values only.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``466f4f3``, the last commit that changed ``rtl/``. The first
-full pass to layout called for no RTL change. From the freeze on, an RTL change needs a
-reason from a report, a review row or a failing test, named in its commit, and CI runs
-the coverage check (90% of lines and branches) with the testbench on every landing.
-Two known weaknesses are carried under this rule: ``rrst_n`` clears the FIFO's read side
-asynchronously while the router samples it, and synthesis merges the partition's
+The RTL is frozen at commit ``466f4f3``. The first full pass to layout called for no
+RTL change. From the freeze on, an RTL change needs a reason from a report, a review
+row or a failing test, named in its commit, and CI runs the coverage check (90% of
+lines and branches) with the testbench on every landing. The changes made under this
+rule are given in the following table.
+
+.. table:: RTL changes after the freeze
+
+   ====================  ========================================  ========================================
+   Change                Reason                                    What changed
+   ====================  ========================================  ========================================
+   FIFO read-side reset  Known weakness: ``rrst_n`` cleared the    The read side is reset by ``rst_n`` with
+                         FIFO's read side asynchronously while     the router and flushed by ``rrst_n`` at
+                         the router sampled it.                    a ``clk`` edge (section `Event FIFO`_).
+                                                                   The FIFO under ``rrst_n`` is given in
+                                                                   the Bracciano-SCE Interface and
+                                                                   Register Map, section Event FIFO.
+   ====================  ========================================  ========================================
+
+One known weakness is carried under this rule: synthesis merges the partition's
 ``readout_data_valid`` and ``readout_credit`` registers into one flop that drives both
 ports.

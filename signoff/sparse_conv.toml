@@ -73,6 +73,12 @@ reason = "Gray-coded FIFO pointers, one bit changing at a time"
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_fifo_write_reset.stage2_reg"]
+to     = ["u_fifo.u_flush_sync.stage1_reg"]
+reason = "the FIFO's write-side reset, synchronized into clk to flush the read side at a clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_tap.mbist_start_reg", "u_mbist.done_reg", "u_mbist.fail_reg"]
 reason = "MBIST start, done and fail flags between tck and clk"
 

@@ -42,6 +42,7 @@ module event_fifo (
     reg  [9:0]   write_ptr_seen;
     wire [9:0]   write_gray_sync;
     wire [9:0]   write_ptr_sync;
+    wire         write_rst_n_sync;
     reg  [2:0]   reserved;
     reg          read_stage1;
     reg          read_stage2;
@@ -142,6 +143,21 @@ module event_fifo (
     // Read side
     // ========================================================================
 
+    // Flush
+    // The write side's reset, synchronized into clk, empties the read side at
+    // clk edges, so the router sees it change only there. The write pointer
+    // falls to 0 with that reset and may be seen up to two edges before the
+    // flush. A read issued on it reaches the output queue four edges after
+    // the pointer synchronizer's output, and the flush clears it by then.
+    sync_2ff u_flush_sync (
+        .clk   (clk),
+        .rst_n (read_rst_n),
+        .d     (write_rst_n),
+        .q     (write_rst_n_sync)
+    );
+
+    wire flush = test_mode ? !write_rst_n : !write_rst_n_sync;
+
     // Write pointer into the core clock
     generate
         for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : wptr_bit
@@ -165,6 +181,8 @@ module event_fifo (
     always @(posedge clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             write_ptr_seen <= 10'd0;
+        end else if (flush) begin
+            write_ptr_seen <= 10'd0;
         end else begin
             write_ptr_seen <= write_ptr_sync;
         end
@@ -174,11 +192,16 @@ module event_fifo (
     // A read is issued only when the output queue has room for it, counting
     // the two reads that may still be in the macro and its pin register.
     wire       popped      = out_pop && out_valid;
-    wire       read_issue  = (read_ptr != write_ptr_seen) && (reserved != 3'd4);
+    wire       read_issue  = !flush && (read_ptr != write_ptr_seen) && (reserved != 3'd4);
     wire [9:0] read_ptr_up = read_ptr + 10'd1;
 
     always @(posedge clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
+            read_ptr    <= 10'd0;
+            read_gray   <= 10'd0;
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
+        end else if (flush) begin
             read_ptr    <= 10'd0;
             read_gray   <= 10'd0;
             read_stage1 <= 1'b0;
@@ -196,6 +219,8 @@ module event_fifo (
     always @(posedge clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             reserved <= 3'd0;
+        end else if (flush) begin
+            reserved <= 3'd0;
         end else if (read_issue && !popped) begin
             reserved <= reserved + 3'd1;
         end else if (popped && !read_issue) begin
@@ -206,6 +231,10 @@ module event_fifo (
     // Output queue
     always @(posedge clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
+            queue_write <= 2'd0;
+            queue_read  <= 2'd0;
+            queue_count <= 3'd0;
+        end else if (flush) begin
             queue_write <= 2'd0;
             queue_read  <= 2'd0;
             queue_count <= 3'd0;

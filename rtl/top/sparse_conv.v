@@ -41,7 +41,6 @@ module sparse_conv (
     wire         test_mode;
     wire         core_rst_n;
     wire         fifo_write_rst_n;
-    wire         fifo_read_rst_n;
     wire         fifo_valid;
     wire [31:0]  fifo_data;
     wire         fifo_pop;
@@ -94,8 +93,9 @@ module sparse_conv (
     // Resets
     // ========================================================================
 
-    // Either reset empties the event FIFO, so each side of it is reset by
-    // both, released in its own clock.
+    // Either reset empties the event FIFO. Its write side is reset by both in
+    // rclk. Its read side shares the router's reset, and rrst_n reaches it
+    // only as a flush at a clk edge, through the write side's reset.
     wire fifo_rst_n = rst_n && rrst_n;
 
     reset_sync u_core_reset (
@@ -112,13 +112,6 @@ module sparse_conv (
         .rst_n_out (fifo_write_rst_n)
     );
 
-    reset_sync u_fifo_read_reset (
-        .clk       (clk),
-        .rst_n_in  (fifo_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (fifo_read_rst_n)
-    );
-
     // ========================================================================
     // Event path
     // ========================================================================
@@ -130,7 +123,7 @@ module sparse_conv (
         .event_ready (event_ready),
         .event_data  (event_data),
         .clk         (clk),
-        .read_rst_n  (fifo_read_rst_n),
+        .read_rst_n  (core_rst_n),
         .out_valid   (fifo_valid),
         .out_data    (fifo_data),
         .out_pop     (fifo_pop),

@@ -109,8 +109,6 @@ Open, with their reasons in `signoff/pending`:
   the metal beside them.
 - pdngen stops (PDN-0178, PDN-0179) when Metal5 straps cross the partition's logic band,
   so only the straps over the banks are in.
-- `rrst_n` clears the FIFO's read side asynchronously while the router samples it, a
-  reset-domain crossing that no check judges.
 - The own scripts on the final netlists (`make own-checks` in the clean checkout at
   `57db91a`): scan shift and capture, the four-state reset simulation, MBIST and TAP,
   chains, clock trees and IR drop pass. The top's IR check found no workload power in
