@@ -955,6 +955,10 @@ rule are given in the following table.
                                                                    The FIFO under ``rrst_n`` is given in
                                                                    the Bracciano-SCE Interface and
                                                                    Register Map, section Event FIFO.
+   Router stale flags    Report: the top's worst setup path after  The stale flags are registered a cycle
+                         routing on the new floorplan ran from     ahead. The router's cycle behaviour at
+                         ``held_word`` through the 16-bit age      its ports is unchanged.
+                         compare to the credit counters.
    ====================  ========================================  ========================================
 
 One known weakness is carried under this rule: synthesis merges the partition's

@@ -64,6 +64,7 @@ module router (
     wire        held_load;
     wire        incoming_valid = skid_valid || fifo_valid;
     wire [31:0] incoming       = skid_valid ? skid_word : fifo_data;
+    wire [15:0] incoming_stamp = incoming[15:0];
 
     assign fifo_pop = fifo_valid && !skid_valid;
 
@@ -152,6 +153,17 @@ module router (
     wire [15:0] idle_stamp = stream_time + 16'd1024;
     wire [15:0] next_stamp = idle_go ? idle_stamp : held_stamp;
 
+    // Ages against the stamp sent in this cycle, for the stale flags below.
+    // A send that leaves the held word in place is an idle time word, since a
+    // held word that goes is replaced in the same cycle.
+    wire [15:0] held_age_idle     = held_stamp - idle_stamp;
+    wire [15:0] incoming_age_idle = incoming_stamp - idle_stamp;
+    wire [15:0] incoming_age_held = incoming_stamp - held_stamp;
+    wire        held_stale_idle     = !held_age_idle[15] && (held_age_idle >= 16'd16);
+    wire        incoming_stale_idle = !incoming_age_idle[15] && (incoming_age_idle >= 16'd16);
+    wire        incoming_stale_held = !incoming_age_held[15] && (incoming_age_held >= 16'd16);
+    wire        incoming_stale_sent = idle_go ? incoming_stale_idle : incoming_stale_held;
+
     // ========================================================================
     // Partition ports
     // ========================================================================
@@ -184,9 +196,25 @@ module router (
             // Time words ride along with an event to every partition that it
             // does not reach and that has heard no stamp for 16 us or more,
             // or none since reset. The age is a signed 16-bit difference.
-            wire [15:0] age = held_stamp - last_stamp;
+            // The flag is computed a cycle ahead, for the word and stamp that
+            // the holding register and last_stamp will hold, because the
+            // subtraction in front of the credit check was the router's
+            // longest path.
+            reg         stale_flag;
+            wire [15:0] incoming_age   = incoming_stamp - last_stamp;
+            wire        incoming_stale = !stamp_known[part] || (!incoming_age[15] && (incoming_age >= 16'd16));
 
-            assign stale[part] = !stamp_known[part] || (!age[15] && (age >= 16'd16));
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    stale_flag <= 1'b1;
+                end else if (send_stamp[part]) begin
+                    stale_flag <= held_load ? incoming_stale_sent : held_stale_idle;
+                end else if (held_load) begin
+                    stale_flag <= incoming_stale;
+                end
+            end
+
+            assign stale[part] = stale_flag;
 
             always @(posedge clk) begin
                 if (send_stamp[part]) begin
