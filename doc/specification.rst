@@ -869,8 +869,9 @@ document, not from the RTL. It has the runs given in the following table.
                         still taking the burst, 40 times. The word offered through the reset
                         must be taken on the third ``rclk`` edge after the release. Every site
                         is updated once at most, so the frame shows each of the burst's last
-                        14 words applied once or not at all, every other word exactly once,
-                        and no word taken twice or read again from before the reset.
+                        14 words applied once or not at all, those applied ahead of those
+                        lost, every other word exactly once, and no word taken twice or read
+                        again from before the reset.
    ``latency``          Isolated events of every window shape, bank parity and arrival phase,
                         each into an idle partition, and checked in a frame. The latency
                         script measures their last writes (section `Latency`_).

@@ -37,6 +37,10 @@ module sparse_conv_tb;
   localparam logic [3:0] REC_FRAME   = 4'd5;
   localparam logic [3:0] REC_END     = 4'd6;
   localparam logic [3:0] REC_ZERO    = 4'd7;
+  localparam logic [3:0] REC_ORDER   = 4'd8;
+
+  localparam int ORDER_GROUPS = 64;
+  localparam int ORDER_DEPTH  = 16;
 
   localparam logic [31:0] IDCODE     = 32'h15CE0001;
   localparam logic [3:0]  IR_IDCODE  = 4'b0001;
@@ -167,6 +171,11 @@ module sparse_conv_tb;
   bit           taint     [SITES];
   int           alt_first [SITES];
   int           alt_count [SITES];
+  bit           order_watch    [SITES];
+  int           order_group    [SITES];
+  int           order_position [SITES];
+  bit           order_seen     [ORDER_GROUPS][ORDER_DEPTH];
+  bit           order_taken    [ORDER_GROUPS][ORDER_DEPTH];
 
   longint       clk_count = 0;
   longint       watchdog_limit;
@@ -272,8 +281,16 @@ module sparse_conv_tb;
     int          site;
     logic [63:0] value;
     string       name;
-    for (int index = 0; index < SITES; index++)
-      alt_count[index] = 0;
+    for (int index = 0; index < SITES; index++) begin
+      alt_count[index]   = 0;
+      order_watch[index] = 1'b0;
+    end
+    for (int group = 0; group < ORDER_GROUPS; group++) begin
+      for (int position = 0; position < ORDER_DEPTH; position++) begin
+        order_seen[group][position]  = 1'b0;
+        order_taken[group][position] = 1'b0;
+      end
+    end
     forever begin
       if (check_pointer >= CHECK_DEPTH)
         fail("expected records run past the end of the file");
@@ -306,6 +323,11 @@ module sparse_conv_tb;
             taint[index] = 1'b0;
           end
         end
+        REC_ORDER: begin
+          order_watch[site]    = 1'b1;
+          order_group[site]    = int'(record[31:18]);
+          order_position[site] = int'(value[15:0]);
+        end
         REC_ZERO: begin
           for (int index = 0; index < SITES; index++) begin
             image[index] = '0;
@@ -332,6 +354,41 @@ module sparse_conv_tb;
     end
   endtask
 
+  // Words of one group are taken oldest first, so those that the frame shows
+  // applied must come before those it shows lost.
+  task automatic check_order();
+    int groups;
+    int taken;
+    int fewest;
+    int most;
+    int lost_at;
+    groups = 0;
+    fewest = ORDER_DEPTH;
+    most   = 0;
+    for (int group = 0; group < ORDER_GROUPS; group++) begin
+      if (!order_seen[group][0])
+        continue;
+      groups  = groups + 1;
+      taken   = 0;
+      lost_at = -1;
+      for (int position = 0; position < ORDER_DEPTH && order_seen[group][position]; position++) begin
+        if (!order_taken[group][position] && lost_at < 0)
+          lost_at = position;
+        if (order_taken[group][position]) begin
+          taken = taken + 1;
+          if (lost_at >= 0)
+            fail($sformatf("frame %0d, group %0d: word %0d of the tail was taken, word %0d ahead of it lost",
+                           frame_index, group, position, lost_at));
+        end
+      end
+      fewest = taken < fewest ? taken : fewest;
+      most   = taken > most ? taken : most;
+    end
+    if (groups > 0)
+      $display("[%0t] frame %0d: %0d groups taken oldest first, %0d to %0d words of each tail taken", $time,
+               frame_index, groups, fewest, most);
+  endtask
+
   task automatic finish_frame(input bit abandoned);
     frame_end_clk = clk_count;
     if (behind_started && frame_index == behind_frame) begin
@@ -348,6 +405,8 @@ module sparse_conv_tb;
                stretch_worst, READOUT_GAP_LIMIT);
       stretch_watch = 1'b0;
     end
+    if (!abandoned)
+      check_order();
     if (abandoned) begin
       $display("[%0t] frame %0d abandoned by rst_n after %0d words", $time, frame_index, word_index);
       frames_abandoned = frames_abandoned + 1;
@@ -409,6 +468,10 @@ module sparse_conv_tb;
       end
       fail($sformatf("frame %0d %s: feature_data %h, model allows %s (%0d words accepted)",
                      frame_index, site_name(site), data, allowed, accepted));
+    end
+    if (order_watch[site]) begin
+      order_seen[order_group[site]][order_position[site]]  = 1'b1;
+      order_taken[order_group[site]][order_position[site]] = data == image[site];
     end
     if (last !== (site == SITES - 1))
       fail($sformatf("frame %0d %s: feature_last %b", frame_index, site_name(site), last));

@@ -47,6 +47,7 @@ REC_DENSE = 4
 REC_FRAME = 5
 REC_END = 6
 REC_ZERO = 7
+REC_ORDER = 8
 
 FRAME_CYCLES = 2 * sce.SITES + 200
 CLEAR_CYCLES = 2100
@@ -82,6 +83,7 @@ class Case:
         # that one of them touches may show either engine's value.
         self.shadow = sce.Engine() if either else None
         self.either_sites = set()
+        self.either_groups = []
         self.ops = []
         self.count = 0
         self.stamp = None
@@ -132,6 +134,7 @@ class Case:
             if window & self.either_sites:
                 raise sce.ModelError("two either events share a site")
             self.either_sites |= window
+            self.either_groups[-1].append(y * sce.ARRAY + x)
         self.cycles += 8
         return self.word(sce.event_word(x, y, polarity, stamp), tag, gap)
 
@@ -184,6 +187,11 @@ class Case:
         self.wait(int(max(work)) + CLEAR_CYCLES * self.clears + 300)
         self.clears = 0
         self.drained = [(len(partition.received), partition.refreshes) for partition in self.engine.partitions]
+
+    def either_group(self):
+        """Either events from here on up to the next group are taken oldest
+        first, so those taken form a prefix of the group."""
+        self.either_groups.append([])
 
     def wait_frames(self):
         self.engine.close_frames()
@@ -302,6 +310,11 @@ class Case:
                 for site in range(sce.SITES):
                     if other.image[site] != frame.image[site] and site not in frame.taint:
                         records.append((REC_HISTORY, site, 0, other.image[site]))
+                for group, centres in enumerate(self.either_groups):
+                    for position, site in enumerate(centres):
+                        if other.image[site] == frame.image[site]:
+                            raise sce.ModelError("an either event leaves its centre unchanged")
+                        records.append((REC_ORDER, site, group, position))
             records.append((REC_FRAME, 1 if frame.abandonable else 0, frame.cause, frame.number))
         records.append((REC_END, 0, 0, 0))
 
@@ -309,6 +322,8 @@ class Case:
             raise sce.ModelError("too many stimulus operations")
         if self.count >= 1 << 14:
             raise sce.ModelError("too many words for the cause field")
+        if len(self.either_groups) > 64 or any(len(group) > 16 for group in self.either_groups):
+            raise sce.ModelError("more either groups or words than the bench keeps")
         if len(records) >= 1 << 16:
             raise sce.ModelError("too many expected records")
         check = os.path.join(CASES, self.name + "_check.hex")
@@ -849,8 +864,9 @@ def readout_reset():
     """rrst_n alone. The Bracciano-SCE Interface and Register Map, section
     Resets: it empties the FIFO, whose words are lost, and holds event_ready
     low, and words that the router has already taken are processed. So each
-    word of the burst's tail is processed once or not at all, every earlier
-    word once, and no word from before the release is taken again."""
+    word of the burst's tail is processed once or not at all, the FIFO's
+    oldest first, every earlier word once, and no word from before the release
+    is taken again."""
     case = Case("readout_reset", 19, either=True)
     rng = case.rng
     case.clear()
@@ -871,6 +887,7 @@ def readout_reset():
 
     for delay in EDGE_DELAYS:
         for offset in EDGE_OFFSETS_PS:
+            case.either_group()
             for number in range(EDGE_BURST):
                 x, y = blocks[number % 4].pop()
                 tag = "either" if number >= EDGE_BURST - EDGE_UNSURE else "certain"
