@@ -68,8 +68,8 @@ mutant figures come from the same sign-off runs on the frozen RTL.
 | No unknown control output after reset | four-state | 19 signals judged, none unknown (final netlists) | `scripts/netlist_sim/reset_x.sh` |
 | MBIST, all macros in parallel | at most 15,000 cycles | at most 10,815 cycles on RTL; 10,305 on the final netlists | bench run `mbist`, `mbist_tap.sh` |
 | Throughput, every neighbor active | at most 8 cycles per event | 7.99 (8 in sign-off's rounded figure) | bench run `workload` |
-| Last write after acceptance | at most 20 cycles, uncontended | worst 19 over 426 uncontended events in all eight runs (18 or 19 for nine-site windows, 12 to 15 for smaller ones), RTL at `466f4f3` | `scripts/latency/run.sh` |
-| `rrst_n` alone near a `clk` edge | taken words processed, none twice or from before the reset; no unknown | 40 trials from -0.5 to +4.3 ns pass on the RTL at `466f4f3`; 0 unknowns at the partition ports and outputs in four states | bench run `readout_reset`, `scripts/unknowns/run.sh` |
+| Last write after acceptance | at most 20 cycles, uncontended | worst 19 over 426 uncontended events in all eight runs (18 or 19 for nine-site windows, 12 to 15 for smaller ones), on the RTL at `466f4f3` and with `bcf71fa` and `8f2ff03` | `scripts/latency/run.sh` |
+| `rrst_n` alone near a `clk` edge | taken words processed oldest first, none twice or from before the reset; no unknown | 40 trials from -0.5 to +4.3 ns pass, taking 9 to 12 of each 14-word tail on the RTL at `466f4f3` and 11 to 14 with the read-side flush of `bcf71fa`; 0 unknowns at the partition ports and outputs in four states on both | bench run `readout_reset`, `scripts/unknowns/run.sh` |
 | Cells | about 18,000 a partition, 10,000 top | 18,258 and 4,412 at synthesis; 25,863 and 10,019 in the final databases | sign-off `size`, `final_area.txt` |
 | Testbench, coverage, mutants | eight runs; 90% lines and branches; 26 of 30, 14 of 20 | all eight pass on the RTL at both levels, with coverage unchanged; the gate-level and mutant figures are from the six runs of the freeze; partition 99.45% lines, 99.06% branches, 26 of 30 and 17 of 20; top 99.46% lines, 96.86% branches, 26 of 30 and 18 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | Sign-off figures | within 2% of the record | recorded in `runs/signoff.csv` with `--record`: the partition's whole run, the top's run without DRC | sign-off `record` |
