@@ -61,11 +61,11 @@ if {$spoil} {
     }
   }
   for {set count 0} {$count < 8} {incr count} {
-    set options [list -buffer_cell sg13g2_buf_4 -net [$spoiled_net getName] -buffer_name spoiled_delay]
+    set options [list -buffer_cell sg13g2_dlygate4sd3_1 -net [$spoiled_net getName] -buffer_name spoiled_delay]
     if {[llength $spoiled_loads]} { lappend options -load_pins [get_pins $spoiled_loads] }
     insert_buffer {*}$options
   }
-  puts "spoiled: eight buffers ahead of [expr {[llength $spoiled_loads] ? $spoiled_loads : {the clock root}}]"
+  puts "spoiled: eight delay cells ahead of [expr {[llength $spoiled_loads] ? $spoiled_loads : {the clock root}}]"
 }
 
 set tree_cells 0
