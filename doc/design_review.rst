@@ -264,3 +264,17 @@ The implementation changed the plan in the places given in the following table.
        ports, so that at the top the two ports were one net without parasitics of its
        own in flat timing.
      - ``structure`` and flat timing across the levels
+   * - 11
+     - The FIFO's read side is reset by ``rst_n`` with the router and flushed by
+       ``rrst_n`` at ``clk`` edges.
+     - ``rrst_n`` alone cleared the read side between ``clk`` edges while the router,
+       reset by ``rst_n`` only, sampled and popped it. The flush comes from the write
+       side's reset through a two-flop synchronizer on ``clk``, so that the router sees
+       the read side change only at its own edges.
+     - ``readout_reset`` run; bounded SymbiYosys run of the read side (not committed)
+   * - 12
+     - The router registers each partition's stale flag a cycle ahead.
+     - The top's worst setup path after routing ran from ``held_word`` through the age
+       subtraction into the credit counters (26 cells). The router's port behaviour is
+       unchanged, shown equal to the old router by k-induction.
+     - every bench run, top ``slack`` (not yet run on a layout)

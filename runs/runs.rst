@@ -54,6 +54,14 @@ standard-cell area after placement.
    quadrant     timing-driven global placement                 failed, RSZ-2008   none      none       none      none      none   none
    quadrant     reset tree, far clock pins buffered            clock tree         -0.255    -10.926    +0.080    none      none   464,648
    quadrant     with guide stops, reset root buffer            clock tree         -0.427    -2.977     +0.081    none      none   450,256
+   quadrant     baseline make signoff at b3fb9f1               detailed route     -3.156    -307.976   -0.250    0         0      not kept
+   quadrant     run 2, weight multiplexers out of the guides   ECO                +0.320    0          +0.052    0         0      498,236
+   quadrant     run 2, sign-off timing and electrical groups   sign-off (part)    +0.238    0          +0.018    n/a       n/a    498,236
+   quadrant     run 3, reset tree, leaf buffers, antennas      ECO                +0.323    0          +0.051    0         0      501,605
+   quadrant     run 4, a buffer at every port                  ECO                +0.325    0          +0.049    0         0      503,483
+   quadrant     run 4, whole sign-off run                      sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv  run 3 partition, density 0.60                  failed, GRT-0116   -1.115    -67.135    +0.080    27        none   none
+   sparse_conv  run 4 partition, density 0.40                  global route       -0.027    -0.063     +0.081    open      none   180,094
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -68,7 +76,9 @@ stage's trials), ``eco_2.rst`` (the partition's ECO rounds from ``make signoff``
 cause of its detours), ``top_floorplan_1.rst`` (the frame stages fixed on a
 360 um spine, and the ECO with hand-split nets) and ``quadrant_cts_pdn_1.rst`` (the
 partition's Metal5 straps, clock leaves, reset tree, the stop of timing-driven
-placement and the weight registers' nets). The pictures ``quadrant_placed.png``
+placement and the weight registers' nets), ``quadrant_route_3.rst`` (the baseline, the
+weight multiplexers out of the guides, port buffers, antenna passes and the partition's
+sign-off) and ``top_route_3.rst`` (the top on the closure partitions). The pictures ``quadrant_placed.png``
 and ``sparse_conv_placed.png`` show the last placement of each level, and
 ``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
 ``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``.

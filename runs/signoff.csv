@@ -2,19 +2,19 @@ name,figure,value
 quadrant,bench_cycles_per_event,8
 quadrant,bench_window_end_ns,48884
 quadrant,bench_window_start_ns,38985
-quadrant,cell_area_um2,515696
+quadrant,cell_area_um2,503483
 quadrant,core_area_um2,2.86377e+06
 quadrant,die_area_um2,2.88473e+06
-quadrant,excepted_endpoints,4832
+quadrant,excepted_endpoints,4852
 quadrant,exceptions,7
-quadrant,hold_slack_ns,0.003353
+quadrant,hold_slack_ns,0.027061
 quadrant,max_delays_ns,10
 quadrant,period_ns,10
-quadrant,power_mw,35.8898
-quadrant,setup_slack_ns,-0.257955
-quadrant,synth_cells,18258
-quadrant,timed_endpoints,40589
-quadrant,wire_length_um,4.40189e+06
+quadrant,power_mw,35.2488
+quadrant,setup_slack_ns,0.205158
+quadrant,synth_cells,18347
+quadrant,timed_endpoints,40654
+quadrant,wire_length_um,2.17558e+06
 sparse_conv,bench_cycles_per_event,8
 sparse_conv,bench_window_end_ns,48884
 sparse_conv,bench_window_start_ns,38985
