@@ -64,7 +64,7 @@ mutant figures come from the same sign-off runs on the frozen RTL.
 | Scan chains | four a level, within 3%, at most 1,000 | partition 4 x 914 to 915 (run 4); top 454, 454, 455, 455 at `57db91a` | `scripts/scan_chains.tcl` |
 | Lockup latches | at clock changes and partition chain ends | one at each partition chain end, one in top chain 1 | `scripts/scan_chains.tcl` |
 | Scan shift and capture, netlist | every chain | all 20 top and 4 partition chains flush; 16,442 and 3,652 flops capture as the synthesis netlist (final netlists) | `scripts/scan_shift/run.sh` |
-| MBIST and TAP, netlist | IDCODE, BYPASS, March run | IDCODE 0x15CE0001, one-bit bypass, clean and injected runs read right (final netlists, 549 s of the script's 570 s limit) | `scripts/netlist_sim/mbist_tap.sh` |
+| MBIST and TAP, netlist | IDCODE, BYPASS, March run | IDCODE 0x15CE0001, one-bit bypass, clean and injected runs read right (final netlists at `57db91a`, 549 s of the 570 s limit; with the models of `3b6479a`, 82 s on the synthesis netlists) | `scripts/netlist_sim/mbist_tap.sh` |
 | No unknown control output after reset | four-state | 19 signals judged, none unknown (final netlists) | `scripts/netlist_sim/reset_x.sh` |
 | MBIST, all macros in parallel | at most 15,000 cycles | at most 10,815 cycles on RTL; 10,305 on the final netlists | bench run `mbist`, `mbist_tap.sh` |
 | Throughput, every neighbor active | at most 8 cycles per event | 7.99 (8 in sign-off's rounded figure) | bench run `workload` |
@@ -81,7 +81,7 @@ Open, with their reasons in `signoff/pending`:
 - The top on the closure partitions: global route does not converge. At the flow's
   density of 0.60 it left 27 gcells over along the FIFO's south edge; at 0.40 it takes
   the non-default rule off clock nets one at a time (`delaynet_2_rclk`, the router's
-  port event clocks) and restarts its passes, over 300 of them by the landing. The
+  port event clocks) and restarts its passes: stopped after 453 passes, with the rule off 9 nets. The
   clock nets' double-width rule in the FIFO's 70 um side channels and the `rclk` delay
   chain placed there are the next suspects (`runs/top_route_3.rst`). The top's routed,
   ECO and sign-off figures are therefore still those of `57db91a` (slack, clocks,
@@ -94,8 +94,10 @@ Open, with their reasons in `signoff/pending`:
   router path are not yet judged on a netlist.
 - Flat timing across the levels, the netlist simulations (scan shift and capture,
   MBIST and TAP, four-state reset) and the hold-buffer share of the top wait for a
-  final top. The MBIST and TAP simulation's time limit (549 s of 570 s at `57db91a`)
-  has not been settled.
+  final top. The MBIST and TAP simulation now reads cell models without the kit's zero-delay
+  combinational paths (`3b6479a`): on the synthesis netlists the whole script took 82 s against 142 s
+  before, with the same log. It has not run on final netlists since, and its limit
+  stays 570 s.
 - Timing-driven placement stays off: the resizer stops with RSZ-2008 with or without
   the lane guides (`runs/quadrant_cts_pdn_1.rst`).
 - The route stage's setup repair reads the global routes on the unscaled technology
