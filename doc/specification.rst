@@ -1044,8 +1044,13 @@ rule are given in the following table.
                          routing on the new floorplan ran from     ahead. The router's cycle behaviour at
                          ``held_word`` through the 16-bit age      its ports is unchanged.
                          compare to the credit counters.
+   Issue phase copies    Report: the partition's sign-off missed   Each lane keeps its own issue-phase
+                         setup by 0.258 ns from the one issue      flop, and an assertion compares every
+                         phase flop into every lane's port         copy with the issue unit's flop.
+                         registers.
+   Readout port flops    Known weakness: synthesis merged          ``readout_data_valid`` and
+                         ``readout_data_valid`` and                ``readout_credit`` keep a flop each.
+                         ``readout_credit`` into one flop that
+                         drove both ports.
    ====================  ========================================  ========================================
 
-One known weakness is carried under this rule: synthesis merges the partition's
-``readout_data_valid`` and ``readout_credit`` registers into one flop that drives both
-ports.
