@@ -49,10 +49,25 @@ non-default rule off congested nets one at a time (GRT-0273) and started its pas
 again: ``delaynet_2_rclk`` (the delay chain that balances ``rclk`` to ``clk``),
 ``net1817`` and the router's two port event clocks. Allowing the overflow
 (``route_overflow_allowed``, ``89784c0``) did not stop these restarts. Run 3's route was
-stopped after 175 passes, and run 4's after 453 passes, with the rule taken off 9 nets. The
-clock nets' double-width rule through the FIFO's 70 um channels and the ``rclk`` delay
-chain placed there are the next suspects: the 360 um trial of ``runs/top_floorplan_1.rst``
-had neither the delay chain nor the balancing buffers and routed in 5 passes.
+stopped after 175 passes, and run 4's after 453 passes, with the rule taken off 9 nets. A scratch global route on run 4's tree database with the
+non-default rule taken off all 104 clock nets first, and the overflow allowed, still
+left 176 overflowing gcells after 50 passes (135 vertical), so the rule is not the
+cause:
+
+.. code-block:: text
+
+   Metal4     526439  144344  27.42%   1 / 3 / 88
+   Total     2043277  407042  19.92%   5 / 7 / 176
+   [INFO GRT-0018] Total wirelength: 3328264 um
+
+They lie at both ends of the FIFO (y = 2,800 to 2,900 um, its south edge, and y = 3,500
+to 3,550 um, between its north edge and the north strip), across the spine's width.
+Everything that passes the spine's north end, the 128-bit frame bus from the north
+strip, the event port and the north partitions' spine-edge ports, shares the two 70 um
+channels beside the FIFO. The 360 um trial of ``runs/top_floorplan_1.rst`` routed in 5
+passes without the top's port buffers, the balancing buffers and the ``rclk`` delay
+chain, which now also stand in that region. The next step is the floorplan at the
+FIFO: its place and orientation in the spine, or a wider channel beside it.
 
 Not done
 --------

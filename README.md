@@ -81,9 +81,11 @@ Open, with their reasons in `signoff/pending`:
 - The top on the closure partitions: global route does not converge. At the flow's
   density of 0.60 it left 27 gcells over along the FIFO's south edge; at 0.40 it takes
   the non-default rule off clock nets one at a time (`delaynet_2_rclk`, the router's
-  port event clocks) and restarts its passes: stopped after 453 passes, with the rule off 9 nets. The
-  clock nets' double-width rule in the FIFO's 70 um side channels and the `rclk` delay
-  chain placed there are the next suspects (`runs/top_route_3.rst`). The top's routed,
+  port event clocks) and restarts its passes: stopped after 453 passes, with the rule off 9 nets.  With the
+  rule taken off every clock net first, a scratch global route still left 176
+  overflowing gcells at both ends of the FIFO, where the frame bus, the event port and
+  the north partitions' ports share the two 70 um channels beside it: the FIFO's place
+  in the spine is the next step (`runs/top_route_3.rst`). The top's routed,
   ECO and sign-off figures are therefore still those of `57db91a` (slack, clocks,
   electrical, antenna, constrained, exceptions and levels open there).
 - The top's mutants: 25 of 30 caught after the FIFO read-side flush and the router's
