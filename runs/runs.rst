@@ -67,3 +67,6 @@ and ``sparse_conv_placed.png`` show the last placement of each level, and
 ``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
 ``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``.
 Area in the rows from the ECO on is the final cell area.
+
+Beside the flow, ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
+simulation and the cell models that shortened it.

@@ -6,7 +6,9 @@
 set -uo pipefail
 
 script_name=mbist_tap
-time_limit=570
+# The final netlists at 57db91a took 549 s with the kit's full cell models,
+# and the limit keeps headroom over that.
+time_limit=900
 summary_lines=()
 source "$(dirname "${BASH_SOURCE[0]}")/sim_common.sh"
 

@@ -64,7 +64,7 @@ mutant figures come from the same sign-off runs on the frozen RTL.
 | Scan chains | four a level, within 3%, at most 1,000 | partition 4 x 913; top 454, 454, 455, 455; 16 partition chains of 914 through the top | `scripts/scan_chains.tcl` |
 | Lockup latches | at clock changes and partition chain ends | one at each partition chain end, one in top chain 1 | `scripts/scan_chains.tcl` |
 | Scan shift and capture, netlist | every chain | all 20 top and 4 partition chains flush; 16,442 and 3,652 flops capture as the synthesis netlist (final netlists) | `scripts/scan_shift/run.sh` |
-| MBIST and TAP, netlist | IDCODE, BYPASS, March run | IDCODE 0x15CE0001, one-bit bypass, clean and injected runs read right (final netlists, 549 s of the script's 570 s limit) | `scripts/netlist_sim/mbist_tap.sh` |
+| MBIST and TAP, netlist | IDCODE, BYPASS, March run | IDCODE 0x15CE0001, one-bit bypass, clean and injected runs read right (final netlists, 549 s of the script's 570 s limit then; on the synthesis netlists 126 s before and 45 s after the combinational paths were left out, limit now 900 s) | `scripts/netlist_sim/mbist_tap.sh` |
 | No unknown control output after reset | four-state | 19 signals judged, none unknown (final netlists) | `scripts/netlist_sim/reset_x.sh` |
 | MBIST, all macros in parallel | at most 15,000 cycles | at most 10,815 cycles on RTL; 10,305 on the final netlists | bench run `mbist`, `mbist_tap.sh` |
 | Throughput, every neighbor active | at most 8 cycles per event | 7.99 (8 in sign-off's rounded figure) | bench run `workload` |
@@ -120,7 +120,8 @@ Open, with their reasons in `signoff/pending`:
   corner (3 endpoints), -0.019 ns at the fast corner (8), and four boundary nets
   without parasitics, where synthesis merged the partition's `readout_data_valid` and
   `readout_credit` registers into one flop that drives both ports. The MBIST netlist
-  simulation took 549 s of the script's 570 s limit. The floorplan check at that
+  simulation took 549 s of the script's 570 s limit. It now leaves the kit's zero-delay
+  combinational paths out and has a 900 s limit (`runs/netlist_sim_1.rst`). The floorplan check at that
   commit read top chain 1 as broken, since it followed eight buffers and the ECO put
   nine delay cells on one step; it follows 64 since `273c021` and passes all 23 items
   on the same database.
