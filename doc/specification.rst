@@ -675,7 +675,11 @@ and the partitions every signal layer. Those channels carry the 128-bit frame bu
 event port and the FIFO's own pin nets. With the planned 300 um spine (40 um a side),
 global route took the frame bus round the partitions, and at 340 um it still needed 30
 congestion passes after the tree. At 360 um it needed five, so the spine is 20% wider
-than planned and the die 1.6% larger. The spine holds the router, the decoder, the
+than planned and the die 1.6% larger. Once the top's port buffers and balancing
+buffers were in, the placer filled the channels, and global route overflowed at both
+ends of the FIFO. The placer is therefore kept out of both channels and out of a 40 um
+band below the FIFO's halo by a soft blockage, which still admits repeaters, and the
+top's global route keeps a quarter of Metal2 in reserve, against half before. The spine holds the router, the decoder, the
 sequencer, the readout merge, the MBIST controller, the event distribution registers
 and the frame bus. At 25 um2 a cell, the average that fills the planned partition, the
 top's 10,000 cells need about 250,000 um2, under a third of the spine's area left by

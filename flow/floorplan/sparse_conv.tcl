@@ -71,6 +71,23 @@ foreach macro [list $fifo $window] end {north south} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
+# Channels beside the FIFO
+# ----------------------------------------------------------------------------
+# Every wire between the north strip or the north partitions' upper ports and
+# the spine's logic passes the FIFO in the two channels beside it. Left open,
+# they filled with cells, and global route overflowed where they open into the
+# strip and into the logic below the FIFO. A soft blockage keeps the placer
+# out of them and off a band below the FIFO, and leaves room for repeaters.
+set fifo_box [$fifo getBBox]
+set channel_y0 [expr {[micron [$fifo_box yMin]] - $macro_halo - $channel_mouth}]
+set channel_y1 [expr {$y_north + $partition_height}]
+set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $spine_x0] [dbu $channel_y0] \
+  [dbu $spine_x1] [dbu $channel_y1]]
+$blockage setSoft
+utl::info FLW 35 [format "channels beside the FIFO kept free from y %.2f to %.2f um" \
+  $channel_y0 $channel_y1]
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 source flow/floorplan/sparse_conv_pins.tcl

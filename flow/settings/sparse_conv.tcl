@@ -24,6 +24,8 @@ set spine_width       360.0
 set strip_height      37.8
 set channel_height    37.8
 set macro_halo        10.0
+# Band below the FIFO's halo that the placer leaves free with the channels
+set channel_mouth     40.0
 # The 46 test pins at 1.26 um need 58 um, centred on the 37.8 um channel
 # between the partition rows, so that their drivers sit in its rows.
 set west_pin_span     60.0
@@ -85,13 +87,13 @@ set wire_cap_scale  2.4
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
 set route_adjustment 0.3
-# The spine below the FIFO is the top's one crowded place: the partition's
-# reserves left 18 overflows there (Metal2 to TopMetal1) at 24% mean usage.
-set route_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
-# Global route leaves about 25 gcells over by one or two tracks along the
-# FIFO's south edge, where the spine's channels beside it end, at 21% mean
-# usage. Its passes and net rule removals did not clear them in 40 minutes, so
-# the detailed router takes them.
+# The channels beside the FIFO are the top's one crowded place, and they hold
+# no cells, so Metal2 keeps a smaller reserve than in the partition. With 0.5
+# the channels' ends stayed 33 gcells over after 50 passes.
+set route_adjustments {Metal2 0.25 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# Global route needs most of its 50 passes to clear the channels' ends. Should
+# a few gcells stay over, the detailed router takes them, since it checks every
+# wire against the rules itself.
 set route_overflow_allowed 1
 
 # ----------------------------------------------------------------------------
