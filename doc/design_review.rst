@@ -278,3 +278,12 @@ The implementation changed the plan in the places given in the following table.
        subtraction into the credit counters (26 cells). The router's port behaviour is
        unchanged, shown equal to the old router by k-induction.
      - every bench run, top ``slack`` (not yet run on a layout)
+   * - 13
+     - The spine is 400 um wide, with no cells beside the FIFO.
+     - On the closure partitions the north partitions' upper ports, which reach 186 um
+       above the FIFO's south edge, joined the frame bus and the FIFO's read side in the
+       two 70 um channels beside the FIFO. About 220 nets met about 240 tracks in each,
+       and global route took some 140 nets round a partition, up to 7 mm long. With
+       90 um channels kept free of cells it converges in five passes without a detour.
+       The die is 3,919.68 um wide, 2.6% over the plan.
+     - floorplan check (spine width), top global route (``runs/top_route_4.rst``)

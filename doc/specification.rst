@@ -646,7 +646,7 @@ Top die
 -------
 
 The top places the partitions 2x2, NW and SW in R0 and NE and SE in MY. All four spine
-edges then face a vertical spine of 360 um. The die follows from the partition side,
+edges then face a vertical spine of 400 um. The die follows from the partition side,
 as the following table gives for the built 1,699.68 um.
 
 .. table:: Top floorplan across the die
@@ -655,9 +655,9 @@ as the following table gives for the built 1,699.68 um.
    Part                            Size (um)     Holds
    ==============================  ============  ===============================
    West and east partitions        2 x 1,700     four partitions
-   Spine                           360           macros and the top's logic
+   Spine                           400           macros and the top's logic
    Ring and edge, west and east    120           core ring, test pin clearance
-   Die width                       3,879
+   Die width                       3,920
    North and south partitions      2 x 1,697
    Channel between rows            38            test wires from the west pins
    North and south strips          2 x 38        event input, frame bus stages,
@@ -666,20 +666,26 @@ as the following table gives for the built 1,699.68 um.
    Die height                      3,629
    ==============================  ============  ===============================
 
-The partitions take 4 x 1,700 x 1,697 = 11.54 mm2 of the 14.08 mm2 die, 82%. Plain
+The partitions take 4 x 1,700 x 1,697 = 11.54 mm2 of the 14.22 mm2 die, 81%. Plain
 channels are at most 40 um. The FIFO stands at the spine's north end and the window
 buffer at its south end, both turned R90. They take 219.77 and 118.78 um of the
-spine's width and leave 140 and 241 um beside them. Every wire from north to south
+spine's width and leave 180 and 281 um beside them. Every wire from north to south
 passes the FIFO in the two channels beside it, since the FIFO blocks Metal1 to Metal4
 and the partitions every signal layer. Those channels carry the 128-bit frame bus, the
 event port and the FIFO's own pin nets. With the planned 300 um spine (40 um a side),
 global route took the frame bus round the partitions, and at 340 um it still needed 30
-congestion passes after the tree. At 360 um it needed five, so the spine is 20% wider
-than planned and the die 1.6% larger. Once the top's port buffers and balancing
-buffers were in, the placer filled the channels, and global route overflowed at both
-ends of the FIFO. The placer is therefore kept out of both channels and out of a 40 um
-band below the FIFO's halo by a soft blockage, which still admits repeaters, and the
-top's global route keeps a quarter of Metal2 in reserve, against half before. The spine holds the router, the decoder, the
+congestion passes after the tree. At 360 um it needed five before the top's port
+buffers and balancing buffers were in. With them, the placer filled the channels, and
+global route overflowed at the FIFO's south end, where the north partitions' upper
+ports (up to y = 3,031 um, 186 um above the FIFO's south edge) join the frame bus and
+the FIFO's read side. Global route there found about 220 nets in each 70 um channel,
+against about 240 tracks. It resolved them only by taking some 140 nets round a
+partition, up to 7 mm long. The placer is therefore kept out of both channels and out
+of a 40 um band below the FIFO's halo by a soft blockage, which still admits
+repeaters. The top's global route keeps a quarter of Metal2 in reserve, against half
+in the partition, and the spine is 400 um wide, which gives 90 um channels. Global
+route then converges in five passes without a detour. The spine is 33% wider than
+planned and the die 2.6% wider. The spine holds the router, the decoder, the
 sequencer, the readout merge, the MBIST controller, the event distribution registers
 and the frame bus. At 25 um2 a cell, the average that fills the planned partition, the
 top's 10,000 cells need about 250,000 um2, under a third of the spine's area left by

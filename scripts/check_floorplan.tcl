@@ -323,7 +323,7 @@ if {$level eq "sparse_conv"} {
     lassign [dict get $boxes u_quadrant_ne] ne_x0 ne_y0 ne_x1 ne_y1
     lassign [dict get $boxes u_quadrant_se] se_x0 se_y0 se_x1 se_y1
     set spine [expr {min($ne_x0, $se_x0) - max($nw_x1, $sw_x1)}]
-    judge [expr {$spine > 0 && $spine <= 360}] spine_width [format "%.1f um, plan about 300" $spine]
+    judge [expr {$spine > 0 && $spine <= 400.5}] spine_width [format "%.1f um, specification 400 on the 0.48 um grid" $spine]
 
     # Plain channels: between the partition rows and from partitions to the core edge
     set channels [dict create \

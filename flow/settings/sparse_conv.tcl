@@ -14,12 +14,14 @@ set macros      {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 # ----------------------------------------------------------------------------
 # The die follows from the partition outline: two partitions and the spine
 # across, two partitions, both strips and the channel between them upright.
-# The frame bus and the FIFO's pin nets share the two channels beside the
-# FIFO, the only way north to south. At 299 um (39 um a side) global route
-# took the bus round the partitions, and at 340 um it still needed 30 passes
-# after the tree. 360 um leaves 70 um a side.
+# The frame bus, the FIFO's pin nets and the north partitions' upper ports
+# share the two channels beside the FIFO, the only way north to south. At 299
+# um (39 um a side) global route took the bus round the partitions. At 360 um
+# (70 um a side) about 220 nets met about 240 tracks in each channel at the
+# FIFO's south end, and global route took some 140 nets round a partition.
+# 400 um leaves 90 um a side.
 set ring_margin       60.0
-set spine_width       360.0
+set spine_width       400.0
 # Ten rows: a strip rounds up to whole rows, and 40 um would become 41.58.
 set strip_height      37.8
 set channel_height    37.8
