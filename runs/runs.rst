@@ -62,6 +62,10 @@ standard-cell area after placement.
    quadrant     run 4, whole sign-off run                      sign-off           +0.205    0          +0.027    0         clean  503,483
    sparse_conv  run 3 partition, density 0.60                  failed, GRT-0116   -1.115    -67.135    +0.080    27        none   none
    sparse_conv  run 4 partition, density 0.40                  global route       -0.027    -0.063     +0.081    open      none   180,094
+   sparse_conv  spine 360, free channels, Metal2 0.5           global route       +0.022    0          +0.080    33        none   not kept
+   sparse_conv  spine 360, free channels, Metal2 0.25          detailed route     -4.373    -11.845    -2.048    0         0      not kept
+   sparse_conv  spine 400, free channels                       global route       -0.009    -0.009     +0.080    0         none   not kept
+   sparse_conv  spine 420, free channels                       global route       -0.031    -0.039     +0.080    0         none   not kept
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -78,7 +82,8 @@ cause of its detours), ``top_floorplan_1.rst`` (the frame stages fixed on a
 partition's Metal5 straps, clock leaves, reset tree, the stop of timing-driven
 placement and the weight registers' nets), ``quadrant_route_3.rst`` (the baseline, the
 weight multiplexers out of the guides, port buffers, antenna passes and the partition's
-sign-off) and ``top_route_3.rst`` (the top on the closure partitions). The pictures ``quadrant_placed.png``
+sign-off) ``top_route_3.rst`` (the top on the closure partitions) and ``top_route_4.rst`` (the
+channels beside the FIFO and the 400 um spine). The pictures ``quadrant_placed.png``
 and ``sparse_conv_placed.png`` show the last placement of each level, and
 ``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
 ``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``.
