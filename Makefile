@@ -247,3 +247,73 @@ own-checks:
 .PHONY: model
 model:
 	model/murphi/run.sh $(BUILD_ROOT)/murphi
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views of both levels from the final databases and the sign-off parasitics
+# of the last make signoff. They depend on those only as files, so that a
+# missing database stops the target rather than rebuilding the layout.
+HANDOFF_OUT      = $(BUILD_ROOT)/handoff
+HANDOFF_LOGS     = $(HANDOFF_OUT)/logs
+HANDOFF_LEVELS   = quadrant sparse_conv
+HANDOFF_THREADS ?= 2
+spef_name_slow   = slow_1p08V_125C
+spef_name_typ    = typ_1p20V_25C
+spef_name_fast   = fast_1p32V_m40C
+
+handoff_views = $(1).gds $(1).lef $(1).v $(1)_pg.v $(CORNERS:%=$(1)_%.lib) \
+                $(CORNERS:%=$(1)_%.spef) $(MODES:%=$(1)_%.sdc)
+handoff_road  = FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) PARTITION_DIR=$(HANDOFF_OUT) \
+                HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_THREADS=$(HANDOFF_THREADS) $(OPENROAD) -no_init -exit
+handoff_log   = > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/$(1).log; false; }
+handoff_inputs = $(call built,$(1),final.odb) $(call settings,$(1)) $(call sdc,$(1))
+
+# The top reads the partition's hand-off abstract and views.
+handoff_partition_quadrant    =
+handoff_partition_sparse_conv = $(HANDOFF_OUT)/quadrant.lef
+handoff_corner_quadrant       =
+handoff_corner_sparse_conv    = $(HANDOFF_OUT)/quadrant_$(1).lib
+
+define handoff_level
+$(HANDOFF_OUT)/$(1).gds: $(call built,$(1),final.gds)
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF_OUT)/$(1).lef $(HANDOFF_OUT)/$(1).v $(HANDOFF_OUT)/$(1)_pg.v &: flow/handoff/abstract.tcl \
+    $(call handoff_inputs,$(1)) $(handoff_partition_$(1))
+	@mkdir -p $(HANDOFF_LOGS) && echo "handoff: $(1) abstract and netlists"
+	@$(call handoff_road,$(1)) flow/handoff/abstract.tcl $(call handoff_log,abstract_$(1))
+endef
+
+define handoff_corner
+$(HANDOFF_OUT)/$(1)_$(2).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(spef_name_$(2)).spef
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF_OUT)/$(1)_$(2).lib: flow/handoff/liberty.tcl $(HANDOFF_OUT)/$(1)_$(2).spef \
+    $(call handoff_inputs,$(1)) $(handoff_partition_$(1)) $(call handoff_corner_$(1),$(2))
+	@mkdir -p $(HANDOFF_LOGS) && echo "handoff: $(1) Liberty, $(2) corner"
+	@HANDOFF_CORNER=$(2) $(call handoff_road,$(1)) flow/handoff/liberty.tcl $(call handoff_log,liberty_$(1)_$(2))
+endef
+
+# Each mode's constraints are written, then read back alone in a session of
+# their own, which must give the same slack.
+define handoff_mode
+$(HANDOFF_OUT)/$(1)_$(2).sdc: flow/handoff/sdc.tcl $(HANDOFF_OUT)/$(1)_slow.spef $(HANDOFF_OUT)/$(1)_fast.spef \
+    $(call handoff_inputs,$(1)) $(handoff_partition_$(1)) $(call handoff_corner_$(1),slow) \
+    $(call handoff_corner_$(1),fast)
+	@mkdir -p $(HANDOFF_LOGS) && echo "handoff: $(1) constraints, $(2) mode"
+	@rm -f $$@ && HANDOFF_MODE=$(2) $(call handoff_road,$(1)) flow/handoff/sdc.tcl \
+	  $(call handoff_log,sdc_$(1)_$(2))
+	@HANDOFF_MODE=$(2) HANDOFF_CHECK=1 $(call handoff_road,$(1)) flow/handoff/sdc.tcl \
+	  $(call handoff_log,sdc_check_$(1)_$(2)) || { rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+.PHONY: handoff
+handoff: $(HANDOFF_OUT)/manifest.tsv
+$(HANDOFF_OUT)/manifest.tsv: scripts/handoff/manifest.sh $(HANDOFF_FILES:%=$(HANDOFF_OUT)/%)
+	@scripts/handoff/manifest.sh $(HANDOFF_OUT) $(BUILD_ROOT) $(SIGNOFF_OUT) $(HANDOFF_FILES)
