@@ -1,0 +1,176 @@
+# ============================================================================
+# boundary.tcl : slack at the partition pins, flat or on views
+# ============================================================================
+
+source flow/settings/common.tcl
+source flow/settings/sparse_conv.tcl
+
+set form          $::env(BOUNDARY_FORM)
+set top_out       $::env(FLAT_TOP_OUT)
+set partition_out $::env(FLAT_QUADRANT_OUT)
+set views         $::env(BOUNDARY_VIEWS)
+set out           $::env(FLAT_SESSION_DIR)
+set corner        $::env(FLAT_CORNER)
+set mode          $::env(SIGNOFF_MODE)
+set corner_name   [lindex [dict get $corner_suffix $corner] 0]
+file mkdir $out
+
+proc ns {value} {
+  if {$value eq "" || abs($value) > 1e20} { return - }
+  return [format %.4f $value]
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The partition is read as its netlist and parasitics in the flat form, and
+# as its Liberty view in the other.
+if {$form ni {flat view}} { error "BOUNDARY_FORM is $form, not flat or view" }
+set top_netlist       $top_out/layout/final.v
+set top_spef          $top_out/parasitics/$corner_name.spef
+set partition_netlist $partition_out/layout/final.v
+set partition_spef    $partition_out/parasitics/$corner_name.spef
+set partition_view    $views/quadrant_$corner.lib
+set libraries [list [cell_liberty $corner] {*}[macro_liberty $corner $all_macros]]
+set inputs [list $top_netlist $top_spef {*}$libraries]
+if {$form eq "flat"} {
+  lappend inputs $partition_netlist $partition_spef
+} else {
+  lappend libraries $partition_view
+  lappend inputs $partition_view
+}
+foreach file $inputs {
+  if {![file readable $file]} { error "missing input $file" }
+}
+
+define_corners $corner
+foreach file $libraries { read_liberty $file }
+sta::redirect_string_begin
+if {$form eq "flat"} { read_verilog $partition_netlist }
+read_verilog $top_netlist
+link_design $top_module
+set link_text [sta::redirect_string_end]
+puts $link_text
+if {[regexp -nocase -line {^warning.*not found.*$} $link_text line]} {
+  error "the netlists do not link: $line"
+}
+foreach name $partition_names {
+  set instance [get_cells -quiet $name]
+  if {![llength $instance] || [get_property $instance ref_name] ne "quadrant"} {
+    error "the top has no quadrant instance $name"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+proc read_parasitics {file {instance ""}} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  sta::set_path_divider $divider
+  if {$instance eq ""} {
+    set status [catch {read_spef $file} message]
+  } else {
+    set status [catch {read_spef -path $instance $file} message]
+  }
+  sta::set_path_divider /
+  if {$status} { error "read_spef $file: $message" }
+}
+
+read_parasitics $top_spef
+if {$form eq "flat"} {
+  foreach name $partition_names { read_parasitics $partition_spef $name }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+set ::env(SIGNOFF_CORNER) $corner_name
+set ::env(SIGNOFF_ROLE)   [dict get {slow slow fast fast} $corner]
+set ::clock_tree_built    1
+set sdc_file              constraints/$top_module.sdc
+sta::redirect_string_begin
+set sdc_error [catch {uplevel #0 [list source $sdc_file]} sdc_message]
+set sdc_text [sta::redirect_string_end]
+puts $sdc_text
+if {$sdc_error} { error "$sdc_file: $sdc_message" }
+if {[regexp -nocase -line {^.*warning.*(not found|no valid objects|matched no|no objects|matches nothing).*$} \
+       $sdc_text line]} {
+  error "$sdc_file: $line"
+}
+foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The reference registers of the port delays, which differ between the forms
+# because only the flat form sees the partition's registers
+set handle [open $out/references.txt w]
+foreach key [lsort [array names ::clock_arrival::chosen]] { puts $handle $key }
+close $handle
+
+# ----------------------------------------------------------------------------
+# Slack at the partition pins
+# ----------------------------------------------------------------------------
+# On the view, a partition pin is a leaf pin with its own slack. In the flat
+# form the same paths pass through the leaf pins on the net that the port
+# names inside the partition: its loads for an input, its driver for an
+# output. A driver that also feeds the partition's own logic would mix in
+# paths that the view does not hold, so it is reported.
+proc leaf_slack {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin slack_$side]
+    if {$value eq "" || abs($value) > 1e20} continue
+    if {$worst eq "" || $value < $worst} { set worst $value }
+  }
+  return $worst
+}
+
+set handle [open $out/pins.tsv w]
+puts $handle [join {pin direction setup_ns hold_ns leaves} \t]
+set shared {}
+set count 0
+foreach name $partition_names {
+  foreach pin [get_pins $name/*] {
+    set port [get_property $pin lib_pin_name]
+    if {$port eq ""} { set port [lindex [split [get_full_name $pin] /] end] }
+    if {$port in {clk VDD VSS}} continue
+    set direction [get_property $pin direction]
+    if {$form eq "view"} {
+      set leaves [list $pin]
+    } else {
+      set net [get_nets -quiet $name/$port]
+      if {![llength $net]} { error "no net $name/$port inside the partition" }
+      set leaves {}
+      set inner_loads 0
+      foreach leaf [get_pins -quiet -of_objects $net] {
+        if {[get_property $leaf is_hierarchical]} continue
+        set leaf_direction [get_property $leaf direction]
+        if {$direction eq "input" && $leaf_direction eq "input"} { lappend leaves $leaf }
+        if {$direction eq "output" && $leaf_direction eq "output"} { lappend leaves $leaf }
+        if {$direction eq "output" && $leaf_direction eq "input"} { incr inner_loads }
+      }
+      if {![llength $leaves]} { error "no leaf pin behind [get_full_name $pin]" }
+      if {$inner_loads} { lappend shared [get_full_name $pin] }
+    }
+    puts $handle [join [list [get_full_name $pin] $direction [ns [leaf_slack $leaves max]] \
+      [ns [leaf_slack $leaves min]] [llength $leaves]] \t]
+    incr count
+  }
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+set handle [open $out/summary.txt w]
+puts $handle [format "%-18s %s" form $form]
+puts $handle [format "%-18s %s" mode $mode]
+puts $handle [format "%-18s %s" corner $corner_name]
+puts $handle [format "%-18s %d" partition_pins $count]
+puts $handle [format "%-18s %d" shared_drivers [llength $shared]]
+foreach name $shared { puts $handle [format "%-18s %s" shared $name] }
+puts $handle [format "%-18s %s" setup_wns_ns [ns [sta::time_sta_ui [sta::worst_slack_cmd max]]]]
+puts $handle [format "%-18s %s" hold_wns_ns [ns [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
+puts $handle [format "%-18s %s" complete yes]
+close $handle
