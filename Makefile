@@ -317,3 +317,10 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))
 handoff: $(HANDOFF_OUT)/manifest.tsv
 $(HANDOFF_OUT)/manifest.tsv: scripts/handoff/manifest.sh $(HANDOFF_FILES:%=$(HANDOFF_OUT)/%)
 	@scripts/handoff/manifest.sh $(HANDOFF_OUT) $(BUILD_ROOT) $(SIGNOFF_OUT) $(HANDOFF_FILES)
+
+# The top on the partition's hand-off views against flat timing, at each
+# partition pin, in every mode at the slow and the fast corner
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_OUT)/quadrant_slow.lib $(HANDOFF_OUT)/quadrant_fast.lib
+	@scripts/flat_timing/compare.sh $(SIGNOFF_OUT)/sparse_conv $(SIGNOFF_OUT)/quadrant $(HANDOFF_OUT) \
+	  $(OWN_OUT)/handoff_views

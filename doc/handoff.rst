@@ -1,0 +1,109 @@
+========================
+Bracciano-SCE Hand-off
+========================
+
+Both levels are handed to chip integration as views built from the final databases
+of the last ``make signoff`` and from the parasitics that sign-off extracted. The
+views are not committed. ``make handoff`` builds them into ``build/handoff`` and
+writes a manifest there, and fails when a database has changed since the sign-off
+run that judged it.
+
+Views
+=====
+
+Each level, ``quadrant`` and ``sparse_conv``, contributes the files given in the
+following table.
+
+.. table:: Hand-off files of one level
+
+   ==========================  ====================================================  ============================
+   File                        Contents                                              Source
+   ==========================  ====================================================  ============================
+   ``LEVEL.gds``               layout, the top with the partition's layout merged    final stage of the flow
+   ``LEVEL.lef``               abstract: pins with their layer, gate and diffusion   final database
+                               area, obstructions by layer, supply pins
+   ``LEVEL.v``                 gate-level netlist, fill cells left out               final database
+   ``LEVEL_pg.v``              the same netlist with supply pins                     final database
+   ``LEVEL_CORNER.lib``        timing view at the slow, typical and fast corner      final database and SPEF
+   ``LEVEL_CORNER.spef``       extracted parasitics of each corner                   sign-off run
+   ``LEVEL_MODE.sdc``          constraints of ``func``, ``shift``, ``capture`` and   committed constraints
+                               ``mbist``
+   ``manifest.tsv``            file, size, SHA-256, commit and sign-off run          ``make handoff``
+   ==========================  ====================================================  ============================
+
+Both netlists keep the antenna diodes, so that they match the layout and the
+parasitics, which name the diodes' pins. The abstract gives each signal pin the gate
+area and the diffusion area that its net reaches inside the level, summed from the
+library cells' own antenna areas and stated on the pin's layer.
+
+Timing views
+------------
+
+Each Liberty view is written in a session of its own, on the sign-off parasitics of
+its corner, which carry that corner's capacitance scale. The constraints are those of
+``func`` without ``set_driving_cell``, because the timing model would count the
+port driver into every arc. The scan port cuts and the case analysis on ``scan_en``
+and ``test_mode`` are lifted, so that the view also holds the arcs that ``shift`` and
+``capture`` time at the level above.
+
+The timing model is made without the 5% OCV derates, and the level above does not
+derate check arcs. The partition's setup and hold values are therefore measured again
+in the same session, with the derates, from a zero input delay on an ideal launch,
+and written into the view. The top's view keeps the values of the model.
+
+Constraints
+-----------
+
+The committed constraints place every port delay against the mean clock arrival at
+the registers, through a helper of the sign-off tool. The hand-off constraints are
+written after the helper has chosen its reference registers on the built trees, with
+the slow and the fast corner loaded, so that they name those registers as plain
+reference pins. Each file is then read alone, in a session that never loads the
+helper, and must give the setup and hold slack of the constraints it came from.
+
+View check
+==========
+
+``make handoff-check`` times the top with the partition as its Liberty view and
+flat, with the partition's netlist and parasitics, in every mode at the slow and the
+fast corner (``scripts/flat_timing/compare.sh``). It compares the worst setup and hold
+slack at each partition pin. A pin that is timed in one form only, or differs by more
+than 0.05 ns, fails the check. The 0.05 ns is the hold uncertainty of the
+specification (section Budgets, Timing), which every hold check of the partition
+keeps, so a view that errs by more can hide a hold miss at the top. A missing file,
+a session that stops, and a table or line that can't be read fail as well.
+
+Results
+-------
+
+No top database has yet passed through sign-off, so the check has run on stand-ins:
+the partition of closure run 4 with its sign-off parasitics, and the top of run 6
+after its second ECO round (capture) with the flow's extracted parasitics, scaled by
+corner as sign-off scales them. It fails in every mode and corner. The counts of pin
+checks beyond 0.05 ns over all modes and both corners are given in the following
+table, for the views that the flow writes for the top and for the hand-off views.
+
+.. table:: Partition pin checks beyond 0.05 ns, run 6 top after ECO round 2
+
+   ==========================  ============  ============  ===========  ============  ========
+   Views                       Hold, view    Hold, view    Worst hold   Worst setup   Untimed
+                               optimistic    pessimistic   optimism     optimism
+   ==========================  ============  ============  ===========  ============  ========
+   Flow (``views-quadrant``)   2,414         2,566         0.609 ns     4.757 ns      16
+   Hand-off                    92            994           0.085 ns     2.481 ns      0
+   ==========================  ============  ============  ===========  ============  ========
+
+The flow's views differ for two reasons. They are timed without wires, because the
+extraction in their session leaves the timer without parasitics, so the partition's
+clock tree path is 1.05 to 1.60 ns at the slow corner against 1.46 to 2.18 ns in the
+hand-off view. They also hold ``scan_en`` by case analysis, so the top does not time
+the ``scan_en`` tree into the partitions in ``shift`` (the 16 untimed checks).
+
+What the hand-off views still miss comes from the top's slews at the partition pins.
+The views' setup and hold values are scalars taken with an ideal edge at the pin, and
+on this database the top drives some partition inputs through long unbuffered wires
+(``readout_addr[2]`` of ``u_quadrant_nw`` arrives with an 8.7 ns slew, and the
+partition's input buffer then takes 5.3 ns). Such pins are pessimistic for hold on
+the view by up to 1.1 ns and optimistic for setup by up to 2.5 ns. They must be
+repaired at the top before its views can be trusted, which the check shows pin by
+pin in its list of differences.

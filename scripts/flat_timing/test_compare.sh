@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test_compare.sh : compare.py on a passing case and its spoiled copies
+# ============================================================================
+
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=$root/tests/cases/flat_compare
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+# Each case copies the sessions, spoils them with a command, and expects an
+# exit status from compare.py.
+check() {
+  local name=$1 expected=$2 spoil=$3
+  rm -rf "$work/$name"
+  cp -r "$cases" "$work/$name"
+  (cd "$work/$name" && eval "$spoil")
+  python3 "$root/scripts/flat_timing/compare.py" "$work/$name" 0.05 func > "$work/$name.log" 2>&1
+  local status=$?
+  if [ "$status" = "$expected" ]; then
+    echo "=== $name: exit $status as expected: $(grep -E "^func" "$work/$name.log" | awk "{print \$2, \$11, \$12, \$13, \$14, \$15}" | paste -sd";")"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: exit $status, expected $expected"
+    cat "$work/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+check within_margin    0 ":"
+check hold_over_margin 1 "sed -i 's/\t0.3800\t/\t0.4600\t/' func_fast_view/pins.tsv"
+check untimed_in_view  1 "sed -i 's/\t6.2000\t2.3000\t/\t-\t2.3000\t/' func_slow_view/pins.tsv"
+check missing_table    1 "rm func_slow_view/pins.tsv"
+check unparsed_line    1 "sed -i 's/\t1$//' func_fast_flat/pins.tsv"
+check unparsed_slack   1 "sed -i 's/7.6000/7,6/' func_slow_flat/pins.tsv"
+check missing_pin      1 "sed -i '/readout_credit/d' func_slow_view/pins.tsv"
+check incomplete       1 "sed -i '/^complete/d' func_fast_view/summary.txt"
+check session_crashed  1 "echo '1 3' > func_slow_flat/status"
+
+echo "$passed passed, $failed failed"
+[ $failed = 0 ]
