@@ -84,11 +84,11 @@ foreach bterm [$block getBTerms] {
     lappend lines "    ANTENNAMODEL OXIDE1 ;"
     lappend lines [format "    ANTENNAGATEAREA %.4f LAYER %s ;" $gate $layer]
   }
-  if {![llength $lines]} { utl::error HND 1 "pin [$bterm getName] reaches no gate and no diffusion" }
+  if {![llength $lines]} { utl::error FLW 96 "pin [$bterm getName] reaches no gate and no diffusion" }
   dict set pin_lines [$bterm getName] $lines
 }
 if {[dict size $unknown]} {
-  utl::warn HND 2 "no antenna areas for the pins of [join [dict keys $unknown] {, }]"
+  utl::warn FLW 97 "no antenna areas for the pins of [join [dict keys $unknown] {, }]"
 }
 
 # The areas go in after each pin's USE statement.
@@ -107,9 +107,9 @@ foreach line [split [string trimright $text \n] \n] {
   }
 }
 if {$added != [dict size $pin_lines]} {
-  utl::error HND 3 "antenna areas placed on $added of [dict size $pin_lines] signal pins"
+  utl::error FLW 98 "antenna areas placed on $added of [dict size $pin_lines] signal pins"
 }
 set handle [open $lef_file w]
 puts $handle [join $result \n]
 close $handle
-utl::info HND 4 "$top_module.lef: antenna areas on $added signal pins"
+utl::info FLW 99 "$top_module.lef: antenna areas on $added signal pins"
