@@ -93,15 +93,18 @@ table, for the views that the flow writes for the top and for the hand-off views
    Hand-off                    92            994           0.085 ns     2.481 ns      0
    ==========================  ============  ============  ===========  ============  ========
 
-The flow's views differ for two reasons. They are timed without wires, because the
-extraction in their session leaves the timer without parasitics, so the partition's
-clock tree path is 1.05 to 1.60 ns at the slow corner against 1.46 to 2.18 ns in the
-hand-off view. They also hold ``scan_en`` by case analysis, so the top does not time
-the ``scan_en`` tree into the partitions in ``shift`` (the 16 untimed checks).
+The flow's views differed for two reasons, both fixed at ``36602df``. They were timed
+without wires, because the extraction in their session left the timer without
+parasitics, so the partition's clock tree path was 1.05 to 1.60 ns at the slow corner
+against 1.46 to 2.18 ns extracted. They also held ``scan_en`` by case analysis, so the
+top did not time the ``scan_en`` tree into the partitions in ``shift`` (the 16
+untimed checks). The flow's views still lack the partition's OCV in their setup and
+hold values, which only the hand-off views carry.
 
 What the hand-off views still miss comes from the top's slews at the partition pins.
 The views' setup and hold values are scalars taken with an ideal edge at the pin, and
-on this database the top drives some partition inputs through long unbuffered wires
+on that database, whose global route had taken some 140 nets round the partitions
+(``runs/top_route_4.rst``), the top drove some partition inputs through long wires
 (``readout_addr[2]`` of ``u_quadrant_nw`` arrives with an 8.7 ns slew, and the
 partition's input buffer then takes 5.3 ns). Such pins are pessimistic for hold on
 the view by up to 1.1 ns and optimistic for setup by up to 2.5 ns. They must be
