@@ -23,4 +23,45 @@ foreach command {repair_design repair_timing} {
     }
   } $command]
 }
+
+# ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+# Latency balancing in the tree builder can leave a delay buffer on more clock
+# pins than the kit's fanout of 8 (delaybuf_5_tck drove 15 of the tck tree's
+# 16 buffers). Ahead of the functional round's electrical repair, each such
+# net's pins are split into groups of at most 8, each behind a buffer at its
+# centre, and the net loses its wires.
+proc split_clock_fanout {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_split_buffer]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [concat [iterm_center $iterm] [list $iterm]] }
+    }
+    if {[llength $loads] > $::cts_cluster_size} { lappend wide [list $net $loads] }
+  }
+  set count 0
+  foreach item $wide {
+    lassign $item net loads
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set groups [split_groups $loads $::cts_cluster_size]
+    foreach group $groups {
+      drive_group $net $master clkbuf_eco_$count $group
+      incr count
+    }
+    utl::info FLW 78 "[$net getName]: [llength $loads] clock pins split over [llength $groups] buffers"
+  }
+}
+
+rename repair_design eco_guarded_repair_design
+proc repair_design {args} {
+  split_clock_fanout
+  eco_guarded_repair_design {*}$args
+}
+
 source flow/eco.tcl

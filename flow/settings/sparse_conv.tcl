@@ -106,6 +106,8 @@ set route_overflow_allowed 1
 # setup repair stopped with GRT-0703 when it took out the hold buffer between
 # u_mbist.addr_q[4] and the FIFO's B_BIST_ADDR[4]. The ECO keeps its buffers.
 set eco_setup_options {-skip_buffer_removal}
+# Buffer that takes a group of clock pins from a net over the fanout limit
+set clock_split_buffer sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Power grid
