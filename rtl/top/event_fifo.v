@@ -127,9 +127,14 @@ module event_fifo (
 
     // Ready flag
     // Both outcomes are decoded from registers, so that event_valid meets
-    // only the last select in front of event_ready.
-    wire full_if_held     = (accept_ptr[9] != read_ptr_seen[9]) && (accept_ptr[8:0] == read_ptr_seen[8:0]);
-    wire full_if_accepted = (accept_ptr_up[9] != read_ptr_seen[9]) && (accept_ptr_up[8:0] == read_ptr_seen[8:0]);
+    // only the last select in front of event_ready. Synthesis otherwise folds
+    // accept into the pointer compare, five gates deep, which missed the
+    // tester's 16 ns input budget in capture, so both outcomes are kept.
+    (* keep *) wire full_if_held;
+    (* keep *) wire full_if_accepted;
+
+    assign full_if_held     = (accept_ptr[9] != read_ptr_seen[9]) && (accept_ptr[8:0] == read_ptr_seen[8:0]);
+    assign full_if_accepted = (accept_ptr_up[9] != read_ptr_seen[9]) && (accept_ptr_up[8:0] == read_ptr_seen[8:0]);
 
     always @(posedge rclk or negedge write_rst_n) begin
         if (!write_rst_n) begin
