@@ -1062,5 +1062,10 @@ rule are given in the following table.
                          ``readout_data_valid`` and                ``readout_credit`` keep a flop each.
                          ``readout_credit`` into one flop that
                          drove both ports.
+   FIFO ready outcomes   Report: after the top's tree, capture     Both outcomes of the ready flag are kept
+                         missed by 0.478 ns from ``event_valid``   as nets, so that ``event_valid`` meets
+                         through seven gates into                  two gates ahead of the register.
+                         ``event_ready_reg``, since synthesis
+                         folded the accept into the compare.
    ====================  ========================================  ========================================
 
