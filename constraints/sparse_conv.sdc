@@ -163,9 +163,14 @@ if {$test_modes} {
     # Proof: a lockup latch's Q drives only the scan data pin of the next
     # flop in its chain (scan_chains.txt, traced by scripts/scan_chains.tcl),
     # which scan_en held low leaves unselected in these modes. Its hold check
-    # against the other clock is dropped, and setup stays timed.
+    # against the other clock is dropped. Its setup would take the 1.25 ns
+    # from an rclk fall to the next clk rise, which no transfer uses here, so
+    # it is bounded at the core period like the other crossings.
     set lockups [get_pins -quiet scan_lockup_*/Q]
-    if {[llength $lockups]} { set_false_path -hold -through $lockups }
+    if {[llength $lockups]} {
+        set_false_path -hold -through $lockups
+        set_max_delay $core_period -ignore_clock_latency -through $lockups
+    }
 }
 
 # ==============================================================================
