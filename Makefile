@@ -214,6 +214,10 @@ signoff:
 
 signoff-runs: signoff-run-quadrant signoff-run-sparse_conv
 
+# The top's LVS and levels checks read the partition's finished run, so the
+# top's run waits for it, and only the top's layout goes beside it.
+signoff-run-sparse_conv: signoff-run-quadrant
+
 signoff-run-%: final-%
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$*.status; rc=0; \
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/$*.log 2>&1 || rc=$$?; \
