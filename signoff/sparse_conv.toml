@@ -145,20 +145,21 @@ from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 
 # Core-ring taps, three on the west side and two on the east, on the ring's
-# upright TopMetal1 segments
+# upright TopMetal1 segments, where the power grid stage places them
+# (ring_taps.txt); the east side follows the die's width
 sources.VDD = [
     ["TopMetal1",   22.00,  900.0],
     ["TopMetal1",   22.00, 1800.0],
     ["TopMetal1",   22.00, 2700.0],
-    ["TopMetal1", 3796.40, 1200.0],
-    ["TopMetal1", 3796.40, 2400.0],
+    ["TopMetal1", 3897.68, 1200.0],
+    ["TopMetal1", 3897.68, 2400.0],
 ]
 sources.VSS = [
     ["TopMetal1",   46.00,  900.0],
     ["TopMetal1",   46.00, 1800.0],
     ["TopMetal1",   46.00, 2700.0],
-    ["TopMetal1", 3772.40, 1200.0],
-    ["TopMetal1", 3772.40, 2400.0],
+    ["TopMetal1", 3873.68, 1200.0],
+    ["TopMetal1", 3873.68, 2400.0],
 ]
 
 # ==============================================================================

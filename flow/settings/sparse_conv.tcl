@@ -84,6 +84,16 @@ set wire_res_scale  2.1
 set wire_cap_scale  2.4
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree's branch buffers can land across the FIFO from their sinks: the
+# FIFO's port registers in the north strip were clocked from 780 to 1,020 um
+# away, at up to 204 ps of slew (150 allowed at the typical corner). Pins over
+# 250 um from their buffer get a leaf buffer of their own (26 pins on 9 nets).
+set cts_leaf_reach  250
+set cts_leaf_buffer sg13g2_buf_8
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 set min_signal_layer Metal2
