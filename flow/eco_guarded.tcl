@@ -58,9 +58,13 @@ proc split_clock_fanout {} {
   }
 }
 
+# The split changes the netlist under the parasitics read from the SPEF, so
+# they are set up again as the round set them (EST-0104 otherwise).
 rename repair_design eco_guarded_repair_design
 proc repair_design {args} {
   split_clock_fanout
+  estimate_parasitics -placement
+  foreach corner $::repair_corners { read_spef -corner $corner $::out/${::source}_$corner.spef }
   eco_guarded_repair_design {*}$args
 }
 
