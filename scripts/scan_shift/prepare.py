@@ -20,63 +20,23 @@ class PrepareError(Exception):
 
 
 # ----------------------------------------------------------------------------
-# Chain lists
+# Chain description
 # ----------------------------------------------------------------------------
-CHAIN_HEADER = re.compile(r"^chain\s+in\s+out\s+length$")
-CHAIN_LINE = re.compile(r"^(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)$")
-FLOP_LINE = re.compile(r"^flop\s+(\S+)\s+(\S+)$")
-LATCH_LINE = re.compile(r"^latch\s+(\S+)(?:\s+(\S+))?$")
-PART_LINE = re.compile(r"^chain\s+(\S+)\s+(\d+)$")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "chains"))
+from describe import DescriptionError, read_description  # noqa: E402
+
+LEVELS = ("quadrant", "sparse_conv")
 
 
 def read_chains(path):
-    if not os.path.isfile(path):
-        raise PrepareError(f"{path}: missing")
-    chains = []
-    with open(path) as handle:
-        lines = handle.read().splitlines()
-    if not lines or not CHAIN_HEADER.match(lines[0].strip()):
-        raise PrepareError(f"{path}:1: no header line")
-    for number, raw in enumerate(lines[1:], start=2):
-        line = raw.strip()
-        if not line:
-            continue
-        match = CHAIN_LINE.match(line)
-        if match:
-            chain, scan_in, scan_out, length = map(int, match.groups())
-            if chain != len(chains) or scan_in != chain or scan_out != chain:
-                raise PrepareError(f"{path}:{number}: chain {chain} out of order or off its own port bit")
-            chains.append({"length": length, "elements": []})
-            continue
-        if not chains:
-            raise PrepareError(f"{path}:{number}: element before the first chain: {line}")
-        elements = chains[-1]["elements"]
-        match = FLOP_LINE.match(line)
-        if match:
-            elements.append(("flop", match.group(1), match.group(2)))
-            continue
-        match = LATCH_LINE.match(line)
-        if match:
-            elements.append(("latch", match.group(1), match.group(2) or ""))
-            continue
-        match = PART_LINE.match(line)
-        if match:
-            elements.append(("chain", match.group(1), int(match.group(2))))
-            continue
-        raise PrepareError(f"{path}:{number}: unparsed line: {line}")
-    if not chains:
-        raise PrepareError(f"{path}: no chain")
-    return chains
-
-
-# Two neighbouring flops of the first chain change places, as a wrong list
-# would have them. The capture check must then fail.
-def spoil_chains(chains):
-    elements = chains[0]["elements"]
-    flops = [i for i, element in enumerate(elements) if element[0] == "flop"]
-    first, second = flops[40], flops[41]
-    elements[first], elements[second] = elements[second], elements[first]
-    return f"{elements[second][1]} <-> {elements[first][1]}"
+    try:
+        levels = read_description(path)
+    except DescriptionError as error:
+        raise PrepareError(str(error))
+    for level in LEVELS:
+        if level not in levels or not levels[level]:
+            raise PrepareError(f"{path}: no chains of {level}")
+    return levels
 
 
 # ----------------------------------------------------------------------------
@@ -278,40 +238,40 @@ def layout_copy(path, module_name, destination):
     return modules[module_name], renamed
 
 
-def check_elements(module, chains, label, partitions=()):
-    """Every listed flop and latch must stand in the layout netlist as such."""
-    instances = {instance["name"]: instance for instance in module.instances}
+def check_elements(modules, chains, label):
+    """Every listed flop and latch must stand in its layout netlist as such.
+
+    modules maps a segment name to its layout module.
+    """
+    instances = {segment: {instance["name"]: instance for instance in module.instances}
+                 for segment, module in modules.items()}
     problems = []
-    for number, chain in enumerate(chains):
+    for chain in chains:
         for element in chain["elements"]:
-            kind, name = element[0], element[1]
-            instance = instances.get(name)
-            if kind == "chain":
-                if name not in partitions:
-                    problems.append(f"{label} chain {number}: no partition instance {name}")
+            where = f"{label} chain {chain['number']}"
+            if element["segment"] not in instances:
+                problems.append(f"{where}: no segment {element['segment']}")
                 continue
+            instance = instances[element["segment"]].get(element["name"])
             if instance is None:
-                problems.append(f"{label} chain {number}: no instance {name}")
-            elif kind == "flop" and not SCAN_FLOP.match(instance["type"]):
-                problems.append(f"{label} chain {number}: {name} is a {instance['type']}")
-            elif kind == "latch" and not LATCH.match(instance["type"]):
-                problems.append(f"{label} chain {number}: {name} is a {instance['type']}")
-    listed = {element[1] for chain in chains for element in chain["elements"]}
-    off_chain = sorted(instance["name"] for instance in module.instances
-                       if SCAN_FLOP.match(instance["type"]) and instance["name"] not in listed)
-    return problems, off_chain
+                problems.append(f"{where}: no instance {element['segment']}/{element['name']}")
+            elif element["kind"] != "latch" and not SCAN_FLOP.match(instance["type"]):
+                problems.append(f"{where}: {element['name']} is a {instance['type']}")
+            elif element["kind"] == "latch" and not LATCH.match(instance["type"]):
+                problems.append(f"{where}: {element['name']} is a {instance['type']}")
+    return problems
+
+
+def off_chain(module, chains, segment):
+    listed = {element["name"] for chain in chains for element in chain["elements"]
+              if element["segment"] == segment}
+    return sorted(instance["name"] for instance in module.instances
+                  if SCAN_FLOP.match(instance["type"]) and instance["name"] not in listed)
 
 
 # ----------------------------------------------------------------------------
 # Reference netlists
 # ----------------------------------------------------------------------------
-def concat_bits(expression):
-    expression = expression.strip()
-    if expression.startswith("{") and expression.endswith("}"):
-        return [part.strip() for part in expression[1:-1].split(",")]
-    return [expression]
-
-
 def single_module(path, name):
     text, modules = read_netlist(path)
     if list(modules) != [name]:
@@ -426,50 +386,28 @@ def write_config(path, levels):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
-def counted_length(chains, number, partition_chains=None):
-    total = 0
-    for element in chains[number]["elements"]:
-        if element[0] == "flop":
-            total += 1
-        elif element[0] == "chain" and partition_chains is not None:
-            if element[2] >= len(partition_chains):
-                return None
-            total += counted_length(partition_chains, element[2])
-    return total
-
-
 def main():
     parser = argparse.ArgumentParser(description="Netlists and tables for the scan shift bench")
     parser.add_argument("quadrant_netlist")
     parser.add_argument("top_netlist")
-    parser.add_argument("quadrant_chains")
-    parser.add_argument("top_chains")
+    parser.add_argument("description")
     parser.add_argument("quadrant_synth")
     parser.add_argument("top_synth")
     parser.add_argument("work")
-    parser.add_argument("--spoil", action="store_true")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
     report = {"problems": [], "inputs": [
         ("quadrant netlist", args.quadrant_netlist), ("sparse_conv netlist", args.top_netlist),
-        ("quadrant chains", args.quadrant_chains), ("sparse_conv chains", args.top_chains),
+        ("chain description", args.description),
         ("quadrant reference", args.quadrant_synth), ("sparse_conv reference", args.top_synth)]}
     problems = report["problems"]
 
-    # chain lists
-    quadrant_chains = read_chains(args.quadrant_chains)
-    top_chains = read_chains(args.top_chains)
-    if args.spoil:
-        report["spoil"] = spoil_chains(quadrant_chains)
-    for number, chain in enumerate(quadrant_chains):
-        counted = counted_length(quadrant_chains, number)
-        if counted != chain["length"]:
-            problems.append(f"quadrant chain {number}: listed length {chain['length']}, {counted} flops listed")
-    for number, chain in enumerate(top_chains):
-        counted = counted_length(top_chains, number, quadrant_chains)
-        if counted != chain["length"]:
-            problems.append(f"sparse_conv chain {number}: listed length {chain['length']}, {counted} flops listed")
+    levels = read_chains(args.description)
+    quadrant_chains = levels["quadrant"]
+    top_chains = levels["sparse_conv"]
+    with open(args.description) as handle:
+        report["spoil"] = [line[len("# SPOILED: "):].strip() for line in handle if line.startswith("# SPOILED: ")]
 
     # layout netlists
     quadrant_layout, renamed = layout_copy(args.quadrant_netlist, "quadrant",
@@ -478,22 +416,21 @@ def main():
     top_layout, renamed = layout_copy(args.top_netlist, "sparse_conv",
                                       os.path.join(args.work, "layout_sparse_conv.v"))
     report["renamed_sparse_conv"] = renamed
-    layout_partitions = {instance["name"] for instance in top_layout.instances
-                         if instance["type"] == "quadrant"}
-    found, off_chain = check_elements(quadrant_layout, quadrant_chains, "quadrant")
-    problems.extend(found)
-    report["off_chain_quadrant"] = off_chain
-    found, off_chain = check_elements(top_layout, top_chains, "sparse_conv", layout_partitions)
-    problems.extend(found)
-    report["off_chain_sparse_conv"] = off_chain
+    layout_partitions = sorted(instance["name"] for instance in top_layout.instances
+                               if instance["type"] == "quadrant")
+    problems.extend(check_elements({"quadrant": quadrant_layout}, quadrant_chains, "quadrant"))
+    segments = {"top": top_layout}
+    segments.update({name: quadrant_layout for name in layout_partitions})
+    problems.extend(check_elements(segments, top_chains, "sparse_conv"))
+    report["off_chain_quadrant"] = off_chain(quadrant_layout, quadrant_chains, "quadrant")
+    report["off_chain_sparse_conv"] = off_chain(top_layout, top_chains, "top")
 
     # Partition state bits in name order, so that the reference netlist
-    # does not depend on the order of the list.
-    listed = [element[1] for chain in quadrant_chains for element in chain["elements"] if element[0] == "flop"]
+    # does not depend on the order of the description.
+    listed = [element["name"] for chain in quadrant_chains for element in chain["elements"]
+              if element["kind"] != "latch"]
     problems.extend(f"quadrant: {name} listed twice" for name in sorted(set(listed)) if listed.count(name) > 1)
     quadrant_index = {name: index for index, name in enumerate(sorted(set(listed)))}
-    quadrant_positions = [[quadrant_index[element[1]] for element in chain["elements"] if element[0] == "flop"]
-                          for chain in quadrant_chains]
     quadrant_bits = len(quadrant_index)
     quadrant_names = [None] * quadrant_bits
     for name, index in quadrant_index.items():
@@ -510,24 +447,28 @@ def main():
 
     # partition run
     known = quadrant_reference["found"]
-    chains_out = [[(index, 0 if quadrant_names[index] in known else 2, index) for index in positions]
-                  for positions in quadrant_positions]
+    chains_out = [[(quadrant_index[element["name"]], 0 if element["name"] in known else 2,
+                    quadrant_index[element["name"]])
+                   for element in chain["elements"] if element["kind"] != "latch"]
+                  for chain in quadrant_chains]
     report["quadrant"] = write_tables(os.path.join(args.work, "quadrant"), chains_out, quadrant_names)
 
     # Top state: own flops in name order, then each partition instance
-    listed = [element[1] for chain in top_chains for element in chain["elements"] if element[0] == "flop"]
+    listed = [element["name"] for chain in top_chains for element in chain["elements"]
+              if element["kind"] != "latch" and element["segment"] == "top"]
     problems.extend(f"sparse_conv: {name} listed twice" for name in sorted(set(listed)) if listed.count(name) > 1)
     top_index = {name: index for index, name in enumerate(sorted(set(listed)))}
-    order = sorted({element[1] for chain in top_chains for element in chain["elements"] if element[0] == "chain"})
+    order = sorted({element["segment"] for chain in top_chains for element in chain["elements"]} - {"top"})
     own_bits = len(top_index)
     bases = {name: own_bits + number * quadrant_bits for number, name in enumerate(order)}
     state_bits = own_bits + len(order) * quadrant_bits
 
     text, module = single_module(args.top_synth, "sparse_conv")
-    reference_partitions = {instance["name"] for instance in module.instances if instance["type"] == "quadrant"}
-    if reference_partitions != set(order) or layout_partitions != set(order):
-        problems.append(f"sparse_conv: partition instances differ between chain list {sorted(order)}, "
-                        f"synthesis {sorted(reference_partitions)} and layout {sorted(layout_partitions)}")
+    reference_partitions = sorted(instance["name"] for instance in module.instances
+                                  if instance["type"] == "quadrant")
+    if not reference_partitions == layout_partitions == order:
+        problems.append(f"sparse_conv: partition instances differ between chain description {order}, "
+                        f"synthesis {reference_partitions} and layout {layout_partitions}")
     partitions = {name: (bases[name], quadrant_bits, "reference_quadrant")
                   for name in order if name in reference_partitions}
     top_reference = reference_module(text, module, "reference_sparse_conv", top_index, state_bits, partitions)
@@ -538,44 +479,40 @@ def main():
         if name not in layout_names:
             problems.append(f"sparse_conv: macro {name} of the synthesis netlist not in the layout netlist")
 
-    # A flop fed by a partition's scan_out takes the lockup latch, which holds
-    # the last flop of that partition chain at the capture edge.
-    scan_sources = {}
-    for instance in module.instances:
-        if instance["name"] in partitions and instance["pins"].get("scan_out"):
-            bits = concat_bits(instance["pins"]["scan_out"])
-            for number, net in enumerate(reversed(bits)):
-                last = quadrant_positions[number][-1]
-                scan_sources[net.replace(" ", "")] = bases[instance["name"]] + last
-    retimed = {}
-    for instance in module.instances:
-        if instance["name"] in top_index and instance["pins"].get("D"):
-            net = instance["pins"]["D"].replace(" ", "")
-            if net in scan_sources:
-                retimed[instance["name"]] = scan_sources[net]
-
     names = [None] * state_bits
     for name, index in top_index.items():
         names[index] = name
     for partition, base in bases.items():
         for index, name in enumerate(quadrant_names):
             names[base + index] = f"{partition}/{name}"
+
+    # A retiming flop captures the lockup latch before it, which holds the
+    # flop ahead of the latch at the capture edge.
     top_known = top_reference["found"]
     chains_out = []
     for chain in top_chains:
         entries = []
         for element in chain["elements"]:
-            if element[0] == "flop":
-                index = top_index[element[1]]
-                if element[1] in retimed:
-                    entries.append((index, 1, retimed[element[1]]))
-                else:
-                    entries.append((index, 0 if element[1] in top_known else 2, index))
-            elif element[0] == "chain":
-                base = bases[element[1]]
-                for index in quadrant_positions[element[2]]:
-                    kind = 0 if quadrant_names[index] in known else 2
-                    entries.append((base + index, kind, base + index))
+            if element["kind"] == "latch":
+                continue
+            if element["segment"] == "top":
+                index = top_index[element["name"]]
+                known_here = element["name"] in top_known
+            elif element["name"] in quadrant_index and element["segment"] in bases:
+                index = bases[element["segment"]] + quadrant_index[element["name"]]
+                known_here = element["name"] in known
+            else:
+                problems.append(f"sparse_conv chain {chain['number']}: {element['segment']}/{element['name']} "
+                                f"is on no partition chain")
+                continue
+            if element["kind"] == "retime":
+                if not entries:
+                    problems.append(f"sparse_conv chain {chain['number']}: retiming flop {element['name']} "
+                                    f"has no flop ahead of it")
+                    continue
+                entries.append((index, 1, entries[-1][0]))
+            else:
+                entries.append((index, 0 if known_here else 2, index))
         chains_out.append(entries)
     report["sparse_conv"] = write_tables(os.path.join(args.work, "sparse_conv"), chains_out, names)
     report["missing_reference"] = quadrant_reference["missing"] + top_reference["missing"]

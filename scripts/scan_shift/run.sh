@@ -4,8 +4,10 @@
 # ============================================================================
 # scripts/scan_shift/run.sh [--spoil] QUADRANT_NETLIST TOP_NETLIST QUADRANT_CHAINS
 #     TOP_CHAINS QUADRANT_SYNTH TOP_SYNTH OUTDIR
-# --spoil (or SPOIL=1) swaps two flops of partition chain 0 in the list, and
-# the run must then fail.
+# The chains are taken from OUTDIR/chains.txt, which scripts/chains/describe.py
+# traces from the two netlists and checks against the flow's chain listings.
+# --spoil (or SPOIL=1) swaps two flops of partition chain 0 and of top chain 4
+# in that description, and the run must then fail.
 
 set -u -o pipefail
 
@@ -49,10 +51,18 @@ started=$SECONDS
 # ----------------------------------------------------------------------------
 # Netlists and tables
 # ----------------------------------------------------------------------------
-spoil_flag=()
-(( spoil )) && spoil_flag=(--spoil)
-timeout 300 "$PYTHON" "$here/prepare.py" "${spoil_flag[@]}" "$quadrant_netlist" "$top_netlist" \
-  "$quadrant_chains" "$top_chains" "$quadrant_synth" "$top_synth" "$work" > "$outdir/prepare.log" 2>&1
+description=$outdir/chains.txt
+rm -f "$description"
+swap=()
+(( spoil )) && swap=(--swap quadrant:0:40 --swap sparse_conv:4:40)
+timeout 300 "$PYTHON" "$here/../chains/describe.py" "${swap[@]}" "$quadrant_netlist" "$top_netlist" \
+  "$quadrant_chains" "$top_chains" "$description" > "$outdir/describe.log" 2>&1
+status=$?
+cat "$outdir/describe.log"
+(( status == 0 )) || fail "chain description stopped (exit $status), see describe.log"
+
+timeout 300 "$PYTHON" "$here/prepare.py" "$quadrant_netlist" "$top_netlist" \
+  "$description" "$quadrant_synth" "$top_synth" "$work" > "$outdir/prepare.log" 2>&1
 status=$?
 cat "$outdir/prepare.log"
 (( status == 0 )) || fail "netlist preparation stopped (exit $status), see prepare.log"

@@ -3,6 +3,7 @@
 # summarize.py  Verdict and summary of a scan shift run
 # ----------------------------------------------------------------------------
 
+import hashlib
 import json
 import os
 import re
@@ -91,8 +92,14 @@ def main():
         lines.append(f"  {label:<22} {path}")
     for label, value in taps:
         lines.append(f"  {label:<22} {value}")
-    if prepare.get("spoil"):
-        lines.append(f"  {'spoiled list':<22} quadrant chain 0: {prepare['spoil']}")
+    description = os.path.join(outdir, "chains.txt")
+    if os.path.isfile(description):
+        with open(description, "rb") as handle:
+            lines.append(f"  {'description sha256':<22} {hashlib.sha256(handle.read()).hexdigest()}")
+    else:
+        errors.append("no chain description")
+    for note in prepare.get("spoil", []):
+        lines.append(f"  {'spoiled description':<22} {note}")
     lines.append("")
     lines.append(f"  {'Level':<12} {'Chain':>5} {'Listed':>7} {'Measured':>9} {'Flush errors':>13}")
     for row in flush_rows:
