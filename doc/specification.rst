@@ -567,6 +567,9 @@ While ``test_mode`` is high, the clock gates are forced on, the reset synchroniz
 bypassed (section `Clocks and resets`_), and the macros are disabled while ``scan_en``
 is high. The TAP's flip-flops are not on any chain.
 
+The chains as built, the way into the test modes and the tester's timing are given in
+the Bracciano-SCE Test Description, sections Test pins and Scan test.
+
 MBIST
 -----
 
@@ -599,6 +602,9 @@ the window buffer. On the FIFO, each element writes through port A's BIST port a
 reads through port B's, both clocked by ``clk``, because port A's read data is timed
 only from ``rclk``. The macros allow no access in the cycle before and the cycle after
 the BIST enable changes, and the controller leaves a cycle idle on each side.
+
+The TAP sequence that starts a run, waits for done and reads the result is given in the
+Bracciano-SCE Test Description, section MBIST.
 
 Floorplan
 =========
@@ -995,12 +1001,13 @@ measure are covered by the project's own checks given in the following table.
    ==============================  =====================================================  ==================================
    Check                           Target                                                 Script
    ==============================  =====================================================  ==================================
-   Scan chain simulation           shift through each chain on the final netlist, with    ``scripts/scan_shift/run.sh``
-                                   a capture pulse between two loads and the captured
-                                   values checked against the synthesis netlist
-   MBIST and TAP simulation        IDCODE, BYPASS, a March run started and read over the  ``scripts/netlist_sim/mbist_tap.sh``
-                                   TAP on the final netlist, and a run with a fault
-                                   injected
+   Scan chain simulation           shift through each chain of the chain description      ``scripts/scan_shift/run.sh``
+                                   traced from the final netlists, SCAN entered through
+                                   the TAP, a capture pulse between two loads and the
+                                   captured values checked against the synthesis netlist
+   MBIST and TAP simulation        the tester's SVF sequence on the final netlist, with   ``scripts/netlist_sim/mbist_tap.sh``
+                                   IDCODE, BYPASS, a March run started and read over the
+                                   TAP, and the same sequence with a fault injected
    Reset simulation (Icarus)       no control output unknown after reset, four-state      ``scripts/netlist_sim/reset_x.sh``
    Latency                         last write of every uncontended event within 20        ``scripts/latency/run.sh``
                                    cycles of its entry, over every testbench run on the

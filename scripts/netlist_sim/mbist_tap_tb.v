@@ -7,16 +7,20 @@
 module mbist_tap_tb;
 
     // ========================================================================
-    // Contract values
+    // Settings
     // ========================================================================
-    localparam [31:0] IDCODE       = 32'h15CE0001;
-    localparam [3:0]  IR_IDCODE    = 4'b0001;
-    localparam [3:0]  IR_MBIST     = 4'b0011;
-    localparam [3:0]  IR_BYPASS    = 4'b1111;
-    localparam [3:0]  IR_UNUSED    = 4'b0101;
-    localparam        MBIST_LENGTH = 24;
-    localparam        MBIST_LIMIT  = 15000;
-    localparam        FIRST_POLL   = 9000;
+    // Vector word bits, as scripts/mbist/svf.py writes them
+    localparam TMS_BIT         = 0;
+    localparam TDI_BIT         = 1;
+    localparam TRST_BIT        = 2;
+    localparam COMPARE_BIT     = 3;
+    localparam EXPECT_BIT      = 4;
+    localparam START_MARK_BIT  = 5;
+    localparam RESULT_MARK_BIT = 6;
+    localparam MAX_VECTORS     = 65536;
+    localparam MBIST_LENGTH    = 24;
+    localparam MBIST_LIMIT     = 15000;
+    localparam SHOWN           = 20;
 
     // ========================================================================
     // Clocks
@@ -98,156 +102,83 @@ module mbist_tap_tb;
     integer misses = 0;
     integer checks = 0;
 
-    task automatic check(input string what, input logic [63:0] seen, input logic [63:0] expected);
+    task automatic check(input string what, input integer seen, input integer expected);
         checks = checks + 1;
         if (seen === expected) begin
-            $display("%10.1f ns  ok    %-34s %h", $realtime, what, seen);
+            $display("%10.1f ns  ok    %-34s %0d", $realtime, what, seen);
         end else begin
             misses = misses + 1;
-            $display("%10.1f ns  MISS  %-34s %h, expected %h", $realtime, what, seen, expected);
+            $display("%10.1f ns  MISS  %-34s %0d, expected %0d", $realtime, what, seen, expected);
         end
     endtask
 
     // ========================================================================
-    // TAP access
+    // MBIST done, seen inside the netlist
     // ========================================================================
-    // tms and tdi change on the falling edge of tck. tdo changes on the
-    // falling edge too, so it is taken on the rising edge. The TAP tasks are
-    // static and hand tdo over in a module variable, because Icarus crashed
-    // on an automatic output argument with a variable bit select.
-    logic tdo_sample;
+    // The probe only times the run. The tester sees done through the TAP.
+    wire done_probe;
+    `include "done_probe.vh"
 
-    task tap_step(input logic tms_value, input logic tdi_value);
-        @(negedge tck);
-        tms = tms_value;
-        tdi = tdi_value;
-        @(posedge tck);
-        tdo_sample = tdo;
-    endtask
+    integer start_clk  = -1;
+    integer done_clk   = -1;
+    integer result_clk = -1;
 
-    task tap_idle(input integer cycles);
-        repeat (cycles) tap_step(1'b0, 1'b0);
-    endtask
-
-    // From Run-Test/Idle through Shift-IR and back, returns the captured bits
-    task tap_ir(input logic [3:0] code, output logic [3:0] captured);
-        tap_step(1'b1, 1'b0);
-        tap_step(1'b1, 1'b0);
-        tap_step(1'b0, 1'b0);
-        tap_step(1'b0, 1'b0);
-        for (int index = 0; index < 4; index++) begin
-            tap_step(index == 3, code[index]);
-            captured[index] = tdo_sample;
-        end
-        tap_step(1'b1, 1'b0);
-        tap_step(1'b0, 1'b0);
-    endtask
-
-    // From Run-Test/Idle through Shift-DR and back
-    task tap_dr(input integer length, input logic [63:0] data_in, output logic [63:0] data_out);
-        data_out = 64'd0;
-        tap_step(1'b1, 1'b0);
-        tap_step(1'b0, 1'b0);
-        tap_step(1'b0, 1'b0);
-        for (int index = 0; index < length; index++) begin
-            tap_step(index == length - 1, data_in[index]);
-            data_out[index] = tdo_sample;
-        end
-        tap_step(1'b1, 1'b0);
-        tap_step(1'b0, 1'b0);
-    endtask
-
-    task load_ir(input logic [3:0] code);
-        logic [3:0] captured;
-        tap_ir(code, captured);
-        check($sformatf("IR capture, loading %b", code), {60'd0, captured}, 64'h1);
-    endtask
-
-    task check_bypass(input logic [3:0] code);
-        logic [63:0] data_out;
-        load_ir(code);
-        tap_dr(9, 64'h0A5, data_out);
-        check($sformatf("one-bit register under %b", code), {55'd0, data_out[8:0]}, {55'd0, 8'hA5, 1'b0});
-    endtask
+    always @(posedge done_probe)
+        if (start_clk >= 0 && done_clk < 0)
+            done_clk = clk_count;
 
     // ========================================================================
-    // MBIST
+    // Vectors
     // ========================================================================
-    function automatic logic [23:0] mbist_expected(input integer inject);
-        logic [23:0] value;
-        value        = 24'd0;
-        value[0]     = 1'b1;
-        value[1]     = 1'b1;
-        value[23:21] = inject[2:0];
-        if (inject >= 1 && inject <= 4) begin
-            value[2] = 1'b1;
-            value[3 + 4 * (inject - 1) +: 4] = 4'hF;
-        end else if (inject == 5) begin
-            value[2]  = 1'b1;
-            value[19] = 1'b1;
-        end else if (inject == 6) begin
-            value[2]  = 1'b1;
-            value[20] = 1'b1;
-        end
-        return value;
-    endfunction
+    // One vector a TCK cycle. tms, tdi and trst_n change on the falling edge,
+    // and tdo, which the TAP changes on the falling edge, is compared on the
+    // rising edge.
+    reg     [7:0]  vectors [0:MAX_VECTORS - 1];
+    integer        vector_count;
+    integer        compared = 0;
+    integer        wrong    = 0;
+    integer        result_bits;
+    reg     [23:0] result_value;
+    string         vector_file;
 
-    integer run_cycles;
-    integer last_busy_cycles;
-
-    // Starts a run, then polls with the same command until done reads 1
-    task mbist_run(input integer inject);
-        logic [63:0] data_out;
-        logic [23:0] command;
-        integer      start_clk;
-        integer      capture_clk;
-        command   = {inject[2:0], 20'd0, 1'b1};
-        tap_dr(MBIST_LENGTH, {40'd0, command}, data_out);
-        start_clk = clk_count;
-        $display("%10.1f ns  MBIST run started, inject %0d", $realtime, inject);
-        while (clk_count < start_clk + FIRST_POLL)
-            @(posedge clk);
-        data_out         = 64'd0;
-        capture_clk      = clk_count;
-        last_busy_cycles = -1;
-        while (data_out[1] !== 1'b1 && clk_count < start_clk + MBIST_LIMIT) begin
-            capture_clk = clk_count;
-            tap_dr(MBIST_LENGTH, {40'd0, command}, data_out);
-            if (data_out[1] !== 1'b1)
-                last_busy_cycles = capture_clk - start_clk;
+    task play();
+        reg [7:0] word;
+        result_bits  = -1;
+        result_value = 24'd0;
+        for (int index = 0; index < vector_count; index++) begin
+            word = vectors[index];
+            @(negedge tck);
+            tms    = word[TMS_BIT];
+            tdi    = word[TDI_BIT];
+            trst_n = word[TRST_BIT];
+            if (word[START_MARK_BIT])
+                start_clk = clk_count;
+            @(posedge tck);
+            if (word[RESULT_MARK_BIT]) begin
+                result_clk  = clk_count;
+                result_bits = 0;
+            end else if (result_bits >= 0 && result_bits < MBIST_LENGTH) begin
+                result_value[result_bits] = tdo;
+                result_bits = result_bits + 1;
+            end
+            if (word[COMPARE_BIT]) begin
+                compared = compared + 1;
+                if (tdo !== word[EXPECT_BIT]) begin
+                    wrong = wrong + 1;
+                    if (wrong <= SHOWN)
+                        $display("%10.1f ns  MISS  vector %0d tdo %b, expected %b", $realtime, index, tdo,
+                                 word[EXPECT_BIT]);
+                end
+            end
         end
-        run_cycles = capture_clk - start_clk;
-        if (data_out[1] !== 1'b1) begin
-            misses = misses + 1;
-            $display("%10.1f ns  MISS  MBIST run not done %0d clk cycles after start: %h", $realtime,
-                     clk_count - start_clk, data_out[23:0]);
-        end else begin
-            $display("%10.1f ns  MBIST done read %0d clk cycles after start, busy at %0d", $realtime, run_cycles,
-                     last_busy_cycles);
-        end
-        check($sformatf("MBIST status, inject %0d", inject), {40'd0, data_out[23:0]},
-              {40'd0, mbist_expected(inject)});
-
-        // start 0 ends the run and clears done and the flags
-        command[0] = 1'b0;
-        tap_dr(MBIST_LENGTH, {40'd0, command}, data_out);
-        tap_idle(4);
-        tap_dr(MBIST_LENGTH, {40'd0, command}, data_out);
-        check($sformatf("MBIST status after start 0, inject %0d", inject), {40'd0, data_out[23:0]},
-              {40'd0, inject[2:0], 21'd0});
     endtask
 
     // ========================================================================
     // Sequence
     // ========================================================================
-    // The clean run and the run with a fault injected are two simulations,
-    // so that they can run side by side. The clean one also checks the TAP.
-    integer      annotated;
-    integer      expected_cells;
-    integer      inject;
-    string       run_name;
-    logic [31:0] idcode_expected;
-    logic [63:0] data_out;
+    integer annotated;
+    integer expected_cells;
+    string  run_name;
 
     initial begin
         annotated = $clock_to_q(0.1);
@@ -257,19 +188,30 @@ module mbist_tap_tb;
                  expected_cells);
         check("flops and latches with clock-to-Q", annotated, expected_cells);
         if (!$value$plusargs("run=%s", run_name))
-            run_name = "clean";
-        if (run_name == "clean")
-            inject = 0;
-        else if (!$value$plusargs("inject=%d", inject))
-            inject = 1;
-        idcode_expected = IDCODE;
-        if ($test$plusargs("spoil")) begin
-            idcode_expected = IDCODE ^ 32'h0000_0100;
-            $display("SPOIL expects IDCODE %h", idcode_expected);
+            run_name = "unnamed";
+        if (!$value$plusargs("vectors=%s", vector_file) || !$value$plusargs("vector_count=%d", vector_count)) begin
+            $display("MISS no +vectors or +vector_count");
+            misses = misses + 1;
+            vector_count = 0;
+        end else if (vector_count < 1 || vector_count > MAX_VECTORS) begin
+            $display("MISS %0d vectors, 1 to %0d allowed", vector_count, MAX_VECTORS);
+            misses = misses + 1;
+            vector_count = 0;
+        end else begin
+            for (int index = 0; index < MAX_VECTORS; index++)
+                vectors[index] = 8'hxx;
+            $readmemh(vector_file, vectors);
+            for (int index = 0; index < vector_count; index++)
+                if ((^vectors[index]) === 1'bx) begin
+                    if (misses == 0)
+                        $display("MISS vector %0d of %0d not read from %s", index, vector_count, vector_file);
+                    misses = misses + 1;
+                end
         end
-        $display("run %s, inject %0d", run_name, inject);
+        $display("run %s, %0d vectors from %s", run_name, vector_count, vector_file);
 
-        // power-up, every domain in reset, then released
+        // Power-up with every domain in reset. trst_n stays low until the
+        // vectors release it.
         #1;
         rst_n  = 1'b0;
         rrst_n = 1'b0;
@@ -280,40 +222,32 @@ module mbist_tap_tb;
         rst_n  = 1'b1;
         repeat (10) @(posedge clk);
 
-        // TAP reset by trst_n, IDCODE selected
-        @(negedge tck);
-        #7.0;
-        trst_n = 1'b0;
-        repeat (3) @(negedge tck);
-        #5.0;
-        trst_n = 1'b1;
-        tap_step(1'b0, 1'b0);
-        tap_dr(40, 64'h3C, data_out);
-        check("IDCODE after trst_n", {32'd0, data_out[31:0]}, {32'd0, idcode_expected});
-        check("tdi behind 32 IDCODE bits", {56'd0, data_out[39:32]}, 64'h3C);
-
-        if (run_name == "clean") begin
-            // BYPASS, and an unused code that selects the bypass bit too
-            check_bypass(IR_BYPASS);
-            check_bypass(IR_UNUSED);
-
-            // five tms cycles high reach Test-Logic-Reset, which selects IDCODE
-            repeat (5) tap_step(1'b1, 1'b0);
-            tap_step(1'b0, 1'b0);
-            tap_dr(32, 64'd0, data_out);
-            check("IDCODE after five tms high", {32'd0, data_out[31:0]}, {32'd0, idcode_expected});
-        end
-
-        load_ir(IR_MBIST);
-        tap_dr(MBIST_LENGTH, 64'd0, data_out);
-        check("MBIST status after reset", {40'd0, data_out[23:0]}, 64'd0);
-        mbist_run(inject);
+        if (misses == 0)
+            play();
 
         $display("");
-        $display("run %s, inject %0d, done read %0d clk cycles after start (busy at %0d), limit %0d", run_name,
-                 inject, run_cycles, last_busy_cycles, MBIST_LIMIT);
+        $display("run %s: %0d tdo bits compared, %0d wrong", run_name, compared, wrong);
+        check("tdo bits wrong", wrong, 0);
+        if (start_clk < 0 || result_clk < 0) begin
+            $display("MISS the vectors hold no start or no result read");
+            misses = misses + 1;
+        end else begin
+            $display("run %s: MBIST result read 0x%06h, %0d clk cycles after start", run_name, result_value,
+                     result_clk - start_clk);
+            if (done_clk < 0) begin
+                $display("MISS done never rose inside the netlist");
+                misses = misses + 1;
+            end else begin
+                $display("run %s: MBIST done rose %0d clk cycles after start, limit %0d", run_name,
+                         done_clk - start_clk, MBIST_LIMIT);
+                if (done_clk - start_clk > MBIST_LIMIT) begin
+                    $display("MISS the run took over %0d cycles", MBIST_LIMIT);
+                    misses = misses + 1;
+                end
+            end
+        end
         $display("checks %0d, misses %0d", checks, misses);
-        if (misses == 0)
+        if (misses == 0 && wrong == 0)
             $display("MBIST_TAP PASS");
         else
             $display("MBIST_TAP FAIL");

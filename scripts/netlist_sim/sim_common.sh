@@ -189,7 +189,7 @@ compile_bench() {
   source_dir=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
   local limit=$((time_limit - (SECONDS - started)))
   [ "$limit" -gt 0 ] || fail "no time left to compile"
-  timeout "$limit" "$tool_dir/iverilog" -g2012 -gspecify -DFUNCTIONAL -s "$top" -o "$out_dir/$top.vvp" \
+  timeout "$limit" "$tool_dir/iverilog" -g2012 -gspecify -DFUNCTIONAL -I "$out_dir" -s "$top" -o "$out_dir/$top.vvp" \
     "$source_dir/$bench" "$out_dir/netlist/sparse_conv.v" "$out_dir/netlist/quadrant.v" "${model_files[@]}" \
     >"$out_dir/compile.log" 2>&1
   local status=$?

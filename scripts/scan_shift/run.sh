@@ -67,6 +67,15 @@ status=$?
 cat "$outdir/prepare.log"
 (( status == 0 )) || fail "netlist preparation stopped (exit $status), see prepare.log"
 
+# SCAN entry through the TAP, from the tester's sequence. The specification's
+# table is written from the same file and must match it.
+repository=$(cd "$here/../.." && pwd)
+entry_sequence=$repository/tests/cases/scan_entry.svf
+"$PYTHON" "$repository/scripts/mbist/svf.py" check "$entry_sequence" "$repository/doc/scan_entry_sequence.txt" \
+  > "$outdir/entry.log" 2>&1 || { cat "$outdir/entry.log"; fail "SCAN entry table, see entry.log"; }
+"$PYTHON" "$repository/scripts/mbist/svf.py" vectors "$entry_sequence" "$work/scan_entry.hex" \
+  >> "$outdir/entry.log" 2>&1 || { cat "$outdir/entry.log"; fail "SCAN entry vectors, see entry.log"; }
+
 # Standard cells take their function from the kit's Liberty. Under Verilator
 # the kit's Verilog flops update with blocking assignments, and a flush
 # through them lost bits (884 to 906 measured for 913). The clock gates,
@@ -109,9 +118,11 @@ built=$SECONDS
 # ----------------------------------------------------------------------------
 # Variables start at zero (rand reset 0), so the memories of the layout and
 # the reference netlists hold the same contents.
+entry_count=$(wc -l < "$work/scan_entry.hex")
 declare -A simulation
 for level in quadrant sparse_conv; do
-  ( cd "$work" && timeout 600 ./obj/scan_tb +verilator+rand+reset+0 +level=$level +tables=$level ) \
+  ( cd "$work" && timeout 600 ./obj/scan_tb +verilator+rand+reset+0 +level=$level +tables=$level \
+      +scan_entry=scan_entry.hex +scan_entry_count="$entry_count" ) \
     > "$outdir/sim_$level.log" 2>&1 &
   simulation[$level]=$!
 done

@@ -209,27 +209,49 @@ module scan_tb;
         tck = 1'b0;
     endtask
 
-    // Test-Logic-Reset, the SCAN instruction (0010) LSB first, then
-    // Run-Test/Idle, where test_mode stays high while TCK rests.
+    // The SCAN entry vectors, one word a TCK cycle as scripts/mbist/svf.py
+    // writes them: tms, tdi, trst_n, compare and expected tdo from bit 0 up.
+    // The TAP then rests in Run-Test/Idle with test_mode high.
+    localparam int MAX_ENTRY = 256;
+
     task automatic load_scan_instruction();
-        bit       ignored;
-        bit [3:0] captured_ir;
-        bit [3:0] scan_code;
-        scan_code = 4'b0010;
-        repeat (5) tap_step(1'b1, 1'b0, ignored);
-        tap_step(1'b0, 1'b0, ignored);
-        tap_step(1'b1, 1'b0, ignored);
-        tap_step(1'b1, 1'b0, ignored);
-        tap_step(1'b0, 1'b0, ignored);
-        tap_step(1'b0, 1'b0, ignored);
-        for (int bit_number = 0; bit_number < 4; bit_number++) begin
-            tap_step(bit_number == 3, scan_code[bit_number], captured_ir[bit_number]);
+        logic [7:0] entry [MAX_ENTRY];
+        string      path;
+        int         count;
+        int         compared;
+        int         wrong;
+        bit         sampled;
+        compared = 0;
+        wrong = 0;
+        if (!$value$plusargs("scan_entry=%s", path) || !$value$plusargs("scan_entry_count=%d", count)
+            || count < 1 || count > MAX_ENTRY) begin
+            $display("ERROR no SCAN entry vectors (+scan_entry, +scan_entry_count)");
+            failures++;
+            return;
         end
-        tap_step(1'b1, 1'b0, ignored);
-        tap_step(1'b0, 1'b0, ignored);
-        $display("TAP ir_capture=%b", captured_ir);
-        if (captured_ir != 4'b0001) begin
-            $display("ERROR instruction register captured %b, not 0001", captured_ir);
+        // A word never read stays 8'hFF, which no vector uses
+        for (int index = 0; index < MAX_ENTRY; index++) begin
+            entry[index] = 8'hFF;
+        end
+        $readmemh(path, entry);
+        for (int index = 0; index < count; index++) begin
+            if (entry[index] == 8'hFF) begin
+                $display("ERROR SCAN entry vector %0d not read from %s", index, path);
+                failures++;
+                return;
+            end
+            trst_n = entry[index][2];
+            tap_step(entry[index][0], entry[index][1], sampled);
+            if (entry[index][3]) begin
+                compared++;
+                if (sampled != entry[index][4]) begin
+                    wrong++;
+                end
+            end
+        end
+        $display("TAP entry vectors=%0d compared=%0d wrong=%0d", count, compared, wrong);
+        if (wrong != 0 || compared == 0) begin
+            $display("ERROR SCAN entry: %0d of %0d tdo bits wrong", wrong, compared);
             failures++;
         end
     endtask
@@ -255,7 +277,6 @@ module scan_tb;
             // test_mode comes from the TAP. The reset synchronizers are
             // bypassed in test mode, so the resets are released only after
             // SCAN is loaded and stay released through shift and capture.
-            trst_n = 1'b1;
             load_scan_instruction();
             rst_n = 1'b1;
             rrst_n = 1'b1;

@@ -60,7 +60,11 @@ def main():
         verdicts = [line for line in text if line.startswith("SCAN ")]
         if verdicts != ["SCAN PASS"]:
             errors.append(f"{level}: simulation verdict {verdicts[-1] if verdicts else 'missing'}")
-        taps.extend(("TAP capture", line.split("=", 1)[1]) for line in text if line.startswith("TAP "))
+        entries = [fields(line) for line in text if line.startswith("TAP entry ")]
+        taps.extend(("SCAN entry", f"{entry['vectors']} TCK, {entry['compared']} tdo bits compared, "
+                     f"{entry['wrong']} wrong") for entry in entries)
+        if level == "sparse_conv" and len(entries) != 1:
+            errors.append(f"{level}: SCAN entry through the TAP not reported")
         flushes = [fields(line) for line in text if line.startswith("FLUSH ")]
         captures = [fields(line) for line in text if line.startswith("CAPTURE ")]
         if len(flushes) != tables["chains"]:

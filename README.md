@@ -161,5 +161,5 @@ of its inputs and runs again only when their content changes. The own scripts un
 | `flow/` | synthesis, floorplan, power grid, placement, scan, tree, route, ECO, final and view scripts, by stage |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface and register map, integration notes, design review record |
+| `doc/` | specification, interface and register map, integration notes, test description, design review record |
 | `runs/` | run table, run records and layout pictures |
