@@ -106,8 +106,8 @@ a chain. The TAP's flip-flops are on no chain and keep SCAN through the test.
 Shift and capture
 -----------------
 
-A load shifts the longest chain's length in cycles, with shorter chains padded at
-their ``scan_in`` end. Unload overlaps the next load. The capture and shift cycles are
+A load takes as many shift cycles as the longest chain has bits, and the unload of
+one pattern overlaps the load of the next. The capture and shift cycles are
 given in the following table. ``scan_en`` changes only between cycles, and is low for
 exactly one capture pulse.
 
@@ -122,9 +122,10 @@ exactly one capture pulse.
    capture    50 MHz      0            20 ns    one rising edge on ``clk`` and ``rclk``
    =========  ==========  ===========  =======  ========================================
 
-Chain bits count from ``scan_in``. After a load of ``L`` shift cycles, the bit applied
-in cycle ``c`` sits in bit ``L - 1 - c``, and unload cycle ``c`` shows bit ``L - 1 - c`` at
-``scan_out`` before the cycle's rising edge. A lockup latch takes no cycle. A
+Chain bits count from ``scan_in``. After a load of ``N`` shift cycles, the bit applied
+in cycle ``c`` sits in bit ``N - 1 - c``, so a chain shorter than ``N`` drops the bits of
+its first cycles. In an unload, cycle ``c`` shows bit ``L - 1 - c`` of a chain of length
+``L`` at its ``scan_out`` before the cycle's rising edge. A lockup latch takes no cycle. A
 retiming flip-flop at the top captures, in a capture cycle, the bit that its
 partition chain's lockup latch holds, which is the loaded value of that chain's last
 flip-flop.
@@ -132,7 +133,7 @@ flip-flop.
 Chains
 ------
 
-Each top chain is one of the 20 chains of the following table. The top's own chains
+The 20 chains are given in the following table. The top's own chains
 change clock between ``clk`` and ``rclk`` flip-flops through a lockup latch on the
 launching clock. Each partition chain ends in a lockup latch, transparent while
 ``clk`` is low, and passes through one retiming flip-flop beside the west pins before
@@ -225,7 +226,7 @@ The fail flags read 0 until done reads 1.
 MBIST sequence
 --------------
 
-The run needs ``clk`` at 100 MHz with ``rst_n`` high and the TAP out of SCAN. The
+The run needs ``clk`` at 100 MHz with ``rst_n`` high and ``scan_en`` low. The
 simulation ran ``rclk`` at 80 MHz and released ``rst_n`` and ``rrst_n`` ten ``clk``
 cycles before the sequence. ``trst_n`` is low from power-up until the sequence
 releases it. The sequence waits a fixed number of TCK cycles in Run-Test/Idle rather
