@@ -333,8 +333,8 @@ def main():
     if PARTITION not in modules:
         raise DescriptionError(f"{args.quadrant_netlist}: no module {PARTITION}")
     partition = Level(modules[PARTITION], cells, {})
-    partition_ports = [name for name in partition.module.port_bits("scan_in")]
-    partition_chains = [trace_chain(partition, number, PARTITION) for number in range(len(partition_ports))]
+    partition_chains = [trace_chain(partition, number, PARTITION)
+                        for number in range(len(partition.module.port_bits("scan_in")))]
 
     # top
     modules = read_verilog(args.top_netlist)
@@ -397,10 +397,10 @@ def main():
     lines += [f"# SPOILED: {note}" for note in notes]
     lines += [
         "#",
-        "# Bits count from scan_in. A load of LENGTH shift cycles leaves the bit",
-        "# applied in cycle c in bit LENGTH-1-c, and unload cycle c shows bit",
-        "# LENGTH-1-c at scan_out. Latches take no cycle. Columns: bit, kind,",
-        "# clock root port, active edge or transparent phase, segment, instance.",
+        "# Bits count from scan_in. A load of N shift cycles leaves the bit applied",
+        "# in cycle c in bit N-1-c, and unload cycle c shows bit LENGTH-1-c at",
+        "# scan_out. Latches take no cycle. Columns: bit, kind, clock root port,",
+        "# active edge or transparent phase, segment, instance.",
         "",
     ]
     write_level(lines, PARTITION, partition_chains)
