@@ -49,8 +49,8 @@ The test pins lie on the west edge. Their timing in each mode is given in the
 following table. Input times are the window after the clock's rising edge in which
 the tester may change the pin, and output times the window after the rising edge in
 which the pin is stable. Both refer to the clock as it arrives at the registers, which
-trails the pin by the clock tree's insertion delay. They follow from the budgets of the
-Bracciano-SCE Specification, section Port budgets.
+trails the pin by the clock tree's insertion delay. They follow from the outside
+delays of the Bracciano-SCE Integration Notes, section Port budgets.
 
 .. table:: Test pin timing
 
