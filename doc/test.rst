@@ -93,7 +93,8 @@ stay there through every load, capture and unload.
    ===================  ==============  ==========================================================
    TAP                  Run-Test/Idle   SCAN current, ``test_mode`` high
    ``trst_n``           1               a TAP reset clears ``test_mode``
-   ``rst_n``            1               low clears every chain flip-flop at once in test mode
+   ``rst_n``            1               low clears the ``clk`` control flip-flops at once in
+                                        test mode, and a load would lose them
    ``rrst_n``           1               as ``rst_n``, for the ``rclk`` flip-flops
    ``scan_en``          1               shift, with the macros disabled
    other inputs         static          the simulation holds them at fixed values
