@@ -4,8 +4,10 @@
 # ============================================================================
 # scripts/scan_shift/run.sh [--spoil] QUADRANT_NETLIST TOP_NETLIST QUADRANT_CHAINS
 #     TOP_CHAINS QUADRANT_SYNTH TOP_SYNTH OUTDIR
-# --spoil (or SPOIL=1) swaps two flops of partition chain 0 in the list, and
-# the run must then fail.
+# The chains are taken from OUTDIR/chains.txt, which scripts/chains/describe.py
+# traces from the two netlists and checks against the flow's chain listings.
+# --spoil (or SPOIL=1) swaps two flops of partition chain 0 and of top chain 4
+# in that description, and the run must then fail.
 
 set -u -o pipefail
 
@@ -49,13 +51,30 @@ started=$SECONDS
 # ----------------------------------------------------------------------------
 # Netlists and tables
 # ----------------------------------------------------------------------------
-spoil_flag=()
-(( spoil )) && spoil_flag=(--spoil)
-timeout 300 "$PYTHON" "$here/prepare.py" "${spoil_flag[@]}" "$quadrant_netlist" "$top_netlist" \
-  "$quadrant_chains" "$top_chains" "$quadrant_synth" "$top_synth" "$work" > "$outdir/prepare.log" 2>&1
+description=$outdir/chains.txt
+rm -f "$description"
+swap=()
+(( spoil )) && swap=(--swap quadrant:0:40 --swap sparse_conv:4:40)
+timeout 300 "$PYTHON" "$here/../chains/describe.py" "${swap[@]}" "$quadrant_netlist" "$top_netlist" \
+  "$quadrant_chains" "$top_chains" "$description" > "$outdir/describe.log" 2>&1
+status=$?
+cat "$outdir/describe.log"
+(( status == 0 )) || fail "chain description stopped (exit $status), see describe.log"
+
+timeout 300 "$PYTHON" "$here/prepare.py" "$quadrant_netlist" "$top_netlist" \
+  "$description" "$quadrant_synth" "$top_synth" "$work" > "$outdir/prepare.log" 2>&1
 status=$?
 cat "$outdir/prepare.log"
 (( status == 0 )) || fail "netlist preparation stopped (exit $status), see prepare.log"
+
+# SCAN entry through the TAP, from the tester's sequence. The specification's
+# table is written from the same file and must match it.
+repository=$(cd "$here/../.." && pwd)
+entry_sequence=$repository/tests/cases/scan_entry.svf
+"$PYTHON" "$repository/scripts/mbist/svf.py" check "$entry_sequence" "$repository/doc/scan_entry_sequence.txt" \
+  > "$outdir/entry.log" 2>&1 || { cat "$outdir/entry.log"; fail "SCAN entry table, see entry.log"; }
+"$PYTHON" "$repository/scripts/mbist/svf.py" vectors "$entry_sequence" "$work/scan_entry.hex" \
+  >> "$outdir/entry.log" 2>&1 || { cat "$outdir/entry.log"; fail "SCAN entry vectors, see entry.log"; }
 
 # Standard cells take their function from the kit's Liberty. Under Verilator
 # the kit's Verilog flops update with blocking assignments, and a flush
@@ -99,9 +118,11 @@ built=$SECONDS
 # ----------------------------------------------------------------------------
 # Variables start at zero (rand reset 0), so the memories of the layout and
 # the reference netlists hold the same contents.
+entry_count=$(wc -l < "$work/scan_entry.hex")
 declare -A simulation
 for level in quadrant sparse_conv; do
-  ( cd "$work" && timeout 600 ./obj/scan_tb +verilator+rand+reset+0 +level=$level +tables=$level ) \
+  ( cd "$work" && timeout 600 ./obj/scan_tb +verilator+rand+reset+0 +level=$level +tables=$level \
+      +scan_entry=scan_entry.hex +scan_entry_count="$entry_count" ) \
     > "$outdir/sim_$level.log" 2>&1 &
   simulation[$level]=$!
 done
