@@ -4,7 +4,7 @@ Bracciano-SCE Integration Notes
 
 .. sectnum::
 
-Bracciano-SCE is handed over as one hard block, ``sparse_conv``, of 3,879.36 x
+Bracciano-SCE is handed over as one hard block, ``sparse_conv``, of 3,919.68 x
 3,628.80 um in IHP SG13G2. Its spine holds the event FIFO, the router, the window
 sequencer, the frame bus stages, the TAP and the MBIST controller, and four copies of
 the hardened partition ``quadrant`` of 1,699.68 x 1,697.22 um stand around it. The
@@ -13,26 +13,28 @@ supply taps on its core ring. What the ports do is fixed in the Bracciano-SCE
 Interface and Register Map, and the architecture and budgets in the Bracciano-SCE
 Specification.
 
-The partition is signed off on the databases of closure run 4 (flow inputs of
-``59dfea8``). The top is not signed off, and its open items stand in
-``signoff/pending``. Each figure below names the run or database it comes from.
+The partition is signed off (SIGNOFF PASS) on the databases of closure run 4 (flow
+inputs of ``59dfea8``) and again in the clean ``make signoff`` of ``77e718a``, with
+the same figures. Whether the top is signed off, and its open items, stand in the
+README and in ``signoff/pending``. Each figure below names the run or database it
+comes from.
 
 Outline
 =======
 
-The two levels and their place on the die are given in the following table, from run
-4's top database. Positions are lower-left corners in the top's coordinates.
+The two levels and their place on the die are given in the following table, from the
+top's final database of the clean ``make signoff`` at ``77e718a``. Positions are lower-left corners in the top's coordinates.
 
 .. table:: Block outline
 
    =================  ===================  ==================  =====  ===================
    Level              Size (um)            Position (um)       Turn   Layers
    =================  ===================  ==================  =====  ===================
-   ``sparse_conv``    3,879.36 x 3,628.80  0, 0                R0     Metal1 to TopMetal2
+   ``sparse_conv``    3,919.68 x 3,628.80  0, 0                R0     Metal1 to TopMetal2
    ``u_quadrant_nw``  1,699.68 x 1,697.22  60.00, 1,833.30     R0     Metal1 to TopMetal1
-   ``u_quadrant_ne``  1,699.68 x 1,697.22  2,119.68, 1,833.30  MY     Metal1 to TopMetal1
+   ``u_quadrant_ne``  1,699.68 x 1,697.22  2,160.00, 1,833.30  MY     Metal1 to TopMetal1
    ``u_quadrant_sw``  1,699.68 x 1,697.22  60.00, 98.28        R0     Metal1 to TopMetal1
-   ``u_quadrant_se``  1,699.68 x 1,697.22  2,119.68, 98.28     MY     Metal1 to TopMetal1
+   ``u_quadrant_se``  1,699.68 x 1,697.22  2,160.00, 98.28     MY     Metal1 to TopMetal1
    =================  ===================  ==================  =====  ===================
 
 The top routes signals on Metal2 to TopMetal1 and keeps TopMetal2 for its supply
@@ -52,14 +54,14 @@ floorplan fixes. The regions are given in the following table.
    =======  =====  =======  ===========================  ===============================================
    Edge     Pins   Layer    Region (um)                  Ports
    =======  =====  =======  ===========================  ===============================================
-   North    166    Metal2   x from 1,609.68 to 2,269.68  ``event_*``, ``frame_in``, ``clk``, ``rst_n``,
+   North    166    Metal2   x from 1,609.68 to 2,310.00  ``event_*``, ``frame_in``, ``clk``, ``rst_n``,
                                                          ``rclk``, ``rrst_n``
-   South    195    Metal2   x from 1,609.68 to 2,269.68  ``feature_*``, ``frame_out``
+   South    195    Metal2   x from 1,609.68 to 2,310.00  ``feature_*``, ``frame_out``
    West     46     Metal3   y from 1,784.40 to 1,844.40  ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
                                                          ``scan_en``, ``scan_in``, ``scan_out``
    =======  =====  =======  ===========================  ===============================================
 
-The north and south regions span the spine (x 1,759.68 to 2,119.68 um) and 150 um
+The north and south regions span the spine (x 1,759.68 to 2,160.00 um) and 150 um
 on either side, over the two frame stages, so that the frame bus runs straight down
 the spine. The west region is centred on the channel between the partition rows, the
 test wires' only way into the spine. Pins stand at least 1.26 um apart on the routing
@@ -73,8 +75,8 @@ within a region therefore changes with every netlist or placement change. Betwee
 the top placed in run 4's checkout (``89784c0``) and a later build with the FIFO
 channel blockage and the RTL changes of ``bcf71fa`` and ``8f2ff03``, 205 of the 407
 pins moved, by up to 177 um along their edge, and none left its region. The table of
-section `Pin tables`_ must therefore be generated again from the final top database of
-the release before the chip places its own pins.
+section `Pin tables`_ come from the final databases of the clean ``make signoff`` at
+``77e718a``, and must be generated again from any later build.
 
 The partition has all 163 signal pins on its east edge, on Metal3, within the logic
 band between the banks' keep-outs (y 350.24 to 1,346.60 um). In the MY copies that
@@ -218,8 +220,8 @@ The top is fed from a core ring of two 20 um bands, 4 um apart, on TopMetal1 on 
 west and east sides and TopMetal2 on the north and south. ``VDD`` is the outer band
 and ``VSS`` the inner one. The supply enters at five taps a rail, three on the west
 side and two on the east, each a 20 x 40 um TopMetal1 pin on the ring's upright side.
-The taps are given in the following table, from the top's grid stage in run 4
-(``ring_taps.txt``) and its placed database. The later build has the same taps.
+The taps are given in the following table, from the top's grid stage in the clean
+``make signoff`` at ``77e718a`` (``ring_taps.txt``).
 
 .. table:: Supply taps (um)
 
@@ -228,8 +230,8 @@ The taps are given in the following table, from the top's grid stage in run 4
    ======  ======  ===========  ==================
    VDD     west    22.00        900, 1,800, 2,700
    VSS     west    46.00        900, 1,800, 2,700
-   VDD     east    3,857.36     1,200, 2,400
-   VSS     east    3,833.36     1,200, 2,400
+   VDD     east    3,897.68     1,200, 2,400
+   VSS     east    3,873.68     1,200, 2,400
    ======  ======  ===========  ==================
 
 Every ``VSS`` tap lies where a ``VSS`` TopMetal2 strap ends on the inner band, so the
@@ -339,8 +341,8 @@ kit's macros, 784.48 um wide, with 20 um between the two of a row.
 Top
 ---
 
-The top's keep-outs are given in the following table, in its coordinates, from run
-4's top database and, for the blockage, the floorplan of the later build.
+The top's keep-outs are given in the following table, in its coordinates, from the
+top's final database of the clean ``make signoff`` at ``77e718a``.
 
 .. table:: Top keep-outs and fixed objects (um)
 
@@ -349,16 +351,16 @@ The top's keep-outs are given in the following table, in its coordinates, from r
    ==============================  =================================  ===================================
    Partitions, FIRM                the four outlines of section       cells, Metal1 to TopMetal1
                                    `Outline`_
-   Event FIFO, R90, FIRM           x 1,829.76 to 2,049.53,            cells, and Metal1 to Metal4
+   Event FIFO, R90, FIRM           x 1,849.92 to 2,069.69,            cells, and Metal1 to Metal4
                                    y 2,844.66 to 3,530.15
-   Window buffer, R90, FIRM        x 1,880.16 to 1,998.94,            cells, and Metal1 to Metal4
+   Window buffer, R90, FIRM        x 1,900.32 to 2,019.10,            cells, and Metal1 to Metal4
                                    y 98.28 to 882.76
    Macro halo                      10 um round each spine macro       cells (rows removed)
-   Channels beside the FIFO        x 1,759.68 to 2,119.68,            cells, by a soft blockage that
+   Channels beside the FIFO        x 1,759.68 to 2,160.00,            cells, by a soft blockage that
                                    y 2,794.66 to 3,530.52             still admits repeaters
    Frame stages, FIRM              2 x 128 flip-flops in 22 columns   fixed arrays on the spine's axis
                                    of 6 rows, 20.16 um apart, from
-                                   x 1,717.92, in the north strip
+                                   x 1,738.08, in the north strip
                                    (y 3,530.52 to 3,568.32) and the
                                    south strip (y 60.48 to 98.28)
    Core ring                       12.00 to 56.00 um in from the      cells and signal wires
@@ -366,10 +368,10 @@ The top's keep-outs are given in the following table, in its coordinates, from r
                                    56.48 um from the north and south
    ==============================  =================================  ===================================
 
-The two channels beside the FIFO, 70 um each, carry every wire from the north edge
+The two channels beside the FIFO, 90 um each, carry every wire from the north edge
 and the north partitions' ports to the spine's logic, so the placer is kept out of
 them and out of a 40 um band below the FIFO's halo. The floorplan stage reports the
-blockage (FLW-0035), and run 4's top database predates it.
+blockage (FLW-0035).
 
 Antennas at the boundary
 ========================
@@ -432,7 +434,7 @@ Pin tables
 Partition pins
 --------------
 
-Generated by ``scripts/pins/pin_table.tcl`` from the partition's final database of closure run 4 (flow inputs of ``59dfea8``).
+Generated by ``scripts/pins/pin_table.tcl`` from the partition's final database of the clean make signoff at 77e718a.
 The die of ``quadrant`` measures 1699.680 x 1697.220 um, with the origin at its
 south-west corner. A position is the centre of a pin shape, and the shapes measure
 0.720 x 0.200 um on Metal3.
@@ -673,11 +675,8 @@ south-west corner. A position is the centre of a pin shape, and the shapes measu
 Top pins
 --------
 
-The top's table comes from run 4's placed database, which differs in pin order from
-the next top (section `Pins`_).
-
-Generated by ``scripts/pins/pin_table.tcl`` from the top's placed database of run 4's checkout at ``89784c0``.
-The die of ``sparse_conv`` measures 3879.360 x 3628.800 um, with the origin at its
+Generated by ``scripts/pins/pin_table.tcl`` from the top's final database of the clean make signoff at 77e718a.
+The die of ``sparse_conv`` measures 3919.680 x 3628.800 um, with the origin at its
 south-west corner. A position is the centre of a pin shape, and the shapes measure
 0.200 x 0.720 um on Metal2, 0.720 x 0.200 um on Metal3.
 
@@ -686,172 +685,172 @@ south-west corner. A position is the centre of a pin shape, and the shapes measu
    ========================  ==========  ==========  ==========
    Pin                       Layer           x (um)      y (um)
    ========================  ==========  ==========  ==========
-   ``frame_in[0]``           Metal2        1676.640    3628.440
-   ``frame_in[2]``           Metal2        1678.080    3628.440
-   ``frame_in[9]``           Metal2        1679.520    3628.440
-   ``frame_in[6]``           Metal2        1680.960    3628.440
-   ``frame_in[3]``           Metal2        1682.400    3628.440
-   ``frame_in[11]``          Metal2        1683.840    3628.440
-   ``frame_in[4]``           Metal2        1685.280    3628.440
-   ``frame_in[7]``           Metal2        1686.720    3628.440
-   ``frame_in[5]``           Metal2        1688.160    3628.440
-   ``frame_in[8]``           Metal2        1689.600    3628.440
-   ``frame_in[1]``           Metal2        1691.040    3628.440
-   ``frame_in[10]``          Metal2        1692.480    3628.440
-   ``frame_in[14]``          Metal2        1757.280    3628.440
-   ``frame_in[17]``          Metal2        1758.720    3628.440
-   ``frame_in[13]``          Metal2        1760.160    3628.440
-   ``frame_in[15]``          Metal2        1761.600    3628.440
-   ``frame_in[16]``          Metal2        1763.040    3628.440
-   ``frame_in[12]``          Metal2        1764.480    3628.440
-   ``frame_in[21]``          Metal2        1777.440    3628.440
-   ``frame_in[22]``          Metal2        1778.880    3628.440
-   ``frame_in[18]``          Metal2        1780.320    3628.440
-   ``frame_in[19]``          Metal2        1781.760    3628.440
-   ``frame_in[20]``          Metal2        1783.200    3628.440
-   ``frame_in[23]``          Metal2        1784.640    3628.440
-   ``frame_in[27]``          Metal2        1797.600    3628.440
-   ``frame_in[28]``          Metal2        1799.040    3628.440
-   ``frame_in[24]``          Metal2        1800.480    3628.440
-   ``frame_in[25]``          Metal2        1801.920    3628.440
-   ``frame_in[26]``          Metal2        1803.360    3628.440
-   ``frame_in[29]``          Metal2        1804.800    3628.440
-   ``frame_in[33]``          Metal2        1817.760    3628.440
-   ``frame_in[34]``          Metal2        1819.200    3628.440
-   ``frame_in[30]``          Metal2        1820.640    3628.440
-   ``frame_in[31]``          Metal2        1822.080    3628.440
-   ``frame_in[32]``          Metal2        1823.520    3628.440
-   ``frame_in[35]``          Metal2        1824.960    3628.440
-   ``frame_in[39]``          Metal2        1837.920    3628.440
-   ``frame_in[40]``          Metal2        1839.360    3628.440
-   ``frame_in[36]``          Metal2        1840.800    3628.440
-   ``frame_in[37]``          Metal2        1842.240    3628.440
-   ``frame_in[38]``          Metal2        1843.680    3628.440
-   ``frame_in[41]``          Metal2        1845.120    3628.440
-   ``frame_in[45]``          Metal2        1858.080    3628.440
-   ``frame_in[46]``          Metal2        1859.520    3628.440
-   ``frame_in[42]``          Metal2        1860.960    3628.440
-   ``frame_in[43]``          Metal2        1862.400    3628.440
-   ``frame_in[44]``          Metal2        1863.840    3628.440
-   ``frame_in[47]``          Metal2        1865.280    3628.440
-   ``frame_in[51]``          Metal2        1878.240    3628.440
-   ``frame_in[52]``          Metal2        1879.680    3628.440
-   ``frame_in[48]``          Metal2        1881.120    3628.440
-   ``frame_in[49]``          Metal2        1882.560    3628.440
-   ``frame_in[50]``          Metal2        1884.000    3628.440
-   ``frame_in[53]``          Metal2        1885.440    3628.440
-   ``frame_in[57]``          Metal2        1898.400    3628.440
-   ``frame_in[58]``          Metal2        1899.840    3628.440
-   ``frame_in[54]``          Metal2        1901.280    3628.440
-   ``frame_in[55]``          Metal2        1902.720    3628.440
-   ``frame_in[56]``          Metal2        1904.160    3628.440
-   ``frame_in[59]``          Metal2        1905.600    3628.440
-   ``event_valid``           Metal2        1917.120    3628.440
-   ``frame_in[63]``          Metal2        1918.560    3628.440
-   ``frame_in[64]``          Metal2        1920.000    3628.440
-   ``frame_in[60]``          Metal2        1921.440    3628.440
-   ``frame_in[61]``          Metal2        1922.880    3628.440
-   ``frame_in[62]``          Metal2        1924.320    3628.440
-   ``frame_in[65]``          Metal2        1925.760    3628.440
-   ``event_ready``           Metal2        1935.840    3628.440
-   ``frame_in[69]``          Metal2        1938.720    3628.440
-   ``frame_in[70]``          Metal2        1940.160    3628.440
-   ``frame_in[66]``          Metal2        1941.600    3628.440
-   ``frame_in[67]``          Metal2        1943.040    3628.440
-   ``frame_in[68]``          Metal2        1944.480    3628.440
-   ``frame_in[71]``          Metal2        1945.920    3628.440
-   ``frame_in[75]``          Metal2        1958.880    3628.440
-   ``frame_in[76]``          Metal2        1960.320    3628.440
-   ``frame_in[72]``          Metal2        1961.760    3628.440
-   ``frame_in[73]``          Metal2        1963.200    3628.440
-   ``frame_in[74]``          Metal2        1964.640    3628.440
-   ``frame_in[77]``          Metal2        1966.080    3628.440
-   ``rst_n``                 Metal2        1979.040    3628.440
-   ``rclk``                  Metal2        1980.480    3628.440
-   ``frame_in[78]``          Metal2        1981.920    3628.440
-   ``frame_in[79]``          Metal2        1983.360    3628.440
-   ``frame_in[80]``          Metal2        1984.800    3628.440
-   ``frame_in[81]``          Metal2        1986.240    3628.440
-   ``frame_in[82]``          Metal2        1987.680    3628.440
-   ``frame_in[83]``          Metal2        1989.120    3628.440
-   ``rrst_n``                Metal2        1990.560    3628.440
-   ``frame_in[87]``          Metal2        1999.200    3628.440
-   ``frame_in[88]``          Metal2        2000.640    3628.440
-   ``frame_in[84]``          Metal2        2002.080    3628.440
-   ``frame_in[85]``          Metal2        2003.520    3628.440
-   ``frame_in[86]``          Metal2        2004.960    3628.440
-   ``frame_in[89]``          Metal2        2006.400    3628.440
-   ``frame_in[93]``          Metal2        2019.360    3628.440
-   ``frame_in[94]``          Metal2        2020.800    3628.440
-   ``frame_in[90]``          Metal2        2022.240    3628.440
-   ``frame_in[91]``          Metal2        2023.680    3628.440
-   ``frame_in[92]``          Metal2        2025.120    3628.440
-   ``frame_in[95]``          Metal2        2026.560    3628.440
-   ``frame_in[100]``         Metal2        2035.200    3628.440
-   ``frame_in[101]``         Metal2        2036.640    3628.440
-   ``frame_in[99]``          Metal2        2038.080    3628.440
-   ``frame_in[96]``          Metal2        2039.520    3628.440
-   ``frame_in[97]``          Metal2        2040.960    3628.440
-   ``frame_in[98]``          Metal2        2042.400    3628.440
-   ``event_data[0]``         Metal2        2043.840    3628.440
-   ``event_data[20]``        Metal2        2045.280    3628.440
-   ``event_data[27]``        Metal2        2046.720    3628.440
-   ``frame_in[103]``         Metal2        2048.160    3628.440
-   ``event_data[8]``         Metal2        2049.600    3628.440
-   ``event_data[30]``        Metal2        2051.040    3628.440
-   ``event_data[15]``        Metal2        2052.480    3628.440
-   ``frame_in[106]``         Metal2        2053.920    3628.440
-   ``frame_in[102]``         Metal2        2055.360    3628.440
-   ``frame_in[104]``         Metal2        2056.800    3628.440
-   ``frame_in[107]``         Metal2        2058.240    3628.440
-   ``frame_in[105]``         Metal2        2059.680    3628.440
-   ``event_data[9]``         Metal2        2061.120    3628.440
-   ``event_data[6]``         Metal2        2062.560    3628.440
-   ``event_data[12]``        Metal2        2064.000    3628.440
-   ``event_data[26]``        Metal2        2065.440    3628.440
-   ``event_data[25]``        Metal2        2066.880    3628.440
-   ``event_data[11]``        Metal2        2068.320    3628.440
-   ``event_data[13]``        Metal2        2069.760    3628.440
-   ``event_data[14]``        Metal2        2071.200    3628.440
-   ``event_data[31]``        Metal2        2072.640    3628.440
-   ``event_data[7]``         Metal2        2074.080    3628.440
+   ``frame_in[0]``           Metal2        1716.960    3628.440
+   ``frame_in[2]``           Metal2        1718.400    3628.440
+   ``frame_in[9]``           Metal2        1719.840    3628.440
+   ``frame_in[6]``           Metal2        1721.280    3628.440
+   ``frame_in[3]``           Metal2        1722.720    3628.440
+   ``frame_in[11]``          Metal2        1724.160    3628.440
+   ``frame_in[4]``           Metal2        1725.600    3628.440
+   ``frame_in[7]``           Metal2        1727.040    3628.440
+   ``frame_in[5]``           Metal2        1728.480    3628.440
+   ``frame_in[8]``           Metal2        1729.920    3628.440
+   ``frame_in[1]``           Metal2        1731.360    3628.440
+   ``frame_in[10]``          Metal2        1732.800    3628.440
+   ``frame_in[12]``          Metal2        1777.440    3628.440
+   ``frame_in[16]``          Metal2        1778.880    3628.440
+   ``frame_in[13]``          Metal2        1780.320    3628.440
+   ``frame_in[14]``          Metal2        1781.760    3628.440
+   ``frame_in[15]``          Metal2        1783.200    3628.440
+   ``frame_in[17]``          Metal2        1784.640    3628.440
+   ``frame_in[21]``          Metal2        1797.600    3628.440
+   ``frame_in[22]``          Metal2        1799.040    3628.440
+   ``frame_in[18]``          Metal2        1800.480    3628.440
+   ``frame_in[19]``          Metal2        1801.920    3628.440
+   ``frame_in[20]``          Metal2        1803.360    3628.440
+   ``frame_in[23]``          Metal2        1804.800    3628.440
+   ``frame_in[27]``          Metal2        1817.760    3628.440
+   ``frame_in[28]``          Metal2        1819.200    3628.440
+   ``frame_in[24]``          Metal2        1820.640    3628.440
+   ``frame_in[25]``          Metal2        1822.080    3628.440
+   ``frame_in[26]``          Metal2        1823.520    3628.440
+   ``frame_in[29]``          Metal2        1824.960    3628.440
+   ``frame_in[33]``          Metal2        1837.920    3628.440
+   ``frame_in[34]``          Metal2        1839.360    3628.440
+   ``frame_in[30]``          Metal2        1840.800    3628.440
+   ``frame_in[31]``          Metal2        1842.240    3628.440
+   ``frame_in[32]``          Metal2        1843.680    3628.440
+   ``frame_in[35]``          Metal2        1845.120    3628.440
+   ``frame_in[39]``          Metal2        1858.080    3628.440
+   ``frame_in[40]``          Metal2        1859.520    3628.440
+   ``frame_in[36]``          Metal2        1860.960    3628.440
+   ``frame_in[37]``          Metal2        1862.400    3628.440
+   ``frame_in[38]``          Metal2        1863.840    3628.440
+   ``frame_in[41]``          Metal2        1865.280    3628.440
+   ``frame_in[45]``          Metal2        1878.240    3628.440
+   ``frame_in[46]``          Metal2        1879.680    3628.440
+   ``frame_in[42]``          Metal2        1881.120    3628.440
+   ``frame_in[43]``          Metal2        1882.560    3628.440
+   ``frame_in[44]``          Metal2        1884.000    3628.440
+   ``frame_in[47]``          Metal2        1885.440    3628.440
+   ``frame_in[51]``          Metal2        1898.400    3628.440
+   ``frame_in[52]``          Metal2        1899.840    3628.440
+   ``frame_in[48]``          Metal2        1901.280    3628.440
+   ``frame_in[49]``          Metal2        1902.720    3628.440
+   ``frame_in[50]``          Metal2        1904.160    3628.440
+   ``frame_in[53]``          Metal2        1905.600    3628.440
+   ``frame_in[57]``          Metal2        1918.560    3628.440
+   ``frame_in[58]``          Metal2        1920.000    3628.440
+   ``frame_in[54]``          Metal2        1921.440    3628.440
+   ``frame_in[55]``          Metal2        1922.880    3628.440
+   ``frame_in[56]``          Metal2        1924.320    3628.440
+   ``frame_in[59]``          Metal2        1925.760    3628.440
+   ``event_valid``           Metal2        1934.400    3628.440
+   ``frame_in[63]``          Metal2        1938.720    3628.440
+   ``frame_in[64]``          Metal2        1940.160    3628.440
+   ``frame_in[60]``          Metal2        1941.600    3628.440
+   ``frame_in[61]``          Metal2        1943.040    3628.440
+   ``frame_in[62]``          Metal2        1944.480    3628.440
+   ``frame_in[65]``          Metal2        1945.920    3628.440
+   ``event_ready``           Metal2        1950.240    3628.440
+   ``frame_in[69]``          Metal2        1958.880    3628.440
+   ``frame_in[70]``          Metal2        1960.320    3628.440
+   ``frame_in[66]``          Metal2        1961.760    3628.440
+   ``frame_in[67]``          Metal2        1963.200    3628.440
+   ``frame_in[68]``          Metal2        1964.640    3628.440
+   ``frame_in[71]``          Metal2        1966.080    3628.440
+   ``frame_in[72]``          Metal2        1977.600    3628.440
+   ``frame_in[76]``          Metal2        1979.040    3628.440
+   ``frame_in[74]``          Metal2        1980.480    3628.440
+   ``frame_in[73]``          Metal2        1981.920    3628.440
+   ``event_data[8]``         Metal2        1983.360    3628.440
+   ``frame_in[77]``          Metal2        1984.800    3628.440
+   ``frame_in[75]``          Metal2        1986.240    3628.440
+   ``event_data[7]``         Metal2        1987.680    3628.440
+   ``event_data[6]``         Metal2        1990.560    3628.440
+   ``event_data[9]``         Metal2        1994.880    3628.440
+   ``frame_in[80]``          Metal2        1997.760    3628.440
+   ``frame_in[81]``          Metal2        1999.200    3628.440
+   ``frame_in[82]``          Metal2        2000.640    3628.440
+   ``frame_in[78]``          Metal2        2002.080    3628.440
+   ``frame_in[79]``          Metal2        2003.520    3628.440
+   ``frame_in[83]``          Metal2        2004.960    3628.440
+   ``rrst_n``                Metal2        2006.400    3628.440
+   ``event_data[13]``        Metal2        2017.920    3628.440
+   ``rst_n``                 Metal2        2020.800    3628.440
+   ``frame_in[84]``          Metal2        2022.240    3628.440
+   ``frame_in[85]``          Metal2        2023.680    3628.440
+   ``frame_in[86]``          Metal2        2025.120    3628.440
+   ``frame_in[87]``          Metal2        2026.560    3628.440
+   ``frame_in[88]``          Metal2        2028.000    3628.440
+   ``event_data[5]``         Metal2        2029.440    3628.440
+   ``frame_in[89]``          Metal2        2030.880    3628.440
+   ``event_data[14]``        Metal2        2035.200    3628.440
+   ``frame_in[93]``          Metal2        2036.640    3628.440
+   ``frame_in[94]``          Metal2        2038.080    3628.440
+   ``event_data[30]``        Metal2        2039.520    3628.440
+   ``frame_in[90]``          Metal2        2040.960    3628.440
+   ``frame_in[95]``          Metal2        2042.400    3628.440
+   ``event_data[3]``         Metal2        2043.840    3628.440
+   ``event_data[12]``        Metal2        2045.280    3628.440
+   ``frame_in[91]``          Metal2        2046.720    3628.440
+   ``event_data[15]``        Metal2        2048.160    3628.440
+   ``event_data[16]``        Metal2        2049.600    3628.440
+   ``frame_in[92]``          Metal2        2051.040    3628.440
+   ``event_data[18]``        Metal2        2053.920    3628.440
+   ``event_data[31]``        Metal2        2055.360    3628.440
+   ``frame_in[97]``          Metal2        2058.240    3628.440
+   ``frame_in[100]``         Metal2        2059.680    3628.440
+   ``frame_in[99]``          Metal2        2061.120    3628.440
+   ``frame_in[101]``         Metal2        2062.560    3628.440
+   ``frame_in[96]``          Metal2        2064.000    3628.440
+   ``frame_in[98]``          Metal2        2065.440    3628.440
+   ``event_data[17]``        Metal2        2066.880    3628.440
+   ``event_data[4]``         Metal2        2072.640    3628.440
+   ``event_data[19]``        Metal2        2074.080    3628.440
    ``event_data[10]``        Metal2        2075.520    3628.440
-   ``event_data[3]``         Metal2        2076.960    3628.440
-   ``event_data[21]``        Metal2        2078.400    3628.440
-   ``event_data[23]``        Metal2        2079.840    3628.440
-   ``event_data[24]``        Metal2        2081.280    3628.440
-   ``event_data[5]``         Metal2        2082.720    3628.440
-   ``event_data[2]``         Metal2        2084.160    3628.440
-   ``frame_in[108]``         Metal2        2085.600    3628.440
-   ``frame_in[109]``         Metal2        2087.040    3628.440
-   ``frame_in[110]``         Metal2        2088.480    3628.440
-   ``frame_in[111]``         Metal2        2089.920    3628.440
-   ``frame_in[112]``         Metal2        2091.360    3628.440
-   ``frame_in[113]``         Metal2        2092.800    3628.440
-   ``event_data[29]``        Metal2        2094.240    3628.440
-   ``event_data[4]``         Metal2        2095.680    3628.440
-   ``event_data[28]``        Metal2        2097.120    3628.440
-   ``event_data[17]``        Metal2        2098.560    3628.440
-   ``event_data[22]``        Metal2        2100.000    3628.440
-   ``event_data[19]``        Metal2        2101.440    3628.440
-   ``event_data[18]``        Metal2        2102.880    3628.440
-   ``frame_in[115]``         Metal2        2104.320    3628.440
-   ``frame_in[116]``         Metal2        2105.760    3628.440
-   ``frame_in[119]``         Metal2        2107.200    3628.440
-   ``frame_in[118]``         Metal2        2108.640    3628.440
-   ``frame_in[117]``         Metal2        2110.080    3628.440
-   ``frame_in[114]``         Metal2        2111.520    3628.440
-   ``event_data[1]``         Metal2        2112.960    3628.440
-   ``event_data[16]``        Metal2        2114.400    3628.440
-   ``frame_in[123]``         Metal2        2120.160    3628.440
-   ``frame_in[124]``         Metal2        2121.600    3628.440
-   ``frame_in[120]``         Metal2        2123.040    3628.440
-   ``frame_in[121]``         Metal2        2124.480    3628.440
-   ``frame_in[122]``         Metal2        2125.920    3628.440
-   ``frame_in[125]``         Metal2        2127.360    3628.440
-   ``frame_in[126]``         Metal2        2143.200    3628.440
-   ``frame_in[127]``         Metal2        2144.640    3628.440
-   ``clk``                   Metal2        2216.640    3628.440
+   ``frame_in[104]``         Metal2        2076.960    3628.440
+   ``event_data[11]``        Metal2        2078.400    3628.440
+   ``frame_in[105]``         Metal2        2079.840    3628.440
+   ``frame_in[107]``         Metal2        2081.280    3628.440
+   ``frame_in[102]``         Metal2        2082.720    3628.440
+   ``event_data[20]``        Metal2        2084.160    3628.440
+   ``frame_in[103]``         Metal2        2085.600    3628.440
+   ``event_data[1]``         Metal2        2087.040    3628.440
+   ``event_data[21]``        Metal2        2088.480    3628.440
+   ``frame_in[106]``         Metal2        2089.920    3628.440
+   ``event_data[0]``         Metal2        2091.360    3628.440
+   ``event_data[27]``        Metal2        2092.800    3628.440
+   ``event_data[26]``        Metal2        2097.120    3628.440
+   ``event_data[22]``        Metal2        2098.560    3628.440
+   ``frame_in[108]``         Metal2        2100.000    3628.440
+   ``frame_in[112]``         Metal2        2101.440    3628.440
+   ``frame_in[109]``         Metal2        2102.880    3628.440
+   ``frame_in[113]``         Metal2        2104.320    3628.440
+   ``frame_in[110]``         Metal2        2105.760    3628.440
+   ``frame_in[111]``         Metal2        2107.200    3628.440
+   ``event_data[25]``        Metal2        2108.640    3628.440
+   ``event_data[23]``        Metal2        2115.840    3628.440
+   ``event_data[24]``        Metal2        2117.280    3628.440
+   ``event_data[2]``         Metal2        2118.720    3628.440
+   ``event_data[29]``        Metal2        2120.160    3628.440
+   ``event_data[28]``        Metal2        2121.600    3628.440
+   ``frame_in[118]``         Metal2        2123.040    3628.440
+   ``frame_in[114]``         Metal2        2124.480    3628.440
+   ``frame_in[115]``         Metal2        2125.920    3628.440
+   ``frame_in[116]``         Metal2        2127.360    3628.440
+   ``frame_in[117]``         Metal2        2128.800    3628.440
+   ``frame_in[119]``         Metal2        2130.240    3628.440
+   ``frame_in[123]``         Metal2        2140.320    3628.440
+   ``frame_in[124]``         Metal2        2141.760    3628.440
+   ``frame_in[120]``         Metal2        2143.200    3628.440
+   ``frame_in[121]``         Metal2        2144.640    3628.440
+   ``frame_in[122]``         Metal2        2146.080    3628.440
+   ``frame_in[125]``         Metal2        2147.520    3628.440
+   ``frame_in[126]``         Metal2        2163.360    3628.440
+   ``frame_in[127]``         Metal2        2164.800    3628.440
+   ``rclk``                  Metal2        2166.240    3628.440
+   ``clk``                   Metal2        2245.440    3628.440
    ========================  ==========  ==========  ==========
 
 .. table:: ``sparse_conv`` pins, south edge (195)
@@ -859,193 +858,193 @@ south-west corner. A position is the centre of a pin shape, and the shapes measu
    ========================  ==========  ==========  ==========
    Pin                       Layer           x (um)      y (um)
    ========================  ==========  ==========  ==========
-   ``frame_out[5]``          Metal2        1731.360       0.360
-   ``frame_out[4]``          Metal2        1732.800       0.360
-   ``frame_out[1]``          Metal2        1734.240       0.360
-   ``frame_out[3]``          Metal2        1735.680       0.360
-   ``frame_out[2]``          Metal2        1737.120       0.360
-   ``frame_out[0]``          Metal2        1738.560       0.360
-   ``frame_out[9]``          Metal2        1751.520       0.360
-   ``frame_out[11]``         Metal2        1752.960       0.360
-   ``frame_out[8]``          Metal2        1754.400       0.360
-   ``frame_out[6]``          Metal2        1755.840       0.360
-   ``frame_out[10]``         Metal2        1757.280       0.360
-   ``frame_out[7]``          Metal2        1758.720       0.360
-   ``frame_out[17]``         Metal2        1771.680       0.360
-   ``frame_out[13]``         Metal2        1773.120       0.360
-   ``frame_out[16]``         Metal2        1774.560       0.360
-   ``frame_out[14]``         Metal2        1776.000       0.360
-   ``frame_out[12]``         Metal2        1777.440       0.360
-   ``frame_out[15]``         Metal2        1778.880       0.360
-   ``frame_out[23]``         Metal2        1791.840       0.360
-   ``frame_out[19]``         Metal2        1793.280       0.360
-   ``frame_out[22]``         Metal2        1794.720       0.360
-   ``frame_out[20]``         Metal2        1796.160       0.360
-   ``frame_out[18]``         Metal2        1797.600       0.360
-   ``frame_out[21]``         Metal2        1799.040       0.360
-   ``frame_out[29]``         Metal2        1812.000       0.360
-   ``frame_out[25]``         Metal2        1813.440       0.360
-   ``frame_out[28]``         Metal2        1814.880       0.360
-   ``frame_out[26]``         Metal2        1816.320       0.360
-   ``frame_out[24]``         Metal2        1817.760       0.360
-   ``frame_out[27]``         Metal2        1819.200       0.360
-   ``frame_out[35]``         Metal2        1832.160       0.360
-   ``frame_out[31]``         Metal2        1833.600       0.360
-   ``frame_out[34]``         Metal2        1835.040       0.360
-   ``frame_out[32]``         Metal2        1836.480       0.360
-   ``frame_out[30]``         Metal2        1837.920       0.360
-   ``frame_out[33]``         Metal2        1839.360       0.360
-   ``frame_out[41]``         Metal2        1852.320       0.360
-   ``frame_out[37]``         Metal2        1853.760       0.360
-   ``frame_out[40]``         Metal2        1855.200       0.360
-   ``frame_out[38]``         Metal2        1856.640       0.360
-   ``frame_out[36]``         Metal2        1858.080       0.360
-   ``frame_out[39]``         Metal2        1859.520       0.360
-   ``frame_out[47]``         Metal2        1872.480       0.360
-   ``frame_out[43]``         Metal2        1873.920       0.360
-   ``frame_out[46]``         Metal2        1875.360       0.360
-   ``frame_out[44]``         Metal2        1876.800       0.360
-   ``frame_out[42]``         Metal2        1878.240       0.360
-   ``frame_out[45]``         Metal2        1879.680       0.360
-   ``frame_out[48]``         Metal2        1889.760       0.360
-   ``frame_out[52]``         Metal2        1891.200       0.360
-   ``frame_out[51]``         Metal2        1892.640       0.360
-   ``frame_out[53]``         Metal2        1894.080       0.360
-   ``frame_out[49]``         Metal2        1895.520       0.360
-   ``frame_out[50]``         Metal2        1896.960       0.360
-   ``frame_out[54]``         Metal2        1908.480       0.360
-   ``frame_out[57]``         Metal2        1909.920       0.360
-   ``feature_data[26]``      Metal2        1911.360       0.360
-   ``feature_data[29]``      Metal2        1912.800       0.360
-   ``feature_data[28]``      Metal2        1914.240       0.360
-   ``frame_out[55]``         Metal2        1915.680       0.360
-   ``frame_out[59]``         Metal2        1917.120       0.360
-   ``frame_out[58]``         Metal2        1918.560       0.360
-   ``feature_data[23]``      Metal2        1920.000       0.360
-   ``frame_out[56]``         Metal2        1921.440       0.360
-   ``feature_data[21]``      Metal2        1922.880       0.360
-   ``feature_data[1]``       Metal2        1924.320       0.360
-   ``feature_data[2]``       Metal2        1925.760       0.360
-   ``feature_data[18]``      Metal2        1930.080       0.360
-   ``frame_out[64]``         Metal2        1931.520       0.360
-   ``feature_data[14]``      Metal2        1932.960       0.360
-   ``frame_out[61]``         Metal2        1934.400       0.360
-   ``frame_out[65]``         Metal2        1935.840       0.360
-   ``frame_out[63]``         Metal2        1937.280       0.360
-   ``feature_data[27]``      Metal2        1938.720       0.360
-   ``frame_out[62]``         Metal2        1940.160       0.360
-   ``frame_out[60]``         Metal2        1941.600       0.360
-   ``feature_data[47]``      Metal2        1944.480       0.360
-   ``frame_out[66]``         Metal2        1945.920       0.360
-   ``frame_out[71]``         Metal2        1947.360       0.360
-   ``frame_out[70]``         Metal2        1948.800       0.360
-   ``feature_data[11]``      Metal2        1950.240       0.360
-   ``frame_out[68]``         Metal2        1951.680       0.360
-   ``feature_data[17]``      Metal2        1953.120       0.360
-   ``frame_out[67]``         Metal2        1954.560       0.360
-   ``frame_out[69]``         Metal2        1956.000       0.360
-   ``feature_data[30]``      Metal2        1957.440       0.360
-   ``feature_data[15]``      Metal2        1958.880       0.360
-   ``feature_ready``         Metal2        1960.320       0.360
-   ``feature_data[22]``      Metal2        1961.760       0.360
-   ``feature_data[58]``      Metal2        1963.200       0.360
-   ``feature_data[24]``      Metal2        1964.640       0.360
-   ``frame_out[76]``         Metal2        1966.080       0.360
-   ``frame_out[72]``         Metal2        1967.520       0.360
-   ``feature_data[40]``      Metal2        1968.960       0.360
-   ``frame_out[77]``         Metal2        1970.400       0.360
-   ``frame_out[74]``         Metal2        1971.840       0.360
-   ``feature_data[50]``      Metal2        1973.280       0.360
-   ``frame_out[73]``         Metal2        1974.720       0.360
-   ``frame_out[75]``         Metal2        1976.160       0.360
-   ``feature_data[25]``      Metal2        1977.600       0.360
-   ``feature_data[43]``      Metal2        1979.040       0.360
-   ``feature_data[13]``      Metal2        1980.480       0.360
-   ``feature_data[35]``      Metal2        1981.920       0.360
-   ``frame_out[84]``         Metal2        1983.360       0.360
-   ``frame_out[78]``         Metal2        1984.800       0.360
-   ``frame_out[80]``         Metal2        1986.240       0.360
-   ``feature_data[20]``      Metal2        1987.680       0.360
-   ``feature_data[10]``      Metal2        1989.120       0.360
-   ``feature_data[16]``      Metal2        1990.560       0.360
-   ``frame_out[82]``         Metal2        1992.000       0.360
-   ``frame_out[81]``         Metal2        1993.440       0.360
-   ``frame_out[83]``         Metal2        1994.880       0.360
-   ``frame_out[79]``         Metal2        1996.320       0.360
-   ``feature_data[0]``       Metal2        1997.760       0.360
-   ``frame_out[86]``         Metal2        1999.200       0.360
-   ``feature_data[38]``      Metal2        2000.640       0.360
-   ``feature_data[3]``       Metal2        2002.080       0.360
-   ``feature_data[32]``      Metal2        2003.520       0.360
-   ``feature_data[33]``      Metal2        2004.960       0.360
-   ``feature_data[31]``      Metal2        2006.400       0.360
-   ``feature_data[45]``      Metal2        2007.840       0.360
-   ``feature_data[62]``      Metal2        2009.280       0.360
-   ``feature_data[54]``      Metal2        2010.720       0.360
-   ``feature_data[36]``      Metal2        2012.160       0.360
-   ``feature_data[19]``      Metal2        2013.600       0.360
-   ``frame_out[85]``         Metal2        2015.040       0.360
-   ``frame_out[87]``         Metal2        2016.480       0.360
-   ``feature_data[12]``      Metal2        2017.920       0.360
-   ``feature_data[6]``       Metal2        2019.360       0.360
-   ``feature_data[8]``       Metal2        2020.800       0.360
-   ``feature_data[59]``      Metal2        2022.240       0.360
-   ``frame_out[89]``         Metal2        2023.680       0.360
-   ``feature_data[37]``      Metal2        2025.120       0.360
-   ``feature_data[42]``      Metal2        2026.560       0.360
-   ``feature_data[61]``      Metal2        2028.000       0.360
-   ``feature_data[46]``      Metal2        2029.440       0.360
-   ``feature_data[57]``      Metal2        2030.880       0.360
-   ``feature_data[53]``      Metal2        2032.320       0.360
-   ``feature_data[44]``      Metal2        2033.760       0.360
-   ``feature_valid``         Metal2        2035.200       0.360
-   ``feature_data[41]``      Metal2        2036.640       0.360
-   ``feature_data[60]``      Metal2        2038.080       0.360
-   ``feature_data[56]``      Metal2        2039.520       0.360
-   ``frame_out[91]``         Metal2        2040.960       0.360
-   ``feature_data[51]``      Metal2        2042.400       0.360
-   ``feature_data[39]``      Metal2        2043.840       0.360
-   ``frame_out[94]``         Metal2        2045.280       0.360
-   ``frame_out[93]``         Metal2        2046.720       0.360
-   ``frame_out[90]``         Metal2        2048.160       0.360
-   ``feature_data[4]``       Metal2        2049.600       0.360
-   ``feature_data[34]``      Metal2        2051.040       0.360
-   ``frame_out[95]``         Metal2        2052.480       0.360
-   ``feature_data[9]``       Metal2        2053.920       0.360
-   ``feature_data[52]``      Metal2        2055.360       0.360
-   ``feature_data[49]``      Metal2        2056.800       0.360
-   ``feature_data[7]``       Metal2        2058.240       0.360
-   ``frame_out[99]``         Metal2        2059.680       0.360
-   ``frame_out[92]``         Metal2        2061.120       0.360
-   ``frame_out[96]``         Metal2        2062.560       0.360
-   ``frame_out[101]``        Metal2        2064.000       0.360
-   ``frame_out[100]``        Metal2        2065.440       0.360
-   ``feature_data[63]``      Metal2        2066.880       0.360
-   ``feature_data[48]``      Metal2        2068.320       0.360
-   ``frame_out[98]``         Metal2        2069.760       0.360
-   ``feature_data[55]``      Metal2        2071.200       0.360
-   ``frame_out[97]``         Metal2        2072.640       0.360
-   ``feature_data[5]``       Metal2        2074.080       0.360
-   ``frame_out[88]``         Metal2        2075.520       0.360
-   ``feature_last``          Metal2        2076.960       0.360
-   ``frame_out[103]``        Metal2        2078.400       0.360
-   ``frame_out[106]``        Metal2        2079.840       0.360
-   ``frame_out[107]``        Metal2        2081.280       0.360
-   ``frame_out[105]``        Metal2        2082.720       0.360
-   ``frame_out[104]``        Metal2        2084.160       0.360
-   ``frame_out[102]``        Metal2        2085.600       0.360
-   ``frame_out[113]``        Metal2        2094.240       0.360
-   ``frame_out[109]``        Metal2        2095.680       0.360
-   ``frame_out[112]``        Metal2        2097.120       0.360
-   ``frame_out[110]``        Metal2        2098.560       0.360
-   ``frame_out[108]``        Metal2        2100.000       0.360
-   ``frame_out[111]``        Metal2        2101.440       0.360
-   ``frame_out[119]``        Metal2        2114.400       0.360
-   ``frame_out[115]``        Metal2        2115.840       0.360
-   ``frame_out[118]``        Metal2        2117.280       0.360
-   ``frame_out[116]``        Metal2        2118.720       0.360
-   ``frame_out[114]``        Metal2        2120.160       0.360
-   ``frame_out[117]``        Metal2        2121.600       0.360
+   ``frame_out[5]``          Metal2        1751.520       0.360
+   ``frame_out[4]``          Metal2        1752.960       0.360
+   ``frame_out[1]``          Metal2        1754.400       0.360
+   ``frame_out[3]``          Metal2        1755.840       0.360
+   ``frame_out[2]``          Metal2        1757.280       0.360
+   ``frame_out[0]``          Metal2        1758.720       0.360
+   ``frame_out[9]``          Metal2        1771.680       0.360
+   ``frame_out[11]``         Metal2        1773.120       0.360
+   ``frame_out[8]``          Metal2        1774.560       0.360
+   ``frame_out[6]``          Metal2        1776.000       0.360
+   ``frame_out[10]``         Metal2        1777.440       0.360
+   ``frame_out[7]``          Metal2        1778.880       0.360
+   ``frame_out[17]``         Metal2        1791.840       0.360
+   ``frame_out[13]``         Metal2        1793.280       0.360
+   ``frame_out[16]``         Metal2        1794.720       0.360
+   ``frame_out[14]``         Metal2        1796.160       0.360
+   ``frame_out[12]``         Metal2        1797.600       0.360
+   ``frame_out[15]``         Metal2        1799.040       0.360
+   ``frame_out[23]``         Metal2        1812.000       0.360
+   ``frame_out[19]``         Metal2        1813.440       0.360
+   ``frame_out[22]``         Metal2        1814.880       0.360
+   ``frame_out[20]``         Metal2        1816.320       0.360
+   ``frame_out[18]``         Metal2        1817.760       0.360
+   ``frame_out[21]``         Metal2        1819.200       0.360
+   ``frame_out[29]``         Metal2        1832.160       0.360
+   ``frame_out[25]``         Metal2        1833.600       0.360
+   ``frame_out[28]``         Metal2        1835.040       0.360
+   ``frame_out[26]``         Metal2        1836.480       0.360
+   ``frame_out[24]``         Metal2        1837.920       0.360
+   ``frame_out[27]``         Metal2        1839.360       0.360
+   ``frame_out[35]``         Metal2        1852.320       0.360
+   ``frame_out[31]``         Metal2        1853.760       0.360
+   ``frame_out[34]``         Metal2        1855.200       0.360
+   ``frame_out[32]``         Metal2        1856.640       0.360
+   ``frame_out[30]``         Metal2        1858.080       0.360
+   ``frame_out[33]``         Metal2        1859.520       0.360
+   ``frame_out[41]``         Metal2        1872.480       0.360
+   ``frame_out[37]``         Metal2        1873.920       0.360
+   ``frame_out[40]``         Metal2        1875.360       0.360
+   ``frame_out[38]``         Metal2        1876.800       0.360
+   ``frame_out[36]``         Metal2        1878.240       0.360
+   ``frame_out[39]``         Metal2        1879.680       0.360
+   ``frame_out[42]``         Metal2        1889.760       0.360
+   ``frame_out[46]``         Metal2        1891.200       0.360
+   ``frame_out[45]``         Metal2        1892.640       0.360
+   ``frame_out[47]``         Metal2        1894.080       0.360
+   ``frame_out[43]``         Metal2        1895.520       0.360
+   ``frame_out[44]``         Metal2        1896.960       0.360
+   ``frame_out[53]``         Metal2        1912.800       0.360
+   ``frame_out[49]``         Metal2        1914.240       0.360
+   ``frame_out[52]``         Metal2        1915.680       0.360
+   ``frame_out[50]``         Metal2        1917.120       0.360
+   ``frame_out[48]``         Metal2        1918.560       0.360
+   ``frame_out[51]``         Metal2        1920.000       0.360
+   ``frame_out[59]``         Metal2        1932.960       0.360
+   ``frame_out[55]``         Metal2        1934.400       0.360
+   ``frame_out[58]``         Metal2        1935.840       0.360
+   ``frame_out[56]``         Metal2        1937.280       0.360
+   ``frame_out[54]``         Metal2        1938.720       0.360
+   ``frame_out[57]``         Metal2        1940.160       0.360
+   ``feature_data[32]``      Metal2        1943.040       0.360
+   ``feature_data[30]``      Metal2        1944.480       0.360
+   ``frame_out[60]``         Metal2        1945.920       0.360
+   ``feature_data[29]``      Metal2        1947.360       0.360
+   ``feature_data[34]``      Metal2        1948.800       0.360
+   ``feature_data[28]``      Metal2        1950.240       0.360
+   ``frame_out[65]``         Metal2        1951.680       0.360
+   ``frame_out[64]``         Metal2        1953.120       0.360
+   ``feature_data[26]``      Metal2        1954.560       0.360
+   ``frame_out[61]``         Metal2        1956.000       0.360
+   ``frame_out[63]``         Metal2        1957.440       0.360
+   ``feature_data[23]``      Metal2        1958.880       0.360
+   ``frame_out[62]``         Metal2        1960.320       0.360
+   ``feature_data[21]``      Metal2        1961.760       0.360
+   ``frame_out[67]``         Metal2        1963.200       0.360
+   ``frame_out[66]``         Metal2        1964.640       0.360
+   ``frame_out[70]``         Metal2        1966.080       0.360
+   ``feature_data[59]``      Metal2        1967.520       0.360
+   ``feature_data[37]``      Metal2        1968.960       0.360
+   ``feature_data[1]``       Metal2        1970.400       0.360
+   ``feature_data[58]``      Metal2        1971.840       0.360
+   ``frame_out[69]``         Metal2        1973.280       0.360
+   ``feature_data[5]``       Metal2        1974.720       0.360
+   ``frame_out[71]``         Metal2        1976.160       0.360
+   ``frame_out[68]``         Metal2        1977.600       0.360
+   ``feature_data[31]``      Metal2        1979.040       0.360
+   ``frame_out[75]``         Metal2        1980.480       0.360
+   ``frame_out[74]``         Metal2        1981.920       0.360
+   ``frame_out[77]``         Metal2        1983.360       0.360
+   ``frame_out[72]``         Metal2        1984.800       0.360
+   ``feature_data[14]``      Metal2        1986.240       0.360
+   ``feature_data[47]``      Metal2        1987.680       0.360
+   ``feature_data[18]``      Metal2        1989.120       0.360
+   ``feature_data[19]``      Metal2        1990.560       0.360
+   ``feature_data[16]``      Metal2        1992.000       0.360
+   ``frame_out[76]``         Metal2        1993.440       0.360
+   ``feature_data[33]``      Metal2        1994.880       0.360
+   ``frame_out[73]``         Metal2        1996.320       0.360
+   ``feature_data[24]``      Metal2        1997.760       0.360
+   ``feature_data[7]``       Metal2        1999.200       0.360
+   ``feature_data[20]``      Metal2        2000.640       0.360
+   ``feature_data[2]``       Metal2        2002.080       0.360
+   ``feature_data[61]``      Metal2        2003.520       0.360
+   ``frame_out[83]``         Metal2        2004.960       0.360
+   ``feature_data[56]``      Metal2        2006.400       0.360
+   ``frame_out[80]``         Metal2        2007.840       0.360
+   ``frame_out[78]``         Metal2        2009.280       0.360
+   ``feature_data[4]``       Metal2        2010.720       0.360
+   ``feature_data[12]``      Metal2        2012.160       0.360
+   ``frame_out[81]``         Metal2        2013.600       0.360
+   ``frame_out[79]``         Metal2        2015.040       0.360
+   ``frame_out[82]``         Metal2        2016.480       0.360
+   ``frame_out[87]``         Metal2        2017.920       0.360
+   ``feature_ready``         Metal2        2019.360       0.360
+   ``feature_data[15]``      Metal2        2020.800       0.360
+   ``feature_data[41]``      Metal2        2022.240       0.360
+   ``frame_out[86]``         Metal2        2023.680       0.360
+   ``feature_data[25]``      Metal2        2025.120       0.360
+   ``feature_data[35]``      Metal2        2026.560       0.360
+   ``frame_out[84]``         Metal2        2028.000       0.360
+   ``feature_data[60]``      Metal2        2029.440       0.360
+   ``feature_data[44]``      Metal2        2030.880       0.360
+   ``feature_data[57]``      Metal2        2032.320       0.360
+   ``feature_data[10]``      Metal2        2033.760       0.360
+   ``feature_data[46]``      Metal2        2035.200       0.360
+   ``frame_out[85]``         Metal2        2036.640       0.360
+   ``feature_data[6]``       Metal2        2038.080       0.360
+   ``frame_out[88]``         Metal2        2039.520       0.360
+   ``feature_data[0]``       Metal2        2040.960       0.360
+   ``feature_data[62]``      Metal2        2042.400       0.360
+   ``feature_data[45]``      Metal2        2043.840       0.360
+   ``feature_data[52]``      Metal2        2045.280       0.360
+   ``frame_out[89]``         Metal2        2046.720       0.360
+   ``feature_data[49]``      Metal2        2048.160       0.360
+   ``feature_data[42]``      Metal2        2049.600       0.360
+   ``feature_data[50]``      Metal2        2051.040       0.360
+   ``feature_data[11]``      Metal2        2052.480       0.360
+   ``feature_data[48]``      Metal2        2053.920       0.360
+   ``feature_data[38]``      Metal2        2055.360       0.360
+   ``feature_data[39]``      Metal2        2056.800       0.360
+   ``frame_out[92]``         Metal2        2058.240       0.360
+   ``feature_data[9]``       Metal2        2059.680       0.360
+   ``frame_out[94]``         Metal2        2061.120       0.360
+   ``feature_data[40]``      Metal2        2062.560       0.360
+   ``feature_data[13]``      Metal2        2064.000       0.360
+   ``feature_data[22]``      Metal2        2065.440       0.360
+   ``frame_out[91]``         Metal2        2066.880       0.360
+   ``feature_valid``         Metal2        2068.320       0.360
+   ``feature_data[43]``      Metal2        2069.760       0.360
+   ``frame_out[95]``         Metal2        2071.200       0.360
+   ``frame_out[93]``         Metal2        2072.640       0.360
+   ``feature_data[55]``      Metal2        2074.080       0.360
+   ``feature_data[36]``      Metal2        2075.520       0.360
+   ``frame_out[90]``         Metal2        2076.960       0.360
+   ``feature_data[63]``      Metal2        2078.400       0.360
+   ``frame_out[99]``         Metal2        2079.840       0.360
+   ``frame_out[98]``         Metal2        2081.280       0.360
+   ``frame_out[96]``         Metal2        2082.720       0.360
+   ``feature_data[53]``      Metal2        2084.160       0.360
+   ``frame_out[100]``        Metal2        2085.600       0.360
+   ``feature_data[54]``      Metal2        2087.040       0.360
+   ``feature_data[51]``      Metal2        2088.480       0.360
+   ``feature_data[27]``      Metal2        2089.920       0.360
+   ``feature_data[8]``       Metal2        2091.360       0.360
+   ``frame_out[97]``         Metal2        2092.800       0.360
+   ``frame_out[101]``        Metal2        2094.240       0.360
+   ``feature_data[3]``       Metal2        2095.680       0.360
+   ``feature_data[17]``      Metal2        2097.120       0.360
+   ``frame_out[103]``        Metal2        2098.560       0.360
+   ``frame_out[106]``        Metal2        2100.000       0.360
+   ``frame_out[107]``        Metal2        2101.440       0.360
+   ``frame_out[105]``        Metal2        2102.880       0.360
+   ``frame_out[104]``        Metal2        2104.320       0.360
+   ``frame_out[102]``        Metal2        2105.760       0.360
+   ``feature_last``          Metal2        2107.200       0.360
+   ``frame_out[113]``        Metal2        2114.400       0.360
+   ``frame_out[109]``        Metal2        2115.840       0.360
+   ``frame_out[112]``        Metal2        2117.280       0.360
+   ``frame_out[110]``        Metal2        2118.720       0.360
+   ``frame_out[108]``        Metal2        2120.160       0.360
+   ``frame_out[111]``        Metal2        2121.600       0.360
+   ``frame_out[119]``        Metal2        2134.560       0.360
+   ``frame_out[115]``        Metal2        2136.000       0.360
+   ``frame_out[118]``        Metal2        2137.440       0.360
+   ``frame_out[116]``        Metal2        2138.880       0.360
+   ``frame_out[114]``        Metal2        2140.320       0.360
+   ``frame_out[117]``        Metal2        2141.760       0.360
    ``frame_out[126]``        Metal2        2186.400       0.360
    ``frame_out[123]``        Metal2        2187.840       0.360
    ``frame_out[121]``        Metal2        2189.280       0.360
@@ -1077,36 +1076,36 @@ south-west corner. A position is the centre of a pin shape, and the shapes measu
    ``scan_out[14]``          Metal3           0.360    1800.960
    ``scan_out[15]``          Metal3           0.360    1802.220
    ``scan_in[12]``           Metal3           0.360    1803.480
-   ``scan_en``               Metal3           0.360    1807.260
-   ``scan_in[1]``            Metal3           0.360    1808.520
-   ``scan_in[2]``            Metal3           0.360    1809.780
-   ``scan_in[0]``            Metal3           0.360    1811.040
-   ``scan_in[3]``            Metal3           0.360    1812.300
-   ``scan_in[10]``           Metal3           0.360    1813.560
-   ``scan_in[4]``            Metal3           0.360    1814.820
-   ``scan_in[7]``            Metal3           0.360    1816.080
-   ``scan_out[1]``           Metal3           0.360    1817.340
-   ``scan_in[5]``            Metal3           0.360    1818.600
-   ``scan_out[7]``           Metal3           0.360    1819.860
-   ``scan_out[11]``          Metal3           0.360    1821.120
-   ``scan_out[0]``           Metal3           0.360    1822.380
-   ``scan_out[5]``           Metal3           0.360    1823.640
-   ``scan_out[2]``           Metal3           0.360    1824.900
-   ``scan_out[3]``           Metal3           0.360    1826.160
-   ``tdi``                   Metal3           0.360    1827.420
-   ``scan_in[6]``            Metal3           0.360    1828.680
-   ``scan_in[11]``           Metal3           0.360    1829.940
-   ``tdo``                   Metal3           0.360    1831.200
-   ``tck``                   Metal3           0.360    1832.460
+   ``scan_in[2]``            Metal3           0.360    1807.260
+   ``scan_in[3]``            Metal3           0.360    1808.520
+   ``scan_in[0]``            Metal3           0.360    1809.780
+   ``tck``                   Metal3           0.360    1811.040
+   ``trst_n``                Metal3           0.360    1812.300
+   ``scan_in[1]``            Metal3           0.360    1813.560
+   ``scan_en``               Metal3           0.360    1814.820
+   ``scan_in[10]``           Metal3           0.360    1816.080
+   ``scan_out[2]``           Metal3           0.360    1817.340
+   ``scan_in[11]``           Metal3           0.360    1818.600
+   ``scan_in[8]``            Metal3           0.360    1819.860
+   ``scan_out[6]``           Metal3           0.360    1821.120
+   ``scan_out[4]``           Metal3           0.360    1822.380
+   ``scan_out[9]``           Metal3           0.360    1823.640
+   ``scan_out[0]``           Metal3           0.360    1824.900
+   ``scan_in[4]``            Metal3           0.360    1826.160
+   ``scan_out[3]``           Metal3           0.360    1827.420
+   ``scan_out[1]``           Metal3           0.360    1828.680
+   ``scan_in[5]``            Metal3           0.360    1829.940
+   ``scan_in[6]``            Metal3           0.360    1831.200
+   ``scan_in[7]``            Metal3           0.360    1832.460
    ``tms``                   Metal3           0.360    1833.720
-   ``scan_out[9]``           Metal3           0.360    1834.980
-   ``trst_n``                Metal3           0.360    1836.240
-   ``scan_out[10]``          Metal3           0.360    1837.500
-   ``scan_out[4]``           Metal3           0.360    1838.760
-   ``scan_in[8]``            Metal3           0.360    1840.020
-   ``scan_in[9]``            Metal3           0.360    1841.280
-   ``scan_out[8]``           Metal3           0.360    1842.540
-   ``scan_out[6]``           Metal3           0.360    1843.800
+   ``scan_out[10]``          Metal3           0.360    1834.980
+   ``scan_out[8]``           Metal3           0.360    1836.240
+   ``tdo``                   Metal3           0.360    1837.500
+   ``scan_in[9]``            Metal3           0.360    1838.760
+   ``scan_out[11]``          Metal3           0.360    1840.020
+   ``scan_out[7]``           Metal3           0.360    1841.280
+   ``tdi``                   Metal3           0.360    1842.540
+   ``scan_out[5]``           Metal3           0.360    1843.800
    ========================  ==========  ==========  ==========
 
 .. table:: ``sparse_conv`` supply pins (10 shapes)
@@ -1120,8 +1119,9 @@ south-west corner. A position is the centre of a pin shape, and the shapes measu
    VSS     TopMetal1       36.000     880.000      56.000     920.000
    VSS     TopMetal1       36.000    1780.000      56.000    1820.000
    VSS     TopMetal1       36.000    2680.000      56.000    2720.000
-   VSS     TopMetal1     3823.360    1180.000    3843.360    1220.000
-   VSS     TopMetal1     3823.360    2380.000    3843.360    2420.000
-   VDD     TopMetal1     3847.360    1180.000    3867.360    1220.000
-   VDD     TopMetal1     3847.360    2380.000    3867.360    2420.000
+   VSS     TopMetal1     3863.680    1180.000    3883.680    1220.000
+   VSS     TopMetal1     3863.680    2380.000    3883.680    2420.000
+   VDD     TopMetal1     3887.680    1180.000    3907.680    1220.000
+   VDD     TopMetal1     3887.680    2380.000    3907.680    2420.000
    ======  ==========  ==========  ==========  ==========  ==========
+
