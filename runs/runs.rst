@@ -66,6 +66,10 @@ standard-cell area after placement.
    sparse_conv  spine 360, free channels, Metal2 0.25          detailed route     -4.373    -11.845    -2.048    0         0      not kept
    sparse_conv  spine 400, free channels                       global route       -0.009    -0.009     +0.080    0         none   not kept
    sparse_conv  spine 420, free channels                       global route       -0.031    -0.039     +0.080    0         none   not kept
+   quadrant     clean make signoff at 77e718a                  sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv  first 400 um top, 36602df                      sign-off (part)    -0.139    -0.233     +0.062    0         n/a    not kept
+   sparse_conv  clean make signoff at 77e718a, ECO             ECO                +0.470    0          +0.059    0         0      216,797
+   sparse_conv  clean make signoff at 77e718a                  sign-off           +0.178    0          +0.049    0         clean  216,797
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -82,12 +86,15 @@ cause of its detours), ``top_floorplan_1.rst`` (the frame stages fixed on a
 partition's Metal5 straps, clock leaves, reset tree, the stop of timing-driven
 placement and the weight registers' nets), ``quadrant_route_3.rst`` (the baseline, the
 weight multiplexers out of the guides, port buffers, antenna passes and the partition's
-sign-off) ``top_route_3.rst`` (the top on the closure partitions) and ``top_route_4.rst`` (the
-channels beside the FIFO and the 400 um spine). The pictures ``quadrant_placed.png``
+sign-off), ``top_route_3.rst`` (the top on the closure partitions), ``top_route_4.rst`` (the
+channels beside the FIFO and the 400 um spine), ``top_signoff_1.rst`` (the first whole
+top sign-off on the 400 um spine and its fixes) and ``top_signoff_2.rst`` (``make
+signoff`` at ``77e718a``). The pictures ``quadrant_placed.png``
 and ``sparse_conv_placed.png`` show the last placement of each level, and
 ``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
 ``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``.
 Area in the rows from the ECO on is the final cell area.
 
-Beside the flow, ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
+Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant
+survivor, and ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
 simulation and the cell models that shortened it.
