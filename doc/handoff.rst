@@ -76,37 +76,34 @@ a session that stops, and a table or line that can't be read fail as well.
 Results
 -------
 
-No top database has yet passed through sign-off, so the check has run on stand-ins:
-the partition of closure run 4 with its sign-off parasitics, and the top of run 6
-after its second ECO round (capture) with the flow's extracted parasitics, scaled by
-corner as sign-off scales them. It fails in every mode and corner. The counts of pin
-checks beyond 0.05 ns over all modes and both corners are given in the following
-table, for the views that the flow writes for the top and for the hand-off views.
+``make handoff`` built the 28 files of both levels in about four minutes from the
+``make signoff`` of ``77e718a``, and ``make handoff-check`` compared the views with
+flat timing there (222 s). The check fails in every mode and corner: 3,804 pin checks
+differ by more than 0.05 ns. Their spread is given in the following table.
 
-.. table:: Partition pin checks beyond 0.05 ns, run 6 top after ECO round 2
+.. table:: Partition pin checks beyond 0.05 ns at ``77e718a``, all modes, slow and fast
 
-   ==========================  ============  ============  ===========  ============  ========
-   Views                       Hold, view    Hold, view    Worst hold   Worst setup   Untimed
-                               optimistic    pessimistic   optimism     optimism
-   ==========================  ============  ============  ===========  ============  ========
-   Flow (``views-quadrant``)   2,414         2,566         0.609 ns     4.757 ns      16
-   Hand-off                    92            994           0.085 ns     2.481 ns      0
-   ==========================  ============  ============  ===========  ============  ========
+   ======  ==================  =================  ==========================================
+   Check   View optimistic     View pessimistic   Largest
+   ======  ==================  =================  ==========================================
+   Setup   2,782               32                 +2.356 ns at ``u_quadrant_sw/scan_in[3]``;
+                                                  -0.577 ns at ``rst_n``
+   Hold    159                 831                +0.112 ns at ``bist_data``; -0.405 ns at
+                                                  ``scan_in[0]``
+   ======  ==================  =================  ==========================================
 
-The flow's views differed for two reasons, both fixed at ``36602df``. They were timed
+Most of the setup differences are 0.05 to 0.07 ns on ``readout_data`` (1,536 checks),
+the size of the partition's OCV on its clock path, which the views carry only in
+their check values. The hold optimism of up to 0.112 ns on ``bist_data`` is the one
+that can hide a miss at the top. The large setup differences on ``scan_in`` were not
+explained. The views are therefore not yet fit to stand for the partition at the chip
+level without flat timing, which passes setup in every mode and holds the partition
+boundary at +0.116 ns (``runs/top_signoff_2.rst``).
+
+The flow's views differed for two more reasons before ``36602df``. They were timed
 without wires, because the extraction in their session left the timer without
 parasitics, so the partition's clock tree path was 1.05 to 1.60 ns at the slow corner
 against 1.46 to 2.18 ns extracted. They also held ``scan_en`` by case analysis, so the
-top did not time the ``scan_en`` tree into the partitions in ``shift`` (the 16
-untimed checks). The flow's views still lack the partition's OCV in their setup and
-hold values, which only the hand-off views carry.
-
-What the hand-off views still miss comes from the top's slews at the partition pins.
-The views' setup and hold values are scalars taken with an ideal edge at the pin, and
-on that database, whose global route had taken some 140 nets round the partitions
-(``runs/top_route_4.rst``), the top drove some partition inputs through long wires
-(``readout_addr[2]`` of ``u_quadrant_nw`` arrives with an 8.7 ns slew, and the
-partition's input buffer then takes 5.3 ns). Such pins are pessimistic for hold on
-the view by up to 1.1 ns and optimistic for setup by up to 2.5 ns. They must be
-repaired at the top before its views can be trusted, which the check shows pin by
-pin in its list of differences.
+top did not time the ``scan_en`` tree into the partitions in ``shift``. Both are
+fixed. The flow's views still lack the partition's OCV in their setup and hold
+values, which only the hand-off views carry.
