@@ -139,23 +139,22 @@ change clock between ``clk`` and ``rclk`` flip-flops through a lockup latch on t
 launching clock. Each partition chain ends in a lockup latch, transparent while
 ``clk`` is low, and passes through one retiming flip-flop beside the west pins before
 its ``scan_out``. The lengths and latch counts come from the chain description of the
-release's ``make signoff`` run, and the cells that show "release run" are filled from
-it.
+``make signoff`` run at ``77e718a``.
 
 .. table:: Scan chains
 
    =======  =========================  ==================  ==========================  ===========  ===========
    Chains   Ports                      Segments            Ends with                   Length       Latches
    =======  =========================  ==================  ==========================  ===========  ===========
-   0 to 3   ``scan_in[3:0]``,          top                 top flip-flop               release run  release run
+   0 to 3   ``scan_in[3:0]``,          top                 top flip-flop               455 to 456   2 in all
             ``scan_out[3:0]``
-   4 to 7   ``scan_in[7:4]``,          ``u_quadrant_nw``   latch, retiming flip-flop   release run  1 each
+   4 to 7   ``scan_in[7:4]``,          ``u_quadrant_nw``   latch, retiming flip-flop   915 to 916   1 each
             ``scan_out[7:4]``          chains 0 to 3, top
-   8 to 11  ``scan_in[11:8]``,         ``u_quadrant_ne``   latch, retiming flip-flop   release run  1 each
+   8 to 11  ``scan_in[11:8]``,         ``u_quadrant_ne``   latch, retiming flip-flop   915 to 916   1 each
             ``scan_out[11:8]``         chains 0 to 3, top
-   12 to    ``scan_in[15:12]``,        ``u_quadrant_sw``   latch, retiming flip-flop   release run  1 each
+   12 to    ``scan_in[15:12]``,        ``u_quadrant_sw``   latch, retiming flip-flop   915 to 916   1 each
    15       ``scan_out[15:12]``        chains 0 to 3, top
-   16 to    ``scan_in[19:16]``,        ``u_quadrant_se``   latch, retiming flip-flop   release run  1 each
+   16 to    ``scan_in[19:16]``,        ``u_quadrant_se``   latch, retiming flip-flop   915 to 916   1 each
    19       ``scan_out[19:16]``        chains 0 to 3, top
    =======  =========================  ==================  ==========================  ===========  ===========
 
@@ -253,25 +252,24 @@ cycle count measured on the final netlist is given with the other results in sec
 Results
 =======
 
-The results on the final netlists are given in the following table. Every cell that
-shows "release run" comes from the release's ``make signoff`` run, through its
-``make own-checks`` step.
+The results on the final netlists of the ``make signoff`` run at ``77e718a``, through
+its ``make own-checks`` step, are given in the following table.
 
 .. table:: Test results
 
    ==============================  ==============================================  ===========
    Figure                          Source                                          Value
    ==============================  ==============================================  ===========
-   Partition chain lengths         chain description                               release run
-   Top chain lengths               chain description                               release run
-   Lockup latches at the top       chain description                               release run
-   Chains flushed                  scan shift simulation                           release run
-   Flip-flops captured             scan shift simulation                           release run
-   Scan shift simulation time      scan shift simulation                           release run
-   MBIST done after start          MBIST and TAP simulation, ``clk`` cycles        release run
-   Result read, clean run          MBIST and TAP simulation                        release run
-   Result read, injected run       MBIST and TAP simulation                        release run
-   MBIST and TAP simulation time   MBIST and TAP simulation                        release run
+   Partition chain lengths         chain description                               914 to 915
+   Top chain lengths               chain description                               455 to 456, 915 to 916
+   Lockup latches at the top       chain description                               2, and 16 in the partitions
+   Chains flushed                  scan shift simulation                           24 of 24
+   Flip-flops captured             scan shift simulation                           3,657 and 16,466, no mismatch
+   Scan shift simulation time      scan shift simulation                           99 s
+   MBIST done after start          MBIST and TAP simulation, ``clk`` cycles        10,279
+   Result read, clean run          MBIST and TAP simulation                        0x000003
+   Result read, injected run       MBIST and TAP simulation                        0x20007F
+   MBIST and TAP simulation time   MBIST and TAP simulation                        201 s
    ==============================  ==============================================  ===========
 
 Each simulation has a spoiled run that must fail. ``scripts/scan_shift/run.sh
