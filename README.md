@@ -116,7 +116,7 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command (about 10 minutes) |
-| `make signoff` | both levels to GDS, the partition's sign-off run beside the top's layout and the top's after it, then every own script (about five hours from an empty build folder, one hour with the partition built); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to GDS, the partition's sign-off run beside the top's layout and the top's after it, then every own script (about three hours from an empty build folder, an hour and a half with the partition built); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off folder `build/handoff` from the last `make signoff`: GDS, LEF, Liberty and SPEF a corner, netlists, SDC a mode and a manifest (`doc/handoff.rst`) |
 | `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at slow and fast |
 | `make ci` | the partition through global placement, with its scan chains |
