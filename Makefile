@@ -137,11 +137,11 @@ route-%: cts-%
 # The top takes fewer rounds, and its rounds go on past a resizer error
 # (flow/eco_guarded.tcl).
 ECO_ROUNDS_quadrant    = func capture shift mbist func antenna
-ECO_ROUNDS_sparse_conv = func capture shift antenna
+ECO_ROUNDS_sparse_conv = clock func capture shift antenna
 ECO_TCL_quadrant       = flow/eco.tcl
 ECO_TCL_sparse_conv    = flow/eco_guarded.tcl
 ECO_INPUTS_quadrant    = flow/eco.tcl
-ECO_INPUTS_sparse_conv = flow/eco_guarded.tcl flow/eco.tcl
+ECO_INPUTS_sparse_conv = flow/eco_guarded.tcl flow/eco.tcl flow/latency.tcl
 eco-%: route-%
 	@$(STAGE) $* eco \
 	  "$(ECO_INPUTS_$*) flow/port_nets.tcl flow/extract.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
