@@ -267,6 +267,7 @@ spef_name_typ    = typ_1p20V_25C
 spef_name_fast   = fast_1p32V_m40C
 
 handoff_views = $(1).gds $(1).lef $(1).v $(1)_pg.v $(CORNERS:%=$(1)_%.lib) \
+                $(foreach corner,$(CORNERS),$(call handoff_min_$(1),$(corner))) \
                 $(CORNERS:%=$(1)_%.spef) $(MODES:%=$(1)_%.sdc)
 handoff_road  = FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) PARTITION_DIR=$(HANDOFF_OUT) \
                 HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_THREADS=$(HANDOFF_THREADS) $(OPENROAD) -no_init -exit
@@ -278,6 +279,11 @@ handoff_partition_quadrant    =
 handoff_partition_sparse_conv = $(HANDOFF_OUT)/quadrant.lef
 handoff_corner_quadrant       =
 handoff_corner_sparse_conv    = $(HANDOFF_OUT)/quadrant_$(1).lib
+
+# The partition's view has a companion with the earliest clocked delays, for
+# min analysis.
+handoff_min_quadrant          = quadrant_$(1)_min.lib
+handoff_min_sparse_conv       =
 
 define handoff_level
 $(HANDOFF_OUT)/$(1).gds: $(call built,$(1),final.gds)
@@ -293,7 +299,8 @@ define handoff_corner
 $(HANDOFF_OUT)/$(1)_$(2).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(spef_name_$(2)).spef
 	@mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF_OUT)/$(1)_$(2).lib: flow/handoff/liberty.tcl $(HANDOFF_OUT)/$(1)_$(2).spef \
+$(HANDOFF_OUT)/$(1)_$(2).lib $(addprefix $(HANDOFF_OUT)/,$(call handoff_min_$(1),$(2))) &: \
+    flow/handoff/liberty.tcl $(HANDOFF_OUT)/$(1)_$(2).spef \
     $(call handoff_inputs,$(1)) $(handoff_partition_$(1)) $(call handoff_corner_$(1),$(2))
 	@mkdir -p $(HANDOFF_LOGS) && echo "handoff: $(1) Liberty, $(2) corner"
 	@HANDOFF_CORNER=$(2) $(call handoff_road,$(1)) flow/handoff/liberty.tcl $(call handoff_log,liberty_$(1)_$(2))
@@ -325,6 +332,6 @@ $(HANDOFF_OUT)/manifest.tsv: scripts/handoff/manifest.sh $(HANDOFF_FILES:%=$(HAN
 # The top on the partition's hand-off views against flat timing, at each
 # partition pin, in every mode at the slow and the fast corner
 .PHONY: handoff-check
-handoff-check: $(HANDOFF_OUT)/quadrant_slow.lib $(HANDOFF_OUT)/quadrant_fast.lib
+handoff-check: $(foreach corner,slow fast,$(HANDOFF_OUT)/quadrant_$(corner).lib $(HANDOFF_OUT)/quadrant_$(corner)_min.lib)
 	@scripts/flat_timing/compare.sh $(SIGNOFF_OUT)/sparse_conv $(SIGNOFF_OUT)/quadrant $(HANDOFF_OUT) \
 	  $(OWN_OUT)/handoff_views

@@ -18,38 +18,80 @@ read_spef $spef
 sta::set_path_divider /
 
 # ----------------------------------------------------------------------------
-# Check margins with OCV
+# Check margins and clock slew
 # ----------------------------------------------------------------------------
 # write_timing_model sets the derates aside while it times the model, and
 # the level above does not derate check arcs, so the partition's own clock
-# and data paths would reach the top without their 5% OCV. Each input's
-# setup and hold margin is therefore measured here with the derates, from a
-# zero input delay on an ideal launch, and written into the view below. The
-# top, with three clocks and nothing above it, keeps the margins as written.
-set ocv_margins {}
+# and data paths would reach the top without their 5% OCV. It also times
+# every port with an ideal edge, while the top drives the partition's clock
+# pin with 0.15 to 0.40 ns at the slow corner, which moves the internal clock
+# tree by up to 0.18 ns. Each input's setup and hold margin is therefore
+# measured here with the derates, from a zero input delay on an ideal launch,
+# over a grid of clock and data slews, and each clocked output's earliest
+# and latest delay over the clock slews. Both go into the view as tables
+# below. The top, with three clocks and nothing above it, keeps the model as
+# written.
+set clock_slews {0.0 0.1 0.2 0.35 0.5 0.8}
+set data_slews  {0.0 0.1 0.2 0.4 0.7 1.1 1.6}
+set ocv_margins  {}
+set output_delay {}
 if {![dict size $black_boxes]} {
   set long_period 100.0
   create_clock -name clk -period $long_period [get_ports clk]
   set_propagated_clock [get_clocks clk]
+  set clock_port  [get_ports clk]
+  set data_inputs [lsearch -all -inline -not -exact [get_ports -quiet [all_inputs]] $clock_port]
+  set outputs     [get_ports -quiet [all_outputs]]
+
+  # Clocked outputs, without derates as in the model, from their slack
+  # against a zero output delay
+  set_output_delay 0.0 -clock clk $outputs
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    foreach port $outputs {
+      foreach rf {rise fall} {
+        set late  [get_property $port slack_max_$rf]
+        set early [get_property $port slack_min_$rf]
+        if {$late eq "" || abs($late) > 1e20} continue
+        dict lappend output_delay [list [get_full_name $port] cell_$rf] [expr {$long_period - $late}]
+        dict lappend output_delay [list [get_full_name $port] early_$rf] $early
+      }
+    }
+  }
+  unset_output_delay -clock clk $outputs
+
+  # The top bounds rst_n from the pin with the clock latency ignored, so its
+  # setup margin leaves out the partition's clock tree. scan_in keeps the
+  # clocked margin of shift and capture, where it carries data.
+  set static_inputs [get_ports rst_n]
+  set_max_delay $long_period -ignore_clock_latency -from $static_inputs
+
   set_timing_derate -early 0.95
   set_timing_derate -late  1.05
-  set data_inputs [lsearch -all -inline -not -exact [get_ports -quiet [all_inputs]] [get_ports clk]]
   set_input_delay 0.0 -clock clk $data_inputs
-  foreach port $data_inputs {
-    set name [get_full_name $port]
-    foreach rf {rise fall} {
-      set setup [get_property $port slack_max_$rf]
-      set hold  [get_property $port slack_min_$rf]
-      if {$setup ne "" && abs($setup) < 1e20} {
-        dict set ocv_margins $name setup_rising ${rf}_constraint [expr {$long_period - $setup}]
-      }
-      if {$hold ne "" && abs($hold) < 1e20} {
-        dict set ocv_margins $name hold_rising ${rf}_constraint [expr {-$hold}]
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew $data_inputs
+      foreach port $data_inputs {
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+          set setup [get_property $port slack_max_$rf]
+          set hold  [get_property $port slack_min_$rf]
+          if {$setup ne "" && abs($setup) < 1e20} {
+            dict lappend ocv_margins [list $name setup_rising ${rf}_constraint] [expr {$long_period - $setup}]
+          }
+          if {$hold ne "" && abs($hold) < 1e20} {
+            dict lappend ocv_margins [list $name hold_rising ${rf}_constraint] [expr {-$hold}]
+          }
+        }
       }
     }
   }
   unset_input_delay -clock clk $data_inputs
   unset_timing_derate
+  unset_path_exceptions -from $static_inputs
+  set_input_transition 0.0 [concat $clock_port $data_inputs]
   delete_clock [get_clocks clk]
 }
 
@@ -81,36 +123,149 @@ write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
   $handoff/${top_module}_$corner.lib
 
 # ----------------------------------------------------------------------------
-# Margins into the view
+# Tables into the view
 # ----------------------------------------------------------------------------
-# Only the clk-related setup and hold values of pins that the measurement
-# timed are replaced. rst_n keeps its bound from the constraints.
+# Each clk-related check of a measured pin becomes a table over the clock and
+# the data slew, and each clocked output a table over the clock slew and the
+# load, the model's values moved by the change in the measured delay. A
+# Liberty arc holds one delay, which the model takes from the latest path,
+# and the earliest path to an output is up to 0.05 ns shorter at the slow
+# corner, enough to hide a hold miss at the top. A second view,
+# LEVEL_CORNER_min.lib, therefore carries the earliest delays, to be read
+# with read_liberty -min.
+proc slew_axis {values} {
+  return "\"[join [lmap value $values {format %.5f $value}] {, }]\""
+}
+
+proc table_rows {values width} {
+  set rows {}
+  for {set start 0} {$start < [llength $values]} {incr start $width} {
+    set row [lrange $values $start [expr {$start + $width - 1}]]
+    lappend rows "\"[join [lmap value $row {format %.5f $value}] {, }]\""
+  }
+  return [join $rows ", \\\n"]
+}
+
 if {[dict size $ocv_margins]} {
+  set points [expr {[llength $clock_slews] * [llength $data_slews]}]
+  dict for {key values} $ocv_margins {
+    if {[llength $values] != $points} { error "$key was timed at [llength $values] of $points slew points" }
+  }
+  dict for {key values} $output_delay {
+    if {[llength $values] != [llength $clock_slews]} {
+      error "$key was timed at [llength $values] of [llength $clock_slews] clock slews"
+    }
+  }
+
   set lib_file $handoff/${top_module}_$corner.lib
   set handle [open $lib_file]
   set lines [split [read $handle] \n]
   close $handle
+  regexp {lu_table_template\(template_1\)\s*\{[^\}]*index_1\("([^"]*)"\)} [join $lines \n] -> model_loads
   set pin ""
   set type ""
   set related ""
-  set constraint ""
-  set replaced 0
+  set group ""
+  set table ""
+  set checks 0
+  set clocked 0
   set result {}
+  set early_result {}
   foreach line $lines {
+    if {[regexp {^library \((\S+)\)} $line -> library]} {
+      lappend result $line
+      lappend early_result "library (${library}_min) \{"
+      continue
+    }
+    if {[regexp {^(\s*)lu_table_template\(template_1\)} $line -> indent]} {
+      set templates {}
+      lappend templates "${indent}lu_table_template(handoff_check) \{"
+      lappend templates "$indent  variable_1 : related_pin_transition;"
+      lappend templates "$indent  variable_2 : constrained_pin_transition;"
+      lappend templates "$indent  index_1([slew_axis $clock_slews]);"
+      lappend templates "$indent  index_2([slew_axis $data_slews]);"
+      lappend templates "$indent\}"
+      lappend templates "${indent}lu_table_template(handoff_clocked) \{"
+      lappend templates "$indent  variable_1 : input_net_transition;"
+      lappend templates "$indent  variable_2 : total_output_net_capacitance;"
+      lappend templates "$indent  index_1([slew_axis $clock_slews]);"
+      lappend templates "$indent  index_2(\"$model_loads\");"
+      lappend templates "$indent\}"
+      lappend result {*}$templates
+      lappend early_result {*}$templates
+    }
     if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} { set type "" ; set related "" }
     regexp {related_pin\s*:\s*"(\S+)"} $line -> related
     regexp {timing_type\s*:\s*(\S+);} $line -> type
-    regexp {^\s*(rise_constraint|fall_constraint)} $line -> constraint
-    if {$pin ne "rst_n" && $related eq "clk" && [regexp {^(\s*values\(")[^"]*("\);)} $line -> head tail]
-        && [dict exists $ocv_margins $pin $type $constraint]} {
-      set line [format "%s%.5f%s" $head [dict get $ocv_margins $pin $type $constraint] $tail]
-      set constraint ""
-      incr replaced
+
+    # Checks
+    if {$related eq "clk" && [regexp {^(\s*)(rise_constraint|fall_constraint)\(scalar\)} $line -> indent name]
+        && [dict exists $ocv_margins [list $pin $type $name]]} {
+      set group $name
+      lappend result "$indent$group\(handoff_check) \{"
+      lappend early_result "$indent$group\(handoff_check) \{"
+      continue
+    }
+    if {$group ne "" && [regexp {^(\s*)values\("[^"]*"\);} $line -> indent]} {
+      set values "${indent}values([table_rows [dict get $ocv_margins [list $pin $type $group]] [llength $data_slews]]);"
+      lappend result $values
+      lappend early_result $values
+      set group ""
+      incr checks
+      continue
+    }
+
+    # Clocked outputs
+    if {$related eq "clk" && $type in {rising_edge falling_edge}
+        && [regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(template_1\)} $line -> indent name]} {
+      set table $name
+      if {![dict exists $output_delay [list $pin cell_rise]]} { error "no clocked delay measured at $pin" }
+      lappend result "$indent$table\(handoff_clocked) \{"
+      lappend early_result "$indent$table\(handoff_clocked) \{"
+      continue
+    }
+    if {$table ne "" && [regexp {^(\s*)index_1\(("[^"]*")\);} $line -> indent loads]} {
+      set loads [split [string trim $loads \"] ,]
+      set axes [list "${indent}index_1([slew_axis $clock_slews]);" \
+        "${indent}index_2(\"[join [lmap load $loads {string trim $load}] {, }]\");"]
+      lappend result {*}$axes
+      lappend early_result {*}$axes
+      continue
+    }
+    if {$table ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent row]} {
+      set row [lmap value [split $row ,] {string trim $value}]
+      set values {}
+      set early_values {}
+      set rf [lindex [split $table _] end]
+      if {$table in {cell_rise cell_fall}} {
+        set delays [dict get $output_delay [list $pin cell_$rf]]
+        set base [lindex $delays 0]
+        foreach delay $delays early [dict get $output_delay [list $pin early_$rf]] {
+          foreach value $row {
+            lappend values [expr {$value + $delay - $base}]
+            lappend early_values [expr {$value + $early - $base}]
+          }
+        }
+      } else {
+        foreach delay [dict get $output_delay [list $pin cell_[lindex [split $table _] 0]]] {
+          foreach value $row { lappend values $value }
+        }
+        set early_values $values
+      }
+      lappend result "${indent}values([table_rows $values [llength $row]]);"
+      lappend early_result "${indent}values([table_rows $early_values [llength $row]]);"
+      set table ""
+      incr clocked
+      continue
     }
     lappend result $line
+    lappend early_result $line
   }
   set handle [open $lib_file w]
   puts -nonewline $handle [join $result \n]
   close $handle
-  utl::info FLW 95 "$replaced setup and hold values of ${top_module}_$corner.lib carry OCV"
+  set handle [open $handoff/${top_module}_${corner}_min.lib w]
+  puts -nonewline $handle [join $early_result \n]
+  close $handle
+  utl::info FLW 95 "$checks checks and $clocked clocked tables of ${top_module}_$corner.lib carry OCV and slew"
 }

@@ -31,13 +31,13 @@ set top_spef          $top_out/parasitics/$corner_name.spef
 set partition_netlist $partition_out/layout/final.v
 set partition_spef    $partition_out/parasitics/$corner_name.spef
 set partition_view    $views/quadrant_$corner.lib
+set partition_early   $views/quadrant_${corner}_min.lib
 set libraries [list [cell_liberty $corner] {*}[macro_liberty $corner $all_macros]]
 set inputs [list $top_netlist $top_spef {*}$libraries]
 if {$form eq "flat"} {
   lappend inputs $partition_netlist $partition_spef
 } else {
-  lappend libraries $partition_view
-  lappend inputs $partition_view
+  lappend inputs $partition_view $partition_early
 }
 foreach file $inputs {
   if {![file readable $file]} { error "missing input $file" }
@@ -45,6 +45,13 @@ foreach file $inputs {
 
 define_corners $corner
 foreach file $libraries { read_liberty $file }
+
+# The view's clocked outputs carry their latest delays, and its companion
+# their earliest, for hold.
+if {$form eq "view"} {
+  read_liberty -max $partition_view
+  read_liberty -min $partition_early
+}
 sta::redirect_string_begin
 if {$form eq "flat"} { read_verilog $partition_netlist }
 read_verilog $top_netlist
