@@ -25,7 +25,7 @@ sta::set_path_divider /
 # and data paths would reach the top without their 5% OCV. It also times
 # every port with an ideal edge, while the top drives the partition's clock
 # pin with 0.15 to 0.40 ns at the slow corner, which moves the internal clock
-# tree by up to 0.18 ns. Each input's setup and hold margin is therefore
+# tree by up to 0.17 ns. Each input's setup and hold margin is therefore
 # measured here with the derates, from a zero input delay on an ideal launch,
 # over a grid of clock and data slews, and each clocked output's earliest
 # and latest delay over the clock slews. Both go into the view as tables

@@ -109,11 +109,97 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# The reference registers of the port delays, which differ between the forms
-# because only the flat form sees the partition's registers
-set handle [open $out/references.txt w]
-foreach key [lsort [array names ::clock_arrival::chosen]] { puts $handle $key }
+# ----------------------------------------------------------------------------
+# Port delays against the flat form's references
+# ----------------------------------------------------------------------------
+# The port delays are placed against the register nearest the mean clock
+# arrival of the registers that the session sees. The flat form sees the
+# partition's registers, whose clk tree is 0.13 to 0.16 ns later at the slow
+# corner, and the view form the top's only. The view form therefore moves each
+# port delay by the difference between the two references, late for a launch
+# and early for a capture, so that both forms time the partition against the
+# same port timing.
+set references {}
+set handle [open $out/references.tsv w]
+puts $handle [join {clock pin early_ns late_ns} \t]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set pin   $::clock_arrival::chosen($key)
+  set clock [lindex [split $key ,] 0]
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} { error "no clock arrival at the reference [get_full_name $pin]" }
+  dict set references $clock [list $early $late]
+  puts $handle [join [list $clock [get_full_name $pin] $early $late] \t]
+}
 close $handle
+
+set offsets {}
+if {$form eq "view"} {
+  set flat_file $::env(BOUNDARY_FLAT_DIR)/references.tsv
+  if {![file readable $flat_file]} { error "missing $flat_file of the flat form" }
+  set handle [open $flat_file]
+  set lines [lrange [split [string trim [read $handle]] \n] 1 end]
+  close $handle
+  foreach line $lines {
+    if {[llength [split $line \t]] != 4} { error "$flat_file: unparsed line '$line'" }
+    lassign [split $line \t] clock pin early late
+    if {![dict exists $references $clock]} { error "$flat_file: clock $clock has no reference in the view form" }
+    lassign [dict get $references $clock] view_early view_late
+    dict set offsets $clock [list [expr {$early - $view_early}] [expr {$late - $view_late}]]
+  }
+  if {[dict size $offsets] != [dict size $references]} { error "the forms reference different clocks" }
+
+  # A port that carries delays against two clocks can't be moved, because
+  # each new delay would merge with the other one. Such a port must not reach
+  # the partition.
+  set partition_pins [get_pins -quiet [lmap name $partition_names {string cat $name /*}]]
+  write_sdc -no_timestamp $out/constraints.sdc
+  set handle [open $out/constraints.sdc]
+  set lines [split [read $handle] \n]
+  close $handle
+  set port_clocks {}
+  foreach line $lines {
+    if {[regexp {^set_(input|output)_delay\s.*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{([^\}]*)\}\]\s*$} \
+           $line -> kind clock port]} {
+      dict lappend port_clocks [list $kind $port] $clock
+    }
+  }
+  set moved 0
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay\s+(\S+)\s+-clock \[get_clocks \{(\S+)\}\](.*)-reference_pin \[get_pins \{([^\}]*)\}\]\s*\[get_ports \{([^\}]*)\}\]\s*$} \
+            $line -> kind value clock flags reference port]} {
+      if {[string match *-reference_pin* $line]} { error "constraints.sdc: unparsed line '$line'" }
+      continue
+    }
+    lassign [dict get $offsets $clock] early late
+    if {abs($early) < 1e-6 && abs($late) < 1e-6} continue
+    set flags [string map {-add_delay {}} $flags]
+    set clocks [llength [lsort -unique [dict get $port_clocks [list $kind $port]]]]
+    if {$clocks > 1} {
+      if {$kind eq "input"} {
+        set paths [find_timing_paths -from [get_ports $port] -through $partition_pins -path_delay min_max]
+      } else {
+        set paths [find_timing_paths -through $partition_pins -to [get_ports $port] -path_delay min_max]
+      }
+      if {[llength $paths]} { error "$port has delays against $clocks clocks and reaches the partition" }
+      continue
+    }
+    # A launch takes the late reference, a capture the early one.
+    set sides [lmap side [regexp -all -inline -- {-(?:max|min)\M} $flags] {string range $side 1 end}]
+    if {![llength $sides]} { set sides {max min} }
+    set flags [string map {-max {} -min {}} $flags]
+    foreach side $sides {
+      if {$kind eq "input"} {
+        set shift [expr {$side eq "max" ? $late : $early}]
+      } else {
+        set shift [expr {$side eq "max" ? -$early : -$late}]
+      }
+      set_${kind}_delay [expr {$value + $shift}] -clock [get_clocks $clock] -$side {*}$flags \
+        -reference_pin [get_pins $reference] [get_ports $port]
+      incr moved
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Slack at the partition pins
@@ -176,6 +262,10 @@ puts $handle [format "%-18s %s" mode $mode]
 puts $handle [format "%-18s %s" corner $corner_name]
 puts $handle [format "%-18s %d" partition_pins $count]
 puts $handle [format "%-18s %d" shared_drivers [llength $shared]]
+dict for {clock offset} $offsets {
+  puts $handle [format "%-18s %s early %+.4f late %+.4f" reference_offset $clock {*}$offset]
+}
+if {$form eq "view"} { puts $handle [format "%-18s %d" moved_delays $moved] }
 foreach name $shared { puts $handle [format "%-18s %s" shared $name] }
 puts $handle [format "%-18s %s" setup_wns_ns [ns [sta::time_sta_ui [sta::worst_slack_cmd max]]]]
 puts $handle [format "%-18s %s" hold_wns_ns [ns [sta::time_sta_ui [sta::worst_slack_cmd min]]]]

@@ -58,25 +58,31 @@ run_session() {
   mkdir -p "$folder"
   local start=$SECONDS
   BOUNDARY_FORM=$form BOUNDARY_VIEWS=$views FLAT_TOP_OUT=$top_out FLAT_QUADRANT_OUT=$quadrant_out \
-  FLAT_SESSION_DIR=$folder FLAT_CORNER=$corner SIGNOFF_MODE=$mode \
+  BOUNDARY_FLAT_DIR=$out/${mode}_${corner}_flat FLAT_SESSION_DIR=$folder FLAT_CORNER=$corner SIGNOFF_MODE=$mode \
     timeout "$limit" sta -no_init -no_splash -threads 1 -exit scripts/flat_timing/boundary.tcl \
     > "$folder/session.log" 2>&1
   echo "$? $((SECONDS - start))" > "$folder/status"
 }
 
+# The view session moves the port delays onto the flat session's reference
+# registers, so it runs after the flat one.
+run_pair() {
+  local mode=$1 corner=$2
+  if [ -n "${COMPARE_FLAT:-}" ]; then
+    rm -rf "$out/${mode}_${corner}_flat"
+    cp -r "$(realpath -m "$COMPARE_FLAT")/${mode}_${corner}_flat" "$out/" || return
+  else
+    run_session flat "$mode" "$corner"
+  fi
+  run_session view "$mode" "$corner"
+}
+
 started=$SECONDS
 for mode in $modes; do
   for corner in $corners; do
-    for form in flat view; do
-      if [ $form = flat ] && [ -n "${COMPARE_FLAT:-}" ]; then
-        rm -rf "$out/${mode}_${corner}_flat"
-        cp -r "$(realpath -m "$COMPARE_FLAT")/${mode}_${corner}_flat" "$out/" || exit 1
-        continue
-      fi
-      while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-      echo "compare: $mode $corner $form"
-      run_session "$form" "$mode" "$corner" &
-    done
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+    echo "compare: $mode $corner"
+    run_pair "$mode" "$corner" &
   done
 done
 wait
