@@ -30,9 +30,10 @@ sta::set_path_divider /
 # over a grid of clock and data slews, and each clocked output's earliest
 # and latest delay over the clock slews. Both go into the view as tables
 # below. The top, with three clocks and nothing above it, keeps the model as
-# written.
+# written. The axes reach past the slews that the top gives the partition's
+# pins at the slow corner (0.40 ns at clk, 1.70 ns at scan_in).
 set clock_slews {0.0 0.1 0.2 0.35 0.5 0.8}
-set data_slews  {0.0 0.1 0.2 0.4 0.7 1.1 1.6}
+set data_slews  {0.0 0.1 0.2 0.4 0.7 1.1 1.6 2.2}
 set ocv_margins  {}
 set output_delay {}
 if {![dict size $black_boxes]} {
