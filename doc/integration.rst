@@ -416,7 +416,9 @@ in ``$PDK_ROOT``. The targets are given in the following table.
 
 ``make handoff`` collects the GDS, the LEF abstract, a Liberty view a corner, the
 netlists with and without supply pins, a SPEF a corner and the SDC of each mode, with
-a manifest, from the databases of the last ``make signoff``.
+a manifest, from the databases of the last ``make signoff``. The partition's Liberty
+view of each corner has a companion, ``quadrant_CORNER_min.lib``, with the earliest
+delays of its clocked outputs, which is read with ``read_liberty -min``.
 
 The pin tables of section `Pin tables`_ are written from a database by
 ``scripts/pins/pin_table.tcl``. It stops with an error on a missing file, a database

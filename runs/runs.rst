@@ -70,6 +70,7 @@ standard-cell area after placement.
    sparse_conv  first 400 um top, 36602df                      sign-off (part)    -0.139    -0.233     +0.062    0         n/a    not kept
    sparse_conv  clean make signoff at 77e718a, ECO             ECO                +0.470    0          +0.059    0         0      216,797
    sparse_conv  clean make signoff at 77e718a                  sign-off           +0.178    0          +0.049    0         clean  216,797
+   quadrant     hand-off views with slew tables, view check    hand-off           n/a       n/a        n/a       n/a       n/a    503,483
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -96,5 +97,6 @@ and ``sparse_conv_placed.png`` show the last placement of each level, and
 Area in the rows from the ECO on is the final cell area.
 
 Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant
-survivor, and ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
-simulation and the cell models that shortened it.
+survivor, ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
+simulation and the cell models that shortened it, and ``handoff_check_1.rst`` records
+the partition's hand-off views against flat timing, their causes and fixes.
