@@ -4,7 +4,8 @@
 # ============================================================================
 # scripts/flat_timing/compare.sh TOP_OUT QUADRANT_OUT VIEWS OUTDIR, from any
 # folder. TOP_OUT and QUADRANT_OUT are sign-off output folders of the two
-# levels, VIEWS a folder with quadrant_slow.lib and quadrant_fast.lib.
+# levels, VIEWS a folder with the partition's slow and fast views and their
+# _min companions.
 # COMPARE_FLAT=DIR takes the flat sessions from an earlier OUTDIR on the
 # same layouts, to compare other views.
 
@@ -35,7 +36,7 @@ declare -A spef_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
 files=("$top_out/layout/final.v" "$quadrant_out/layout/final.v")
 for corner in $corners; do
   files+=("$top_out/parasitics/${spef_name[$corner]}.spef" "$quadrant_out/parasitics/${spef_name[$corner]}.spef"
-          "$views/quadrant_$corner.lib")
+          "$views/quadrant_$corner.lib" "$views/quadrant_${corner}_min.lib")
 done
 missing=0
 for file in "${files[@]}"; do
@@ -57,25 +58,31 @@ run_session() {
   mkdir -p "$folder"
   local start=$SECONDS
   BOUNDARY_FORM=$form BOUNDARY_VIEWS=$views FLAT_TOP_OUT=$top_out FLAT_QUADRANT_OUT=$quadrant_out \
-  FLAT_SESSION_DIR=$folder FLAT_CORNER=$corner SIGNOFF_MODE=$mode \
+  BOUNDARY_FLAT_DIR=$out/${mode}_${corner}_flat FLAT_SESSION_DIR=$folder FLAT_CORNER=$corner SIGNOFF_MODE=$mode \
     timeout "$limit" sta -no_init -no_splash -threads 1 -exit scripts/flat_timing/boundary.tcl \
     > "$folder/session.log" 2>&1
   echo "$? $((SECONDS - start))" > "$folder/status"
 }
 
+# The view session moves the port delays onto the flat session's reference
+# registers, so it runs after the flat one.
+run_pair() {
+  local mode=$1 corner=$2
+  if [ -n "${COMPARE_FLAT:-}" ]; then
+    rm -rf "$out/${mode}_${corner}_flat"
+    cp -r "$(realpath -m "$COMPARE_FLAT")/${mode}_${corner}_flat" "$out/" || return
+  else
+    run_session flat "$mode" "$corner"
+  fi
+  run_session view "$mode" "$corner"
+}
+
 started=$SECONDS
 for mode in $modes; do
   for corner in $corners; do
-    for form in flat view; do
-      if [ $form = flat ] && [ -n "${COMPARE_FLAT:-}" ]; then
-        rm -rf "$out/${mode}_${corner}_flat"
-        cp -r "$(realpath -m "$COMPARE_FLAT")/${mode}_${corner}_flat" "$out/" || exit 1
-        continue
-      fi
-      while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-      echo "compare: $mode $corner $form"
-      run_session "$form" "$mode" "$corner" &
-    done
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+    echo "compare: $mode $corner"
+    run_pair "$mode" "$corner" &
   done
 done
 wait
