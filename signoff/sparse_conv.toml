@@ -6,6 +6,11 @@
 include = "signoff/sparse_conv.limits.toml"
 design  = "design.json"
 
+# The mutant proofs and the RAM analysis of the survivors stop undecided at
+# the default time-out on the whole top (spread proofs of survivors 5, 7 and 32
+# still running at 28 s of CPU in the make signoff at 77e718a).
+patience = 10
+
 [files]
 synth = "build/sparse_conv/synth.v"
 odb   = "build/sparse_conv/final.odb"
