@@ -6,9 +6,9 @@
 include = "signoff/sparse_conv.limits.toml"
 design  = "design.json"
 
-# The mutant proofs and the RAM analysis of the survivors stop undecided at
-# the default time-out on the whole top (spread proofs of survivors 5, 7 and 32
-# still running at 28 s of CPU in the make signoff at 77e718a).
+# The top holds both levels' RTL, over 80,000 cells, so every tool's time-out
+# is multiplied. The mutant check's proofs keep their own CPU limits of 20 s
+# and 28 s under it.
 patience = 10
 
 [files]
