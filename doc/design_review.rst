@@ -277,7 +277,7 @@ The implementation changed the plan in the places given in the following table.
      - The top's worst setup path after routing ran from ``held_word`` through the age
        subtraction into the credit counters (26 cells). The router's port behaviour is
        unchanged, shown equal to the old router by k-induction.
-     - every bench run, top ``slack`` (not yet run on a layout)
+     - every bench run, top ``slack`` at sign-off (``runs/top_signoff_3.rst``)
    * - 13
      - The spine is 400 um wide, with no cells beside the FIFO.
      - On the closure partitions the north partitions' upper ports, which reach 186 um
@@ -287,3 +287,13 @@ The implementation changed the plan in the places given in the following table.
        90 um channels kept free of cells it converges in five passes without a detour.
        The die is 3,919.68 um wide, 2.6% over the plan.
      - floorplan check (spine width), top global route (``runs/top_route_4.rst``)
+   * - 14
+     - The top's ECO balances ``rclk`` and the feature output gate again on extracted
+       wires before its timing rounds.
+     - The tree balanced both on estimated wires. Extracted, the ``rclk`` registers came
+       0.364 ns after the ``clk`` registers at the slow corner, against a budget of
+       0.30 ns, and the feature port registers 0.29 ns before them, which lost 0.013 ns
+       of output hold in flat timing. The round takes three balance buffers out of the
+       ``rclk`` chain and puts two after the output gate.
+     - clock-tree script and flat timing (``runs/top_eco_clock_1.rst``,
+       ``runs/top_signoff_3.rst``)

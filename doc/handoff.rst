@@ -111,14 +111,16 @@ Results
 -------
 
 ``make handoff`` built the 31 files of both levels from the ``make signoff`` of
-``77e718a``, and ``make handoff-check`` compared the views with flat timing there
-(271 s, scripts at ``e493e2b``). Shift and capture pass at both corners. Func and
+``18dee39`` (``runs/top_signoff_3.rst``), with the scripts of ``f9d39ef``, and ``make
+handoff-check`` compared the views with flat timing there (228 s). The same scripts
+on the ``make signoff`` of ``77e718a`` gave the same classes and largest figures
+(271 s, ``runs/handoff_check_1.rst``). Shift and capture pass at both corners. Func and
 mbist fail on 80 pin checks, all of them setup on ``scan_in`` and ``rst_n``, in the
 two classes given in the following table. Every other pin agrees within 0.027 ns in
 every mode, and no hold slack of the views is more than 0.027 ns better than flat
 (``u_quadrant_nw/event_data[16]`` at the slow corner).
 
-.. table:: Partition pin checks beyond 0.05 ns at ``77e718a``, func and mbist, slow and fast
+.. table:: Partition pin checks beyond 0.05 ns at ``18dee39``, func and mbist, slow and fast
 
    ===========  ======  ==================  =============================================
    Pins         Checks  Largest             Cause

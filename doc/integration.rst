@@ -76,7 +76,9 @@ the top placed in run 4's checkout (``89784c0``) and a later build with the FIFO
 channel blockage and the RTL changes of ``bcf71fa`` and ``8f2ff03``, 205 of the 407
 pins moved, by up to 177 um along their edge, and none left its region. The table of
 section `Pin tables`_ come from the final databases of the clean ``make signoff`` at
-``77e718a``, and must be generated again from any later build.
+``77e718a``, and must be generated again from any later build. Generated from the
+final databases of the ``make signoff`` at ``18dee39`` (release 1.0), every row is the
+same.
 
 The partition has all 163 signal pins on its east edge, on Metal3, within the logic
 band between the banks' keep-outs (y 350.24 to 1,346.60 um). In the MY copies that

@@ -139,7 +139,7 @@ change clock between ``clk`` and ``rclk`` flip-flops through a lockup latch on t
 launching clock. Each partition chain ends in a lockup latch, transparent while
 ``clk`` is low, and passes through one retiming flip-flop beside the west pins before
 its ``scan_out``. The lengths and latch counts come from the chain description of the
-``make signoff`` run at ``77e718a``.
+``make signoff`` run at ``18dee39``.
 
 .. table:: Scan chains
 
@@ -252,7 +252,7 @@ cycle count measured on the final netlist is given with the other results in sec
 Results
 =======
 
-The results on the final netlists of the ``make signoff`` run at ``77e718a``, through
+The results on the final netlists of the ``make signoff`` run at ``18dee39``, through
 its ``make own-checks`` step, are given in the following table.
 
 .. table:: Test results
@@ -265,11 +265,11 @@ its ``make own-checks`` step, are given in the following table.
    Lockup latches at the top       chain description                               2, and 16 in the partitions
    Chains flushed                  scan shift simulation                           24 of 24
    Flip-flops captured             scan shift simulation                           3,657 and 16,466, no mismatch
-   Scan shift simulation time      scan shift simulation                           99 s
+   Scan shift simulation time      scan shift simulation                           119 s
    MBIST done after start          MBIST and TAP simulation, ``clk`` cycles        10,279
    Result read, clean run          MBIST and TAP simulation                        0x000003
    Result read, injected run       MBIST and TAP simulation                        0x20007F
-   MBIST and TAP simulation time   MBIST and TAP simulation                        201 s
+   MBIST and TAP simulation time   MBIST and TAP simulation                        142 s
    ==============================  ==============================================  ===========
 
 Each simulation has a spoiled run that must fail. ``scripts/scan_shift/run.sh

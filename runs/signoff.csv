@@ -18,16 +18,16 @@ quadrant,wire_length_um,2.17558e+06
 sparse_conv,bench_cycles_per_event,8
 sparse_conv,bench_window_end_ns,48884
 sparse_conv,bench_window_start_ns,38985
-sparse_conv,cell_area_um2,216797
+sparse_conv,cell_area_um2,216500
 sparse_conv,core_area_um2,1.33287e+07
 sparse_conv,die_area_um2,1.42237e+07
 sparse_conv,excepted_endpoints,3088
 sparse_conv,exceptions,23
-sparse_conv,hold_slack_ns,0.048569
+sparse_conv,hold_slack_ns,0.067309
 sparse_conv,max_delays_ns,10
 sparse_conv,period_ns,10
-sparse_conv,power_mw,162.254
-sparse_conv,setup_slack_ns,0.178384
+sparse_conv,power_mw,162.245
+sparse_conv,setup_slack_ns,0.198405
 sparse_conv,synth_cells,4708
 sparse_conv,timed_endpoints,22045
-sparse_conv,wire_length_um,1.86575e+06
+sparse_conv,wire_length_um,1.86549e+06

@@ -102,4 +102,5 @@ The stricter copy of the kit's antenna deck from ``signoff help closing`` ran on
 top's final GDS in 12 minutes. It reported 220 markers under Ant.b on Metal2 to
 TopMetal2, all for the same gates counted on each layer, with a worst cumulative
 ratio of 206.0 against the limit of 200. The 220 that the manual allows for this
-deck are not reached.
+deck are not reached. That figure read only the Metal1 to Metal2 sums of each marker. The sums up
+to Metal4 reach 238.0 at two pins of a bank macro, over the 220 (``runs/top_signoff_3.rst``).

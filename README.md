@@ -9,29 +9,33 @@ holds the event FIFO, router, configuration decoder, window sequencer, frame bus
 stages, TAP and MBIST controller, and places the hardened partition `quadrant` four
 times. Each partition owns a 64x64 quadrant in four 1024x64 banks.
 
-![The final top from make signoff at 77e718a: four partitions around the 400 um spine, the FIFO at its north end and the window buffer at its south end, both turned R90](runs/sparse_conv_final.png)
+![The final top from make signoff at 18dee39: four partitions around the 400 um spine, the FIFO at its north end and the window buffer at its south end, both turned R90](runs/sparse_conv_final.png)
 
-`make signoff` ran at `77e718a` in a clean checkout (`runs/top_signoff_2.rst`). The
+Release 1.0 (`doc/release_notes.rst`, tag `v1.0`) is cut from the `make signoff`
+that ran in a clean checkout from `18dee39` (`runs/top_signoff_3.rst`). The
 partition `quadrant` is signed off: SIGNOFF PASS, 29 checks. The top `sparse_conv`
-is not: SIGNOFF OPEN, with 29 checks passed (slack, clocks, electrical, antenna, DRC,
-LVS, IR, equivalence, gate-level simulation and levels among them) and the mutant
-check open at 25 of 30 caught against 26. Of the project's own scripts, all pass
-except two on the top: the `rclk` registers sit 0.364 ns after the `clk` registers at
-the slow corner (budget 0.30 ns), and flat timing misses hold by 0.013 ns at the fast
-corner on 10 `feature_data` outputs. The figures below come from that run unless a
-row says otherwise. Commits after `77e718a` change records and documents only.
+is not signed off: SIGNOFF OPEN, with 29 checks passed (slack, clocks, electrical,
+antenna, DRC, LVS, IR, equivalence, gate-level simulation and levels among them) and
+the mutant check open at 25 of 30 caught against 26. Every own script that `make
+signoff` runs passes on both levels, flat timing across the levels included. The
+hand-off view check, `make handoff-check`, fails on 80 setup checks of two static
+pins in func and mbist. The figures below come from that run unless a row says
+otherwise.
 
-The run's build folder was emptied at the start of the session, and every result in
-it was made there by make from committed files. The partition's stages were up to
-date from the earlier runs of that folder, whose inputs have not changed since
-`78f8da6`, and the top was built from synthesis.
+The run's build folder held the results of the `make signoff` at `77e718a`, made
+there by make from committed files after the folder was emptied. The partition and
+the top up to routing were up to date, and the top ran again from its ECO. Before the
+top's sign-off run started, the checkout moved to `b57b510`, which sets `patience` in
+the top's sign-off configuration and changes no input of a flow stage. Commits after
+it change hand-off scripts, records and documents only, and the flow stages' hashes
+are unchanged.
 
-This session closed the top's layout: the channels beside the FIFO are kept free of
-cells and the spine is 400 um, so global route converges in five passes without a
-detour (`runs/top_route_4.rst`); the partition's views now carry their wires; and the
-first whole top sign-off's misses were fixed at their causes (`runs/top_signoff_1.rst`).
-RTL changes since the freeze at `466f4f3` are listed in the specification's section
-RTL freeze.
+The top's ECO now starts with a clock round on the routed database
+(`runs/top_eco_clock_1.rst`). It takes three buffers out of the `rclk` balance chain
+and puts two after the feature output gate, which closed the last two misses of the
+own scripts. The partition's hand-off views now carry slew tables and the partition's
+OCV (`runs/handoff_check_1.rst`). RTL changes since the freeze at `466f4f3` are
+listed in the specification's section RTL freeze.
 
 ## Targets and results
 
@@ -41,35 +45,36 @@ the final database. Slack is the worst over the four modes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 100 MHz | partition +0.205 ns, top +0.178 ns (capture; func +0.301 ns) at sign-off | sign-off `slack` |
+| Core clock, slow corner (1.08 V, 125 C) | 100 MHz | partition +0.205 ns, top +0.198 ns (capture; func +0.301 ns) at sign-off | sign-off `slack` |
 | Readout clock, TCK | 80 MHz, 20 MHz, asynchronous | met; every crossing bounded, `constrained` and `exceptions` pass on both levels | sign-off `slack`, `constrained`, `exceptions` |
-| Shift, capture | 25 MHz, 50 MHz | partition +5.306 and +0.894 ns, top +2.288 and +0.178 ns | sign-off `slack` |
-| Hold, slow and fast corners, every mode | 0 ns | partition +0.027 ns, top +0.049 ns | sign-off `slack` |
-| Flat timing across the levels | every mode, slow and fast | setup met (+0.027 ns); hold -0.013 ns at fast on 10 `feature_data` outputs, against the flat run's mean register arrival; the partition boundary holds +0.116 ns. Miss | `scripts/flat_timing` |
-| Hold buffers | under 10% of cell area | partition 2.86%, top 6.24% | `scripts/hold_buffers.tcl` |
-| Clock tree | kit fanout 8; 150 ps slew at typical; the specification's budgets | no clock net over fanout 8; slew 80.6 ps and 96.8 ps; port skew 0.371 and 0.581 ns; latency 1.951 ns (budget 3.0) and 3.216 ns (6.0); skew between the levels -0.155 to +0.094 ns (0.30). `rclk` against `clk` registers +0.364 ns at slow (budget 0.30): miss | sign-off `clocks`, `scripts/clock_tree.tcl` |
+| Shift, capture | 25 MHz, 50 MHz | partition +5.306 and +0.894 ns, top +2.289 and +0.198 ns | sign-off `slack` |
+| Hold, slow and fast corners, every mode | 0 ns | partition +0.027 ns, top +0.067 ns | sign-off `slack` |
+| Flat timing across the levels | every mode, slow and fast | setup +0.027 ns, hold +0.047 ns (fast, `feature_data[15]`), partition boundary hold +0.120 ns | `scripts/flat_timing` |
+| Hold buffers | under 10% of cell area | partition 2.86%, top 6.11% | `scripts/hold_buffers.tcl` |
+| Clock tree | kit fanout 8; 150 ps slew at typical; the specification's budgets | no clock net over fanout 8; slew 80.6 ps and 96.8 ps; port skew 0.371 and 0.567 ns; latency 1.891 ns (budget 3.0) and 3.222 ns (6.0); skew between the levels -0.152 to +0.098 ns (0.30); `rclk` against `clk` -0.006 ns slow, -0.039 ns fast (0.30) | sign-off `clocks`, `scripts/clock_tree.tcl` |
 | DRC and LVS | kit's deck, no marker; LVS clean | both levels clean, extra rules included | sign-off `drc`, `lvs` |
-| Antennas | kit's deck | clean at both levels; the strict deck of `signoff help closing` on the top's GDS: worst ratio 206.0 (200, up to 220 may stand) | sign-off `antenna`, `runs/top_signoff_2.rst` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/top_signoff_2.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, mutants open | `runs/top_signoff_2.rst` |
+| Antennas | kit's deck | clean at both levels. The strict deck of `signoff help closing` on the top's GDS: worst cumulative ratio 238.0 at two pins of one bank macro in the partition, 208.2 elsewhere (200, up to 220 may stand): miss | sign-off `antenna`, `runs/top_signoff_3.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/top_signoff_3.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, mutants open | `runs/top_signoff_3.rst` |
+| Hand-off views against flat timing | within 0.05 ns at every partition pin | shift and capture within 0.027 ns; no hold optimism over 0.027 ns; func and mbist fail on 80 setup checks of `scan_in` (+2.025 ns) and `rst_n` (-2.297 ns): miss | `make handoff-check`, `doc/handoff.rst` |
 | Partition outline | near square, 52% placed; die at most 2,890,000 um2 | 1,699.68 x 1,697.22 um (2,884,731 um2); 51.8% placed at freeze; 503,483 um2 of cells, 54.4% final | sign-off `goals`, specification |
 | Top floorplan | 2x2, mirrored about the spine | NW, SW R0; NE, SE MY; spine 400 um (planned about 300, see the specification's section Top die); FIFO and window buffer R90 at its ends; die 3,919.68 x 3,628.80 um | `scripts/check_floorplan.tcl` |
 | Plain channels | at most 40 um | 37.8 um between the partition rows and in both strips | `scripts/check_floorplan.tcl` |
 | Pin edges | events, frame in north; features, frame out south; test west | all on their edges, bus pins within 150 um of the spine | `scripts/check_floorplan.tcl` |
 | Layers | partition Metal1-Metal5 and TopMetal1 grid; top to TopMetal1, TopMetal2 grid | as set | sign-off `routing`, `grid` |
 | Supply taps | five a rail, three west, two east | five a rail on the core ring | sign-off `ir` |
-| Static IR | 2% at 1.25 x workload power, split 1.1% top and 0.5% partition | partition 0.042%, top 0.515% (VDD) and 0.451% (VSS) | sign-off `ir` |
+| Static IR | 2% at 1.25 x workload power, split 1.1% top and 0.5% partition | partition 0.042%, top 0.514% (VDD) and 0.450% (VSS) | sign-off `ir` |
 | Power, workload | none set | partition 35.25 mW, top 162.25 mW with four partitions, typical corner | sign-off `power` |
 | Scan chains | four a level, within 3%, at most 1,000 | partition 4 x 914 to 915; top 455 to 456, and 915 to 916 through each partition | `scripts/scan_chains.tcl` |
 | Lockup latches | at clock changes and partition chain ends | one at each partition chain end, two in the top's chains | `scripts/scan_chains.tcl` |
 | Scan shift and capture, netlist | every chain | all 20 top and 4 partition chains flush at their listed length, capture matches, on the final netlists | `scripts/scan_shift/run.sh` |
-| MBIST and TAP, netlist | IDCODE, BYPASS, March run | IDCODE, bypass, clean result 0x000003 and injected 0x20007F read right on the final netlists, 201 s | `scripts/netlist_sim/mbist_tap.sh` |
+| MBIST and TAP, netlist | IDCODE, BYPASS, March run | IDCODE, bypass, clean result 0x000003 and injected 0x20007F read right on the final netlists, 142 s | `scripts/netlist_sim/mbist_tap.sh` |
 | No unknown control output after reset | four-state | 19 signals judged, none unknown, final netlists | `scripts/netlist_sim/reset_x.sh` |
 | MBIST, all macros in parallel | at most 15,000 cycles | done 10,279 cycles after start on the final netlists | `mbist_tap.sh` |
 | Throughput, every neighbor active | at most 8 cycles per event | 8 | bench run `workload` |
 | Last write after acceptance | at most 20 cycles, uncontended | worst 19 over 426 uncontended events | `scripts/latency/run.sh` |
 | `rrst_n` alone near a `clk` edge | taken words processed oldest first, none twice or from before the reset; no unknown | 40 trials from -0.5 to +4.3 ns pass; 0 unknowns in four states | bench run `readout_reset`, `scripts/unknowns/run.sh` |
-| Cells | about 18,000 a partition, 10,000 top | partition 18,347 at synthesis, 25,000 final; top 4,708 and 9,325; 78,086 over both levels | sign-off `size` |
+| Cells | about 18,000 a partition, 10,000 top | partition 18,347 at synthesis, 25,000 final; top 4,708 and 9,310; 78,086 over both levels | sign-off `size` |
 | Testbench, coverage, mutants | eight runs; 90% lines and branches; 26 of 30, 14 of 20 | partition 99.47%, 99.09%, 27 of 30, 17 of 20; top 99.48%, 96.80%, 25 of 30 (miss), 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | Sign-off figures | within 2% of the record | `runs/signoff.csv` from this run (`--record`) | sign-off `record` |
 
@@ -77,34 +82,37 @@ the final database. Slack is the worst over the four modes.
 
 Each stands in `signoff/pending` with its figure and cause.
 
-- Top mutants, 25 of 30 against 26. No valid stimulus reaches the five survivors:
-  two change only a RAM's pins while idle, one the MBIST address one cycle after a
-  run has stopped, one shows only with `scan_en` high in a functional mode, and the
-  fifth is equivalent, which `scripts/mutant_proof/run.sh` proves by k-induction in
-  the partition's context (`runs/mutant_proof_1.rst`). The command's own proofs do
-  not finish at this size, so none is replaced, and the draw and the design stay.
-- `rclk` against `clk` registers at the top: +0.364 ns at the slow corner against the
-  specification's 0.30 ns. The roots were balanced at the tree on estimated wires
-  (+0.05 ns). Sign-off's shift and capture timing, where the two are one clock, pass.
-- Flat timing: hold -0.013 ns at the fast corner on 10 `feature_data` outputs. The
-  flat run refers port delays to the mean of all registers (1.447 ns), sign-off to
-  the top's own (1.375 ns), and the feature registers are clocked at 1.147 ns.
-- Both last items are left for a scripted ECO on the routed database: a delay at the
-  `clk` root, and later clocks or hold delay on the feature port registers.
+- Top mutants, 25 of 30 against 26, a `tool:` row. No valid stimulus reaches the five
+  survivors: two change only a RAM's pins while idle, one the MBIST address after a
+  run has stopped, one shows only with `scan_en` high in a functional mode, and one
+  only while an issue item is busy. The command's proofs run under fixed CPU limits of
+  20 s and 28 s, which `patience` does not raise although its manual says so, and
+  stay undecided on three of them at this size. Two have counterexamples under free
+  inputs, which no proof would remove. In place of the command's proof,
+  `scripts/mutant_proof/run.sh` proves the issue unit's survivor equivalent in its
+  context (`runs/mutant_proof_1.rst`). The draw and the design stay as they are.
+- Hand-off views: `make handoff-check` fails in func and mbist on 80 setup checks.
+  `scan_in` is 2.025 ns optimistic against its static bound, and `rst_n` 2.297 ns
+  pessimistic, because one Liberty arc can't hold both a bound that ignores the clock
+  latency and a clocked check, and the view carries the reset bypass that `test_mode`
+  cuts in those modes. Both pins are static there, flat timing meets their bounds,
+  and `doc/handoff.rst` states how to read them at the chip level.
+- Strict antenna deck: a cumulative ratio of 238.0 at two pins of lane 3's bank macro
+  in the partition, where up to 220 may stand. The kit's deck and sign-off pass. The
+  partition's layout was not changed for it.
 - Timing-driven placement stays off: the resizer stops with RSZ-2008 with or without
   the lane guides (`runs/quadrant_cts_pdn_1.rst`).
 - The route stage's setup repair reads global routes on unscaled technology values,
   so the ECO does most of the repair.
 - `u_quadrant_ne/clk` is driven from 1,360 um away at 375 ps of slew at the typical
-  corner; only flat timing judges it, and it passes there.
-- Release 1.0 has not been cut: `make handoff` and its view check ran on this run's
-  databases (`doc/handoff.rst`), the release notes and tag have not been made.
+  corner. Only flat timing judges it, and it passes there.
 
 Closed: the specification, interface, integration notes, test description and review
 record; the Murphi and reference models; the RTL of both levels; the testbench; the
 constraints by mode; the flow from synthesis to GDS, ECO and hand-off views; the
-partition signed off; the top's layout through sign-off with one open check; and the
-project's own scripts, each seen to fail on a spoiled input.
+partition signed off; the top's layout through sign-off with one open check; the
+project's own scripts of `make signoff`, each seen to fail on a spoiled input and all
+passing; and release 1.0.
 
 ## Building and testing
 
