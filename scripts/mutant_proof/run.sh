@@ -78,6 +78,14 @@ case "$mutant" in
     source_files=("${SOURCE:-$repository/rtl/top/mbist_controller.v}" "$repository/rtl/common/sync_2ff.v")
     miter=mbist_controller_miter
     ;;
+  bank)
+    out_dir=${1:-$repository/build/mutant_proof_bank}
+    depth=${DEPTH:-10}
+    source_files=("${SOURCE:-$repository/rtl/common/sram_1024x64.v}" "$repository/rtl/quadrant/quadrant_lane.v"
+                  "$repository/rtl/quadrant/quadrant_channel_unit.v" "$repository/rtl/common/clock_gate.v"
+                  "$here/bank_macro_model.v" "$here/clock_gate_cell_model.v")
+    miter=quadrant_lane_miter
+    ;;
   *)
     fail "MUTANT must be issue, mbist or bank, not $mutant"
     ;;
@@ -213,6 +221,113 @@ read_verilog -formal sync_2ff.v"
 fi
 
 # ----------------------------------------------------------------------------
+# Bank read enable, port_ren stuck at 1 at A_REN
+# ----------------------------------------------------------------------------
+if [ "$mutant" = bank ]; then
+  # The state probe lists the two-pass registers of three channel units
+  channel_units=${CHANNEL_UNITS:-3}
+  [ "$channel_units" = 3 ] || fail "CHANNEL_UNITS must be 3 for the bank proof, not $channel_units"
+
+  # SPOIL=1 sets A_REN stuck at 0 instead, which loses every read
+  ren_line="        .A_REN       (1'b1),"
+  if [ "${SPOIL:-0}" = 1 ]; then
+    ren_line="        .A_REN       (1'b0),"
+  fi
+
+  # The macro model takes the word at the accessed address from the miter
+  # and shows its pins, so both are wired out through the bank and the lane.
+  # The lane also shows its state and that of its channel units.
+  for copy in original mutant; do
+    file=$out_dir/sram_1024x64_$copy.v
+    cp "${source_files[0]}" "$file" || fail "cannot copy ${source_files[0]}"
+    substitute "$file" "module sram_1024x64 (" "module sram_1024x64_$copy ("
+    substitute "$file" "    input  wire [63:0] bist_din" \
+"    input  wire [63:0] bist_din,
+    input  wire [63:0] stored_word,
+    output wire [140:0] bank_pins"
+    substitute "$file" "        .A_BIST_BM   ({64{1'b1}})" \
+"        .A_BIST_BM   ({64{1'b1}}),
+        .A_STORED    (stored_word),
+        .A_PROBE     (bank_pins)"
+
+    file=$out_dir/quadrant_lane_$copy.v
+    copy_module "${source_files[1]}" quadrant_lane $copy
+    substitute "$file" "    input  wire [63:0] bist_din" \
+"    input  wire [63:0] bist_din,
+    input  wire [63:0] stored_word,
+    output wire [140:0] bank_pins,
+    output wire [534:0] probe_state"
+    substitute "$file" "    sram_1024x64 u_bank (" "    sram_1024x64_$copy u_bank ("
+    substitute "$file" "        .bist_din  (bist_din)" \
+"        .bist_din  (bist_din),
+        .stored_word (stored_word),
+        .bank_pins (bank_pins)"
+    substitute "$file" "    wire [8*UNITS-1:0] unit_result;" \
+"    wire [8*UNITS-1:0] unit_result;
+    wire [33*UNITS-1:0] unit_probe;"
+    substitute "$file" "                .result      (unit_result[8*unit +: 8])" \
+"                .result      (unit_result[8*unit +: 8]),
+                .probe       (unit_probe[33*unit +: 33])"
+    substitute "$file" "endmodule" \
+"    assign probe_state = {issue_cycle,
+                          tag_valid[0], tag_valid[1], tag_valid[2], tag_valid[3],
+                          tag_valid[4], tag_valid[5], tag_valid[6],
+                          tag_address[0], tag_address[1], tag_address[2], tag_address[3],
+                          tag_address[4], tag_address[5], tag_address[6],
+                          tag_stamp[0], tag_stamp[1], tag_stamp[2], tag_stamp[3],
+                          tag_stamp[4], tag_stamp[5],
+                          tag_round[0], tag_round[1], tag_round[2], tag_round[3], tag_round[4],
+                          tag_select[0], tag_select[1], tag_select[2], tag_select[3],
+                          port_men, port_wen, port_ren, port_address, site_weight,
+                          two_pass.hold_elapsed, two_pass.hold_value,
+                          two_pass_write.first_result, two_pass_write.high_data,
+                          low_data, write_stamp, unit_probe};
+
+endmodule"
+  done
+
+  file=$out_dir/quadrant_channel_unit.v
+  cp "${source_files[2]}" "$file" || fail "cannot copy ${source_files[2]}"
+  substitute "$file" "    output reg  [7:0]  result" \
+"    output reg  [7:0]  result,
+    output wire [32:0] probe"
+  substitute "$file" "endmodule" \
+"    assign probe = {decay_negative, decay_magnitude, decay_base, decay_shift,
+                    product_negative, product_magnitude};
+
+endmodule"
+  substitute "$out_dir/sram_1024x64_mutant.v" "        .A_REN       (ren)," "$ren_line"
+  echo "$script_name: mutant line: ${ren_line#        }"
+
+  for file in "${source_files[@]:3}"; do
+    cp "$file" "$out_dir/" || fail "cannot copy $file"
+  done
+
+  # FREE_TEST_MODE=1 frees test_mode and macro_disable, FREE_BIST=1 the
+  # BIST enable, STRICT=1 compares read_data in every cycle
+  defines=""
+  [ "${FREE_TEST_MODE:-0}" = 1 ] && defines="$defines -DFREE_TEST_MODE"
+  [ "${FREE_BIST:-0}" = 1 ] && defines="$defines -DFREE_BIST"
+  [ "${STRICT:-0}" = 1 ] && defines="$defines -DSTRICT"
+
+  case "${ENGINE:-smtbmc}" in
+    pdr)    engine="abc pdr" ;;
+    smtbmc) engine="smtbmc $solver" ;;
+    *)      fail "ENGINE must be pdr or smtbmc, not ${ENGINE}" ;;
+  esac
+  options="multiclock on"
+  script="read_verilog -sv -formal$defines $miter.sv
+read_verilog -formal quadrant_lane_original.v quadrant_lane_mutant.v
+read_verilog -formal sram_1024x64_original.v sram_1024x64_mutant.v
+read_verilog -formal quadrant_channel_unit.v clock_gate.v
+read_verilog -formal bank_macro_model.v clock_gate_cell_model.v
+chparam -set CHANNEL_UNITS $channel_units $miter"
+  after_prep="memory_map
+opt_clean
+zinit -all"
+fi
+
+# ----------------------------------------------------------------------------
 # Proof
 # ----------------------------------------------------------------------------
 files=$(cd "$out_dir" && ls *.v *.sv | sed "s|^|$out_dir/|")
@@ -231,6 +346,7 @@ $engine
 $script
 hierarchy -check -top $miter
 prep -top $miter
+${after_prep:-}
 
 [files]
 $files
