@@ -182,9 +182,10 @@ if [ "$mutant" = mbist ]; then
 
 endmodule"
   done
-  substitute "$out_dir/mbist_controller_mutant.v" "$stop_line" "$stop_line"
 
+  # The stop line stays as it is, but must be there once
   file=$out_dir/mbist_controller_mutant.v
+  substitute "$file" "$stop_line" "$stop_line"
   substitute "$file" "    wire        start_sync;" \
 "    wire        start_sync;
     wire        address_stop;

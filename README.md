@@ -125,7 +125,7 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 | `make own-checks` | the project's own scripts on both levels' final databases and netlists, and the latency and unknowns scripts on the RTL |
 | `scripts/latency/run.sh [OUT]` | every testbench run with a monitor in each partition: last write of each uncontended event, `FIGURE last_write_cycles` |
 | `scripts/unknowns/run.sh [OUT]` | the `readout_reset` run in Icarus, four-state, with no unknown at a partition port or top output |
-| `scripts/mutant_proof/run.sh [OUT]` | SymbiYosys proof that the issue unit's `!issued` stuck at 1 mutant changes no output of `quadrant_issue` (`runs/mutant_proof_1.rst`) |
+| `scripts/mutant_proof/run.sh [OUT]` | SymbiYosys proof that the issue unit's `!issued` stuck at 1 mutant changes no output of `quadrant_issue` (`runs/mutant_proof_1.rst`), and with `MUTANT=mbist` or `MUTANT=bank` the proofs of the MBIST address and bank read enable mutants (`runs/mutant_proof_2.rst`) |
 | `make model` | the two Murphi protocol models (outside CI, about 6 minutes) |
 | `scripts/rc_correlation/run.sh LEVEL ODB OUT` | extracted against estimated wire parasitics, the source of the flow's scale factors |
 | `scripts/route_detours.py DEF` | a report of routed nets over 1 mm and three times their pin box |
