@@ -124,7 +124,7 @@ multiplexed ``MEN`` and ``REN`` are high and ``WEN`` is low. The readout's respo
 register and the partition's BIST comparator sample ``bank_data`` in that cycle after
 their reads, as their RTL gives. That timing was read and is not part of the proof.
 
-The proof passes in 126 s at depth 10 steps (5 cycles). Induction closes at step 3,
+The proof passes in 107 to 126 s at depth 10 steps (5 cycles). Induction closes at step 3,
 and that last call takes about 2 minutes of the time. Flip-flops without a reset start at
 zero in both copies (``zinit -all``), as the mutant check's own proofs start.
 
@@ -144,12 +144,12 @@ most two solver processes at a time. Each row is one call of the script.
    ``MUTANT=mbist SPOIL=1``                           FAIL, ``stop_address`` at step 9            1 s
    ``MUTANT=mbist SPOIL=1 NO_INVARIANT=1``            FAIL, address at an access, step 10         1 s
    ``MUTANT=mbist NO_INVARIANT=1``                    FAIL, induction UNKNOWN                     1 s
-   ``MUTANT=bank``                                    PASS                                        126 s
+   ``MUTANT=bank``                                    PASS                                        107-126 s
    ``MUTANT=bank SPOIL=1 DEPTH=20``                   FAIL, ``read_data`` at a read, step 10      4 s
    ``MUTANT=bank STRICT=1 DEPTH=20``                  FAIL, ``read_data`` after a write, step 12  4 s
    ``MUTANT=bank FREE_BIST=1 DEPTH=24``               FAIL, lane state at step 12                 6 s
+   ``MUTANT=bank FREE_TEST_MODE=1 DEPTH=16``          FAIL, lane state at step 14                 430 s
    ``MUTANT=bank FREE_TEST_MODE=1 DEPTH=14``          FAIL, induction UNKNOWN                     442 s
-   ``MUTANT=bank FREE_TEST_MODE=1 DEPTH=24``          FAIL, induction UNKNOWN, TIMEOUT            403 s
    ``MUTANT=bank TIME_LIMIT=20``                      FAIL, TIMEOUT                               22 s
    default (issue)                                    PASS                                        8 s
    ``SPOIL=1`` (issue)                                FAIL, outputs differ at step 4              1 s
@@ -176,12 +176,11 @@ which the first read is shown.
 With ``FREE_BIST=1`` the BIST enable rises while a functional read is in flight. The
 macro takes a BIST write in that read's cycle, the lane's decay registers take
 ``read_data`` as if the read had been made, and the mutant's holds the write-through
-word of a clear write before it. With ``FREE_TEST_MODE=1`` the induction fails and the
-basecase finds no difference in 13 steps. The forced clock gates let the hold and decay
-registers take ``read_data`` in every cycle, but a read, a write, the output register
-and the read data register put the first such difference at step 14 or later, and the
-basecase slows to minutes a step there. The scan modes are therefore neither proved
-nor refuted.
+word of a clear write before it. With ``FREE_TEST_MODE=1`` a read and a clear write
+are followed by ``test_mode`` high in the cycle after the write-through word reaches
+``read_data``. The forced clock gate clocks the decay registers with no read due, and
+they take different words in the two copies at step 14 (cycle 7). The basecase is
+slow there, at minutes a step, and at depth 14 it stops one step short.
 
 An earlier form of the miter, without the mode assumptions and the state probe, was
 run with ``abc pdr``. It found counterexamples in 30 to 40 s, the second of them the
@@ -201,9 +200,9 @@ Not proved
   ignores its address while all its enables are low is taken from the kit's model, and
   the partition's and buffer's BIST registers were not in the proof.
 - The bank proof covers one lane with ``CHANNEL_UNITS`` of 3, the quadrant's, in the
-  ``func`` and ``mbist`` modes. Scan capture and shift were not decided. The rule on
-  the BIST enable is an assumption about the MBIST controller and the issue unit,
-  which were not in the proof.
+  ``func`` and ``mbist`` modes. With ``test_mode`` high, as in scan capture, the
+  mutant changes the lane's registers. The rule on the BIST enable is an assumption
+  about the MBIST controller and the issue unit, which were not in the proof.
 - The macro model leaves out the array, the timing shell of the kit's model
   (``specify``, notifier, ``A_DLY``) and unknown values. Its output register and that of
   the wrapper start at zero in both copies, where the kit's start unknown, and the
