@@ -102,6 +102,7 @@ and ``sparse_conv_placed.png`` show the last placement of each level, and
 Area in the rows from the ECO on is the final cell area.
 
 Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant
-survivor, ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
+survivor, ``mutant_proof_2.rst`` the proofs of the MBIST address and bank read enable
+survivors, ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
 simulation and the cell models that shortened it, and ``handoff_check_1.rst`` records
 the partition's hand-off views against flat timing, their causes and fixes.

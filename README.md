@@ -82,15 +82,19 @@ the final database. Slack is the worst over the four modes.
 
 Each stands in `signoff/pending` with its figure and cause.
 
-- Top mutants, 25 of 30 against 26, a `tool:` row. No valid stimulus reaches the five
-  survivors: two change only a RAM's pins while idle, one the MBIST address after a
-  run has stopped, one shows only with `scan_en` high in a functional mode, and one
-  only while an issue item is busy. The command's proofs run under fixed CPU limits of
+- Top mutants, 25 of 30 against 26, a `tool:` row. No valid stimulus of the
+  functional modes reaches the five survivors: one changes only the FIFO's port A
+  while idle, one the bank's read data in a cycle that nothing samples, one the MBIST
+  address after a run has stopped, one shows only with `scan_en` high in a functional
+  mode, and one only while an issue item is busy. The command's proofs run under fixed CPU limits of
   20 s and 28 s, which `patience` does not raise although its manual says so, and
   stay undecided on three of them at this size. Two have counterexamples under free
-  inputs, which no proof would remove. In place of the command's proof,
+  inputs, which no proof would remove. In place of the command's proofs,
   `scripts/mutant_proof/run.sh` proves the issue unit's survivor equivalent in its
-  context (`runs/mutant_proof_1.rst`). The draw and the design stay as they are.
+  context (`runs/mutant_proof_1.rst`), and the MBIST and bank survivors harmless in
+  func and mbist (`runs/mutant_proof_2.rst`). The bank survivor does show in scan
+  capture, which the RTL bench does not run. The draw and the design stay as they
+  are.
 - Hand-off views: `make handoff-check` fails in func and mbist on 80 setup checks.
   `scan_in` is 2.025 ns optimistic against its static bound, and `rst_n` 2.297 ns
   pessimistic, because one Liberty arc can't hold both a bound that ignores the clock
