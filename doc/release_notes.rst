@@ -29,6 +29,15 @@ scripts, records and documents, and no input of a flow stage.
 from that run's final databases and sign-off parasitics, with the scripts of
 ``f9d39ef``.
 
+After the tag, ``make signoff`` ran again in a fresh clone of ``v1.0`` on the same
+build folder, with every flow stage up to date, followed by ``make handoff`` and ``make
+handoff-check`` (``runs/release_1_0.rst``). Both levels gave the same verdicts, with
+the ``record`` check passing as a thirtieth check at each level, since every figure
+equalled the record of the first run. The own scripts, the scan shift and the MBIST
+and TAP simulations passed again on the same final netlists, and the manifest of the
+31 views names ``d3b2706``, the commit of ``v1.0``. This section was added after the
+tag.
+
 3 Verdicts
 ==========
 
@@ -73,8 +82,9 @@ The main figures of the run are given in the following table.
 5 Own scripts
 =============
 
-Every own script that ``make signoff`` runs passed, and each failed on its spoiled
-input. The results are given in the following table.
+Every own script that ``make signoff`` runs passed, and the four layout scripts
+failed on their spoiled copies, as they must. The results are given in the following
+table.
 
 .. table:: Own scripts
 
@@ -102,9 +112,10 @@ input. The results are given in the following table.
 
 The open items are the following.
 
-- Top mutants, 25 of 30 against 26. No valid stimulus reaches the five survivors. The
-  command's proofs of three of them stop at fixed CPU limits, and the project's own
-  proof shows the fifth equivalent in context (``signoff/pending``).
+- Top mutants, 25 of 30 against 26. No valid stimulus of the functional modes reaches
+  the five survivors. The command's proofs of three of them stop at fixed CPU limits,
+  and the project's own proofs cover those three in their modules
+  (``runs/mutant_proof_1.rst``, ``runs/mutant_proof_2.rst``, ``signoff/pending``).
 - ``make handoff-check`` fails in func and mbist on 80 setup checks of ``scan_in``
   (view 2.025 ns optimistic) and ``rst_n`` (2.297 ns pessimistic), both static in
   those modes (``doc/handoff.rst``).

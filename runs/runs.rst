@@ -75,6 +75,8 @@ standard-cell area after placement.
    quadrant     clean make signoff at 18dee39                  sign-off           +0.205    0          +0.027    0         clean  503,483
    sparse_conv  clean make signoff at 18dee39, ECO             ECO                +0.455    0          +0.057    0         0      216,500
    sparse_conv  clean make signoff at 18dee39                  sign-off           +0.198    0          +0.067    0         clean  216,500
+   quadrant     make signoff at v1.0, stages up to date        sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv  make signoff at v1.0, stages up to date        sign-off           +0.198    0          +0.067    0         clean  216,500
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -95,7 +97,8 @@ sign-off), ``top_route_3.rst`` (the top on the closure partitions), ``top_route_
 channels beside the FIFO and the 400 um spine), ``top_signoff_1.rst`` (the first whole
 top sign-off on the 400 um spine and its fixes), ``top_signoff_2.rst`` (``make
 signoff`` at ``77e718a``), ``top_eco_clock_1.rst`` (the ECO's clock round on ``rclk`` and
-the feature output gate) and ``top_signoff_3.rst`` (``make signoff`` at ``18dee39``). The pictures ``quadrant_placed.png``
+the feature output gate) ``top_signoff_3.rst`` (``make signoff`` at ``18dee39``) and ``release_1_0.rst`` (``make
+signoff`` again at ``v1.0``, and ``make handoff``). The pictures ``quadrant_placed.png``
 and ``sparse_conv_placed.png`` show the last placement of each level, and
 ``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
 ``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``.

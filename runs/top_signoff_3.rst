@@ -70,7 +70,8 @@ the top's cell area and 2.86% of the partition's. The scan shift simulation flus
 all 24 chains at their listed lengths, with no capture mismatch. MBIST finished 10,279
 cycles after its start, with the clean and the injected results read right. The reset
 and unknowns simulations found no unknown, and the worst uncontended latency is 19
-cycles. Each script's spoiled run failed.
+cycles. The four layout scripts (chains, hold buffers, clock tree, IR) failed on
+their spoiled copies at both levels.
 
 Strict antenna deck
 -------------------

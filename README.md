@@ -12,7 +12,10 @@ times. Each partition owns a 64x64 quadrant in four 1024x64 banks.
 ![The final top from make signoff at 18dee39: four partitions around the 400 um spine, the FIFO at its north end and the window buffer at its south end, both turned R90](runs/sparse_conv_final.png)
 
 Release 1.0 (`doc/release_notes.rst`, tag `v1.0`) is cut from the `make signoff`
-that ran in a clean checkout from `18dee39` (`runs/top_signoff_3.rst`). The
+that ran in a clean checkout from `18dee39` (`runs/top_signoff_3.rst`). A second
+`make signoff` in a fresh clone of `v1.0`, on the same build folder, gave the same
+verdicts and figures, and `make handoff` built the 31 views from it
+(`runs/release_1_0.rst`). The
 partition `quadrant` is signed off: SIGNOFF PASS, 29 checks. The top `sparse_conv`
 is not signed off: SIGNOFF OPEN, with 29 checks passed (slack, clocks, electrical,
 antenna, DRC, LVS, IR, equivalence, gate-level simulation and levels among them) and
