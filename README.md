@@ -30,8 +30,8 @@ there by make from committed files after the folder was emptied. The partition a
 the top up to routing were up to date, and the top ran again from its ECO. Before the
 top's sign-off run started, the checkout moved to `b57b510`, which sets `patience` in
 the top's sign-off configuration and changes no input of a flow stage. Commits after
-it change hand-off scripts, records and documents only, and the flow stages' hashes
-are unchanged.
+it change the hand-off and mutant proof scripts, records and documents only, and
+the flow stages' hashes are unchanged.
 
 The top's ECO now starts with a clock round on the routed database
 (`runs/top_eco_clock_1.rst`). It takes three buffers out of the `rclk` balance chain
