@@ -182,6 +182,54 @@ views-quadrant: $(VIEWS_STAGE)-quadrant
 	     FLOW_FROM=$(VIEWS_ODB) FLOW_CORNER=\$$corner $(RUN_ROAD) flow/views.tcl || exit 1; done"
 
 # ----------------------------------------------------------------------------
+# Release 1.1 ECO
+# ----------------------------------------------------------------------------
+# Each level's ECO starts from its release 1.0 final database and writes a
+# build folder of its own, LEVEL_eco1, through flow/final.tcl and flow/gds.py
+# as release 1.0 did. Its start is extracted first, in a session of its own. The partition's views are written again from its ECO
+# database, and the top's ECO reads them with the partition's ECO GDS.
+eco1_dir            = $(BUILD_ROOT)/$(1)_eco1
+eco1_built          = $(call eco1_dir,$(1))/$(2)
+ECO1_SCRIPT_quadrant    = eco/jumper.py
+ECO1_SCRIPT_sparse_conv = eco/clock_pins.tcl
+ECO1_RUN_quadrant       = $(OPENROAD) -python -no_init eco/jumper.py
+ECO1_RUN_sparse_conv    = $(RUN_ROAD) eco/clock_pins.tcl
+ECO1_COPIES_quadrant    = synth.v scan_chains.txt
+ECO1_COPIES_sparse_conv = synth.v scan_chains.txt ring_taps.txt
+ECO1_PARTITION      = $(call eco1_dir,quadrant)
+eco1_views_quadrant    =
+eco1_views_sparse_conv = $(ECO1_PARTITION)/quadrant.lef $(CORNERS:%=$(ECO1_PARTITION)/quadrant_%.lib)
+eco1_gds_quadrant      =
+eco1_gds_sparse_conv   = $(ECO1_PARTITION)/final.gds
+eco1_partition_quadrant    = $(PARTITION_DIR)
+eco1_partition_sparse_conv = $(ECO1_PARTITION)
+
+.PHONY: eco1 views-eco1-quadrant
+eco1: eco1-sparse_conv
+eco1-sparse_conv: views-eco1-quadrant
+
+eco1-%: final-%
+	@PARTITION_DIR=$(eco1_partition_$*) $(STAGE) $*_eco1 eco1 \
+	  "$(ECO1_SCRIPT_$*) eco/util.tcl flow/extract.tcl flow/final.tcl flow/gds.py flow/port_nets.tcl $(call settings,$*) \
+	   $(call sdc,$*) $(call built,$*,final.odb) $(ECO1_COPIES_$*:%=$(call built,$*,%)) \
+	   $(eco1_views_$*) $(eco1_gds_$*)" \
+	  "final.odb final.def final.v final_pg.v final.gds final.png $(ECO1_COPIES_$*)" \
+	  "export FLOW_LEVEL=$* && \
+	   for file in $(ECO1_COPIES_$*); do cp $(call built,$*,\$$file) \$$BUILD_DIR/; done && \
+	   cp $(call built,$*,final.odb) \$$BUILD_DIR/start.odb && FLOW_FROM=start $(RUN_ROAD) flow/extract.tcl && \
+	   $(ECO1_RUN_$*) && $(RUN_ROAD) flow/final.tcl && \
+	   $(KLAYOUT_PY) flow/gds.py \$$BUILD_DIR $* $(eco1_gds_$*)"
+
+views-eco1-quadrant: eco1-quadrant
+	@$(STAGE) quadrant_eco1 views \
+	  "flow/abstract.tcl flow/views.tcl $(call settings,quadrant) $(call sdc,quadrant) \
+	   $(call eco1_built,quadrant,final.odb)" \
+	  "quadrant.lef $(CORNERS:%=quadrant_%.lib)" \
+	  "export FLOW_LEVEL=quadrant && FLOW_FROM=final $(RUN_ROAD) flow/abstract.tcl && \
+	   for corner in $(CORNERS); do \
+	     FLOW_FROM=final FLOW_CORNER=\$$corner $(RUN_ROAD) flow/views.tcl || exit 1; done"
+
+# ----------------------------------------------------------------------------
 # Trial route of the turned spine macros
 # ----------------------------------------------------------------------------
 trial-sparse_conv: place-sparse_conv
@@ -195,50 +243,68 @@ trial-sparse_conv: place-sparse_conv
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels to GDS, the sign-off runs, then the project's own scripts. The
-# partition's sign-off run goes side by side with the top's layout (make -j2).
-# Each step runs even when an earlier one fails, and the target fails at the
-# end; a level's exit status stands in SIGNOFF_OUT/LEVEL.status.
+# Both levels to GDS with their release 1.1 ECOs, the sign-off runs of
+# release 1.0 and of the ECOs, then the project's own scripts on the ECOs'
+# databases. Sign-off runs go side by side with the layouts that they don't
+# wait for (make -j3). Each step runs even when an earlier one fails, and the
+# target fails at the end; a run's exit status stands in SIGNOFF_OUT/NAME.status.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
-SIGNOFF_OUT  = $(BUILD_ROOT)/signoff
+SIGNOFF_OUT   = $(BUILD_ROOT)/signoff
 SIGNOFF_ARGS ?=
+SIGNOFF_NAMES = quadrant sparse_conv quadrant_eco1 sparse_conv_eco1
 .PHONY: signoff signoff-runs own-checks
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 signoff-runs || status=1; \
-	for level in quadrant sparse_conv; do \
-	  grep -qx 0 $(SIGNOFF_OUT)/$$level.status 2>/dev/null || status=1; \
+	$(MAKE) --no-print-directory -j3 signoff-runs || status=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	  grep -qx 0 $(SIGNOFF_OUT)/$$name.status 2>/dev/null || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-signoff-runs: signoff-run-quadrant signoff-run-sparse_conv
+signoff-runs: $(SIGNOFF_NAMES:%=signoff-run-%)
 
 # The top's LVS and levels checks read the partition's finished run, so the
-# top's run waits for it, and only the top's layout goes beside it.
+# top's run waits for it.
 signoff-run-sparse_conv: signoff-run-quadrant
+signoff-run-sparse_conv_eco1: signoff-run-quadrant_eco1
+
+define signoff_run
+@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$(1).status; rc=0; \
+signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/$(1).log 2>&1 || rc=$$?; \
+echo $$rc > $(SIGNOFF_OUT)/$(1).status; \
+echo "signoff run $(1): exit $$rc, log in $(SIGNOFF_OUT)/$(1).log"; tail -n 60 $(SIGNOFF_OUT)/$(1).log
+endef
+
+ECO1_RUNS = signoff-run-quadrant_eco1 signoff-run-sparse_conv_eco1
+$(ECO1_RUNS): signoff-run-%_eco1: eco1-%
+	$(call signoff_run,$*_eco1)
 
 signoff-run-%: final-%
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$*.status; rc=0; \
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/$*.log 2>&1 || rc=$$?; \
-	echo $$rc > $(SIGNOFF_OUT)/$*.status; \
-	echo "signoff run $*: exit $$rc, log in $(SIGNOFF_OUT)/$*.log"; tail -n 60 $(SIGNOFF_OUT)/$*.log
+	$(call signoff_run,$*)
 
-OWN_OUT = $(BUILD_ROOT)/own
+# The own scripts judge the release 1.1 databases. OWN_SUFFIX= judges those
+# of release 1.0.
+OWN_OUT    = $(BUILD_ROOT)/own
+OWN_SUFFIX = _eco1
+own_dir    = $(BUILD_ROOT)/$(1)$(OWN_SUFFIX)
 own-checks:
 	@status=0; mkdir -p $(OWN_OUT); \
 	for level in quadrant sparse_conv; do \
-	  LEVEL=$$level ODB=$(BUILD_ROOT)/$$level/final.odb \
+	  dir=$(BUILD_ROOT)/$${level}$(OWN_SUFFIX); \
+	  LEVEL=$$level ODB=$$dir/final.odb \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(OWN_OUT)/floorplan_$$level.log 2>&1 \
 	    && echo "=== floorplan $$level: passed" || { echo "=== floorplan $$level: FAILED"; status=1; }; \
-	  scripts/own_checks.sh $$level $(BUILD_ROOT)/$$level/final.odb $(OWN_OUT)/$$level || status=1; \
+	  LEVEL_DIR=$$dir OWN_PARTITION_DIR=$(call own_dir,quadrant) SIGNOFF_SUFFIX=$(OWN_SUFFIX) \
+	    scripts/own_checks.sh $$level $$dir/final.odb $(OWN_OUT)/$$level || status=1; \
 	done; \
-	scripts/flat_timing/run.sh $(SIGNOFF_OUT)/sparse_conv $(SIGNOFF_OUT)/quadrant $(OWN_OUT)/flat || status=1; \
-	scripts/scan_shift/run.sh $(BUILD_ROOT)/quadrant/final.v $(BUILD_ROOT)/sparse_conv/final.v \
-	  $(BUILD_ROOT)/quadrant/scan_chains.txt $(BUILD_ROOT)/sparse_conv/scan_chains.txt \
-	  $(BUILD_ROOT)/quadrant/synth.v $(BUILD_ROOT)/sparse_conv/synth.v $(OWN_OUT)/scan_shift || status=1; \
+	scripts/flat_timing/run.sh $(SIGNOFF_OUT)/sparse_conv$(OWN_SUFFIX) $(SIGNOFF_OUT)/quadrant$(OWN_SUFFIX) \
+	  $(OWN_OUT)/flat || status=1; \
+	scripts/scan_shift/run.sh $(call own_dir,quadrant)/final.v $(call own_dir,sparse_conv)/final.v \
+	  $(call own_dir,quadrant)/scan_chains.txt $(call own_dir,sparse_conv)/scan_chains.txt \
+	  $(call own_dir,quadrant)/synth.v $(call own_dir,sparse_conv)/synth.v $(OWN_OUT)/scan_shift || status=1; \
 	for sim in reset_x mbist_tap; do \
-	  scripts/netlist_sim/$$sim.sh $(BUILD_ROOT)/quadrant/final.v $(BUILD_ROOT)/sparse_conv/final.v \
+	  scripts/netlist_sim/$$sim.sh $(call own_dir,quadrant)/final.v $(call own_dir,sparse_conv)/final.v \
 	    $(OWN_OUT)/$$sim || status=1; \
 	done; \
 	scripts/latency/run.sh $(OWN_OUT)/latency || status=1; \

@@ -101,8 +101,10 @@ if {![file exists $odb]} { stop "no database $odb" }
 
 # The sign-off run leaves power_mw among the figures of its report.json.
 set report_root [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
+# SIGNOFF_SUFFIX names an ECO's runs, such as quadrant_eco1.
+set report_suffix [expr {[info exists ::env(SIGNOFF_SUFFIX)] ? $::env(SIGNOFF_SUFFIX) : ""}]
 proc workload_mw {name variable} {
-  set report $::report_root/$name/report.json
+  set report $::report_root/$name$::report_suffix/report.json
   if {[file exists $report]} {
     if {[catch {exec python3 -c {
 import json, sys

@@ -5,6 +5,8 @@
 # scripts/own_checks.sh LEVEL ODB OUTDIR runs each check, then the same check
 # on a spoiled copy, which must fail. The IR drop check takes WORKLOAD_MW and
 # PARTITION_WORKLOAD_MW from the environment when no sign-off report exists.
+# LEVEL_DIR and OWN_PARTITION_DIR name other build folders than build/LEVEL
+# and build/quadrant, such as an ECO's.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,8 +20,8 @@ outdir=$3
 
 export LEVEL=$level ODB=$odb
 export FLOW_LEVEL=$level
-export BUILD_DIR=${BUILD_ROOT:-build}/$level
-export PARTITION_DIR=${BUILD_ROOT:-build}/quadrant
+export BUILD_DIR=${LEVEL_DIR:-${BUILD_ROOT:-build}/$level}
+export PARTITION_DIR=${OWN_PARTITION_DIR:-${BUILD_ROOT:-build}/quadrant}
 export SDC_DIR=${SDC_DIR:-constraints}
 export THREADS=${THREADS:-2}
 export QT_QPA_PLATFORM=offscreen
