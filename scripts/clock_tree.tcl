@@ -2,11 +2,13 @@
 # clock_tree.tcl : insertion delay and skew of each clock by corner
 # ============================================================================
 # openroad -no_init -exit scripts/clock_tree.tcl, with LEVEL, ODB and OUTDIR in
-# the environment, and MODE (default func). The budgets are the
-# specification's, section Clock trees. SPOIL=1 takes the clock off one
-# register and puts eight buffers ahead of a partition's clock pin (at the
-# top) or at the clock root (in the partition) in memory first, and the
-# check must fail on both.
+# the environment, and MODE (default func). PARTITION_DIR holds the
+# partition's views and PARTITION_SIGNOFF its sign-off run (default
+# build/signoff/quadrant). The budgets are the specification's, section Clock
+# trees. SPOIL=1 takes the clock off one register, puts eight buffers ahead of
+# a partition's clock pin (at the top) or at the clock root (in the
+# partition), and at the top sizes another partition's clock driver down to
+# sg13g2_buf_1, in memory first, and the check must fail on each.
 
 set level  $::env(LEVEL)
 set odb    $::env(ODB)
@@ -19,15 +21,25 @@ foreach {name value} [list FLOW_LEVEL $level BUILD_DIR build/$level PARTITION_DI
 }
 source flow/util.tcl
 source flow/latency.tcl
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
+set_thread_count $threads
 file mkdir $outdir
 set corners $repair_corners
 
+# The partition clock pins' slew is judged at the slow and typical corners.
+set slew_corners {slow typ}
+set view_corners $corners
+if {[dict size $black_boxes]} {
+  foreach corner $slew_corners { if {$corner ni $view_corners} { lappend view_corners $corner } }
+}
+
 # Budgets in ns: mean register latency from the clock pin at the slow
-# corner, skew between the levels and between clk and rclk by corner
+# corner, skew between the levels and between clk and rclk by corner, and
+# the slew at a partition's clock pin at the typical corner
 set latency_budget    {quadrant 3.0 sparse_conv 6.0}
 set level_skew_budget {slow 0.30 fast 0.50}
 set clock_skew_budget {slow 0.30 fast 0.30}
+set pin_slew_budget   {typ 0.150}
 
 proc stop {message} {
   puts "FAIL $message"
@@ -39,7 +51,7 @@ proc stop {message} {
 # Design
 # ----------------------------------------------------------------------------
 if {![file exists $odb]} { stop "no database $odb" }
-read_corner_views $corners
+read_corner_views $view_corners
 read_db $odb
 set block [ord::get_db_block]
 
@@ -66,6 +78,19 @@ if {$spoil} {
     insert_buffer {*}$options
   }
   puts "spoiled: eight delay cells ahead of [expr {[llength $spoiled_loads] ? $spoiled_loads : {the clock root}}]"
+
+  foreach inst [macro_insts] {
+    if {![dict exists $black_boxes [[$inst getMaster] getName]]} continue
+    if {"[$inst getName]/clk" in $spoiled_loads} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { stop "spoil: no cell drives [plain_name $inst]/clk" }
+    puts "spoiled: [plain_name $driver] ([[$driver getMaster] getName]) sized down to sg13g2_buf_1 at [plain_name $inst]/clk"
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+    break
+  }
 }
 
 set tree_cells 0
@@ -79,7 +104,9 @@ set_propagated_clock [all_clocks]
 set_layers
 
 # A routed database is extracted with the flow's own procedure, whose temporary
-# SPEF is sent to this check's folder rather than the stage's.
+# SPEF is sent to this check's folder rather than the stage's. The procedure
+# reads the SPEF into the repair corners, so the typical corner is added
+# there for the partition pins.
 set parasitics placement
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -89,6 +116,7 @@ foreach net [$block getNets] {
 }
 if {$parasitics eq "extracted"} {
   set ::out $outdir
+  set ::repair_corners $view_corners
   extract_routed
 } else {
   estimate_parasitics -placement
@@ -184,6 +212,102 @@ foreach inst [macro_insts] {
     set verdict [expr {abs($skew) <= [dict get $level_skew_budget $corner] ? "PASS" : "FAIL"}]
     puts $report [format "%s skew between levels %s %s %+.3f ns (%d top registers %.3f, pin %.3f, view %.3f), budget %.2f" \
       $verdict $instance $corner $skew [llength $values] [mean $values] $pin_latency $view [dict get $level_skew_budget $corner]]
+    if {$verdict eq "FAIL"} { incr faults }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slew at each partition clock pin
+# ----------------------------------------------------------------------------
+# Each partition was signed off with its clock port driven by the SDC's
+# driving cell. That slew is measured again on the sign-off run's own netlist
+# and parasitics, and the top must give every clock pin of that partition no
+# worse, and at most the budget at the typical corner.
+set partition_signoff [expr {[info exists ::env(PARTITION_SIGNOFF)] ? $::env(PARTITION_SIGNOFF) : "build/signoff/quadrant"}]
+
+proc signoff_slew {master port} {
+  set file $::outdir/signoff_slew_${master}_$port.txt
+  set log  $::outdir/signoff_slew_${master}_$port.log
+  set ::env(PARTITION)    $master
+  set ::env(SIGNOFF_RUN)  $::partition_signoff
+  set ::env(CLOCK_PORT)   $port
+  set ::env(SLEW_CORNERS) $::slew_corners
+  set ::env(SLEW_FILE)    $file
+  if {[catch {exec timeout 1800 sta -no_init -no_splash -threads $::threads -exit \
+                scripts/partition_clock_slew.tcl >& $log} message]} {
+    stop "no sign-off slew of $master/$port from $::partition_signoff ($message), log $log"
+  }
+  set found {}
+  set handle [open $file]
+  foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
+    if {![regexp {^(\S+)\s+([-0-9.eE]+)\s} $line -> corner slew]} {
+      close $handle
+      stop "unparsed line in $file: $line"
+    }
+    dict set found $corner $slew
+  }
+  close $handle
+  foreach corner $::slew_corners {
+    if {![dict exists $found $corner]} { stop "$file has no $corner slew" }
+  }
+  return $found
+}
+
+proc pin_slew {pin corner} {
+  set scene [sta::find_scene $corner]
+  set slews {}
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set slew [$vertex slew_scenes_string $transition [list $scene] max false 6]
+      if {![string is double -strict $slew]} { stop "unreadable slew '$slew' at [get_full_name $pin], $corner" }
+      lappend slews $slew
+    }
+  }
+  return [tcl::mathfunc::max {*}$slews]
+}
+
+set references {}
+foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} [macro_insts]] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $black_boxes $master]} continue
+  set instance [plain_name $inst]
+  set pins [get_pins -of_objects [get_cells $instance] -filter "is_clock==1"]
+  if {[llength $pins] != 1} { stop "$instance has [llength $pins] clock pins, not one" }
+  set pin  [lindex $pins 0]
+  set port [get_property $pin lib_pin_name]
+  if {![dict exists $references $master $port]} {
+    dict set references $master $port [signoff_slew $master $port]
+    set figures [lmap corner $slew_corners {
+      format "%s %.1f ps" $corner [expr {1000 * [dict get $references $master $port $corner]}] }]
+    puts $report "sign-off slew at $master/$port: [join $figures {, }] (on the netlist and parasitics of\
+      $partition_signoff, driven as $::env(SDC_DIR)/$master.sdc drives it)"
+  }
+
+  set iterm [$inst findITerm $port]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { stop "[get_full_name $pin] is not connected" }
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { lappend drivers [$other getInst] [[[$other getInst] getMaster] getName] $other }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { lappend drivers "port [$bterm getName]" port $bterm }
+  }
+  if {[llength $drivers] != 3} { stop "[get_full_name $pin] has [expr {[llength $drivers] / 3}] drivers, not one" }
+  lassign $drivers driver cell term
+  if {$cell ne "port"} { set driver [plain_name $driver] }
+  lassign [iterm_center $iterm] x y
+  set box [$term getBBox]
+  set distance [micron [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+
+  foreach corner $slew_corners {
+    set slew [pin_slew $pin $corner]
+    set reference [dict get $references $master $port $corner]
+    set budget [expr {[dict exists $pin_slew_budget $corner] ? [dict get $pin_slew_budget $corner] : ""}]
+    set verdict [expr {$slew <= $reference && ($budget eq "" || $slew <= $budget) ? "PASS" : "FAIL"}]
+    puts $report [format "%s clock pin slew %s %s %.1f ps, sign-off %.1f ps%s, driver %s %s at %.0f um" \
+      $verdict [get_full_name $pin] $corner [expr {1000 * $slew}] [expr {1000 * $reference}] \
+      [expr {$budget eq "" ? "" : [format ", budget %.0f ps" [expr {1000 * $budget}]]}] $driver $cell $distance]
     if {$verdict eq "FAIL"} { incr faults }
   }
 }

@@ -5,6 +5,9 @@
 # scripts/own_checks.sh LEVEL ODB OUTDIR runs each check, then the same check
 # on a spoiled copy, which must fail. The IR drop check takes WORKLOAD_MW and
 # PARTITION_WORKLOAD_MW from the environment when no sign-off report exists.
+# BUILD_DIR, PARTITION_DIR and PARTITION_SIGNOFF, when set, name the level's
+# folder, the partition's folder and the partition's sign-off run in place of
+# those under BUILD_ROOT (for an ECO's databases).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,8 +21,9 @@ outdir=$3
 
 export LEVEL=$level ODB=$odb
 export FLOW_LEVEL=$level
-export BUILD_DIR=${BUILD_ROOT:-build}/$level
-export PARTITION_DIR=${BUILD_ROOT:-build}/quadrant
+export BUILD_DIR=${BUILD_DIR:-${BUILD_ROOT:-build}/$level}
+export PARTITION_DIR=${PARTITION_DIR:-${BUILD_ROOT:-build}/quadrant}
+export PARTITION_SIGNOFF=${PARTITION_SIGNOFF:-${BUILD_ROOT:-build}/signoff/quadrant}
 export SDC_DIR=${SDC_DIR:-constraints}
 export THREADS=${THREADS:-2}
 export QT_QPA_PLATFORM=offscreen
@@ -34,6 +38,11 @@ declare -A spoiled_miss=(
   [hold_buffers]='^FAIL hold_buffer_area '
   [clock_tree]='^FAIL 1 clock pins without a clock arrival;^FAIL (latency|skew) '
   [ir_drop]='^FAIL drop_VDD '
+)
+
+# Misses that only the top, with its partitions, can show
+declare -A spoiled_top_miss=(
+  [clock_tree]='^FAIL clock pin slew .* sg13g2_buf_1 at '
 )
 
 # ----------------------------------------------------------------------------
@@ -60,7 +69,11 @@ for check in scan_chains hold_buffers clock_tree ir_drop; do
     >"$outdir/spoiled/$check.log" 2>&1
   status=$?
   shown=yes
-  IFS=';' read -ra misses <<< "${spoiled_miss[$check]}"
+  patterns=${spoiled_miss[$check]}
+  if [ "$level" = sparse_conv ] && [ -n "${spoiled_top_miss[$check]:-}" ]; then
+    patterns+=";${spoiled_top_miss[$check]}"
+  fi
+  IFS=';' read -ra misses <<< "$patterns"
   for miss in "${misses[@]}"; do
     grep -qE "$miss" "$outdir/spoiled/$check.log" || shown=no
   done
