@@ -21,8 +21,7 @@ foreach {name value} [list FLOW_LEVEL $level BUILD_DIR build/$level PARTITION_DI
 }
 source flow/util.tcl
 source flow/latency.tcl
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
-set_thread_count $threads
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 file mkdir $outdir
 set corners $repair_corners
 
@@ -220,35 +219,35 @@ foreach inst [macro_insts] {
 # Slew at each partition clock pin
 # ----------------------------------------------------------------------------
 # Each partition was signed off with its clock port driven by the SDC's
-# driving cell. That slew is measured again on the sign-off run's own netlist
-# and parasitics, and the top must give every clock pin of that partition no
-# worse, and at most the budget at the typical corner.
+# driving cell. The slew at that port, as its sign-off run reported it in
+# the clock paths of its functional setup and hold reports, is the most that
+# the top may give every clock pin of that partition, and at the typical
+# corner it may give at most the budget too.
 set partition_signoff [expr {[info exists ::env(PARTITION_SIGNOFF)] ? $::env(PARTITION_SIGNOFF) : "build/signoff/quadrant"}]
 
-proc signoff_slew {master port} {
-  set file $::outdir/signoff_slew_${master}_$port.txt
-  set log  $::outdir/signoff_slew_${master}_$port.log
-  set ::env(PARTITION)    $master
-  set ::env(SIGNOFF_RUN)  $::partition_signoff
-  set ::env(CLOCK_PORT)   $port
-  set ::env(SLEW_CORNERS) $::slew_corners
-  set ::env(SLEW_FILE)    $file
-  if {[catch {exec timeout 1800 sta -no_init -no_splash -threads $::threads -exit \
-                scripts/partition_clock_slew.tcl >& $log} message]} {
-    stop "no sign-off slew of $master/$port from $::partition_signoff ($message), log $log"
-  }
+proc signoff_slew {port} {
   set found {}
-  set handle [open $file]
-  foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
-    if {![regexp {^(\S+)\s+([-0-9.eE]+)\s} $line -> corner slew]} {
-      close $handle
-      stop "unparsed line in $file: $line"
-    }
-    dict set found $corner $slew
-  }
-  close $handle
   foreach corner $::slew_corners {
-    if {![dict exists $found $corner]} { stop "$file has no $corner slew" }
+    set folder $::partition_signoff/timing/func/[lindex [dict get $::corner_suffix $corner] 0]
+    set slews {}
+    foreach name {setup hold} {
+      set file $folder/$name.rpt
+      if {![file readable $file]} { stop "no sign-off report $file" }
+      set handle [open $file]
+      set text [read $handle]
+      close $handle
+      if {![regexp -line {^Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description$} $text]} {
+        stop "$file has no path with the columns Fanout Cap Slew Delay Time"
+      }
+      foreach {line slew} [regexp -all -inline -line \
+          "^\\s*\\d+\\s+\\S+\\s+(\\S+)\\s+\\S+\\s+\\S+ \[\\^v\] [string map {[ \\[ ] \\]} $port] \\(in\\)\$" $text] {
+        if {![string is double -strict $slew]} { stop "unparsed line in $file: $line" }
+        lappend slews $slew
+      }
+    }
+    if {![llength $slews]} { stop "no path through $port (in) in $folder/setup.rpt or hold.rpt" }
+    dict set found $corner [tcl::mathfunc::max {*}$slews]
+    dict lappend found files $folder
   }
   return $found
 }
@@ -276,11 +275,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
   set pin  [lindex $pins 0]
   set port [get_property $pin lib_pin_name]
   if {![dict exists $references $master $port]} {
-    dict set references $master $port [signoff_slew $master $port]
+    dict set references $master $port [signoff_slew $port]
     set figures [lmap corner $slew_corners {
       format "%s %.1f ps" $corner [expr {1000 * [dict get $references $master $port $corner]}] }]
-    puts $report "sign-off slew at $master/$port: [join $figures {, }] (on the netlist and parasitics of\
-      $partition_signoff, driven as $::env(SDC_DIR)/$master.sdc drives it)"
+    puts $report "sign-off slew at $master/$port: [join $figures {, }], from the $port (in) lines of setup.rpt and\
+      hold.rpt in [join [dict get $references $master $port files] { and }]"
   }
 
   set iterm [$inst findITerm $port]
