@@ -222,7 +222,10 @@ foreach inst [macro_insts] {
 # driving cell. The slew at that port, as its sign-off run reported it in
 # the clock paths of its functional setup and hold reports, is the most that
 # the top may give every clock pin of that partition, and at the typical
-# corner it may give at most the budget too.
+# corner it may give at most the budget too. The one extraction corner here
+# gave the two 1.0 pins driven from 880 and 1,180 um away 7% less slew at the
+# slow corner than the top's sign-off, which extracts with maximum RC there,
+# and the same slew within 1 ps at the typical corner.
 set partition_signoff [expr {[info exists ::env(PARTITION_SIGNOFF)] ? $::env(PARTITION_SIGNOFF) : "build/signoff/quadrant"}]
 
 proc signoff_slew {port} {
