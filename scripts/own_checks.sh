@@ -5,8 +5,9 @@
 # scripts/own_checks.sh LEVEL ODB OUTDIR runs each check, then the same check
 # on a spoiled copy, which must fail. The IR drop check takes WORKLOAD_MW and
 # PARTITION_WORKLOAD_MW from the environment when no sign-off report exists.
-# LEVEL_DIR and OWN_PARTITION_DIR name other build folders than build/LEVEL
-# and build/quadrant, such as an ECO's.
+# LEVEL_DIR, OWN_PARTITION_DIR and SIGNOFF_SUFFIX name other build folders
+# and sign-off runs than build/LEVEL, build/quadrant and build/signoff/quadrant,
+# such as an ECO's.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,6 +23,7 @@ export LEVEL=$level ODB=$odb
 export FLOW_LEVEL=$level
 export BUILD_DIR=${LEVEL_DIR:-${BUILD_ROOT:-build}/$level}
 export PARTITION_DIR=${OWN_PARTITION_DIR:-${BUILD_ROOT:-build}/quadrant}
+export PARTITION_SIGNOFF=${BUILD_ROOT:-build}/signoff/quadrant${SIGNOFF_SUFFIX:-}
 export SDC_DIR=${SDC_DIR:-constraints}
 export THREADS=${THREADS:-2}
 export QT_QPA_PLATFORM=offscreen
@@ -36,6 +38,11 @@ declare -A spoiled_miss=(
   [hold_buffers]='^FAIL hold_buffer_area '
   [clock_tree]='^FAIL 1 clock pins without a clock arrival;^FAIL (latency|skew) '
   [ir_drop]='^FAIL drop_VDD '
+)
+
+# Misses that only the top, with its partitions, can show
+declare -A spoiled_top_miss=(
+  [clock_tree]='^FAIL clock pin slew .* sg13g2_buf_1 at '
 )
 
 # ----------------------------------------------------------------------------
@@ -62,7 +69,11 @@ for check in scan_chains hold_buffers clock_tree ir_drop; do
     >"$outdir/spoiled/$check.log" 2>&1
   status=$?
   shown=yes
-  IFS=';' read -ra misses <<< "${spoiled_miss[$check]}"
+  patterns=${spoiled_miss[$check]}
+  if [ "$level" = sparse_conv ] && [ -n "${spoiled_top_miss[$check]:-}" ]; then
+    patterns+=";${spoiled_top_miss[$check]}"
+  fi
+  IFS=';' read -ra misses <<< "$patterns"
   for miss in "${misses[@]}"; do
     grep -qE "$miss" "$outdir/spoiled/$check.log" || shown=no
   done
