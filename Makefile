@@ -225,6 +225,14 @@ signoff-run-%: final-%
 	echo "signoff run $*: exit $$rc, log in $(SIGNOFF_OUT)/$*.log"; tail -n 60 $(SIGNOFF_OUT)/$*.log
 
 OWN_OUT = $(BUILD_ROOT)/own
+
+# The strict antenna deck reads the ECO's GDS of each level; the release 1.0
+# layout is ANTENNA_GDS_quadrant=build/quadrant/final.gds and so on.
+ANTENNA_GDS_quadrant    ?= $(BUILD_ROOT)/quadrant_eco1/final.gds
+ANTENNA_GDS_sparse_conv ?= $(BUILD_ROOT)/sparse_conv_eco1/final.gds
+ANTENNA_THREADS         ?= 4
+ANTENNA_PROBE_MISS       = '^FAIL place antenna_probe +1\.00 ' '^FAIL place antenna_probe +41\.00 ' \
+                           '^PASS place antenna_probe +21\.00 .*may stand$$'
 own-checks:
 	@status=0; mkdir -p $(OWN_OUT); \
 	for level in quadrant sparse_conv; do \
@@ -243,6 +251,16 @@ own-checks:
 	done; \
 	scripts/latency/run.sh $(OWN_OUT)/latency || status=1; \
 	scripts/unknowns/run.sh $(OWN_OUT)/unknowns || status=1; \
+	$(foreach level,quadrant sparse_conv,THREADS=$(ANTENNA_THREADS) scripts/strict_antenna/run.sh \
+	  $(ANTENNA_GDS_$(level)) $(level) $(OWN_OUT)/strict_antenna_$(level) || status=1;) \
+	shown=yes; \
+	SPOIL=1 scripts/strict_antenna/run.sh probe antenna_probe $(OWN_OUT)/strict_antenna_probe \
+	  > $(OWN_OUT)/strict_antenna_probe.log 2>&1 && shown=no; \
+	for miss in $(ANTENNA_PROBE_MISS); do \
+	  grep -qE "$$miss" $(OWN_OUT)/strict_antenna_probe/strict_antenna.txt || shown=no; \
+	done; \
+	if [ $$shown = yes ]; then echo "=== strict antenna on its probe: failed as it must"; \
+	else echo "=== strict antenna on its probe: did not show its miss"; status=1; fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
