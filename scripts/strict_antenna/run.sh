@@ -112,6 +112,9 @@ elapsed=$((SECONDS - start))
 [ $status -eq 124 ] && fail "timed out after $time_limit s, log $log"
 [ $status -eq 0 ] || fail "klayout exit $status after $elapsed s, log $log"
 grep -q "Executing rule Ant.i" "$log" || fail "the deck stopped before its last rule, log $log"
+
+# klayout exits 0 when the report cannot be written, with only an ERROR line.
+grep -q '^ERROR' "$log" && fail "klayout reported an error, log $log"
 grep -q "will use $threads thread" "$log" || fail "the deck did not take $threads threads, log $log"
 [ -s "$report" ] || fail "no report after $elapsed s"
 

@@ -56,7 +56,7 @@ the final database. Slack is the worst over the four modes.
 | Hold buffers | under 10% of cell area | partition 2.86%, top 6.11% | `scripts/hold_buffers.tcl` |
 | Clock tree | kit fanout 8; 150 ps slew at typical; the specification's budgets | no clock net over fanout 8; slew 80.6 ps and 96.8 ps; port skew 0.371 and 0.567 ns; latency 1.891 ns (budget 3.0) and 3.222 ns (6.0); skew between the levels -0.152 to +0.098 ns (0.30); `rclk` against `clk` -0.006 ns slow, -0.039 ns fast (0.30) | sign-off `clocks`, `scripts/clock_tree.tcl` |
 | DRC and LVS | kit's deck, no marker; LVS clean | both levels clean, extra rules included | sign-off `drc`, `lvs` |
-| Antennas | kit's deck | clean at both levels. The strict deck of `signoff help closing` on the top's GDS: worst cumulative ratio 238.0 at two pins of one bank macro in the partition, 208.2 elsewhere (200, up to 220 may stand): miss | sign-off `antenna`, `runs/top_signoff_3.rst` |
+| Antennas | kit's deck | clean at both levels. The strict deck of `signoff help closing` on the top's GDS: worst cumulative ratio 238.0 at `A_ADDR[0]` of lane 3's bank macro in the partition, 208.2 elsewhere (200, up to 220 may stand): miss | sign-off `antenna`, `scripts/strict_antenna`, `runs/strict_antenna_1.rst` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/top_signoff_3.rst` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, mutants open | `runs/top_signoff_3.rst` |
 | Hand-off views against flat timing | within 0.05 ns at every partition pin | shift and capture within 0.027 ns; no hold optimism over 0.027 ns; func and mbist fail on 80 setup checks of `scan_in` (+2.025 ns) and `rst_n` (-2.297 ns): miss | `make handoff-check`, `doc/handoff.rst` |
@@ -104,9 +104,9 @@ Each stands in `signoff/pending` with its figure and cause.
   latency and a clocked check, and the view carries the reset bypass that `test_mode`
   cuts in those modes. Both pins are static there, flat timing meets their bounds,
   and `doc/handoff.rst` states how to read them at the chip level.
-- Strict antenna deck: a cumulative ratio of 238.0 at two pins of lane 3's bank macro
-  in the partition, where up to 220 may stand. The kit's deck and sign-off pass. The
-  partition's layout was not changed for it.
+- Strict antenna deck: a cumulative ratio of 238.0 at `A_ADDR[0]` of lane 3's bank
+  macro in the partition, where up to 220 may stand (`runs/strict_antenna_1.rst`). The
+  kit's deck and sign-off pass. The partition's layout was not changed for it.
 - Timing-driven placement stays off: the resizer stops with RSZ-2008 with or without
   the lane guides (`runs/quadrant_cts_pdn_1.rst`).
 - The route stage's setup repair reads global routes on unscaled technology values,
@@ -139,6 +139,7 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 | `make views-quadrant` | the partition's abstract and one Liberty view a corner for the top |
 | `make own-checks` | the project's own scripts on both levels' final databases and netlists, and the latency and unknowns scripts on the RTL |
 | `scripts/latency/run.sh [OUT]` | every testbench run with a monitor in each partition: last write of each uncontended event, `FIGURE last_write_cycles` |
+| `scripts/strict_antenna/run.sh GDS TOPCELL OUT` | the stricter copy of the kit's antenna deck from `signoff help closing`, derived at run time; a metal sum over 220 fails, and places from 200 to 220 are listed (`make own-checks` runs it on `ANTENNA_GDS_quadrant` and `ANTENNA_GDS_sparse_conv`) |
 | `scripts/unknowns/run.sh [OUT]` | the `readout_reset` run in Icarus, four-state, with no unknown at a partition port or top output |
 | `scripts/mutant_proof/run.sh [OUT]` | SymbiYosys proof that the issue unit's `!issued` stuck at 1 mutant changes no output of `quadrant_issue` (`runs/mutant_proof_1.rst`), and with `MUTANT=mbist` or `MUTANT=bank` the proofs of the MBIST address and bank read enable mutants (`runs/mutant_proof_2.rst`) |
 | `make model` | the two Murphi protocol models (outside CI, about 6 minutes) |
