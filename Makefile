@@ -288,6 +288,14 @@ signoff-run-%: final-%
 OWN_OUT    = $(BUILD_ROOT)/own
 OWN_SUFFIX = _eco1
 own_dir    = $(BUILD_ROOT)/$(1)$(OWN_SUFFIX)
+
+# The strict antenna deck reads the final GDS of each level that the own
+# scripts judge.
+ANTENNA_GDS_quadrant    ?= $(call own_dir,quadrant)/final.gds
+ANTENNA_GDS_sparse_conv ?= $(call own_dir,sparse_conv)/final.gds
+ANTENNA_THREADS         ?= 4
+ANTENNA_PROBE_MISS       = '^FAIL place antenna_probe +1\.00 ' '^FAIL place antenna_probe +41\.00 ' \
+                           '^PASS place antenna_probe +21\.00 .*may stand$$'
 own-checks:
 	@status=0; mkdir -p $(OWN_OUT); \
 	for level in quadrant sparse_conv; do \
@@ -309,6 +317,16 @@ own-checks:
 	done; \
 	scripts/latency/run.sh $(OWN_OUT)/latency || status=1; \
 	scripts/unknowns/run.sh $(OWN_OUT)/unknowns || status=1; \
+	$(foreach level,quadrant sparse_conv,THREADS=$(ANTENNA_THREADS) scripts/strict_antenna/run.sh \
+	  $(ANTENNA_GDS_$(level)) $(level) $(OWN_OUT)/strict_antenna_$(level) || status=1;) \
+	shown=yes; \
+	SPOIL=1 scripts/strict_antenna/run.sh probe antenna_probe $(OWN_OUT)/strict_antenna_probe \
+	  > $(OWN_OUT)/strict_antenna_probe.log 2>&1 && shown=no; \
+	for miss in $(ANTENNA_PROBE_MISS); do \
+	  grep -qE "$$miss" $(OWN_OUT)/strict_antenna_probe/strict_antenna.txt || shown=no; \
+	done; \
+	if [ $$shown = yes ]; then echo "=== strict antenna on its probe: failed as it must"; \
+	else echo "=== strict antenna on its probe: did not show its miss"; status=1; fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
