@@ -256,9 +256,17 @@ model:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Views of both levels from the final databases and the sign-off parasitics
-# of the last make signoff. They depend on those only as files, so that a
-# missing database stops the target rather than rebuilding the layout.
-HANDOFF_OUT      = $(BUILD_ROOT)/handoff
+# of a release. They depend on those only as files, so that a missing
+# database stops the target rather than rebuilding the layout. The folders
+# default to the ECO databases of release 1.1; HANDOFF_RELEASE= (empty)
+# takes those of release 1.0, and each folder can be named on its own.
+HANDOFF_RELEASE             ?= _eco1
+HANDOFF_BUILD_quadrant      ?= $(BUILD_ROOT)/quadrant$(HANDOFF_RELEASE)
+HANDOFF_BUILD_sparse_conv   ?= $(BUILD_ROOT)/sparse_conv$(HANDOFF_RELEASE)
+HANDOFF_SIGNOFF_quadrant    ?= $(SIGNOFF_OUT)/quadrant$(HANDOFF_RELEASE)
+HANDOFF_SIGNOFF_sparse_conv ?= $(SIGNOFF_OUT)/sparse_conv$(HANDOFF_RELEASE)
+HANDOFF_OUT                 ?= $(BUILD_ROOT)/handoff$(HANDOFF_RELEASE)
+HANDOFF_CHECK_OUT           ?= $(OWN_OUT)/handoff_views$(HANDOFF_RELEASE)
 HANDOFF_LOGS     = $(HANDOFF_OUT)/logs
 HANDOFF_LEVELS   = quadrant sparse_conv
 HANDOFF_THREADS ?= 2
@@ -266,52 +274,58 @@ spef_name_slow   = slow_1p08V_125C
 spef_name_typ    = typ_1p20V_25C
 spef_name_fast   = fast_1p32V_m40C
 
-handoff_views = $(1).gds $(1).lef $(1).v $(1)_pg.v $(CORNERS:%=$(1)_%.lib) \
-                $(foreach corner,$(CORNERS),$(call handoff_min_$(1),$(corner))) \
+# One Liberty view a mode and corner
+handoff_views = $(1).gds $(1).lef $(1).v $(1)_pg.v \
+                $(foreach mode,$(MODES),$(CORNERS:%=$(1)_$(mode)_%.lib)) \
+                $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(call handoff_min_$(1),$(mode),$(corner)))) \
                 $(CORNERS:%=$(1)_%.spef) $(MODES:%=$(1)_%.sdc)
-handoff_road  = FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) PARTITION_DIR=$(HANDOFF_OUT) \
+handoff_road  = FLOW_LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) PARTITION_DIR=$(HANDOFF_OUT) \
                 HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_THREADS=$(HANDOFF_THREADS) $(OPENROAD) -no_init -exit
 handoff_log   = > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/$(1).log; false; }
-handoff_inputs = $(call built,$(1),final.odb) $(call settings,$(1)) $(call sdc,$(1))
+handoff_inputs = $(HANDOFF_BUILD_$(1))/final.odb flow/handoff/views.tcl $(call settings,$(1)) $(call sdc,$(1))
 
-# The top reads the partition's hand-off abstract and views.
+# The top reads the partition's hand-off abstract and the view of its mode.
 handoff_partition_quadrant    =
 handoff_partition_sparse_conv = $(HANDOFF_OUT)/quadrant.lef
-handoff_corner_quadrant       =
-handoff_corner_sparse_conv    = $(HANDOFF_OUT)/quadrant_$(1).lib
+handoff_mode_quadrant         =
+handoff_mode_sparse_conv      = $(HANDOFF_OUT)/quadrant_$(1)_$(2).lib
 
 # The partition's view has a companion with the earliest clocked delays, for
 # min analysis.
-handoff_min_quadrant          = quadrant_$(1)_min.lib
+handoff_min_quadrant          = quadrant_$(1)_$(2)_min.lib
 handoff_min_sparse_conv       =
 
+# The GDS and SPEF copies carry fixed dates, so that they are repeatable.
 define handoff_level
-$(HANDOFF_OUT)/$(1).gds: $(call built,$(1),final.gds)
-	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_OUT)/$(1).gds: $(HANDOFF_BUILD_$(1))/final.gds scripts/handoff/dates.py
+	@mkdir -p $$(@D) && $(KLAYOUT_PY) scripts/handoff/dates.py write $$< $$@
 
 $(HANDOFF_OUT)/$(1).lef $(HANDOFF_OUT)/$(1).v $(HANDOFF_OUT)/$(1)_pg.v &: flow/handoff/abstract.tcl \
-    $(call handoff_inputs,$(1)) $(handoff_partition_$(1))
+    $(call handoff_inputs,$(1)) $(handoff_partition_$(1)) $(call handoff_mode_$(1),func,slow)
 	@mkdir -p $(HANDOFF_LOGS) && echo "handoff: $(1) abstract and netlists"
 	@$(call handoff_road,$(1)) flow/handoff/abstract.tcl $(call handoff_log,abstract_$(1))
 endef
 
 define handoff_corner
-$(HANDOFF_OUT)/$(1)_$(2).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(spef_name_$(2)).spef
-	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_OUT)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF_$(1))/parasitics/$(spef_name_$(2)).spef scripts/handoff/dates.py
+	@mkdir -p $$(@D) && $(KLAYOUT_PY) scripts/handoff/dates.py write $$< $$@
+endef
 
-$(HANDOFF_OUT)/$(1)_$(2).lib $(addprefix $(HANDOFF_OUT)/,$(call handoff_min_$(1),$(2))) &: \
-    flow/handoff/liberty.tcl $(HANDOFF_OUT)/$(1)_$(2).spef \
-    $(call handoff_inputs,$(1)) $(handoff_partition_$(1)) $(call handoff_corner_$(1),$(2))
-	@mkdir -p $(HANDOFF_LOGS) && echo "handoff: $(1) Liberty, $(2) corner"
-	@HANDOFF_CORNER=$(2) $(call handoff_road,$(1)) flow/handoff/liberty.tcl $(call handoff_log,liberty_$(1)_$(2))
+define handoff_view
+$(HANDOFF_OUT)/$(1)_$(2)_$(3).lib $(addprefix $(HANDOFF_OUT)/,$(call handoff_min_$(1),$(2),$(3))) &: \
+    flow/handoff/liberty.tcl $(HANDOFF_OUT)/$(1)_$(3).spef \
+    $(call handoff_inputs,$(1)) $(handoff_partition_$(1)) $(call handoff_mode_$(1),$(2),$(3))
+	@mkdir -p $(HANDOFF_LOGS) && echo "handoff: $(1) Liberty, $(2) mode, $(3) corner"
+	@HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) $(call handoff_road,$(1)) flow/handoff/liberty.tcl \
+	  $(call handoff_log,liberty_$(1)_$(2)_$(3))
 endef
 
 # Each mode's constraints are written, then read back alone in a session of
 # their own, which must give the same slack.
 define handoff_mode
 $(HANDOFF_OUT)/$(1)_$(2).sdc: flow/handoff/sdc.tcl $(HANDOFF_OUT)/$(1)_slow.spef $(HANDOFF_OUT)/$(1)_fast.spef \
-    $(call handoff_inputs,$(1)) $(handoff_partition_$(1)) $(call handoff_corner_$(1),slow) \
-    $(call handoff_corner_$(1),fast)
+    $(call handoff_inputs,$(1)) $(handoff_partition_$(1)) $(call handoff_mode_$(1),$(2),slow) \
+    $(call handoff_mode_$(1),$(2),fast)
 	@mkdir -p $(HANDOFF_LOGS) && echo "handoff: $(1) constraints, $(2) mode"
 	@rm -f $$@ && HANDOFF_MODE=$(2) $(call handoff_road,$(1)) flow/handoff/sdc.tcl \
 	  $(call handoff_log,sdc_$(1)_$(2))
@@ -321,17 +335,23 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call handoff_view,$(level),$(mode),$(corner))))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 .PHONY: handoff
 handoff: $(HANDOFF_OUT)/manifest.tsv
-$(HANDOFF_OUT)/manifest.tsv: scripts/handoff/manifest.sh $(HANDOFF_FILES:%=$(HANDOFF_OUT)/%)
-	@scripts/handoff/manifest.sh $(HANDOFF_OUT) $(BUILD_ROOT) $(SIGNOFF_OUT) $(HANDOFF_FILES)
+$(HANDOFF_OUT)/manifest.tsv: scripts/handoff/manifest.sh scripts/handoff/dates.py $(HANDOFF_FILES:%=$(HANDOFF_OUT)/%)
+	@KLAYOUT_PY=$(KLAYOUT_PY) scripts/handoff/manifest.sh $(HANDOFF_OUT) \
+	  $(HANDOFF_BUILD_quadrant) $(HANDOFF_SIGNOFF_quadrant) \
+	  $(HANDOFF_BUILD_sparse_conv) $(HANDOFF_SIGNOFF_sparse_conv) $(HANDOFF_FILES)
 
 # The top on the partition's hand-off views against flat timing, at each
-# partition pin, in every mode at the slow and the fast corner
+# partition pin, in every mode at the slow and the fast corner, each mode on
+# the partition's view of that mode
 .PHONY: handoff-check
-handoff-check: $(foreach corner,slow fast,$(HANDOFF_OUT)/quadrant_$(corner).lib $(HANDOFF_OUT)/quadrant_$(corner)_min.lib)
-	@scripts/flat_timing/compare.sh $(SIGNOFF_OUT)/sparse_conv $(SIGNOFF_OUT)/quadrant $(HANDOFF_OUT) \
-	  $(OWN_OUT)/handoff_views
+handoff-check: $(foreach mode,$(MODES),$(foreach corner,slow fast,\
+  $(HANDOFF_OUT)/quadrant_$(mode)_$(corner).lib $(HANDOFF_OUT)/quadrant_$(mode)_$(corner)_min.lib))
+	@scripts/flat_timing/compare.sh $(HANDOFF_SIGNOFF_sparse_conv) \
+	  $(HANDOFF_SIGNOFF_quadrant) $(HANDOFF_OUT) $(HANDOFF_CHECK_OUT)

@@ -3,10 +3,11 @@ Bracciano-SCE Hand-off
 ========================
 
 Both levels are handed to chip integration as views built from the final databases
-of the last ``make signoff`` and from the parasitics that sign-off extracted. The
-views are not committed. ``make handoff`` builds them into ``build/handoff`` and
-writes a manifest there, and fails when a database has changed since the sign-off
-run that judged it.
+of a release and from the parasitics that its sign-off run extracted. The views are
+not committed. ``make handoff`` builds them into one folder and writes a manifest
+there, and fails when a database has changed since the sign-off run that judged it.
+Built twice from the same databases and commit, every file comes out with the same
+SHA-256.
 
 Views
 =====
@@ -16,65 +17,140 @@ following table.
 
 .. table:: Hand-off files of one level
 
-   =============================  ====================================================  ============================
-   File                           Contents                                              Source
-   =============================  ====================================================  ============================
-   ``LEVEL.gds``                  layout, the top with the partition's layout merged    final stage of the flow
-   ``LEVEL.lef``                  abstract: pins with their layer, gate and diffusion   final database
-                                  area, obstructions by layer, supply pins
-   ``LEVEL.v``                    gate-level netlist, fill cells left out               final database
-   ``LEVEL_pg.v``                 the same netlist with supply pins                     final database
-   ``LEVEL_CORNER.lib``           timing view at the slow, typical and fast corner      final database and SPEF
-   ``quadrant_CORNER_min.lib``    the partition's view for min analysis, with the       final database and SPEF
-                                  earliest delays of its clocked outputs
-   ``LEVEL_CORNER.spef``          extracted parasitics of each corner                   sign-off run
-   ``LEVEL_MODE.sdc``             constraints of ``func``, ``shift``, ``capture`` and   committed constraints
-                                  ``mbist``
-   ``manifest.tsv``               file, size, SHA-256, commit and sign-off run          ``make handoff``
-   =============================  ====================================================  ============================
+   ================================  ==============================================  ============================
+   File                              Contents                                        Source
+   ================================  ==============================================  ============================
+   ``LEVEL.gds``                     layout, the top with the partition's layout     final stage of the flow
+                                     merged, with fixed dates
+   ``LEVEL.lef``                     abstract: pins with their layer, gate and       final database
+                                     diffusion area, obstructions by layer, supply
+                                     pins
+   ``LEVEL.v``                       gate-level netlist, fill cells left out         final database
+   ``LEVEL_pg.v``                    the same netlist with supply pins               final database
+   ``LEVEL_MODE_CORNER.lib``         timing view of one mode at the slow, typical    final database and SPEF
+                                     or fast corner
+   ``quadrant_MODE_CORNER_min.lib``  the partition's view for min analysis, with     final database and SPEF
+                                     the earliest delays of its clocked outputs
+   ``LEVEL_CORNER.spef``             extracted parasitics of each corner, with a     sign-off run
+                                     fixed ``*DATE``
+   ``LEVEL_MODE.sdc``                constraints of ``func``, ``shift``,             committed constraints
+                                     ``capture`` and ``mbist``
+   ``manifest.tsv``                  file, size, SHA-256, commit, sign-off run and   ``make handoff``
+                                     fixed dates
+   ================================  ==============================================  ============================
 
 Both netlists keep the antenna diodes, so that they match the layout and the
 parasitics, which name the diodes' pins. The abstract gives each signal pin the gate
 area and the diffusion area that its net reaches inside the level, summed from the
 library cells' own antenna areas and stated on the pin's layer.
 
+Sources
+-------
+
+The hand-off of release 1.1 is built from the ECO databases, which lie in build and
+sign-off folders of their own. Each folder is a variable of ``make handoff`` and
+``make handoff-check``, as given in the following table. ``HANDOFF_RELEASE`` is the
+folders' common suffix, so ``make handoff HANDOFF_RELEASE=`` builds the hand-off of
+release 1.0 from ``build/quadrant``, ``build/sparse_conv`` and their sign-off
+folders, into ``build/handoff``.
+
+.. table:: Folders of the hand-off
+
+   ===============================  ===================================  ==================================
+   Variable                         Default                              Holds
+   ===============================  ===================================  ==================================
+   ``HANDOFF_BUILD_quadrant``       ``build/quadrant_eco1``              ``final.odb``, ``final.gds``
+   ``HANDOFF_BUILD_sparse_conv``    ``build/sparse_conv_eco1``           ``final.odb``, ``final.gds``
+   ``HANDOFF_SIGNOFF_quadrant``     ``build/signoff/quadrant_eco1``      ``report.json``, ``layout/``,
+                                                                         ``parasitics/``
+   ``HANDOFF_SIGNOFF_sparse_conv``  ``build/signoff/sparse_conv_eco1``   the same for the top
+   ``HANDOFF_OUT``                  ``build/handoff_eco1``               the hand-off files
+   ``HANDOFF_CHECK_OUT``            ``build/own/handoff_views_eco1``     the view check's sessions
+   ===============================  ===================================  ==================================
+
+Repeatable files
+----------------
+
+The flow's GDS and the sign-off parasitics carry the time at which they were written:
+the GDS in the dates of its library header and of every cell header, and the SPEF in
+its ``*DATE`` line. The hand-off's copies carry fixed dates instead
+(``scripts/handoff/dates.py``). Every GDS date is zero, as KLayout writes it with its
+timestamps turned off, and the SPEF header reads ``*DATE "00:00:00 Thursday
+January 01, 1970"``, in the extraction's own format. No other byte is changed, and KLayout must read the GDS copy with the same
+cells, top cell and extent as the flow's file. The manifest states the fixed dates,
+writes each GDS and SPEF copy a second time from its source, and fails unless both
+have the same SHA-256. The other files carry no time. The SDC files are written
+without the writer's timestamp.
+
 Timing views
 ------------
 
-Each Liberty view is written in a session of its own, on the sign-off parasitics of
-its corner, which carry that corner's capacitance scale. The constraints are those of
-``func`` without ``set_driving_cell``, because the timing model would count the
-port driver into every arc. The scan port cuts and the case analysis on ``scan_en``
-and ``test_mode`` are lifted, so that the view also holds the arcs that ``shift`` and
-``capture`` time at the level above.
+Each Liberty view is written in a session of its own, for one mode and one corner, on
+the sign-off parasitics of that corner, which carry its capacitance scale. The
+constraints are those of the mode without ``set_driving_cell``, because the timing
+model would count the port driver into every arc. The views of a mode differ from
+those of the other modes where the constraints hold the mode pins: ``test_mode`` is
+high in shift and capture and low otherwise, and ``scan_en`` is held low outside
+shift. Outside shift and capture the scan port cuts are lifted, because the level
+above still bounds its static ``scan_in`` pins, and the partition's mbist view is
+written without the hold on its BIST entry register, which the level above leaves
+free. The top reads the partition's view of the same mode. The view that each level
+reads in each mode is given in the following table.
+
+.. table:: Views read in each mode
+
+   ===========  ==========================  =======================================  ============================
+   Mode         Partition's mode pins       The top reads                            The chip reads
+   ===========  ==========================  =======================================  ============================
+   ``func``     ``test_mode`` 0,            ``quadrant_func_CORNER.lib`` (max),      ``sparse_conv_func_CORNER.lib``
+                ``scan_en`` 0               ``quadrant_func_CORNER_min.lib`` (min)
+   ``shift``    ``test_mode`` 1             ``quadrant_shift_CORNER.lib``,           ``sparse_conv_shift_CORNER.lib``
+                                            ``quadrant_shift_CORNER_min.lib``
+   ``capture``  ``test_mode`` 1,            ``quadrant_capture_CORNER.lib``,         ``sparse_conv_capture_CORNER.lib``
+                ``scan_en`` 0               ``quadrant_capture_CORNER_min.lib``
+   ``mbist``    ``test_mode`` 0,            ``quadrant_mbist_CORNER.lib``,           ``sparse_conv_mbist_CORNER.lib``
+                ``scan_en`` 0               ``quadrant_mbist_CORNER_min.lib``
+   ===========  ==========================  =======================================  ============================
+
+The partition's func and mbist views carry the same values, and so do its shift and
+capture views. Each mode still has its own file, so that a tool reads the view of the
+mode it times and nothing else.
 
 The timing model is made without the 5% OCV derates and with an ideal edge at every
 port, and each clocked output gets the delay of its latest path. The level above does
 not derate check arcs, and it drives the partition's ``clk`` pin with 0.15 to 0.40 ns
 of slew at the slow corner, which makes the partition's clock tree up to 0.17 ns later
 than with an ideal edge. The partition's values are therefore measured again in the
-same session and written into its views as tables, as given in the following table.
-The top's view keeps the values of the model.
+same session, with the mode pins held, and written into its views as tables, as given
+in the following table. The top's views keep the values of the model.
 
 .. table:: Values of the partition's views
 
-   ============================  ==========================================  ==========================
-   Arc                           Measured                                    Table over
-   ============================  ==========================================  ==========================
-   setup and hold of an input    with the derates, from a zero input delay   clock slew 0 to 0.8 ns,
-                                 on an ideal launch                          data slew 0 to 2.2 ns
-   setup of ``rst_n``            the same, with the clock latency ignored,   clock and data slew
-                                 as the level above bounds it
-   clocked output                latest path without derates, which the      clock slew, load
-                                 level above applies to the arc
-   clocked output, ``_min``      earliest path without derates               clock slew, load
-   ============================  ==========================================  ==========================
+   ==============================  ==========================================  ==========================
+   Arc                             Measured                                    Table over
+   ==============================  ==========================================  ==========================
+   setup and hold of an input      with the derates, from a zero input delay   clock slew 0 to 0.8 ns,
+                                   on an ideal launch                          data slew 0 to 2.2 ns
+   setup of ``rst_n``, and of      the same, with the clock latency ignored,   clock and data slew
+   ``scan_in`` in func and mbist   as the level above bounds these pins
+   clocked output                  latest path without derates, which the      clock slew, load
+                                   level above applies to the arc
+   clocked output, ``_min``        earliest path without derates               clock slew, load
+   ==============================  ==========================================  ==========================
+
+``rst_n`` meets only the reset synchronizer while ``test_mode`` is low, and in shift
+and capture also its bypass to the clock gates. ``scan_in`` carries data only in
+shift and capture, where its setup arc is a clocked check. In func and mbist the
+level above bounds it to 10 ns from the pin with the clock latency ignored, so its
+arc leaves out the partition's clock tree there, as the arc of ``rst_n`` does in
+every mode. A falling ``rst_n`` meets no check while ``test_mode`` is low, so the
+func and mbist views hold only its rising arc.
 
 The earliest path to an output is up to 0.05 ns shorter than the latest at the slow
 corner, which a single delay would hide at a hold check of the level above. A Liberty
 arc holds one delay, so the earliest delays go into the companion view
-``quadrant_CORNER_min.lib``, which must be read with ``read_liberty -min`` beside the
-view read with ``-max``. The two files differ in these delays only.
+``quadrant_MODE_CORNER_min.lib``, which must be read with ``read_liberty -min``
+beside the view read with ``-max``. The two files differ in these delays only.
 
 Constraints
 -----------
@@ -91,12 +167,14 @@ View check
 
 ``make handoff-check`` times the top with the partition as its Liberty views and
 flat, with the partition's netlist and parasitics, in every mode at the slow and the
-fast corner (``scripts/flat_timing/compare.sh``). It compares the worst setup and hold
-slack at each partition pin. A pin that is timed in one form only, or differs by more
-than 0.05 ns, fails the check. The 0.05 ns is the hold uncertainty of the
-specification (section Budgets, Timing), which every hold check of the partition
-keeps, so a view that errs by more can hide a hold miss at the top. A missing file,
-a session that stops, and a table or line that can't be read fail as well.
+fast corner (``scripts/flat_timing/compare.sh``). Each mode reads the partition's
+view of that mode, and the check fails when a view session names another file. It
+compares the worst setup and hold slack at each partition pin. A pin that is timed in
+one form only, or differs by more than 0.05 ns, fails the check. The 0.05 ns is the
+hold uncertainty of the specification (section Budgets, Timing), which every hold
+check of the partition keeps, so a view that errs by more can hide a hold miss at the
+top. A missing file, a session that stops, and a table or line that can't be read fail
+as well.
 
 The top's port delays are placed against the register nearest the mean clock arrival
 of the registers that a session sees. The flat session sees the partition's registers,
@@ -110,82 +188,41 @@ reaches the partition.
 Results
 -------
 
-``make handoff`` built the 31 files of both levels from the ``make signoff`` of
-``18dee39`` (``runs/top_signoff_3.rst``), with the scripts of ``f9d39ef``, and ``make
-handoff-check`` compared the views with flat timing there (228 s). The same scripts
-on the ``make signoff`` of ``77e718a`` gave the same classes and largest figures
-(271 s, ``runs/handoff_check_1.rst``). Shift and capture pass at both corners. Func and
-mbist fail on 80 pin checks, all of them setup on ``scan_in`` and ``rst_n``, in the
-two classes given in the following table. Every other pin agrees within 0.027 ns in
-every mode, and no hold slack of the views is more than 0.027 ns better than flat
-(``u_quadrant_nw/event_data[16]`` at the slow corner).
+``make handoff HANDOFF_RELEASE=`` built the 58 files of both levels from a ``make
+signoff`` of release 1.0 (``v1.0``) on a new machine, and ``make handoff-check``
+compared the views with flat timing there in 216 s (``runs/handoff_check_2.rst``).
+Every mode passes at both corners, with no pin timed in one form only. The check's
+figures before and after the views by mode are given in the following table, over all
+modes at the slow and the fast corner, as the number of pin checks beyond 0.05 ns and
+the largest difference (view less flat).
 
-.. table:: Partition pin checks beyond 0.05 ns at ``18dee39``, func and mbist, slow and fast
+.. table:: Partition pin checks beyond 0.05 ns, release 1.0 rebuilt
 
-   ===========  ======  ==================  =============================================
-   Pins         Checks  Largest             Cause
-   ===========  ======  ==================  =============================================
-   ``scan_in``  64      +2.025 ns slow,     setup, view optimistic: the top bounds the
-                        +0.845 ns fast      static pins to 10 ns from the pin with the
-                                            clock latency ignored, and the view's arc,
-                                            made for shift and capture, takes the
-                                            partition's clock tree off that bound
-   ``rst_n``    16      -2.297 ns slow,     setup, view pessimistic: the view holds the
-                        -0.909 ns fast      test-mode bypass of the reset synchronizer
-                                            to the clock gates, which ``test_mode`` cuts
-                                            in func and mbist
-   ===========  ======  ==================  =============================================
+   ======  ================  ===========================  ==========================
+   Check   Difference        One view for every mode      A view for each mode
+   ======  ================  ===========================  ==========================
+   Setup   view optimistic   64, +2.025 ns (``scan_in``)  none, largest +0.023 ns
+   Setup   view pessimistic  16, -2.297 ns (``rst_n``)    none, largest -0.020 ns
+   Hold    view optimistic   none, largest +0.027 ns      none, largest +0.027 ns
+   Hold    view pessimistic  none, largest -0.017 ns      none, largest -0.017 ns
+   ======  ================  ===========================  ==========================
 
-A Liberty check arc is related to the clock pin, so it can't hold both a bound that
-ignores the clock latency and a clocked check. ``rst_n`` is only ever bounded, and its
-view is exact in shift and capture, where the bypass is timed. ``scan_in`` carries data
-in shift and capture only, so its arc is made for them. A view that also left the
-clock tree out of ``scan_in`` was exact in func and mbist, but gave the top -1.507 ns
-of capture setup slack at the slow corner in a trial run before the comparison fix,
-where flat timing has +0.219 ns. The
-optimism that is left on ``scan_in`` lies on pins that are held static in these modes,
-and flat timing meets their bound with 6.956 ns to spare at the slow corner
-(``u_quadrant_sw/scan_in[3]``). At the chip level that bound must be read tighter by
-the partition's latest clock tree path, which the view states (2.183 ns slow, 0.910 ns
-fast).
+In func and mbist, ``scan_in`` now agrees with flat timing within 0.008 ns and
+``rst_n`` within 0.006 ns at the slow corner. The values of shift and capture are
+those of the single view before. The check fails on the views of the wrong mode: with
+the shift views read in func and mbist it finds the 80 pin checks again.
 
-The check's figures before and after the fixes are given in the following table, over
-all modes at the slow and the fast corner. Each cell gives the number of pin checks
-beyond 0.05 ns and the largest difference.
+The LEF, netlists and SDC files of both levels have the SHA-256 that release 1.0
+recorded, and the flow's GDS files do not. A second
+``make handoff`` from the same databases gave the same SHA-256 for every one of the 58
+files. The flow's GDS step, run again on the partition's final DEF, wrote a file that
+differs from the first in 1,236 bytes, every one of them in a date field, and both give
+the same hand-off copy.
 
-.. table:: Partition pin checks beyond 0.05 ns at ``77e718a``
-
-   ======  ================  ===================  ===============  ======================
-   Check   Difference        Views and check as   Views fixed      Views and check fixed
-                             first run
-   ======  ================  ===================  ===============  ======================
-   Setup   view optimistic   2,782, +2.356 ns     136, +2.025 ns   64, +2.025 ns
-   Setup   view pessimistic  32, -0.577 ns        16, -2.297 ns    16, -2.297 ns
-   Hold    view optimistic   159, +0.112 ns       none             none
-   Hold    view pessimistic  831, -0.405 ns       72, -0.149 ns    none
-   ======  ================  ===================  ===============  ======================
-
-The first views differed for four reasons. The model's ideal clock edge made the
-partition's clock tree up to 0.17 ns early, so the hold margins of the inputs were too
-small (+0.112 ns at ``bist_data``) and the clocked outputs too early (setup +0.05 to
-+0.17 ns on ``readout_data``). The ideal data edges made the paths from the input pins
-short (setup up to +0.351 ns at ``bist_data``). With the slew tables in place, the
-single delay of each clocked output still made hold up to 0.067 ns optimistic on
-``readout_data``, which the ``_min`` view removed. The model's ``rst_n`` value held
-neither the synchronizer path of func (-0.577 ns) nor the bypass of shift and capture
-(+1.777 ns). The last differences on ``scan_in`` and ``scan_en`` in shift and capture
-(up to 0.18 ns) came from the port delays' references, not from the views.
-``runs/handoff_check_1.rst`` records the runs.
-
-The typical corner's views were not compared. The top's own views keep the model's
-values: they have no slew tables, no OCV in their checks and no ``_min`` companion,
-they were built on the partition's view read for both min and max, and no check
-compares them. The views were read by OpenSTA alone.
-
-The flow's views differed for two more reasons before ``36602df``. They were timed
-without wires, because the extraction in their session left the timer without
-parasitics, so the partition's clock tree path was 1.05 to 1.60 ns at the slow corner
-against 1.46 to 2.18 ns extracted. They also held ``scan_en`` by case analysis, so the
-top did not time the ``scan_en`` tree into the partitions in ``shift``. Both are
-fixed. The flow's views still lack the partition's OCV and the slew tables, which only
-the hand-off views carry.
+The typical corner's views were not compared. The top's views keep the model's values:
+they have no slew tables, no OCV in their checks and no ``_min`` companion, they are
+built on the partition's view read for both min and max, and no check compares them.
+The views were read by OpenSTA alone. The flow's own partition views
+(``make views-quadrant``), which the top's layout reads, still lack the partition's
+OCV, the slew tables and the split by mode, which only the hand-off views carry.
+``runs/handoff_check_1.rst`` records how the views came to their tables over slew.

@@ -413,14 +413,17 @@ in ``$PDK_ROOT``. The targets are given in the following table.
                                 partition's GDS merged in
    ``make signoff``             both levels to GDS, both sign-off runs, which extract the
                                 parasitics of each corner, and the project's own checks
-   ``make handoff``             the hand-off folder, from the last ``make signoff``
+   ``make handoff``             the hand-off folder, from a release's final databases
    ===========================  ==========================================================
 
-``make handoff`` collects the GDS, the LEF abstract, a Liberty view a corner, the
-netlists with and without supply pins, a SPEF a corner and the SDC of each mode, with
-a manifest, from the databases of the last ``make signoff``. The partition's Liberty
-view of each corner has a companion, ``quadrant_CORNER_min.lib``, with the earliest
-delays of its clocked outputs, which is read with ``read_liberty -min``.
+``make handoff`` collects the GDS, the LEF abstract, a Liberty view a mode and
+corner, the netlists with and without supply pins, a SPEF a corner and the SDC of
+each mode, with a manifest, from a release's final databases and sign-off runs. The
+partition's Liberty view of each mode and corner has a companion,
+``quadrant_MODE_CORNER_min.lib``, with the earliest delays of its clocked outputs,
+which is read with ``read_liberty -min``. The GDS and SPEF copies carry fixed dates,
+so that they are repeatable, and ``doc/handoff.rst`` gives the view that each level
+reads in each mode.
 
 The pin tables of section `Pin tables`_ are written from a database by
 ``scripts/pins/pin_table.tcl``. It stops with an error on a missing file, a database

@@ -3,9 +3,13 @@
 # ============================================================================
 
 source flow/util.tcl
+source flow/handoff/views.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 set handoff $::env(HANDOFF_DIR)
-read_views slow
+
+# Neither the abstract nor the netlists depend on the mode, so the top reads
+# the partition's functional view.
+read_handoff_views slow func
 read_db $out/final.odb
 
 # ----------------------------------------------------------------------------

@@ -1,15 +1,18 @@
 # ============================================================================
-# liberty.tcl : hand-off Liberty view of one level and corner
+# liberty.tcl : hand-off Liberty view of one level, mode and corner
 # ============================================================================
 
 source flow/util.tcl
+source flow/handoff/views.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 set handoff $::env(HANDOFF_DIR)
+set mode    $::env(HANDOFF_MODE)
 set corner  $::env(HANDOFF_CORNER)
+set view    ${top_module}_${mode}_$corner
 
-# One corner a session, on the sign-off parasitics of that corner, which carry
-# its capacitance scale.
-read_views $corner
+# One mode and corner a session, on the sign-off parasitics of that corner,
+# which carry its capacitance scale
+read_handoff_views $corner $mode
 read_db $out/final.odb
 set ::clock_tree_built 1
 set spef $handoff/${top_module}_$corner.spef
@@ -44,6 +47,17 @@ if {![dict size $black_boxes]} {
   set data_inputs [lsearch -all -inline -not -exact [get_ports -quiet [all_inputs]] $clock_port]
   set outputs     [get_ports -quiet [all_outputs]]
 
+  # Mode pins as the mode's constraints hold them, which the level above
+  # holds at the partition's pins as well. With test_mode low, rst_n reaches
+  # only the reset synchronizer, and in shift and capture its bypass to the
+  # clock gates. The constraints are checked against these values below.
+  set mode_pins [dict create test_mode [expr {$mode in {shift capture}}]]
+  if {$mode ne "shift"} { dict set mode_pins scan_en 0 }
+  dict for {name value} $mode_pins {
+    set_case_analysis $value [get_ports $name]
+    set data_inputs [lsearch -all -inline -not -exact $data_inputs [get_ports $name]]
+  }
+
   # Clocked outputs, without derates as in the model, from their slack
   # against a zero output delay
   set_output_delay 0.0 -clock clk $outputs
@@ -61,10 +75,12 @@ if {![dict size $black_boxes]} {
   }
   unset_output_delay -clock clk $outputs
 
-  # The top bounds rst_n from the pin with the clock latency ignored, so its
-  # setup margin leaves out the partition's clock tree. scan_in keeps the
-  # clocked margin of shift and capture, where it carries data.
+  # The top bounds rst_n from the pin with the clock latency ignored, and
+  # outside shift and capture the static scan_in as well, so their setup
+  # margins leave out the partition's clock tree. In shift and capture
+  # scan_in carries data and keeps its clocked margin.
   set static_inputs [get_ports rst_n]
+  if {$mode ni {shift capture}} { set static_inputs [get_ports {rst_n scan_in[*]}] }
   set_max_delay $long_period -ignore_clock_latency -from $static_inputs
 
   set_timing_derate -early 0.95
@@ -100,28 +116,38 @@ if {![dict size $black_boxes]} {
 # View
 # ----------------------------------------------------------------------------
 # write_timing_model counts the port driver into every arc, so the view is
-# written from the constraints without it.
+# written from the mode's constraints without it.
 rename set_driving_cell constraints_driving_cell
 proc set_driving_cell {args} {}
-read_constraints func
+read_constraints $mode
 rename set_driving_cell {}
 rename constraints_driving_cell set_driving_cell
 
-# The functional mode cuts the scan ports and holds scan_en and test_mode,
-# which would leave the view without their arcs in shift and capture, so the
-# cuts and the holds are lifted. The top's own test_mode comes from its TAP.
-unset_path_exceptions -from [get_ports {scan_in[*]}]
-unset_path_exceptions -to [get_ports {scan_out[*]}]
-unset_case_analysis [get_ports scan_en]
-if {[dict size $black_boxes]} {
-  unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
-  unset_case_analysis [get_pins u_tap.test_mode_q_reg/Q]
-} else {
-  unset_case_analysis [get_ports test_mode]
+# Outside shift and capture the constraints cut the scan ports, which the
+# level above still bounds from its own static scan_in pins, so the cuts are
+# lifted and the view keeps their arcs.
+if {$mode ni {shift capture}} {
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -to [get_ports {scan_out[*]}]
+  if {[dict size $black_boxes]} { unset_path_exceptions -hold -from [get_ports {scan_in[*]}] }
 }
 
-write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
-  $handoff/${top_module}_$corner.lib
+# The partition's mbist constraints also hold its BIST entry register, which
+# the level above leaves free, so that hold is lifted. Its port holds must
+# be the ones that the margins were measured with.
+if {![dict size $black_boxes]} {
+  if {$mode eq "mbist"} { unset_case_analysis [get_pins u_bist.enable_q_reg/Q] }
+  foreach port [all_inputs] {
+    set name  [get_full_name $port]
+    set held  [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    set timed [expr {[dict exists $mode_pins $name] ? [dict get $mode_pins $name] : "X"}]
+    if {$held ne $timed} {
+      utl::error FLW 100 "$mode holds $name at $held, but its margins were measured with $timed"
+    }
+  }
+}
+
+write_timing_model -library_name $view -cell_name $top_module $handoff/$view.lib
 
 # ----------------------------------------------------------------------------
 # Tables into the view
@@ -132,7 +158,7 @@ write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
 # Liberty arc holds one delay, which the model takes from the latest path,
 # and the earliest path to an output is up to 0.05 ns shorter at the slow
 # corner, enough to hide a hold miss at the top. A second view,
-# LEVEL_CORNER_min.lib, therefore carries the earliest delays, to be read
+# LEVEL_MODE_CORNER_min.lib, therefore carries the earliest delays, to be read
 # with read_liberty -min.
 proc slew_axis {values} {
   return "\"[join [lmap value $values {format %.5f $value}] {, }]\""
@@ -158,7 +184,7 @@ if {[dict size $ocv_margins]} {
     }
   }
 
-  set lib_file $handoff/${top_module}_$corner.lib
+  set lib_file $handoff/$view.lib
   set handle [open $lib_file]
   set lines [split [read $handle] \n]
   close $handle
@@ -169,6 +195,7 @@ if {[dict size $ocv_margins]} {
   set group ""
   set table ""
   set checks 0
+  set placed {}
   set clocked 0
   set result {}
   set early_result {}
@@ -211,6 +238,7 @@ if {[dict size $ocv_margins]} {
       set values "${indent}values([table_rows [dict get $ocv_margins [list $pin $type $group]] [llength $data_slews]]);"
       lappend result $values
       lappend early_result $values
+      dict set placed [list $pin $type $group] 1
       set group ""
       incr checks
       continue
@@ -262,11 +290,26 @@ if {[dict size $ocv_margins]} {
     lappend result $line
     lappend early_result $line
   }
+  # A pin with measured setup margins but no setup arc in the model would be
+  # left out of the level above's timing. A single edge may lack its arc:
+  # with test_mode low, the falling rst_n ends at the synchronizer's reset
+  # pins, which check only its rise.
+  set measured {}
+  foreach key [dict keys $ocv_margins] {
+    if {[lindex $key 1] ne "setup_rising"} continue
+    lassign $key pin type edge
+    dict lappend measured $pin [dict exists $placed $key]
+  }
+  dict for {pin found} $measured {
+    if {1 ni $found} { utl::error FLW 101 "$view.lib has no setup arc for the measured pin $pin" }
+    if {0 in $found} { utl::info FLW 102 "$view.lib: $pin has a setup arc for one edge only" }
+  }
+
   set handle [open $lib_file w]
   puts -nonewline $handle [join $result \n]
   close $handle
-  set handle [open $handoff/${top_module}_${corner}_min.lib w]
+  set handle [open $handoff/${view}_min.lib w]
   puts -nonewline $handle [join $early_result \n]
   close $handle
-  utl::info FLW 95 "$checks checks and $clocked clocked tables of ${top_module}_$corner.lib carry OCV and slew"
+  utl::info FLW 95 "$checks checks and $clocked clocked tables of $view.lib carry OCV and slew"
 }

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/util.tcl
+source flow/handoff/views.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 set handoff $::env(HANDOFF_DIR)
 set mode    $::env(HANDOFF_MODE)
@@ -11,7 +12,7 @@ set slack   $handoff/${top_module}_$mode.slack
 
 # Both timing corners with their sign-off parasitics, so that the reference
 # registers of the port delays lie nearest the mean at each corner
-read_corner_views {slow fast}
+read_handoff_views {slow fast} $mode
 read_db $out/final.odb
 set ::clock_tree_built 1
 foreach corner {slow fast} {

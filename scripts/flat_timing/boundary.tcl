@@ -24,14 +24,14 @@ proc ns {value} {
 # Inputs
 # ----------------------------------------------------------------------------
 # The partition is read as its netlist and parasitics in the flat form, and
-# as its Liberty view in the other.
+# as its Liberty view of the mode in the other.
 if {$form ni {flat view}} { error "BOUNDARY_FORM is $form, not flat or view" }
 set top_netlist       $top_out/layout/final.v
 set top_spef          $top_out/parasitics/$corner_name.spef
 set partition_netlist $partition_out/layout/final.v
 set partition_spef    $partition_out/parasitics/$corner_name.spef
-set partition_view    $views/quadrant_$corner.lib
-set partition_early   $views/quadrant_${corner}_min.lib
+set partition_view    $views/quadrant_${mode}_$corner.lib
+set partition_early   $views/quadrant_${mode}_${corner}_min.lib
 set libraries [list [cell_liberty $corner] {*}[macro_liberty $corner $all_macros]]
 set inputs [list $top_netlist $top_spef {*}$libraries]
 if {$form eq "flat"} {
@@ -260,6 +260,7 @@ set handle [open $out/summary.txt w]
 puts $handle [format "%-18s %s" form $form]
 puts $handle [format "%-18s %s" mode $mode]
 puts $handle [format "%-18s %s" corner $corner_name]
+if {$form eq "view"} { puts $handle [format "%-18s %s" view [file tail $partition_view]] }
 puts $handle [format "%-18s %d" partition_pins $count]
 puts $handle [format "%-18s %d" shared_drivers [llength $shared]]
 dict for {clock offset} $offsets {

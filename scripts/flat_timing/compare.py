@@ -80,6 +80,11 @@ def compare(out, margin, mode, corner, over):
     for form in FORMS:
         if int(summaries[form]["partition_pins"]) != len(pins[form]):
             raise Unreadable(f"{folders[form]}: the summary and the pin table disagree")
+        if summaries[form].get("mode") != mode:
+            raise Unreadable(f"{folders[form]} timed mode {summaries[form].get('mode')}, not {mode}")
+    view = f"quadrant_{mode}_{corner}.lib"
+    if summaries["view"].get("view") != view:
+        raise Unreadable(f"{folders['view']} read {summaries['view'].get('view')}, not the view {view}")
     if set(pins["flat"]) != set(pins["view"]):
         raise Unreadable(f"{mode} {corner}: the two forms list different pins")
 

@@ -4,8 +4,8 @@
 # ============================================================================
 # scripts/flat_timing/compare.sh TOP_OUT QUADRANT_OUT VIEWS OUTDIR, from any
 # folder. TOP_OUT and QUADRANT_OUT are sign-off output folders of the two
-# levels, VIEWS a folder with the partition's slow and fast views and their
-# _min companions.
+# levels, VIEWS a folder with the partition's slow and fast views of each
+# mode (quadrant_MODE_CORNER.lib) and their _min companions.
 # COMPARE_FLAT=DIR takes the flat sessions from an earlier OUTDIR on the
 # same layouts, to compare other views.
 
@@ -35,8 +35,10 @@ cd "$root"
 declare -A spef_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
 files=("$top_out/layout/final.v" "$quadrant_out/layout/final.v")
 for corner in $corners; do
-  files+=("$top_out/parasitics/${spef_name[$corner]}.spef" "$quadrant_out/parasitics/${spef_name[$corner]}.spef"
-          "$views/quadrant_$corner.lib" "$views/quadrant_${corner}_min.lib")
+  files+=("$top_out/parasitics/${spef_name[$corner]}.spef" "$quadrant_out/parasitics/${spef_name[$corner]}.spef")
+  for mode in $modes; do
+    files+=("$views/quadrant_${mode}_$corner.lib" "$views/quadrant_${mode}_${corner}_min.lib")
+  done
 done
 missing=0
 for file in "${files[@]}"; do

@@ -39,6 +39,8 @@ check unparsed_slack   1 "sed -i 's/7.6000/7,6/' func_slow_flat/pins.tsv"
 check missing_pin      1 "sed -i '/readout_credit/d' func_slow_view/pins.tsv"
 check incomplete       1 "sed -i '/^complete/d' func_fast_view/summary.txt"
 check session_crashed  1 "echo '1 3' > func_slow_flat/status"
+check view_of_shift     1 "sed -i 's/quadrant_func_fast.lib/quadrant_shift_fast.lib/' func_fast_view/summary.txt"
+check no_view_named    1 "sed -i '/^view /d' func_slow_view/summary.txt"
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

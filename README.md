@@ -20,10 +20,12 @@ partition `quadrant` is signed off: SIGNOFF PASS, 29 checks. The top `sparse_con
 is not signed off: SIGNOFF OPEN, with 29 checks passed (slack, clocks, electrical,
 antenna, DRC, LVS, IR, equivalence, gate-level simulation and levels among them) and
 the mutant check open at 25 of 30 caught against 26. Every own script that `make
-signoff` runs passes on both levels, flat timing across the levels included. The
-hand-off view check, `make handoff-check`, fails on 80 setup checks of two static
-pins in func and mbist. The figures below come from that run unless a row says
-otherwise.
+signoff` runs passes on both levels, flat timing across the levels included. In that
+release the hand-off view check, `make handoff-check`, fails on 80 setup checks of two
+static pins in func and mbist. The hand-off now writes a Liberty view for each mode,
+with which the check passes in every mode on a rebuild of release 1.0, and its GDS
+and SPEF copies are repeatable (`runs/handoff_check_2.rst`). The figures below come
+from the release run unless a row says otherwise.
 
 The run's build folder held the results of the `make signoff` at `77e718a`, made
 there by make from committed files after the folder was emptied. The partition and
@@ -59,7 +61,7 @@ the final database. Slack is the worst over the four modes.
 | Antennas | kit's deck | clean at both levels. The strict deck of `signoff help closing` on the top's GDS: worst cumulative ratio 238.0 at two pins of one bank macro in the partition, 208.2 elsewhere (200, up to 220 may stand): miss | sign-off `antenna`, `runs/top_signoff_3.rst` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/top_signoff_3.rst` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, mutants open | `runs/top_signoff_3.rst` |
-| Hand-off views against flat timing | within 0.05 ns at every partition pin | shift and capture within 0.027 ns; no hold optimism over 0.027 ns; func and mbist fail on 80 setup checks of `scan_in` (+2.025 ns) and `rst_n` (-2.297 ns): miss | `make handoff-check`, `doc/handoff.rst` |
+| Hand-off views against flat timing | within 0.05 ns at every partition pin | every mode within 0.027 ns at slow and fast on a view for each mode (`runs/handoff_check_2.rst`, release 1.0 rebuilt); before, func and mbist failed on 80 setup checks: met | `make handoff-check`, `doc/handoff.rst` |
 | Partition outline | near square, 52% placed; die at most 2,890,000 um2 | 1,699.68 x 1,697.22 um (2,884,731 um2); 51.8% placed at freeze; 503,483 um2 of cells, 54.4% final | sign-off `goals`, specification |
 | Top floorplan | 2x2, mirrored about the spine | NW, SW R0; NE, SE MY; spine 400 um (planned about 300, see the specification's section Top die); FIFO and window buffer R90 at its ends; die 3,919.68 x 3,628.80 um | `scripts/check_floorplan.tcl` |
 | Plain channels | at most 40 um | 37.8 um between the partition rows and in both strips | `scripts/check_floorplan.tcl` |
@@ -98,12 +100,10 @@ Each stands in `signoff/pending` with its figure and cause.
   func and mbist (`runs/mutant_proof_2.rst`). The bank survivor does show in scan
   capture, which the RTL bench does not run. The draw and the design stay as they
   are.
-- Hand-off views: `make handoff-check` fails in func and mbist on 80 setup checks.
-  `scan_in` is 2.025 ns optimistic against its static bound, and `rst_n` 2.297 ns
-  pessimistic, because one Liberty arc can't hold both a bound that ignores the clock
-  latency and a clocked check, and the view carries the reset bypass that `test_mode`
-  cuts in those modes. Both pins are static there, flat timing meets their bounds,
-  and `doc/handoff.rst` states how to read them at the chip level.
+- Hand-off views: in release 1.0, `make handoff-check` fails in func and mbist on 80
+  setup checks of `scan_in` and `rst_n`. The views by mode that followed it pass
+  (`runs/handoff_check_2.rst`). The top's own views and the typical corner are not
+  compared with anything.
 - Strict antenna deck: a cumulative ratio of 238.0 at two pins of lane 3's bank macro
   in the partition, where up to 220 may stand. The kit's deck and sign-off pass. The
   partition's layout was not changed for it.
@@ -132,8 +132,8 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command (about 10 minutes) |
 | `make signoff` | both levels to GDS, the partition's sign-off run beside the top's layout and the top's after it, then every own script (about three hours from an empty build folder, an hour and a half with the partition built); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | the hand-off folder `build/handoff` from the last `make signoff`: GDS, LEF, Liberty and SPEF a corner, netlists, SDC a mode and a manifest (`doc/handoff.rst`) |
-| `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at slow and fast |
+| `make handoff` | the hand-off folder `build/handoff_eco1` from the ECO databases of release 1.1 (`HANDOFF_RELEASE=` for release 1.0): GDS and SPEF with fixed dates, LEF, netlists, Liberty a mode and corner, SDC a mode and a manifest (`doc/handoff.rst`) |
+| `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at slow and fast on its own view |
 | `make ci` | the partition through global placement, with its scan chains |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | a level through that stage (LEVEL is `quadrant` or `sparse_conv`) |
 | `make views-quadrant` | the partition's abstract and one Liberty view a corner for the top |
