@@ -3,7 +3,9 @@
 # ============================================================================
 
 import os
+import re
 import sys
+import tempfile
 
 import odb
 
@@ -43,13 +45,16 @@ names = {getattr(odb.dbWireDecoder, name): name for name in
 # net's wire reads back as a list of (layer, type, points, via, patches)
 # paths, each patch a rectangle about the path's last point. Any other form
 # stops the script.
-def read_paths(net):
+def read_paths(net, patches=None):
     paths = []
+    patches = list(patches or [])
     decoder = odb.dbWireDecoder()
     decoder.begin(net.getWire())
     while True:
         name = names[decoder.next()]
         if name == "END_DECODE":
+            if patches:
+                sys.exit(f"jumper.py: {net.getName()} has fewer patches than its DEF")
             return paths
         if name == "PATH":
             paths.append([decoder.getLayer(), decoder.getWireType(), [], None, []])
@@ -62,14 +67,27 @@ def read_paths(net):
             paths[-1][3] = decoder.getTechVia()
         elif name == "RECT":
             # The decoder's rectangle comes back through references that the
-            # Python binding can't pass, so the shape is read from the wire.
-            shape = odb.dbShape()
-            net.getWire().getShape(decoder.getJunctionId(), shape)
-            x, y = paths[-1][2][-1][:2]
-            box = shape.getBox()
-            paths[-1][4].append((box.xMin() - x, box.yMin() - y, box.xMax() - x, box.yMax() - y))
+            # Python binding can't pass, so each patch is read, in order,
+            # from the net's DEF, which must name the same point.
+            if not patches:
+                sys.exit(f"jumper.py: {net.getName()} has more patches than its DEF")
+            point, patch = patches.pop(0)
+            if point != paths[-1][2][-1][:2]:
+                sys.exit(f"jumper.py: {net.getName()}: DEF patch at {point}, wire at {paths[-1][2][-1][:2]}")
+            paths[-1][4].append(patch)
         else:
             sys.exit(f"jumper.py: {net.getName()} has a {name} item, which this script does not copy")
+
+
+def def_patches(text, name):
+    start = re.search(rf"\n\s*- {re.escape(name)} ", text).start()
+    end = text.index(";", start)
+    found = []
+    for x, y, x0, y0, x1, y1 in re.findall(
+            r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)",
+            text[start:end]):
+        found.append(((int(x), int(y)), (int(x0), int(y0), int(x1), int(y1))))
+    return found
 
 
 def write_paths(net, paths):
@@ -168,7 +186,13 @@ for name in JUMPER_NETS:
     iterm = macro_pin(net)
     box = iterm.getBBox()
     pin = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-    paths = read_paths(net)
+    with tempfile.TemporaryDirectory() as scratch:
+        odb.write_def(block, os.path.join(scratch, "start.def"))
+        with open(os.path.join(scratch, "start.def")) as handle:
+            text = handle.read()
+    patches = def_patches(text, name)
+    paths = read_paths(net, patches)
+    print(f"jumper.py: {name}: {len(paths)} paths, {len(patches)} patches")
 
     # The Metal4 run that starts nearest the pin
     runs = [index for index, (layer, _, points, cut, patches) in enumerate(paths)
@@ -189,6 +213,12 @@ for name in JUMPER_NETS:
     top = pad["Metal5"]
     window = (x - 5000, min(y0, y1) - 5000, x + 5000, max(y0, y1) + 5000)
     used = metal5_shapes(window, name)
+    # Patches of every net on Metal5, from the DEF
+    for px, py, left, bottom, right, top_edge in re.findall(
+            r"Metal5\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", text):
+        patch = (int(px) + int(left), int(py) + int(bottom), int(px) + int(right), int(py) + int(top_edge))
+        if overlaps(patch, window):
+            used.append(patch)
     found = None
     steps = range(FIRST_NM, y1 - y0 - gap - FIRST_NM, 10)
     for step in steps:
