@@ -11,6 +11,24 @@ times. Each partition owns a 64x64 quadrant in four 1024x64 banks.
 
 ![The final top from make signoff at 18dee39: four partitions around the 400 um spine, the FIFO at its north end and the window buffer at its south end, both turned R90](runs/sparse_conv_final.png)
 
+Release 1.1 is open (issue 16). It is an ECO on the databases of release 1.0, whose
+RTL, constraints and flow scripts are unchanged: `make` rebuilds release 1.0 with the
+same stage hashes, and `make eco1-quadrant` and `make eco1-sparse_conv` write each
+level's ECO into `build/LEVEL_eco1` (`eco/`). The partition's ECO cuts the 190 um
+Metal4 run of lane 3's `A_ADDR[0]` with a Metal5 jumper beside the bank pin, which
+takes the strict antenna deck's worst place from 238.0 to 208.2 with no other wire
+and no cell changed (`runs/eco1_antenna_1.rst`). The top's ECO puts an
+`sg13g2_buf_8` beside each partition's `clk` pin, which takes the slew there from up
+to 371 ps to 85 ps at the slow corner and from up to 289 ps to 53 ps at the typical
+one, under the partition's own sign-off slew of 142.4 and 86.9 ps
+(`runs/eco1_clock_pins_1.rst`). The hand-off writes a Liberty view for each mode
+(`runs/handoff_check_2.rst`). Each ECO has its own sign-off configuration with a
+`[frozen]` table (`signoff/quadrant_eco1.toml`, `signoff/sparse_conv_eco1.toml`).
+The ECO's sign-off runs, flat timing, the hand-off from the ECO's databases and the
+release run from an empty build folder were not complete at commit time; the figures
+below are release 1.0's. From an empty build folder, `make signoff` of release 1.0
+took 1 h 43 min on a machine of 15 cores (`runs/rebuild_1_0.rst`).
+
 Release 1.0 (`doc/release_notes.rst`, tag `v1.0`) is cut from the `make signoff`
 that ran in a clean checkout from `18dee39` (`runs/top_signoff_3.rst`). A second
 `make signoff` in a fresh clone of `v1.0`, on the same build folder, gave the same
@@ -131,7 +149,7 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command (about 10 minutes) |
-| `make signoff` | both levels to GDS, the partition's sign-off run beside the top's layout and the top's after it, then every own script (about three hours from an empty build folder, an hour and a half with the partition built); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to GDS, the partition's sign-off run beside the top's layout and the top's after it, then every own script (1 h 43 min for release 1.0 from an empty build folder on 15 cores, `runs/rebuild_1_0.rst`; the ECOs and their sign-off runs add about an hour); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off folder `build/handoff_eco1` from the ECO databases of release 1.1 (`HANDOFF_RELEASE=` for release 1.0): GDS and SPEF with fixed dates, LEF, netlists, Liberty a mode and corner, SDC a mode and a manifest (`doc/handoff.rst`) |
 | `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at slow and fast on its own view |
 | `make ci` | the partition through global placement, with its scan chains |
