@@ -394,6 +394,35 @@ the chip's checker cannot see the buffer's gate behind each top input (section
 `Port budgets`_), so the chip should place a diode beside each input pin of the block,
 or check the nets across the block's edge on the merged GDS.
 
+Partition clock pins
+====================
+
+In release 1.1 each partition's ``clk`` pin is driven by an ``sg13g2_buf_8`` of the
+top's tree placed 14 to 17 um from the pin (``eco1_clk_*``). The partition was signed
+off with its ``clk`` driven by an ``sg13g2_buf_4``, which gave 142.4 ps of slew at the
+slow corner and 86.9 ps at the typical corner. The table below gives the slew at each
+pin in release 1.0 and in the ECO, as ``scripts/clock_tree.tcl`` measures it
+(``runs/eco1_clock_pins_1.rst``).
+
+.. table::
+
+   ======================  =================  =================
+   Pin                     Slow, ps           Typical, ps
+   ======================  =================  =================
+   ``u_quadrant_ne/clk``   371.0 → 84.9       288.8 → 53.2
+   ``u_quadrant_nw/clk``   310.5 → 85.1       218.3 → 53.3
+   ``u_quadrant_se/clk``   149.1 → 79.5       91.7 → 49.0
+   ``u_quadrant_sw/clk``   149.5 → 79.6       92.5 → 49.1
+   ======================  =================  =================
+
+The bank pins are protected as well. The strict antenna deck counted 238.0 at lane
+3's ``A_ADDR[0]`` in release 1.0, because its net crossed the 190 um channel above the
+bank on one Metal4 run and met its driver only on Metal5. The partition's ECO cuts that
+run with a Metal5 jumper 1.25 um above the pin, and the worst place of the partition's
+GDS is now 208.2, at lane 2's ``A_MEN``, under the 220 that may stand
+(``runs/eco1_antenna_1.rst``). Every copy of the partition in the top's GDS carries
+the same wiring.
+
 Rebuilding the views
 ====================
 
