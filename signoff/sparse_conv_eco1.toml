@@ -22,14 +22,13 @@ gds   = "build/sparse_conv_eco1/final.gds"
 
 # The clock ECO adds one buffer of the tree beside each partition's clk pin,
 # and reroutes only the nets on them. The partitions' own ECO changes their
-# wires alone, so the top keeps every cell and place of release 1.0.
+# wires alone, so the top keeps every cell and place of release 1.0. The check
+# takes added buffers as logic and the fill they replace as no placement
+# change, and fails on except names that match no change.
 [frozen]
 start  = "build/sparse_conv/final.odb"
 keep   = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["eco1_clk_*", "FILLER_561_3570", "FILLER_561_3562", "FILLER_561_4353", "FILLER_561_4351",
-          "FILLER_561_4347", "FILLER_561_4339", "FILLER_102_3573", "FILLER_102_3565",
-          "FILLER_102_4349", "FILLER_102_4341", "FILLER_102_4333"]
-reason = "release 1.1 adds the clock buffers eco1_clk_* at the partitions' clk pins, in place of the fill cells named here"
+reason = "release 1.1 adds the clock buffers eco1_clk_* beside the partitions' clk pins, in place of fill"
 
 # ==============================================================================
 # Modes
