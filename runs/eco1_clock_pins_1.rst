@@ -72,8 +72,11 @@ capacitance scale:
 The trials' after figures used unscaled extraction, and the ECO's column the scaled
 one, so only the ECO column compares exactly with release 1.0. The detailed router
 met 281 violations in its first pass and none after its fourth, with no antenna
-violation. The ECO adds four cells and removes none but the fill, which
-``signoff/sparse_conv_eco1.toml`` lists under ``[frozen]`` ``except``.
+violation. The ECO adds four cells and removes none but the fill. A first top
+sign-off run listed those cells and the 11 fill cells under ``[frozen]`` ``except``,
+and its frozen check failed with ``12 frozen.except names that match no change``: it
+takes the buffers as logic and the fill as no change of placement. The list was taken
+out, and the run was started again.
 
 Result
 ------
