@@ -77,6 +77,10 @@ standard-cell area after placement.
    sparse_conv  clean make signoff at 18dee39                  sign-off           +0.198    0          +0.067    0         clean  216,500
    quadrant     make signoff at v1.0, stages up to date        sign-off           +0.205    0          +0.027    0         clean  503,483
    sparse_conv  make signoff at v1.0, stages up to date        sign-off           +0.198    0          +0.067    0         clean  216,500
+   quadrant     release 1.0 rebuilt from an empty folder       sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv  release 1.0 rebuilt from an empty folder       sign-off           +0.198    0          +0.067    0         clean  216,500
+   quadrant     ECO 1.1, Metal5 jumper on one bank pin net     sign-off           +0.205    0          +0.027    none      clean  503,483
+   sparse_conv  ECO 1.1, buffers at the partition clk pins     sign-off           +0.198    0          +0.068    none      0      216,590
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -106,6 +110,9 @@ Area in the rows from the ECO on is the final cell area.
 
 Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant
 survivor, ``mutant_proof_2.rst`` the proofs of the MBIST address and bank read enable
-survivors, ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
+survivors, ``rebuild_1_0.rst`` the rebuild of release 1.0 from an empty build folder,
+``eco1_antenna_1.rst`` and ``eco1_clock_pins_1.rst`` the release 1.1 ECOs of the
+partition and the top, ``strict_antenna_1.rst`` the strict antenna deck on release
+1.0, ``handoff_check_2.rst`` the views by mode, ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
 simulation and the cell models that shortened it, and ``handoff_check_1.rst`` records
 the partition's hand-off views against flat timing, their causes and fixes.

@@ -15,6 +15,22 @@ quadrant,setup_slack_ns,0.205158
 quadrant,synth_cells,18347
 quadrant,timed_endpoints,40654
 quadrant,wire_length_um,2.17558e+06
+quadrant_eco1,bench_cycles_per_event,8
+quadrant_eco1,bench_window_end_ns,48884
+quadrant_eco1,bench_window_start_ns,38985
+quadrant_eco1,cell_area_um2,503483
+quadrant_eco1,core_area_um2,2.86377e+06
+quadrant_eco1,die_area_um2,2.88473e+06
+quadrant_eco1,excepted_endpoints,4852
+quadrant_eco1,exceptions,7
+quadrant_eco1,hold_slack_ns,0.027061
+quadrant_eco1,max_delays_ns,10
+quadrant_eco1,period_ns,10
+quadrant_eco1,power_mw,35.2488
+quadrant_eco1,setup_slack_ns,0.205158
+quadrant_eco1,synth_cells,18347
+quadrant_eco1,timed_endpoints,40654
+quadrant_eco1,wire_length_um,2.17558e+06
 sparse_conv,bench_cycles_per_event,8
 sparse_conv,bench_window_end_ns,48884
 sparse_conv,bench_window_start_ns,38985
@@ -31,3 +47,18 @@ sparse_conv,setup_slack_ns,0.198405
 sparse_conv,synth_cells,4708
 sparse_conv,timed_endpoints,22045
 sparse_conv,wire_length_um,1.86549e+06
+sparse_conv_eco1,bench_cycles_per_event,8
+sparse_conv_eco1,bench_window_end_ns,48884
+sparse_conv_eco1,bench_window_start_ns,38985
+sparse_conv_eco1,cell_area_um2,216594
+sparse_conv_eco1,core_area_um2,1.33287e+07
+sparse_conv_eco1,die_area_um2,1.42237e+07
+sparse_conv_eco1,excepted_endpoints,3088
+sparse_conv_eco1,exceptions,23
+sparse_conv_eco1,hold_slack_ns,0.067899
+sparse_conv_eco1,max_delays_ns,10
+sparse_conv_eco1,period_ns,10
+sparse_conv_eco1,setup_slack_ns,0.198353
+sparse_conv_eco1,synth_cells,4708
+sparse_conv_eco1,timed_endpoints,22045
+sparse_conv_eco1,wire_length_um,1.86462e+06

@@ -24,9 +24,15 @@ one, under the partition's own sign-off slew of 142.4 and 86.9 ps
 (`runs/eco1_clock_pins_1.rst`). The hand-off writes a Liberty view for each mode
 (`runs/handoff_check_2.rst`). Each ECO has its own sign-off configuration with a
 `[frozen]` table (`signoff/quadrant_eco1.toml`, `signoff/sparse_conv_eco1.toml`).
-The ECO's sign-off runs, flat timing, the hand-off from the ECO's databases and the
-release run from an empty build folder were not complete at commit time; the figures
-below are release 1.0's. From an empty build folder, `make signoff` of release 1.0
+On 23 December the partition's ECO configuration gave SIGNOFF PASS (30 checks,
+`frozen` among them, run with `--record`). The top's ECO run gave setup +0.198 ns and
+hold +0.068 ns, `frozen`, `clocks` and `slack` passing, but failed power, ir, drc,
+lvs and levels because the partition's run was started again beside it and its
+report did not exist when they ran; that run has to be repeated alone. Flat timing of
+the ECO's levels passes in every mode (setup +0.027 ns, hold +0.039 ns, boundary hold
++0.039 ns at the fast corner), and every own script passed on both ECO databases. The
+hand-off from the ECO's databases and the release run from an empty build folder have
+not run. The figures below are release 1.0's. From an empty build folder, `make signoff` of release 1.0
 took 1 h 43 min on a machine of 15 cores (`runs/rebuild_1_0.rst`).
 
 Release 1.0 (`doc/release_notes.rst`, tag `v1.0`) is cut from the `make signoff`
