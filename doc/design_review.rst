@@ -304,7 +304,8 @@ The implementation changed the plan in the places given in the following table.
        The net crossed the 190 um channel on one Metal4 run and met its driver only on
        Metal5, and the bank's own Metal2 adds 46.5 that ``check_antennas`` leaves out.
        The jumper leaves 1.25 um of Metal4 at the pin, and no other wire changes.
-     - strict antenna check in ``make signoff`` (``runs/eco1_antenna_1.rst``)
+     - strict antenna check in ``make signoff`` (``runs/eco1_antenna_1.rst``,
+       ``runs/release_1_1.rst``)
    * - 16
      - The top's ECO of release 1.1 puts a tree buffer beside each partition's ``clk``
        pin.
@@ -313,10 +314,10 @@ The implementation changed the plan in the places given in the following table.
        partition's own sign-off slew of 142.4 ps. With an ``sg13g2_buf_8`` beside each pin
        the slew is 80 to 85 ps, and each pin's arrival stays within 0.09 ns of release
        1.0.
-     - clock-tree script (``runs/eco1_clock_pins_1.rst``)
+     - clock-tree script (``runs/eco1_clock_pins_1.rst``, ``runs/release_1_1.rst``)
    * - 17
      - The hand-off writes a Liberty view of the partition for each mode and corner.
      - One arc related to the clock pin could not hold both the static bound of
        ``scan_in`` and ``rst_n`` in func and mbist and their clocked checks in shift and
        capture, and ``make handoff-check`` failed on 80 setup checks.
-     - ``make handoff-check`` (``runs/handoff_check_2.rst``)
+     - ``make handoff-check`` (``runs/handoff_check_2.rst``, ``runs/release_1_1.rst``)

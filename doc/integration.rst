@@ -118,8 +118,9 @@ that arrival, or the difference comes off the budgets of section `Port budgets`_
 top's budget for that latency is 6.0 ns at the slow corner (the specification's
 section Clock trees). The Liberty views that the flow writes give it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin. Run 4's
-slow view of the partition gives 1.05 and 1.60 ns for a rising ``clk``. A Liberty
-view of the top has not been written from a routed top.
+slow view of the partition gives 1.05 and 1.60 ns for a rising ``clk``. ``make handoff``
+writes the top's Liberty views from its final database (``doc/handoff.rst``); they
+are not compared with flat timing.
 
 Resets
 ======
@@ -282,8 +283,9 @@ half the die from the ring (the specification's section Power grid).
    ================================  =================  =================  ==============================
 
 At 1.25 times the workload power, ``scripts/ir_drop.tcl`` gave the partition 0.030%
-(``VDD``) and 0.036% (``VSS``) on run 4. It has not run on a top built on the closure
-partitions.
+(``VDD``) and 0.036% (``VSS``) on run 4. On the ECO databases of release 1.1 it gave
+the partition 0.030% and 0.036%, and the top 0.609% and 0.465%
+(``runs/release_1_1.rst``).
 
 Both analyses hold every tap at the nominal 1.20 V, so the drop in the chip's own grid
 up to the taps is not part of the 2% and comes on top of it. All five taps of each
@@ -386,8 +388,10 @@ beside every gate input that a partition output drives, before global routing. I
 4's top route stage these were 664 diodes (FLW-0053).
 
 Sign-off's antenna check passes the partition on run 4. On the top of ``57db91a`` it
-left one net over the ratio (``signoff/pending``), and the kit's stricter deck,
-which also sees the nets across the partition edges, has not been run on a top GDS.
+left one net over the ratio; on the tops of releases 1.0 and 1.1 it passes. The stricter deck of the
+sign-off manual, which also sees the nets across the partition edges, ran on the
+top's GDS of release 1.1: its worst place, 208.2, lies inside the partition, and none
+is over 220 (``runs/release_1_1.rst``, section `Partition clock pins`_).
 
 The same holds one level up. Unless the top's hand-off abstract states antenna areas,
 the chip's checker cannot see the buffer's gate behind each top input (section

@@ -133,3 +133,111 @@ the SDC of each mode. The partition's Liberty views come with ``_min`` companion
 carry the earliest clocked delays. ``doc/integration.rst`` and ``doc/test.rst`` give
 the pins, clocks, resets, power plan, chains and MBIST procedure, and
 ``doc/handoff.rst`` the views and their check.
+
+8 Release 1.1
+=============
+
+Release 1.1 is the commit tagged ``v1.1``. It is an ECO on the databases of release
+1.0 for three places at which chip integration would stop: the strict antenna deck at
+one bank pin of the partition, the clock at each partition's ``clk`` pin, and the
+hand-off's Liberty views. The RTL, the constraints and the flow scripts of release 1.0
+are unchanged, and ``make`` rebuilds release 1.0 with the same stage hashes.
+
+8.1 What changed
+----------------
+
+- The partition's ECO (``make eco1-quadrant``, ``eco/jumper.py``) cuts the 190 um
+  Metal4 run of lane 3's ``A_ADDR[0]`` with a Metal5 jumper 1.25 um above the bank
+  pin. Only that net's wire changes; no cell is added or moved and the router does not
+  run. The strict deck's worst ratio falls from 238.0 to 208.2
+  (``runs/eco1_antenna_1.rst``).
+- The top's ECO (``make eco1-sparse_conv``, ``eco/clock_pins.tcl``) puts an
+  ``sg13g2_buf_8`` of the top's tree 14 to 17 um from each partition's ``clk`` pin,
+  and reads the partition's ECO views and GDS (``runs/eco1_clock_pins_1.rst``).
+- The hand-off writes a Liberty view of the partition for each mode and corner, and
+  the GDS and SPEF copies without their write times, so that a rebuild gives the same
+  checksums (``doc/handoff.rst``, ``runs/handoff_check_2.rst``).
+- ``make signoff`` builds both ECOs after release 1.0, runs the sign-off
+  configurations ``quadrant_eco1`` and ``sparse_conv_eco1`` (each with a ``[frozen]``
+  table on its level's release 1.0 database) beside those of release 1.0, and runs
+  every own script on the ECO's databases and netlists. The strict antenna deck is now
+  one of those scripts, at both levels, with a probe that must fail. The clock-tree
+  script measures the slew at each partition pin.
+
+8.2 Run
+-------
+
+The figures come from ``make signoff SIGNOFF_ARGS="-j 4 --record"`` in a fresh clone
+at ``b2c759a`` with an empty build folder, from 18:14:58 to 20:38:56 UTC on
+2026-12-23 (2 h 24 min, 15 cores), and ``make handoff`` and ``make handoff-check`` in
+the same checkout after it (``runs/release_1_1.rst``). The commits from ``b2c759a`` to
+``v1.1`` add this run's line to ``runs/signoff.csv`` and change records, documents
+and the pending list only.
+
+8.3 Verdicts
+------------
+
+.. table:: Sign-off verdicts of release 1.1
+
+   ======================  ==============  ===============================================
+   Configuration           Verdict         Checks
+   ======================  ==============  ===============================================
+   ``quadrant``            SIGNOFF PASS    29 passed
+   ``quadrant_eco1``       SIGNOFF PASS    30 passed, ``frozen`` among them
+   ``sparse_conv``         SIGNOFF OPEN    29 passed; mutants open
+   ``sparse_conv_eco1``    SIGNOFF OPEN    30 passed, ``frozen`` among them; mutants
+                                           open
+   ======================  ==============  ===============================================
+
+``record`` was not applicable in any of them, since the run wrote the figures. They
+equal the earlier rows, and the one figure that the file lacked, the top ECO's power,
+was added. ``signoff run --release`` was not run, since the top does not
+pass.
+
+8.4 Figures
+-----------
+
+.. table:: Release 1.1 figures
+
+   =================================  =================  ==================
+   Figure                             ``quadrant_eco1``  ``sparse_conv_eco1``
+   =================================  =================  ==================
+   Setup slack, worst mode, slow      +0.205 ns          +0.198 ns
+   Hold slack, worst mode and corner  +0.027 ns          +0.068 ns
+   Clock slew, typical                80.6 ps            96.8 ps
+   Slew at the partition clk pins     n/a                79.5 to 85.1 ps slow,
+                                                         49.0 to 53.3 ps typical
+   Skew between the levels            n/a                -0.170 to +0.179 ns
+   Strict antenna deck, worst         208.2              208.2 (in the
+                                                         partition)
+   Static IR, worst rail              0.042%             0.514%
+   Workload power, typical            35.25 mW           162.25 mW
+   Cell area                          503,483 um2        216,590 um2
+   DRC, LVS                           clean              clean
+   =================================  =================  ==================
+
+Flat timing across the levels passed in every mode at the slow and fast corners
+(setup +0.027 ns, hold +0.039 ns). ``make handoff-check`` passed at all 648 partition
+pins in every mode at both corners, within 0.020 ns of flat timing. The scan shift
+simulation flushed all 24 chains, and the MBIST and TAP simulation passed in 215 s, on
+the ECO's final netlists.
+
+8.5 Open items
+--------------
+
+- Top mutants, 25 of 30 against 26, under the ``tool:`` row of ``signoff/pending``,
+  which now covers ``sparse_conv_eco1`` too. Tried again with signoff 1.6d, the check
+  gave the same result.
+- The top's own hand-off views and the typical-corner views are not compared with
+  anything.
+- Timing-driven placement is off (RSZ-2008), and the route stage's setup repair reads
+  unscaled global-route parasitics.
+
+8.6 Deliverables
+----------------
+
+``make handoff`` builds ``build/handoff_eco1`` from the ECO's databases: for each
+level the GDS, the LEF abstract, the netlist with and without supply pins, SPEF for
+the slow, typical and fast corners, and the SDC of each mode; Liberty for each mode and
+corner, the partition's with ``_min`` companions. The release run's manifest lists 58
+files. ``doc/handoff.rst`` says which view the chip reads in which mode.

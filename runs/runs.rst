@@ -81,6 +81,10 @@ standard-cell area after placement.
    sparse_conv  release 1.0 rebuilt from an empty folder       sign-off           +0.198    0          +0.067    0         clean  216,500
    quadrant     ECO 1.1, Metal5 jumper on one bank pin net     sign-off           +0.205    0          +0.027    none      clean  503,483
    sparse_conv  ECO 1.1, buffers at the partition clk pins     sign-off           +0.198    0          +0.068    none      0      216,590
+   quadrant     release 1.1, empty folder at b2c759a           sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv  release 1.1, empty folder at b2c759a           sign-off           +0.198    0          +0.067    0         clean  216,500
+   quadrant     release 1.1 ECO, empty folder at b2c759a       sign-off           +0.205    0          +0.027    none      clean  503,483
+   sparse_conv  release 1.1 ECO, empty folder at b2c759a       sign-off           +0.198    0          +0.068    none      clean  216,590
    ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -113,6 +117,7 @@ survivor, ``mutant_proof_2.rst`` the proofs of the MBIST address and bank read e
 survivors, ``rebuild_1_0.rst`` the rebuild of release 1.0 from an empty build folder,
 ``eco1_antenna_1.rst`` and ``eco1_clock_pins_1.rst`` the release 1.1 ECOs of the
 partition and the top, ``strict_antenna_1.rst`` the strict antenna deck on release
-1.0, ``handoff_check_2.rst`` the views by mode, ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
+1.0, ``handoff_check_2.rst`` the views by mode, ``release_1_1.rst`` the release 1.1
+run from an empty build folder with its hand-off, ``netlist_sim_1.rst`` records the runtime of the MBIST netlist
 simulation and the cell models that shortened it, and ``handoff_check_1.rst`` records
 the partition's hand-off views against flat timing, their causes and fixes.

@@ -58,6 +58,7 @@ sparse_conv_eco1,exceptions,23
 sparse_conv_eco1,hold_slack_ns,0.067899
 sparse_conv_eco1,max_delays_ns,10
 sparse_conv_eco1,period_ns,10
+sparse_conv_eco1,power_mw,162.254
 sparse_conv_eco1,setup_slack_ns,0.198353
 sparse_conv_eco1,synth_cells,4708
 sparse_conv_eco1,timed_endpoints,22045

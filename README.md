@@ -11,60 +11,51 @@ times. Each partition owns a 64x64 quadrant in four 1024x64 banks.
 
 ![The final top from make signoff at 18dee39: four partitions around the 400 um spine, the FIFO at its north end and the window buffer at its south end, both turned R90](runs/sparse_conv_final.png)
 
-Release 1.1 is open (issue 16). It is an ECO on the databases of release 1.0, whose
-RTL, constraints and flow scripts are unchanged: `make` rebuilds release 1.0 with the
-same stage hashes, and `make eco1-quadrant` and `make eco1-sparse_conv` write each
-level's ECO into `build/LEVEL_eco1` (`eco/`). The partition's ECO cuts the 190 um
-Metal4 run of lane 3's `A_ADDR[0]` with a Metal5 jumper beside the bank pin, which
-takes the strict antenna deck's worst place from 238.0 to 208.2 with no other wire
-and no cell changed (`runs/eco1_antenna_1.rst`). The top's ECO puts an
-`sg13g2_buf_8` beside each partition's `clk` pin, which takes the slew there from up
-to 371 ps to 85 ps at the slow corner and from up to 289 ps to 53 ps at the typical
-one, under the partition's own sign-off slew of 142.4 and 86.9 ps
-(`runs/eco1_clock_pins_1.rst`). The hand-off writes a Liberty view for each mode
-(`runs/handoff_check_2.rst`). Each ECO has its own sign-off configuration with a
-`[frozen]` table (`signoff/quadrant_eco1.toml`, `signoff/sparse_conv_eco1.toml`).
-On 23 December the partition's ECO configuration gave SIGNOFF PASS (30 checks,
-`frozen` among them, run with `--record`). The top's ECO run gave setup +0.198 ns and
-hold +0.068 ns, `frozen`, `clocks` and `slack` passing, but failed power, ir, drc,
-lvs and levels because the partition's run was started again beside it and its
-report did not exist when they ran; that run has to be repeated alone. Flat timing of
-the ECO's levels passes in every mode (setup +0.027 ns, hold +0.039 ns, boundary hold
-+0.039 ns at the fast corner), and every own script passed on both ECO databases. The
-hand-off from the ECO's databases and the release run from an empty build folder have
-not run. The figures below are release 1.0's. From an empty build folder, `make signoff` of release 1.0
-took 1 h 43 min on a machine of 15 cores (`runs/rebuild_1_0.rst`).
+Release 1.1 (`doc/release_notes.rst`, tag `v1.1`) is an ECO on the databases of
+release 1.0, whose RTL, constraints and flow scripts are unchanged: `make` rebuilds
+release 1.0 with the same stage hashes, and `make eco1-quadrant` and `make
+eco1-sparse_conv` write each level's ECO into `build/LEVEL_eco1` (`eco/`). The
+partition's ECO cuts the 190 um Metal4 run of lane 3's `A_ADDR[0]` with a Metal5
+jumper beside the bank pin, which takes the strict antenna deck's worst place from
+238.0 to 208.2 with no other wire and no cell changed (`runs/eco1_antenna_1.rst`). The
+top's ECO puts an `sg13g2_buf_8` beside each partition's `clk` pin, which takes the
+slew there from up to 371 ps to 85 ps at the slow corner and from up to 289 ps to
+53 ps at the typical one, under the partition's own sign-off slew of 142.4 and
+86.9 ps (`runs/eco1_clock_pins_1.rst`). The hand-off writes a Liberty view of the
+partition for each mode and corner, and its GDS and SPEF copies are repeatable
+(`runs/handoff_check_2.rst`, `doc/handoff.rst`). Each ECO has its own sign-off
+configuration with a `[frozen]` table (`signoff/quadrant_eco1.toml`,
+`signoff/sparse_conv_eco1.toml`).
 
-Release 1.0 (`doc/release_notes.rst`, tag `v1.0`) is cut from the `make signoff`
-that ran in a clean checkout from `18dee39` (`runs/top_signoff_3.rst`). A second
-`make signoff` in a fresh clone of `v1.0`, on the same build folder, gave the same
-verdicts and figures, and `make handoff` built the 31 views from it
-(`runs/release_1_0.rst`). The
-partition `quadrant` is signed off: SIGNOFF PASS, 29 checks. The top `sparse_conv`
-is not signed off: SIGNOFF OPEN, with 29 checks passed (slack, clocks, electrical,
-antenna, DRC, LVS, IR, equivalence, gate-level simulation and levels among them) and
-the mutant check open at 25 of 30 caught against 26. Every own script that `make
-signoff` runs passes on both levels, flat timing across the levels included. In that
-release the hand-off view check, `make handoff-check`, fails on 80 setup checks of two
-static pins in func and mbist. The hand-off now writes a Liberty view for each mode,
-with which the check passes in every mode on a rebuild of release 1.0, and its GDS
-and SPEF copies are repeatable (`runs/handoff_check_2.rst`). The figures below come
-from the release run unless a row says otherwise.
+The figures below come from the release 1.1 run unless a row says otherwise: `make
+signoff SIGNOFF_ARGS="-j 4 --record"` in a fresh clone at `b2c759a` with an empty
+build folder, 2 h 24 min on a machine of 15 cores, followed by `make handoff` and
+`make handoff-check` (`runs/release_1_1.rst`). Its verdicts:
 
-The run's build folder held the results of the `make signoff` at `77e718a`, made
-there by make from committed files after the folder was emptied. The partition and
-the top up to routing were up to date, and the top ran again from its ECO. Before the
-top's sign-off run started, the checkout moved to `b57b510`, which sets `patience` in
-the top's sign-off configuration and changes no input of a flow stage. Commits after
-it change the hand-off and mutant proof scripts, records and documents only, and
-the flow stages' hashes are unchanged.
+| Configuration | Verdict | Checks |
+|---|---|---|
+| `quadrant` (release 1.0) | SIGNOFF PASS | 29 passed |
+| `quadrant_eco1` | SIGNOFF PASS | 30 passed, `frozen` among them |
+| `sparse_conv` (release 1.0) | SIGNOFF OPEN | 29 passed, mutants open |
+| `sparse_conv_eco1` | SIGNOFF OPEN | 30 passed, `frozen` among them, mutants open |
 
-The top's ECO now starts with a clock round on the routed database
-(`runs/top_eco_clock_1.rst`). It takes three buffers out of the `rclk` balance chain
-and puts two after the feature output gate, which closed the last two misses of the
-own scripts. The partition's hand-off views now carry slew tables and the partition's
-OCV (`runs/handoff_check_1.rst`). RTL changes since the freeze at `466f4f3` are
-listed in the specification's section RTL freeze.
+The partition is signed off. The top is not: its only open check is the mutant
+check, 25 of 30 caught against 26, a `tool:` row of `signoff/pending`. Every own
+script that `make signoff` runs passed on the ECO's databases and netlists: flat
+timing across the levels in every mode, the strict antenna deck on both GDS files,
+the scan shift, MBIST and TAP simulations, and the clock-tree script with the
+partition pins. `make handoff` built the 58 hand-off files, and `make handoff-check`
+passed in every mode at the slow and fast corners. `signoff run --release` was not
+run, since the top does not pass. Commits after `b2c759a` change records, documents
+and the pending list only.
+
+Release 1.0 (tag `v1.0`) is cut from the `make signoff` that ran in a clean checkout
+from `18dee39` (`runs/top_signoff_3.rst`, `runs/release_1_0.rst`), and was rebuilt
+from an empty build folder with the same verdicts and figures
+(`runs/rebuild_1_0.rst`). Its hand-off view check failed on 80 setup checks in func
+and mbist, and the strict antenna deck found 238.0 at one bank pin; release 1.1
+closes both. RTL changes since the freeze at `466f4f3` are listed in the
+specification's section RTL freeze.
 
 ## Targets and results
 
@@ -74,42 +65,44 @@ the final database. Slack is the worst over the four modes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 100 MHz | partition +0.205 ns, top +0.198 ns (capture; func +0.301 ns) at sign-off | sign-off `slack` |
+| Core clock, slow corner (1.08 V, 125 C) | 100 MHz | partition +0.205 ns, top +0.198 ns (capture; func +0.300 ns) at sign-off | sign-off `slack` |
 | Readout clock, TCK | 80 MHz, 20 MHz, asynchronous | met; every crossing bounded, `constrained` and `exceptions` pass on both levels | sign-off `slack`, `constrained`, `exceptions` |
-| Shift, capture | 25 MHz, 50 MHz | partition +5.306 and +0.894 ns, top +2.289 and +0.198 ns | sign-off `slack` |
-| Hold, slow and fast corners, every mode | 0 ns | partition +0.027 ns, top +0.067 ns | sign-off `slack` |
-| Flat timing across the levels | every mode, slow and fast | setup +0.027 ns, hold +0.047 ns (fast, `feature_data[15]`), partition boundary hold +0.120 ns | `scripts/flat_timing` |
+| Shift, capture | 25 MHz, 50 MHz | partition +5.306 and +0.894 ns, top +3.038 and +0.198 ns | sign-off `slack` |
+| Hold, slow and fast corners, every mode | 0 ns | partition +0.027 ns, top +0.068 ns (release 1.0: +0.067 ns) | sign-off `slack` |
+| Flat timing across the levels | every mode, slow and fast | setup +0.027 ns, hold +0.039 ns (fast, from `u_quadrant_ne` `readout_data[18]` into the window sequencer), the same path as the worst partition boundary hold; release 1.0 +0.047 ns | `scripts/flat_timing` |
 | Hold buffers | under 10% of cell area | partition 2.86%, top 6.11% | `scripts/hold_buffers.tcl` |
-| Clock tree | kit fanout 8; 150 ps slew at typical; the specification's budgets | no clock net over fanout 8; slew 80.6 ps and 96.8 ps; port skew 0.371 and 0.567 ns; latency 1.891 ns (budget 3.0) and 3.222 ns (6.0); skew between the levels -0.152 to +0.098 ns (0.30); `rclk` against `clk` -0.006 ns slow, -0.039 ns fast (0.30) | sign-off `clocks`, `scripts/clock_tree.tcl` |
+| Clock tree | kit fanout 8; 150 ps slew at typical; the specification's budgets | no clock net over fanout 8; slew 80.6 ps and 96.8 ps; port skew 0.371 and 0.513 ns (release 1.0: 0.567); top latency 3.212 ns (6.0), the partition's view 1.823 ns (3.0); skew between the levels -0.170 to +0.179 ns (0.30); `rclk` against `clk` +0.004 ns slow, -0.037 ns fast (0.30) | sign-off `clocks`, `scripts/clock_tree.tcl` |
 | DRC and LVS | kit's deck, no marker; LVS clean | both levels clean, extra rules included | sign-off `drc`, `lvs` |
-| Antennas | kit's deck | clean at both levels. The strict deck of `signoff help closing` on the top's GDS: worst cumulative ratio 238.0 at `A_ADDR[0]` of lane 3's bank macro in the partition, 208.2 elsewhere (200, up to 220 may stand): miss | sign-off `antenna`, `scripts/strict_antenna`, `runs/strict_antenna_1.rst` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/top_signoff_3.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, mutants open | `runs/top_signoff_3.rst` |
-| Hand-off views against flat timing | within 0.05 ns at every partition pin | every mode within 0.027 ns at slow and fast on a view for each mode (`runs/handoff_check_2.rst`, release 1.0 rebuilt); before, func and mbist failed on 80 setup checks: met | `make handoff-check`, `doc/handoff.rst` |
+| Antennas | kit's deck; strict deck of `signoff help closing` at most 220 | kit's deck clean at both levels. Strict deck on both ECO GDS files: worst 208.2, 0 over 220, 20 places from 200 to 220 (release 1.0: 238.0 at `A_ADDR[0]` of lane 3's bank): met | sign-off `antenna`, `scripts/strict_antenna`, `runs/eco1_antenna_1.rst` |
+| Partition clock pin | slew no worse than the partition's sign-off (142.4 ps slow, 86.9 ps typical), at most 150 ps typical | 79.5 to 85.1 ps slow, 49.0 to 53.3 ps typical, from an `sg13g2_buf_8` 14 to 17 um away (release 1.0: up to 371 and 289 ps) | `scripts/clock_tree.tcl`, `runs/eco1_clock_pins_1.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `frozen` (`quadrant_eco1`) | `runs/release_1_1.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass with `frozen`, mutants open (`sparse_conv_eco1`) | `runs/release_1_1.rst` |
+| Hand-off views against flat timing | within 0.05 ns at every partition pin | 648 pins, every mode within 0.020 ns at slow and fast on a view for each mode; release 1.0 failed on 80 setup checks in func and mbist: met | `make handoff-check`, `doc/handoff.rst` |
 | Partition outline | near square, 52% placed; die at most 2,890,000 um2 | 1,699.68 x 1,697.22 um (2,884,731 um2); 51.8% placed at freeze; 503,483 um2 of cells, 54.4% final | sign-off `goals`, specification |
 | Top floorplan | 2x2, mirrored about the spine | NW, SW R0; NE, SE MY; spine 400 um (planned about 300, see the specification's section Top die); FIFO and window buffer R90 at its ends; die 3,919.68 x 3,628.80 um | `scripts/check_floorplan.tcl` |
 | Plain channels | at most 40 um | 37.8 um between the partition rows and in both strips | `scripts/check_floorplan.tcl` |
 | Pin edges | events, frame in north; features, frame out south; test west | all on their edges, bus pins within 150 um of the spine | `scripts/check_floorplan.tcl` |
 | Layers | partition Metal1-Metal5 and TopMetal1 grid; top to TopMetal1, TopMetal2 grid | as set | sign-off `routing`, `grid` |
 | Supply taps | five a rail, three west, two east | five a rail on the core ring | sign-off `ir` |
-| Static IR | 2% at 1.25 x workload power, split 1.1% top and 0.5% partition | partition 0.042%, top 0.514% (VDD) and 0.450% (VSS) | sign-off `ir` |
+| Static IR | 2% at 1.25 x workload power, split 1.1% top and 0.5% partition | partition 0.042%, top 0.514% (VDD) and 0.450% (VSS); own script 0.036% and 0.609% | sign-off `ir`, `scripts/ir_drop.tcl` |
 | Power, workload | none set | partition 35.25 mW, top 162.25 mW with four partitions, typical corner | sign-off `power` |
 | Scan chains | four a level, within 3%, at most 1,000 | partition 4 x 914 to 915; top 455 to 456, and 915 to 916 through each partition | `scripts/scan_chains.tcl` |
 | Lockup latches | at clock changes and partition chain ends | one at each partition chain end, two in the top's chains | `scripts/scan_chains.tcl` |
-| Scan shift and capture, netlist | every chain | all 20 top and 4 partition chains flush at their listed length, capture matches, on the final netlists | `scripts/scan_shift/run.sh` |
-| MBIST and TAP, netlist | IDCODE, BYPASS, March run | IDCODE, bypass, clean result 0x000003 and injected 0x20007F read right on the final netlists, 142 s | `scripts/netlist_sim/mbist_tap.sh` |
+| Scan shift and capture, netlist | every chain | all 20 top and 4 partition chains flush at their listed length, capture matches, on the ECO's final netlists | `scripts/scan_shift/run.sh` |
+| MBIST and TAP, netlist | IDCODE, BYPASS, March run | IDCODE, bypass, clean result 0x000003 and injected 0x20007F read right on the ECO's final netlists, 215 s | `scripts/netlist_sim/mbist_tap.sh` |
 | No unknown control output after reset | four-state | 19 signals judged, none unknown, final netlists | `scripts/netlist_sim/reset_x.sh` |
 | MBIST, all macros in parallel | at most 15,000 cycles | done 10,279 cycles after start on the final netlists | `mbist_tap.sh` |
 | Throughput, every neighbor active | at most 8 cycles per event | 8 | bench run `workload` |
 | Last write after acceptance | at most 20 cycles, uncontended | worst 19 over 426 uncontended events | `scripts/latency/run.sh` |
 | `rrst_n` alone near a `clk` edge | taken words processed oldest first, none twice or from before the reset; no unknown | 40 trials from -0.5 to +4.3 ns pass; 0 unknowns in four states | bench run `readout_reset`, `scripts/unknowns/run.sh` |
-| Cells | about 18,000 a partition, 10,000 top | partition 18,347 at synthesis, 25,000 final; top 4,708 and 9,310; 78,086 over both levels | sign-off `size` |
+| Cells | about 18,000 a partition, 10,000 top | partition 18,347 at synthesis, 25,000 final; top 4,708 and 9,314 with the four clock pin buffers; 78,090 over both levels | sign-off `size`, `scripts/hold_buffers.tcl` |
 | Testbench, coverage, mutants | eight runs; 90% lines and branches; 26 of 30, 14 of 20 | partition 99.47%, 99.09%, 27 of 30, 17 of 20; top 99.48%, 96.80%, 25 of 30 (miss), 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | Sign-off figures | within 2% of the record | `runs/signoff.csv` from this run (`--record`) | sign-off `record` |
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure and cause.
+The first is the one row of `signoff/pending`, with its figure and cause; the others
+are weaknesses on which no check fails.
 
 - Top mutants, 25 of 30 against 26, a `tool:` row. No valid stimulus of the
   functional modes reaches the five survivors: one changes only the FIFO's port A
@@ -122,28 +115,23 @@ Each stands in `signoff/pending` with its figure and cause.
   `scripts/mutant_proof/run.sh` proves the issue unit's survivor equivalent in its
   context (`runs/mutant_proof_1.rst`), and the MBIST and bank survivors harmless in
   func and mbist (`runs/mutant_proof_2.rst`). The bank survivor does show in scan
-  capture, which the RTL bench does not run. The draw and the design stay as they
+  capture, which the RTL bench does not run. Tried again with signoff 1.6d on the
+  top's ECO, the check gave the same result. The draw and the design stay as they
   are.
-- Hand-off views: in release 1.0, `make handoff-check` fails in func and mbist on 80
-  setup checks of `scan_in` and `rst_n`. The views by mode that followed it pass
-  (`runs/handoff_check_2.rst`). The top's own views and the typical corner are not
-  compared with anything.
-- Strict antenna deck: a cumulative ratio of 238.0 at `A_ADDR[0]` of lane 3's bank
-  macro in the partition, where up to 220 may stand (`runs/strict_antenna_1.rst`). The
-  kit's deck and sign-off pass. The partition's layout was not changed for it.
+- The top's own hand-off views and the typical-corner views are not compared with
+  anything.
 - Timing-driven placement stays off: the resizer stops with RSZ-2008 with or without
   the lane guides (`runs/quadrant_cts_pdn_1.rst`).
 - The route stage's setup repair reads global routes on unscaled technology values,
   so the ECO does most of the repair.
-- `u_quadrant_ne/clk` is driven from 1,360 um away at 375 ps of slew at the typical
-  corner. Only flat timing judges it, and it passes there.
 
 Closed: the specification, interface, integration notes, test description and review
 record; the Murphi and reference models; the RTL of both levels; the testbench; the
 constraints by mode; the flow from synthesis to GDS, ECO and hand-off views; the
 partition signed off; the top's layout through sign-off with one open check; the
 project's own scripts of `make signoff`, each seen to fail on a spoiled input and all
-passing; and release 1.0.
+passing; release 1.0; and release 1.1 (issue 16): the strict antenna deck, the
+partitions' clock pins and the hand-off views by mode.
 
 ## Building and testing
 
@@ -155,7 +143,7 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command (about 10 minutes) |
-| `make signoff` | both levels to GDS, the partition's sign-off run beside the top's layout and the top's after it, then every own script (1 h 43 min for release 1.0 from an empty build folder on 15 cores, `runs/rebuild_1_0.rst`; the ECOs and their sign-off runs add about an hour); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to GDS, the partition's sign-off run beside the top's layout and the top's after it, then every own script (2 h 24 min for release 1.1 from an empty build folder on 15 cores, `runs/release_1_1.rst`; release 1.0 alone took 1 h 43 min, `runs/rebuild_1_0.rst`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off folder `build/handoff_eco1` from the ECO databases of release 1.1 (`HANDOFF_RELEASE=` for release 1.0): GDS and SPEF with fixed dates, LEF, netlists, Liberty a mode and corner, SDC a mode and a manifest (`doc/handoff.rst`) |
 | `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at slow and fast on its own view |
 | `make ci` | the partition through global placement, with its scan chains |
