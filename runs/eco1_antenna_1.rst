@@ -101,3 +101,21 @@ Strict deck on the partition's final GDS, ``scripts/strict_antenna/run.sh``:
 The deck took 458 s on three threads. The 20 places that may stand are listed in the
 run's ``strict_antenna.txt`` by ``make signoff``; each is a bank input crossing the
 channel on one wire, between 200.8 and 208.2.
+
+Pictures
+========
+
+``runs/quadrant_1_0_jumper.png`` (release 1.0) and ``runs/quadrant_eco1_jumper.png``
+(the ECO) show a 5 um window about the cut, Metal3 to Metal5, from the final GDS files
+of the release 1.1 run (``runs/release_1_1.rst``). In the ECO the Metal4 run of
+``A_ADDR[0]`` (the third column from the left) stops at the lower Via4, 1.25 um above
+the pin's via, and goes on from the upper Via4 0.84 um higher; Metal5 joins the two.
+The hatched band at the top is the VSS stripe on Metal5. They were written by
+``scripts/layout_zoom.py``:
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/layout_zoom.py build/quadrant/final.gds 1196.16 343.0 2.5 \
+     runs/quadrant_1_0_jumper.png Metal3,Via3,Metal4,Via4,Metal5
+   $PYTHON_EXE scripts/layout_zoom.py build/quadrant_eco1/final.gds 1196.16 343.0 2.5 \
+     runs/quadrant_eco1_jumper.png Metal3,Via3,Metal4,Via4,Metal5

@@ -109,7 +109,9 @@ the feature output gate) ``top_signoff_3.rst`` (``make signoff`` at ``18dee39``)
 signoff`` again at ``v1.0``, and ``make handoff``). The pictures ``quadrant_placed.png``
 and ``sparse_conv_placed.png`` show the last placement of each level, and
 ``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
-``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``.
+``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``,
+and ``quadrant_1_0_jumper.png`` and ``quadrant_eco1_jumper.png`` the bank pin net of
+lane 3's ``A_ADDR[0]`` before and after the release 1.1 ECO (``eco1_antenna_1.rst``).
 Area in the rows from the ECO on is the final cell area.
 
 Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant

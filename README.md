@@ -157,13 +157,14 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 | `make model` | the two Murphi protocol models (outside CI, about 6 minutes) |
 | `scripts/rc_correlation/run.sh LEVEL ODB OUT` | extracted against estimated wire parasitics, the source of the flow's scale factors |
 | `scripts/route_detours.py DEF` | a report of routed nets over 1 mm and three times their pin box |
+| `$PYTHON_EXE scripts/layout_zoom.py GDS X Y HALF OUT [LAYERS]` | a picture of a small window of a GDS for the run records, such as `runs/quadrant_eco1_jumper.png`; it checks nothing |
 
 `.ci/run` runs `signoff` for lock, design, bench, coverage and mutants, the partition's
 flow to global placement and its views, the top's synthesis, the early sign-off of both
 levels, the latency script, the floorplan check and the test description's sequence
 tables. The last three must also fail on a spoiled input.
 `build/` may be a link to a folder outside the checkout. Each flow stage keeps a hash
-of its inputs and runs again only when their content changes. The own scripts under
+of its inputs and runs again only when their content changes. The own checks under
 `scripts/` each have a spoiled mode (`SPOIL=1`) that must fail.
 
 ## Repository
