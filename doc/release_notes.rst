@@ -174,6 +174,12 @@ the same checkout after it (``runs/release_1_1.rst``). The commits from ``b2c759
 ``v1.1`` add this run's line to ``runs/signoff.csv`` and change records, documents
 and the pending list only.
 
+After the tag, ``make handoff`` in a fresh clone of ``v1.1`` on the same build folder
+gave the same 58 files with a manifest that names ``v1.1``, and ``make signoff``
+there, with every flow stage up to date, gave the same verdicts with the ``record``
+check passing at all four configurations (``runs/release_1_1.rst``, section After the
+tag). That paragraph was added after the tag.
+
 8.3 Verdicts
 ------------
 

@@ -163,3 +163,31 @@ Not run
 
 ``signoff run --release`` was not run, since the top is OPEN. The typical-corner views
 and the top's own views are not compared with anything.
+
+After the tag
+=============
+
+This section was added after the tag. ``make handoff`` and ``make handoff-check`` ran
+again in a fresh clone of ``v1.1`` (``94857fe``) on the release run's build folder,
+from 21:03:22 to 21:10:49 UTC, after the release run's hand-off folder had been moved
+aside. The 58 files came out with the same sizes and SHA-256 as the release run's, the
+manifest's commit column reads ``v1.1``, and the view check gave the same table and
+passed.
+
+``make signoff SIGNOFF_ARGS="-j 4"`` then ran in that clone on the same build folder,
+from 21:16:09 to 22:56:18 UTC. All 22 flow stages were up to date, so the four
+sign-off runs and the own scripts ran again on the same databases. Without
+``--record``, the ``record`` check compared every figure with ``runs/signoff.csv`` and
+passed at each configuration:
+
+.. code-block:: text
+
+   SIGNOFF PASS quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS quadrant_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN sparse_conv (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN sparse_conv_eco1 (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+
+The mutant check again caught 25 of 30. Every own script passed again with the same
+figures (flat timing setup +0.027 ns, strict deck 208.2 at both levels, 0 over 220),
+each spoiled copy and the antenna probe failed as they must, and ``make signoff``
+exited 0.

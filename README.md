@@ -47,7 +47,10 @@ the scan shift, MBIST and TAP simulations, and the clock-tree script with the
 partition pins. `make handoff` built the 58 hand-off files, and `make handoff-check`
 passed in every mode at the slow and fast corners. `signoff run --release` was not
 run, since the top does not pass. Commits after `b2c759a` change records, documents
-and the pending list only.
+and the pending list only. After the tag, `make handoff` and `make signoff` ran again
+in a fresh clone of `v1.1` on the same build folder, with every flow stage up to date:
+the same 58 files, the same verdicts, and the `record` check passing at all four
+configurations.
 
 Release 1.0 (tag `v1.0`) is cut from the `make signoff` that ran in a clean checkout
 from `18dee39` (`runs/top_signoff_3.rst`, `runs/release_1_0.rst`), and was rebuilt
