@@ -45,7 +45,7 @@ settings = flow/settings/$(1).tcl $(COMMON_TCL)
 mode_timing = for mode in $(MODES); do FLOW_MODE=\$$mode FLOW_CHECKPOINT=$(1) FLOW_PARASITICS=$(2) \
   $(RUN_ROAD) flow/timing.tcl || exit 1; done && \
   cd \$$BUILD_DIR && cat $(MODES:%=timing_$(1)_%.txt) > $(3)
-sdc      = $(SDC_DIR)/$(1).sdc $(SDC_HELPER)
+sdc      = $(SDC_DIR)/$(or $($(1)_top),$(1)).sdc $(SDC_HELPER)
 built    = $(BUILD_ROOT)/$(1)/$(2)
 
 # ----------------------------------------------------------------------------
@@ -120,13 +120,15 @@ cts-%: place-%
 	@echo "$*: mode, WNS, TNS and hold slack (ns) after the tree, slow and fast corners"
 	@cat $(call built,$*,cts_timing.txt)
 
-# Global route, antenna repair, fill and detailed route
+# Global route, antenna repair, fill and detailed route. A level may name a
+# route script of its own in ROUTE_TCL_LEVEL.
+route_tcl = $(or $(ROUTE_TCL_$(1)),flow/route.tcl)
 route-%: cts-%
 	@$(STAGE) $* route \
-	  "flow/route.tcl flow/port_nets.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
+	  "$(call route_tcl,$*) flow/port_nets.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
 	   $(call built,$*,cts.odb) $($*_VIEWS)" \
 	  "routed.odb route_timing.txt" \
-	  "$(RUN_ROAD) flow/route.tcl && $(call mode_timing,routed,extracted,route_timing.txt)"
+	  "$(RUN_ROAD) $(call route_tcl,$*) && $(call mode_timing,routed,extracted,route_timing.txt)"
 	@echo "$*: mode, WNS, TNS and hold slack (ns) after routing, extracted"
 	@cat $(call built,$*,route_timing.txt)
 
@@ -228,6 +230,47 @@ views-eco1-quadrant: eco1-quadrant
 	  "export FLOW_LEVEL=quadrant && FLOW_FROM=final $(RUN_ROAD) flow/abstract.tcl && \
 	   for corner in $(CORNERS); do \
 	     FLOW_FROM=final FLOW_CORNER=\$$corner $(RUN_ROAD) flow/views.tcl || exit 1; done"
+
+# ----------------------------------------------------------------------------
+# Release 1.2: the 111 MHz grade
+# ----------------------------------------------------------------------------
+# The grade runs the stage targets above as the levels quadrant_111 and
+# sparse_conv_111, each in a build folder of its own, with its own settings
+# (flow/settings/LEVEL_111.tcl) and constraints (constraints/grade_111). The
+# floorplan and grid scripts of release 1.1 are sourced unchanged.
+GRADE_SDC_DIR       = constraints/grade_111
+GRADE_PARTITION_DIR = $(BUILD_ROOT)/quadrant_111
+quadrant_111_top      = quadrant
+sparse_conv_111_top   = sparse_conv
+quadrant_111_RTL      = $(quadrant_RTL)
+sparse_conv_111_RTL   = $(sparse_conv_RTL)
+quadrant_111_VIEWS    =
+quadrant_111_GDS      =
+sparse_conv_111_VIEWS = $(sparse_conv_VIEWS)
+sparse_conv_111_GDS   = $(sparse_conv_GDS)
+ECO_ROUNDS_quadrant_111    = $(ECO_ROUNDS_quadrant)
+ECO_ROUNDS_sparse_conv_111 = $(ECO_ROUNDS_sparse_conv)
+ECO_TCL_quadrant_111       = $(ECO_TCL_quadrant)
+ECO_TCL_sparse_conv_111    = $(ECO_TCL_sparse_conv)
+ECO_INPUTS_quadrant_111    = $(ECO_INPUTS_quadrant)
+ECO_INPUTS_sparse_conv_111 = $(ECO_INPUTS_sparse_conv)
+
+%-quadrant_111 %-sparse_conv_111: export SDC_DIR = $(GRADE_SDC_DIR)
+%-quadrant_111 %-sparse_conv_111: export PARTITION_DIR = $(GRADE_PARTITION_DIR)
+
+.PHONY: grade
+grade: final-sparse_conv_111
+
+floorplan-sparse_conv_111: views-quadrant_111
+
+views-quadrant_111: $(VIEWS_STAGE)-quadrant_111
+	@$(STAGE) quadrant_111 views \
+	  "flow/abstract.tcl flow/views.tcl $(call settings,quadrant_111) $(call sdc,quadrant_111) \
+	   $(call built,quadrant_111,$(VIEWS_ODB).odb)" \
+	  "quadrant.lef $(CORNERS:%=quadrant_%.lib)" \
+	  "FLOW_FROM=$(VIEWS_ODB) $(RUN_ROAD) flow/abstract.tcl && \
+	   for corner in $(CORNERS); do \
+	     FLOW_FROM=$(VIEWS_ODB) FLOW_CORNER=\$$corner $(RUN_ROAD) flow/views.tcl || exit 1; done"
 
 # ----------------------------------------------------------------------------
 # Trial route of the turned spine macros

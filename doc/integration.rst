@@ -122,6 +122,16 @@ slow view of the partition gives 1.05 and 1.60 ns for a rising ``clk``. ``make h
 writes the top's Liberty views from its final database (``doc/handoff.rst``); they
 are not compared with flat timing.
 
+The 111 MHz speed grade runs ``clk`` at 9.0 ns in ``func`` and ``mbist`` with a setup
+uncertainty of 0.30 ns, and keeps the other clocks, the top's port delays and the test
+modes given here. ``tick`` resets to 100 ``clk`` cycles a microsecond, the value for
+100 MHz. At the grade the chip must send a TICK packet with the value 111 after every
+``rst_n``. The idle time keeper's microsecond is then 111 x 9.0 = 999 ns, and in a
+stretch without words its time words run 0.1% ahead of the arbiter's timestamps,
+about 16 us over 16.4 ms. The event timestamps themselves are not affected. Left at
+100, the time words would run 11.1% ahead (the specification's section 111 MHz speed
+grade).
+
 Resets
 ======
 

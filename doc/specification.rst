@@ -5,12 +5,13 @@ Bracciano-SCE Specification
 .. sectnum::
 
 Bracciano-SCE is the event-driven sparse convolution engine of a 128x128 neuromorphic
-vision sensor, built in IHP SG13G2 for a 100 MHz core clock. It keeps six INT8 feature
-channels and a timestamp for each pixel site and updates them event by event. Each
-event from the pixel arbiter decays each active site of its 3x3 neighborhood by the
-time since that site's last update, adds the weight for the site's offset and the
-event's polarity with saturation, and writes the site back with the event's timestamp.
-The feature map is streamed out on request. A site never has two updates in flight.
+vision sensor, built in IHP SG13G2 for a 100 MHz core clock, with a speed grade at
+111 MHz (section `111 MHz speed grade`_). It keeps six INT8 feature channels and a
+timestamp for each pixel site and updates them event by event. Each event from the
+pixel arbiter decays each active site of its 3x3 neighborhood by the time since that
+site's last update, adds the weight for the site's offset and the event's polarity with
+saturation, and writes the site back with the event's timestamp. The feature map is
+streamed out on request. A site never has two updates in flight.
 
 The ports, word formats, registers, update arithmetic and the outcome wherever two
 requests meet are fixed in the Bracciano-SCE Interface and Register Map. This document
@@ -895,6 +896,205 @@ in the following table.
    MBIST run                                    15,000      about 10,300 cycles
    Readout response                             80          about 79 cycles worst case
    ===========================================  ==========  =================================
+
+111 MHz speed grade
+===================
+
+The 111 MHz speed grade is the design of release 1.1 with ``clk`` at 9.0 ns
+(111.1 MHz) in ``func`` and ``mbist``. The RTL, the cycle behaviour at every port,
+the floorplan, the grid and the scan chains are the same, and so are ``rclk``,
+``tck`` and the shift and capture clocks. Every figure counted in cycles holds. A
+partition takes an interior event every 8 cycles, 111.1 / 8 = 13.9 million events a
+second against 12.5 million at 100 MHz. The grade keeps every target of release 1.1,
+and its budgets are derived here at 9.0 ns as section `Budgets`_ derives them at
+10 ns. Measured figures of release 1.1 come from ``runs/release_1_1.rst``, and
+figures scaled from them are estimates until the grade's own sign-off runs give them.
+
+Timing at 9.0 ns
+----------------
+
+Setup is signed off at 9.0 ns at the slow corner (1.08 V, 125 C) in ``func`` and
+``mbist``, and hold at the slow and fast corners in every mode, with extracted
+parasitics, 5% OCV and a hold uncertainty of 50 ps. The setup uncertainty of ``clk``
+stays at 0.30 ns, 3.3% of 9.0 ns. The sign-off limits fix it at 0.30 ns in these
+modes, and 3% of the period, 0.27 ns, would fall below that limit. Hold checks do not
+depend on the period, and the hold buffers are expected to stay near the 2.86% and
+6.11% of release 1.1, under 10% of the cell area at each level.
+
+The crossings that are bounded to one ``clk`` period are bounded to 9.0 ns in
+``func`` and ``mbist``: both Gray pointers, the write side's reset into its flush
+synchronizer, the reset nets, and the MBIST start and inject from ``tck``. Section
+`Event FIFO`_ relies on this bound for the flush.
+
+The shorter period takes 1.0 ns from the margin behind each macro (section
+`Memories`_). For the bank, 9.0 - 0.30 - 7.35 x 1.05 = 0.98 ns remain for the wire to
+the read data register at the macro's pins and its setup, and 1.75 ns and 3.22 ns
+remain behind the FIFO and the window buffer.
+
+Port budgets at 9.0 ns
+----------------------
+
+The outside delays are those of release 1.1. The time left inside is the period less
+the outside delay and the setup uncertainty, 9.0 - 4.5 - 0.30 = 4.2 ns for
+``feature_*``, as the following table gives for every port.
+
+.. table:: Top port budgets at 9.0 ns
+
+   ===================  ==========  ========  ===========  =====================
+   Ports                Clock       Period    Outside      Inside
+   ===================  ==========  ========  ===========  =====================
+   ``event_*``          ``rclk``    12.5 ns   5.0 ns       7.1 ns
+   ``feature_*``        ``clk``     9.0 ns    4.5 ns       4.2 ns
+   ``frame_in``         ``clk``     9.0 ns    5.5 ns       3.2 ns
+   ``frame_out``        ``clk``     9.0 ns    5.0 ns       3.7 ns
+   ``tms``, ``tdi``     ``tck``     50 ns     20 ns        28.5 ns
+   ``tdo``              ``tck``     50 ns     20 ns        3.5 ns from the
+                                                           falling edge
+   all ports, shift     tester      40 ns     16 ns        22.8 ns
+   all ports, capture   tester      20 ns     16 ns        3.4 ns
+   ===================  ==========  ========  ===========  =====================
+
+Only the ``clk`` ports lose time, 1.0 ns each. ``frame_in`` has the least, 3.2 ns, of
+which the derate on a top latency of 6.0 ns takes 0.6 ns. The remaining 2.6 ns cover
+the input buffer, the wire to the north stage beside the pins and its setup. The frame
+bus path from the north stage to the south stage has a whole period less the
+uncertainty, 8.7 ns against 9.7 ns at 10 ns, for about 3,500 um of wire.
+
+Partition boundary at 9.0 ns
+----------------------------
+
+At 10 ns the partition takes 40% of the period, 4.0 ns, as input and output delay on
+each side and keeps 5.7 ns inside. At 9.0 ns, 40% is 3.6 ns. On the top's side the
+spine register's clock-to-output takes about 0.5 ns, the wire to the partition pin up
+to 1.5 ns and the derate on a top latency of 6.0 ns 0.6 ns. That leaves
+3.6 - 0.5 - 1.5 - 0.6 = 1.0 ns for the skew between the levels on setup, against a
+budget of 0.30 ns. At the top latency measured in release 1.1, 3.212 ns, the derate
+takes 0.32 ns and 1.28 ns remain, against a measured skew of at most 0.179 ns. Inside
+the partition 9.0 - 0.30 - 3.6 = 5.1 ns remain, and 4.8 ns after the derate on the
+partition's 3.0 ns latency budget, for a port register and its wire to the pin. Three
+shares are compared in the following table.
+
+.. table:: Partition port budget at 9.0 ns
+
+   ================  =========  ===================  ========  ===================
+   Share each side   Each side  Top's side for skew  Inside    Inside after derate
+   ================  =========  ===================  ========  ===================
+   35%               3.15 ns    0.55 ns              5.55 ns   5.25 ns
+   40%               3.6 ns     1.0 ns               5.1 ns    4.8 ns
+   44.4% (4.0 ns)    4.0 ns     1.4 ns               4.7 ns    4.4 ns
+   ================  =========  ===================  ========  ===================
+
+The grade keeps 40% of the period on each side, 3.6 ns in ``func`` and ``mbist``.
+Both sides then give up the 1.0 ns in proportion, the top's side keeps more than
+three times its skew budget, and the shift and capture budgets stay as in release
+1.1. In release 1.1 the worst setup slack at a partition pin, timed flat in ``func``
+at the slow corner, was 2.062 ns. With 1.0 ns less period the same paths are
+estimated at 1.06 ns.
+
+Clock trees at 9.0 ns
+---------------------
+
+The tree budgets follow from the boundary as at 10 ns. A top latency of 6.0 ns costs
+0.6 ns of the top's 3.6 ns and leaves 1.0 ns for skew on setup, against 1.4 ns at
+10 ns. The tester's clock in ``capture`` is the same, and 2.8 ns of its 3.4 ns remain
+for logic, wire and setup. The partition's 3.0 ns costs 0.3 ns of the 5.1 ns inside.
+Hold decides the skew between the levels and does not change with the period. The
+skew budgets therefore stay at 0.30 ns at the slow corner and 0.50 ns at the fast one.
+The ``rclk`` budget comes from the test modes, whose clocks are the same. The budgets
+are given in the following table with the figures of release 1.1.
+
+.. table:: Clock tree budgets at 9.0 ns
+
+   ==================================================  =======  =======  =====================
+   Budget                                              Slow     Fast     Release 1.1, slow
+   ==================================================  =======  =======  =====================
+   Partition latency, clock pin to mean register       3.0 ns            1.823 ns (view)
+   Top latency, clock pin to mean ``clk`` register     6.0 ns            3.212 ns
+   Skew between the levels, each partition             0.30 ns  0.50 ns  -0.170 to +0.179 ns
+   ``rclk`` registers against ``clk`` registers        0.30 ns  0.30 ns  +0.004 ns
+   ==================================================  =======  =======  =====================
+
+The top's tree ends in a buffer beside each partition's ``clk`` pin. The slew at the
+pin must be no worse than the partition's own sign-off saw there, and at most 150 ps
+at the typical corner. Release 1.1 gave 79.5 to 85.1 ps slow and 49.0 to 53.3 ps
+typical, against 142.4 and 86.9 ps at the partition's sign-off.
+
+Power and IR drop at the grade
+------------------------------
+
+The workload runs the same cycles at 9.0 ns. Each cycle switches the same charge, and
+the power rises with the clock by 10 / 9. Release 1.1's workload took 35.25 mW in the
+partition and 162.25 mW in the top with its four partitions at the typical corner. The
+grade's workload is estimated at 39.2 mW and 180.3 mW, and at 49.0 mW and 225.3 mW at
+1.25 times. Leakage does not rise with the clock, and these estimates are therefore
+high. Static drop scales with current, and the drops of release 1.1 scale by the same
+10 / 9. The estimates at the workload's power and at 1.25 times are given in the
+following table against the shares of section `Power grid`_.
+
+.. table:: Static IR drop at the grade, estimates
+
+   ===============  ===========  =========  =================  ========================
+   Level, rail      Release 1.1  Grade      Grade, 1.25 times  Share at workload power
+   ===============  ===========  =========  =================  ========================
+   Partition VDD    0.0385%      0.043%     0.053%             0.5%
+   Partition VSS    0.0417%      0.046%     0.058%             0.5%
+   Top VDD          0.514%       0.571%     0.714%             1.1%
+   Top VSS          0.450%       0.500%     0.625%             1.1%
+   ===============  ===========  =========  =================  ========================
+
+Even at 1.25 times the grade's power each level stays under its share at the
+workload's power, and the worse rails add to 0.77% against the 2% allowed. The
+project's IR script, which runs at 1.25 times, gave 0.036% and 0.609% on the worse
+rails in release 1.1, estimated at 0.040% and 0.677% at the grade against 0.625% and
+1.375%. The grid and its five taps a rail are unchanged.
+
+Performance at 9.0 ns
+---------------------
+
+The throughput and latency targets are counted in cycles and hold at the grade. A
+refresh takes one issue of 2 cycles each 16 us, which is 16,000 / 9.0 = 1,778 cycles.
+Refresh then takes 2 / 1,778 = 0.11% of the issue cycles, and the busiest partition
+averages 8 x 1.0011 = 8.01 cycles per event. The times at 9.0 ns are given in the
+following table.
+
+.. table:: Performance at 9.0 ns
+
+   =======================================  ================  ====================  ====================
+   Target                                   Limit             Cycles                At 9.0 ns
+   =======================================  ================  ====================  ====================
+   Cycles per event, every neighbor active  8                 8 (8.01 with          72 ns, 13.9 million
+                                                              refresh)              events a second
+   Last write after acceptance, unstalled   20 (180 ns)       18 or 19              171 ns at most
+   Feature port                                               one word every 2      18 ns a word,
+                                                              cycles at most        295 us a frame
+   MBIST run                                15,000 (135 us)   10,279, measured in   92.5 us
+                                                              release 1.1
+   Readout response                         80 (720 ns)       about 79              711 ns
+   =======================================  ================  ====================  ====================
+
+Idle time keeper at the grade
+-----------------------------
+
+``tick`` sets only the microsecond of the idle time keeper (section `Router and idle
+time keeper`_). Event timestamps come from the pixel arbiter, and decay and refresh
+follow them, so ``tick`` plays no part while words arrive less than 1,024 us apart.
+``tick`` resets to 100, which at 9.0 ns gives a microsecond of 900 ns, 10% short. At
+the grade the chip must therefore write 111 with a TICK packet after each ``rst_n``.
+111 x 9.0 = 999 ns is the nearest value, 0.1% short.
+
+In a quiet stretch the keeper sends each time word 1,024 us after the last stream
+time, but after 1,024 x 0.999 = 1,022.98 us of real time. The stream time then runs
+ahead of the arbiter's time by 1.02 us a time word, which is 0.1% of the stretch,
+about 16 us over 16.4 ms (one refresh sweep) and 1.0 ms over a second. The first word
+after the stretch carries a stamp up to that lead older than the stream time. Sites
+refreshed within the lead have already been decayed to a target time after that stamp.
+The word's update takes the negative elapsed time as 0 and sets the site's timestamp
+back (Bracciano-SCE Interface and Register Map, section Update arithmetic), so those
+sites are decayed for the lead twice. The lead must stay below the 16,384 us allowed
+between successive stamps (Bracciano-SCE Interface and Register Map, section Stream
+time), which holds for a quiet stretch of up to 16.4 s. With the reset value of 100
+the stream time would run 1,024 / 921.6 = 1.111 times as fast as the arbiter's, 1.8 ms
+ahead over 16.4 ms.
 
 Verification
 ============

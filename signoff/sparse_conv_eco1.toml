@@ -186,8 +186,9 @@ sources.VSS = [
 # Decks
 # ==============================================================================
 
-# The top holds over 10,000 cells, so the extra rules are left out, as at a
-# release. Flat, they need 12 to 19 GB a part, and four parts at once exceed
-# the build machine. The partition's own run keeps them.
+# The command leaves the extra rules out only above 10,000 cells of the
+# level's own. The top counts under that (about 9,300 in release 1.1), so the
+# setting has no effect and the extra rules run here too, as each run's note
+# states.
 [decks]
 extra_rules = false

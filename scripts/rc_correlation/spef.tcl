@@ -14,7 +14,18 @@ puts $handle "$resistance $capacitance"
 close $handle
 set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
-estimate_parasitics -placement -spef_file $::env(RC_OUT)/estimate.spef
+
+# The placement estimate, or with RC_SOURCE=global the estimate on the
+# technology LEF's layer values over routes that global route finds again
+if {[info exists ::env(RC_SOURCE)] && $::env(RC_SOURCE) eq "global"} {
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing -spef_file $::env(RC_OUT)/estimate.spef
+} else {
+  estimate_parasitics -placement -spef_file $::env(RC_OUT)/estimate.spef
+}
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules

@@ -133,7 +133,7 @@ record; the Murphi and reference models; the RTL of both levels; the testbench; 
 constraints by mode; the flow from synthesis to GDS, ECO and hand-off views; the
 partition signed off; the top's layout through sign-off with one open check; the
 project's own scripts of `make signoff`, each seen to fail on a spoiled input and all
-passing; release 1.0; and release 1.1 (issue 16): the strict antenna deck, the
+passing; release 1.0; and release 1.1: the strict antenna deck, the
 partitions' clock pins and the hand-off views by mode.
 
 ## Building and testing
