@@ -28,7 +28,8 @@ WAIVE_sparse_conv ?=
 # Inputs by level
 # ----------------------------------------------------------------------------
 COMMON_TCL = flow/util.tcl flow/settings/common.tcl
-SYNTH_TCL  = flow/synth.tcl flow/settings/common.tcl
+# A level may name stage scripts of its own in SYNTH_TCL_LEVEL and ROUTE_TCL_LEVEL.
+synth_tcl  = $(or $(SYNTH_TCL_$(1)),flow/synth.tcl)
 SDC_HELPER = /opt/signoff/sdc.tcl
 
 quadrant_RTL      = $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/quadrant/*.v)
@@ -68,9 +69,9 @@ floorplan-sparse_conv: views-quadrant
 # content of its inputs is unchanged.
 synth-%:
 	@$(STAGE) $* synth \
-	  "$(SYNTH_TCL) flow/settings/$*.tcl $($*_RTL)" \
+	  "$(call synth_tcl,$*) flow/settings/common.tcl flow/settings/$*.tcl $($*_RTL)" \
 	  "synth.v synth_stat.txt" \
-	  "$(RUN_YOSYS) flow/synth.tcl"
+	  "$(RUN_YOSYS) $(call synth_tcl,$*)"
 
 floorplan-%: synth-%
 	@$(STAGE) $* floorplan \
@@ -120,8 +121,7 @@ cts-%: place-%
 	@echo "$*: mode, WNS, TNS and hold slack (ns) after the tree, slow and fast corners"
 	@cat $(call built,$*,cts_timing.txt)
 
-# Global route, antenna repair, fill and detailed route. A level may name a
-# route script of its own in ROUTE_TCL_LEVEL.
+# Global route, antenna repair, fill and detailed route
 route_tcl = $(or $(ROUTE_TCL_$(1)),flow/route.tcl)
 route-%: cts-%
 	@$(STAGE) $* route \
@@ -248,6 +248,8 @@ quadrant_111_VIEWS    =
 quadrant_111_GDS      =
 sparse_conv_111_VIEWS = $(sparse_conv_VIEWS)
 sparse_conv_111_GDS   = $(sparse_conv_GDS)
+SYNTH_TCL_quadrant_111     = flow/grade/synth.tcl
+SYNTH_TCL_sparse_conv_111  = flow/grade/synth.tcl
 ECO_ROUNDS_quadrant_111    = $(ECO_ROUNDS_quadrant)
 ECO_ROUNDS_sparse_conv_111 = $(ECO_ROUNDS_sparse_conv)
 ECO_TCL_quadrant_111       = $(ECO_TCL_quadrant)

@@ -8,6 +8,11 @@ source flow/settings/quadrant.tcl
 # Synthesis
 # ----------------------------------------------------------------------------
 set clock_period_ps 9000
+# Lane registers that keep a copy in each lane: the event's stamp ahead of
+# the elapsed time and decay, and its offset and polarity ahead of the
+# weight selection. The stages before them stay shared, so each lane's copy
+# is loaded over a whole cycle.
+set kept_registers {{*u_lane.tag_stamp\[2\]*} {*u_lane.tag_select\[3\]*}}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -8,6 +8,7 @@ source flow/settings/sparse_conv.tcl
 # Synthesis
 # ----------------------------------------------------------------------------
 set clock_period_ps 9000
+set kept_registers {}
 
 # ----------------------------------------------------------------------------
 # Routing
