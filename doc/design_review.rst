@@ -321,3 +321,87 @@ The implementation changed the plan in the places given in the following table.
        ``scan_in`` and ``rst_n`` in func and mbist and their clocked checks in shift and
        capture, and ``make handoff-check`` failed on 80 setup checks.
      - ``make handoff-check`` (``runs/handoff_check_2.rst``, ``runs/release_1_1.rst``)
+
+Review of the 111 MHz speed grade
+=================================
+
+The section 111 MHz speed grade of the Bracciano-SCE Specification was reviewed
+against the requirements and the grade's targets, with its budgets worked again at
+9.0 ns. The review gave the five findings in the following table, and the section was
+fixed as the table gives.
+
+.. list-table:: Findings on the 111 MHz speed grade
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - No budget or figure covered the register-to-register paths inside either
+       level. Each of them loses exactly 1.0 ns at 9.0 ns, because the setup
+       uncertainty stays at 0.30 ns and the derates do not depend on the period. A
+       path of release 1.1 with a slack S under 1.0 ns fails at 9.0 ns by 1.0 - S,
+       and the section gave no worst inner slack of release 1.1, although the bank
+       loop and the overlap check in one cycle are known risks.
+     - medium
+     - Section Inner paths at 9.0 ns states the rule, release 1.1's worst slacks
+       (+0.205 ns in the partition, +0.198 ns at the top) and the classes of the first
+       measurement, worst -1.984 ns from one merged stamp register driving all four
+       lanes. The grade's synthesis keeps a copy of the event stamp and of the offset
+       and polarity in each lane, 198 flip-flops more, together with the grade's own
+       global placement and route steps.
+     - the grade's measurement runs (``runs/grade_111_measure_1.rst``), ``slack`` at
+       sign-off of both grade configurations
+   * - 2
+     - The fast-corner budget for the skew between the levels, 0.50 ns, exceeded the
+       target of 0.30 ns, which names no corner. Its reason, a tree balanced at slow
+       leaving the top about 0.35 ns early at fast, does not follow from the ratios
+       1.96 and 2.23, which give -0.0618 times the view latency, -0.113 ns at the
+       measured 1.823 ns and -0.185 ns at the 3.0 ns budget.
+     - low
+     - The grade budgets 0.30 ns at both corners. Release 1.1's slow skews of -0.170
+       to +0.179 ns become about -0.28 to +0.07 ns at fast. ``scripts/clock_tree.tcl``
+       takes the fast budget from ``LEVEL_SKEW_FAST``, by default release 1.1's
+       0.50 ns. Section Clock trees keeps release 1.1's 0.50 ns and gives the offset
+       as 0.0618 times the view latency.
+     - clock-tree script with ``LEVEL_SKEW_FAST=0.30`` at both grade levels
+   * - 3
+     - The IR limits and figures were taken at different powers. The target puts the
+       0.5% and 1.1% shares at 1.25 times the grade's workload power, while the section
+       compared the IR script with 0.625% and 1.375%. The script's release 1.1 figures
+       at 1.25 times, 0.036% and 0.609%, are lower than 1.25 times the sign-off
+       figures, 0.052% and 0.643%, so one column was not at the power that it claimed.
+     - low
+     - Section Power and IR drop at the grade names the tool and the power of each
+       figure, compares both at 1.25 times the grade's power with 0.5% and 1.1%, and
+       states that the two analyses differ by an amount that it does not explain.
+     - ``ir`` at sign-off and the IR script on both grade levels
+   * - 4
+     - The section said that the grade keeps every target, but did not state the
+       strict antenna deck's 220, the hand-off views' 0.05 ns against flat timing, the
+       partition's timing views and hand-off constraints rebuilt at the grade, or the
+       scan shift, MBIST and TAP simulations on the grade's final netlists. The Modes
+       table showed 100 MHz only.
+     - low
+     - Section Checks at the grade lists each target of the grade with its check, and
+       section Modes states that ``func`` and ``mbist`` run at 9.0 ns in the grade.
+     - the checks of that section's table
+   * - 5
+     - The bank read path's 0.98 ns assumed no skew between the macro's clock pin and
+       the read data register and no derate on their unshared clock paths. The frame
+       bus's 8.7 ns left out the derate on the unshared clock path, the
+       clock-to-output and the setup, which leave about 8.7 - 0.6 - 0.5 - 0.1 = 7.5 ns
+       for the wire.
+     - low
+     - Both budgets are written with all their terms. The bank's two clock terms come
+       off the 0.98 ns, since no budget limits them, and the frame bus keeps 7.5 ns
+       for its wire at the 6.0 ns latency budget.
+     - ``slack`` at sign-off of both grade configurations
+
+Three questions of the review showed no fault and are answered in the Bracciano-SCE
+Specification, section 111 MHz speed grade: the macros' minimum period and pulse width
+at 9.0 ns, the paths from the lockup latches to the retiming flip-flops in ``func``,
+and the clock arrival from which the port budgets count.

@@ -157,6 +157,9 @@ the stated frequency and are timed as one clock, because scan chains cross betwe
 them through lockup latches. ``mbist`` is ``func`` with the BIST enable held at 1. Setup
 is signed off at the slow corner and hold at the slow and fast corners in all modes.
 
+In the 111 MHz speed grade ``clk`` runs at 9.0 ns in ``func`` and ``mbist``, and the
+other clocks of the table are unchanged (section `111 MHz speed grade`_).
+
 Top
 ===
 
@@ -853,8 +856,9 @@ paths on one side, and what they do not cover is repaired with delay cells on up
 151 boundary registers per partition, against the 10% hold buffer limit. The
 partition's tree is built of short wires and scales less with the corner than the
 top's long tree (1.96 against 2.23 from slow to fast), so a tree balanced at the slow
-corner leaves the top about 0.35 ns early at the fast corner. That cost 48 delay cells
-on the partition inputs, 0.4% of the top's cell area (``runs/top_cts_1.rst``). The skew
+corner leaves the top early at the fast corner, by 0.0618 times the partition's view
+latency (section `Clock trees at 9.0 ns`_). That cost 48 delay cells on the partition
+inputs, 0.4% of the top's cell area (``runs/top_cts_1.rst``). The skew
 between the levels is held to 0.3 ns at the slow corner, where setup has 1.4 ns, and
 to 0.5 ns at the fast corner.
 
@@ -907,8 +911,10 @@ the floorplan, the grid and the scan chains are the same, and so are ``rclk``,
 partition takes an interior event every 8 cycles, 111.1 / 8 = 13.9 million events a
 second against 12.5 million at 100 MHz. The grade keeps every target of release 1.1,
 and its budgets are derived here at 9.0 ns as section `Budgets`_ derives them at
-10 ns. Measured figures of release 1.1 come from ``runs/release_1_1.rst``, and
-figures scaled from them are estimates until the grade's own sign-off runs give them.
+10 ns. It holds each level's static IR drop to its share at 1.25 times the grade's
+workload power (section `Power and IR drop at the grade`_). Measured figures of
+release 1.1 come from ``runs/release_1_1.rst``, and figures scaled from them are
+estimates until the grade's own sign-off runs give them.
 
 Timing at 9.0 ns
 ----------------
@@ -924,19 +930,76 @@ depend on the period, and the hold buffers are expected to stay near the 2.86% a
 The crossings that are bounded to one ``clk`` period are bounded to 9.0 ns in
 ``func`` and ``mbist``: both Gray pointers, the write side's reset into its flush
 synchronizer, the reset nets, and the MBIST start and inject from ``tck``. Section
-`Event FIFO`_ relies on this bound for the flush.
+`Event FIFO`_ relies on this bound for the flush. The paths from each partition's
+lockup latch to its retiming flip-flop at the top are set false in ``func`` and
+``mbist`` by the grade's top constraints, because that flip-flop drives only its
+``scan_out`` port and its own scan data pin, and they are timed in ``shift`` and
+``capture``, whose clocks the grade does not change.
 
 The shorter period takes 1.0 ns from the margin behind each macro (section
-`Memories`_). For the bank, 9.0 - 0.30 - 7.35 x 1.05 = 0.98 ns remain for the wire to
-the read data register at the macro's pins and its setup, and 1.75 ns and 3.22 ns
-remain behind the FIFO and the window buffer.
+`Memories`_). For the bank, 9.0 - 0.30 - 7.35 x 1.05 = 0.98 ns remain for four terms:
+the wire to the read data register at the macro's pins, the register's setup, the
+time by which the register's clock arrives ahead of the macro's clock pin, and the 5%
+derates on the parts of the two clock paths that are not shared, 0.1 ns for each ns
+of such latency. No budget limits the two clock terms. They come off the 0.98 ns, and
+the sign-off ``slack`` check covers the sum. The same terms come off the 1.75 ns and
+3.22 ns that remain behind the FIFO and the window buffer.
+
+The slow Liberty of the banks gives no minimum period and a minimum high pulse of
+0.4 ns at ``A_CLK`` and ``A_BIST_CLK``, against the 4.5 ns high phase of ``clk``
+at 9.0 ns. Those of the FIFO and the window buffer give the same at every clock pin.
+The ``slack`` check includes pulse width.
+
+Inner paths at 9.0 ns
+---------------------
+
+A register-to-register path inside either level loses exactly 1.0 ns at 9.0 ns,
+because the setup uncertainty stays at 0.30 ns and the derates are in ns whatever the
+period. A path with a slack S in release 1.1 has S - 1.0 at the grade, so every path
+with a slack under 1.0 ns fails by 1.0 - S. The bank loop (section `Lane pipeline`_)
+and the overlap check that decides issue in one cycle (section `Issue and
+scoreboard`_) are such paths. Release 1.1's worst setup slack at sign-off was
++0.205 ns in the partition and +0.198 ns at the top (``runs/release_1_1.rst``). The
+top's figure is from ``capture``, whose clock the grade keeps, and its worst in
+``func`` was +0.300 ns. The worst paths of both levels must therefore gain up to
+0.8 ns.
+
+The grade's first measurement ran the grade's constraints on the flow of release 1.1
+and timed the partition after its clock tree with placement parasitics, in ``func`` at
+the slow corner (``runs/grade_111_measure_1.rst``). It gave a worst slack of
+-1.984 ns and a total of -129.6 ns over 223 endpoints, in the classes given in the
+following table.
+
+.. table:: Partition endpoints under 0 ns at 9.0 ns, first measurement
+
+   =============================================  =========  ============
+   Endpoints                                      Count      Worst slack
+   =============================================  =========  ============
+   Channel units' elapsed time and decay factor   141        -1.98 ns
+   Site decoder                                   30         -0.63 ns
+   Lanes' selected weights                        9          -0.50 ns
+   Read data registers at the banks               43         -0.20 ns
+   =============================================  =========  ============
+
+The worst path ran from lane 2's event stamp register to a decay register of lane 1.
+Synthesis had merged the four lanes' equal stamp registers into one, which drove all
+four lanes across the partition, and the timing repair put about 40 buffers of the
+smallest drive along that net, 5.3 ns of delay. The grade's synthesis therefore keeps
+a copy in each lane of the event stamp ahead of the elapsed time (``tag_stamp[2]``)
+and of the offset and polarity ahead of the weight selection (``tag_select[3]``).
+This adds 198 flip-flops to the partition, 3,855 scan flip-flops in all, and four
+chains of up to 964 against the 1,000 allowed. The grade's own global placement and
+route steps go with it. The grade's measurement runs and the sign-off ``slack``
+check of both grade configurations show whether the inner paths close at 9.0 ns.
 
 Port budgets at 9.0 ns
 ----------------------
 
-The outside delays are those of release 1.1. The time left inside is the period less
-the outside delay and the setup uncertainty, 9.0 - 4.5 - 0.30 = 4.2 ns for
-``feature_*``, as the following table gives for every port.
+The outside delays are those of release 1.1. As at 10 ns, every port budget counts
+from the mean clock arrival at the registers (section `Clock trees`_). The time left
+inside is the period less the outside delay and the setup uncertainty,
+9.0 - 4.5 - 0.30 = 4.2 ns for ``feature_*``, as the following table gives for every
+port.
 
 .. table:: Top port budgets at 9.0 ns
 
@@ -956,9 +1019,16 @@ the outside delay and the setup uncertainty, 9.0 - 4.5 - 0.30 = 4.2 ns for
 
 Only the ``clk`` ports lose time, 1.0 ns each. ``frame_in`` has the least, 3.2 ns, of
 which the derate on a top latency of 6.0 ns takes 0.6 ns. The remaining 2.6 ns cover
-the input buffer, the wire to the north stage beside the pins and its setup. The frame
-bus path from the north stage to the south stage has a whole period less the
-uncertainty, 8.7 ns against 9.7 ns at 10 ns, for about 3,500 um of wire.
+the input buffer, the wire to the north stage beside the pins and its setup.
+
+The frame bus path from the north stage to the south stage has a whole period less the
+uncertainty, 8.7 ns against 9.7 ns at 10 ns. The two stages may share none of the
+top's tree, and the 5% derates on their clock paths then take 0.6 ns at the 6.0 ns
+latency budget. The north stage's clock-to-output takes about 0.5 ns and the south
+stage's setup about 0.1 ns, which leaves 8.7 - 0.6 - 0.5 - 0.1 = 7.5 ns for about
+3,500 um of wire and its buffers. At release 1.1's top latency of 3.212 ns the derates
+take 0.32 ns and about 7.8 ns remain. The skew between the two stages comes off the
+same time, and the sign-off ``slack`` check covers the sum.
 
 Partition boundary at 9.0 ns
 ----------------------------
@@ -998,10 +1068,18 @@ The tree budgets follow from the boundary as at 10 ns. A top latency of 6.0 ns c
 0.6 ns of the top's 3.6 ns and leaves 1.0 ns for skew on setup, against 1.4 ns at
 10 ns. The tester's clock in ``capture`` is the same, and 2.8 ns of its 3.4 ns remain
 for logic, wire and setup. The partition's 3.0 ns costs 0.3 ns of the 5.1 ns inside.
+
 Hold decides the skew between the levels and does not change with the period. The
-skew budgets therefore stay at 0.30 ns at the slow corner and 0.50 ns at the fast one.
-The ``rclk`` budget comes from the test modes, whose clocks are the same. The budgets
-are given in the following table with the figures of release 1.1.
+grade budgets it at 0.30 ns at the slow and at the fast corner, where release 1.1 kept
+0.50 ns at the fast corner (section `Clock trees`_). From slow to fast the partition's
+tree scales by 1.96 and the top's by 2.23. Where V is the partition's view latency at
+the slow corner, a skew balanced to zero there becomes
+V x (1/2.23 - 1/1.96) = -0.0618 V at the fast corner, with the top registers early.
+That is -0.113 ns at release 1.1's 1.823 ns and -0.185 ns at the 3.0 ns budget.
+Release 1.1's skews of -0.170 to +0.179 ns at the slow corner then become about -0.28
+to +0.07 ns at the fast corner, within 0.30 ns. The ``rclk`` budget comes from the
+test modes, whose clocks are the same. The budgets are given in the following table
+with the figures of release 1.1.
 
 .. table:: Clock tree budgets at 9.0 ns
 
@@ -1010,7 +1088,7 @@ are given in the following table with the figures of release 1.1.
    ==================================================  =======  =======  =====================
    Partition latency, clock pin to mean register       3.0 ns            1.823 ns (view)
    Top latency, clock pin to mean ``clk`` register     6.0 ns            3.212 ns
-   Skew between the levels, each partition             0.30 ns  0.50 ns  -0.170 to +0.179 ns
+   Skew between the levels, each partition             0.30 ns  0.30 ns  -0.170 to +0.179 ns
    ``rclk`` registers against ``clk`` registers        0.30 ns  0.30 ns  +0.004 ns
    ==================================================  =======  =======  =====================
 
@@ -1018,6 +1096,9 @@ The top's tree ends in a buffer beside each partition's ``clk`` pin. The slew at
 pin must be no worse than the partition's own sign-off saw there, and at most 150 ps
 at the typical corner. Release 1.1 gave 79.5 to 85.1 ps slow and 49.0 to 53.3 ps
 typical, against 142.4 and 86.9 ps at the partition's sign-off.
+
+``scripts/clock_tree.tcl`` holds the grade's databases to these budgets with
+``LEVEL_SKEW_FAST`` set to 0.30. Its default, 0.50, is the fast budget of release 1.1.
 
 Power and IR drop at the grade
 ------------------------------
@@ -1027,26 +1108,41 @@ the power rises with the clock by 10 / 9. Release 1.1's workload took 35.25 mW i
 partition and 162.25 mW in the top with its four partitions at the typical corner. The
 grade's workload is estimated at 39.2 mW and 180.3 mW, and at 49.0 mW and 225.3 mW at
 1.25 times. Leakage does not rise with the clock, and these estimates are therefore
-high. Static drop scales with current, and the drops of release 1.1 scale by the same
-10 / 9. The estimates at the workload's power and at 1.25 times are given in the
-following table against the shares of section `Power grid`_.
+high.
+
+The grade holds each level's static drop to its share of section `Power grid`_,
+0.5% in the partition and 1.1% at the top, at 1.25 times the grade's workload power.
+Two analyses give the drop. The sign-off ``ir`` check solves the grid at the workload
+power, which its ``power`` check measures on the ``workload`` bench run at the typical
+corner. The IR script, ``scripts/ir_drop.tcl``, solves it in OpenROAD at 1.25 times
+the power of the level's sign-off report, spread over the cells by the timer's
+estimate. Static drop scales with current, so the figures of release 1.1 scale by
+10 / 9 to the grade, and those of ``ir`` by a further 1.25 to 1.25 times the grade's
+power. The figures of release 1.1 and the estimates at the grade are given in the
+following table. The ``ir`` columns give release 1.1 at its workload power and the
+grade at 1.25 times its own, and the script's columns give both at 1.25 times.
 
 .. table:: Static IR drop at the grade, estimates
 
-   ===============  ===========  =========  =================  ========================
-   Level, rail      Release 1.1  Grade      Grade, 1.25 times  Share at workload power
-   ===============  ===========  =========  =================  ========================
-   Partition VDD    0.0385%      0.043%     0.053%             0.5%
-   Partition VSS    0.0417%      0.046%     0.058%             0.5%
-   Top VDD          0.514%       0.571%     0.714%             1.1%
-   Top VSS          0.450%       0.500%     0.625%             1.1%
-   ===============  ===========  =========  =================  ========================
+   ===============  ===========  ===========  ============  =============  ==========
+   Level, rail      ``ir``, 1.1  ``ir``,      Script, 1.1   Script, grade  Share at
+                                 grade                                     1.25 times
+   ===============  ===========  ===========  ============  =============  ==========
+   Partition VDD    0.0385%      0.053%       0.030%        0.033%         0.5%
+   Partition VSS    0.0417%      0.058%       0.036%        0.040%         0.5%
+   Top VDD          0.514%       0.714%       0.609%        0.677%         1.1%
+   Top VSS          0.450%       0.625%       0.465%        0.517%         1.1%
+   ===============  ===========  ===========  ============  =============  ==========
 
-Even at 1.25 times the grade's power each level stays under its share at the
-workload's power, and the worse rails add to 0.77% against the 2% allowed. The
-project's IR script, which runs at 1.25 times, gave 0.036% and 0.609% on the worse
-rails in release 1.1, estimated at 0.040% and 0.677% at the grade against 0.625% and
-1.375%. The grid and its five taps a rail are unchanged.
+Every estimate stays under its share at 1.25 times the grade's power, and the worse
+rails of the ``ir`` estimates add to 0.77% against the 1.6% of the two shares. On the
+worse rails of release 1.1 the script gave 0.036% and 0.609% at 1.25 times, lower
+than the 0.052% and 0.643% that 1.25 times the ``ir`` figures give. The two are
+different analyses, and the difference is not explained here. Neither check holds the
+grade to its shares on its own. ``ir`` holds its drop at the workload power to the
+share, and the script holds its drop at 1.25 times to 1.25 times the share (0.625%
+and 1.375%), so the grade's runs compare both figures at 1.25 times with 0.5% and
+1.1%. The grid and its five taps a rail are unchanged.
 
 Performance at 9.0 ns
 ---------------------
@@ -1095,6 +1191,49 @@ between successive stamps (Bracciano-SCE Interface and Register Map, section Str
 time), which holds for a quiet stretch of up to 16.4 s. With the reset value of 100
 the stream time would run 1,024 / 921.6 = 1.111 times as fast as the arbiter's, 1.8 ms
 ahead over 16.4 ms.
+
+Checks at the grade
+-------------------
+
+The grade is checked on its own databases and netlists, by the ``signoff`` command in
+the grade's two configurations and by the project's own scripts. The targets and the
+checks that cover them, the command's checks by name and the scripts by path, are
+given in the following table.
+
+.. table:: Targets of the grade and their checks
+
+   ============================  ===========================================  ====================================
+   Target                        At the grade                                 Check
+   ============================  ===========================================  ====================================
+   Core clock                    9.0 ns in ``func`` and ``mbist``, setup at   ``slack``, ``sdc``, ``goals``
+                                 slow, hold at slow and fast in every mode    (``period_ns``)
+   Port budgets                  table Top port budgets at 9.0 ns, 40% of     ``sdc``, ``clocks``
+                                 the period each side of the partition
+   Flat timing                   both levels together, every mode, slow and   ``scripts/flat_timing/run.sh``
+                                 fast corners
+   Clock trees                   table Clock tree budgets at 9.0 ns, 0.30 ns  ``scripts/clock_tree.tcl`` with
+                                 between the levels at both corners           ``LEVEL_SKEW_FAST=0.30``, ``clocks``
+   Hold buffers                  under 10% of the cell area at each level     ``scripts/hold_buffers.tcl``
+   Static IR drop                0.5% partition and 1.1% top at 1.25 times    ``ir`` (times 1.25),
+                                 the grade's workload power                   ``scripts/ir_drop.tcl``
+   Antennas                      kit's deck clean, strict deck at most 220    ``antenna``,
+                                                                              ``scripts/strict_antenna/run.sh``
+   Hand-off views                partition timing views and hand-off          ``make handoff-check``
+                                 constraints rebuilt at 9.0 ns, within
+                                 0.05 ns of flat timing at every partition
+                                 pin
+   Scan chains                   within 3%, at most 1,000 flip-flops, shift   ``scripts/scan_chains.tcl``,
+                                 through each chain on the final netlists     ``scripts/scan_shift/run.sh``
+   MBIST, TAP and reset          tester's sequence on the final netlists      ``scripts/netlist_sim/mbist_tap.sh``,
+                                 within 15,000 cycles, no control output      ``scripts/netlist_sim/reset_x.sh``
+                                 unknown after reset
+   Throughput                    8 cycles per event, every neighbor active    ``goals``
+                                                                              (``bench_cycles_per_event``)
+   Latency                       last write within 20 cycles of entry         ``scripts/latency/run.sh``
+   Floorplan                     as release 1.1, with 52% utilization,        ``scripts/check_floorplan.tcl``
+                                 keep-outs, pin sides, channels and layers
+   DRC and LVS                   kit's deck clean, no LVS error               ``drc``, ``lvs``
+   ============================  ===========================================  ====================================
 
 Verification
 ============

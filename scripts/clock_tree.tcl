@@ -36,7 +36,10 @@ if {[dict size $black_boxes]} {
 # corner, skew between the levels and between clk and rclk by corner, and
 # the slew at a partition's clock pin at the typical corner
 set latency_budget    {quadrant 3.0 sparse_conv 6.0}
-set level_skew_budget {slow 0.30 fast 0.50}
+# LEVEL_SKEW_FAST sets the fast budget between the levels, 0.30 in the
+# 111 MHz grade, where release 1.1 kept 0.50.
+set level_skew_fast   [expr {[info exists ::env(LEVEL_SKEW_FAST)] ? $::env(LEVEL_SKEW_FAST) : 0.50}]
+set level_skew_budget [list slow 0.30 fast $level_skew_fast]
 set clock_skew_budget {slow 0.30 fast 0.30}
 set pin_slew_budget   {typ 0.150}
 
