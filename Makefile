@@ -28,8 +28,12 @@ WAIVE_sparse_conv ?=
 # Inputs by level
 # ----------------------------------------------------------------------------
 COMMON_TCL = flow/util.tcl flow/settings/common.tcl
-# A level may name stage scripts of its own in SYNTH_TCL_LEVEL and ROUTE_TCL_LEVEL.
+# A level may name stage scripts of its own in SYNTH_TCL_LEVEL, GLOBAL_TCL_LEVEL,
+# CTS_TCL_LEVEL and ROUTE_TCL_LEVEL.
 synth_tcl  = $(or $(SYNTH_TCL_$(1)),flow/synth.tcl)
+global_tcl = $(or $(GLOBAL_TCL_$(1)),flow/global_place.tcl)
+cts_tcl    = $(or $(CTS_TCL_$(1)),flow/cts.tcl)
+route_tcl  = $(or $(ROUTE_TCL_$(1)),flow/route.tcl)
 SDC_HELPER = /opt/signoff/sdc.tcl
 
 quadrant_RTL      = $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/quadrant/*.v)
@@ -89,10 +93,10 @@ pdn-%: floorplan-%
 
 global-%: pdn-%
 	@$(STAGE) $* global \
-	  "flow/global_place.tcl flow/scan.tcl flow/floorplan/$*_pins.tcl $(call settings,$*) \
+	  "$(call global_tcl,$*) flow/scan.tcl flow/floorplan/$*_pins.tcl $(call settings,$*) \
 	   $(call sdc,$*) $(call built,$*,pdn.odb) $($*_VIEWS)" \
 	  "global.odb scan_chains.txt" \
-	  "$(RUN_ROAD) flow/global_place.tcl"
+	  "$(RUN_ROAD) $(call global_tcl,$*)"
 
 place-%: global-%
 	@$(STAGE) $* place \
@@ -109,10 +113,10 @@ place-%: global-%
 REPAIR_MODES = func capture shift mbist
 cts-%: place-%
 	@$(STAGE) $* cts \
-	  "flow/cts.tcl flow/latency.tcl flow/repair.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
+	  "$(call cts_tcl,$*) flow/latency.tcl flow/repair.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
 	   $(call built,$*,placed.odb) $($*_VIEWS)" \
 	  "cts.odb cts_timing.txt" \
-	  "$(RUN_ROAD) flow/cts.tcl && from=tree && \
+	  "$(RUN_ROAD) $(call cts_tcl,$*) && from=tree && \
 	   for mode in $(REPAIR_MODES); do \
 	     FLOW_MODE=\$$mode FLOW_FROM=\$$from FLOW_TO=repair_\$$mode $(RUN_ROAD) flow/repair.tcl || exit 1; \
 	     from=repair_\$$mode; done && \
@@ -122,7 +126,6 @@ cts-%: place-%
 	@cat $(call built,$*,cts_timing.txt)
 
 # Global route, antenna repair, fill and detailed route
-route_tcl = $(or $(ROUTE_TCL_$(1)),flow/route.tcl)
 route-%: cts-%
 	@$(STAGE) $* route \
 	  "$(call route_tcl,$*) flow/port_nets.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
@@ -250,6 +253,8 @@ sparse_conv_111_VIEWS = $(sparse_conv_VIEWS)
 sparse_conv_111_GDS   = $(sparse_conv_GDS)
 SYNTH_TCL_quadrant_111     = flow/grade/synth.tcl
 SYNTH_TCL_sparse_conv_111  = flow/grade/synth.tcl
+GLOBAL_TCL_quadrant_111    = flow/grade/global_place.tcl
+CTS_TCL_quadrant_111       = flow/grade/cts.tcl
 ECO_ROUNDS_quadrant_111    = $(ECO_ROUNDS_quadrant)
 ECO_ROUNDS_sparse_conv_111 = $(ECO_ROUNDS_sparse_conv)
 ECO_TCL_quadrant_111       = $(ECO_TCL_quadrant)
@@ -329,10 +334,13 @@ signoff-run-%: final-%
 	$(call signoff_run,$*)
 
 # The own scripts judge the release 1.1 databases. OWN_SUFFIX= judges those
-# of release 1.0.
-OWN_OUT    = $(BUILD_ROOT)/own
-OWN_SUFFIX = _eco1
-own_dir    = $(BUILD_ROOT)/$(1)$(OWN_SUFFIX)
+# of release 1.0, and OWN_SUFFIX=_111 those of the 111 MHz grade, into a
+# folder of its own (make own-checks-111).
+GRADE_SUFFIX = _111
+OWN_SUFFIX   = _eco1
+OWN_GRADE    = $(filter $(GRADE_SUFFIX),$(OWN_SUFFIX))
+OWN_OUT      = $(BUILD_ROOT)/own$(OWN_GRADE)
+own_dir      = $(BUILD_ROOT)/$(1)$(OWN_SUFFIX)
 
 # The strict antenna deck reads the final GDS of each level that the own
 # scripts judge.
@@ -375,6 +383,26 @@ own-checks:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Own checks of the 111 MHz grade
+# ----------------------------------------------------------------------------
+# The grade's scripts read its settings and constraints, hold the skew
+# between the levels to 0.30 ns at the fast corner too, and run the
+# testbench at the grade's clk period from its design file.
+GRADE_LEVEL_SKEW_FAST = 0.30
+GRADE_DESIGN_JSON     = designs/sparse_conv_111.json
+
+ifneq ($(OWN_GRADE),)
+own-checks: export SDC_DIR         = $(GRADE_SDC_DIR)
+own-checks: export SETTINGS_SUFFIX = $(OWN_GRADE)
+own-checks: export LEVEL_SKEW_FAST = $(GRADE_LEVEL_SKEW_FAST)
+own-checks: export DESIGN_JSON     = $(GRADE_DESIGN_JSON)
+endif
+
+.PHONY: own-checks-111
+own-checks-111:
+	@$(MAKE) --no-print-directory own-checks OWN_SUFFIX=$(GRADE_SUFFIX)
+
+# ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
 .PHONY: model
@@ -389,7 +417,11 @@ model:
 # database stops the target rather than rebuilding the layout. The folders
 # default to the ECO databases of release 1.1; HANDOFF_RELEASE= (empty)
 # takes those of release 1.0, and each folder can be named on its own.
+# HANDOFF_RELEASE=_111 takes the 111 MHz grade's databases, settings and
+# constraints.
 HANDOFF_RELEASE             ?= _eco1
+HANDOFF_GRADE                = $(filter $(GRADE_SUFFIX),$(HANDOFF_RELEASE))
+HANDOFF_SDC_DIR             ?= $(if $(HANDOFF_GRADE),$(GRADE_SDC_DIR),$(SDC_DIR))
 HANDOFF_BUILD_quadrant      ?= $(BUILD_ROOT)/quadrant$(HANDOFF_RELEASE)
 HANDOFF_BUILD_sparse_conv   ?= $(BUILD_ROOT)/sparse_conv$(HANDOFF_RELEASE)
 HANDOFF_SIGNOFF_quadrant    ?= $(SIGNOFF_OUT)/quadrant$(HANDOFF_RELEASE)
@@ -408,10 +440,17 @@ handoff_views = $(1).gds $(1).lef $(1).v $(1)_pg.v \
                 $(foreach mode,$(MODES),$(CORNERS:%=$(1)_$(mode)_%.lib)) \
                 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(call handoff_min_$(1),$(mode),$(corner)))) \
                 $(CORNERS:%=$(1)_%.spef) $(MODES:%=$(1)_%.sdc)
-handoff_road  = FLOW_LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) PARTITION_DIR=$(HANDOFF_OUT) \
+handoff_road  = FLOW_LEVEL=$(1)$(HANDOFF_GRADE) BUILD_DIR=$(HANDOFF_BUILD_$(1)) PARTITION_DIR=$(HANDOFF_OUT) \
                 HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_THREADS=$(HANDOFF_THREADS) $(OPENROAD) -no_init -exit
 handoff_log   = > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/$(1).log; false; }
-handoff_inputs = $(HANDOFF_BUILD_$(1))/final.odb flow/handoff/views.tcl $(call settings,$(1)) $(call sdc,$(1))
+handoff_inputs = $(HANDOFF_BUILD_$(1))/final.odb flow/handoff/views.tcl $(call settings,$(1)$(HANDOFF_GRADE)) \
+                 $(HANDOFF_SDC_DIR)/$(1).sdc $(SDC_HELPER)
+
+# The grade's sessions read its constraints.
+ifneq ($(HANDOFF_GRADE),)
+$(HANDOFF_OUT)/% handoff-check: export SDC_DIR         := $(HANDOFF_SDC_DIR)
+$(HANDOFF_OUT)/% handoff-check: export SETTINGS_SUFFIX := $(HANDOFF_GRADE)
+endif
 
 # The top reads the partition's hand-off abstract and the view of its mode.
 handoff_partition_quadrant    =

@@ -15,6 +15,23 @@ set clock_period_ps 9000
 set kept_registers {{*u_lane.tag_stamp\[2\]*} {*u_lane.tag_select\[3\]*}}
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Timing-driven global placement on a copy of the slow Liberty with a fanout
+# limit of 64, with virtual timing passes (flow/grade/global_place.tcl)
+set timing_driven        1
+set timing_fanout_limit  64
+set timing_keep_overflow 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Banks whose clock pins move ahead of the registers that take their read
+# data, and by how much (ns)
+set bank_clock_pattern {lane*.u_lane.u_bank.macro}
+set bank_clock_lead    0.4
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # The partition and the top route side by side on the machine's cores.
