@@ -255,6 +255,7 @@ SYNTH_TCL_quadrant_111     = flow/grade/synth.tcl
 SYNTH_TCL_sparse_conv_111  = flow/grade/synth.tcl
 GLOBAL_TCL_quadrant_111    = flow/grade/global_place.tcl
 CTS_TCL_quadrant_111       = flow/grade/cts.tcl
+ROUTE_TCL_quadrant_111     = flow/grade/route.tcl
 ECO_ROUNDS_quadrant_111    = $(ECO_ROUNDS_quadrant)
 ECO_ROUNDS_sparse_conv_111 = $(ECO_ROUNDS_sparse_conv)
 ECO_TCL_quadrant_111       = $(ECO_TCL_quadrant)
@@ -301,7 +302,7 @@ trial-sparse_conv: place-sparse_conv
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT   = $(BUILD_ROOT)/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_NAMES = quadrant sparse_conv quadrant_eco1 sparse_conv_eco1
+SIGNOFF_NAMES = quadrant sparse_conv quadrant_eco1 sparse_conv_eco1 quadrant_111 sparse_conv_111
 .PHONY: signoff signoff-runs own-checks
 signoff:
 	@status=0; \
@@ -318,6 +319,7 @@ signoff-runs: $(SIGNOFF_NAMES:%=signoff-run-%)
 # top's run waits for it.
 signoff-run-sparse_conv: signoff-run-quadrant
 signoff-run-sparse_conv_eco1: signoff-run-quadrant_eco1
+signoff-run-sparse_conv_111: signoff-run-quadrant_111
 
 define signoff_run
 @mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$(1).status; rc=0; \
