@@ -255,6 +255,7 @@ SYNTH_TCL_quadrant_111     = flow/grade/synth.tcl
 SYNTH_TCL_sparse_conv_111  = flow/grade/synth.tcl
 GLOBAL_TCL_quadrant_111    = flow/grade/global_place.tcl
 CTS_TCL_quadrant_111       = flow/grade/cts.tcl
+CTS_TCL_sparse_conv_111    = flow/grade/cts.tcl
 ROUTE_TCL_quadrant_111     = flow/grade/route.tcl
 ECO_ROUNDS_quadrant_111    = $(ECO_ROUNDS_quadrant)
 ECO_ROUNDS_sparse_conv_111 = $(ECO_ROUNDS_sparse_conv)

@@ -148,9 +148,22 @@ foreach inst [macro_insts] {
   set target [mean_latency [boundary_registers $instance]]
   set early_of [list apply {{target pin view} {expr {$target - [mean_latency $pin] - $view}}} \
     $target $clock_pin $view]
+
+  # A buffer beside the clock pin drives it, so that the pin's slew does not
+  # depend on how far the tree's last buffer lies. The balance buffers go in
+  # ahead of it.
+  set tap $clock_pin
+  if {[info exists partition_pin_buffer]} {
+    lassign [iterm_center [sta::sta_to_db_pin $clock_pin]] x y
+    set name clkpin_[lindex [split $instance _] end]
+    insert_buffer -buffer_cell $partition_pin_buffer -load_pins $clock_pin \
+      -location [list [micron $x] [micron $y]] -buffer_name $name -net_name ${name}_net
+    set tap [get_pins $name/A]
+    estimate_parasitics -placement
+  }
   set buffers 0
   while {$buffers < 64 && [{*}$early_of] > 0 &&
-         [balance_step [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin balance_$instance $early_of]} {
+         [balance_step [get_full_name [get_nets -of_objects $tap]] $tap balance_$instance $early_of]} {
     incr buffers
   }
   utl::info FLW 75 [format "%s: boundary registers %.3f ns, clock pin %.3f + view %.3f ns, %d buffers" \

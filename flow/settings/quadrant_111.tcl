@@ -36,3 +36,8 @@ set bank_clock_lead    0.4
 # ----------------------------------------------------------------------------
 # The partition and the top route side by side on the machine's cores.
 set route_threads 8
+# Global-route wire values against extraction on the grade's first routed
+# partition (scripts/rc_correlation, global mode): capacitance 1.53 and
+# resistance 0.78 times the technology LEF's, over 18,984 nets
+set grt_cap_scale 1.53
+set grt_res_scale 0.78
