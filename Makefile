@@ -257,11 +257,12 @@ GLOBAL_TCL_quadrant_111    = flow/grade/global_place.tcl
 CTS_TCL_quadrant_111       = flow/grade/cts.tcl
 CTS_TCL_sparse_conv_111    = flow/grade/cts.tcl
 ROUTE_TCL_quadrant_111     = flow/grade/route.tcl
+ROUTE_TCL_sparse_conv_111  = flow/grade/route.tcl
 ECO_ROUNDS_quadrant_111    = $(ECO_ROUNDS_quadrant)
 ECO_ROUNDS_sparse_conv_111 = $(ECO_ROUNDS_sparse_conv)
-ECO_TCL_quadrant_111       = $(ECO_TCL_quadrant)
+ECO_TCL_quadrant_111       = flow/grade/eco.tcl
 ECO_TCL_sparse_conv_111    = $(ECO_TCL_sparse_conv)
-ECO_INPUTS_quadrant_111    = $(ECO_INPUTS_quadrant)
+ECO_INPUTS_quadrant_111    = flow/grade/eco.tcl
 ECO_INPUTS_sparse_conv_111 = $(ECO_INPUTS_sparse_conv)
 
 %-quadrant_111 %-sparse_conv_111: export SDC_DIR = $(GRADE_SDC_DIR)

@@ -4,12 +4,14 @@
 # openroad -no_init -exit scripts/check_floorplan.tcl, with LEVEL and ODB in the
 # environment. SPOIL=1 damages the database in memory first, to show that the
 # checks catch a turned macro, a moved pin and a chain over its limit.
+# SETTINGS_SUFFIX=_111 reads the 111 MHz grade's settings of the level.
 
 set level $::env(LEVEL)
 set odb   $::env(ODB)
 set spoil [expr {[info exists ::env(SPOIL)] && $::env(SPOIL)}]
+set settings_suffix [expr {[info exists ::env(SETTINGS_SUFFIX)] ? $::env(SETTINGS_SUFFIX) : ""}]
 source flow/settings/common.tcl
-source flow/settings/$level.tcl
+source flow/settings/$level$settings_suffix.tcl
 
 read_db $odb
 set block [ord::get_db_block]

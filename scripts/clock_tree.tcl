@@ -15,7 +15,8 @@ set odb    $::env(ODB)
 set outdir $::env(OUTDIR)
 set spoil  [expr {[info exists ::env(SPOIL)] && $::env(SPOIL)}]
 set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-foreach {name value} [list FLOW_LEVEL $level BUILD_DIR build/$level PARTITION_DIR build/quadrant \
+set settings_suffix [expr {[info exists ::env(SETTINGS_SUFFIX)] ? $::env(SETTINGS_SUFFIX) : ""}]
+foreach {name value} [list FLOW_LEVEL $level$settings_suffix BUILD_DIR build/$level PARTITION_DIR build/quadrant \
                         SDC_DIR constraints] {
   if {![info exists ::env($name)]} { set ::env($name) $value }
 }

@@ -10,7 +10,8 @@ set level  $::env(LEVEL)
 set odb    $::env(ODB)
 set outdir $::env(OUTDIR)
 set spoil  [expr {[info exists ::env(SPOIL)] && $::env(SPOIL)}]
-foreach {name value} [list FLOW_LEVEL $level BUILD_DIR build/$level PARTITION_DIR build/quadrant \
+set settings_suffix [expr {[info exists ::env(SETTINGS_SUFFIX)] ? $::env(SETTINGS_SUFFIX) : ""}]
+foreach {name value} [list FLOW_LEVEL $level$settings_suffix BUILD_DIR build/$level PARTITION_DIR build/quadrant \
                         SDC_DIR constraints] {
   if {![info exists ::env($name)]} { set ::env($name) $value }
 }
@@ -28,7 +29,7 @@ set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 # power given here, so the total would no longer be the scaled workload.
 if {[info exists ::env(IR_POWERS)]} {
   source flow/settings/common.tcl
-  source flow/settings/$level.tcl
+  source flow/settings/$::env(FLOW_LEVEL).tcl
   set_thread_count $thread_count
   read_lef $tech_lef
   read_lef $cell_lef

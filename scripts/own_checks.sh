@@ -7,7 +7,8 @@
 # PARTITION_WORKLOAD_MW from the environment when no sign-off report exists.
 # LEVEL_DIR, OWN_PARTITION_DIR and SIGNOFF_SUFFIX name other build folders
 # and sign-off runs than build/LEVEL, build/quadrant and build/signoff/quadrant,
-# such as an ECO's.
+# such as an ECO's. SETTINGS_SUFFIX=_111 reads the 111 MHz grade's settings,
+# flow/settings/LEVEL_111.tcl, and SDC_DIR its constraints.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,7 +21,7 @@ odb=$2
 outdir=$3
 
 export LEVEL=$level ODB=$odb
-export FLOW_LEVEL=$level
+export FLOW_LEVEL=$level${SETTINGS_SUFFIX:-}
 export BUILD_DIR=${LEVEL_DIR:-${BUILD_ROOT:-build}/$level}
 export PARTITION_DIR=${OWN_PARTITION_DIR:-${BUILD_ROOT:-build}/quadrant}
 export PARTITION_SIGNOFF=${BUILD_ROOT:-build}/signoff/quadrant${SIGNOFF_SUFFIX:-}

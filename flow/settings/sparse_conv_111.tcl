@@ -20,3 +20,8 @@ set partition_pin_buffer sg13g2_buf_8
 # Routing
 # ----------------------------------------------------------------------------
 set route_threads 8
+# Global-route wire values against extraction on the grade's first routed top
+# (scripts/rc_correlation, global mode): capacitance 1.73 and resistance 0.86
+# times the technology LEF's, over 6,608 nets
+set grt_cap_scale 1.73
+set grt_res_scale 0.86

@@ -2,8 +2,12 @@
 # boundary.tcl : slack at the partition pins, flat or on views
 # ============================================================================
 
+# SETTINGS_SUFFIX and SDC_DIR select a grade's settings and constraints, such
+# as _111 and constraints/grade_111.
+set settings_suffix [expr {[info exists ::env(SETTINGS_SUFFIX)] ? $::env(SETTINGS_SUFFIX) : ""}]
+set sdc_dir         [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 source flow/settings/common.tcl
-source flow/settings/sparse_conv.tcl
+source flow/settings/sparse_conv$settings_suffix.tcl
 
 set form          $::env(BOUNDARY_FORM)
 set top_out       $::env(FLAT_TOP_OUT)
@@ -94,7 +98,7 @@ if {$form eq "flat"} {
 set ::env(SIGNOFF_CORNER) $corner_name
 set ::env(SIGNOFF_ROLE)   [dict get {slow slow fast fast} $corner]
 set ::clock_tree_built    1
-set sdc_file              constraints/$top_module.sdc
+set sdc_file              $sdc_dir/$top_module.sdc
 sta::redirect_string_begin
 set sdc_error [catch {uplevel #0 [list source $sdc_file]} sdc_message]
 set sdc_text [sta::redirect_string_end]

@@ -2,8 +2,12 @@
 # flat.tcl : flat timing of the top and its partitions
 # ============================================================================
 
+# SETTINGS_SUFFIX and SDC_DIR select a grade's settings and constraints, such
+# as _111 and constraints/grade_111.
+set settings_suffix [expr {[info exists ::env(SETTINGS_SUFFIX)] ? $::env(SETTINGS_SUFFIX) : ""}]
+set sdc_dir         [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 source flow/settings/common.tcl
-source flow/settings/sparse_conv.tcl
+source flow/settings/sparse_conv$settings_suffix.tcl
 
 set top_out       $::env(FLAT_TOP_OUT)
 set partition_out $::env(FLAT_QUADRANT_OUT)
@@ -141,7 +145,7 @@ write_report spef_warnings.rpt [join [concat "tie-net nodes dropped: $spef_ties"
 set ::env(SIGNOFF_CORNER) $corner_name
 set ::env(SIGNOFF_ROLE)   $role
 set ::clock_tree_built    $tree_built
-set sdc_file              constraints/$top_module.sdc
+set sdc_file              $sdc_dir/$top_module.sdc
 
 # OpenSTA only warns when an SDC object matches nothing, so the warnings are
 # captured and judged.

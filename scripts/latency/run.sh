@@ -5,11 +5,13 @@
 # ============================================================================
 # scripts/latency/run.sh [OUTDIR] builds the testbench with a monitor bound
 # into each partition and runs every bench run of design.json. SPOIL=1 lowers
-# the limit to 15 cycles, which the runs must fail.
+# the limit to 15 cycles, which the runs must fail. DESIGN_JSON names another
+# design file, such as the 111 MHz grade's, for its runs and clk period.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 out_dir=${1:-build/latency}
+design=${DESIGN_JSON:-design.json}
 limit=20
 time_limit=600
 threads=3
@@ -43,10 +45,11 @@ models=("$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for file in "${models[@]}"; do
   [ -r "$file" ] || fail "kit model $file is missing"
 done
+[ -r "$design" ] || fail "no design file $design"
 
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-[ "${#runs[@]}" -gt 0 ] || fail "design.json names no bench runs"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+[ "${#runs[@]}" -gt 0 ] || fail "$design names no bench runs"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 # ----------------------------------------------------------------------------
 # Build

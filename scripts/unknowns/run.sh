@@ -5,11 +5,13 @@
 # ============================================================================
 # scripts/unknowns/run.sh [OUTDIR] runs the testbench's readout_reset run in
 # Icarus with a monitor on every partition port and top output. SPOIL=1 shows
-# the monitor one unknown, which must fail the run.
+# the monitor one unknown, which must fail the run. DESIGN_JSON names another
+# design file, such as the 111 MHz grade's, for its clk period.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 out_dir=${1:-build/unknowns}
+design=${DESIGN_JSON:-design.json}
 # Icarus stops with a segmentation fault in the runs that use the TAP.
 runs=(readout_reset)
 time_limit=600
@@ -44,7 +46,8 @@ models=("$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for file in "${models[@]}"; do
   [ -r "$file" ] || fail "kit model $file is missing"
 done
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+[ -r "$design" ] || fail "no design file $design"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 timeout $((time_limit - (SECONDS - started))) iverilog -g2012 -DFUNCTIONAL \
   -s sparse_conv_tb -s unknown_monitor -o "$out_dir/bench.vvp" \
