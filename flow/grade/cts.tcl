@@ -158,7 +158,8 @@ foreach inst [macro_insts] {
     set name clkpin_[lindex [split $instance _] end]
     insert_buffer -buffer_cell $partition_pin_buffer -load_pins $clock_pin \
       -location [list [micron $x] [micron $y]] -buffer_name $name -net_name ${name}_net
-    set tap [get_pins $name/A]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"] 0]
+    set tap [get_pins -of_objects [$driver instance] -filter "direction==input"]
     estimate_parasitics -placement
   }
   set buffers 0

@@ -27,6 +27,14 @@ rm -f "$manifest"
 # The run is the sign-off run whose report names the final database's and
 # the GDS's content. A file changed since then stops the manifest.
 commit=$(git -C "$root" describe --always --dirty --abbrev=12)
+
+# A release's manifest names a clean commit. A working hand-off from a changed
+# checkout is allowed by HANDOFF_DIRTY=allowed, and its manifest says dirty.
+if [[ $commit == *-dirty ]] && [ "${HANDOFF_DIRTY:-}" != allowed ]; then
+  echo "manifest: the checkout has uncommitted changes ($commit); commit them, or set HANDOFF_DIRTY=allowed for a working hand-off" >&2
+  git -C "$root" status --short >&2
+  exit 1
+fi
 declare -A run
 for file in "$@"; do
   level=$(echo "$file" | sed -E 's/^(quadrant|sparse_conv).*/\1/')
