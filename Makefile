@@ -258,7 +258,7 @@ CTS_TCL_quadrant_111       = flow/grade/cts.tcl
 CTS_TCL_sparse_conv_111    = flow/grade/cts.tcl
 ROUTE_TCL_quadrant_111     = flow/grade/route.tcl
 ROUTE_TCL_sparse_conv_111  = flow/grade/route.tcl
-ECO_ROUNDS_quadrant_111    = $(ECO_ROUNDS_quadrant)
+ECO_ROUNDS_quadrant_111    = func capture shift mbist func antenna electrical antenna
 ECO_ROUNDS_sparse_conv_111 = $(ECO_ROUNDS_sparse_conv)
 ECO_TCL_quadrant_111       = flow/grade/eco.tcl
 ECO_TCL_sparse_conv_111    = $(ECO_TCL_sparse_conv)
@@ -296,11 +296,12 @@ trial-sparse_conv: place-sparse_conv
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels to GDS with their release 1.1 ECOs, the sign-off runs of
-# release 1.0 and of the ECOs, then the project's own scripts on the ECOs'
-# databases. Sign-off runs go side by side with the layouts that they don't
-# wait for (make -j3). Each step runs even when an earlier one fails, and the
-# target fails at the end; a run's exit status stands in SIGNOFF_OUT/NAME.status.
+# Both levels to GDS with their release 1.1 ECOs and at the 111 MHz grade,
+# the sign-off runs of release 1.0, of the ECOs and of the grade, then the
+# project's own scripts on the ECOs' databases and on the grade's. Sign-off
+# runs go side by side with the layouts that they don't wait for (make -j4).
+# Each step runs even when an earlier one fails, and the target fails at the
+# end; a run's exit status stands in SIGNOFF_OUT/NAME.status.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT   = $(BUILD_ROOT)/signoff
 SIGNOFF_ARGS ?=
@@ -308,11 +309,12 @@ SIGNOFF_NAMES = quadrant sparse_conv quadrant_eco1 sparse_conv_eco1 quadrant_111
 .PHONY: signoff signoff-runs own-checks
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j3 signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -j4 signoff-runs || status=1; \
 	for name in $(SIGNOFF_NAMES); do \
 	  grep -qx 0 $(SIGNOFF_OUT)/$$name.status 2>/dev/null || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-111 || status=1; \
 	exit $$status
 
 signoff-runs: $(SIGNOFF_NAMES:%=signoff-run-%)

@@ -11,81 +11,94 @@ standard-cell area after placement.
 
 .. table:: Runs
 
-   ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
-   Level        Run                                            Stage reached      WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Area (um2)
-   ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
-   quadrant     first run, no setup repair                     placement          -0.883    -35.9      -0.759    none      none   436,683
-   quadrant     setup repair, lane guides                      placement          -0.106    -0.176     -0.758    none      none   436,706
-   quadrant     chains stitched                                placement          -0.073    -0.109     -0.725    none      none   433,818
-   quadrant     scan_en timed in shift, mode pins buffered     placement          -0.073    -0.110     -0.725    none      none   438,691
-   sparse_conv  tie cells left at synthesis                    failed, DPL-0036   none      none       none      none      none   none
-   sparse_conv  buffer driven by logic, retiming waived        placement          -0.507    -0.507     -0.689    none      none   not kept
-   sparse_conv  buffer driven by registers, retiming waived    placement          +0.032    0          -0.681    none      none   158,281
-   sparse_conv  turned macros, trial global route              global route       none      none       none      87        none   none
-   sparse_conv  chains stitched                                placement          -0.164    -1.022     -0.591    none      none   156,238
-   sparse_conv  strips and channel at ten rows                 placement          +0.036    0          -0.645    none      none   156,610
-   sparse_conv  scan_en timed in shift, mode nets buffered     failed, DPL-0036   none      none       none      none      none   none
-   sparse_conv  repeaters join strip guides, guides inclusive  failed, DPL-0036   none      none       none      none      none   none
-   sparse_conv  test pins within 60 um of the row channel      placement          +0.017    0          -0.678    none      none   158,286
-   quadrant     clock tree, hold repair in every mode           clock tree         +0.028    0          +0.080    none      none   not kept
-   sparse_conv  tree on placed partition views                 failed, RSZ-0060   -5.50     none       -8.84     none      none   none
-   sparse_conv  partition tree views, hold buffers up to 10%   failed, RSZ-0060   -0.52     none       -3.86     none      none   none
-   sparse_conv  hold buffers up to 30%, one clock a chain pin  clock tree         +0.074    0          +0.081    none      none   not kept
-   quadrant     first route, LEF wire estimates                detailed route     -8.087    -2,182.4   -0.002    0         0      not kept
-   quadrant     whole sign-off run of the first route          sign-off           -9.471    -2,818     +0.035    0         clean  487,821
-   quadrant     wire estimates scaled 2.2 and 5.7              placement          -0.599    -25.252    -0.700    none      none   not kept
-   sparse_conv  scaled estimates, partition tree views         clock tree         -1.362    -16.099    -4.564    none      none   none
-   sparse_conv  top estimates 2.1 and 2.4, reset from the pin  clock tree         +0.046    0          +0.081    none      none   not kept
-   sparse_conv  partition's layer reserves                     failed, GRT-0116   none      none       none      18        none   none
-   sparse_conv  top's own layer reserves                       detailed route     -1.815    -3.628     -2.206    0         0      224,614
-   quadrant     clean checkout, scaled estimates               detailed route     -3.156    -307.976   -0.250    0         0      not kept
-   quadrant     ECO, functional round                          ECO                -1.219    -35.613    -0.025    none      0      not kept
-   quadrant     ECO with estimated new nets, six rounds        ECO                +0.053    0          +0.004    none      0      515,696
-   quadrant     whole sign-off run from make signoff           sign-off           -0.258    -2.515     +0.003    0         clean  515,700
-   sparse_conv  make signoff, routed on final partition views  detailed route     -11.865   -389.464   -2.232    0         0      not kept
-   sparse_conv  ECO, four rounds, past RSZ-0074                ECO                -9.041    -35.041    +0.042    none      0      235,685
-   sparse_conv  sign-off run without DRC                       sign-off           -11.347   -45.45     +0.019    0         n/a    235,690
-   sparse_conv  the kit's DRC alone, extra rules out           sign-off (drc)     n/a       n/a        n/a       n/a       clean  235,690
-   sparse_conv  frame stages fixed on the spine, 299 um spine   global route       none      none       none      378       none   none
-   sparse_conv  340 um spine                                   global route       none      none       none      3         none   none
-   sparse_conv  360 um spine, to routing                       detailed route     -0.672    -36.422    -0.210    0         0      not kept
-   both         ECO with hand-split nets                       stopped, GRT-0703  none      none       none      none      none   none
-   quadrant     Metal5 straps, per-lane phase flops            clock tree         -0.305    -13.843    +0.080    none      none   463,465
-   quadrant     timing-driven global placement                 failed, RSZ-2008   none      none       none      none      none   none
-   quadrant     reset tree, far clock pins buffered            clock tree         -0.255    -10.926    +0.080    none      none   464,648
-   quadrant     with guide stops, reset root buffer            clock tree         -0.427    -2.977     +0.081    none      none   450,256
-   quadrant     baseline make signoff at b3fb9f1               detailed route     -3.156    -307.976   -0.250    0         0      not kept
-   quadrant     run 2, weight multiplexers out of the guides   ECO                +0.320    0          +0.052    0         0      498,236
-   quadrant     run 2, sign-off timing and electrical groups   sign-off (part)    +0.238    0          +0.018    n/a       n/a    498,236
-   quadrant     run 3, reset tree, leaf buffers, antennas      ECO                +0.323    0          +0.051    0         0      501,605
-   quadrant     run 4, a buffer at every port                  ECO                +0.325    0          +0.049    0         0      503,483
-   quadrant     run 4, whole sign-off run                      sign-off           +0.205    0          +0.027    0         clean  503,483
-   sparse_conv  run 3 partition, density 0.60                  failed, GRT-0116   -1.115    -67.135    +0.080    27        none   none
-   sparse_conv  run 4 partition, density 0.40                  global route       -0.027    -0.063     +0.081    open      none   180,094
-   sparse_conv  spine 360, free channels, Metal2 0.5           global route       +0.022    0          +0.080    33        none   not kept
-   sparse_conv  spine 360, free channels, Metal2 0.25          detailed route     -4.373    -11.845    -2.048    0         0      not kept
-   sparse_conv  spine 400, free channels                       global route       -0.009    -0.009     +0.080    0         none   not kept
-   sparse_conv  spine 420, free channels                       global route       -0.031    -0.039     +0.080    0         none   not kept
-   quadrant     clean make signoff at 77e718a                  sign-off           +0.205    0          +0.027    0         clean  503,483
-   sparse_conv  first 400 um top, 36602df                      sign-off (part)    -0.139    -0.233     +0.062    0         n/a    not kept
-   sparse_conv  clean make signoff at 77e718a, ECO             ECO                +0.470    0          +0.059    0         0      216,797
-   sparse_conv  clean make signoff at 77e718a                  sign-off           +0.178    0          +0.049    0         clean  216,797
-   quadrant     hand-off views with slew tables, view check    hand-off           n/a       n/a        n/a       n/a       n/a    503,483
-   sparse_conv  clock round, probe on 77e718a's routed top     ECO                +0.455    0          +0.057    0         0      216,500
-   quadrant     clean make signoff at 18dee39                  sign-off           +0.205    0          +0.027    0         clean  503,483
-   sparse_conv  clean make signoff at 18dee39, ECO             ECO                +0.455    0          +0.057    0         0      216,500
-   sparse_conv  clean make signoff at 18dee39                  sign-off           +0.198    0          +0.067    0         clean  216,500
-   quadrant     make signoff at v1.0, stages up to date        sign-off           +0.205    0          +0.027    0         clean  503,483
-   sparse_conv  make signoff at v1.0, stages up to date        sign-off           +0.198    0          +0.067    0         clean  216,500
-   quadrant     release 1.0 rebuilt from an empty folder       sign-off           +0.205    0          +0.027    0         clean  503,483
-   sparse_conv  release 1.0 rebuilt from an empty folder       sign-off           +0.198    0          +0.067    0         clean  216,500
-   quadrant     ECO 1.1, Metal5 jumper on one bank pin net     sign-off           +0.205    0          +0.027    none      clean  503,483
-   sparse_conv  ECO 1.1, buffers at the partition clk pins     sign-off           +0.198    0          +0.068    none      0      216,590
-   quadrant     release 1.1, empty folder at b2c759a           sign-off           +0.205    0          +0.027    0         clean  503,483
-   sparse_conv  release 1.1, empty folder at b2c759a           sign-off           +0.198    0          +0.067    0         clean  216,500
-   quadrant     release 1.1 ECO, empty folder at b2c759a       sign-off           +0.205    0          +0.027    none      clean  503,483
-   sparse_conv  release 1.1 ECO, empty folder at b2c759a       sign-off           +0.198    0          +0.068    none      clean  216,590
-   ===========  =============================================  =================  ========  =========  ========  ========  =====  ===========
+   ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
+   Level            Run                                            Stage reached      WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Area (um2)
+   ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
+   quadrant         first run, no setup repair                     placement          -0.883    -35.9      -0.759    none      none   436,683
+   quadrant         setup repair, lane guides                      placement          -0.106    -0.176     -0.758    none      none   436,706
+   quadrant         chains stitched                                placement          -0.073    -0.109     -0.725    none      none   433,818
+   quadrant         scan_en timed in shift, mode pins buffered     placement          -0.073    -0.110     -0.725    none      none   438,691
+   sparse_conv      tie cells left at synthesis                    failed, DPL-0036   none      none       none      none      none   none
+   sparse_conv      buffer driven by logic, retiming waived        placement          -0.507    -0.507     -0.689    none      none   not kept
+   sparse_conv      buffer driven by registers, retiming waived    placement          +0.032    0          -0.681    none      none   158,281
+   sparse_conv      turned macros, trial global route              global route       none      none       none      87        none   none
+   sparse_conv      chains stitched                                placement          -0.164    -1.022     -0.591    none      none   156,238
+   sparse_conv      strips and channel at ten rows                 placement          +0.036    0          -0.645    none      none   156,610
+   sparse_conv      scan_en timed in shift, mode nets buffered     failed, DPL-0036   none      none       none      none      none   none
+   sparse_conv      repeaters join strip guides, guides inclusive  failed, DPL-0036   none      none       none      none      none   none
+   sparse_conv      test pins within 60 um of the row channel      placement          +0.017    0          -0.678    none      none   158,286
+   quadrant         clock tree, hold repair in every mode           clock tree         +0.028    0          +0.080    none      none   not kept
+   sparse_conv      tree on placed partition views                 failed, RSZ-0060   -5.50     none       -8.84     none      none   none
+   sparse_conv      partition tree views, hold buffers up to 10%   failed, RSZ-0060   -0.52     none       -3.86     none      none   none
+   sparse_conv      hold buffers up to 30%, one clock a chain pin  clock tree         +0.074    0          +0.081    none      none   not kept
+   quadrant         first route, LEF wire estimates                detailed route     -8.087    -2,182.4   -0.002    0         0      not kept
+   quadrant         whole sign-off run of the first route          sign-off           -9.471    -2,818     +0.035    0         clean  487,821
+   quadrant         wire estimates scaled 2.2 and 5.7              placement          -0.599    -25.252    -0.700    none      none   not kept
+   sparse_conv      scaled estimates, partition tree views         clock tree         -1.362    -16.099    -4.564    none      none   none
+   sparse_conv      top estimates 2.1 and 2.4, reset from the pin  clock tree         +0.046    0          +0.081    none      none   not kept
+   sparse_conv      partition's layer reserves                     failed, GRT-0116   none      none       none      18        none   none
+   sparse_conv      top's own layer reserves                       detailed route     -1.815    -3.628     -2.206    0         0      224,614
+   quadrant         clean checkout, scaled estimates               detailed route     -3.156    -307.976   -0.250    0         0      not kept
+   quadrant         ECO, functional round                          ECO                -1.219    -35.613    -0.025    none      0      not kept
+   quadrant         ECO with estimated new nets, six rounds        ECO                +0.053    0          +0.004    none      0      515,696
+   quadrant         whole sign-off run from make signoff           sign-off           -0.258    -2.515     +0.003    0         clean  515,700
+   sparse_conv      make signoff, routed on final partition views  detailed route     -11.865   -389.464   -2.232    0         0      not kept
+   sparse_conv      ECO, four rounds, past RSZ-0074                ECO                -9.041    -35.041    +0.042    none      0      235,685
+   sparse_conv      sign-off run without DRC                       sign-off           -11.347   -45.45     +0.019    0         n/a    235,690
+   sparse_conv      the kit's DRC alone, extra rules out           sign-off (drc)     n/a       n/a        n/a       n/a       clean  235,690
+   sparse_conv      frame stages fixed on the spine, 299 um spine   global route       none      none       none      378       none   none
+   sparse_conv      340 um spine                                   global route       none      none       none      3         none   none
+   sparse_conv      360 um spine, to routing                       detailed route     -0.672    -36.422    -0.210    0         0      not kept
+   both             ECO with hand-split nets                       stopped, GRT-0703  none      none       none      none      none   none
+   quadrant         Metal5 straps, per-lane phase flops            clock tree         -0.305    -13.843    +0.080    none      none   463,465
+   quadrant         timing-driven global placement                 failed, RSZ-2008   none      none       none      none      none   none
+   quadrant         reset tree, far clock pins buffered            clock tree         -0.255    -10.926    +0.080    none      none   464,648
+   quadrant         with guide stops, reset root buffer            clock tree         -0.427    -2.977     +0.081    none      none   450,256
+   quadrant         baseline make signoff at b3fb9f1               detailed route     -3.156    -307.976   -0.250    0         0      not kept
+   quadrant         run 2, weight multiplexers out of the guides   ECO                +0.320    0          +0.052    0         0      498,236
+   quadrant         run 2, sign-off timing and electrical groups   sign-off (part)    +0.238    0          +0.018    n/a       n/a    498,236
+   quadrant         run 3, reset tree, leaf buffers, antennas      ECO                +0.323    0          +0.051    0         0      501,605
+   quadrant         run 4, a buffer at every port                  ECO                +0.325    0          +0.049    0         0      503,483
+   quadrant         run 4, whole sign-off run                      sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv      run 3 partition, density 0.60                  failed, GRT-0116   -1.115    -67.135    +0.080    27        none   none
+   sparse_conv      run 4 partition, density 0.40                  global route       -0.027    -0.063     +0.081    open      none   180,094
+   sparse_conv      spine 360, free channels, Metal2 0.5           global route       +0.022    0          +0.080    33        none   not kept
+   sparse_conv      spine 360, free channels, Metal2 0.25          detailed route     -4.373    -11.845    -2.048    0         0      not kept
+   sparse_conv      spine 400, free channels                       global route       -0.009    -0.009     +0.080    0         none   not kept
+   sparse_conv      spine 420, free channels                       global route       -0.031    -0.039     +0.080    0         none   not kept
+   quadrant         clean make signoff at 77e718a                  sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv      first 400 um top, 36602df                      sign-off (part)    -0.139    -0.233     +0.062    0         n/a    not kept
+   sparse_conv      clean make signoff at 77e718a, ECO             ECO                +0.470    0          +0.059    0         0      216,797
+   sparse_conv      clean make signoff at 77e718a                  sign-off           +0.178    0          +0.049    0         clean  216,797
+   quadrant         hand-off views with slew tables, view check    hand-off           n/a       n/a        n/a       n/a       n/a    503,483
+   sparse_conv      clock round, probe on 77e718a's routed top     ECO                +0.455    0          +0.057    0         0      216,500
+   quadrant         clean make signoff at 18dee39                  sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv      clean make signoff at 18dee39, ECO             ECO                +0.455    0          +0.057    0         0      216,500
+   sparse_conv      clean make signoff at 18dee39                  sign-off           +0.198    0          +0.067    0         clean  216,500
+   quadrant         make signoff at v1.0, stages up to date        sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv      make signoff at v1.0, stages up to date        sign-off           +0.198    0          +0.067    0         clean  216,500
+   quadrant         release 1.0 rebuilt from an empty folder       sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv      release 1.0 rebuilt from an empty folder       sign-off           +0.198    0          +0.067    0         clean  216,500
+   quadrant         ECO 1.1, Metal5 jumper on one bank pin net     sign-off           +0.205    0          +0.027    none      clean  503,483
+   sparse_conv      ECO 1.1, buffers at the partition clk pins     sign-off           +0.198    0          +0.068    none      0      216,590
+   quadrant         release 1.1, empty folder at b2c759a           sign-off           +0.205    0          +0.027    0         clean  503,483
+   sparse_conv      release 1.1, empty folder at b2c759a           sign-off           +0.198    0          +0.067    0         clean  216,500
+   quadrant         release 1.1 ECO, empty folder at b2c759a       sign-off           +0.205    0          +0.027    none      clean  503,483
+   sparse_conv      release 1.1 ECO, empty folder at b2c759a       sign-off           +0.198    0          +0.068    none      clean  216,590
+   quadrant_111     grade SDC on the 1.1 flow                      placement          -1.296    -106.895   -0.698    none      none   454,135
+   quadrant_111     grade SDC on the 1.1 flow                      clock tree         -1.984    -129.647   +0.080    none      none   not kept
+   quadrant_111     grade SDC on the 1.1 flow, LEF wire values     global route       -0.700    -19.88     n/a       not kept  none   not kept
+   quadrant_111     lane registers kept                            placement          -0.683    -11.914    -0.697    none      none   465,189
+   quadrant_111     lane registers kept                            clock tree         -0.171    -3.765     +0.080    none      none   not kept
+   quadrant_111     lane registers kept, LEF wire values           detailed route     -1.057    -7.224     -0.334    0         0      not kept
+   quadrant_111     timing-driven placement                        placement          -0.616    -7.359     -0.682    none      none   464,882
+   quadrant_111     bank clocks ahead of read data                 clock tree         -0.306    -0.875     +0.081    none      none   not kept
+   quadrant_111     global routes on scaled wire values            detailed route     -1.027    -6.532     -0.112    0         0      not kept
+   quadrant_111     ECO keeping bank pin nets                      ECO                +0.190    0          +0.047    none      0      514,326
+   sparse_conv_111  grade SDC, partition tree views                placement          -0.252    -0.600     -0.479    none      none   not kept
+   sparse_conv_111  grade SDC, partition tree views                clock tree         -0.011    -0.012     +0.080    none      none   not kept
+   sparse_conv_111  1.1 route script, partition tree views         detailed route     -0.046    -0.140     -0.185    0         0      not kept
+   ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
 ``quadrant_place_1.rst``, ``top_place_1.rst``, ``cts_1.rst`` (both levels' trees),

@@ -50,6 +50,11 @@ if {$mode eq "antenna"} {
   exit
 }
 
+# The electrical round repairs slew and load alone, in the functional mode's
+# constraints, after the antenna round's reroute: that reroute lengthened a
+# bank output net from under the repair's margin to 66 fF against 64.
+set electrical [expr {$mode eq "electrical"}]
+if {$electrical} { set mode func }
 read_constraints $mode
 set_layers
 
@@ -100,8 +105,8 @@ foreach inst [$block getInsts] {
 if {$mode eq "func"} { repair_design -slew_margin $slew_margin -cap_margin $cap_margin }
 set setup_options {-setup_margin 0.0 -skip_pin_swap}
 if {[info exists eco_setup_options]} { lappend setup_options {*}$eco_setup_options }
-if {$setup_before < 0} { repair_timing -setup {*}$setup_options }
-if {$hold_before < [sta::time_ui_sta $eco_hold_margin]} {
+if {$setup_before < 0 && !$electrical} { repair_timing -setup {*}$setup_options }
+if {$hold_before < [sta::time_ui_sta $eco_hold_margin] && !$electrical} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0 \
     -max_buffer_percent $hold_buffer_percent
 }
