@@ -29,9 +29,10 @@ WAIVE_sparse_conv ?=
 # ----------------------------------------------------------------------------
 COMMON_TCL = flow/util.tcl flow/settings/common.tcl
 # A level may name stage scripts of its own in SYNTH_TCL_LEVEL, GLOBAL_TCL_LEVEL,
-# CTS_TCL_LEVEL and ROUTE_TCL_LEVEL.
+# SCAN_TCL_LEVEL, CTS_TCL_LEVEL and ROUTE_TCL_LEVEL.
 synth_tcl  = $(or $(SYNTH_TCL_$(1)),flow/synth.tcl)
 global_tcl = $(or $(GLOBAL_TCL_$(1)),flow/global_place.tcl)
+scan_tcl   = $(or $(SCAN_TCL_$(1)),flow/scan.tcl)
 cts_tcl    = $(or $(CTS_TCL_$(1)),flow/cts.tcl)
 route_tcl  = $(or $(ROUTE_TCL_$(1)),flow/route.tcl)
 SDC_HELPER = /opt/signoff/sdc.tcl
@@ -93,7 +94,7 @@ pdn-%: floorplan-%
 
 global-%: pdn-%
 	@$(STAGE) $* global \
-	  "$(call global_tcl,$*) flow/scan.tcl flow/floorplan/$*_pins.tcl $(call settings,$*) \
+	  "$(call global_tcl,$*) $(call scan_tcl,$*) flow/floorplan/$*_pins.tcl $(call settings,$*) \
 	   $(call sdc,$*) $(call built,$*,pdn.odb) $($*_VIEWS)" \
 	  "global.odb scan_chains.txt" \
 	  "$(RUN_ROAD) $(call global_tcl,$*)"
@@ -254,6 +255,9 @@ sparse_conv_111_GDS   = $(sparse_conv_GDS)
 SYNTH_TCL_quadrant_111     = flow/grade/synth.tcl
 SYNTH_TCL_sparse_conv_111  = flow/grade/synth.tcl
 GLOBAL_TCL_quadrant_111    = flow/grade/global_place.tcl
+GLOBAL_TCL_sparse_conv_111 = flow/grade/global_place.tcl
+SCAN_TCL_quadrant_111      = flow/grade/scan.tcl
+SCAN_TCL_sparse_conv_111   = flow/grade/scan.tcl
 CTS_TCL_quadrant_111       = flow/grade/cts.tcl
 CTS_TCL_sparse_conv_111    = flow/grade/cts.tcl
 ROUTE_TCL_quadrant_111     = flow/grade/route.tcl

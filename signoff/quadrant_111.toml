@@ -58,11 +58,13 @@ input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 # The tester's 16 ns at the top's west pins, plus about 1 ns of wire to the
-# spine edge, where scan_in enters the first flop of each chain.
+# spine edge, where scan_in enters the first flop of each chain. The wire
+# crosses a partition's width, so it leaves at least 0.5 ns at the fast
+# corner, the minimum.
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["shift", "capture"]
-input_ns = [0.0, 17.0]
+input_ns = [0.5, 17.0]
 
 # The tester's 16 ns at the top's pin, plus about 2 ns for the top's buffer
 # tree. scan_en is held by case analysis in every mode.

@@ -86,8 +86,12 @@ set_output_delay {*}$core -min 0.0       $functional_outputs
 # Scan ports
 set_input_delay  {*}$core -max 18.0 [get_ports scan_en]
 set_input_delay  {*}$core -min 0.0  [get_ports scan_en]
+# The top's wire from the west scan pins crosses a partition's width to reach
+# the spine edge, 0.79 ns at the fast corner to the south-east partition
+# (flat timing of the grade). With no minimum, hold repair put 1.36 ns of
+# delay cells on scan_in, and flat capture setup missed by 0.224 ns.
 set_input_delay  {*}$core -max 17.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -min 0.0  [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -min 0.5  [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max [expr {0.25 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0                     [get_ports {scan_out[*]}]
 

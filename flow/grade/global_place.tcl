@@ -53,7 +53,7 @@ if {$timing_driven} {
 global_placement {*}$options -routability_driven
 
 # Scan chains
-source flow/scan.tcl
+source flow/grade/scan.tcl
 
 # Cells added by placement need their supplies and the guide of their loads.
 global_connect

@@ -31,6 +31,35 @@ if {[llength [dict keys $black_boxes]]} {
 }
 
 # ----------------------------------------------------------------------------
+# Bank input antennas
+# ----------------------------------------------------------------------------
+# The banks' abstract gives no antenna area, and the strict antenna deck
+# counts their own Metal2 at the pin, so nets that check_antennas passed
+# reached 251.5 at a bank input, against 220. A diode goes beside every
+# signal input pin of the macros that guarded_macro_pattern names.
+if {[info exists guarded_macro_pattern]} {
+  set master [[ord::get_db] findMaster $antenna_diode]
+  set count 0
+  foreach inst [macro_insts] {
+    if {![string match $guarded_macro_pattern [plain_name $inst]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+      set diode [odb::dbInst_create $block $master bank_diode_$count]
+      [$diode findITerm A] connect $net
+      $diode setLocation {*}[iterm_center $iterm]
+      $diode setPlacementStatus PLACED
+      incr count
+    }
+  }
+  utl::info FLW 107 "$count diodes guard the bank inputs"
+  global_connect
+  detailed_placement {*}[expr {[llength $displacement] ? [list -max_displacement $displacement] : {}}]
+  check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Crowding Metal2 slows detailed routing most, so it keeps the most reserve.

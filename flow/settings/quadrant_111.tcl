@@ -36,6 +36,8 @@ set bank_clock_lead    0.4
 # ----------------------------------------------------------------------------
 # The partition and the top route side by side on the machine's cores.
 set route_threads 8
+# Macros whose signal inputs get a diode each before global route
+set guarded_macro_pattern {lane*.u_lane.u_bank.macro}
 # Global-route wire values against extraction on the grade's first routed
 # partition (scripts/rc_correlation, global mode): capacitance 1.53 and
 # resistance 0.78 times the technology LEF's, over 18,984 nets
