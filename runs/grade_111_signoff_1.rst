@@ -94,3 +94,33 @@ in order of guide and name, put the window buffer's mask pins at the south end o
 spine and the FIFO's at the north end on one ``sg13g2_tiehi`` 2.7 mm away from either.
 The grade's floorplan wrapper (``flow/floorplan/sparse_conv_111.tcl``) now starts a
 new tie wherever a group would join a macro to another instance.
+
+Own checks
+----------
+
+``make own-checks-111`` ran on copies of the same two final databases and sign-off runs
+(``BUILD_ROOT`` in a scratch folder, two threads for the strict deck). Every spoiled
+copy failed as it must. The results:
+
+.. code-block:: text
+
+   floorplan, scan_chains, hold_buffers, clock_tree, ir_drop   pass at both levels
+   hold buffers        2.34% partition, 7.17% top
+   IR (own script)     0.043% / 0.047% partition, 0.663% / 0.549% top (limits 0.625%, 1.375%)
+   skew between levels -0.209 to +0.042 ns slow, -0.095 to -0.006 ns fast (0.30 ns)
+   clock pin slew      81.7 to 83.2 ps slow, 50.3 to 51.8 ps typical, buf_8 at 15 to 17 um
+   flat timing         FAIL: capture slow -0.224 ns, scan_in[16] to the south-east
+                       partition through 1.36 ns of hold delay cells; func +0.008 ns,
+                       hold +0.028 ns fast
+   scan shift          pass, 4 + 20 chains flushed, capture compared
+   reset_x, mbist_tap  pass; MBIST done 10,279 cycles after start, 0x000003 and 0x20007F
+   latency             FAIL: test=reset (bench), worst 19 cycles over 426 events
+   unknowns            pass, 0 unknowns
+   strict antenna      FAIL: 251.5 at a bank input of the partition (1204.64, 300.06),
+                       4 places over 220, 13 from 200; the top's own worst 208.2
+
+The simulations of the netlist run the bench clocks of ``reset_x`` and ``mbist_tap`` at
+their own fixed 10 ns, which the zero-delay cell models make no different from 9.0 ns.
+The flat capture miss and the strict deck's places are taken up in the next run: the
+partition's ``scan_in`` minimum of 0.5 ns removes about 0.5 ns of the delay cells, and a
+diode beside every bank input guards the bank pin nets.

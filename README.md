@@ -60,6 +60,59 @@ and mbist, and the strict antenna deck found 238.0 at one bank pin; release 1.1
 closes both. RTL changes since the freeze at `466f4f3` are listed in the
 specification's section RTL freeze.
 
+## The 111 MHz grade (release 1.2, in progress)
+
+Release 1.2 adds a speed grade of both levels at a 9.0 ns core clock (111.1 MHz,
+13.9 million events per second a partition), from the release 1.1 RTL and floorplan,
+as the levels `quadrant_111` and `sparse_conv_111`. Its settings, constraints and
+sign-off configurations are its own (`flow/settings/*_111.tcl`,
+`constraints/grade_111`, `signoff/*_111.toml`), and the stage scripts that it changes
+lie under `flow/grade`, so `make` rebuilds release 1.1 with the same stage hashes.
+The budgets are derived again in the specification's section 111 MHz speed grade.
+The grade is not released and not signed off: `make signoff` from an empty folder
+has not run on it, and the figures below come from the runs named in each row.
+
+The grade's flow differs from release 1.1's at these causes, each recorded in
+`runs/grade_111_measure_1.rst` and `runs/grade_111_flow_1.rst`:
+
+| Cause found at 9.0 ns | Change in the grade's flow | Effect |
+|---|---|---|
+| Synthesis merged the lanes' equal stamp and select registers into one that drove all four lanes | each lane keeps its own `tag_stamp[2]` and `tag_select[3]` (3,855 flops) | partition after the tree -1.984 to -0.171 ns |
+| Timing-driven placement stopped with RSZ-2008 on stacks of over 8 loads at the guides' corners | a run-time Liberty copy with a fanout limit of 64 for global placement, virtual timing passes | placement -0.683 to -0.616 ns, TNS -11.9 to -7.4 ns |
+| The tree builder's delay buffers put the banks' clocks 0.55 ns after their read data registers | bank clock pins moved up their branch to 0.4 ns ahead | no read data register fails after the tree (50 did) |
+| Route-stage repair read global routes on the LEF's layer values (+0.18 ns read, -1.057 ns extracted) | layer values scaled by `scripts/rc_correlation` in its global mode (1.53 and 0.78, top 1.73 and 0.86) | read -0.09 ns, extracted -1.027 ns; TNS -7.2 to -6.5 ns |
+| ECO rounds destroyed the 727 nets on bank pins, because extraction in the router's session made its jogs diagonal (DRT-1010) | the ECO keeps them; extraction stays in a session of its own | no DRT-1010, 0 to 246 nets rerouted a round |
+| Release 1.1's clock pin ECO | a `sg13g2_buf_8` beside each partition `clk` pin, placed by the top's tree stage | slew 81.7 to 83.2 ps slow, 50.3 to 51.8 ps typical |
+
+The first sign-off runs of the grade (`runs/grade_111_signoff_1.rst`) gave these
+figures beside release 1.1's:
+
+| Target | Limit | Grade at 9.0 ns | Release 1.1 at 10 ns |
+|---|---|---|---|
+| Setup, slow, every mode | 0 ns | partition +0.220 ns, top +0.118 ns | +0.205 ns, +0.198 ns |
+| Hold, slow and fast, every mode | 0 ns | partition +0.028 ns, top +0.050 ns | +0.027 ns, +0.068 ns |
+| Flat timing across the levels | every mode, slow and fast | capture slow -0.224 ns at `scan_in[16]` into the south-east partition (own checks on the first databases), every other mode and corner met | met |
+| Static IR, sign-off | 0.5% partition, 1.1% top | 0.047%, 0.575% | 0.042%, 0.514% |
+| Power, workload | none set | 40.67 mW, 186.66 mW | 35.25 mW, 162.25 mW |
+| Skew between the levels | 0.30 ns, slow and fast | -0.209 to +0.042 ns slow, -0.095 to -0.006 ns fast | -0.170 to +0.179 ns slow |
+| Partition clock pin slew | no worse than the partition's sign-off, 150 ps typical | 81.7 to 83.2 ps slow, 50.3 to 51.8 ps typical, against 146.7 and 89.5 ps | 79.5 to 85.1, 49.0 to 53.3 ps |
+| Hold buffers | under 10% | 2.34%, 7.17% | 2.86%, 6.11% |
+| Scan chains | four a level, within 3%, at most 1,000 | 963 to 964; top 455 to 456, and 964 to 965 through each partition | 914 to 915; 455 to 456 |
+| Scan shift, MBIST and TAP on the final netlists | every chain; 15,000 cycles | all 24 chains flush; MBIST done at 10,279 cycles, IDCODE, bypass, 0x000003 and 0x20007F read | the same |
+| Strict antenna deck | at most 220 | 251.5 at a bank input of the partition, 4 places over 220 | 208.2 |
+| Electrical | no pin over its limit | one bank output at 66.21 fF against 64; six FIFO mask pins at 0.406 ns against 0.38 fast | met |
+| Bench at 9.0 ns | every run | 7 of 8 runs; `test=reset` stops on the locked bench's own edge check | 8 of 8 |
+| Cycles per event, last write | 8, 20 | 7.99, 19 | 8, 19 |
+
+The misses of the first runs have fixes in the flow since: an electrical round after
+the ECO's antenna round, ties that never join two macros' pins, a diode at every bank
+input, and a scan_in minimum of 0.5 ns at the partition. The bench's `test=reset` can't
+pass at 9.0 ns until the locked testbench is mended: it releases `rst_n` 0.37 of a
+period after a `clk` edge and refuses a release within 0.25 ns of an `rclk` edge, and
+at 9.0 ns the release at 81,647.0 ns lies 0.02 ns before one. Coverage, mutants,
+gate-level simulation and the latency script stop on that run, and `signoff/pending`
+lists them.
+
 ## Targets and results
 
 "Tree" is after the clock tree with both corners and the flow's scaled wire
@@ -123,10 +176,10 @@ are weaknesses on which no check fails.
   are.
 - The top's own hand-off views and the typical-corner views are not compared with
   anything.
-- Timing-driven placement stays off: the resizer stops with RSZ-2008 with or without
-  the lane guides (`runs/quadrant_cts_pdn_1.rst`).
-- The route stage's setup repair reads global routes on unscaled technology values,
-  so the ECO does most of the repair.
+- Release 1.1's flow keeps timing-driven placement off and repairs on global routes
+  with the LEF's layer values. The grade's flow has both fixed (section The 111 MHz
+  grade); release 1.1 stays as released.
+- The grade's open items are given in its section above.
 
 Closed: the specification, interface, integration notes, test description and review
 record; the Murphi and reference models; the RTL of both levels; the testbench; the
@@ -147,12 +200,14 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command (about 10 minutes) |
 | `make signoff` | both levels to GDS, the partition's sign-off run beside the top's layout and the top's after it, then every own script (2 h 24 min for release 1.1 from an empty build folder on 15 cores, `runs/release_1_1.rst`; release 1.0 alone took 1 h 43 min, `runs/rebuild_1_0.rst`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | the hand-off folder `build/handoff_eco1` from the ECO databases of release 1.1 (`HANDOFF_RELEASE=` for release 1.0): GDS and SPEF with fixed dates, LEF, netlists, Liberty a mode and corner, SDC a mode and a manifest (`doc/handoff.rst`) |
+| `make handoff` | the hand-off folder `build/handoff_eco1` from the ECO databases of release 1.1 (`HANDOFF_RELEASE=` for release 1.0, `HANDOFF_RELEASE=_111` for the grade into `build/handoff_111`): GDS and SPEF with fixed dates, LEF, netlists, Liberty a mode and corner, SDC a mode and a manifest (`doc/handoff.rst`) |
 | `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at slow and fast on its own view |
 | `make ci` | the partition through global placement, with its scan chains |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | a level through that stage (LEVEL is `quadrant` or `sparse_conv`) |
 | `make views-quadrant` | the partition's abstract and one Liberty view a corner for the top |
 | `make own-checks` | the project's own scripts on both levels' final databases and netlists, and the latency and unknowns scripts on the RTL |
+| `make own-checks-111` | the same scripts on the 111 MHz grade's databases, with its constraints and settings, the bench at 9.0 ns and 0.30 ns of skew between the levels at both corners, into `build/own_111` |
+| `make grade` | the grade's top to its final database, with the grade's partition before it (`make final-quadrant_111` for the partition alone) |
 | `scripts/latency/run.sh [OUT]` | every testbench run with a monitor in each partition: last write of each uncontended event, `FIGURE last_write_cycles` |
 | `scripts/strict_antenna/run.sh GDS TOPCELL OUT` | the stricter copy of the kit's antenna deck from `signoff help closing`, derived at run time; a metal sum over 220 fails, and places from 200 to 220 are listed (`make own-checks` runs it on `ANTENNA_GDS_quadrant` and `ANTENNA_GDS_sparse_conv`) |
 | `scripts/unknowns/run.sh [OUT]` | the `readout_reset` run in Icarus, four-state, with no unknown at a partition port or top output |
