@@ -106,6 +106,34 @@ if {$mode eq "func"} { repair_design -slew_margin $slew_margin -cap_margin $cap_
 set setup_options {-setup_margin 0.0 -skip_pin_swap}
 if {[info exists eco_setup_options]} { lappend setup_options {*}$eco_setup_options }
 if {$setup_before < 0 && !$electrical} { repair_timing -setup {*}$setup_options }
+
+# repair_design leaves a net that a macro pin drives as it is, and one bank
+# output reached 66.21 fF against its 64 with its buffer 210 um away. In the
+# electrical round each output of the guarded macros whose farthest load lies
+# over macro_output_reach um away gets a buffer beside the pin.
+set macro_output_reach  150
+set macro_output_buffer sg13g2_buf_4
+if {$electrical && [info exists guarded_macro_pattern]} {
+  set count 0
+  foreach inst [macro_insts] {
+    if {![string match $guarded_macro_pattern [plain_name $inst]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      lassign [iterm_center $iterm] x y
+      set far 0
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [iterm_center $load] load_x load_y
+        set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+      }
+      if {$far <= [dbu $macro_output_reach]} continue
+      insert_buffer -buffer_cell $macro_output_buffer -net [get_nets [[$iterm getNet] getName]] \
+        -location [list [micron $x] [micron $y]] -buffer_name bank_out_$count -net_name bank_out_${count}_net
+      incr count
+    }
+  }
+  utl::info FLW 108 "$count macro outputs get a buffer beside the pin"
+}
 if {$hold_before < [sta::time_ui_sta $eco_hold_margin] && !$electrical} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0 \
     -max_buffer_percent $hold_buffer_percent
