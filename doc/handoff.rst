@@ -68,6 +68,18 @@ folders, into ``build/handoff``.
    ``HANDOFF_CHECK_OUT``            ``build/own/handoff_views_eco1``     the view check's sessions
    ===============================  ===================================  ==================================
 
+The 111 MHz grade's hand-off is built the same way from its own folders, with
+``HANDOFF_RELEASE=_111``: ``build/quadrant_111``, ``build/sparse_conv_111``, their
+sign-off folders ``build/signoff/quadrant_111`` and ``build/signoff/sparse_conv_111``,
+into ``build/handoff_111``, with the view check's sessions in
+``build/own/handoff_views_111``. Its sessions read the grade's settings and
+constraints (``constraints/grade_111``), so every Liberty view and SDC file of the
+grade is timed with ``clk`` at 9.0 ns in ``func`` and ``mbist``. The grade's files
+have the same names as release 1.1's, and chip integration takes them from the grade's
+folder. A release's manifest names a clean commit: ``scripts/handoff/manifest.sh``
+stops on a checkout with uncommitted changes, unless ``HANDOFF_DIRTY=allowed`` is set
+for a working hand-off, whose manifest then names the commit with ``-dirty``.
+
 Repeatable files
 ----------------
 

@@ -459,6 +459,12 @@ in ``$PDK_ROOT``. The targets are given in the following table.
    ``make handoff``             the hand-off folder, from a release's final databases
    ===========================  ==========================================================
 
+The 111 MHz grade has the same targets with the level names ``quadrant_111`` and
+``sparse_conv_111`` (``make views-quadrant_111``, ``make final-sparse_conv_111``), and
+``make handoff HANDOFF_RELEASE=_111`` builds its hand-off folder,
+``build/handoff_111``. Its partition views carry the grade's clock, 9.0 ns in ``func``
+and ``mbist``, and the top must be timed on them, not on release 1.1's.
+
 ``make handoff`` collects the GDS, the LEF abstract, a Liberty view a mode and
 corner, the netlists with and without supply pins, a SPEF a corner and the SDC of
 each mode, with a manifest, from a release's final databases and sign-off runs. The
