@@ -164,6 +164,26 @@ Every detailed route ended with no violation and no DRT-1010, and the stage took
 ``capture`` +0.269 ns, ``shift`` +5.147 ns, hold +0.047 ns, 25,113 cells and
 514,326 um2 (54.8%).
 
+Partition clock pins
+--------------------
+
+Release 1.1 put a ``sg13g2_buf_8`` beside each partition's ``clk`` pin by ECO
+(``runs/eco1_clock_pins_1.rst``). The grade's tree stage inserts it at the pin
+(``partition_pin_buffer``) before the balance step, and the balance buffers go in
+ahead of it, so that the pin is always driven from 15 to 17 um away. On the grade's
+first top, ``scripts/clock_tree.tcl`` gave:
+
+.. code-block:: text
+
+   PASS clock pin slew u_quadrant_ne/clk slow 83.0 ps, sign-off 146.7 ps, driver clkpin_ne2094 sg13g2_buf_8 at 15 um
+   PASS clock pin slew u_quadrant_ne/clk typ 51.8 ps, sign-off 89.5 ps, budget 150 ps, driver clkpin_ne2094 sg13g2_buf_8 at 15 um
+   PASS skew between levels u_quadrant_ne slow -0.209 ns (151 top registers 3.748, pin 1.939, view 2.019), budget 0.30
+   PASS skew between levels u_quadrant_ne fast -0.095 ns (151 top registers 1.646, pin 0.886, view 0.855), budget 0.30
+
+The other three pins lie within 81.7 and 83.2 ps slow and 50.3 and 51.8 ps typical, and
+the skew between the levels within -0.209 and +0.042 ns slow and -0.095 and -0.006 ns
+fast.
+
 Not done
 --------
 
