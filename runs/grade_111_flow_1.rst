@@ -184,6 +184,37 @@ The other three pins lie within 81.7 and 83.2 ps slow and 50.3 and 51.8 ps typic
 the skew between the levels within -0.209 and +0.042 ns slow and -0.095 and -0.006 ns
 fast.
 
+Fixes from the first sign-off run
+---------------------------------
+
+The first sign-off runs and own checks of the grade (``runs/grade_111_signoff_1.rst``)
+gave three more causes, and the partition ran again from its floorplan with all three
+fixes (make from ``605e9e2``, whose ECO stage ran the script of ``7fb6a8b``):
+
+- The strict antenna deck found 251.5 at a bank input. The grade's ``route.tcl`` puts
+  an ``sg13g2_antennanp`` beside every signal input of the four banks before global
+  route (``[INFO FLW-0107] 1136 diodes guard the bank inputs``).
+- Hold repair put 1.36 ns of delay cells on ``scan_in``, with no minimum input delay,
+  and flat capture setup missed by 0.224 ns at the top. The partition's ``scan_in``
+  minimum is 0.5 ns, since the top's wire crosses a partition's width (0.79 ns at the
+  fast corner measured flat), and the partition's port budget says so.
+- ``repair_design`` leaves nets that a macro pin drives alone: a first electrical
+  round left lane 1's ``A_DOUT[4]`` at 66.21 fF. The electrical round now puts a
+  ``sg13g2_buf_4`` beside every bank output whose farthest load lies over 150 um
+  from the pin (``[INFO FLW-0108] 26 macro outputs get a buffer beside the pin``).
+
+The run, extracted:
+
+.. code-block:: text
+
+   after the tree     func -0.306 ns  TNS -0.875   capture +0.908
+   routed             func -0.752 ns  TNS -5.280   capture +1.423   hold -0.098
+   ECO, func round 1  setup -1.384 -> -0.022 before the electrical round
+   after the ECO      func +0.233 ns  TNS 0        capture +1.423   hold +0.053
+   final              26,236 cells, 520,457 um2, 55.0%
+
+The bank output buffers took the read paths from -0.022 to +0.233 ns.
+
 Not done
 --------
 

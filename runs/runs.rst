@@ -98,6 +98,11 @@ standard-cell area after placement.
    sparse_conv_111  grade SDC, partition tree views                placement          -0.252    -0.600     -0.479    none      none   not kept
    sparse_conv_111  grade SDC, partition tree views                clock tree         -0.011    -0.012     +0.080    none      none   not kept
    sparse_conv_111  1.1 route script, partition tree views         detailed route     -0.046    -0.140     -0.185    0         0      not kept
+   quadrant_111     first sign-off run                             sign-off           +0.220    0          +0.028    0         clean  514,326
+   sparse_conv_111  first sign-off run, partition run 3            sign-off           +0.118    0          +0.050    0         clean  219,579
+   quadrant_111     electrical round                               ECO                +0.190    0          +0.047    none      0      514,333
+   quadrant_111     bank diodes, scan_in minimum 0.5 ns            detailed route     -0.752    -5.280     -0.098    0         0      not kept
+   quadrant_111     bank outputs buffered                          ECO                +0.233    0          +0.053    none      0      520,457
    ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
