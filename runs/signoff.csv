@@ -15,6 +15,22 @@ quadrant,setup_slack_ns,0.205158
 quadrant,synth_cells,18347
 quadrant,timed_endpoints,40654
 quadrant,wire_length_um,2.17558e+06
+quadrant_111,bench_cycles_per_event,7.99
+quadrant_111,bench_window_end_ns,44022
+quadrant_111,bench_window_start_ns,35104
+quadrant_111,cell_area_um2,520457
+quadrant_111,core_area_um2,2.86377e+06
+quadrant_111,die_area_um2,2.88473e+06
+quadrant_111,excepted_endpoints,4852
+quadrant_111,exceptions,7
+quadrant_111,hold_slack_ns,0.025192
+quadrant_111,max_delays_ns,19
+quadrant_111,period_ns,9
+quadrant_111,power_mw,40.6737
+quadrant_111,setup_slack_ns,0.108174
+quadrant_111,synth_cells,18599
+quadrant_111,timed_endpoints,42436
+quadrant_111,wire_length_um,2.14632e+06
 quadrant_eco1,bench_cycles_per_event,8
 quadrant_eco1,bench_window_end_ns,48884
 quadrant_eco1,bench_window_start_ns,38985
