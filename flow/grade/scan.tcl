@@ -177,6 +177,7 @@ set port_order [lmap item [lsort -integer -index 1 $ports] { lindex $item 0 }]
 # never ends on the first stage of a synchronizer: that flop is moved one
 # place back.
 set chains [lrepeat $scan_chains {}]
+set displaced {}
 foreach band $ordered port $port_order {
   set clocks {}
   foreach flop [lreverse $band] { dict lappend clocks [lindex $flop 1] $flop }
@@ -189,23 +190,51 @@ foreach band $ordered port $port_order {
   }
   lset groups end $last
 
-  # Where the last clock group holds first stages only, the last group that
-  # ends on another flop goes to the chain's end instead. The top's grade
-  # placement left one band whose last group was a lone first stage.
-  if {[string match $sync_first_stage [plain_name [lindex $last end 0]]]} {
-    set moved 0
-    for {set index [expr {[llength $groups] - 2}]} {$index >= 0} {incr index -1} {
-      set group [lindex $groups $index]
-      if {![string match $sync_first_stage [plain_name [lindex $group end 0]]]} {
-        set groups [concat [lreplace $groups $index $index] [list $group]]
-        set moved 1
-        break
-      }
+  # A last clock group that holds first stages only can't end the chain, and
+  # can't stand before another clock's group either, since a first stage may
+  # feed no lockup latch. Its flops join the same clock's group of another
+  # chain, ahead of that group's first flop. The top's grade placement left
+  # one band whose last group was a lone first stage.
+  # Where the group still ends on a first stage, its first stages go to the
+  # group's front, since two of them can stand together at its end.
+  set firsts {}
+  set others {}
+  foreach flop $last {
+    if {[string match $sync_first_stage [plain_name [lindex $flop 0]]]} {
+      lappend firsts $flop
+    } else {
+      lappend others $flop
     }
-    if {!$moved} { utl::error FLW 53 "chain $port ends on a synchronizer's first stage" }
-    utl::info FLW 106 "chain $port ends on another clock's flops, ahead of a first stage"
+  }
+  set lone [expr {![llength $others]}]
+  if {!$lone && [string match $sync_first_stage [plain_name [lindex $last end 0]]]} {
+    set last [concat $firsts $others]
+    lset groups end $last
+  }
+  if {$lone && [llength $groups] > 1} {
+    lappend displaced {*}$last
+    set groups [lrange $groups 0 end-1]
+  } elseif {[string match $sync_first_stage [plain_name [lindex $last end 0]]]} {
+    utl::error FLW 53 "chain $port ends on a synchronizer's first stage"
   }
   lset chains $port $groups
+}
+foreach flop $displaced {
+  set clock [lindex $flop 1]
+  set placed 0
+  for {set port 0} {$port < $scan_chains && !$placed} {incr port} {
+    set groups [lindex $chains $port]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      if {[lindex $group 0 1] ne $clock} continue
+      lset groups $index [linsert $group 0 $flop]
+      lset chains $port $groups
+      set placed 1
+      utl::info FLW 106 "[plain_name [lindex $flop 0]] joins chain $port ahead of its clock's flops"
+      break
+    }
+  }
+  if {!$placed} { utl::error FLW 53 "no chain has a group of [plain_name [lindex $flop 0]]'s clock" }
 }
 
 # ----------------------------------------------------------------------------
