@@ -55,3 +55,59 @@ The strict antenna deck on the partition's GDS (``scripts/strict_antenna/run.sh`
 threads, 393 s) gave 227.4 at (1204.64, 1401.02), beside a north bank's pin edge, with
 one place over 220 and two from 200, against 251.5, four and thirteen on the first
 database. It stays a miss in ``signoff/pending``.
+
+Top
+---
+
+The top ran on the partition views of this run, with the ties that never join two
+macros' pins and the chain stitching of ``605e9e2``, which moved the band's last
+clock group ahead of a lone synchronizer first stage. Its sign-off run
+(``-j 4 --record``, 17 min):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sparse_conv_111 (not signed off): 22 passed; failed: crossings, slack,
+   electrical; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen,
+   rebuilt, faults, record
+
+.. table:: Top sign-off figures, second run
+
+   ====================================  ==================  ==================
+   Figure                                Second run          First run
+   ====================================  ==================  ==================
+   Setup, slow, func                     +0.042 ns           +0.118 ns
+   Setup, slow, capture                  -0.272 ns           +0.435 ns
+   Hold, every mode and corner           +0.067 ns           +0.050 ns
+   Power, workload, typical              186.78 mW           186.66 mW
+   Static IR                             0.578%              0.575%
+   Clock pin slew, typical               96.8 ps             114.3 ps
+   Clock latency, slow                   3.881 ns            3.802 ns
+   Port skew                             0.498 ns            0.600 ns
+   ====================================  ==================  ==================
+
+Three checks failed, each with its cause:
+
+- ``crossings``: ``u_fifo.rptr_bit[3].u_rptr_sync.stage1_reg`` fed the lockup latch
+  ``scan_lockup_2_1``. Moving a whole clock group to the chain's end left the lone
+  first stage's group ahead of another clock's group. The stitching of ``22767eb``
+  puts a group's first stages at its front and moves a group of first stages alone
+  into another chain's group of its clock; on the same placement it leaves no first
+  stage ahead of a latch.
+- ``slack``: capture setup -0.272 ns from ``scan_in[6]`` to ``u_quadrant_nw/scan_in[2]``,
+  two endpoints. With the partition's ``scan_in`` minimum of 0.5 ns its own delay
+  cells went, and the top's hold repair, timed on the partition's view, put them on
+  the top's side of the pin instead.
+- ``electrical``: that hold buffer, ``hold3042``, drives 315.9 fF against 300.
+
+``levels`` is open because the partition's run is open, and the bench items as at the
+partition. The ``--record`` rows of this failing run were not kept.
+
+The ``scan_in`` budget therefore needs another split between the levels: the
+partition's minimum is met by the top's wire only where the top's hold repair
+counts that wire at the fast corner, and it did not. This is open.
+
+The top's third run was started at ``22767eb`` with ``make -o global-quadrant_111``,
+since the new stitching script is also an input of the partition's global stage, whose
+chains it leaves as they were (no band of the partition ends on a first stage, or
+release 1.1's stitching would have stopped). The partition's other stages were up to
+date; its global stage keeps no stamp until it runs again.

@@ -84,34 +84,40 @@ The grade's flow differs from release 1.1's at these causes, each recorded in
 | ECO rounds destroyed the 727 nets on bank pins, because extraction in the router's session made its jogs diagonal (DRT-1010) | the ECO keeps them; extraction stays in a session of its own | no DRT-1010, 0 to 246 nets rerouted a round |
 | Release 1.1's clock pin ECO | a `sg13g2_buf_8` beside each partition `clk` pin, placed by the top's tree stage | slew 81.7 to 83.2 ps slow, 50.3 to 51.8 ps typical |
 
-The first sign-off runs of the grade (`runs/grade_111_signoff_1.rst`) gave these
-figures beside release 1.1's:
+The grade's sign-off runs so far gave these figures beside release 1.1's. "First" is
+`runs/grade_111_signoff_1.rst`, with `make own-checks-111` on the same databases,
+"second" is `runs/grade_111_signoff_2.rst`; own checks have not run on the second
+databases.
 
 | Target | Limit | Grade at 9.0 ns | Release 1.1 at 10 ns |
 |---|---|---|---|
-| Setup, slow, every mode | 0 ns | partition +0.220 ns, top +0.118 ns | +0.205 ns, +0.198 ns |
-| Hold, slow and fast, every mode | 0 ns | partition +0.028 ns, top +0.050 ns | +0.027 ns, +0.068 ns |
-| Flat timing across the levels | every mode, slow and fast | capture slow -0.224 ns at `scan_in[16]` into the south-east partition (own checks on the first databases), every other mode and corner met | met |
-| Static IR, sign-off | 0.5% partition, 1.1% top | 0.047%, 0.575% | 0.042%, 0.514% |
-| Power, workload | none set | 40.67 mW, 186.66 mW | 35.25 mW, 162.25 mW |
-| Skew between the levels | 0.30 ns, slow and fast | -0.209 to +0.042 ns slow, -0.095 to -0.006 ns fast | -0.170 to +0.179 ns slow |
-| Partition clock pin slew | no worse than the partition's sign-off, 150 ps typical | 81.7 to 83.2 ps slow, 50.3 to 51.8 ps typical, against 146.7 and 89.5 ps | 79.5 to 85.1, 49.0 to 53.3 ps |
-| Hold buffers | under 10% | 2.34%, 7.17% | 2.86%, 6.11% |
-| Scan chains | four a level, within 3%, at most 1,000 | 963 to 964; top 455 to 456, and 964 to 965 through each partition | 914 to 915; 455 to 456 |
-| Scan shift, MBIST and TAP on the final netlists | every chain; 15,000 cycles | all 24 chains flush; MBIST done at 10,279 cycles, IDCODE, bypass, 0x000003 and 0x20007F read | the same |
-| Strict antenna deck | at most 220 | 251.5 at a bank input of the partition, 4 places over 220 | 208.2 |
-| Electrical | no pin over its limit | one bank output at 66.21 fF against 64; six FIFO mask pins at 0.406 ns against 0.38 fast | met |
+| Sign-off verdict | SIGNOFF PASS | partition OPEN on the locked bench alone (second); top FAIL on crossings, slack and electrical (second) | PASS; OPEN on mutants |
+| Setup, slow, func and mbist | 0 ns | partition +0.108 ns, top +0.042 ns (second) | +0.300 ns, +0.300 ns |
+| Setup, slow, capture | 0 ns | partition +1.332 ns, top -0.272 ns at `scan_in[6]` into the north-west partition (second) | +0.205 ns, +0.198 ns |
+| Hold, slow and fast, every mode | 0 ns | partition +0.025 ns, top +0.067 ns (second) | +0.027 ns, +0.068 ns |
+| Flat timing across the levels | every mode, slow and fast | capture slow -0.224 ns at `scan_in[16]`, every other mode and corner met (first) | met |
+| Static IR, sign-off | 0.5% partition, 1.1% top | 0.050%, 0.578% (second) | 0.042%, 0.514% |
+| Power, workload | none set | 40.67 mW, 186.78 mW (second) | 35.25 mW, 162.25 mW |
+| Skew between the levels | 0.30 ns, slow and fast | -0.209 to +0.042 ns slow, -0.095 to -0.006 ns fast (first) | -0.170 to +0.179 ns slow |
+| Partition clock pin slew | no worse than the partition's sign-off, 150 ps typical | 81.7 to 83.2 ps slow, 50.3 to 51.8 ps typical (first) | 79.5 to 85.1, 49.0 to 53.3 ps |
+| Hold buffers | under 10% | 2.34%, 7.17% (first) | 2.86%, 6.11% |
+| Scan chains | four a level, within 3%, at most 1,000 | 963 to 964; top 455 to 456, and 964 to 965 through each partition (first) | 914 to 915; 455 to 456 |
+| Scan shift, MBIST and TAP on the final netlists | every chain; 15,000 cycles | all 24 chains flush; MBIST done at 10,279 cycles, IDCODE, bypass, 0x000003 and 0x20007F read (first) | the same |
+| Strict antenna deck | at most 220 | 227.4 at a north bank input, one place over 220 (second partition); 251.5 and four places (first) | 208.2 |
+| Electrical | no pin over its limit | partition met (second); top `hold3042` at 315.9 fF against 300 (second) | met |
+| Crossings | every crossing bounded | top: a synchronizer first stage fed a lockup latch (second) | met |
 | Bench at 9.0 ns | every run | 7 of 8 runs; `test=reset` stops on the locked bench's own edge check | 8 of 8 |
 | Cycles per event, last write | 8, 20 | 7.99, 19 | 8, 19 |
 
-The misses of the first runs have fixes in the flow since: an electrical round after
-the ECO's antenna round, ties that never join two macros' pins, a diode at every bank
-input, and a scan_in minimum of 0.5 ns at the partition. The bench's `test=reset` can't
-pass at 9.0 ns until the locked testbench is mended: it releases `rst_n` 0.37 of a
-period after a `clk` edge and refuses a release within 0.25 ns of an `rclk` edge, and
-at 9.0 ns the release at 81,647.0 ns lies 0.02 ns before one. Coverage, mutants,
-gate-level simulation and the latency script stop on that run, and `signoff/pending`
-lists them.
+Open for the grade: the top's capture setup and the hold buffer behind it, from the
+split of the `scan_in` budget between the levels; the crossing, whose stitching fix has
+not yet been judged by a sign-off run; one bank input over the strict antenna limit; the
+own checks and the hand-off views on the final databases; the release run from an
+empty build folder; and the bench's `test=reset`, which can't pass at 9.0 ns until the
+locked testbench is mended. It releases `rst_n` 0.37 of a period after a `clk` edge and
+refuses a release within 0.25 ns of an `rclk` edge, and at 9.0 ns the release at
+81,647.0 ns lies 0.02 ns before one. Coverage, mutants, gate-level simulation and the
+latency script stop on that run, and `signoff/pending` lists them.
 
 ## Targets and results
 
