@@ -103,6 +103,9 @@ standard-cell area after placement.
    quadrant_111     electrical round                               ECO                +0.190    0          +0.047    none      0      514,333
    quadrant_111     bank diodes, scan_in minimum 0.5 ns            detailed route     -0.752    -5.280     -0.098    0         0      not kept
    quadrant_111     bank outputs buffered                          ECO                +0.233    0          +0.053    none      0      520,457
+   quadrant_111     second sign-off run, --record                  sign-off           +0.108    0          +0.025    0         clean  520,457
+   sparse_conv_111  second sign-off run                            sign-off           -0.272    -0.542     +0.067    0         clean  218,399
+   sparse_conv_111  stitching without first stage at a latch       ECO                -0.176    -0.176     +0.057    none      0      not kept
    ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
