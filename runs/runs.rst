@@ -135,6 +135,13 @@ and ``quadrant_1_0_jumper.png`` and ``quadrant_eco1_jumper.png`` the bank pin ne
 lane 3's ``A_ADDR[0]`` before and after the release 1.1 ECO (``eco1_antenna_1.rst``).
 Area in the rows from the ECO on is the final cell area.
 
+The rows of ``quadrant_111`` and ``sparse_conv_111`` are the 111 MHz grade, timed at
+9.0 ns: ``grade_111_measure_1.rst`` (the release 1.1 flow at the grade's clock),
+``grade_111_flow_1.rst`` (the flow fixes with their figures before and after),
+``grade_111_signoff_1.rst`` and ``grade_111_signoff_2.rst`` (the grade's sign-off runs
+and own checks). ``quadrant_111_final.png`` and ``sparse_conv_111_final.png`` show the
+grade's last final layouts.
+
 Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant
 survivor, ``mutant_proof_2.rst`` the proofs of the MBIST address and bank read enable
 survivors, ``rebuild_1_0.rst`` the rebuild of release 1.0 from an empty build folder,
