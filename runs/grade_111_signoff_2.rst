@@ -111,3 +111,23 @@ since the new stitching script is also an input of the partition's global stage,
 chains it leaves as they were (no band of the partition ends on a first stage, or
 release 1.1's stitching would have stopped). The partition's other stages were up to
 date; its global stage keeps no stamp until it runs again.
+
+Third top run
+-------------
+
+The top's third run, on the same partition views with the stitching of ``22767eb``,
+gave after its ECO ``func`` +0.084 ns, ``capture`` -0.176 ns, hold +0.057 ns, and no
+synchronizer first stage ahead of a lockup latch in ``scan_chains.txt``. Its sign-off
+run (``-j 4``, no ``--record``):
+
+.. code-block:: text
+
+   PASS  crossings    17 of 17 items passed
+   FAIL  electrical   hold3043/X 320 fF and hold3045/X 309.2 fF (at most 300)
+   FAIL  slack        setup/capture/slow_1p08V_125C: -0.64214 ns, scan_in[8] to
+                      u_quadrant_ne/scan_in[0]; 2 of 4359 endpoints miss, by 0.9011 ns
+
+The crossing is answered. The capture miss and the hold buffers behind it are the
+``scan_in`` split of the second run, larger here: the top's hold repair keeps putting
+the delay that the partition no longer carries on the top's side of the partition
+pins, in front of a long wire. The split of that budget is derived again next.

@@ -86,14 +86,14 @@ The grade's flow differs from release 1.1's at these causes, each recorded in
 
 The grade's sign-off runs so far gave these figures beside release 1.1's. "First" is
 `runs/grade_111_signoff_1.rst`, with `make own-checks-111` on the same databases,
-"second" is `runs/grade_111_signoff_2.rst`; own checks have not run on the second
-databases.
+"second" is `runs/grade_111_signoff_2.rst`, whose section Third top run also holds
+the top's latest run; own checks have not run on the second databases.
 
 | Target | Limit | Grade at 9.0 ns | Release 1.1 at 10 ns |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | partition OPEN on the locked bench alone (second); top FAIL on crossings, slack and electrical (second) | PASS; OPEN on mutants |
 | Setup, slow, func and mbist | 0 ns | partition +0.108 ns, top +0.042 ns (second) | +0.300 ns, +0.300 ns |
-| Setup, slow, capture | 0 ns | partition +1.332 ns, top -0.272 ns at `scan_in[6]` into the north-west partition (second) | +0.205 ns, +0.198 ns |
+| Setup, slow, capture | 0 ns | partition +1.332 ns (second), top -0.642 ns at `scan_in[8]` into the north-east partition (third; -0.272 ns in the second) | +0.205 ns, +0.198 ns |
 | Hold, slow and fast, every mode | 0 ns | partition +0.025 ns, top +0.067 ns (second) | +0.027 ns, +0.068 ns |
 | Flat timing across the levels | every mode, slow and fast | capture slow -0.224 ns at `scan_in[16]`, every other mode and corner met (first) | met |
 | Static IR, sign-off | 0.5% partition, 1.1% top | 0.050%, 0.578% (second) | 0.042%, 0.514% |
@@ -104,14 +104,13 @@ databases.
 | Scan chains | four a level, within 3%, at most 1,000 | 963 to 964; top 455 to 456, and 964 to 965 through each partition (first) | 914 to 915; 455 to 456 |
 | Scan shift, MBIST and TAP on the final netlists | every chain; 15,000 cycles | all 24 chains flush; MBIST done at 10,279 cycles, IDCODE, bypass, 0x000003 and 0x20007F read (first) | the same |
 | Strict antenna deck | at most 220 | 227.4 at a north bank input, one place over 220 (second partition); 251.5 and four places (first) | 208.2 |
-| Electrical | no pin over its limit | partition met (second); top `hold3042` at 315.9 fF against 300 (second) | met |
-| Crossings | every crossing bounded | top: a synchronizer first stage fed a lockup latch (second) | met |
+| Electrical | no pin over its limit | partition met (second); top hold buffers at the partition scan_in pins at 320 and 309.2 fF against 300 (third) | met |
+| Crossings | every crossing bounded | met in the top's third run; a synchronizer first stage fed a lockup latch in the second | met |
 | Bench at 9.0 ns | every run | 7 of 8 runs; `test=reset` stops on the locked bench's own edge check | 8 of 8 |
 | Cycles per event, last write | 8, 20 | 7.99, 19 | 8, 19 |
 
 Open for the grade: the top's capture setup and the hold buffer behind it, from the
-split of the `scan_in` budget between the levels; the crossing, whose stitching fix has
-not yet been judged by a sign-off run; one bank input over the strict antenna limit; the
+split of the `scan_in` budget between the levels; one bank input over the strict antenna limit; the
 own checks and the hand-off views on the final databases; the release run from an
 empty build folder; and the bench's `test=reset`, which can't pass at 9.0 ns until the
 locked testbench is mended. It releases `rst_n` 0.37 of a period after a `clk` edge and
