@@ -91,7 +91,7 @@ the top's latest run; own checks have not run on the second databases.
 
 | Target | Limit | Grade at 9.0 ns | Release 1.1 at 10 ns |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | partition OPEN on the locked bench alone (second); top FAIL on crossings, slack and electrical (second) | PASS; OPEN on mutants |
+| Sign-off verdict | SIGNOFF PASS | partition OPEN on the locked bench alone (second); top FAIL on capture slack and two hold buffers' load in its third run, whose DRC, gate-level and mutant checks had not ended at this landing | PASS; OPEN on mutants |
 | Setup, slow, func and mbist | 0 ns | partition +0.108 ns, top +0.042 ns (second) | +0.300 ns, +0.300 ns |
 | Setup, slow, capture | 0 ns | partition +1.332 ns (second), top -0.642 ns at `scan_in[8]` into the north-east partition (third; -0.272 ns in the second) | +0.205 ns, +0.198 ns |
 | Hold, slow and fast, every mode | 0 ns | partition +0.025 ns, top +0.067 ns (second) | +0.027 ns, +0.068 ns |
