@@ -127,7 +127,8 @@ run (``-j 4``, no ``--record``):
    FAIL  slack        setup/capture/slow_1p08V_125C: -0.64214 ns, scan_in[8] to
                       u_quadrant_ne/scan_in[0]; 2 of 4359 endpoints miss, by 0.9011 ns
 
-The crossing is answered. The capture miss and the hold buffers behind it are the
+Its DRC, gate-level simulation and mutant checks had not ended when these records were
+written, so the run has no verdict here. The crossing is answered. The capture miss and the hold buffers behind it are the
 ``scan_in`` split of the second run, larger here: the top's hold repair keeps putting
 the delay that the partition no longer carries on the top's side of the partition
 pins, in front of a long wire. The split of that budget is derived again next.
