@@ -265,9 +265,9 @@ ROUTE_TCL_sparse_conv_111  = flow/grade/route.tcl
 ECO_ROUNDS_quadrant_111    = func capture shift mbist func antenna electrical antenna
 ECO_ROUNDS_sparse_conv_111 = $(ECO_ROUNDS_sparse_conv)
 ECO_TCL_quadrant_111       = flow/grade/eco.tcl
-ECO_TCL_sparse_conv_111    = $(ECO_TCL_sparse_conv)
+ECO_TCL_sparse_conv_111    = flow/grade/eco_top.tcl
 ECO_INPUTS_quadrant_111    = flow/grade/eco.tcl
-ECO_INPUTS_sparse_conv_111 = $(ECO_INPUTS_sparse_conv)
+ECO_INPUTS_sparse_conv_111 = flow/grade/eco_top.tcl flow/eco_guarded.tcl flow/grade/eco.tcl flow/latency.tcl
 
 %-quadrant_111 %-sparse_conv_111: export SDC_DIR = $(GRADE_SDC_DIR)
 %-quadrant_111 %-sparse_conv_111: export PARTITION_DIR = $(GRADE_PARTITION_DIR)
@@ -302,8 +302,9 @@ trial-sparse_conv: place-sparse_conv
 # ----------------------------------------------------------------------------
 # Both levels to GDS with their release 1.1 ECOs and at the 111 MHz grade,
 # the sign-off runs of release 1.0, of the ECOs and of the grade, then the
-# project's own scripts on the ECOs' databases and on the grade's. Sign-off
-# runs go side by side with the layouts that they don't wait for (make -j4).
+# project's own scripts on the ECOs' databases and on the grade's, the two
+# sets side by side. Sign-off runs go side by side with the layouts that they
+# don't wait for (make -j4).
 # Each step runs even when an earlier one fails, and the target fails at the
 # end; a run's exit status stands in SIGNOFF_OUT/NAME.status.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
@@ -317,8 +318,7 @@ signoff:
 	for name in $(SIGNOFF_NAMES); do \
 	  grep -qx 0 $(SIGNOFF_OUT)/$$name.status 2>/dev/null || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-111 || status=1; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target own-checks own-checks-111 || status=1; \
 	exit $$status
 
 signoff-runs: $(SIGNOFF_NAMES:%=signoff-run-%)
@@ -458,8 +458,8 @@ handoff_inputs = $(HANDOFF_BUILD_$(1))/final.odb flow/handoff/views.tcl $(call s
 
 # The grade's sessions read its constraints.
 ifneq ($(HANDOFF_GRADE),)
-$(HANDOFF_OUT)/% handoff-check: export SDC_DIR         := $(HANDOFF_SDC_DIR)
-$(HANDOFF_OUT)/% handoff-check: export SETTINGS_SUFFIX := $(HANDOFF_GRADE)
+$(HANDOFF_OUT)/% handoff-check-one: export SDC_DIR         := $(HANDOFF_SDC_DIR)
+$(HANDOFF_OUT)/% handoff-check-one: export SETTINGS_SUFFIX := $(HANDOFF_GRADE)
 endif
 
 # The top reads the partition's hand-off abstract and the view of its mode.
@@ -518,8 +518,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(COR
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
-.PHONY: handoff
-handoff: $(HANDOFF_OUT)/manifest.tsv
+# make handoff and make handoff-check serve release 1.1's ECO databases and
+# then, in a make of their own, the grade's, each in its own folder. Naming
+# HANDOFF_RELEASE on the command line or in the environment serves that
+# release alone.
+HANDOFF_BOTH = $(filter file,$(origin HANDOFF_RELEASE))
+.PHONY: handoff handoff-one handoff-check handoff-check-one
+handoff: handoff-one
+	$(if $(HANDOFF_BOTH),@$(MAKE) --no-print-directory handoff-one HANDOFF_RELEASE=$(GRADE_SUFFIX))
+handoff-one: $(HANDOFF_OUT)/manifest.tsv
 $(HANDOFF_OUT)/manifest.tsv: scripts/handoff/manifest.sh scripts/handoff/dates.py $(HANDOFF_FILES:%=$(HANDOFF_OUT)/%)
 	@KLAYOUT_PY=$(KLAYOUT_PY) scripts/handoff/manifest.sh $(HANDOFF_OUT) \
 	  $(HANDOFF_BUILD_quadrant) $(HANDOFF_SIGNOFF_quadrant) \
@@ -528,8 +535,9 @@ $(HANDOFF_OUT)/manifest.tsv: scripts/handoff/manifest.sh scripts/handoff/dates.p
 # The top on the partition's hand-off views against flat timing, at each
 # partition pin, in every mode at the slow and the fast corner, each mode on
 # the partition's view of that mode
-.PHONY: handoff-check
-handoff-check: $(foreach mode,$(MODES),$(foreach corner,slow fast,\
+handoff-check: handoff-check-one
+	$(if $(HANDOFF_BOTH),@$(MAKE) --no-print-directory handoff-check-one HANDOFF_RELEASE=$(GRADE_SUFFIX))
+handoff-check-one: $(foreach mode,$(MODES),$(foreach corner,slow fast,\
   $(HANDOFF_OUT)/quadrant_$(mode)_$(corner).lib $(HANDOFF_OUT)/quadrant_$(mode)_$(corner)_min.lib))
 	@scripts/flat_timing/compare.sh $(HANDOFF_SIGNOFF_sparse_conv) \
 	  $(HANDOFF_SIGNOFF_quadrant) $(HANDOFF_OUT) $(HANDOFF_CHECK_OUT)

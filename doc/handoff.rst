@@ -69,10 +69,13 @@ folders, into ``build/handoff``.
    ===============================  ===================================  ==================================
 
 The 111 MHz grade's hand-off is built the same way from its own folders, with
-``HANDOFF_RELEASE=_111``: ``build/quadrant_111``, ``build/sparse_conv_111``, their
-sign-off folders ``build/signoff/quadrant_111`` and ``build/signoff/sparse_conv_111``,
-into ``build/handoff_111``, with the view check's sessions in
-``build/own/handoff_views_111``. Its sessions read the grade's settings and
+``HANDOFF_RELEASE=_111``. ``make handoff`` and ``make handoff-check`` with no
+``HANDOFF_RELEASE`` build and check release 1.1's folder and then the grade's, each in
+a make of its own; naming ``HANDOFF_RELEASE`` on the command line or in the
+environment serves that release alone. The grade reads ``build/quadrant_111``,
+``build/sparse_conv_111`` and their sign-off folders ``build/signoff/quadrant_111`` and
+``build/signoff/sparse_conv_111``, and writes ``build/handoff_111``, with the view
+check's sessions in ``build/own/handoff_views_111``. Its sessions read the grade's settings and
 constraints (``constraints/grade_111``), so every Liberty view and SDC file of the
 grade is timed with ``clk`` at 9.0 ns in ``func`` and ``mbist``. The grade's files
 have the same names as release 1.1's, and chip integration takes them from the grade's

@@ -1100,6 +1100,38 @@ typical, against 142.4 and 86.9 ps at the partition's sign-off.
 ``scripts/clock_tree.tcl`` holds the grade's databases to these budgets with
 ``LEVEL_SKEW_FAST`` set to 0.30. Its default, 0.50, is the fast budget of release 1.1.
 
+Scan inputs at 9.0 ns
+---------------------
+
+The scan budgets keep the tester's 16 ns at the top's pins in ``shift`` (40 ns) and
+``capture`` (20 ns). A partition's chain starts at its ``scan_in`` pin on the spine
+edge, 2.0 to 3.5 mm of wire from the top's west scan pins. The partition's budget at
+that pin is 17.0 ns late, which leaves 3.0 ns at 50 MHz for the wire inside to the
+first flip-flop and its setup. It is 0.5 ns early at the fast corner. Release 1.1 kept
+an early budget of 0.0 ns, for which the partition's hold repair put 1.36 ns of delay
+cells on ``scan_in`` at the grade, and flat ``capture`` setup on the grade's first
+databases missed by 0.224 ns (``runs/grade_111_signoff_1.rst``). The wire to the
+south-east partition, one of the longest, gave 0.79 ns at the fast corner there, so
+the early budget of 0.5 ns passes the rest of the hold to the top.
+
+The top answers for that rest on a short net. Its tree stage puts a buffer beside each
+partition ``scan_in`` pin, which drives the pin alone, so that a delay cell of the
+top's hold repair drives that net and not the long wire. Without the buffer, the
+third top run's repair put a delay cell of the smallest kind ahead of the wire to the
+north-east partition: its 320 fF load made it 2.6 ns at the slow corner, and
+``capture`` setup missed by 0.64 ns (``runs/grade_111_signoff_2.rst``). The budgets are
+given in the following table.
+
+.. table:: Scan input budgets at 9.0 ns, ``capture``
+
+   =====================================  ==============  ==========================
+   Share                                  Late (slow)     Early (fast)
+   =====================================  ==============  ==========================
+   Tester, at the top's west pins         16.0 ns         0.0 ns
+   Top, west pins to the partition pin    1.0 ns          0.5 ns, buffer beside pin
+   Partition, pin to first flip-flop      3.0 ns          hold met from 0.5 ns
+   =====================================  ==============  ==========================
+
 Power and IR drop at the grade
 ------------------------------
 

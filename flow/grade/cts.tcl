@@ -187,6 +187,38 @@ if {[info exists balanced_clocks]} {
 }
 
 # ----------------------------------------------------------------------------
+# Partition scan inputs
+# ----------------------------------------------------------------------------
+# A partition's scan_in pins lie on its spine edge, 2.0 to 3.5 mm of wire from
+# the top's west scan pins. The partition counts on 0.5 ns before its pin at
+# the fast corner, which the shorter wires alone nearly give, and the hold
+# repair of the third top run put a delay cell ahead of most of such a wire:
+# 320 fF made it 2.6 ns at the slow corner, and capture missed by 0.64 ns. A
+# buffer beside each pin drives the pin alone, so that hold delay goes on
+# that short net.
+if {[info exists scan_pin_buffer]} {
+  set count 0
+  foreach inst [macro_insts] {
+    if {![dict exists $black_boxes [[$inst getMaster] getName]]} continue
+    set instance [$inst getName]
+    foreach pin [get_pins -of_objects [get_cells $instance] -filter "direction==input"] {
+      set port [lindex [split [get_full_name $pin] /] end]
+      if {![string match scan_in* $port]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[$iterm getNet] eq "NULL"} continue
+      lassign [iterm_center $iterm] x y
+      regsub -all {[][]} $port {} index
+      set name scanpin_[lindex [split $instance _] end]_$index
+      insert_buffer -buffer_cell $scan_pin_buffer -load_pins $pin \
+        -location [list [micron $x] [micron $y]] -buffer_name $name -net_name ${name}_net
+      incr count
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 109 "$count partition scan inputs get a buffer beside the pin"
+}
+
+# ----------------------------------------------------------------------------
 # Bank clocks
 # ----------------------------------------------------------------------------
 # The tree builder gives the macros' branch delay buffers to meet the register

@@ -70,14 +70,18 @@ estimate_parasitics -placement
 # that flow/extract.tcl writes for the repair.
 foreach corner $repair_corners { read_spef -corner $corner $out/${source}_$corner.spef }
 
-# Hold is repaired to a small margin over the extracted slack.
+# Hold is repaired to a small margin over the extracted slack. A level whose
+# sessions read setup slack above its sign-off's names eco_setup_margin (ns):
+# setup is repaired up to it, and hold repair keeps it.
 set eco_hold_margin 0.05
+if {![info exists eco_setup_margin]} { set eco_setup_margin 0.0 }
+set setup_floor [sta::time_ui_sta $eco_setup_margin]
 set setup_before [sta::worst_slack_cmd max]
 set hold_before  [sta::worst_slack_cmd min]
 utl::info FLW 60 [format "mode %s before the ECO: setup %.3f ns, hold %.3f ns" $mode \
   [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
 # The functional rounds always run, for the electrical repair.
-if {$mode ne "func" && $setup_before >= 0 && $hold_before >= [sta::time_ui_sta $eco_hold_margin]} {
+if {$mode ne "func" && $setup_before >= $setup_floor && $hold_before >= [sta::time_ui_sta $eco_hold_margin]} {
   utl::info FLW 61 "mode $mode needs no ECO"
   file copy -force $out/$source.odb $out/$target.odb
   exit
@@ -103,9 +107,9 @@ foreach inst [$block getInsts] {
 # that misses it (capture reaches the scan ports at the top), with the
 # level's own options (eco_setup_options).
 if {$mode eq "func"} { repair_design -slew_margin $slew_margin -cap_margin $cap_margin }
-set setup_options {-setup_margin 0.0 -skip_pin_swap}
+set setup_options [list -setup_margin $eco_setup_margin -skip_pin_swap]
 if {[info exists eco_setup_options]} { lappend setup_options {*}$eco_setup_options }
-if {$setup_before < 0 && !$electrical} { repair_timing -setup {*}$setup_options }
+if {$setup_before < $setup_floor && !$electrical} { repair_timing -setup {*}$setup_options }
 
 # repair_design leaves a net that a macro pin drives as it is, and one bank
 # output reached 66.21 fF against its 64 with its buffer 210 um away. In the
@@ -135,7 +139,7 @@ if {$electrical && [info exists guarded_macro_pattern]} {
   utl::info FLW 108 "$count macro outputs get a buffer beside the pin"
 }
 if {$hold_before < [sta::time_ui_sta $eco_hold_margin] && !$electrical} {
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0 \
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent $hold_buffer_percent
 }
 

@@ -15,6 +15,9 @@ set kept_registers {}
 # ----------------------------------------------------------------------------
 # Buffer that drives each partition's clk pin from beside it
 set partition_pin_buffer sg13g2_buf_8
+# Buffer that drives each partition's scan_in pin from beside it, so that
+# the hold delay of that pin lies on a short net
+set scan_pin_buffer sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Routing

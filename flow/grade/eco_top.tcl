@@ -1,0 +1,22 @@
+# ============================================================================
+# eco_top.tcl : the grade top's ECO round, eco_guarded.tcl on the grade's body
+# ============================================================================
+
+# The round is flow/eco_guarded.tcl's, which release 1.1 reads as it is, with
+# the body of flow/grade/eco.tcl in place of flow/eco.tcl: macro pin nets
+# keep their wires, and setup is repaired up to a margin.
+#
+# The port delays count from the register nearest the mean clock arrival at
+# every corner of the session (the SDC helper's at_mean_arrival). Sign-off
+# times one corner a session and the flow both, so on the fourth top run the
+# flow took a register 0.29 ns earlier at the slow corner than sign-off did:
+# capture setup from feature_ready read +0.247 ns here and -0.101 ns at
+# sign-off. The margin covers that offset on the input ports.
+set eco_setup_margin 0.30
+
+rename source eco_top_source
+proc source {file args} {
+  if {$file eq "flow/eco.tcl"} { set file flow/grade/eco.tcl }
+  uplevel 1 [list eco_top_source $file {*}$args]
+}
+eco_top_source flow/eco_guarded.tcl

@@ -205,8 +205,8 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command (about 10 minutes) |
 | `make signoff` | both levels to GDS, the partition's sign-off run beside the top's layout and the top's after it, then every own script (2 h 24 min for release 1.1 from an empty build folder on 15 cores, `runs/release_1_1.rst`; release 1.0 alone took 1 h 43 min, `runs/rebuild_1_0.rst`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | the hand-off folder `build/handoff_eco1` from the ECO databases of release 1.1 (`HANDOFF_RELEASE=` for release 1.0, `HANDOFF_RELEASE=_111` for the grade into `build/handoff_111`): GDS and SPEF with fixed dates, LEF, netlists, Liberty a mode and corner, SDC a mode and a manifest (`doc/handoff.rst`) |
-| `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at slow and fast on its own view |
+| `make handoff` | the hand-off folder `build/handoff_eco1` from the ECO databases of release 1.1, then the grade's `build/handoff_111` (`HANDOFF_RELEASE=_eco1`, `=_111` or `=` serves release 1.1, the grade or release 1.0 alone): GDS and SPEF with fixed dates, LEF, netlists, Liberty a mode and corner, SDC a mode and a manifest (`doc/handoff.rst`) |
+| `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at slow and fast on its own view, for release 1.1 and then the grade (`HANDOFF_RELEASE` as for `make handoff`) |
 | `make ci` | the partition through global placement, with its scan chains |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | a level through that stage (LEVEL is `quadrant` or `sparse_conv`) |
 | `make views-quadrant` | the partition's abstract and one Liberty view a corner for the top |
