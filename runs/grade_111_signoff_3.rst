@@ -88,13 +88,29 @@ row left ``signoff/pending``. One endpoint missed ``capture`` setup by 0.101 ns:
 The flow's report of the same path in the ECO's ``capture`` timing
 (``timing_eco_capture.rpt``) counts the input delay from
 ``u_window.request_count[11]_reg/CLK`` at 3.78 ns, where sign-off counts it from a
-register at 4.07 ns, and reads +0.25 ns. The SDC helper's ``at_mean_arrival`` takes
-the register nearest the mean clock arrival at every corner of the session: sign-off
-times one corner a session, the flow's sessions hold the slow and the fast corner,
-and the register that is nearest at both lies 0.29 ns before the slow mean. The
-flow therefore reads the top's input ports 0.29 ns more optimistic than sign-off at
-the slow corner. In ``func`` the same port has 4.5 ns after its port delay against
-4.0 ns in ``capture``, which is why only ``capture`` missed.
+register at 4.07 ns, and reads +0.25 ns, so the flow read this input port 0.29 ns more
+optimistic than sign-off at the slow corner. The SDC helper's ``at_mean_arrival``
+takes the register nearest the mean clock arrival, and it chooses when the constraints
+are read. The flow's sessions read them before the extracted parasitics
+(``read_routed_checkpoint`` and ``read_constraints`` ahead of ``read_spef`` in the ECO,
+ahead of the extraction in ``flow/timing.tcl``), and sign-off reads its SPEF first.
+Two ``openroad`` sessions on the fifth run's ``eco_3_capture`` database, scripted to
+show the helper's choice, confirm it:
+
+.. code-block:: text
+
+   order                                     register                          slow, derated
+   SPEF, then constraints (slow or both)     u_window.buffer_addr[0]_reg,      4.09 ns, at the
+                                             u_router.stream_time[3]_reg       mean 3.872 ns
+   constraints, then SPEF (the flow's)       u_window.request_count[11]_reg    3.88 ns
+
+Whether the session held one corner or two changed only which register at the mean
+was taken. On this database the flow's register sits 0.21 ns before the mean, on the
+fourth run's 0.29 ns. The order is
+set by ``flow/util.tcl`` and ``flow/timing.tcl``, which release 1.1 reads, so the grade
+leaves it and the top's ECO takes a margin instead. In ``func`` the same port has
+4.5 ns after its port delay against 4.0 ns in ``capture``, which is why only
+``capture`` missed.
 
 The fix is in the top's ECO (``flow/grade/eco_top.tcl``): the round of
 ``flow/eco_guarded.tcl`` on the body of ``flow/grade/eco.tcl``, which gained a
@@ -103,6 +119,47 @@ are as before). The top names 0.30 ns, so that every round repairs setup up to
 0.30 ns and its hold repair keeps that margin. The body of ``flow/grade/eco.tcl``
 also keeps the wires of macro pin nets, as it does in the partition. Release 1.1's
 ``flow/eco.tcl`` and ``flow/eco_guarded.tcl`` are unchanged.
+
+Fifth top run
+-------------
+
+``make -o views-quadrant_111 -o cts-sparse_conv_111 final-sparse_conv_111`` at
+``7827792`` ran the top's ECO and final stages again with ``flow/grade/eco_top.tcl``
+(the tree stage's only change since the fourth run was a comment, so its database
+was kept with ``-o``), then ``signoff run signoff/sparse_conv_111.toml -j 4``, beside
+the release run. The ``func`` round repaired setup from +0.060 ns towards the margin
+(42 cells sized up), and the ``capture`` round from +0.073 to +0.412 ns by sizing up
+one cell, where the fourth run's rounds had left setup alone. The flow's figures after
+the ECO, extracted, at the slow corner:
+
+.. code-block:: text
+
+   func          0.186      0.000      0.052
+   shift         2.333      0.000      0.052
+   capture       0.478      0.000      0.052
+   mbist         0.186      0.000      0.052
+
+.. table:: Fifth top run, sign-off slack
+
+   ========  ===============  ===============  ===============
+   Mode      Setup, slow      Hold, slow       Hold, fast
+   ========  ===============  ===============  ===============
+   func      +0.207 ns        +0.154 ns        +0.067 ns
+   capture   +0.496 ns        +0.154 ns        +0.067 ns
+   shift     +2.268 ns        +0.154 ns        +0.067 ns
+   mbist     +0.207 ns        +0.154 ns        +0.067 ns
+   ========  ===============  ===============  ===============
+
+.. code-block:: text
+
+   SIGNOFF FAIL sparse_conv_111 (not signed off): 25 passed; failed: record; open: bench,
+   coverage, mutants, gatesim, levels; not applicable: frozen, rebuilt, faults
+
+Slack, electrical, crossings, DRC, LVS, IR (0.585%) and power (186.75 mW) passed.
+``record`` failed because this run had no ``--record`` and ``runs/signoff.csv`` holds
+no row of the top's grade; the release run records them. The open items are the locked
+bench's ``test=reset`` at 9.0 ns, the checks that stop on it, and ``levels``, which
+follows the partition's OPEN verdict.
 
 Strict antenna deck
 -------------------

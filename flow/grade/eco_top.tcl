@@ -6,12 +6,13 @@
 # the body of flow/grade/eco.tcl in place of flow/eco.tcl: macro pin nets
 # keep their wires, and setup is repaired up to a margin.
 #
-# The port delays count from the register nearest the mean clock arrival at
-# every corner of the session (the SDC helper's at_mean_arrival). Sign-off
-# times one corner a session and the flow both, so on the fourth top run the
-# flow took a register 0.29 ns earlier at the slow corner than sign-off did:
-# capture setup from feature_ready read +0.247 ns here and -0.101 ns at
-# sign-off. The margin covers that offset on the input ports.
+# The port delays count from the register nearest the mean clock arrival
+# (the SDC helper's at_mean_arrival), which is chosen when the constraints are
+# read. A flow session reads them before the extracted parasitics, so its
+# register sits off the extracted mean: on the fourth top run 0.29 ns early at
+# the slow corner, and capture setup from feature_ready read +0.247 ns here and
+# -0.101 ns at sign-off. flow/util.tcl, which sets that order, is release
+# 1.1's, so the margin covers the offset on the input ports.
 set eco_setup_margin 0.30
 
 rename source eco_top_source
