@@ -106,6 +106,9 @@ standard-cell area after placement.
    quadrant_111     second sign-off run, --record                  sign-off           +0.108    0          +0.025    0         clean  520,457
    sparse_conv_111  second sign-off run                            sign-off           -0.272    -0.542     +0.067    0         clean  218,399
    sparse_conv_111  stitching without first stage at a latch       ECO                -0.176    -0.176     +0.057    none      0      not kept
+   sparse_conv_111  third sign-off run, capture worst              sign-off           -0.642    -0.901     not read  0         n/a    not kept
+   sparse_conv_111  scan_in pin buffers, capture worst             sign-off           -0.101    -0.101     +0.060    0         clean  not kept
+   sparse_conv_111  ECO setup margin 0.30 ns                       sign-off           +0.207    0          +0.067    0         clean  219,726
    ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -139,7 +142,9 @@ The rows of ``quadrant_111`` and ``sparse_conv_111`` are the 111 MHz grade, time
 9.0 ns: ``grade_111_measure_1.rst`` (the release 1.1 flow at the grade's clock),
 ``grade_111_flow_1.rst`` (the flow fixes with their figures before and after),
 ``grade_111_signoff_1.rst`` and ``grade_111_signoff_2.rst`` (the grade's sign-off runs
-and own checks). ``quadrant_111_final.png`` and ``sparse_conv_111_final.png`` show the
+and own checks), ``grade_111_signoff_3.rst`` (the top's ``scan_in`` pin buffers, the
+ECO's setup margin for the flow's port timing offset, and the trace of the strict
+antenna miss). ``quadrant_111_final.png`` and ``sparse_conv_111_final.png`` show the
 grade's last final layouts.
 
 Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant
