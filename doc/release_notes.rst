@@ -247,3 +247,116 @@ level the GDS, the LEF abstract, the netlist with and without supply pins, SPEF 
 the slow, typical and fast corners, and the SDC of each mode; Liberty for each mode and
 corner, the partition's with ``_min`` companions. The release run's manifest lists 58
 files. ``doc/handoff.rst`` says which view the chip reads in which mode.
+
+9 Release 1.2
+=============
+
+Release 1.2 is the commit tagged ``v1.2``. It adds the 111 MHz speed grade: both levels
+implemented again from the release 1.1 RTL and floorplan with ``clk`` at 9.0 ns in
+``func`` and ``mbist`` (111.1 MHz, 13.9 million events per second a partition against
+12.5), as the levels ``quadrant_111`` and ``sparse_conv_111``, with their own settings,
+constraints, sign-off configurations, build folders and hand-off folder. Release 1.1 is
+unchanged: its flow scripts, settings and constraints are as released, ``make``
+rebuilds it with the same stage hashes, and its recorded figures came out equal in the
+release run.
+
+9.1 What changed
+----------------
+
+- The grade's constraints (``constraints/grade_111``) and budgets, derived again at
+  9.0 ns in the specification's section 111 MHz speed grade, with the partition's
+  ``scan_in`` early budget at 0.5 ns and the split of the scan input budget between
+  the levels.
+- The grade's flow (``flow/grade``): each lane keeps its own stamp and select
+  registers, timing-driven global placement, bank clocks 0.4 ns ahead of their read
+  data registers, route-stage repair on scaled wire values, ECO rounds that keep the
+  wires of macro pin nets, a diode at each bank input and a buffer beside far bank
+  outputs, a buffer beside each partition ``clk`` and ``scan_in`` pin in the top's tree
+  stage, and a 0.30 ns setup margin in the top's ECO for the flow's port timing offset
+  (``runs/grade_111_flow_1.rst``, ``runs/grade_111_signoff_3.rst``).
+- ``make signoff`` builds and signs off release 1.1 and the grade side by side and runs
+  every own script on both, the two sets side by side; ``make own-checks-111`` runs
+  them on the grade alone. ``make handoff`` and ``make handoff-check`` serve release 1.1
+  and then the grade, into ``build/handoff_eco1`` and ``build/handoff_111``.
+- The hand-off manifest stops on a checkout with uncommitted changes, so that a
+  release's manifest names a clean commit.
+- ``doc/integration.rst`` gives the grade's ``tick`` value, 111, and the timestamp
+  error that it leaves; ``doc/handoff.rst`` the grade's folders.
+
+9.2 Run
+-------
+
+The figures come from ``make signoff SIGNOFF_ARGS="-j 4 --record"`` in a fresh clone at
+``1a2db56`` with an empty build folder, from 06:54:47 to 09:43:18 UTC on 2026-12-24
+(2 h 48 min, 15 cores), and ``make handoff`` and ``make handoff-check`` in the same
+checkout at ``22bf202``, which adds the run's rows to ``runs/signoff.csv``
+(``runs/release_1_2.rst``). The commits from ``1a2db56`` to ``v1.2`` change records,
+documents and the pending list only.
+
+9.3 Verdicts
+------------
+
+.. table:: Sign-off verdicts of release 1.2
+
+   ======================  ==============  ===============================================
+   Configuration           Verdict         Checks
+   ======================  ==============  ===============================================
+   ``quadrant_111``        SIGNOFF OPEN    24 passed; bench, coverage, mutants, gatesim
+                                           open
+   ``sparse_conv_111``     SIGNOFF OPEN    24 passed; bench, coverage, mutants, gatesim,
+                                           levels open
+   ``quadrant``            SIGNOFF PASS    28 passed
+   ``quadrant_eco1``       SIGNOFF PASS    29 passed
+   ``sparse_conv``         SIGNOFF OPEN    28 passed; mutants open
+   ``sparse_conv_eco1``    SIGNOFF OPEN    29 passed; mutants open
+   ======================  ==============  ===============================================
+
+``lock`` was not applicable in the release clone, which has no locked copy beside it,
+and passed in the working checkout's runs of both grade levels. ``record`` was not
+applicable, since the run wrote the figures. ``signoff run --release`` was not run on
+either grade level, since neither passes.
+
+9.4 Figures
+-----------
+
+.. table:: Release 1.2 figures
+
+   =================================  =================  ==================
+   Figure                             ``quadrant_111``   ``sparse_conv_111``
+   =================================  =================  ==================
+   Setup slack, func and mbist, slow  +0.108 ns          +0.207 ns
+   Setup slack, capture, slow         +1.332 ns          +0.496 ns
+   Hold slack, worst mode and corner  +0.025 ns          +0.067 ns
+   Slew at the partition clk pins     n/a                81.8 to 88.6 ps slow,
+                                                         50.4 to 56.6 ps typical
+   Skew between the levels            n/a                -0.151 to +0.117 ns slow,
+                                                         -0.083 to +0.015 ns fast
+   Strict antenna deck, worst         227.4              209.4 (own), 227.4
+                                                         (in the partition)
+   Static IR, worst rail              0.050%             0.585%
+   Workload power, typical            40.67 mW           186.75 mW
+   Cell area                          520,457 um2        219,726 um2
+   DRC, LVS                           clean              clean
+   =================================  =================  ==================
+
+Flat timing met in every mode and corner but ``func`` and ``mbist`` at the slow corner,
+-0.022 ns on four endpoints. The scan shift simulation compared all 24 chains, and the
+MBIST and TAP simulation passed (done at 10,279 cycles) on the grade's final netlists.
+``make handoff`` built the grade's 58 files into ``build/handoff_111``, with a manifest
+that names ``22bf2029e17d``, and ``make handoff-check`` passed at all 648 partition pins
+in every mode at both corners, within 0.022 ns of flat timing. Release 1.1's hand-off,
+built again in the same run, has the same sizes and SHA-256 as in its own release run.
+
+9.5 Open items
+--------------
+
+- The locked testbench's ``test=reset`` fails at 9.0 ns on the bench's own edge check,
+  ``rst_n`` released 0.02 ns before an ``rclk`` edge. Coverage, mutants, gate-level
+  simulation and the latency script stop on it, so neither grade level is signed off
+  until the bench is mended.
+- Flat timing: -0.022 ns in ``func`` and ``mbist`` at the slow corner on the partitions'
+  weight select path, where one ``sg13g2_o21ai_1`` drives 132 fF; the partition's own
+  sign-off gives the path +0.108 ns.
+- Strict antenna deck: 227.4 against 220 at lane 1's ``A_ADDR[5]`` net, whose diode the
+  router joins to the pin only through Metal5.
+- Top mutants of releases 1.0 and 1.1 under their ``tool:`` rows, as before.

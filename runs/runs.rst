@@ -109,6 +109,8 @@ standard-cell area after placement.
    sparse_conv_111  third sign-off run, capture worst              sign-off           -0.642    -0.901     not read  0         n/a    not kept
    sparse_conv_111  scan_in pin buffers, capture worst             sign-off           -0.101    -0.101     +0.060    0         clean  not kept
    sparse_conv_111  ECO setup margin 0.30 ns                       sign-off           +0.207    0          +0.067    0         clean  219,726
+   quadrant_111     release 1.2 run, empty build folder            sign-off           +0.108    0          +0.025    0         clean  520,457
+   sparse_conv_111  release 1.2 run, empty build folder            sign-off           +0.207    0          +0.067    0         clean  219,726
    ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -144,7 +146,8 @@ The rows of ``quadrant_111`` and ``sparse_conv_111`` are the 111 MHz grade, time
 ``grade_111_signoff_1.rst`` and ``grade_111_signoff_2.rst`` (the grade's sign-off runs
 and own checks), ``grade_111_signoff_3.rst`` (the top's ``scan_in`` pin buffers, the
 ECO's setup margin for the flow's port timing offset, and the trace of the strict
-antenna miss). ``quadrant_111_final.png`` and ``sparse_conv_111_final.png`` show the
+antenna miss), and ``release_1_2.rst`` (the release 1.2 run from an empty build folder,
+with the own scripts on both releases and the hand-off). ``quadrant_111_final.png`` and ``sparse_conv_111_final.png`` show the
 grade's last final layouts.
 
 Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant
