@@ -52,7 +52,9 @@ Sign-off verdicts
 
 ``lock`` was not applicable in this run, since the clone lies where the command finds no
 locked copy beside it; the same check passed in the working checkout's runs of both
-grade levels on the same bench and cases (``runs/grade_111_signoff_3.rst``). ``record``
+grade levels on the same bench and cases (``runs/grade_111_signoff_3.rst``), and
+``signoff lock`` in the working checkout at ``bbf0619`` gave ``LOCK PASS``: none of the
+24 locked files missing or changed, and no pending row off the locked list. ``record``
 was not applicable, since the run wrote the figures: release 1.0's and 1.1's rows and
 ``quadrant_111``'s came out equal to those in the file, and ``sparse_conv_111`` took
 its first 16 rows. Release 1.1's verdicts are those of its own release run
