@@ -190,3 +190,12 @@ Not run
 views and the top's own views are not compared with anything. The strict antenna miss
 and the flat timing miss were not repaired, since either needs the partition built
 again and a new release run.
+
+After the tag
+=============
+
+This section was added after the tag. ``make handoff HANDOFF_RELEASE=_111`` ran again
+in a fresh clone of ``v1.2`` (``5ca2c9d``) on the release run's build folder, from
+10:31:21 to 10:41:55 UTC, after the release run's grade folder had been moved aside.
+The 58 files came out with the same names, sizes and SHA-256 as those written at
+``22bf202``, and the manifest's commit column names ``5ca2c9d34420``, the tagged commit.
