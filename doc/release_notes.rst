@@ -293,6 +293,11 @@ checkout at ``22bf202``, which adds the run's rows to ``runs/signoff.csv``
 (``runs/release_1_2.rst``). The commits from ``1a2db56`` to ``v1.2`` change records,
 documents and the pending list only.
 
+After the tag, ``make handoff HANDOFF_RELEASE=_111`` in a fresh clone of ``v1.2`` on the
+same build folder gave the same 58 files with a manifest that names the tagged commit,
+``5ca2c9d34420`` (``runs/release_1_2.rst``, section After the tag). That paragraph was
+added after the tag.
+
 9.3 Verdicts
 ------------
 
