@@ -756,22 +756,28 @@ module sparse_conv_tb;
     end
   endtask
 
+  // Every release keeps its offset from a clk edge and moves on by whole clk
+  // cycles until it keeps RCLK_CLEARANCE from the rclk edges.
   task automatic release_reset(input int kind, input int cycles);
     repeat (cycles) @(posedge clk);
     if (kind == 3) begin
       wait_edge_offset(edge_offset);
       $display("[%0t] rrst_n released %.3f ns from a clk edge", $realtime, edge_offset);
     end else begin
-      #(clk_period * 0.37);
+      wait_edge_offset(clk_period * 0.37);
     end
-    if (kind == 1 || kind == 3)
+    if (kind == 1 || kind == 3) begin
       rrst_n = 1'b1;
-    else
+      show_release("rrst_n");
+    end else begin
       rst_n = 1'b1;
+      show_release("rst_n");
+    end
     if (kind == 2) begin
       repeat (7) @(posedge clk);
-      #(clk_period * 0.37);
+      wait_edge_offset(clk_period * 0.37);
       rrst_n = 1'b1;
+      show_release("rrst_n");
     end
     if (rst_n && rrst_n)
       check_ready_rise(kind == 0 ? "rst_n" : "rrst_n");
@@ -782,6 +788,10 @@ module sparse_conv_tb;
     phase = (moment - rclk_rise_time) - RCLK_PERIOD * $floor((moment - rclk_rise_time) / RCLK_PERIOD);
     return phase < RCLK_PERIOD - phase ? phase : RCLK_PERIOD - phase;
   endfunction
+
+  task automatic show_release(input string released);
+    $display("[%0t] %s released %.3f ns from the nearest rclk edge", $realtime, released, rclk_distance($realtime));
+  endtask
 
   // Called on a clk edge. Waits until the offset from this clk edge, or from
   // the next when negative, moving on by whole cycles until that point keeps
@@ -1170,9 +1180,13 @@ module sparse_conv_tb;
     #2.9 trst_n = 1'b1;
     tap_watch = 1'b1;
     repeat (3) @(posedge clk);
-    #4.1 rrst_n = 1'b1;
+    wait_edge_offset(4.1);
+    rrst_n = 1'b1;
+    show_release("rrst_n");
     repeat (2) @(posedge clk);
-    #3.3 rst_n = 1'b1;
+    wait_edge_offset(3.3);
+    rst_n = 1'b1;
+    show_release("rst_n");
     load_frame();
     last_accept_clk = clk_count;
     checks_on       = 1'b1;
