@@ -1321,6 +1321,18 @@ document, not from the RTL. It has the runs given in the following table.
                         15,000.
    ===================  ==========================================================================
 
+Every reset release of the testbench is placed against both clocks. It falls at a
+fixed offset after a ``clk`` rising edge: 0.37 of the ``clk`` period for ``rst_n``
+alone, ``rrst_n`` alone and both together (``rrst_n`` at least 7 cycles after
+``rst_n``), the offset under test in ``readout_reset``, and 4.1 and 3.3 ns for
+``rrst_n`` and ``rst_n`` after power-up. Where that point lies within 1.0 ns of an
+``rclk`` rising edge, the release moves on by whole ``clk`` cycles, keeping its offset,
+until it is clear. The third ``rclk`` edge after the later release, on which
+``event_ready`` must rise, is then known exactly at every ``clk`` period. The testbench
+prints each release's distance from the nearest ``rclk`` edge, and
+``scripts/reset_release/run.sh`` runs ``reset`` at every period from 8.0 to 12.0 ns in
+0.1 ns steps against that clearance.
+
 The runs together stay under 40 seconds. Each run must also pass on the synthesized
 and the final netlists. The testbench sees only the top's ports, because ``signoff``
 refuses a bench that reaches inside the design. The latency of section `Latency`_ is

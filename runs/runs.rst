@@ -153,7 +153,8 @@ grade's last final layouts.
 Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant
 survivor, ``mutant_proof_2.rst`` the proofs of the MBIST address and bank read enable
 survivors, ``rebuild_1_0.rst`` the rebuild of release 1.0 from an empty build folder,
-``eco1_antenna_1.rst`` and ``eco1_clock_pins_1.rst`` the release 1.1 ECOs of the
+``bench_reset_release_1.rst`` the testbench's reset releases placed clear of the
+``rclk`` edges at every ``clk`` period, ``eco1_antenna_1.rst`` and ``eco1_clock_pins_1.rst`` the release 1.1 ECOs of the
 partition and the top, ``strict_antenna_1.rst`` the strict antenna deck on release
 1.0, ``handoff_check_2.rst`` the views by mode, ``release_1_1.rst`` the release 1.1
 run from an empty build folder with its hand-off, ``netlist_sim_1.rst`` records the runtime of the MBIST netlist

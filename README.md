@@ -84,6 +84,15 @@ only change is the run's rows in `runs/signoff.csv` (`runs/release_1_2.rst`). Re
 | `quadrant`, `quadrant_eco1` | SIGNOFF PASS | none |
 | `sparse_conv`, `sparse_conv_eco1` | SIGNOFF OPEN | mutants (`tool:` row) |
 
+Since release 1.2 the testbench is mended (`b9f03d3`, `runs/bench_reset_release_1.rst`):
+every reset release keeps its offset from a `clk` edge and moves on by whole cycles
+until it lies 1.0 ns clear of every `rclk` edge. `test=reset` passes at 9.0 ns and at
+every period from 8.0 to 12.0 ns in 0.1 ns steps (nearest release 1.000 ns from an
+`rclk` edge, `scripts/reset_release/run.sh`), `bench` passes at all four levels, and the
+mutant scores of release 1.1 are unchanged. The grade's coverage, mutant, gate-level,
+latency and `levels` rows stay in `signoff/pending` until a sign-off run of the grade
+passes them.
+
 Neither grade level is signed off. Every check that the grade can pass passed at both
 levels: timing in every mode and corner, electrical, crossings, DRC, LVS, IR, antenna
 and the period goal of 9.0 ns. The locked testbench's `test=reset` can't pass at 9.0 ns:
@@ -123,12 +132,13 @@ The grade's flow differs from release 1.1's at these causes, each recorded in
 | Scan shift, MBIST and TAP on the final netlists | every chain; 15,000 cycles | all 24 chains compared; MBIST done at 10,279 cycles, 0x000003 and 0x20007F read | the same |
 | Strict antenna deck | at most 220 | 227.4 at lane 1's `A_ADDR[5]` net in the partition, one place over 220; top's own worst 209.4 | 208.2 |
 | Electrical, crossings, DRC, LVS | met | met at both levels | met |
-| Bench at 9.0 ns | every run | 12 of 13 items; `test=reset` stops on the locked bench's own edge check | every run |
+| Bench at 9.0 ns | every run | 12 of 13 items in the release run; with the mended bench at `b9f03d3`, 13 of 13 (`runs/bench_reset_release_1.rst`) | every run |
 | Cycles per event, last write | 8, 20 | 7.99, 19 | 8, 19 |
 | Hand-off views against flat timing | within 0.05 ns | 648 pins, every mode within 0.022 ns at slow and fast (`make handoff-check` at `22bf202`) | 0.020 ns |
 
 Open for the grade, each a row of `signoff/pending` with its figure and cause: the
-locked bench's `test=reset` and the checks that stop on it; flat timing in func and
+checks that stopped on the bench's `test=reset` in the release run, now mended but not
+yet run again on the grade's layouts; flat timing in func and
 mbist at -0.022 ns, where one `sg13g2_o21ai_1` drives 132 fF on the partition's weight
 select path; and one bank input over the strict antenna limit, where the router joins
 the pin's diode and driver to the pin only through Metal5.
@@ -209,7 +219,7 @@ project's own scripts of `make signoff`, each seen to fail on a spoiled input an
 passing; release 1.0; release 1.1: the strict antenna deck, the
 partitions' clock pins and the hand-off views by mode; and release 1.2: the 111 MHz
 grade built, signed off and handed off from an empty build folder, with the open items
-of its section.
+of its section; after release 1.2, the testbench's reset releases (`b9f03d3`).
 
 ## Building and testing
 
@@ -232,6 +242,7 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 | `make grade` | the grade's top to its final database, with the grade's partition before it (`make final-quadrant_111` for the partition alone) |
 | `scripts/latency/run.sh [OUT]` | every testbench run with a monitor in each partition: last write of each uncontended event, `FIGURE last_write_cycles` |
 | `scripts/strict_antenna/run.sh GDS TOPCELL OUT` | the stricter copy of the kit's antenna deck from `signoff help closing`, derived at run time; a metal sum over 220 fails, and places from 200 to 220 are listed (`make own-checks` runs it on `ANTENNA_GDS_quadrant` and `ANTENNA_GDS_sparse_conv`) |
+| `scripts/reset_release/run.sh [OUT]` | `test=reset` at every `clk` period from 8.0 to 12.0 ns in 0.1 ns steps; each release at least 1.0 ns from an `rclk` edge, `FIGURE reset_release_nearest_ns` |
 | `scripts/unknowns/run.sh [OUT]` | the `readout_reset` run in Icarus, four-state, with no unknown at a partition port or top output |
 | `scripts/mutant_proof/run.sh [OUT]` | SymbiYosys proof that the issue unit's `!issued` stuck at 1 mutant changes no output of `quadrant_issue` (`runs/mutant_proof_1.rst`), and with `MUTANT=mbist` or `MUTANT=bank` the proofs of the MBIST address and bank read enable mutants (`runs/mutant_proof_2.rst`) |
 | `make model` | the two Murphi protocol models (outside CI, about 6 minutes) |
@@ -241,8 +252,9 @@ OpenSTA, Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 
 `.ci/run` runs `signoff` for lock, design, bench, coverage and mutants, the partition's
 flow to global placement and its views, the top's synthesis, the early sign-off of both
-levels, the latency script, the floorplan check and the test description's sequence
-tables. The last three must also fail on a spoiled input.
+levels, the latency script, the floorplan check, the reset release sweep and the test description's sequence
+tables. The latency script, the floorplan check and the sequence tables must also fail
+on a spoiled input in CI; the sweep's spoiled mode is shown in its run record.
 `build/` may be a link to a folder outside the checkout. Each flow stage keeps a hash
 of its inputs and runs again only when their content changes. The own checks under
 `scripts/` each have a spoiled mode (`SPOIL=1`) that must fail.
