@@ -438,6 +438,7 @@ HANDOFF_SIGNOFF_quadrant    ?= $(SIGNOFF_OUT)/quadrant$(HANDOFF_RELEASE)
 HANDOFF_SIGNOFF_sparse_conv ?= $(SIGNOFF_OUT)/sparse_conv$(HANDOFF_RELEASE)
 HANDOFF_OUT                 ?= $(BUILD_ROOT)/handoff$(HANDOFF_RELEASE)
 HANDOFF_CHECK_OUT           ?= $(OWN_OUT)/handoff_views$(HANDOFF_RELEASE)
+HANDOFF_TOP_CHECK_OUT       ?= $(OWN_OUT)/handoff_top$(HANDOFF_RELEASE)
 HANDOFF_LOGS     = $(HANDOFF_OUT)/logs
 HANDOFF_LEVELS   = quadrant sparse_conv
 HANDOFF_THREADS ?= 2
@@ -534,10 +535,16 @@ $(HANDOFF_OUT)/manifest.tsv: scripts/handoff/manifest.sh scripts/handoff/dates.p
 
 # The top on the partition's hand-off views against flat timing, at each
 # partition pin, in every mode at the slow and the fast corner, each mode on
-# the partition's view of that mode
+# the partition's view of that mode. The grade then compares the top's own
+# views with flat timing at each top port.
+handoff_top_views = $(if $(HANDOFF_GRADE),$(foreach mode,$(MODES),$(foreach corner,slow fast,\
+  $(HANDOFF_OUT)/sparse_conv_$(mode)_$(corner).lib)))
 handoff-check: handoff-check-one
 	$(if $(HANDOFF_BOTH),@$(MAKE) --no-print-directory handoff-check-one HANDOFF_RELEASE=$(GRADE_SUFFIX))
 handoff-check-one: $(foreach mode,$(MODES),$(foreach corner,slow fast,\
-  $(HANDOFF_OUT)/quadrant_$(mode)_$(corner).lib $(HANDOFF_OUT)/quadrant_$(mode)_$(corner)_min.lib))
+  $(HANDOFF_OUT)/quadrant_$(mode)_$(corner).lib $(HANDOFF_OUT)/quadrant_$(mode)_$(corner)_min.lib)) \
+  $(handoff_top_views)
 	@scripts/flat_timing/compare.sh $(HANDOFF_SIGNOFF_sparse_conv) \
 	  $(HANDOFF_SIGNOFF_quadrant) $(HANDOFF_OUT) $(HANDOFF_CHECK_OUT)
+	$(if $(HANDOFF_GRADE),@scripts/flat_timing/compare_top.sh $(HANDOFF_SIGNOFF_sparse_conv) \
+	  $(HANDOFF_SIGNOFF_quadrant) $(HANDOFF_OUT) $(HANDOFF_TOP_CHECK_OUT))

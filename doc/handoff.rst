@@ -75,7 +75,8 @@ a make of its own; naming ``HANDOFF_RELEASE`` on the command line or in the
 environment serves that release alone. The grade reads ``build/quadrant_111``,
 ``build/sparse_conv_111`` and their sign-off folders ``build/signoff/quadrant_111`` and
 ``build/signoff/sparse_conv_111``, and writes ``build/handoff_111``, with the view
-check's sessions in ``build/own/handoff_views_111``. Its sessions read the grade's settings and
+check's sessions in ``build/own/handoff_views_111`` and those of the top's port check
+in ``build/own/handoff_top_111`` (``HANDOFF_TOP_CHECK_OUT``). Its sessions read the grade's settings and
 constraints (``constraints/grade_111``), so every Liberty view and SDC file of the
 grade is timed with ``clk`` at 9.0 ns in ``func`` and ``mbist``. The grade's files
 have the same names as release 1.1's, and chip integration takes them from the grade's
@@ -137,7 +138,9 @@ not derate check arcs, and it drives the partition's ``clk`` pin with 0.15 to 0.
 of slew at the slow corner, which makes the partition's clock tree up to 0.17 ns later
 than with an ideal edge. The partition's values are therefore measured again in the
 same session, with the mode pins held, and written into its views as tables, as given
-in the following table. The top's views keep the values of the model.
+in the following table. The top's views get the same tables where the level's
+settings set ``handoff_port_margins``, which only the 111 MHz grade does. Release
+1.1's top views keep the values of the model.
 
 .. table:: Values of the partition's views
 
@@ -153,6 +156,13 @@ in the following table. The top's views keep the values of the model.
    clocked output, ``_min``        earliest path without derates               clock slew, load
    ==============================  ==========================================  ==========================
 
+The measurement times one clock at a time (``clk``, and at the top ``rclk`` and
+``tck``), with the paths of the other clocks cut, and each arc takes the table of its
+related pin. At the top the static inputs are ``rst_n``, ``rrst_n`` and ``trst_n``,
+and ``scan_in`` in func and mbist, and the mbist views keep the MBIST enable register
+held. The arcs of a pin are written in the order of their related pin, so that the
+views are repeatable.
+
 ``rst_n`` meets only the reset synchronizer while ``test_mode`` is low, and in shift
 and capture also its bypass to the clock gates. ``scan_in`` carries data only in
 shift and capture, where its setup arc is a clocked check. In func and mbist the
@@ -163,7 +173,7 @@ func and mbist views hold only its rising arc.
 
 The earliest path to an output is up to 0.05 ns shorter than the latest at the slow
 corner, which a single delay would hide at a hold check of the level above. A Liberty
-arc holds one delay, so the earliest delays go into the companion view
+arc holds one delay, so the partition's earliest delays go into the companion view
 ``quadrant_MODE_CORNER_min.lib``, which must be read with ``read_liberty -min``
 beside the view read with ``-max``. The two files differ in these delays only.
 
@@ -200,6 +210,27 @@ references, the late arrival for a launch and the early one for a capture. A por
 with delays against two clocks can't be moved this way, and the session stops if one
 reaches the partition.
 
+For the 111 MHz grade, ``make handoff-check`` then compares the top's own views with
+flat timing at each top port, in every mode at the slow and the fast corner
+(``scripts/flat_timing/compare_top.sh``). The flat session reads the same netlists,
+parasitics and committed constraints, and gives the setup and hold slack at each data
+port. The view session reads ``sparse_conv_MODE_CORNER.lib`` as one cell inside a
+wrapper with the same ports, clocks, derates, drive, load and port exceptions, as an
+integrator would. Its port delays are those of the flat session, moved from their
+reference register onto the clock by that register's arrival, the late one for max
+checks and the early one for min checks, as OpenSTA takes them. Constraints on pins
+inside the top are left out, because the view holds them in its arcs. A port whose
+slack differs by more than 0.05 ns or is timed in one session only fails the check, as
+do a missing file and a session that stops. The typical corner's views are compared at
+neither level. The first run failed in every mode (``runs/handoff_check_3.rst``), because the
+top's views kept the model's values: up to 0.35 ns optimistic at the clocked inputs
+without OCV, and up to 3.9 ns at the resets and the static ``scan_in`` pins, whose
+arcs subtracted the clock latency. With measured tables every port is within
+0.027 ns in func and mbist and at the fast corner (``runs/handoff_check_4.rst``).
+Shift and capture still fail at the slow corner by up to 0.002 ns, pessimistic, at
+the partitions' ``scan_in`` holds and the ``scan_en`` setup. The ``clk`` port net runs
+0.13 pF of wire to its first buffer, which a view pin holds only as a lumped load.
+
 Results
 -------
 
@@ -234,9 +265,10 @@ files. The flow's GDS step, run again on the partition's final DEF, wrote a file
 differs from the first in 1,236 bytes, every one of them in a date field, and both give
 the same hand-off copy.
 
-The typical corner's views were not compared. The top's views keep the model's values:
-they have no slew tables, no OCV in their checks and no ``_min`` companion, they are
-built on the partition's view read for both min and max, and no check compares them.
+The typical corner's views were not compared. Release 1.1's top views keep the
+model's values, with no slew tables and no OCV in their checks. No top view has a
+``_min`` companion, and each is built on the partition's view read for both min and
+max. Only the grade's check compares the top's views.
 The views were read by OpenSTA alone. The flow's own partition views
 (``make views-quadrant``), which the top's layout reads, still lack the partition's
 OCV, the slew tables and the split by mode, which only the hand-off views carry.

@@ -1,14 +1,23 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare.py : partition pin slack, views against flat
+# compare.py : pin and port slack, views against flat
 # ============================================================================
-# compare.py OUTDIR MARGIN MODE..., on the sessions that compare.sh ran.
+# compare.py [--level sparse_conv] OUTDIR MARGIN MODE..., on the sessions that
+# compare.sh ran, or compare_top.sh with --level sparse_conv.
 
 import sys
 from pathlib import Path
 
 CORNERS = ("slow", "fast")
 FORMS = ("flat", "view")
+
+# Partition pins through the partition's views, or the top's ports on its own
+LEVELS = {
+    "quadrant": {"header": ["pin", "direction", "setup_ns", "hold_ns", "leaves"],
+                 "count": "partition_pins", "noun": "partition pins", "short": "pins"},
+    "sparse_conv": {"header": ["port", "direction", "setup_ns", "hold_ns", "clocks"],
+                    "count": "top_ports", "noun": "top ports", "short": "ports"},
+}
 
 
 class Unreadable(Exception):
@@ -45,12 +54,12 @@ def read_slack(text, where):
         raise Unreadable(f"{where}: unparsed slack '{text}'")
 
 
-def read_pins(folder):
+def read_pins(folder, level):
     table = folder / "pins.tsv"
     if not table.is_file():
         raise Unreadable(f"no pin table in {folder}")
     lines = table.read_text().splitlines()
-    if not lines or lines[0].split("\t") != ["pin", "direction", "setup_ns", "hold_ns", "leaves"]:
+    if not lines or lines[0].split("\t") != LEVELS[level]["header"]:
         raise Unreadable(f"{table} has no header")
     pins = {}
     for number, line in enumerate(lines[1:], 2):
@@ -73,16 +82,16 @@ def show(value):
     return "-" if value is None else f"{value:.3f}"
 
 
-def compare(out, margin, mode, corner, over):
+def compare(out, margin, mode, corner, over, level):
     folders = {form: out / f"{mode}_{corner}_{form}" for form in FORMS}
     summaries = {form: read_summary(folders[form]) for form in FORMS}
-    pins = {form: read_pins(folders[form]) for form in FORMS}
+    pins = {form: read_pins(folders[form], level) for form in FORMS}
     for form in FORMS:
-        if int(summaries[form]["partition_pins"]) != len(pins[form]):
+        if int(summaries[form][LEVELS[level]["count"]]) != len(pins[form]):
             raise Unreadable(f"{folders[form]}: the summary and the pin table disagree")
         if summaries[form].get("mode") != mode:
             raise Unreadable(f"{folders[form]} timed mode {summaries[form].get('mode')}, not {mode}")
-    view = f"quadrant_{mode}_{corner}.lib"
+    view = f"{level}_{mode}_{corner}.lib"
     if summaries["view"].get("view") != view:
         raise Unreadable(f"{folders['view']} read {summaries['view'].get('view')}, not the view {view}")
     if set(pins["flat"]) != set(pins["view"]):
@@ -109,22 +118,30 @@ def compare(out, margin, mode, corner, over):
                 largest_pin = pin
         row[check] = (worst(value[index] for value in pins["view"].values()),
                       worst(value[index] for value in pins["flat"].values()), largest, largest_pin)
-    row["shared"] = int(summaries["flat"]["shared_drivers"])
+    if level == "quadrant":
+        row["shared"] = int(summaries["flat"]["shared_drivers"])
     row["verdict"] = "PASS" if (row["missing"] == 0 and abs(row["setup"][2]) <= margin
                                 and abs(row["hold"][2]) <= margin) else "FAIL"
     return row
 
 
 def main():
-    if len(sys.argv) < 4:
-        print("usage: compare.py OUTDIR MARGIN MODE...", file=sys.stderr)
+    arguments = sys.argv[1:]
+    level = "quadrant"
+    if arguments[:1] == ["--level"] and len(arguments) > 1:
+        level = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 3 or level not in LEVELS:
+        print("usage: compare.py [--level sparse_conv] OUTDIR MARGIN MODE...", file=sys.stderr)
         return 2
-    out = Path(sys.argv[1])
-    margin = float(sys.argv[2])
-    modes = sys.argv[3:]
+    out = Path(arguments[0])
+    margin = float(arguments[1])
+    modes = arguments[2:]
 
-    header = ("mode", "corner", "pins", "setup_view", "setup_flat", "setup_diff", "hold_view",
-              "hold_flat", "hold_diff", "untimed", "verdict", "largest hold difference at")
+    # The top's table names the port of the larger difference, setup or hold.
+    last = "largest hold difference at" if level == "quadrant" else "largest difference at"
+    header = ("mode", "corner", LEVELS[level]["short"], "setup_view", "setup_flat", "setup_diff", "hold_view",
+              "hold_flat", "hold_diff", "untimed", "verdict", last)
     layout = "{:<8} {:<7} {:>5} {:>10} {:>10} {:>10} {:>9} {:>9} {:>9} {:>7} {:<7} {}"
     lines = [layout.format(*header)]
     over = []
@@ -132,22 +149,30 @@ def main():
     for mode in modes:
         for corner in CORNERS:
             try:
-                row = compare(out, margin, mode, corner, over)
+                row = compare(out, margin, mode, corner, over, level)
             except (Unreadable, KeyError, ValueError) as error:
                 failed = True
                 lines.append(layout.format(mode, corner, "-", "-", "-", "-", "-", "-", "-", "-", "CRASH",
                                            str(error)))
                 continue
             failed = failed or row["verdict"] != "PASS"
-            setup_view, setup_flat, setup_diff, _ = row["setup"]
+            setup_view, setup_flat, setup_diff, setup_pin = row["setup"]
             hold_view, hold_flat, hold_diff, hold_pin = row["hold"]
+            where = hold_pin
+            if level != "quadrant":
+                where = f"{setup_pin} (setup)" if abs(setup_diff) > abs(hold_diff) else f"{hold_pin} (hold)"
             lines.append(layout.format(mode, corner, row["pins"], show(setup_view), show(setup_flat),
                                        f"{setup_diff:+.3f}", show(hold_view), show(hold_flat),
-                                       f"{hold_diff:+.3f}", row["missing"], row["verdict"], hold_pin))
+                                       f"{hold_diff:+.3f}", row["missing"], row["verdict"], where))
 
     lines.append("")
-    lines.append(f"Slack in ns at the partition pins. A difference is view less flat at one pin, the largest")
-    lines.append(f"over all pins. Margin {margin:.3f} ns; {len(over)} pin checks over it or untimed in one form.")
+    if level == "quadrant":
+        lines.append(f"Slack in ns at the partition pins. A difference is view less flat at one pin, the largest")
+        lines.append(f"over all pins. Margin {margin:.3f} ns; {len(over)} pin checks over it or untimed in one form.")
+    else:
+        lines.append(f"Slack in ns at the top ports. A difference is view less flat at one port, the largest")
+        lines.append(f"over all ports. Margin {margin:.3f} ns; {len(over)} port checks over it or untimed in one form.")
+        lines.append("The typical corner's views (sparse_conv_MODE_typ.lib, 1.20 V and 25 C) are not compared.")
     text = "\n".join(lines) + "\n"
     (out / "compare.txt").write_text(text)
     with open(out / "over.tsv", "w") as handle:

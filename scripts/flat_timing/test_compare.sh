@@ -1,24 +1,25 @@
 #!/usr/bin/env bash
 # ============================================================================
-# test_compare.sh : compare.py on a passing case and its spoiled copies
+# test_compare.sh : compare.py on passing cases and spoiled copies
 # ============================================================================
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=$root/tests/cases/flat_compare
+level=quadrant
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
 failed=0
 
-# Each case copies the sessions, spoils them with a command, and expects an
-# exit status from compare.py.
+# Each case copies the sessions of the current level, spoils them with a
+# command, and expects an exit status from compare.py.
 check() {
   local name=$1 expected=$2 spoil=$3
   rm -rf "$work/$name"
   cp -r "$cases" "$work/$name"
   (cd "$work/$name" && eval "$spoil")
-  python3 "$root/scripts/flat_timing/compare.py" "$work/$name" 0.05 func > "$work/$name.log" 2>&1
+  python3 "$root/scripts/flat_timing/compare.py" --level $level "$work/$name" 0.05 func > "$work/$name.log" 2>&1
   local status=$?
   if [ "$status" = "$expected" ]; then
     echo "=== $name: exit $status as expected: $(grep -E "^func" "$work/$name.log" | awk "{print \$2, \$11, \$12, \$13, \$14, \$15}" | paste -sd";")"
@@ -41,6 +42,20 @@ check incomplete       1 "sed -i '/^complete/d' func_fast_view/summary.txt"
 check session_crashed  1 "echo '1 3' > func_slow_flat/status"
 check view_of_shift     1 "sed -i 's/quadrant_func_fast.lib/quadrant_shift_fast.lib/' func_fast_view/summary.txt"
 check no_view_named    1 "sed -i '/^view /d' func_slow_view/summary.txt"
+
+# ----------------------------------------------------------------------------
+# Top ports on the top's own views
+# ----------------------------------------------------------------------------
+cases=$root/tests/cases/flat_compare_top
+level=sparse_conv
+check top_within_margin     0 ":"
+check top_reset_latency     1 "sed -i 's/^rst_n\tinput\t6.8400/rst_n\tinput\t8.8656/' func_slow_view/pins.tsv"
+check top_output_hold       1 "sed -i 's/\t0.7400\t/\t0.6800\t/' func_fast_view/pins.tsv"
+check top_untimed_in_view   1 "sed -i 's/^scan_out\[0\]\toutput\t-/scan_out[0]\toutput\t4.1000/' func_fast_view/pins.tsv"
+check top_missing_port      1 "sed -i '/^feature_valid/d' func_slow_view/pins.tsv"
+check top_partition_table   1 "cp $root/tests/cases/flat_compare/func_slow_flat/pins.tsv func_slow_flat/"
+check top_partition_view    1 "sed -i 's/sparse_conv_func_fast.lib/quadrant_func_fast.lib/' func_fast_view/summary.txt"
+check top_session_crashed   1 "echo '124 3600' > func_slow_view/status"
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

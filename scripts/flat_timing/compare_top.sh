@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# ============================================================================
+# compare_top.sh : top's own views against flat timing
+# ============================================================================
+# scripts/flat_timing/compare_top.sh TOP_OUT QUADRANT_OUT VIEWS OUTDIR, from
+# any folder. TOP_OUT and QUADRANT_OUT are sign-off output folders of the two
+# levels, VIEWS a folder with the top's slow and fast views of each mode
+# (sparse_conv_MODE_CORNER.lib).
+
+set -uo pipefail
+if [ $# -ne 4 ]; then
+  echo "usage: compare_top.sh TOP_OUT QUADRANT_OUT VIEWS OUTDIR" >&2
+  exit 2
+fi
+root=$(cd "$(dirname "$0")/../.." && pwd)
+top_out=$(realpath -m "$1")
+quadrant_out=$(realpath -m "$2")
+views=$(realpath -m "$3")
+out=$(realpath -m "$4")
+jobs=${FLAT_JOBS:-2}
+limit=${FLAT_TIMEOUT:-3600}
+modes=${COMPARE_MODES:-"func shift capture mbist"}
+corners="slow fast"
+# The same margin as at the partition pins, the specification's hold
+# uncertainty (Budgets, Timing)
+margin=0.05
+cd "$root"
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+declare -A spef_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
+files=("$top_out/layout/final.v" "$quadrant_out/layout/final.v")
+for corner in $corners; do
+  files+=("$top_out/parasitics/${spef_name[$corner]}.spef" "$quadrant_out/parasitics/${spef_name[$corner]}.spef")
+  for mode in $modes; do
+    files+=("$views/sparse_conv_${mode}_$corner.lib")
+  done
+done
+missing=0
+for file in "${files[@]}"; do
+  if [ ! -s "$file" ]; then
+    echo "compare_top: missing $file" >&2
+    missing=1
+  fi
+done
+[ $missing = 0 ] || exit 1
+mkdir -p "$out"
+
+# ----------------------------------------------------------------------------
+# Sessions, one form, mode and corner each
+# ----------------------------------------------------------------------------
+run_session() {
+  local form=$1 mode=$2 corner=$3
+  local folder=$out/${mode}_${corner}_$form
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  local start=$SECONDS
+  BOUNDARY_FORM=$form BOUNDARY_VIEWS=$views FLAT_TOP_OUT=$top_out FLAT_QUADRANT_OUT=$quadrant_out \
+  BOUNDARY_FLAT_DIR=$out/${mode}_${corner}_flat FLAT_SESSION_DIR=$folder FLAT_CORNER=$corner SIGNOFF_MODE=$mode \
+    timeout "$limit" sta -no_init -no_splash -threads 1 -exit scripts/flat_timing/top_ports.tcl \
+    > "$folder/session.log" 2>&1
+  echo "$? $((SECONDS - start))" > "$folder/status"
+}
+
+# The view session reads the wrapper and the port constraints that the flat
+# session writes, so it runs after the flat one.
+run_pair() {
+  local mode=$1 corner=$2
+  run_session flat "$mode" "$corner"
+  run_session view "$mode" "$corner"
+}
+
+started=$SECONDS
+for mode in $modes; do
+  for corner in $corners; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+    echo "compare_top: $mode $corner"
+    run_pair "$mode" "$corner" &
+  done
+done
+wait
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+python3 scripts/flat_timing/compare.py --level sparse_conv "$out" "$margin" $modes
+status=$?
+echo "compare_top: $((SECONDS - started)) s, table $out/compare.txt, ports over the margin in $out/over.tsv"
+exit $status
