@@ -992,43 +992,47 @@ chains of up to 964 against the 1,000 allowed. The grade's own global placement 
 route steps go with it. The grade's measurement runs and the sign-off ``slack``
 check of both grade configurations show whether the inner paths close at 9.0 ns.
 
-Port budgets at 9.0 ns
-----------------------
+Data transition and Liberty at 9.0 ns
+-------------------------------------
 
-The outside delays are those of release 1.1. As at 10 ns, every port budget counts
-from the mean clock arrival at the registers (section `Clock trees`_). The time left
-inside is the period less the outside delay and the setup uncertainty,
-9.0 - 4.5 - 0.30 = 4.2 ns for ``feature_*``, as the following table gives for every
-port.
+The slow Liberty of the standard cells characterizes input transition at 0.64, 1.26
+and 2.51 ns, and gives 2.51 ns as every pin's limit. Between the last two points a
+cell's delay and output transition are interpolated over 1.25 ns, where they grow
+fastest. In release 1.2 one ``sg13g2_o21ai_1`` on lane 0's weight select path drove
+132 fF at 1.97 ns of transition and took 1.65 ns, 18% of the period, in one stage
+(``runs/release_1_2.rst``). No repair acted on it, because it met the Liberty's limit.
+The grade's partition therefore sets a maximum transition of 1.26 ns on every net in
+its route and ECO stages, the last characterized point under the Liberty's limit and
+14% of the period. Their repair works to it with a 20% slew margin, so it leaves about
+1.0 ns. Set in the constraints, the same limit acted on placement too, where the
+guides' legalisation moved the repair's buffers apart again, and the partition read
+-1.410 ns after its tree against -0.306 ns without it (``runs/grade_111_flow_2.rst``).
 
-.. table:: Top port budgets at 9.0 ns
+Timed flat under the top, the same weight select path of release 1.2 was 0.09 ns
+slower in its data path and its clocks 0.04 ns further apart after common-path
+removal than in the partition's own sign-off. Every stage read 1 to 1.5% more load
+flat. The cause is the Liberty. The flow, its flat timing script and its hand-off
+read the kit's standard cell Liberty, revision 0.1.4, while sign-off reads revision
+0.1.3 from the flow scripts' platform, and the two give different pin capacitances.
+The grade's settings therefore time every standard cell with sign-off's revision, in
+synthesis, every flow stage, the own scripts and the hand-off, so that a path has one
+delay wherever it is timed. Release 1.1 keeps the kit's revision.
 
-   ===================  ==========  ========  ===========  =====================
-   Ports                Clock       Period    Outside      Inside
-   ===================  ==========  ========  ===========  =====================
-   ``event_*``          ``rclk``    12.5 ns   5.0 ns       7.1 ns
-   ``feature_*``        ``clk``     9.0 ns    4.5 ns       4.2 ns
-   ``frame_in``         ``clk``     9.0 ns    5.5 ns       3.2 ns
-   ``frame_out``        ``clk``     9.0 ns    5.0 ns       3.7 ns
-   ``tms``, ``tdi``     ``tck``     50 ns     20 ns        28.5 ns
-   ``tdo``              ``tck``     50 ns     20 ns        3.5 ns from the
-                                                           falling edge
-   all ports, shift     tester      40 ns     16 ns        22.8 ns
-   all ports, capture   tester      20 ns     16 ns        3.4 ns
-   ===================  ==========  ========  ===========  =====================
+Port delays in the flow
+-----------------------
 
-Only the ``clk`` ports lose time, 1.0 ns each. ``frame_in`` has the least, 3.2 ns, of
-which the derate on a top latency of 6.0 ns takes 0.6 ns. The remaining 2.6 ns cover
-the input buffer, the wire to the north stage beside the pins and its setup.
-
-The frame bus path from the north stage to the south stage has a whole period less the
-uncertainty, 8.7 ns against 9.7 ns at 10 ns. The two stages may share none of the
-top's tree, and the 5% derates on their clock paths then take 0.6 ns at the 6.0 ns
-latency budget. The north stage's clock-to-output takes about 0.5 ns and the south
-stage's setup about 0.1 ns, which leaves 8.7 - 0.6 - 0.5 - 0.1 = 7.5 ns for about
-3,500 um of wire and its buffers. At release 1.1's top latency of 3.212 ns the derates
-take 0.32 ns and about 7.8 ns remain. The skew between the two stages comes off the
-same time, and the sign-off ``slack`` check covers the sum.
+The port delays count from the register nearest the mean clock arrival, which the
+sign-off helper picks when the constraints are read. Sign-off reads the extracted
+parasitics first. Release 1.2's flow sessions read the constraints first, so their
+register sat up to 0.29 ns off sign-off's at the top, and the top's ECO repaired setup
+to a 0.30 ns margin to cover it (``runs/grade_111_signoff_3.rst``). The grade's ECO
+rounds now read the constraints again once the extracted parasitics are in, and then
+the parasitics once more, so that the flow and sign-off pick the same register. With
+the Liberty of sign-off (section `Data transition and Liberty at 9.0 ns`_), the two
+then time every port alike, and the top's ECO repairs setup to 0 ns like the
+partition's.
+``scripts/port_offset/run.sh`` compares the flow's port slack with sign-off's at the
+top in every mode. Release 1.1's flow keeps its order.
 
 Partition boundary at 9.0 ns
 ----------------------------
@@ -1223,6 +1227,20 @@ between successive stamps (Bracciano-SCE Interface and Register Map, section Str
 time), which holds for a quiet stretch of up to 16.4 s. With the reset value of 100
 the stream time would run 1,024 / 921.6 = 1.111 times as fast as the arbiter's, 1.8 ms
 ahead over 16.4 ms.
+
+Antennas at the bank inputs
+---------------------------
+
+The banks' abstract carries no antenna areas, and the strict antenna deck of the
+checks below counts each bank's own Metal2 at its input pins. In release 1.2 a diode
+beside each bank input left one pin at 227.4 against 220, because the router joined
+the diode and the driver to the pin only through Metal5, above the pin's Metal4 run
+(``runs/grade_111_signoff_3.rst``). The grade's route stage therefore drives every
+signal input of the banks, clocks and tied pins aside, from an ``sg13g2_buf_1`` of its
+own placed beside the pin. The pin's net is then a few microns long and holds the
+buffer's drain, and the long net ends on a cell input whose antenna area the flow's
+repair sees. The buffers add about 0.1 ns to the paths into the banks, whose worst
+setup slack at the slow corner was 4.8 ns in release 1.2's sign-off.
 
 Checks at the grade
 -------------------

@@ -56,6 +56,7 @@ if {$mode eq "antenna"} {
 set electrical [expr {$mode eq "electrical"}]
 if {$electrical} { set mode func }
 read_constraints $mode
+if {[info exists max_transition]} { set_max_transition $max_transition [current_design] }
 set_layers
 
 # The extracted wires stand for every net that the repair leaves alone. The
@@ -68,6 +69,14 @@ global_route -start_incremental
 estimate_parasitics -placement
 # Sign-off scales the extracted capacitance by corner, and so do the copies
 # that flow/extract.tcl writes for the repair.
+foreach corner $repair_corners { read_spef -corner $corner $out/${source}_$corner.spef }
+
+# Port delays count from the register nearest the mean clock arrival, which
+# the SDC helper picks as the constraints are read. Read again here, on the
+# extracted wires, they pick the register that sign-off picks. The wires are
+# read once more, since a load set after them is timed wrongly until then.
+read_constraints $mode
+if {[info exists max_transition]} { set_max_transition $max_transition [current_design] }
 foreach corner $repair_corners { read_spef -corner $corner $out/${source}_$corner.spef }
 
 # Hold is repaired to a small margin over the extracted slack. A level whose

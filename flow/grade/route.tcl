@@ -6,6 +6,7 @@ source flow/util.tcl
 source flow/port_nets.tcl
 read_routed_checkpoint cts
 read_constraints func
+if {[info exists max_transition]} { set_max_transition $max_transition [current_design] }
 set_layers
 set_thread_count $route_threads
 
@@ -31,14 +32,18 @@ if {[llength [dict keys $black_boxes]]} {
 }
 
 # ----------------------------------------------------------------------------
-# Bank input antennas
+# Bank input buffers
 # ----------------------------------------------------------------------------
 # The banks' abstract gives no antenna area, and the strict antenna deck
-# counts their own Metal2 at the pin, so nets that check_antennas passed
-# reached 251.5 at a bank input, against 220. A diode goes beside every
-# signal input pin of the macros that guarded_macro_pattern names.
+# counts their own Metal2 at the pin. A diode beside the pin did not serve:
+# the router joined it and the driver to the pin only through Metal5, so the
+# pin's Metal4 run reached 227.4 against 220. Each signal input of the macros
+# that guarded_macro_pattern names is driven by a buffer of its own beside
+# the pin, so the pin's net is a few microns long and holds the buffer's
+# drain, and the long net ends on a cell gate that the antenna repair sees.
+# Nets from tie cells stay as they are.
 if {[info exists guarded_macro_pattern]} {
-  set master [[ord::get_db] findMaster $antenna_diode]
+  set master [[ord::get_db] findMaster $bank_input_buffer]
   set count 0
   foreach inst [macro_insts] {
     if {![string match $guarded_macro_pattern [plain_name $inst]]} continue
@@ -46,14 +51,25 @@ if {[info exists guarded_macro_pattern]} {
       set net [$iterm getNet]
       if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
-      set diode [odb::dbInst_create $block $master bank_diode_$count]
-      [$diode findITerm A] connect $net
-      $diode setLocation {*}[iterm_center $iterm]
-      $diode setPlacementStatus PLACED
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} continue
+      set buffer [odb::dbInst_create $block $master bank_input_$count]
+      set pin_net [odb::dbNet_create $block bank_input_${count}_net]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+      $buffer setLocation {*}[iterm_center $iterm]
+      $buffer setPlacementStatus PLACED
       incr count
     }
   }
-  utl::info FLW 107 "$count diodes guard the bank inputs"
+  utl::info FLW 107 "$count buffers drive the bank inputs"
   global_connect
   detailed_placement {*}[expr {[llength $displacement] ? [list -max_displacement $displacement] : {}}]
   check_placement -verbose

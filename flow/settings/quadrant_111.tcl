@@ -5,6 +5,19 @@
 source flow/settings/quadrant.tcl
 
 # ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Standard cells are timed with the Liberty that sign-off reads, revision
+# 0.1.3 in the flow scripts' platform, not the kit's 0.1.4, whose pin
+# capacitances differ. With the kit's, flat timing read the partition's
+# weight select path 0.13 ns slower than sign-off, and the top's port slack
+# sat up to 0.067 ns off sign-off's.
+proc cell_liberty {corner} {
+  lassign [dict get $::corner_suffix $corner] cells macros
+  return $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
+}
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 set clock_period_ps 9000
@@ -34,12 +47,20 @@ set bank_clock_lead    0.4
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Largest transition on any net from the route stage on (ns), the last step
+# of the slow Liberty's tables below its own limit of 2.51 ns. Set on
+# placement, the repair's buffers were moved apart again by the guides'
+# legalisation, and the tree stage read -1.410 ns against -0.306 ns.
+set max_transition 1.26
 # The partition and the top route side by side on the machine's cores.
 set route_threads 8
-# Macros whose signal inputs get a diode each before global route
+# Macros whose signal inputs get a buffer each beside the pin before global
+# route, and the buffer
 set guarded_macro_pattern {lane*.u_lane.u_bank.macro}
+set bank_input_buffer     sg13g2_buf_1
 # Global-route wire values against extraction on the grade's first routed
 # partition (scripts/rc_correlation, global mode): capacitance 1.53 and
 # resistance 0.78 times the technology LEF's, over 18,984 nets
 set grt_cap_scale 1.53
 set grt_res_scale 0.78
+

@@ -5,6 +5,19 @@
 source flow/settings/sparse_conv.tcl
 
 # ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Standard cells are timed with the Liberty that sign-off reads, revision
+# 0.1.3 in the flow scripts' platform, not the kit's 0.1.4, whose pin
+# capacitances differ. With the kit's, flat timing read the partition's
+# weight select path 0.13 ns slower than sign-off, and the top's port slack
+# sat up to 0.067 ns off sign-off's.
+proc cell_liberty {corner} {
+  lassign [dict get $::corner_suffix $corner] cells macros
+  return $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
+}
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 set clock_period_ps 9000
@@ -28,3 +41,10 @@ set route_threads 8
 # times the technology LEF's, over 6,608 nets
 set grt_cap_scale 1.73
 set grt_res_scale 0.86
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The top's timing views carry port margins measured with the derates and
+# the clock tree, as the partition's do (flow/handoff/liberty.tcl)
+set handoff_port_margins 1
