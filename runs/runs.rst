@@ -111,6 +111,10 @@ standard-cell area after placement.
    sparse_conv_111  ECO setup margin 0.30 ns                       sign-off           +0.207    0          +0.067    0         clean  219,726
    quadrant_111     release 1.2 run, empty build folder            sign-off           +0.108    0          +0.025    0         clean  520,457
    sparse_conv_111  release 1.2 run, empty build folder            sign-off           +0.207    0          +0.067    0         clean  219,726
+   quadrant_111     transition limit from placement (stopped)      clock tree         -1.410    -42.942    +0.080    none      none   not kept
+   quadrant_111     sign-off Liberty, route and ECO limit 1.26     detailed route     +0.086    0          -0.117    0         0      not kept
+   quadrant_111     the same, sign-off run at c605c80              sign-off           -0.009    -0.009     +0.052    0         clean  520,386
+   sparse_conv_111  no ECO margin, sign-off run at c605c80         sign-off           +0.044    0          +0.054    0         clean  216,997
    ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -147,7 +151,11 @@ The rows of ``quadrant_111`` and ``sparse_conv_111`` are the 111 MHz grade, time
 and own checks), ``grade_111_signoff_3.rst`` (the top's ``scan_in`` pin buffers, the
 ECO's setup margin for the flow's port timing offset, and the trace of the strict
 antenna miss), and ``release_1_2.rst`` (the release 1.2 run from an empty build folder,
-with the own scripts on both releases and the hand-off). ``quadrant_111_final.png`` and ``sparse_conv_111_final.png`` show the
+with the own scripts on both releases and the hand-off), and ``grade_111_flow_2.rst`` (release
+1.2's misses at the cause: sign-off's Liberty revision, the transition limit, the bank input
+buffers and the port delays' reference, with the partition's and the top's sign-off runs at
+``c605c80``). ``port_offset_1.rst`` records the flow's port timing against sign-off's, and
+``handoff_check_3.rst`` and ``handoff_check_4.rst`` the top's own views against flat timing. ``quadrant_111_final.png`` and ``sparse_conv_111_final.png`` show the
 grade's last final layouts.
 
 Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant

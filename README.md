@@ -136,12 +136,38 @@ The grade's flow differs from release 1.1's at these causes, each recorded in
 | Cycles per event, last write | 8, 20 | 7.99, 19 | 8, 19 |
 | Hand-off views against flat timing | within 0.05 ns | 648 pins, every mode within 0.022 ns at slow and fast (`make handoff-check` at `22bf202`) | 0.020 ns |
 
+### Toward release 1.3
+
+Release 1.3 is to sign the grade off at both levels. It is not released. The grade's
+flow was changed at the causes of release 1.2's misses at `c605c80`
+(`runs/grade_111_flow_2.rst`), and both grade levels were rebuilt on it and signed off
+in the working build folder, not from an empty one:
+
+| Cause | Change | Effect |
+|---|---|---|
+| The flow, its own scripts and the hand-off read the kit's standard cell Liberty (revision 0.1.4), sign-off the flow scripts' platform copy (0.1.3), whose pin capacitances differ | the grade's settings time every cell with sign-off's revision | flat timing of release 1.2's databases with it: +0.108 ns in func and mbist, equal to the partition's own sign-off, against -0.022 ns |
+| One `sg13g2_o21ai_1` at 1.97 ns of transition took 1.65 ns, under the Liberty's 2.51 ns limit | maximum transition 1.26 ns in the partition's route and ECO stages | pins over 1.0 ns at sign-off 1,296 to 52, worst 2.00 to 1.55 ns (a constant `test_mode` net); routed partition +0.086 ns against -0.752 ns |
+| The router joined a bank input's diode and driver to the pin only through Metal5 | an `sg13g2_buf_1` beside each of the 620 bank signal inputs | strict antenna deck on the partition: none at 200 or over, against 227.4 |
+| ECO sessions picked the port delays' reference register before the extracted parasitics | they read the constraints again on the extracted wires; the top's 0.30 ns margin is removed | on release 1.2's top, `scripts/port_offset` agrees with sign-off within 0.005 ns with sign-off's Liberty (`runs/port_offset_1.rst`) |
+| The top's hand-off views kept `write_timing_model`'s arcs, without OCV and with the clock latency on the resets | `make handoff-check` compares them with flat timing at the top's ports; the views carry measured margins per clock (`handoff_port_margins`) | on release 1.2's databases, 3,560 port checks over 0.05 ns before, 11 after, 0.002 ns over and pessimistic (`runs/handoff_check_3.rst`, `runs/handoff_check_4.rst`) |
+
+The sign-off runs at `c605c80` (`make signoff-run-LEVEL SIGNOFF_ARGS="-j 4 --record"`)
+gave these verdicts:
+
+| Configuration | Verdict | Open |
+|---|---|---|
+| `quadrant_111` | SIGNOFF FAIL | setup -0.0085 ns on one bank loop endpoint in func and mbist; coverage, gate-level simulation and mutants passed, failing only on their stale pending rows, which were then removed |
+| `sparse_conv_111` | SIGNOFF FAIL | antenna on one net, `u_window.write_data[32]` at 220.77 against 200; open: mutants (`tool:` row, 25 of 30 with release 1.1's five survivors) and `levels`; setup +0.044 ns func, +0.381 ns capture, hold +0.054 ns |
+
 Open for the grade, each a row of `signoff/pending` with its figure and cause: the
-checks that stopped on the bench's `test=reset` in the release run, now mended but not
-yet run again on the grade's layouts; flat timing in func and
-mbist at -0.022 ns, where one `sg13g2_o21ai_1` drives 132 fF on the partition's weight
-select path; and one bank input over the strict antenna limit, where the router joins
-the pin's diode and driver to the pin only through Metal5.
+partition's 0.0085 ns setup miss, left by the ECO's antenna and electrical rounds after
+its last setup round, which flat timing shows as -0.008 ns in three partitions; the
+top's antenna miss, which the third pass of the ECO's antenna round left, and the same
+place at 221.7 on the strict deck; the top's mutants under the command's proof limit;
+and `levels`, which follows the partition. The scan shift, MBIST and TAP, reset,
+latency and unknowns scripts, the clock tree, hold buffer and floorplan checks and the
+port timing check pass on the new databases. `make signoff` from an empty build folder,
+`signoff run --release`, `make handoff` and the tag were not run.
 
 ## Targets and results
 
