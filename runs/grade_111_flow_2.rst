@@ -254,7 +254,8 @@ databases, at ``c605c80``:
    clock tree                skew between the levels -0.154 to +0.079 ns slow, -0.069 to
                              +0.011 ns fast, budget 0.30; clk pin slew 93.5 to 101.6 ps
                              slow and 57.2 to 64.6 ps typical (partition's 165.8, 104.6)
-   IR drop                   partition 0.032% (VDD); the top's needs its sign-off report
+   IR drop                   partition 0.032% (VDD), top 0.640% (VDD) and 0.529% (VSS),
+                             limits 0.625% and 1.375% at 1.25 times the workload
    scan shift                SCAN SHIFT PASS, 4 partition chains of 3,855 flops and 20
                              top chains of 17,258, all compared after capture
    reset_x                   PASS
@@ -268,5 +269,4 @@ databases, at ``c605c80``:
    port offset               PASS, within 0.008 ns
 
 Not run in this session: ``make signoff`` from an empty build folder, ``signoff run
---release``, ``make handoff`` and ``make handoff-check`` on the new databases, and the
-top's own IR script, which reads the top's sign-off report once the run has ended.
+--release``, ``make handoff`` and ``make handoff-check`` on the new databases.

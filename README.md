@@ -165,7 +165,7 @@ its last setup round, which flat timing shows as -0.008 ns in three partitions; 
 top's antenna miss, which the third pass of the ECO's antenna round left, and the same
 place at 221.7 on the strict deck; the top's mutants under the command's proof limit;
 and `levels`, which follows the partition. The scan shift, MBIST and TAP, reset,
-latency and unknowns scripts, the clock tree, hold buffer and floorplan checks and the
+latency and unknowns scripts, the clock tree, hold buffer, IR and floorplan checks and the
 port timing check pass on the new databases. `make signoff` from an empty build folder,
 `signoff run --release`, `make handoff` and the tag were not run.
 
