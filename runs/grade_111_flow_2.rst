@@ -268,5 +268,24 @@ databases, at ``c605c80``:
    strict antenna            partition none at 200 or over; top 221.7, one place over 220
    port offset               PASS, within 0.008 ns
 
-Not run in this session: ``make signoff`` from an empty build folder, ``signoff run
---release``, ``make handoff`` and ``make handoff-check`` on the new databases.
+Hand-off
+--------
+
+``make handoff HANDOFF_RELEASE=_111`` at ``7bc0d3d`` wrote the 58 files of
+``build/handoff_111`` from these databases, with the top's views measured per clock
+(``handoff_port_margins``), and its manifest names ``7bc0d3d4603e`` and each level's
+sign-off verdict (FAIL at both). ``make handoff-check HANDOFF_RELEASE=_111`` then
+compared both levels' views with flat timing, each mode at slow and fast:
+
+.. code-block:: text
+
+   partition pins (648)    largest difference -0.027 ns setup, +0.023 ns hold   compare: PASS
+   top ports (404)         largest difference +0.038 ns setup, -0.039 ns hold   compare: PASS
+   The typical corner's views (sparse_conv_MODE_typ.lib, 1.20 V and 25 C) are not compared.
+
+On these databases every top port lies within the 0.05 ns margin, where release 1.2's
+databases had left 11 checks 0.002 ns over (``runs/handoff_check_4.rst``). The typical
+corner's views of both levels are written and compared with nothing.
+
+Not run in this session: ``make signoff`` from an empty build folder and ``signoff run
+--release``.

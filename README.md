@@ -166,8 +166,10 @@ top's antenna miss, which the third pass of the ECO's antenna round left, and th
 place at 221.7 on the strict deck; the top's mutants under the command's proof limit;
 and `levels`, which follows the partition. The scan shift, MBIST and TAP, reset,
 latency and unknowns scripts, the clock tree, hold buffer, IR and floorplan checks and the
-port timing check pass on the new databases. `make signoff` from an empty build folder,
-`signoff run --release`, `make handoff` and the tag were not run.
+port timing check pass on the new databases, and `make handoff-check` passes at both
+levels' views, the top's ports within 0.039 ns and the partition pins within 0.027 ns
+(typical views compared with nothing). `make signoff` from an empty build folder,
+`signoff run --release` and the tag were not run.
 
 ## Targets and results
 
