@@ -165,6 +165,16 @@ needs a setup round after its last reroute, or a setup margin that the later rou
 cannot use up. That takes a new ECO stage from the routed database and a new top, and
 was not run in this session (``signoff/pending``, ``quadrant_111:slack``).
 
+To judge the fix, one more ``func`` round ran by hand on the ECO's last database
+(``flow/extract.tcl`` then ``flow/grade/eco.tcl`` with ``FLOW_FROM=eco_8_antenna``, into
+``eco_9_func``, outside the stage). It read -0.009 ns before, resized or added 6 cells,
+rerouted 7 nets, and a session in ``mbist`` on the result read +0.010 ns of setup and
++0.052 ns of hold. Its reroute left one net over the flow's antenna check (``net8630`` at
+``_16017_/A``), so the round order that the ECO needs ends with a setup round and then
+an antenna round that keeps setup, or repairs setup to a margin in its last rounds.
+The stage itself, its final database and the sign-off run were not changed by this
+trial.
+
 Worst data transition at sign-off's slow corner, from the sign-off SPEF:
 
 .. table:: Pins over each transition, release 1.2 and this run
