@@ -45,7 +45,7 @@ sparse_conv_GDS   = $(PARTITION_DIR)/final.gds
 sparse_conv_VIEWS = $(PARTITION_DIR)/quadrant.lef $(PARTITION_DIR)/quadrant_slow.lib \
                     $(PARTITION_DIR)/scan_chains.txt
 
-settings = flow/settings/$(1).tcl $(COMMON_TCL)
+settings = flow/settings/$(1).tcl $(COMMON_TCL) $(SETTINGS_SOURCED_$(1))
 
 # Slack of every mode at a checkpoint, one session a mode, in one table
 mode_timing = for mode in $(MODES); do FLOW_MODE=\$$mode FLOW_CHECKPOINT=$(1) FLOW_PARASITICS=$(2) \
@@ -74,7 +74,7 @@ floorplan-sparse_conv: views-quadrant
 # content of its inputs is unchanged.
 synth-%:
 	@$(STAGE) $* synth \
-	  "$(call synth_tcl,$*) flow/settings/common.tcl flow/settings/$*.tcl $($*_RTL)" \
+	  "$(call synth_tcl,$*) flow/settings/common.tcl flow/settings/$*.tcl $($*_RTL) $(SETTINGS_SOURCED_$*)" \
 	  "synth.v synth_stat.txt" \
 	  "$(RUN_YOSYS) $(call synth_tcl,$*)"
 
@@ -115,11 +115,11 @@ REPAIR_MODES = func capture shift mbist
 cts-%: place-%
 	@$(STAGE) $* cts \
 	  "$(call cts_tcl,$*) flow/latency.tcl flow/repair.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
-	   $(call built,$*,placed.odb) $($*_VIEWS)" \
+	   $(call built,$*,placed.odb) $($*_VIEWS) $(REPAIR_TCL_$*)" \
 	  "cts.odb cts_timing.txt" \
 	  "$(RUN_ROAD) $(call cts_tcl,$*) && from=tree && \
-	   for mode in $(REPAIR_MODES); do \
-	     FLOW_MODE=\$$mode FLOW_FROM=\$$from FLOW_TO=repair_\$$mode $(RUN_ROAD) flow/repair.tcl || exit 1; \
+	   for mode in $(or $(REPAIR_MODES_$*),$(REPAIR_MODES)); do \
+	     FLOW_MODE=\$$mode FLOW_FROM=\$$from FLOW_TO=repair_\$$mode $(RUN_ROAD) $(or $(REPAIR_TCL_$*),flow/repair.tcl) || exit 1; \
 	     from=repair_\$$mode; done && \
 	   cp \$$BUILD_DIR/\$$from.odb \$$BUILD_DIR/cts.odb && \
 	   $(call mode_timing,cts,placement,cts_timing.txt)"
@@ -292,6 +292,64 @@ views-quadrant_111: $(VIEWS_STAGE)-quadrant_111
 	     FLOW_FROM=$(VIEWS_ODB) FLOW_CORNER=\$$corner $(RUN_ROAD) flow/views.tcl || exit 1; done"
 
 # ----------------------------------------------------------------------------
+# Release 1.4: the 100 MHz low-power build
+# ----------------------------------------------------------------------------
+# The 100 MHz product on the grade's flow, as the levels quadrant_lp and
+# sparse_conv_lp, with the grade's stage scripts, floorplan and grid and its
+# constraints at 10.0 ns (constraints/lp). The partition takes the power
+# levers of the specification's release 1.4 section, a clock tree of weak
+# buffers (flow/lp/cts.tcl) and power recovery after the functional repair
+# round (flow/lp/repair.tcl). The settings and scripts that the levels' own
+# files source count among each stage's inputs.
+LP_SDC_DIR            = constraints/lp
+LP_PARTITION_DIR      = $(BUILD_ROOT)/quadrant_lp
+quadrant_lp_top       = quadrant
+sparse_conv_lp_top    = sparse_conv
+quadrant_lp_RTL       = $(quadrant_RTL)
+sparse_conv_lp_RTL    = $(sparse_conv_RTL)
+quadrant_lp_VIEWS     =
+quadrant_lp_GDS       =
+sparse_conv_lp_VIEWS  = $(sparse_conv_VIEWS)
+sparse_conv_lp_GDS    = $(sparse_conv_GDS)
+SETTINGS_SOURCED_quadrant_lp    = flow/settings/quadrant_111.tcl flow/settings/quadrant.tcl flow/grade/cts.tcl
+SETTINGS_SOURCED_sparse_conv_lp = flow/settings/sparse_conv_111.tcl flow/settings/sparse_conv.tcl
+SYNTH_TCL_quadrant_lp      = flow/grade/synth.tcl
+SYNTH_TCL_sparse_conv_lp   = flow/grade/synth.tcl
+GLOBAL_TCL_quadrant_lp     = flow/grade/global_place.tcl
+GLOBAL_TCL_sparse_conv_lp  = flow/grade/global_place.tcl
+SCAN_TCL_quadrant_lp       = flow/grade/scan.tcl
+SCAN_TCL_sparse_conv_lp    = flow/grade/scan.tcl
+CTS_TCL_quadrant_lp        = flow/lp/cts.tcl
+CTS_TCL_sparse_conv_lp     = flow/grade/cts.tcl
+REPAIR_TCL_quadrant_lp     = flow/lp/repair.tcl
+REPAIR_MODES_quadrant_lp   = func power capture shift mbist
+ROUTE_TCL_quadrant_lp      = flow/grade/route.tcl
+ROUTE_TCL_sparse_conv_lp   = flow/grade/route.tcl
+ECO_ROUNDS_quadrant_lp     = $(ECO_ROUNDS_quadrant_111)
+ECO_ROUNDS_sparse_conv_lp  = $(ECO_ROUNDS_sparse_conv_111)
+ECO_TCL_quadrant_lp        = $(ECO_TCL_quadrant_111)
+ECO_TCL_sparse_conv_lp     = $(ECO_TCL_sparse_conv_111)
+ECO_INPUTS_quadrant_lp     = $(ECO_INPUTS_quadrant_111)
+ECO_INPUTS_sparse_conv_lp  = $(ECO_INPUTS_sparse_conv_111)
+
+%-quadrant_lp %-sparse_conv_lp: export SDC_DIR = $(LP_SDC_DIR)
+%-quadrant_lp %-sparse_conv_lp: export PARTITION_DIR = $(LP_PARTITION_DIR)
+
+.PHONY: lp
+lp: final-sparse_conv_lp
+
+floorplan-sparse_conv_lp: views-quadrant_lp
+
+views-quadrant_lp: $(VIEWS_STAGE)-quadrant_lp
+	@$(STAGE) quadrant_lp views \
+	  "flow/abstract.tcl flow/views.tcl $(call settings,quadrant_lp) $(call sdc,quadrant_lp) \
+	   $(call built,quadrant_lp,$(VIEWS_ODB).odb)" \
+	  "quadrant.lef $(CORNERS:%=quadrant_%.lib)" \
+	  "FLOW_FROM=$(VIEWS_ODB) $(RUN_ROAD) flow/abstract.tcl && \
+	   for corner in $(CORNERS); do \
+	     FLOW_FROM=$(VIEWS_ODB) FLOW_CORNER=\$$corner $(RUN_ROAD) flow/views.tcl || exit 1; done"
+
+# ----------------------------------------------------------------------------
 # Trial route of the turned spine macros
 # ----------------------------------------------------------------------------
 trial-sparse_conv: place-sparse_conv
@@ -315,7 +373,20 @@ trial-sparse_conv: place-sparse_conv
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT   = $(BUILD_ROOT)/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_NAMES = quadrant sparse_conv quadrant_eco1 sparse_conv_eco1 quadrant_111 sparse_conv_111
+# RELEASE=1.1, 1.3 or 1.4 builds and signs off that release alone; every
+# release in one run takes about seven hours.
+RELEASE            ?=
+SIGNOFF_NAMES_1.1   = quadrant sparse_conv quadrant_eco1 sparse_conv_eco1
+SIGNOFF_NAMES_1.3   = quadrant_111 sparse_conv_111
+SIGNOFF_NAMES_1.4   = quadrant_lp sparse_conv_lp
+OWN_CHECKS_1.1      = own-checks
+OWN_CHECKS_1.3      = own-checks-111
+OWN_CHECKS_1.4      = own-checks-lp
+RELEASES            = $(or $(RELEASE),1.1 1.3 1.4)
+ifneq ($(filter-out 1.1 1.3 1.4,$(RELEASES)),)
+$(error RELEASE=$(RELEASE) names no release: 1.1, 1.3 or 1.4)
+endif
+SIGNOFF_NAMES = $(foreach release,$(RELEASES),$(SIGNOFF_NAMES_$(release)))
 .PHONY: signoff signoff-runs own-checks
 signoff:
 	@status=0; \
@@ -323,7 +394,8 @@ signoff:
 	for name in $(SIGNOFF_NAMES); do \
 	  grep -qx 0 $(SIGNOFF_OUT)/$$name.status 2>/dev/null || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k -j2 --output-sync=target own-checks own-checks-111 || status=1; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target \
+	  $(foreach release,$(RELEASES),$(OWN_CHECKS_$(release))) || status=1; \
 	exit $$status
 
 signoff-runs: $(SIGNOFF_NAMES:%=signoff-run-%)
@@ -333,6 +405,7 @@ signoff-runs: $(SIGNOFF_NAMES:%=signoff-run-%)
 signoff-run-sparse_conv: signoff-run-quadrant
 signoff-run-sparse_conv_eco1: signoff-run-quadrant_eco1
 signoff-run-sparse_conv_111: signoff-run-quadrant_111
+signoff-run-sparse_conv_lp: signoff-run-quadrant_lp
 
 define signoff_run
 @mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$(1).status; rc=0; \
@@ -352,8 +425,9 @@ signoff-run-%: final-%
 # of release 1.0, and OWN_SUFFIX=_111 those of the 111 MHz grade, into a
 # folder of its own (make own-checks-111).
 GRADE_SUFFIX = _111
+LP_SUFFIX    = _lp
 OWN_SUFFIX   = _eco1
-OWN_GRADE    = $(filter $(GRADE_SUFFIX),$(OWN_SUFFIX))
+OWN_GRADE    = $(filter $(GRADE_SUFFIX) $(LP_SUFFIX),$(OWN_SUFFIX))
 OWN_OUT      = $(BUILD_ROOT)/own$(OWN_GRADE)
 own_dir      = $(BUILD_ROOT)/$(1)$(OWN_SUFFIX)
 
@@ -406,16 +480,26 @@ own-checks:
 GRADE_LEVEL_SKEW_FAST = 0.30
 GRADE_DESIGN_JSON     = designs/sparse_conv_111.json
 
+OWN_SDC_DIR__111     = $(GRADE_SDC_DIR)
+OWN_SDC_DIR__lp      = $(LP_SDC_DIR)
+OWN_DESIGN_JSON__111 = $(GRADE_DESIGN_JSON)
+OWN_DESIGN_JSON__lp  = designs/sparse_conv_lp.json
+
 ifneq ($(OWN_GRADE),)
-own-checks: export SDC_DIR         = $(GRADE_SDC_DIR)
+own-checks: export SDC_DIR         = $(OWN_SDC_DIR_$(OWN_GRADE))
 own-checks: export SETTINGS_SUFFIX = $(OWN_GRADE)
 own-checks: export LEVEL_SKEW_FAST = $(GRADE_LEVEL_SKEW_FAST)
-own-checks: export DESIGN_JSON     = $(GRADE_DESIGN_JSON)
+own-checks: export DESIGN_JSON     = $(OWN_DESIGN_JSON_$(OWN_GRADE))
 endif
 
-.PHONY: own-checks-111
+.PHONY: own-checks-111 own-checks-lp
 own-checks-111:
 	@$(MAKE) --no-print-directory own-checks OWN_SUFFIX=$(GRADE_SUFFIX)
+
+# The 100 MHz low-power build's databases, with the grade's scripts and
+# limits, into a folder of its own
+own-checks-lp:
+	@$(MAKE) --no-print-directory own-checks OWN_SUFFIX=$(LP_SUFFIX)
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -433,10 +517,14 @@ model:
 # default to the ECO databases of release 1.1; HANDOFF_RELEASE= (empty)
 # takes those of release 1.0, and each folder can be named on its own.
 # HANDOFF_RELEASE=_111 takes the 111 MHz grade's databases, settings and
-# constraints.
-HANDOFF_RELEASE             ?= _eco1
-HANDOFF_GRADE                = $(filter $(GRADE_SUFFIX),$(HANDOFF_RELEASE))
-HANDOFF_SDC_DIR             ?= $(if $(HANDOFF_GRADE),$(GRADE_SDC_DIR),$(SDC_DIR))
+# constraints, and _lp those of the 100 MHz low-power build. RELEASE=1.1,
+# 1.3 or 1.4 names the folder of that release.
+HANDOFF_RELEASE_1.1          = _eco1
+HANDOFF_RELEASE_1.3          = $(GRADE_SUFFIX)
+HANDOFF_RELEASE_1.4          = $(LP_SUFFIX)
+HANDOFF_RELEASE             ?= $(if $(RELEASE),$(HANDOFF_RELEASE_$(RELEASE)),_eco1)
+HANDOFF_GRADE                = $(filter $(GRADE_SUFFIX) $(LP_SUFFIX),$(HANDOFF_RELEASE))
+HANDOFF_SDC_DIR             ?= $(if $(HANDOFF_GRADE),$(OWN_SDC_DIR_$(HANDOFF_GRADE)),$(SDC_DIR))
 HANDOFF_BUILD_quadrant      ?= $(BUILD_ROOT)/quadrant$(HANDOFF_RELEASE)
 HANDOFF_BUILD_sparse_conv   ?= $(BUILD_ROOT)/sparse_conv$(HANDOFF_RELEASE)
 HANDOFF_SIGNOFF_quadrant    ?= $(SIGNOFF_OUT)/quadrant$(HANDOFF_RELEASE)
@@ -526,9 +614,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 # make handoff and make handoff-check serve release 1.1's ECO databases and
 # then, in a make of their own, the grade's, each in its own folder. Naming
-# HANDOFF_RELEASE on the command line or in the environment serves that
-# release alone.
-HANDOFF_BOTH = $(filter file,$(origin HANDOFF_RELEASE))
+# HANDOFF_RELEASE or RELEASE on the command line or in the environment
+# serves that release alone.
+HANDOFF_BOTH = $(if $(RELEASE),,$(filter file,$(origin HANDOFF_RELEASE)))
 .PHONY: handoff handoff-one handoff-check handoff-check-one
 handoff: handoff-one
 	$(if $(HANDOFF_BOTH),@$(MAKE) --no-print-directory handoff-one HANDOFF_RELEASE=$(GRADE_SUFFIX))
@@ -539,17 +627,19 @@ $(HANDOFF_OUT)/manifest.tsv: scripts/handoff/manifest.sh scripts/handoff/dates.p
 	  $(HANDOFF_BUILD_sparse_conv) $(HANDOFF_SIGNOFF_sparse_conv) $(HANDOFF_FILES)
 
 # The top on the partition's hand-off views against flat timing, at each
-# partition pin, in every mode at the slow and the fast corner, each mode on
-# the partition's view of that mode. The grade then compares the top's own
-# views with flat timing at each top port.
-handoff_top_views = $(if $(HANDOFF_GRADE),$(foreach mode,$(MODES),$(foreach corner,slow fast,\
+# partition pin, in every mode at each corner of HANDOFF_CHECK_CORNERS, each
+# mode and corner on the partition's view of that mode and corner. The grade
+# then compares the top's own views with flat timing at each top port. Every
+# corner that is handed off is compared unless a release names fewer.
+HANDOFF_CHECK_CORNERS ?= $(CORNERS)
+handoff_top_views = $(if $(HANDOFF_GRADE),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
   $(HANDOFF_OUT)/sparse_conv_$(mode)_$(corner).lib)))
 handoff-check: handoff-check-one
 	$(if $(HANDOFF_BOTH),@$(MAKE) --no-print-directory handoff-check-one HANDOFF_RELEASE=$(GRADE_SUFFIX))
-handoff-check-one: $(foreach mode,$(MODES),$(foreach corner,slow fast,\
+handoff-check-one: $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
   $(HANDOFF_OUT)/quadrant_$(mode)_$(corner).lib $(HANDOFF_OUT)/quadrant_$(mode)_$(corner)_min.lib)) \
   $(handoff_top_views)
-	@scripts/flat_timing/compare.sh $(HANDOFF_SIGNOFF_sparse_conv) \
+	@COMPARE_CORNERS="$(HANDOFF_CHECK_CORNERS)" scripts/flat_timing/compare.sh $(HANDOFF_SIGNOFF_sparse_conv) \
 	  $(HANDOFF_SIGNOFF_quadrant) $(HANDOFF_OUT) $(HANDOFF_CHECK_OUT)
-	$(if $(HANDOFF_GRADE),@scripts/flat_timing/compare_top.sh $(HANDOFF_SIGNOFF_sparse_conv) \
-	  $(HANDOFF_SIGNOFF_quadrant) $(HANDOFF_OUT) $(HANDOFF_TOP_CHECK_OUT))
+	$(if $(HANDOFF_GRADE),@COMPARE_CORNERS="$(HANDOFF_CHECK_CORNERS)" scripts/flat_timing/compare_top.sh \
+	  $(HANDOFF_SIGNOFF_sparse_conv) $(HANDOFF_SIGNOFF_quadrant) $(HANDOFF_OUT) $(HANDOFF_TOP_CHECK_OUT))

@@ -46,6 +46,12 @@ if [ $current = yes ]; then
   exit 0
 fi
 
+# STAGE_DRY=1 reports a stage that would run, and runs nothing.
+if [ "${STAGE_DRY:-0}" = 1 ]; then
+  echo "stage $level/$stage would run"
+  exit 0
+fi
+
 # Run
 rm -f "$stamp"
 start=$(date +%s)
