@@ -120,8 +120,10 @@ section Clock trees). The Liberty views that the flow writes give it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin. Run 4's
 slow view of the partition gives 1.05 and 1.60 ns for a rising ``clk``. ``make handoff``
 writes the top's Liberty views from its final database (``doc/handoff.rst``). Release
-1.1's are not compared with flat timing; the 111 MHz grade's are (section `111 MHz
-grade`_).
+1.1's top views hold the arcs of ``write_timing_model`` uncorrected, with no OCV in
+their checks and no clock slew tables, and are not fit for timing. The 111 MHz grade's
+top views, handed over in release 1.3, carry the corrected arcs and are compared with
+flat timing (section `111 MHz grade`_).
 
 The 111 MHz speed grade runs ``clk`` at 9.0 ns in ``func`` and ``mbist`` with a setup
 uncertainty of 0.30 ns, and keeps the other clocks, the top's port delays and the test

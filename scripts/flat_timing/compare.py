@@ -2,13 +2,14 @@
 # ============================================================================
 # compare.py : pin and port slack, views against flat
 # ============================================================================
-# compare.py [--level sparse_conv] OUTDIR MARGIN MODE..., on the sessions that
-# compare.sh ran, or compare_top.sh with --level sparse_conv.
+# compare.py [--level sparse_conv] [--corners "slow typ fast"] OUTDIR MARGIN
+# MODE..., on the sessions that compare.sh ran, or compare_top.sh with
+# --level sparse_conv. The corners default to slow and fast.
 
 import sys
 from pathlib import Path
 
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typ", "fast")
 FORMS = ("flat", "view")
 
 # Partition pins through the partition's views, or the top's ports on its own
@@ -91,6 +92,8 @@ def compare(out, margin, mode, corner, over, level):
             raise Unreadable(f"{folders[form]}: the summary and the pin table disagree")
         if summaries[form].get("mode") != mode:
             raise Unreadable(f"{folders[form]} timed mode {summaries[form].get('mode')}, not {mode}")
+        if summaries[form].get("corner", "").split("_")[0] != corner:
+            raise Unreadable(f"{folders[form]} timed corner {summaries[form].get('corner')}, not {corner}")
     view = f"{level}_{mode}_{corner}.lib"
     if summaries["view"].get("view") != view:
         raise Unreadable(f"{folders['view']} read {summaries['view'].get('view')}, not the view {view}")
@@ -128,11 +131,17 @@ def compare(out, margin, mode, corner, over, level):
 def main():
     arguments = sys.argv[1:]
     level = "quadrant"
-    if arguments[:1] == ["--level"] and len(arguments) > 1:
-        level = arguments[1]
+    corners = ["slow", "fast"]
+    while arguments[:1] in (["--level"], ["--corners"]) and len(arguments) > 1:
+        if arguments[0] == "--level":
+            level = arguments[1]
+        else:
+            corners = arguments[1].split()
         arguments = arguments[2:]
-    if len(arguments) < 3 or level not in LEVELS:
-        print("usage: compare.py [--level sparse_conv] OUTDIR MARGIN MODE...", file=sys.stderr)
+    known = all(corner in CORNERS for corner in corners)
+    if len(arguments) < 3 or level not in LEVELS or not corners or not known:
+        print('usage: compare.py [--level sparse_conv] [--corners "slow typ fast"] OUTDIR MARGIN MODE...',
+              file=sys.stderr)
         return 2
     out = Path(arguments[0])
     margin = float(arguments[1])
@@ -147,7 +156,7 @@ def main():
     over = []
     failed = False
     for mode in modes:
-        for corner in CORNERS:
+        for corner in corners:
             try:
                 row = compare(out, margin, mode, corner, over, level)
             except (Unreadable, KeyError, ValueError) as error:
@@ -172,7 +181,10 @@ def main():
     else:
         lines.append(f"Slack in ns at the top ports. A difference is view less flat at one port, the largest")
         lines.append(f"over all ports. Margin {margin:.3f} ns; {len(over)} port checks over it or untimed in one form.")
-        lines.append("The typical corner's views (sparse_conv_MODE_typ.lib, 1.20 V and 25 C) are not compared.")
+    left_out = [corner for corner in CORNERS if corner not in corners]
+    if left_out:
+        noun = "corner" if len(left_out) == 1 else "corners"
+        lines.append(f"Views of the {' and '.join(left_out)} {noun} are not compared.")
     text = "\n".join(lines) + "\n"
     (out / "compare.txt").write_text(text)
     with open(out / "over.tsv", "w") as handle:

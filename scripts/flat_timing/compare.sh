@@ -4,8 +4,9 @@
 # ============================================================================
 # scripts/flat_timing/compare.sh TOP_OUT QUADRANT_OUT VIEWS OUTDIR, from any
 # folder. TOP_OUT and QUADRANT_OUT are sign-off output folders of the two
-# levels, VIEWS a folder with the partition's slow and fast views of each
-# mode (quadrant_MODE_CORNER.lib) and their _min companions.
+# levels, VIEWS a folder with the partition's views of each mode and corner
+# (quadrant_MODE_CORNER.lib) and their _min companions. COMPARE_CORNERS
+# names the corners, slow typ fast unless set.
 # COMPARE_FLAT=DIR takes the flat sessions from an earlier OUTDIR on the
 # same layouts, to compare other views.
 
@@ -22,7 +23,7 @@ out=$(realpath -m "$4")
 jobs=${FLAT_JOBS:-2}
 limit=${FLAT_TIMEOUT:-3600}
 modes=${COMPARE_MODES:-"func shift capture mbist"}
-corners="slow fast"
+corners=${COMPARE_CORNERS:-"slow typ fast"}
 # Every hold check of the partition keeps the 50 ps hold uncertainty of the
 # specification (Budgets, Timing), so a view may differ from flat timing by
 # no more than that at any partition pin.
@@ -32,7 +33,13 @@ cd "$root"
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-declare -A spef_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
+declare -A spef_name=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
+for corner in $corners; do
+  if [ -z "${spef_name[$corner]:-}" ]; then
+    echo "compare: unknown corner $corner" >&2
+    exit 2
+  fi
+done
 files=("$top_out/layout/final.v" "$quadrant_out/layout/final.v")
 for corner in $corners; do
   files+=("$top_out/parasitics/${spef_name[$corner]}.spef" "$quadrant_out/parasitics/${spef_name[$corner]}.spef")
@@ -92,7 +99,7 @@ wait
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
-python3 scripts/flat_timing/compare.py "$out" "$margin" $modes
+python3 scripts/flat_timing/compare.py --corners "$corners" "$out" "$margin" $modes
 status=$?
 echo "compare: $((SECONDS - started)) s, table $out/compare.txt, pins over the margin in $out/over.tsv"
 exit $status

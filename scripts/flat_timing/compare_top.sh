@@ -4,8 +4,9 @@
 # ============================================================================
 # scripts/flat_timing/compare_top.sh TOP_OUT QUADRANT_OUT VIEWS OUTDIR, from
 # any folder. TOP_OUT and QUADRANT_OUT are sign-off output folders of the two
-# levels, VIEWS a folder with the top's slow and fast views of each mode
-# (sparse_conv_MODE_CORNER.lib).
+# levels, VIEWS a folder with the top's views of each mode and corner
+# (sparse_conv_MODE_CORNER.lib). COMPARE_CORNERS names the corners, slow typ
+# fast unless set.
 
 set -uo pipefail
 if [ $# -ne 4 ]; then
@@ -20,7 +21,7 @@ out=$(realpath -m "$4")
 jobs=${FLAT_JOBS:-2}
 limit=${FLAT_TIMEOUT:-3600}
 modes=${COMPARE_MODES:-"func shift capture mbist"}
-corners="slow fast"
+corners=${COMPARE_CORNERS:-"slow typ fast"}
 # The same margin as at the partition pins, the specification's hold
 # uncertainty (Budgets, Timing)
 margin=0.05
@@ -29,7 +30,13 @@ cd "$root"
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-declare -A spef_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
+declare -A spef_name=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
+for corner in $corners; do
+  if [ -z "${spef_name[$corner]:-}" ]; then
+    echo "compare_top: unknown corner $corner" >&2
+    exit 2
+  fi
+done
 files=("$top_out/layout/final.v" "$quadrant_out/layout/final.v")
 for corner in $corners; do
   files+=("$top_out/parasitics/${spef_name[$corner]}.spef" "$quadrant_out/parasitics/${spef_name[$corner]}.spef")
@@ -84,7 +91,7 @@ wait
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
-python3 scripts/flat_timing/compare.py --level sparse_conv "$out" "$margin" $modes
+python3 scripts/flat_timing/compare.py --level sparse_conv --corners "$corners" "$out" "$margin" $modes
 status=$?
 echo "compare_top: $((SECONDS - started)) s, table $out/compare.txt, ports over the margin in $out/over.tsv"
 exit $status

@@ -7,6 +7,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=$root/tests/cases/flat_compare
 level=quadrant
+corners="slow fast"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
@@ -19,7 +20,8 @@ check() {
   rm -rf "$work/$name"
   cp -r "$cases" "$work/$name"
   (cd "$work/$name" && eval "$spoil")
-  python3 "$root/scripts/flat_timing/compare.py" --level $level "$work/$name" 0.05 func > "$work/$name.log" 2>&1
+  python3 "$root/scripts/flat_timing/compare.py" --level $level --corners "$corners" "$work/$name" 0.05 func \
+    > "$work/$name.log" 2>&1
   local status=$?
   if [ "$status" = "$expected" ]; then
     echo "=== $name: exit $status as expected: $(grep -E "^func" "$work/$name.log" | awk "{print \$2, \$11, \$12, \$13, \$14, \$15}" | paste -sd";")"
@@ -42,6 +44,23 @@ check incomplete       1 "sed -i '/^complete/d' func_fast_view/summary.txt"
 check session_crashed  1 "echo '1 3' > func_slow_flat/status"
 check view_of_shift     1 "sed -i 's/quadrant_func_fast.lib/quadrant_shift_fast.lib/' func_fast_view/summary.txt"
 check no_view_named    1 "sed -i '/^view /d' func_slow_view/summary.txt"
+
+# ----------------------------------------------------------------------------
+# Typical corner
+# ----------------------------------------------------------------------------
+# The typical sessions are the slow ones renamed, which the summaries must
+# then call typ.
+corners="slow typ fast"
+typ_copy="cp -r func_slow_flat func_typ_flat && cp -r func_slow_view func_typ_view \
+  && sed -i 's/^corner .*/corner             typ_1p20V_25C/' func_typ_*/summary.txt \
+  && sed -i 's/quadrant_func_slow.lib/quadrant_func_typ.lib/' func_typ_view/summary.txt"
+check typ_within_margin 0 "$typ_copy"
+check typ_sessions_missing 1 ":"
+check typ_view_missing 1 "$typ_copy && rm -r func_typ_view"
+check typ_hold_over_margin 1 "$typ_copy && sed -i 's/\t0.3800\t/\t0.4600\t/' func_typ_view/pins.tsv"
+check typ_flat_at_slow 1 "$typ_copy && sed -i 's/^corner .*/corner             slow_1p08V_125C/' func_typ_flat/summary.txt"
+check typ_view_of_slow 1 "$typ_copy && sed -i 's/quadrant_func_typ.lib/quadrant_func_slow.lib/' func_typ_view/summary.txt"
+corners="slow fast"
 
 # ----------------------------------------------------------------------------
 # Top ports on the top's own views

@@ -131,7 +131,7 @@ if {$form eq "flat"} {
   foreach name $partition_names { read_parasitics $partition_spef $name }
 
   set ::env(SIGNOFF_CORNER) $corner_name
-  set ::env(SIGNOFF_ROLE)   [dict get {slow slow fast fast} $corner]
+  set ::env(SIGNOFF_ROLE)   [dict get {slow slow typ typical fast fast} $corner]
   set ::clock_tree_built    1
   set sdc_file              $sdc_dir/$top_module.sdc
   run_judged $sdc_file [list source $sdc_file]
