@@ -47,10 +47,20 @@ sparse_conv_VIEWS = $(PARTITION_DIR)/quadrant.lef $(PARTITION_DIR)/quadrant_slow
 
 settings = flow/settings/$(1).tcl $(COMMON_TCL) $(SETTINGS_SOURCED_$(1))
 
-# Slack of every mode at a checkpoint, one session a mode, in one table
-mode_timing = for mode in $(MODES); do FLOW_MODE=\$$mode FLOW_CHECKPOINT=$(1) FLOW_PARASITICS=$(2) \
+# Slack of every mode at a checkpoint, one session a mode, in one table. A
+# level that names STAGE_TIMING_LEVEL reads it as the ECO's sessions do
+# instead, one session a mode and corner (flow/lp/stage_timing.tcl), from the
+# extracted wires once routed; earlier rows are marked as estimates.
+mode_timing = $(if $(STAGE_TIMING_$*),$(call stage_timing,$(1),$(2),$(3)),$(call flow_timing,$(1),$(2),$(3)))
+flow_timing = for mode in $(MODES); do FLOW_MODE=\$$mode FLOW_CHECKPOINT=$(1) FLOW_PARASITICS=$(2) \
   $(RUN_ROAD) flow/timing.tcl || exit 1; done && \
   cd \$$BUILD_DIR && cat $(MODES:%=timing_$(1)_%.txt) > $(3)
+STAGE_CORNERS = slow fast
+stage_timing = $(if $(filter extracted,$(2)),FLOW_FROM=$(1) $(RUN_ROAD) flow/extract.tcl && )\
+  for mode in $(MODES); do for corner in $(STAGE_CORNERS); do \
+  FLOW_MODE=\$$mode FLOW_CORNER=\$$corner FLOW_CHECKPOINT=$(1) FLOW_PARASITICS=$(2) \
+  $(RUN_ROAD) flow/lp/stage_timing.tcl || exit 1; done; done && \
+  cd \$$BUILD_DIR && cat $(foreach mode,$(MODES),$(STAGE_CORNERS:%=stage_$(1)_$(mode)_%.txt)) > $(3)
 sdc      = $(SDC_DIR)/$(or $($(1)_top),$(1)).sdc $(SDC_HELPER)
 built    = $(BUILD_ROOT)/$(1)/$(2)
 
@@ -102,7 +112,7 @@ global-%: pdn-%
 place-%: global-%
 	@$(STAGE) $* place \
 	  "flow/place.tcl flow/timing.tcl flow/shrink_png.py $(call settings,$*) $(call sdc,$*) \
-	   $(call built,$*,global.odb) $($*_VIEWS)" \
+	   $(call built,$*,global.odb) $($*_VIEWS) $(STAGE_TIMING_$*)" \
 	  "placed.odb placed.def placed.png place_timing.txt" \
 	  "$(RUN_ROAD) flow/place.tcl && \
 	   $(call mode_timing,placed,placement,place_timing.txt)"
@@ -115,7 +125,7 @@ REPAIR_MODES = func capture shift mbist
 cts-%: place-%
 	@$(STAGE) $* cts \
 	  "$(call cts_tcl,$*) flow/latency.tcl flow/repair.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
-	   $(call built,$*,placed.odb) $($*_VIEWS) $(REPAIR_TCL_$*)" \
+	   $(call built,$*,placed.odb) $($*_VIEWS) $(REPAIR_TCL_$*) $(STAGE_TIMING_$*)" \
 	  "cts.odb cts_timing.txt" \
 	  "$(RUN_ROAD) $(call cts_tcl,$*) && from=tree && \
 	   for mode in $(or $(REPAIR_MODES_$*),$(REPAIR_MODES)); do \
@@ -130,7 +140,7 @@ cts-%: place-%
 route-%: cts-%
 	@$(STAGE) $* route \
 	  "$(call route_tcl,$*) flow/port_nets.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
-	   $(call built,$*,cts.odb) $($*_VIEWS)" \
+	   $(call built,$*,cts.odb) $($*_VIEWS) $(STAGE_TIMING_$*)" \
 	  "routed.odb route_timing.txt" \
 	  "$(RUN_ROAD) $(call route_tcl,$*) && $(call mode_timing,routed,extracted,route_timing.txt)"
 	@echo "$*: mode, WNS, TNS and hold slack (ns) after routing, extracted"
@@ -151,7 +161,7 @@ ECO_INPUTS_sparse_conv = flow/eco_guarded.tcl flow/eco.tcl flow/latency.tcl
 eco-%: route-%
 	@$(STAGE) $* eco \
 	  "$(ECO_INPUTS_$*) flow/port_nets.tcl flow/extract.tcl flow/timing.tcl $(call settings,$*) $(call sdc,$*) \
-	   $(call built,$*,routed.odb) $($*_VIEWS)" \
+	   $(call built,$*,routed.odb) $($*_VIEWS) $(STAGE_TIMING_$*)" \
 	  "eco.odb eco_timing.txt" \
 	  "from=routed && round=0 && \
 	   for mode in $(ECO_ROUNDS_$*); do \
@@ -331,6 +341,8 @@ ECO_TCL_quadrant_lp        = $(ECO_TCL_quadrant_111)
 ECO_TCL_sparse_conv_lp     = $(ECO_TCL_sparse_conv_111)
 ECO_INPUTS_quadrant_lp     = $(ECO_INPUTS_quadrant_111)
 ECO_INPUTS_sparse_conv_lp  = $(ECO_INPUTS_sparse_conv_111)
+STAGE_TIMING_quadrant_lp    = flow/lp/stage_timing.tcl flow/extract.tcl
+STAGE_TIMING_sparse_conv_lp = flow/lp/stage_timing.tcl flow/extract.tcl
 
 %-quadrant_lp %-sparse_conv_lp: export SDC_DIR = $(LP_SDC_DIR)
 %-quadrant_lp %-sparse_conv_lp: export PARTITION_DIR = $(LP_PARTITION_DIR)
@@ -469,6 +481,11 @@ own-checks:
 	done; \
 	if [ $$shown = yes ]; then echo "=== strict antenna on its probe: failed as it must"; \
 	else echo "=== strict antenna on its probe: did not show its miss"; status=1; fi; \
+	$(if $(filter $(LP_SUFFIX),$(OWN_SUFFIX)),$(foreach level,quadrant sparse_conv,\
+	  scripts/stage_agreement/compare.py $(call own_dir,$(level))/eco_timing.txt $(SIGNOFF_OUT)/$(level)$(OWN_SUFFIX) \
+	    > $(OWN_OUT)/stage_agreement_$(level).txt 2>&1 \
+	    && echo "=== stage summary against sign-off, $(level): passed" \
+	    || { echo "=== stage summary against sign-off, $(level): FAILED"; status=1; };)) \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -497,7 +514,8 @@ own-checks-111:
 	@$(MAKE) --no-print-directory own-checks OWN_SUFFIX=$(GRADE_SUFFIX)
 
 # The 100 MHz low-power build's databases, with the grade's scripts and
-# limits, into a folder of its own
+# limits, into a folder of its own. Each level's ECO stage summary must also
+# agree with its sign-off run within 0.02 ns (scripts/stage_agreement).
 own-checks-lp:
 	@$(MAKE) --no-print-directory own-checks OWN_SUFFIX=$(LP_SUFFIX)
 
