@@ -10,8 +10,9 @@ constraints, the flow of both levels and the project's own scripts, from which
 ``make signoff`` builds the partition ``quadrant`` and the top ``sparse_conv`` to GDS and
 signs them off, and ``make handoff`` builds the views for chip integration.
 
-The partition is signed off. The top is not: its sign-off run is OPEN on the mutant
-check alone, which catches 25 of 30 mutants against a bar of 26.
+The partition is signed off. The top is not, since its sign-off run is OPEN on the
+mutant check alone, which catches 25 of 30 mutants against a bar of 26. RTL changes
+since the freeze at ``466f4f3`` are listed in the specification's section RTL freeze.
 
 2 Run
 =====
@@ -37,6 +38,10 @@ equalled the record of the first run. The own scripts, the scan shift and the MB
 and TAP simulations passed again on the same final netlists, and the manifest of the
 31 views names ``d3b2706``, the commit of ``v1.0``. This section was added after the
 tag.
+
+Release 1.0 was also rebuilt by ``make signoff`` from an empty build folder in a fresh
+clone, in 1 h 43 min on 15 cores, with the same verdicts and figures
+(``runs/rebuild_1_0.rst``).
 
 3 Verdicts
 ==========
@@ -78,6 +83,14 @@ The main figures of the run are given in the following table.
                                       1,697.22 um        3,628.80 um
    DRC, LVS                           clean              clean
    =================================  =================  ==================
+
+The top's final database of the run at ``18dee39`` is shown in the following figure.
+
+.. figure:: ../runs/sparse_conv_final.png
+   :width: 50%
+
+   Final top of release 1.0, with four partitions around the 400 um spine, the FIFO at
+   its north end and the window buffer at its south end, both turned R90
 
 5 Own scripts
 =============
@@ -146,20 +159,25 @@ are unchanged, and ``make`` rebuilds release 1.0 with the same stage hashes.
 8.1 What changed
 ----------------
 
-- The partition's ECO (``make eco1-quadrant``, ``eco/jumper.py``) cuts the 190 um
+- The partition's ECO (``make eco1-quadrant``, ``eco/jumper.py``, into
+  ``build/quadrant_eco1``) cuts the 190 um
   Metal4 run of lane 3's ``A_ADDR[0]`` with a Metal5 jumper 1.25 um above the bank
   pin. Only that net's wire changes; no cell is added or moved and the router does not
   run. The strict deck's worst ratio falls from 238.0 to 208.2
   (``runs/eco1_antenna_1.rst``).
-- The top's ECO (``make eco1-sparse_conv``, ``eco/clock_pins.tcl``) puts an
-  ``sg13g2_buf_8`` of the top's tree 14 to 17 um from each partition's ``clk`` pin,
-  and reads the partition's ECO views and GDS (``runs/eco1_clock_pins_1.rst``).
+- The top's ECO (``make eco1-sparse_conv``, ``eco/clock_pins.tcl``, into
+  ``build/sparse_conv_eco1``) puts an ``sg13g2_buf_8`` of the top's tree 14 to 17 um
+  from each partition's ``clk`` pin, and reads the partition's ECO views and GDS. The
+  slew at those pins falls from up to 371 ps to 85 ps at the slow corner and from up
+  to 289 ps to 53 ps at the typical one, under the partition's own sign-off slew of
+  142.4 and 86.9 ps (``runs/eco1_clock_pins_1.rst``).
 - The hand-off writes a Liberty view of the partition for each mode and corner, and
   the GDS and SPEF copies without their write times, so that a rebuild gives the same
   checksums (``doc/handoff.rst``, ``runs/handoff_check_2.rst``).
 - ``make signoff`` builds both ECOs after release 1.0, runs the sign-off
-  configurations ``quadrant_eco1`` and ``sparse_conv_eco1`` (each with a ``[frozen]``
-  table on its level's release 1.0 database) beside those of release 1.0, and runs
+  configurations ``quadrant_eco1`` and ``sparse_conv_eco1``
+  (``signoff/quadrant_eco1.toml``, ``signoff/sparse_conv_eco1.toml``, each with a
+  ``[frozen]`` table on its level's release 1.0 database) beside those of release 1.0, and runs
   every own script on the ECO's databases and netlists. The strict antenna deck is now
   one of those scripts, at both levels, with a probe that must fail. The clock-tree
   script measures the slew at each partition pin.
@@ -203,30 +221,173 @@ pass.
 8.4 Figures
 -----------
 
-.. table:: Release 1.1 figures
+Release 1.1 is measured against the targets in the following table. Slack is the worst
+over the four modes, and "sign-off" is ``signoff run`` on the final database. Every own
+script that ``make signoff`` runs passed on the ECO's databases and netlists, and
+``make handoff`` built the 58 hand-off files.
 
-   =================================  =================  ==================
-   Figure                             ``quadrant_eco1``  ``sparse_conv_eco1``
-   =================================  =================  ==================
-   Setup slack, worst mode, slow      +0.205 ns          +0.198 ns
-   Hold slack, worst mode and corner  +0.027 ns          +0.068 ns
-   Clock slew, typical                80.6 ps            96.8 ps
-   Slew at the partition clk pins     n/a                79.5 to 85.1 ps slow,
-                                                         49.0 to 53.3 ps typical
-   Skew between the levels            n/a                -0.170 to +0.179 ns
-   Strict antenna deck, worst         208.2              208.2 (in the
-                                                         partition)
-   Static IR, worst rail              0.042%             0.514%
-   Workload power, typical            35.25 mW           162.25 mW
-   Cell area                          503,483 um2        216,590 um2
-   DRC, LVS                           clean              clean
-   =================================  =================  ==================
+.. list-table:: Release 1.1 against the targets
+   :header-rows: 1
 
-Flat timing across the levels passed in every mode at the slow and fast corners
-(setup +0.027 ns, hold +0.039 ns). ``make handoff-check`` passed at all 648 partition
-pins in every mode at both corners, within 0.020 ns of flat timing. The scan shift
-simulation flushed all 24 chains, and the MBIST and TAP simulation passed in 215 s, on
-the ECO's final netlists.
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Core clock, slow corner (1.08 V, 125 C)
+     - 100 MHz
+     - partition +0.205 ns, top +0.198 ns at sign-off (capture), top func +0.300 ns
+     - sign-off ``slack``
+   * - Readout clock, TCK
+     - 80 MHz, 20 MHz, asynchronous
+     - met, with every crossing bounded, and ``constrained`` and ``exceptions`` pass on
+       both levels
+     - sign-off ``slack``, ``constrained``, ``exceptions``
+   * - Shift, capture
+     - 25 MHz, 50 MHz
+     - partition +5.306 and +0.894 ns, top +3.038 and +0.198 ns
+     - sign-off ``slack``
+   * - Hold, slow and fast corners, every mode
+     - 0 ns
+     - partition +0.027 ns, top +0.068 ns (release 1.0 +0.067 ns)
+     - sign-off ``slack``
+   * - Flat timing across the levels
+     - every mode, slow and fast
+     - setup +0.027 ns, hold +0.039 ns (fast, from ``u_quadrant_ne``
+       ``readout_data[18]`` into the window sequencer), the same path as the worst
+       partition boundary hold (release 1.0 +0.047 ns)
+     - ``scripts/flat_timing``
+   * - Hold buffers
+     - under 10% of cell area
+     - partition 2.86%, top 6.11%
+     - ``scripts/hold_buffers.tcl``
+   * - Clock tree
+     - kit fanout 8, 150 ps slew at typical, the specification's budgets
+     - No clock net over fanout 8. Slew 80.6 ps and 96.8 ps at typical. Port skew 0.371
+       and 0.513 ns (release 1.0 0.567 ns). Top latency 3.212 ns (budget 6.0), the
+       partition's view 1.823 ns (3.0). Skew between the levels -0.170 to +0.179 ns
+       (0.30). ``rclk`` against ``clk`` +0.004 ns slow, -0.037 ns fast (0.30).
+     - sign-off ``clocks``, ``scripts/clock_tree.tcl``
+   * - DRC and LVS
+     - kit's deck with no marker, LVS clean
+     - both levels clean, extra rules included
+     - sign-off ``drc``, ``lvs``
+   * - Antennas
+     - kit's deck, and the strict deck of ``signoff help closing`` at most 220
+     - Kit's deck clean at both levels. Strict deck on both ECO GDS files worst 208.2,
+       0 over 220, 20 places from 200 to 220 (release 1.0 238.0 at ``A_ADDR[0]`` of
+       lane 3's bank), met.
+     - sign-off ``antenna``, ``scripts/strict_antenna``, ``runs/eco1_antenna_1.rst``
+   * - Partition clock pin
+     - slew no worse than the partition's sign-off (142.4 ps slow, 86.9 ps typical), at
+       most 150 ps typical
+     - 79.5 to 85.1 ps slow, 49.0 to 53.3 ps typical, from an ``sg13g2_buf_8`` 14 to 17
+       um away (release 1.0 up to 371 and 289 ps)
+     - ``scripts/clock_tree.tcl``, ``runs/eco1_clock_pins_1.rst``
+   * - Partition sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks with ``frozen`` (``quadrant_eco1``)
+     - ``runs/release_1_1.rst``
+   * - Top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 30 checks pass with ``frozen`` and mutants open
+       (``sparse_conv_eco1``)
+     - ``runs/release_1_1.rst``
+   * - Hand-off views against flat timing
+     - within 0.05 ns at every partition pin
+     - 648 pins, every mode within 0.020 ns at slow and fast on a view for each mode,
+       met (release 1.0 failed on 80 setup checks in func and mbist)
+     - ``make handoff-check``, ``doc/handoff.rst``
+   * - Partition outline
+     - near square, 52% placed, die at most 2,890,000 um2
+     - 1,699.68 x 1,697.22 um (2,884,731 um2), 51.8% placed at freeze, 503,483 um2 of
+       cells, 54.4% final
+     - sign-off ``goals``, specification
+   * - Top floorplan
+     - 2x2, mirrored about the spine
+     - NW and SW at R0, NE and SE at MY, spine 400 um (planned about 300, see the
+       specification's section Top die), FIFO and window buffer R90 at its ends, die
+       3,919.68 x 3,628.80 um
+     - ``scripts/check_floorplan.tcl``
+   * - Plain channels
+     - at most 40 um
+     - 37.8 um between the partition rows and in both strips
+     - ``scripts/check_floorplan.tcl``
+   * - Pin edges
+     - events and frame bus in on the north, features and frame bus out on the south,
+       test on the west
+     - all on their edges, bus pins within 150 um of the spine
+     - ``scripts/check_floorplan.tcl``
+   * - Layers
+     - partition Metal1 to Metal5 with the grid on Metal5 and TopMetal1, top to
+       TopMetal1 with TopMetal2 for power
+     - as set
+     - sign-off ``routing``, ``grid``
+   * - Supply taps
+     - five a rail, three west, two east
+     - five a rail on the core ring
+     - sign-off ``ir``
+   * - Static IR
+     - 2% at 1.25 times the workload power, split 1.1% top and 0.5% partition
+     - partition 0.042%, top 0.514% (VDD) and 0.450% (VSS), own script 0.036% and
+       0.609%
+     - sign-off ``ir``, ``scripts/ir_drop.tcl``
+   * - Power, workload
+     - none set
+     - partition 35.25 mW, top 162.25 mW with four partitions, typical corner
+     - sign-off ``power``
+   * - Scan chains
+     - four a level, within 3%, at most 1,000
+     - partition 4 x 914 to 915, top 455 to 456 and 915 to 916 through each partition
+     - ``scripts/scan_chains.tcl``
+   * - Lockup latches
+     - at clock changes and partition chain ends
+     - one at each partition chain end, two in the top's chains
+     - ``scripts/scan_chains.tcl``
+   * - Scan shift and capture, netlist
+     - every chain
+     - all 20 top and 4 partition chains flush at their listed length, capture matches,
+       on the ECO's final netlists
+     - ``scripts/scan_shift/run.sh``
+   * - MBIST and TAP, netlist
+     - IDCODE, BYPASS, March run
+     - IDCODE, bypass, clean result 0x000003 and injected 0x20007F read right on the
+       ECO's final netlists, 215 s
+     - ``scripts/netlist_sim/mbist_tap.sh``
+   * - No unknown control output after reset
+     - four-state
+     - 19 signals judged, none unknown, final netlists
+     - ``scripts/netlist_sim/reset_x.sh``
+   * - MBIST, all macros in parallel
+     - at most 15,000 cycles
+     - done 10,279 cycles after start on the final netlists
+     - ``mbist_tap.sh``
+   * - Throughput, every neighbor active
+     - at most 8 cycles per event
+     - 8
+     - bench run ``workload``
+   * - Last write after acceptance
+     - at most 20 cycles, uncontended
+     - worst 19 over 426 uncontended events
+     - ``scripts/latency/run.sh``
+   * - ``rrst_n`` alone near a ``clk`` edge
+     - taken words processed oldest first, none twice or from before the reset, and no
+       unknown
+     - 40 trials from -0.5 to +4.3 ns pass, 0 unknowns in four states
+     - bench run ``readout_reset``, ``scripts/unknowns/run.sh``
+   * - Cells
+     - about 18,000 a partition, 10,000 top
+     - Partition 18,347 at synthesis and 25,000 final, 503,483 um2. Top 4,708 and 9,314
+       with the four clock pin buffers, 216,594 um2. 78,090 over both levels.
+     - sign-off ``size``, ``scripts/hold_buffers.tcl``
+   * - Testbench, coverage, mutants
+     - eight runs, 90% lines and branches, 26 of 30 and 14 of 20
+     - Partition 99.47%, 99.09%, 27 of 30, 17 of 20. Top 99.48%, 96.80%, 25 of 30
+       (miss), 19 of 20.
+     - sign-off ``bench``, ``coverage``, ``mutants``
+   * - Sign-off figures
+     - within 2% of the record
+     - ``runs/signoff.csv`` from this run (``--record``)
+     - sign-off ``record``
 
 8.5 Open items
 --------------
@@ -267,13 +428,11 @@ release run.
   9.0 ns in the specification's section 111 MHz speed grade, with the partition's
   ``scan_in`` early budget at 0.5 ns and the split of the scan input budget between
   the levels.
-- The grade's flow (``flow/grade``): each lane keeps its own stamp and select
-  registers, timing-driven global placement, bank clocks 0.4 ns ahead of their read
-  data registers, route-stage repair on scaled wire values, ECO rounds that keep the
-  wires of macro pin nets, a diode at each bank input and a buffer beside far bank
-  outputs, a buffer beside each partition ``clk`` and ``scan_in`` pin in the top's tree
-  stage, and a 0.30 ns setup margin in the top's ECO for the flow's port timing offset
-  (``runs/grade_111_flow_1.rst``, ``runs/grade_111_signoff_3.rst``).
+- The grade's flow (``flow/grade``, with the settings ``flow/settings/*_111.tcl`` and
+  the sign-off configurations ``signoff/*_111.toml``). The stage scripts that it
+  changes lie under ``flow/grade``, so ``make`` rebuilds release 1.1 with the same stage
+  hashes. Besides the changes of the table below, the grade's flow puts a diode at each
+  bank input and a buffer beside far bank outputs.
 - ``make signoff`` builds and signs off release 1.1 and the grade side by side and runs
   every own script on both, the two sets side by side; ``make own-checks-111`` runs
   them on the grade alone. ``make handoff`` and ``make handoff-check`` serve release 1.1
@@ -281,7 +440,54 @@ release run.
 - The hand-off manifest stops on a checkout with uncommitted changes, so that a
   release's manifest names a clean commit.
 - ``doc/integration.rst`` gives the grade's ``tick`` value, 111, and the timestamp
-  error that it leaves; ``doc/handoff.rst`` the grade's folders.
+  error that it leaves, and ``doc/handoff.rst`` the grade's folders.
+
+The grade's flow differs from release 1.1's at the causes given in the following
+table, each recorded in ``runs/grade_111_measure_1.rst``, ``runs/grade_111_flow_1.rst``
+and ``runs/grade_111_signoff_3.rst``.
+
+.. list-table:: Changes of the grade's flow
+   :header-rows: 1
+
+   * - Cause found at 9.0 ns
+     - Change in the grade's flow
+     - Effect
+   * - Synthesis merged the lanes' equal stamp and select registers into one that drove
+       all four lanes
+     - each lane keeps its own ``tag_stamp[2]`` and ``tag_select[3]`` (3,855 flops)
+     - partition after the tree -1.984 to -0.171 ns
+   * - Timing-driven placement stopped with RSZ-2008 on stacks of over 8 loads at the
+       guides' corners
+     - a run-time Liberty copy with a fanout limit of 64 for global placement, with
+       virtual timing passes
+     - placement -0.683 to -0.616 ns, TNS -11.9 to -7.4 ns
+   * - The tree builder's delay buffers put the banks' clocks 0.55 ns after their read
+       data registers
+     - bank clock pins moved up their branch to 0.4 ns ahead
+     - no read data register fails after the tree (50 did)
+   * - Route-stage repair read global routes on the LEF's layer values (+0.18 ns read,
+       -1.057 ns extracted)
+     - layer values scaled by ``scripts/rc_correlation`` in its global mode (1.53 and
+       0.78, top 1.73 and 0.86)
+     - read -0.09 ns, extracted -1.027 ns, TNS -7.2 to -6.5 ns
+   * - ECO rounds destroyed the 727 nets on bank pins, because extraction in the
+       router's session made its jogs diagonal (DRT-1010)
+     - the ECO keeps them, and extraction stays in a session of its own
+     - no DRT-1010, 0 to 246 nets rerouted a round
+   * - Release 1.1's clock pin ECO
+     - a ``sg13g2_buf_8`` beside each partition ``clk`` pin, placed by the top's tree
+       stage
+     - slew 81.8 to 88.6 ps slow, 50.4 to 56.6 ps typical
+   * - The top's hold repair put a delay cell ahead of the 2.0 to 3.5 mm wire to a
+       partition ``scan_in`` pin (320 fF, 2.6 ns slow, capture -0.642 ns)
+     - a ``sg13g2_buf_2`` beside each partition ``scan_in`` pin, placed by the top's
+       tree stage
+     - capture met, no hold buffer over 300 fF
+   * - Flow sessions read the constraints before the extracted parasitics, so the port
+       delays' reference register sat up to 0.29 ns off sign-off's (capture -0.101 ns at
+       ``feature_ready``)
+     - the top's ECO repairs setup to a 0.30 ns margin (``flow/grade/eco_top.tcl``)
+     - top setup +0.207 ns func, +0.496 ns capture
 
 9.2 Run
 -------
@@ -321,28 +527,105 @@ and passed in the working checkout's runs of both grade levels. ``record`` was n
 applicable, since the run wrote the figures. ``signoff run --release`` was not run on
 either grade level, since neither passes.
 
+Neither grade level is signed off. Every check that the grade can pass passed at both
+levels, namely timing in every mode and corner, electrical, crossings, DRC, LVS, IR,
+antenna and the period goal of 9.0 ns. The locked testbench's ``test=reset`` can't pass
+at 9.0 ns. The bench releases ``rst_n`` 0.37 of a period after a ``clk`` edge and
+refuses a release within 0.25 ns of an ``rclk`` edge, and at 9.0 ns the release at
+81,647.0 ns lies 0.02 ns before one. Coverage, mutants, gate-level simulation and the
+latency script stop on that run.
+
 9.4 Figures
 -----------
 
-.. table:: Release 1.2 figures
+The grade is compared with release 1.1 in the following table. The grade's figures
+come from the release 1.2 run, and release 1.1's from its own release run. Where a cell
+holds two figures, the first is the partition's and the second the top's.
 
-   =================================  =================  ==================
-   Figure                             ``quadrant_111``   ``sparse_conv_111``
-   =================================  =================  ==================
-   Setup slack, func and mbist, slow  +0.108 ns          +0.207 ns
-   Setup slack, capture, slow         +1.332 ns          +0.496 ns
-   Hold slack, worst mode and corner  +0.025 ns          +0.067 ns
-   Slew at the partition clk pins     n/a                81.8 to 88.6 ps slow,
-                                                         50.4 to 56.6 ps typical
-   Skew between the levels            n/a                -0.151 to +0.117 ns slow,
-                                                         -0.083 to +0.015 ns fast
-   Strict antenna deck, worst         227.4              209.4 (own), 227.4
-                                                         (in the partition)
-   Static IR, worst rail              0.050%             0.585%
-   Workload power, typical            40.67 mW           186.75 mW
-   Cell area                          520,457 um2        219,726 um2
-   DRC, LVS                           clean              clean
-   =================================  =================  ==================
+.. list-table:: Release 1.2 figures against release 1.1
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Grade at 9.0 ns (release 1.2 run)
+     - Release 1.1 at 10 ns
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - OPEN at both levels on the locked bench's ``test=reset`` and the checks that stop
+       on it
+     - partition PASS, top OPEN on mutants
+   * - Setup, slow, func and mbist
+     - 0 ns
+     - partition +0.108 ns, top +0.207 ns
+     - +0.205 ns, +0.300 ns
+   * - Setup, slow, capture
+     - 0 ns
+     - partition +1.332 ns, top +0.496 ns
+     - +0.894 ns, +0.198 ns
+   * - Hold, slow and fast, every mode
+     - 0 ns
+     - partition +0.025 ns, top +0.067 ns
+     - +0.027 ns, +0.068 ns
+   * - Flat timing across the levels
+     - every mode, slow and fast
+     - func and mbist slow -0.022 ns on the partitions' weight select path (4
+       endpoints), every other mode and corner met
+     - met
+   * - Static IR, sign-off
+     - 0.5% partition, 1.1% top
+     - 0.050%, 0.585%
+     - 0.042%, 0.514%
+   * - Power, workload
+     - none set
+     - 40.67 mW, 186.75 mW
+     - 35.25 mW, 162.25 mW
+   * - Cell area
+     - none set
+     - 520,457 um2, 219,726 um2
+     - 503,483 um2, 216,594 um2
+   * - Skew between the levels
+     - 0.30 ns, slow and fast
+     - -0.151 to +0.117 ns slow, -0.083 to +0.015 ns fast
+     - -0.170 to +0.179 ns slow
+   * - Partition clock pin slew
+     - no worse than the partition's sign-off, 150 ps typical
+     - 81.8 to 88.6 ps slow, 50.4 to 56.6 ps typical, against 146.6 and 89.4 ps
+     - 79.5 to 85.1 ps slow, 49.0 to 53.3 ps typical
+   * - Hold buffers
+     - under 10%
+     - 2.26%, 6.93%
+     - 2.86%, 6.11%
+   * - Scan chains
+     - four a level, within 3%, at most 1,000
+     - partition 963 to 964, top 455 to 456 and 964 to 965 through each partition
+     - partition 914 to 915, top 455 to 456
+   * - Scan shift, MBIST and TAP on the final netlists
+     - every chain, 15,000 cycles
+     - all 24 chains compared, MBIST done at 10,279 cycles, 0x000003 and 0x20007F read
+     - the same
+   * - Strict antenna deck
+     - at most 220
+     - 227.4 at lane 1's ``A_ADDR[5]`` net in the partition, one place over 220, and the
+       top's own worst 209.4
+     - 208.2
+   * - Electrical, crossings, DRC, LVS
+     - met
+     - met at both levels
+     - met
+   * - Bench at 9.0 ns
+     - every run
+     - 12 of 13 items in the release run, and 13 of 13 with the mended bench at
+       ``b9f03d3`` (``runs/bench_reset_release_1.rst``)
+     - every run
+   * - Cycles per event, last write
+     - 8, 20
+     - 7.99, 19
+     - 8, 19
+   * - Hand-off views against flat timing
+     - within 0.05 ns
+     - 648 pins, every mode within 0.022 ns at slow and fast (``make handoff-check`` at
+       ``22bf202``)
+     - 0.020 ns
 
 Flat timing met in every mode and corner but ``func`` and ``mbist`` at the slow corner,
 -0.022 ns on four endpoints. The scan shift simulation compared all 24 chains, and the
@@ -366,6 +649,19 @@ built again in the same run, has the same sizes and SHA-256 as in its own releas
   router joins to the pin only through Metal5.
 - Top mutants of releases 1.0 and 1.1 under their ``tool:`` rows, as before.
 
+9.6 After release 1.2
+---------------------
+
+Since release 1.2 the testbench is mended (``b9f03d3``,
+``runs/bench_reset_release_1.rst``). Every reset release keeps its offset from a ``clk``
+edge and moves on by whole cycles until it lies 1.0 ns clear of every ``rclk`` edge.
+``test=reset`` passes at 9.0 ns and at every period from 8.0 to 12.0 ns in 0.1 ns steps
+(nearest release 1.000 ns from an ``rclk`` edge, ``scripts/reset_release/run.sh``),
+``bench`` passes at all four levels, and the mutant scores of release 1.1 are
+unchanged. The grade's coverage, mutant, gate-level, latency and ``levels`` rows stayed
+in ``signoff/pending`` until a sign-off run of the grade passed them.
+
+
 10 Release 1.3
 ==============
 
@@ -379,26 +675,85 @@ recorded figures.
 10.1 What changed
 -----------------
 
-- The grade times every standard cell with sign-off's Liberty revision (0.1.3) in
-  synthesis, every flow stage, the own scripts and the hand-off; the kit's revision
-  (0.1.4) had made flat timing 0.13 ns slower than sign-off on the weight select path
-  (``runs/grade_111_flow_2.rst``).
-- A maximum transition of 1.26 ns in the partition's route and ECO stages, derived in
-  the specification's section Data transition and Liberty at 9.0 ns.
-- An ``sg13g2_buf_1`` beside each of the partition's 620 bank signal inputs, in place of
-  release 1.2's diode, for the strict antenna deck.
-- The ECO rounds read the constraints again on the extracted wires, so that the flow
-  and sign-off take the port delays from the same register; the top's 0.30 ns ECO
-  margin is removed, and ``scripts/port_offset/run.sh`` compares the two.
-- The partition's ECO repairs setup to a 0.02 ns guard band, reads setup again after
-  its electrical repair, and ends with a functional round and an antenna round after
-  the last reroute; the top's ECO ends with a round that splits each net that the
-  antenna round leaves over the ratio (``runs/grade_111_flow_3.rst``).
-- ``make handoff-check`` compares the grade top's own Liberty views with flat timing at
-  its ports (``scripts/flat_timing/compare_top.sh``); the views carry margins measured
-  per clock.
+The grade's flow was changed at the causes of release 1.2's misses at ``c605c80``
+(``runs/grade_111_flow_2.rst``). The changes are given in the following table.
 
-10.2 Run
+.. list-table:: Changes after release 1.2
+   :header-rows: 1
+
+   * - Cause
+     - Change
+     - Effect
+   * - The flow, its own scripts and the hand-off read the kit's standard cell Liberty
+       (revision 0.1.4), and sign-off the flow scripts' platform copy (0.1.3), whose
+       pin capacitances differ. The kit's revision made flat timing 0.13 ns slower than
+       sign-off on the weight select path.
+     - The grade times every standard cell with sign-off's revision in synthesis, every
+       flow stage, the own scripts and the hand-off.
+     - Flat timing of release 1.2's databases with it gives +0.108 ns in func and mbist,
+       equal to the partition's own sign-off, against -0.022 ns.
+   * - One ``sg13g2_o21ai_1`` at 1.97 ns of transition took 1.65 ns, under the
+       Liberty's 2.51 ns limit.
+     - A maximum transition of 1.26 ns in the partition's route and ECO stages, derived
+       in the specification's section Data transition and Liberty at 9.0 ns.
+     - Pins over 1.0 ns at sign-off fall from 1,296 to 52, the worst from 2.00 to 1.55
+       ns (a constant ``test_mode`` net). The routed partition gives +0.086 ns against
+       -0.752 ns.
+   * - The router joined a bank input's diode and driver to the pin only through
+       Metal5.
+     - An ``sg13g2_buf_1`` beside each of the 620 bank signal inputs, in place of
+       release 1.2's diode.
+     - The strict antenna deck finds none at 200 or over in the partition, against
+       227.4.
+   * - ECO sessions picked the port delays' reference register before the extracted
+       parasitics.
+     - They read the constraints again on the extracted wires, so that the flow and
+       sign-off take the port delays from the same register. The top's 0.30 ns ECO
+       margin is removed, and ``scripts/port_offset/run.sh`` compares the two.
+     - On release 1.2's top, ``scripts/port_offset`` agrees with sign-off within 0.005
+       ns with sign-off's Liberty (``runs/port_offset_1.rst``).
+   * - The top's hand-off views kept the arcs of ``write_timing_model``, without OCV
+       and with the clock latency on the resets.
+     - ``make handoff-check`` compares them with flat timing at the top's ports
+       (``scripts/flat_timing/compare_top.sh``), and the views carry margins measured
+       per clock (``handoff_port_margins``).
+     - On release 1.2's databases, 3,560 port checks were over 0.05 ns before and 11
+       after, 0.002 ns over and pessimistic (``runs/handoff_check_3.rst``,
+       ``runs/handoff_check_4.rst``).
+
+10.2 Working runs at ``c605c80``
+--------------------------------
+
+Both grade levels were rebuilt on that flow and signed off in the working build
+folder, not from an empty one, by ``make signoff-run-LEVEL SIGNOFF_ARGS="-j 4
+--record"``. Their verdicts are given in the following table.
+
+.. list-table:: Sign-off verdicts at ``c605c80``
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Open
+   * - ``quadrant_111``
+     - SIGNOFF FAIL
+     - Setup -0.0085 ns on one bank loop endpoint in func and mbist. Coverage,
+       gate-level simulation and mutants passed, and failed only on their stale pending
+       rows, which were then removed.
+   * - ``sparse_conv_111``
+     - SIGNOFF FAIL
+     - Antenna on one net, ``u_window.write_data[32]`` at 220.77 against 200. Open are
+       mutants (``tool:`` row, 25 of 30 with release 1.1's five survivors) and
+       ``levels``. Setup +0.044 ns func and +0.381 ns capture, hold +0.054 ns.
+
+Those two misses were then closed (``runs/grade_111_flow_3.rst``). The partition's ECO
+repairs setup to a 0.02 ns guard band, reads setup again after its electrical repair
+(whose fanout buffer on a net that a diode had given a ninth load cost the bank loop
+0.84 ns in one working run), and ends with a functional round and an antenna round
+after the last reroute. The top's ECO ends with a round that puts a buffer at the
+middle of each net that the antenna round leaves over the ratio. The release run below
+was built on that flow.
+
+10.3 Run
 --------
 
 The figures come from ``make signoff SIGNOFF_ARGS="-j 4 --record"`` in a fresh clone at
@@ -409,7 +764,7 @@ checkout at ``8bf6c99``, which adds the run's rows to ``runs/signoff.csv``
 (``runs/release_1_3.rst``). The commits from ``f530184`` to ``v1.3`` change records,
 documents and the pending list only.
 
-10.3 Verdicts
+10.4 Verdicts
 -------------
 
 .. table:: Sign-off verdicts of release 1.3
@@ -425,47 +780,144 @@ documents and the pending list only.
    ``sparse_conv_eco1``    SIGNOFF OPEN    30 passed; mutants open
    ======================  ==============  ===============================================
 
-The grade's partition is signed off. The grade's top is OPEN on the mutant check alone:
-25 of 30 against 26, with the five survivors of release 1.1's top, under the command's
-proof limits. Release 1.0's and 1.1's verdicts and recorded figures are those of
+The grade's partition is signed off at 9.0 ns. The grade's top is OPEN on the mutant
+check alone, 25 of 30 against 26, with the five survivors of release 1.1's top, under
+the command's proof limits. Its ``levels`` check passes on the partition's run. Release 1.0's and 1.1's verdicts and recorded figures are those of
 release 1.1's own run.
 
-10.4 Figures
+10.5 Figures
 ------------
 
-.. table:: Release 1.3 figures
+The grade is compared with release 1.1 in the following table. The grade's figures
+come from the release 1.3 run, and release 1.1's from its own release run. Where a cell
+holds two figures, the first is the partition's and the second the top's.
 
-   =================================  =================  ==================
-   Figure                             ``quadrant_111``   ``sparse_conv_111``
-   =================================  =================  ==================
-   Setup slack, func and mbist, slow  +0.037 ns          +0.045 ns
-   Setup slack, capture, slow         +1.310 ns          +0.381 ns
-   Hold slack, worst mode and corner  +0.052 ns          +0.053 ns
-   Flat timing across the levels      n/a                setup +0.038 ns, hold
-                                                         +0.052 ns: met
-   Slew at the partition clk pins     n/a                93.6 to 101.7 ps slow,
-                                                         57.2 to 64.6 ps typical
-   Skew between the levels            n/a                -0.157 to +0.076 ns slow,
-                                                         -0.070 to +0.009 ns fast
-   Strict antenna deck, worst         none at 200        none at 200
-   Static IR, worst rail              0.050%             0.593%
-   Workload power, typical            40.73 mW           186.77 mW
-   Cell area                          520,442 um2        217,008 um2
-   Antenna, DRC, LVS                  clean              clean
-   =================================  =================  ==================
+.. list-table:: Release 1.3 figures against release 1.1
+   :header-rows: 1
 
-The scan shift simulation compared all 24 chains, and the MBIST and TAP simulation
-passed (done at 10,279 cycles) on the grade's final netlists. ``make handoff`` built the
-grade's 58 files into ``build/handoff_111``, with a manifest that names
-``8bf6c991f078``, and ``make handoff-check`` passed at all 648 partition pins within
-0.027 ns and at all 404 top ports within 0.039 ns of flat timing, in every mode at the
-slow and fast corners.
+   * - Target
+     - Limit
+     - Grade at 9.0 ns (release 1.3 run)
+     - Release 1.1 at 10 ns
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - partition PASS (and with ``--release``), top OPEN on mutants
+     - partition PASS, top OPEN on mutants
+   * - Setup, slow, func and mbist
+     - 0 ns
+     - partition +0.037 ns, top +0.045 ns
+     - +0.205 ns, +0.300 ns
+   * - Setup, slow, capture
+     - 0 ns
+     - partition +1.310 ns, top +0.381 ns
+     - +0.894 ns, +0.198 ns
+   * - Setup, slow, shift
+     - 0 ns
+     - partition +4.993 ns, top +2.223 ns
+     - +5.306 ns, +3.038 ns
+   * - Hold, every mode and corner
+     - 0 ns
+     - partition +0.052 ns, top +0.053 ns
+     - +0.027 ns, +0.068 ns
+   * - Flat timing across the levels
+     - every mode, slow and fast
+     - setup +0.038 ns (func and mbist slow), hold +0.052 ns (fast), met
+     - met
+   * - Skew between the levels
+     - 0.30 ns, slow and fast
+     - -0.157 to +0.076 ns slow, -0.070 to +0.009 ns fast
+     - -0.170 to +0.179 ns slow
+   * - Partition clock pin slew
+     - no worse than the partition's sign-off, 150 ps typical
+     - 93.6 to 101.7 ps slow, 57.2 to 64.6 ps typical, against 165.8 and 104.7 ps
+     - 79.5 to 85.1 ps slow, 49.0 to 53.3 ps typical
+   * - Hold buffers
+     - under 10%
+     - 1.83%, 6.03%
+     - 2.86%, 6.11%
+   * - Static IR, own script
+     - the same shares
+     - 0.032%, 0.640%
+     - 0.036%, 0.609%
+   * - Scan chains
+     - four a level, within 3%, at most 1,000
+     - partition 963 to 964, top 455 to 456 and 964 to 965 through each partition
+     - partition 914 to 915, top 455 to 456
+   * - Scan shift, MBIST and TAP on the final netlists
+     - every chain, 15,000 cycles
+     - All 24 chains compared (3,855 and 17,258 flops). MBIST done at 10,279 cycles,
+       0x000003 and 0x20007F read. No unknown after reset.
+     - the same
+   * - Strict antenna deck
+     - at most 220
+     - none at 200 or over at either level (release 1.2 227.4 in the partition), with
+       the probe failing as it must
+     - 208.2
+   * - Cycles per event, last write
+     - 8, 20
+     - 7.99, 19
+     - 8, 19
+   * - Static IR, sign-off
+     - 0.5% partition, 1.1% top
+     - 0.050%, 0.593%
+     - 0.042%, 0.514%
+   * - Power, workload
+     - none set
+     - 40.73 mW, 186.77 mW
+     - 35.25 mW, 162.25 mW
+   * - Cell area
+     - none set
+     - 520,442 um2, 217,008 um2
+     - 503,483 um2, 216,594 um2
+   * - Antennas, sign-off
+     - kit's deck
+     - clean at both levels, after the top's split round put one buffer on
+       ``u_window.write_data[32]``
+     - clean
+   * - Electrical, crossings, DRC, LVS
+     - met
+     - met at both levels
+     - met
+   * - Bench, coverage, gate-level simulation
+     - every run, 90%
+     - pass at both levels, partition 99.47% lines and 99.09% branches, mutants 26 of
+       30 and 17 of 20
+     - the same
+   * - Flow's port timing against sign-off, top
+     - within 0.02 ns, every mode, slow and fast
+     - within 0.008 ns, so the top's ECO has no port margin (``scripts/port_offset``,
+       after the run)
+     - not measured
+   * - Hand-off views against flat timing
+     - within 0.05 ns
+     - 648 partition pins within 0.027 ns and 404 top ports within 0.039 ns, every mode
+       at slow and fast (``make handoff-check`` at ``8bf6c99``), typical views compared
+       with nothing
+     - 0.020 ns
 
-10.5 Open items
+``make handoff`` built the grade's 58 files into ``build/handoff_111``, with a manifest
+that names ``8bf6c991f078``.
+
+10.6 Open items
 ---------------
 
-- Top mutants of releases 1.0, 1.1 and the grade under their ``tool:`` rows: 25 of 30
-  against 26, the same five survivors, with own proofs standing in for three.
-- The typical-corner views are compared with nothing.
-- Release 1.1's flow and flat script still read the kit's Liberty revision 0.1.4; they
-  are unchanged so that release 1.1 keeps its hashes.
+- Top mutants of releases 1.0, 1.1 and the grade, 25 of 30 against 26 with the same
+  five survivors, under their ``tool:`` rows of ``signoff/pending``. No valid stimulus
+  of the functional modes reaches the five survivors. One changes only the FIFO's port
+  A while idle, one the bank's read data in a cycle that nothing samples, one the MBIST
+  address after a run has stopped, one shows only with ``scan_en`` high in a functional
+  mode, and one only while an issue item is busy. The command's proofs run under fixed
+  CPU limits of 20 s and 28 s, which ``patience`` does not raise although its manual
+  says so, and stay undecided on three of them at this size. Two have counterexamples
+  under free inputs, which no proof would remove. In place of the command's proofs,
+  ``scripts/mutant_proof/run.sh`` proves the issue unit's survivor equivalent in its
+  context (``runs/mutant_proof_1.rst``), and the MBIST and bank survivors harmless in
+  func and mbist (``runs/mutant_proof_2.rst``). The bank survivor does show in scan
+  capture, which the RTL bench does not run. Tried again with signoff 1.6d on the
+  top's ECO, the check gave the same result. The draw and the design stay as they are.
+- Release 1.1's top hand-off views and the typical-corner views of both releases are
+  compared with nothing. The grade's top views are compared in ``make handoff-check``.
+- Release 1.1's flow keeps timing-driven placement off and repairs on global routes
+  with the LEF's layer values, and it and its flat timing script still read the kit's
+  Liberty revision 0.1.4. The grade's flow has these fixed, and release 1.1 is
+  unchanged so that it keeps its stage hashes.
