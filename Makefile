@@ -519,6 +519,16 @@ own-checks-111:
 own-checks-lp:
 	@$(MAKE) --no-print-directory own-checks OWN_SUFFIX=$(LP_SUFFIX)
 
+# Workload power of both levels of each release by part of the design, from
+# their sign-off runs (scripts/power_breakdown)
+POWER_SUFFIX_1.1 = _eco1
+POWER_SUFFIX_1.3 = $(GRADE_SUFFIX)
+POWER_SUFFIX_1.4 = $(LP_SUFFIX)
+.PHONY: power-breakdown
+power-breakdown:
+	@status=0; $(foreach release,$(RELEASES),scripts/power_breakdown/run.sh $(SIGNOFF_OUT) \
+	  $(POWER_SUFFIX_$(release)) $(BUILD_ROOT)/power/$(release) || status=1;) exit $$status
+
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------

@@ -4,6 +4,8 @@
 # ============================================================================
 import collections
 import csv
+import json
+import re
 import sys
 
 
@@ -12,10 +14,18 @@ def read(path):
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
+def report_power(path):
+    with open(path) as handle:
+        figure = json.load(handle).get("figures", {}).get("power_mw")
+    if figure is None:
+        sys.exit(f"ERROR {path} gives no power_mw")
+    return figure
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: breakdown.py BREAKDOWN_DIR LEVEL")
-    folder, level = sys.argv[1:]
+    if len(sys.argv) not in (3, 4, 5):
+        sys.exit("usage: breakdown.py BREAKDOWN_DIR LEVEL [SIGNOFF_REPORT [PARTITION_REPORT]]")
+    folder, level = sys.argv[1:3]
     instances = read(f"{folder}/instances.tsv")
     gates = read(f"{folder}/gates.tsv")
     clock_pins = {row["instance"]: float(row["clock_pin_internal_w"])
@@ -27,6 +37,7 @@ def main():
         "clock tree buffers", "clock gates", "register clock pins", "registers, other pins",
         "hold delay cells", "logic", "macros", "partitions", "physical cells"))
     groups = collections.defaultdict(lambda: [0, 0.0])
+    free = collections.defaultdict(lambda: [0, 0.0])
     for row in instances:
         internal, switching, leakage = (float(row[key]) for key in ("internal_w", "switching_w", "leakage_w"))
         kind = row["class"]
@@ -42,6 +53,10 @@ def main():
             parts["registers, other pins"][2] += leakage
             groups[row["group"]][0] += 1
             groups[row["group"]][1] += pin
+            if row["group"] in ("clk", "rclk"):
+                name = re.sub(r"_reg.*$", "", re.sub(r"\[\d+\]", "[*]", row["instance"]))
+                free[name][0] += 1
+                free[name][1] += pin
             continue
         name = {"clock_tree": "clock tree buffers", "clock_gate": "clock gates", "macro": "macros",
                 "partition": "partitions", "physical": "physical cells"}.get(kind)
@@ -54,6 +69,17 @@ def main():
         part[3] += 1
 
     total = sum(sum(part[:3]) for part in parts.values())
+    # The parts must add up to the sign-off run's own figure, less the
+    # partitions' own runs at a top.
+    if len(sys.argv) >= 4:
+        figure = report_power(sys.argv[3])
+        partitions = parts["partitions"][3]
+        if partitions:
+            if len(sys.argv) != 5:
+                sys.exit("ERROR a top needs its partition's sign-off report as well")
+            figure -= partitions * report_power(sys.argv[4])
+        if abs(total * 1e3 - figure) > 1e-3 * figure:
+            sys.exit(f"ERROR the parts add up to {total*1e3:.3f} mW, sign-off gives {figure:.3f} mW")
     print(f"Workload power of {level} by part, typical corner (mW)")
     print()
     print(f"{'part':<24} {'cells':>7} {'internal':>9} {'switching':>9} {'leakage':>8} {'total':>8} {'share':>6}")
@@ -77,6 +103,13 @@ def main():
         print(f"registers on the free clock {name}: {groups[name][0]}, clock pins {groups[name][1]*1e3:.3f} mW")
     if "unclocked" in groups:
         print(f"registers without a traced clock: {groups['unclocked'][0]}")
+    print()
+
+    print("Registers on the free clocks by name, the twelve largest")
+    print()
+    print(f"{'registers':<48} {'regs':>5} {'clk pins mW':>11}")
+    for name, (count, power) in sorted(free.items(), key=lambda item: -item[1][1])[:12]:
+        print(f"{name:<48} {count:>5} {power*1e3:>11.4f}")
     print()
 
     print("Clock gate groups by register clock-pin power (enable duty on the workload)")
