@@ -191,8 +191,9 @@ View check
 ==========
 
 ``make handoff-check`` times the top with the partition as its Liberty views and
-flat, with the partition's netlist and parasitics, in every mode at the slow and the
-fast corner (``scripts/flat_timing/compare.sh``). Each mode reads the partition's
+flat, with the partition's netlist and parasitics, in every mode at every corner that
+is handed off, the typical one included (``scripts/flat_timing/compare.sh``;
+``HANDOFF_CHECK_CORNERS`` names fewer). Each mode reads the partition's
 view of that mode, and the check fails when a view session names another file. It
 compares the worst setup and hold slack at each partition pin. A pin that is timed in
 one form only, or differs by more than 0.05 ns, fails the check. The 0.05 ns is the
@@ -210,8 +211,8 @@ references, the late arrival for a launch and the early one for a capture. A por
 with delays against two clocks can't be moved this way, and the session stops if one
 reaches the partition.
 
-For the 111 MHz grade, ``make handoff-check`` then compares the top's own views with
-flat timing at each top port, in every mode at the slow and the fast corner
+For the 111 MHz grade and release 1.4, ``make handoff-check`` then compares the top's
+own views with flat timing at each top port, in every mode at every handed-off corner
 (``scripts/flat_timing/compare_top.sh``). The flat session reads the same netlists,
 parasitics and committed constraints, and gives the setup and hold slack at each data
 port. The view session reads ``sparse_conv_MODE_CORNER.lib`` as one cell inside a
@@ -221,8 +222,11 @@ reference register onto the clock by that register's arrival, the late one for m
 checks and the early one for min checks, as OpenSTA takes them. Constraints on pins
 inside the top are left out, because the view holds them in its arcs. A port whose
 slack differs by more than 0.05 ns or is timed in one session only fails the check, as
-do a missing file and a session that stops. The typical corner's views are compared at
-neither level. The first run failed in every mode (``runs/handoff_check_3.rst``), because the
+do a missing file and a session that stops. The typical corner's views are compared as
+well, with the cells' and macros' typical Liberty and sign-off's typical SPEF. On the
+grade's hand-off of the release 1.3 run, the typical views agree with flat timing
+within 0.017 ns at the 648 partition pins and 0.031 ns at the 404 top ports, and a typical
+view with one arc 0.1 ns slower fails the check. The first run failed in every mode (``runs/handoff_check_3.rst``), because the
 top's views kept the model's values: up to 0.35 ns optimistic at the clocked inputs
 without OCV, and up to 3.9 ns at the resets and the static ``scan_in`` pins, whose
 arcs subtracted the clock latency. With measured tables every port is within
@@ -265,10 +269,11 @@ files. The flow's GDS step, run again on the partition's final DEF, wrote a file
 differs from the first in 1,236 bytes, every one of them in a date field, and both give
 the same hand-off copy.
 
-The typical corner's views were not compared. Release 1.1's top views keep the
-model's values, with no slew tables and no OCV in their checks. No top view has a
+Release 1.1's hand-off was checked at the slow and the fast corner only, and its top
+views keep the model's values, with no slew tables and no OCV in their checks. They are
+not fit for timing. No top view has a
 ``_min`` companion, and each is built on the partition's view read for both min and
-max. Only the grade's check compares the top's views.
+max. Only the checks of the grade and of release 1.4 compare the top's views.
 The views were read by OpenSTA alone. The flow's own partition views
 (``make views-quadrant``), which the top's layout reads, still lack the partition's
 OCV, the slew tables and the split by mode, which only the hand-off views carry.

@@ -1312,6 +1312,112 @@ given in the following table.
    DRC and LVS                   kit's deck clean, no LVS error               ``drc``, ``lvs``
    ============================  ===========================================  ====================================
 
+100 MHz low-power build
+=======================
+
+Release 1.4 builds the 100 MHz product of release 1.1 again on the grade's flow, as the
+levels ``quadrant_lp`` and ``sparse_conv_lp``. The RTL, the floorplan, the grid, the
+scan chains and the testbench are those of release 1.1, and the constraints are the
+grade's at 10.0 ns (``constraints/lp``), which give release 1.1's budgets of section
+`Budgets`_. Every target of release 1.1 and of the grade holds unchanged. The build
+spends the 1 ns that the 10.0 ns clock gives over the grade on power. Its goal is the
+workload power of the ``power`` check at least 10% under release 1.1's, 31.7 mW in the
+partition (35.25 mW) and 146.0 mW at the top with its four partitions (162.25 mW). Both
+goals stand in the levels' own configurations beside the locked limits.
+
+Where the power goes
+--------------------
+
+The workload power of release 1.1 by part, from its sign-off runs, is given in the
+following table (``runs/power_breakdown_1.rst``). The grade's parts are 11 to 26% higher,
+mostly from the clock.
+
+.. table:: Workload power of release 1.1 by part (mW, typical corner)
+
+   ============================  =========  =======  =========  =======
+   Part                          Partition  Share    Top, own   Share
+   ============================  =========  =======  =========  =======
+   Banks or top macros           12.680     36.0%    3.017      14.2%
+   Clock tree buffers            6.737      19.1%    6.187      29.1%
+   Register clock pins           5.982      17.0%    5.184      24.4%
+   Clock gates                   0.310      0.9%     0.034      0.2%
+   Logic, register data pins     5.909      16.8%    4.148      19.5%
+   Hold delay cells              0.369      1.0%     0.392      1.8%
+   Total                         35.249              21.258
+   ============================  =========  =======  =========  =======
+
+Leakage is 0.01 mW in the partition. The partition's 1,190 registers on the free clock
+draw 4.43 mW at their clock pins, against 1.55 mW for the 2,471 behind clock gates. The
+banks' power follows their accesses, since every lane raises ``A_MEN`` only for a read
+or a write that an event needs.
+
+Levers
+------
+
+The levers that the breakdown points at, with the estimated saving in the partition at
+100 MHz, are given in the following table, largest first.
+
+.. table:: Power levers of the partition
+
+   ==================================  ===========  ===============================
+   Lever                               Saving (mW)  Basis
+   ==================================  ===========  ===============================
+   Weak buffers in the clock tree      3.0          judged after the tree
+   Gate the lane tag and read data     about 2.4    derived below, RTL change
+   registers
+   Power recovery on slack             0.08         judged after the tree
+   Hold repair                         at most 0.4  the delay cells' own power
+   Bank enables in idle cycles         none         no enable is raised unused
+   ==================================  ===========  ===============================
+
+The tree builder takes its buffers at a hundredth of their load limit by default, so
+1,205 of the grade partition's 1,402 tree cells are ``sg13g2_buf_8``. With buffers taken
+against their full limit and ``sg13g2_buf_4`` as root and trunk buffer, the tree on the
+grade's placement estimated 5.47 against 8.44 mW (``runs/power_levers_1.rst``). Its
+insertion delay grows by about 1 ns, which the 10.0 ns clock allows, and it needs more
+hold buffers. Power recovery then resized 746 cells for 0.08 mW, because the logic's
+power is mostly the switching of its nets.
+
+The lane's tag registers (address, stamp, select and round) and the bank's read data
+register load on every cycle, while their contents are used only in the cycles that a
+tag marks valid. They are 754 of the free registers, with 2.76 mW at their clock pins.
+A lane reads on 30% of the workload's cycles, so a clock gate on each group, enabled by
+the valid tag of the stage before it, leaves about 30% of that power, a saving of
+1.9 mW, and about 0.5 mW more in the roughly 95 leaf buffers that feed them. The
+function is unchanged where every use of a tag is qualified by its valid bit, which a
+formal equivalence of the lane's outputs must show. The change adds clock gate groups
+to the architecture, so it needs its own review, the testbench at both levels,
+coverage, mutants and gate-level simulation. Release 1.4 does not make it.
+
+The tree lever and recovery together point at about 33.7 mW, from the grade's 40.73 mW
+scaled to 100 MHz (36.66 mW) less 8.0%, the estimated saving on the same placement.
+That misses 31.7 mW by about 2 mW, which the gating of the lane registers would cover.
+The top's goal needs the top's own power at 146.0 - 4 x 31.7 = 19.2 mW, 10% under its
+21.26 mW as well. The top keeps the grade's tree, because its partition clock pins and
+port budgets follow that tree. Its largest free groups are the window's response
+registers (1.07 mW) and the frame stages (0.83 mW).
+
+Stage summaries
+---------------
+
+The timing table that the flow writes after placement, the tree, routing and the ECO
+reads each mode and corner in a session of its own, as the ECO's sessions read them
+(``flow/lp/stage_timing.tcl``). Routed stages read the extraction scaled as sign-off
+scales it (1.12 at slow, 0.88 at fast) and the SPEF before the constraints, so the port
+delays count from the same registers. Earlier stages are marked as estimates. Release
+1.1's timing script, which the grade's summaries used, reads its extraction unscaled
+and read the grade's ECO database at +0.232 ns against sign-off's +0.037 ns. The own
+checks fail a level whose ECO summary differs from its sign-off run by more than
+0.02 ns (``scripts/stage_agreement/compare.py``).
+
+Checks of release 1.4
+---------------------
+
+Release 1.4 is checked as table Targets of the grade and their checks gives, with
+``clk`` at 10.0 ns, the power goals in place of the period goal, 1.25 times release
+1.4's own workload power for the IR shares, and the hand-off views compared with flat
+timing at every corner that is handed off, typical included.
+
 Verification
 ============
 
