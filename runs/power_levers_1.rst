@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Release 1.4 power levers, judged after the tree
-=============================================
+===============================================
 
 This record gives the runs that chose release 1.4's power levers. Each lever was judged
 on the grade partition's placed database from the release 1.3 run
