@@ -178,10 +178,10 @@ eco-%: route-%
 final-%: eco-%
 	@$(STAGE) $* final \
 	  "flow/final.tcl flow/gds.py flow/shrink_png.py $(call settings,$*) $(call sdc,$*) \
-	   $(call built,$*,eco.odb) $($*_VIEWS) $($*_GDS)" \
-	  "final.odb final.def final.v final.gds final.png" \
-	  "$(RUN_ROAD) flow/final.tcl && \
-	   $(KLAYOUT_PY) flow/gds.py \$$BUILD_DIR $* $($*_GDS)"
+	   $(call built,$*,eco.odb) $($*_VIEWS) $($*_GDS) $(FINAL_INPUTS_$*)" \
+	  "final.odb final.def final.v final.gds final.png $(FINAL_OUTPUTS_$*)" \
+	  "$(FINAL_ROUNDS_$*)$(RUN_ROAD) $(or $(FINAL_TCL_$*),flow/final.tcl) && \
+	   $(KLAYOUT_PY) flow/gds.py \$$BUILD_DIR $* $($*_GDS)$(FINAL_TIMING_$*)"
 
 # Partition abstract, and one Liberty view a corner, each in a session of its
 # own. VIEWS_STAGE=place or cts gives early views from the placed partition
@@ -344,6 +344,25 @@ ECO_INPUTS_sparse_conv_lp  = $(ECO_INPUTS_sparse_conv_111)
 STAGE_TIMING_quadrant_lp    = flow/lp/stage_timing.tcl flow/extract.tcl
 STAGE_TIMING_sparse_conv_lp = flow/lp/stage_timing.tcl flow/extract.tcl
 
+# The release 1.4 run's partition sign-off read 163.5 ps of clock slew at the
+# typical corner on 16 leaf pins of the weak tree, against 150 ps. The final
+# stage therefore starts with a round that sizes up the drivers of slow clock
+# edges before the functional repair (flow/lp/eco_clock.tcl), then the test
+# modes' rounds and an antenna round, and writes its own timing table, which
+# the own checks hold against sign-off.
+FINAL_INPUTS_quadrant_lp  = flow/lp/eco_clock.tcl flow/lp/final.tcl flow/grade/eco_partition.tcl \
+                            flow/grade/eco.tcl flow/extract.tcl flow/port_nets.tcl $(STAGE_TIMING_quadrant_lp)
+FINAL_OUTPUTS_quadrant_lp = final_timing.txt
+FINAL_TCL_quadrant_lp     = flow/lp/final.tcl
+FINAL_ROUNDS_quadrant_lp  = FLOW_FROM=eco $(RUN_ROAD) flow/extract.tcl && \
+  FLOW_FROM=eco FLOW_TO=eco_clock $(RUN_ROAD) flow/lp/eco_clock.tcl && from=eco_clock && \
+  for mode in capture shift mbist antenna; do \
+    if [ \$$mode != antenna ]; then FLOW_FROM=\$$from $(RUN_ROAD) flow/extract.tcl || exit 1; fi; \
+    FLOW_MODE=\$$mode FLOW_FROM=\$$from FLOW_TO=eco_clock_\$$mode $(RUN_ROAD) flow/grade/eco_partition.tcl || exit 1; \
+    from=eco_clock_\$$mode; done && FLOW_FROM=\$$from 
+FINAL_TIMING_quadrant_lp  = && $(call stage_timing,final,extracted,final_timing.txt)
+AGREEMENT_TABLE_quadrant_lp = final_timing.txt
+
 %-quadrant_lp %-sparse_conv_lp: export SDC_DIR = $(LP_SDC_DIR)
 %-quadrant_lp %-sparse_conv_lp: export PARTITION_DIR = $(LP_PARTITION_DIR)
 
@@ -482,7 +501,8 @@ own-checks:
 	if [ $$shown = yes ]; then echo "=== strict antenna on its probe: failed as it must"; \
 	else echo "=== strict antenna on its probe: did not show its miss"; status=1; fi; \
 	$(if $(filter $(LP_SUFFIX),$(OWN_SUFFIX)),$(foreach level,quadrant sparse_conv,\
-	  scripts/stage_agreement/compare.py $(call own_dir,$(level))/eco_timing.txt $(SIGNOFF_OUT)/$(level)$(OWN_SUFFIX) \
+	  scripts/stage_agreement/compare.py $(call own_dir,$(level))/$(or $(AGREEMENT_TABLE_$(level)$(OWN_SUFFIX)),eco_timing.txt) \
+	    $(SIGNOFF_OUT)/$(level)$(OWN_SUFFIX) \
 	    > $(OWN_OUT)/stage_agreement_$(level).txt 2>&1 \
 	    && echo "=== stage summary against sign-off, $(level): passed" \
 	    || { echo "=== stage summary against sign-off, $(level): FAILED"; status=1; };)) \
