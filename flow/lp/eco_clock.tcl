@@ -9,7 +9,7 @@
 # clock_slew_repair ns at the slow corner gets a stronger driver, pass by
 # pass, ahead of the functional round's electrical repair. The round then
 # legalises and reroutes the resized cells and repairs setup and hold.
-set clock_slew_repair 0.21
+set clock_slew_repair 0.22
 set clock_upsize {
   sg13g2_buf_1 sg13g2_buf_2  sg13g2_buf_2 sg13g2_buf_4  sg13g2_buf_4 sg13g2_buf_8
   sg13g2_inv_1 sg13g2_inv_2  sg13g2_inv_2 sg13g2_inv_4  sg13g2_inv_4 sg13g2_inv_8
@@ -18,8 +18,9 @@ set clock_upsize {
 proc clock_sinks {} {
   set pins [all_registers -clock_pins]
   foreach inst [get_cells -hierarchical *] {
-    if {[regexp {^(clkbuf|clkload|delaybuf)} [get_full_name $inst]] ||
-        [regexp {lgcp} [get_property $inst ref_name]]} {
+    if {[regexp {lgcp} [get_property $inst ref_name]]} {
+      lappend pins [get_pins -of_objects $inst -filter "lib_pin_name==CLK"]
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf)} [get_full_name $inst]]} {
       foreach pin [get_pins -of_objects $inst -filter "direction==input"] { lappend pins $pin }
     }
   }
