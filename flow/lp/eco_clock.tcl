@@ -61,8 +61,13 @@ proc repair_clock_edges {} {
 }
 
 rename repair_design grade_repair_design
+# Sized cells leave the parasitics half estimated and half read, which stops
+# the repair (EST-0104), so the estimate and the extracted wires are read
+# again, in the order of the round's start.
 proc repair_design {args} {
   repair_clock_edges
+  estimate_parasitics -placement
+  foreach corner $::repair_corners { read_spef -corner $corner $::out/${::source}_$corner.spef }
   grade_repair_design {*}$args
 }
 
