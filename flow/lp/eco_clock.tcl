@@ -5,7 +5,7 @@
 # The release 1.4 run's partition sign-off read 163.5 ps of clock slew at the
 # typical corner on 16 register clock pins, against 150 ps, all on leaves of
 # sg13g2_buf_2. The slow corner's slew on those pins is 1.59 to 1.67 times
-# the typical one, so every clock pin and tree cell input over
+# the typical one, so every register and clock gate clock pin over
 # clock_slew_repair ns at the slow corner gets a stronger driver, pass by
 # pass, ahead of the functional round's electrical repair. The round then
 # legalises and reroutes the resized cells and repairs setup and hold.
@@ -15,13 +15,15 @@ set clock_upsize {
   sg13g2_inv_1 sg13g2_inv_2  sg13g2_inv_2 sg13g2_inv_4  sg13g2_inv_4 sg13g2_inv_8
 }
 
+# Only the drivers of register and clock gate clock pins are sized, never the
+# trunk. Sizing the trunk buffers above the readout registers as well brought
+# those 64 registers 0.31 ns earlier, and the partition's port skew in func
+# read 0.534 ns against 0.5 at sign-off.
 proc clock_sinks {} {
   set pins [all_registers -clock_pins]
   foreach inst [get_cells -hierarchical *] {
     if {[regexp {lgcp} [get_property $inst ref_name]]} {
       lappend pins [get_pins -of_objects $inst -filter "lib_pin_name==CLK"]
-    } elseif {[regexp {^(clkbuf|clkload|delaybuf)} [get_full_name $inst]]} {
-      foreach pin [get_pins -of_objects $inst -filter "direction==input"] { lappend pins $pin }
     }
   }
   return $pins
