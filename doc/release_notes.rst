@@ -921,3 +921,91 @@ that names ``8bf6c991f078``.
   with the LEF's layer values, and it and its flat timing script still read the kit's
   Liberty revision 0.1.4. The grade's flow has these fixed, and release 1.1 is
   unchanged so that it keeps its stage hashes.
+
+11 Release 1.4, not released
+============================
+
+Release 1.4 builds the 100 MHz product on the grade's flow as the levels
+``quadrant_lp`` and ``sparse_conv_lp`` and spends the 1 ns that 10.0 ns gives over the
+grade on workload power, with goals of 31.7 mW in the partition and 146.0 mW at the top,
+10% under release 1.1. It is not released. The partition's sign-off fails its port skew
+after the repair of its clock slew, and the power goals are missed
+(``runs/lp_build_1.rst``).
+
+11.1 What changed
+-----------------
+
+The changes are given in the following table. Releases 1.1 and 1.3 keep every stage
+hash: ``make ... STAGE_DRY=1`` on release 1.3's build folder reports every stage of
+releases 1.0, 1.1 and 1.3 up to date at ``561b05d``.
+
+.. list-table:: Changes for release 1.4
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - Levels ``quadrant_lp`` and ``sparse_conv_lp`` on the grade's stage scripts, with
+       constraints at 10.0 ns (``constraints/lp``), ``make lp`` and a ``RELEASE``
+       selector on ``make signoff`` and ``make handoff``.
+     - Each release builds alone. Release 1.4 alone took 1 h 42 min from an empty
+       folder to both final databases.
+   * - The partition's clock tree takes buffers against their full load limit, with
+       ``sg13g2_buf_4`` as root and trunk buffer (``flow/lp/cts.tcl``).
+     - Tree buffers 4.42 mW against 6.74 mW in release 1.1 and 8.25 mW in the grade.
+   * - Power recovery after the functional repair round (``flow/lp/repair.tcl``).
+     - 746 cells smaller, 0.08 mW estimated.
+   * - A clock edge round at the start of the partition's final stage
+       (``flow/lp/eco_clock.tcl``).
+     - Typical clock slew 134.3 ps against 163.5 ps, but port skew 0.541 ns against
+       0.5 ns.
+   * - Stage summaries read as the ECO reads (``flow/lp/stage_timing.tcl``) and are held
+       to sign-off within 0.02 ns by ``scripts/stage_agreement``.
+     - The grade's ECO and final summaries equal sign-off's setup and hold in every
+       mode and corner, where release 1.1's script read +0.232 against +0.037 ns.
+   * - ``make handoff-check`` compares every corner that is handed off, typical included.
+     - The grade's typical views agree within 0.017 ns at the partition pins and
+       0.031 ns at the top ports.
+
+11.2 Power before and after
+---------------------------
+
+The workload power of release 1.1 and of release 1.4's first run by part is given in
+the following table (mW, typical corner, ``scripts/power_breakdown``). Release 1.4's
+figures predate the clock edge round.
+
+.. table:: Workload power by part, release 1.1 and release 1.4
+
+   ============================  ===========  ===========  ===========  ===========
+   Part                          Partition    Partition    Top, own     Top, own
+                                 1.1          1.4          1.1          1.4
+   ============================  ===========  ===========  ===========  ===========
+   Banks or top macros           12.680       12.669       3.017        3.015
+   Clock tree buffers            6.737        4.424        6.187        6.528
+   Register clock pins           5.982        6.671        5.184        5.185
+   Clock gates                   0.310        0.299        0.034        0.034
+   Logic, register data pins     5.909        5.904        4.148        4.125
+   Hold delay cells              0.369        0.265        0.392        0.571
+   Total                         35.249       33.486       21.258       21.717
+   ============================  ===========  ===========  ===========  ===========
+
+The whole block takes 155.66 mW against 162.25 mW. The partition's tree saves 2.3 mW,
+while its registers' clock pins take 0.7 mW more: the grade's flow keeps 198 more lane
+registers (3,859 against 3,661), and the weaker tree's slower edges cost each register
+6% more at its clock pin. The top keeps the grade's tree, which delays the top's
+registers to the partitions' longer insertion.
+
+11.3 Open items
+---------------
+
+- ``quadrant_lp:clocks``: port skew 0.541 ns against 0.5 ns in func and mbist and
+  0.670 ns against 0.6 ns in capture, from the sized readout leaf. The next step keeps
+  each sized leaf's arrival.
+- ``quadrant_lp:goals`` and ``sparse_conv_lp:goals``: 33.49 mW against 31.7 mW and
+  155.66 mW against 146.0 mW. Tree sizing and power recovery are not enough. The
+  lane's tag and read data registers, loaded on every cycle, would save about 2.4 mW a
+  partition behind clock gates of their own (specification, section Levers), an RTL
+  change that needs its review and verification.
+- ``sparse_conv_lp:mutants`` under the command's proof limits, as for the earlier tops,
+  and ``sparse_conv_lp:levels`` while the partition fails.
+- No run from an empty build folder at a release commit, no hand-off, no ``signoff run
+  --release`` and no own checks of release 1.4 yet.

@@ -1397,6 +1397,23 @@ The top's goal needs the top's own power at 146.0 - 4 x 31.7 = 19.2 mW, 10% unde
 port budgets follow that tree. Its largest free groups are the window's response
 registers (1.07 mW) and the frame stages (0.83 mW).
 
+Clock edges of the weak tree
+----------------------------
+
+The clock slew limit of 150 ps applies at the typical corner, where the tree builder
+does not look. The tree of weak buffers gave 163.5 ps there on 16 register clock pins
+of ``sg13g2_buf_2`` leaves in the release 1.4 run. On that database
+the slow corner's slew of a clock pin is 1.59 to 1.67 times its typical slew, every pin
+over 140 ps typical reads at least 0.233 ns at the slow corner, and no pin under it
+reads over 0.225 ns. The partition's final stage therefore first sizes up the driver of
+each clock pin over 0.22 ns at the slow corner, which holds every pin under about
+138 ps typical, and then repairs setup and hold in each mode on the extracted wires
+(``flow/lp/eco_clock.tcl``). A sized leaf also arrives earlier: the readout registers'
+leaf came 0.31 ns ahead, and the partition's port skew read 0.541 ns against 0.5 ns
+(``runs/lp_build_1.rst``). Each sized leaf must therefore keep its arrival, with a
+buffer ahead of it where its sinks come more than 0.1 ns earlier, which release 1.4
+does not have yet.
+
 Stage summaries
 ---------------
 

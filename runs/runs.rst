@@ -118,6 +118,15 @@ standard-cell area after placement.
    quadrant_111     ECO guard band 0.02, sign-off at 487d453       sign-off           -0.031    -0.031     +0.052    0         clean  not kept
    quadrant_111     release 1.3 run, empty build folder            sign-off           +0.037    0          +0.052    0         clean  520,442
    sparse_conv_111  release 1.3 run, antenna split round           sign-off           +0.045    0          +0.053    0         clean  217,008
+   quadrant_lp      grade placement, tree derate 1.0               clock tree         +0.070    not read   not read  none      none   not kept
+   quadrant_lp      grade placement, derate 0.3, 200 um            clock tree         +0.220    not read   not read  none      none   not kept
+   quadrant_lp      grade placement, buf_2 and buf_4 tree          clock tree         -0.090    not read   not read  none      none   not kept
+   quadrant_lp      grade placement, buf_4 root and trunk          clock tree         -0.170    not read   not read  none      none   not kept
+   quadrant_lp      grade placement, buf_2 trunk, 150 um           clock tree         -0.170    not read   not read  none      none   not kept
+   quadrant_lp      first 1.4 run, empty build folder              sign-off           +0.076    0          +0.052    0         clean  504,960
+   sparse_conv_lp   first 1.4 run, levels fail                     sign-off           +0.147    0          +0.051    0         clean  not read
+   quadrant_lp      clock edges, trunk and leaves sized            sign-off           not read  not read   not read  0         clean  not read
+   quadrant_lp      clock edges, leaves only                       sign-off           not read  not read   not read  0         n/a    not read
    ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -164,6 +173,13 @@ buffer that cost the bank loop 0.84 ns, and the top's antenna split, and
 ``release_1_3.rst`` the release 1.3 run from an empty build folder with its hand-off.
 ``quadrant_111_final.png`` and ``sparse_conv_111_final.png`` show the grade's final
 layouts from that run.
+
+The rows of ``quadrant_lp`` and ``sparse_conv_lp`` are release 1.4, timed at 10.0 ns:
+``power_breakdown_1.rst`` (workload power of release 1.1 and the grade by part),
+``power_levers_1.rst`` (the tree and recovery levers, judged after the tree on the
+grade's placement) and ``lp_build_1.rst`` (the release 1.4 runs, the partition's clock
+slew and port skew). ``quadrant_lp_final.png`` shows the partition's final layout of
+the third run.
 
 Beside the flow, ``mutant_proof_1.rst`` records the proof of the top's fifth mutant
 survivor, ``mutant_proof_2.rst`` the proofs of the MBIST address and bank read enable

@@ -28,9 +28,9 @@ Every release's runs, verdicts and figures are in `doc/release_notes.rst`.
 The following table gives the targets against the current 100 MHz release and the
 111 MHz grade. Each figure comes from the release run named in its column head unless
 the cell names another. Where a cell holds two unnamed figures, the first is the
-partition's and the second the top's. Release 1.4, the 100 MHz product rebuilt on the grade's flow as the levels
-`quadrant_lp` and `sparse_conv_lp` to cut its workload power, is being built and has no
-release run yet.
+partition's and the second the top's. Release 1.4, the 100 MHz product rebuilt on the
+grade's flow as the levels `quadrant_lp` and `sparse_conv_lp` to cut its workload power,
+is built but not released, so release 1.1 stays the 100 MHz release (section 2).
 
 | Target | 100 MHz, release 1.1 (release 1.1 run at `b2c759a`, `runs/release_1_1.rst`) | 111 MHz grade, release 1.3 (release 1.3 run at `f530184`, `runs/release_1_3.rst`) |
 |---|---|---|
@@ -70,11 +70,18 @@ given in the following table, each with its figure and cause.
 | `sparse_conv:mutants` | 25 of 30 against 26, control 19 of 20 (`runs/top_signoff_3.rst`) | The command's proofs run under fixed CPU limits of 20 s and 28 s, which `patience` does not raise, so three of the five survivors stay undecided. No valid stimulus of the functional modes reaches any of them, and own proofs stand in for three (`runs/mutant_proof_1.rst`, `runs/mutant_proof_2.rst`). |
 | `sparse_conv_eco1:mutants` | the same 25 of 30 and five survivors (release 1.1 run) | The same draw, bench and RTL as `sparse_conv:mutants`. |
 | `sparse_conv_111:mutants` | 25 of 30, control 19 of 20 (release 1.3 run) | The same proof limits on the same RTL, draw and bench at 9.0 ns, with the same five survivors. |
+| `quadrant_lp:clocks` | port skew 0.541 ns against 0.5 in func and mbist, 0.670 against 0.6 in capture (third release 1.4 run at `561b05d`, `runs/lp_build_1.rst`) | The round that brought the typical clock slew from 163.5 to 134.3 ps sized the readout registers' leaf up, which brings them 0.31 ns ahead of the weak tree's other port registers. Each sized leaf must keep its arrival. |
+| `quadrant_lp:goals` | 33.49 mW against 31.7 (first release 1.4 run at `d5c37a6`, before the clock edge round) | The banks' 12.7 mW follow their accesses, and 1,388 registers on the free clock take 5.1 mW at their clock pins. Gating the lane's tag and read data registers, an RTL change, would save about 2.4 mW (`runs/power_breakdown_1.rst`, `runs/power_levers_1.rst`). |
+| `sparse_conv_lp:goals` | 155.66 mW against 146.0 (first release 1.4 run) | The partitions' 133.94 mW and the top's own 21.72 mW, which keeps the grade's tree. |
+| `sparse_conv_lp:mutants`, `sparse_conv_lp:levels` | 25 of 30, the same five survivors (first release 1.4 run) | The same proof limits as the earlier tops, and the levels check fails while the partition's run fails. |
 
-These weaknesses remain, although no check fails on them:
+Release 1.4 has no run from an empty build folder at a release commit, no hand-off and
+no own checks yet (`doc/release_notes.rst`, section 11). These weaknesses remain,
+although no check fails on them:
 
-- Release 1.1's top hand-off views are compared with nothing, and no release run has
-  compared the typical-corner views of either release.
+- Release 1.1's top hand-off views are compared with nothing and are not fit for
+  timing. `make handoff-check` now compares the typical-corner views too, which the
+  grade's hand-off passes within 0.031 ns; no release run has done so.
 - Release 1.1's flow keeps timing-driven placement off, repairs on global routes with
   the LEF's layer values and reads the kit's Liberty revision 0.1.4. The grade's flow
   has all three fixed, and release 1.1 stays as released to keep its stage hashes.
@@ -92,10 +99,11 @@ with `_111` for the grade or `_lp` for release 1.4.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command (about 10 minutes) |
-| `make signoff` | every release to GDS, its sign-off runs and then every own script on it. `RELEASE=1.1`, `1.3` or `1.4` takes that release alone. From an empty build folder on 15 cores, release 1.1 alone took 2 h 24 min (release 1.1 run) and release 1.1 with the grade 3 h 19 min (release 1.3 run). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every release to GDS, its sign-off runs and then every own script on it. `RELEASE=1.1`, `1.3` or `1.4` takes that release alone. From an empty build folder on 15 cores, release 1.1 alone took 2 h 24 min (release 1.1 run), release 1.1 with the grade 3 h 19 min (release 1.3 run), and release 1.4 reached both final databases in 1 h 42 min (`runs/lp_build_1.rst`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make grade`, `make lp` | the grade's or release 1.4's top to its final database, with its partition before it |
-| `make handoff` | the hand-off views of release 1.1 into `build/handoff_eco1`, then the grade's into `build/handoff_111` (`HANDOFF_RELEASE=_eco1`, `_111` or empty serves release 1.1, the grade or release 1.0 alone), as `doc/handoff.rst` lists |
+| `make handoff` | the hand-off views of release 1.1 into `build/handoff_eco1`, then the grade's into `build/handoff_111` (`HANDOFF_RELEASE=_eco1`, `_111`, `_lp` or empty, or `RELEASE=1.1`, `1.3` or `1.4`, serves one release alone), as `doc/handoff.rst` lists |
 | `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at every handed-off corner, and for the grade the top's own views at its ports |
+| `make power-breakdown` | the workload power of both levels of each release (or of `RELEASE`) by part, from their sign-off runs, failing unless the parts add up to sign-off's figure (`scripts/power_breakdown`) |
 | `make ci` | the partition through global placement, with its scan chains |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `eco1-LEVEL` | a level through that stage, where `eco1` is release 1.1's ECO into `build/LEVEL_eco1` |
 | `make views-quadrant` | the partition's abstract and one Liberty view a corner for the top |
