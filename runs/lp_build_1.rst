@@ -56,6 +56,24 @@ parasitics half estimated; the round now reads the estimate and the extracted wi
 again after sizing. The functional round repaired setup by resizing four cells, and the
 capture round put 55 hold buffers on the paths that the earlier leaf clocks shortened.
 
+Stage summaries against sign-off
+--------------------------------
+
+The ECO stage summaries of the first run (``flow/lp/stage_timing.tcl``) equal the first
+run's sign-off at both levels, read by hand with ``scripts/stage_agreement/compare.py``
+against copies of the two ``report.json`` files:
+
+.. code-block:: text
+
+   func     slow   setup    +0.076    +0.076   +0.000  ok
+   func     fast   hold     +0.052    +0.052   +0.000  ok
+   compare: 16 figures, 0 over 0.02 ns or missing
+   compare: PASS
+
+The top gave the same: 16 figures, none over, with ``func`` setup at the slow corner
++0.147 ns on both sides. The own checks, which run the same comparison, have not run on
+release 1.4.
+
 Second run and the port skew
 ----------------------------
 
@@ -117,5 +135,5 @@ No run of release 1.4 started from an empty build folder at the commit that it w
 released from, since every run after the first changed the partition's final stage.
 ``make handoff RELEASE=1.4``, ``make handoff-check`` on its views, ``signoff run
 --release`` on the partition and the own checks on release 1.4 have not run. The
-workload power of the first run's partition, 33.49 mW, predates the clock edge round,
-which sized up 22 leaf drivers and added 54 hold buffers.
+partition's workload power rose from 33.486 mW in the first run to 33.547 mW in the
+third, after the clock edge round sized up 22 leaf drivers and added 54 hold buffers.

@@ -71,7 +71,7 @@ given in the following table, each with its figure and cause.
 | `sparse_conv_eco1:mutants` | the same 25 of 30 and five survivors (release 1.1 run) | The same draw, bench and RTL as `sparse_conv:mutants`. |
 | `sparse_conv_111:mutants` | 25 of 30, control 19 of 20 (release 1.3 run) | The same proof limits on the same RTL, draw and bench at 9.0 ns, with the same five survivors. |
 | `quadrant_lp:clocks` | port skew 0.541 ns against 0.5 in func and mbist, 0.670 against 0.6 in capture (third release 1.4 run at `561b05d`, `runs/lp_build_1.rst`) | The round that brought the typical clock slew from 163.5 to 134.3 ps sized the readout registers' leaf up, which brings them 0.31 ns ahead of the weak tree's other port registers. Each sized leaf must keep its arrival. |
-| `quadrant_lp:goals` | 33.49 mW against 31.7 (first release 1.4 run at `d5c37a6`, before the clock edge round) | The banks' 12.7 mW follow their accesses, and 1,388 registers on the free clock take 5.1 mW at their clock pins. Gating the lane's tag and read data registers, an RTL change, would save about 2.4 mW (`runs/power_breakdown_1.rst`, `runs/power_levers_1.rst`). |
+| `quadrant_lp:goals` | 33.49 mW against 31.7 (first release 1.4 run at `d5c37a6`), 33.55 mW after the clock edge round (third run) | The banks' 12.7 mW follow their accesses, and 1,388 registers on the free clock take 5.1 mW at their clock pins. Gating the lane's tag and read data registers, an RTL change, would save about 2.4 mW (`runs/power_breakdown_1.rst`, `runs/power_levers_1.rst`). |
 | `sparse_conv_lp:goals` | 155.66 mW against 146.0 (first release 1.4 run) | The partitions' 133.94 mW and the top's own 21.72 mW, which keeps the grade's tree. |
 | `sparse_conv_lp:mutants`, `sparse_conv_lp:levels` | 25 of 30, the same five survivors (first release 1.4 run) | The same proof limits as the earlier tops, and the levels check fails while the partition's run fails. |
 
