@@ -123,10 +123,16 @@ sinks come more than 0.1 ns earlier, as ``flow/grade/cts.tcl`` already does ahea
 partition clock pins. That needs another final stage, top build and both sign-off
 runs, about 2 h 30 min, which this session did not have.
 
-Every other check of the partition that had finished when this record was written
-passed, among them slack (78 of 78), electrical, routing, LVS and bench. The top was
-rebuilt on the new partition views and was in its ECO stage; its sign-off and the own
-checks had not run.
+Every other check of the partition passed, with setup +0.051 ns, hold +0.051 ns,
+typical clock slew 134.3 ps, IR drop 0.036%, cell area 506,004 um2 and 33.547 mW, and
+the goals open on power:
+
+.. code-block:: text
+
+   SIGNOFF FAIL quadrant_lp (not signed off): 27 passed; failed: clocks; open: goals
+
+The top was rebuilt on the new partition views; its sign-off and the own checks had not
+finished when this record was written.
 
 Not done
 --------

@@ -126,7 +126,7 @@ standard-cell area after placement.
    quadrant_lp      first 1.4 run, empty build folder              sign-off           +0.076    0          +0.052    0         clean  504,960
    sparse_conv_lp   first 1.4 run, levels fail                     sign-off           +0.147    0          +0.051    0         clean  not read
    quadrant_lp      clock edges, trunk and leaves sized            sign-off           not read  not read   not read  0         clean  not read
-   quadrant_lp      clock edges, leaves only                       sign-off           not read  not read   not read  0         n/a    not read
+   quadrant_lp      clock edges, leaves only                       sign-off           +0.051    0          +0.051    0         clean  506,004
    ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
