@@ -161,14 +161,28 @@ refreshes every site at least every 16.4 ms. The refresh runs in stream order, s
 map is a function of the word stream alone.
 
 Each partition keeps a sweep pointer ``p`` (0 to 1023), a sweep count ``s`` (10 bits)
-and a due time ``due``. After a reset of ``clk`` the first timestamp ``t`` that reaches
-the partition's issue stage (an event's or a time word's) sets ``due = t + 16`` and
-refreshes nothing. Before every later word with timestamp ``t`` is issued, the
-partition issues refreshes while ``t - due``, as a signed 16-bit number, is 0 or more.
-Each refresh updates the four sites of address ``p`` (the 2x2 block at local column
-``2 * (p mod 32)`` and row ``2 * (p div 32)``) to the target time ``due``, with
-``r = bitreverse10(s)``. Then ``due`` grows by 16 and ``p`` by 1, and ``s`` grows by 1
-when ``p`` wraps to 0. Pointer, count and due time are reset by ``rst_n``.
+and a due time ``due``, which ``rst_n`` resets. The first timestamp ``t`` that reaches
+the partition's issue stage after a reset of ``clk`` (an event's or a time word's)
+refreshes nothing itself. If a CLEAR has reached the issue stage since the reset, that
+timestamp sets ``due = t + 16``. Otherwise it starts a catch-up sweep, since the bank
+contents outlive ``rst_n`` but the sweep does not: before the later words with a
+timestamp, the partition refreshes addresses 0 to 1023 once each to the target time
+``t``, and then sets ``due = t + 16``. Before every later word with timestamp ``t``
+is issued, the partition issues refreshes while ``t - due``, as a signed 16-bit
+number, is 0 or more, at most 1,024 of them besides the catch-up. Each refresh updates
+the four sites of address ``p`` (the 2x2 block at local column ``2 * (p mod 32)`` and
+row ``2 * (p div 32)``) to its target time, which is ``due`` outside the catch-up,
+with ``r = bitreverse10(s)``. Then ``p`` grows by 1, ``due`` by 16 outside the
+catch-up, and ``s`` by 1 when ``p`` wraps to 0.
+
+A site's age at a refresh is within 32,767 us, and the map decays correctly, while
+successive timestamps lie within 16,384 us of each other, across ``rst_n`` too: the
+first timestamp that reaches the partitions after ``rst_n`` must lie within 16,384 us
+of the last one that reached them before it. Words in flight when ``rst_n`` falls are
+lost, so a chip that cannot tell which words were taken keeps the first timestamp
+after ``rst_n`` within 16,384 us of every timestamp of the last 528 words that it
+sent before ``rst_n`` fell (the FIFO's 512 words, up to 8 in its output registers and
+the router, and the 8 of a partition's queue), or clears the map after ``rst_n``.
 
 Because the rounding constant of successive sweeps runs through all values of 0 to
 1023, the rounding error averages out and a long half-life decays at its true mean
@@ -214,6 +228,9 @@ Top ports
    ``tms``                 in    1      tck     test mode select
    ``tdi``                 in    1      tck     test data in
    ``tdo``                 out   1      tck     test data out, changes on the falling edge
+   ``tdo_en``              out   1      tck     high in Shift-IR and Shift-DR, changes on the
+                                                falling edge with ``tdo``; enables the chip's
+                                                TDO pad, which is inactive while it is low
    ``scan_en``             in    1      test    scan shift enable
    ``scan_in``             in    20     test    chain inputs (0-3 top, 4-7 NW, 8-11 NE,
                                                 12-15 SW, 16-19 SE)
@@ -443,7 +460,8 @@ Resets
                frame state), and both sides of the FIFO, which it empties. An MBIST run
                in progress starts again from its first element when ``rst_n`` ends,
                since start is still 1. Words in flight are lost. Bank contents and the
-               frame bus are kept. ``event_ready`` is low. ``feature_valid`` is low. A
+               frame bus are kept, and the first timestamp after ``rst_n`` refreshes
+               every kept site to its own time (section `Refresh`_). ``event_ready`` is low. ``feature_valid`` is low. A
                frame in progress is abandoned.
    ``rrst_n``  Resets the FIFO's write side and empties the FIFO, and holds
                ``event_ready`` low. Words that the router has already taken are

@@ -90,6 +90,8 @@ module quadrant_issue #(
     reg        held;
     reg        issued;
     reg        started;
+    reg        cleared;
+    reg        catch_up;
     reg [15:0] due;
     reg [9:0]  pointer;
     reg [9:0]  sweep;
@@ -288,6 +290,14 @@ module quadrant_issue #(
 
     // The due test is registered in the cycle between two decisions, when
     // the issue register and the due time are both settled.
+    //
+    // rst_n keeps the bank contents but not the sweep, so the first stamp
+    // after it cannot know when each block was last refreshed. Unless a
+    // CLEAR has emptied the map since the reset, that stamp starts a
+    // catch-up sweep: every block is refreshed once to the stamp's own time,
+    // holding due, and the regular sweep starts from block 0 with due 16
+    // later. The catch-up's refreshes are not counted against the burst
+    // limit, so the words that follow are refreshed as in any other sweep.
     wire due_reached;
 
     assign due_reached = ($signed(stamp - due) >= $signed(16'd0));
@@ -295,16 +305,24 @@ module quadrant_issue #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             started <= 1'b0;
+            cleared <= 1'b0;
+            catch_up <= 1'b0;
             due <= 16'd0;
             pointer <= 10'd0;
             sweep <= 10'd0;
             burst <= 11'd0;
             due_hit <= 1'b0;
         end else begin
+            if (clear_start) begin
+                cleared <= 1'b1;
+            end
+
             if (first_stamp) begin
                 started <= 1'b1;
-                due <= stamp + 16'd16;
-            end else if (refresh_issue) begin
+                catch_up <= !cleared;
+                due <= cleared ? stamp + 16'd16 : stamp;
+            end else if (refresh_issue && (!catch_up || pointer == 10'd1023)) begin
+                catch_up <= 1'b0;
                 due <= due + 16'd16;
             end
 
@@ -319,7 +337,7 @@ module quadrant_issue #(
             // At most 1,024 refreshes ahead of one word
             if (load) begin
                 burst <= 11'd0;
-            end else if (refresh_issue) begin
+            end else if (refresh_issue && !catch_up) begin
                 burst <= burst + 11'd1;
             end
 

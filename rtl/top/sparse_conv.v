@@ -31,6 +31,7 @@ module sparse_conv (
     input  wire          tms,
     input  wire          tdi,
     output wire          tdo,
+    output wire          tdo_en,
 
     // Scan
     input  wire          scan_en,
@@ -227,6 +228,7 @@ module sparse_conv (
         .tms          (tms),
         .tdi          (tdi),
         .tdo          (tdo),
+        .tdo_en       (tdo_en),
         .test_mode    (test_mode),
         .mbist_start  (mbist_start),
         .mbist_inject (mbist_inject),

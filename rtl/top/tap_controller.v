@@ -9,6 +9,7 @@ module tap_controller (
     input  wire        tms,
     input  wire        tdi,
     output reg         tdo,
+    output reg         tdo_en,
 
     // Instruction outputs
     output wire        test_mode,
@@ -187,6 +188,17 @@ module tap_controller (
     // ========================================================================
     // Test data out
     // ========================================================================
+
+    // tdo_en is high while data is shifted, in Shift-IR and Shift-DR, and
+    // changes on the falling edge with tdo, so the chip's TDO pad drives only
+    // then (IEEE 1149.1, the TDO rules).
+    always @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            tdo_en <= 1'b0;
+        end else begin
+            tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
+        end
+    end
 
     always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
