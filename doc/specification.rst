@@ -251,23 +251,38 @@ Window sequencer
 ----------------
 
 The sequencer starts a frame when all four partitions report ``readout_frame_ready``.
-It requests the sites in raster order, columns 0 to 63 of a row from the west
-partition and 64 to 127 from the east one, with at most 4 requests outstanding per
-partition. A response is not refused, because the sequencer reserves a buffer entry
-before each request. Responses from two partitions that arrive in one cycle are written in turn
-from the merge's holding registers. The sequencer pulses ``readout_frame_done`` to all
-four partitions when the frame's last response has arrived, and releases a held FRAME
-when the frame's last word has left the feature port.
+It requests the west half of the map (columns 0 to 63) and the east half (64 to 127)
+side by side, each half in raster order from its north partition and then its south
+one, with at most 4 requests outstanding per partition. A half moves to its south
+partition only when every response of its north one has arrived, so each half's
+responses arrive in its own raster order. Each response is written to its own site's
+entry of the window buffer, and a request is issued only when that entry is free, so a
+response is never refused. A partition answers at most every second cycle, and a
+response of the east half that arrives in the same cycle as a west one waits one cycle
+in the merge's holding register. The sequencer pulses ``readout_frame_done`` to all
+four partitions when the frame's last response has been written, and releases a held
+FRAME when the frame's last word has left the feature port.
 
-The window buffer is a single-port 256x64 macro that holds two rows, and one row fills
-while the other drains. The feature port's output registers are preceded by a
-two-entry skid buffer, because the buffer's read data is registered and
-``feature_ready`` may fall in any cycle.
+The window buffer is a single-port 256x64 macro that holds two rows. The entry of the
+site at column ``x`` and row ``y`` is ``128 * (y mod 2) + x``, and it is freed when
+the word 256 sites earlier in raster order is read. Responses take the buffer's port
+ahead of reads. The port is drained in raster order, a word once it has been written,
+and only once the buffer has held its first 256 words, so that the requests run two
+rows ahead of the port for the rest of the frame. From then on at most one request is
+issued every two cycles, the lower site of the two halves first, so that the writes
+leave the port free for a read in every other cycle. The feature port's output
+registers are preceded by a two-entry skid buffer, because the buffer's read data is
+registered and ``feature_ready`` may fall in any cycle.
 
 Each word passes the buffer's single port twice, once written and once read, and the
-port therefore delivers at most one word every two cycles. A frame of 16,384 words takes at
-least 2 x 16,384 = 32,768 cycles, 327.7 us. During a frame each partition serves 64
-requests for each 128-word row, one request in 4 cycles of the 256-cycle row time.
+port therefore delivers at most one word every two cycles. With ``feature_ready``
+high and no event traffic, the words of a frame leave exactly two cycles apart, 32,766
+cycles from the first to the last, and the first word leaves about 340 cycles after
+the frame starts, once the buffer is full. During a frame each half's partition serves
+64 requests for each 128-word row, one request in 4 cycles of the 256-cycle row time,
+and 4 requests outstanding over a round trip of about 10 cycles serve up to 0.4 a
+cycle, which lets a half that fell behind catch up while the other half is read.
+Event traffic in the partitions delays their responses and lengthens the frame.
 
 Frame bus
 ---------

@@ -50,14 +50,16 @@ module window_sequencer (
     reg  [3:0]  credit_seen;
     reg  [3:0]  response_valid;
     reg  [63:0] response_data [0:3];
-    reg  [14:0] request_count;
+    reg  [13:0] request_count [0:1];
+    reg  [2:0]  pending [0:1];
+    reg         request_last;
+    reg  [13:0] written [0:1];
     reg  [14:0] write_count;
     reg  [14:0] read_count;
-    reg  [8:0]  slots_used;
-    reg  [8:0]  words_stored;
-    reg         words_available;
-    reg  [1:0]  current_part;
-    reg  [4:0]  pending;
+    reg         draining;
+    reg         hold_valid;
+    reg         hold_half;
+    reg  [63:0] hold_data;
     reg  [11:0] request_addr [0:3];
     reg         buffer_men;
     reg         buffer_wen;
@@ -112,10 +114,11 @@ module window_sequencer (
     // A partition's frame_ready level must be seen low after each frame_done,
     // so that the level left from the last frame never starts the next one.
     wire all_ready   = ((frame_ready_seen & armed) == 4'hF);
-    wire response    = (response_valid != 4'd0);
-    wire last_write  = response && (write_count == FRAME_WORDS - 15'd1);
+    wire write_valid;
+    wire last_write  = write_valid && (write_count == FRAME_WORDS - 15'd1);
     wire transfer    = feature_valid && feature_ready;
     wire frame_ended = transfer && feature_last;
+    wire streaming   = (state == STATE_STREAM);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -161,49 +164,86 @@ module window_sequencer (
     // Read requests
     // ========================================================================
 
-    // Requests go out in raster order. A new partition is asked only when
-    // every response of the last one has arrived, so the buffer is written in
-    // raster order too, one word a cycle at most. A request also needs its
-    // buffer slot, which the word 256 sites earlier frees when it is read.
-    wire [6:0]  request_x     = request_count[6:0];
-    wire [6:0]  request_y     = request_count[13:7];
-    wire [1:0]  request_part  = {request_y[6], request_x[6]};
-    wire        slot_free     = !slots_used[8];
-    wire        part_free     = (request_part == current_part) || (pending == 5'd0);
-    wire        request_issue = (state == STATE_STREAM) && !request_count[14] && credit[request_part] && part_free && slot_free;
-    wire [3:0]  request_send  = request_issue ? (4'd1 << request_part) : 4'd0;
+    // The west half (columns 0 to 63) and the east half (64 to 127) are
+    // requested side by side, each in raster order, and each response is
+    // written to its own site's buffer slot. A half moves from its north
+    // partition to its south one only when every north response has
+    // arrived, so each half's responses arrive in its raster order. A request
+    // needs its slot, which the word 256 sites earlier frees when it is read.
+    // Once the drain has started, one request goes out every two cycles at
+    // most, the rate at which the port delivers, so that responses leave
+    // the buffer port free for the reads in every other cycle.
+    wire [13:0] request_site   [0:1];
+    wire [1:0]  request_part   [0:1];
+    wire [1:0]  request_wanted;
+    wire [1:0]  request_issue;
+    wire        west_first;
+    wire [3:0]  request_send;
+
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : request_half
+            localparam [0:0] SIDE = half;
+
+            wire [6:0]  row      = request_count[half][12:6];
+            wire [5:0]  column   = request_count[half][5:0];
+            wire [14:0] distance = {1'b0, row, SIDE, column} - read_count;
+            wire        slot_free = (distance[14:8] == 7'd0);
+            wire        part_free = (request_count[half][11:0] != 12'd0) || (pending[half] == 3'd0);
+
+            assign request_site[half]   = {row, SIDE, column};
+            assign request_part[half]   = {row[6], SIDE};
+            assign request_wanted[half] = streaming && !request_count[half][13] && credit[request_part[half]] &&
+                                          part_free && slot_free;
+        end
+    endgenerate
+
+    assign west_first = request_wanted[0] && (!request_wanted[1] || (request_site[0] <= request_site[1]));
+    assign request_issue[0] = request_wanted[0] && (!draining || (!request_last && west_first));
+    assign request_issue[1] = request_wanted[1] && (!draining || (!request_last && !west_first));
+    assign request_send = (request_issue[0] ? (4'd1 << request_part[0]) : 4'd0)
+                        | (request_issue[1] ? (4'd1 << request_part[1]) : 4'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             part_readout_valid <= 4'd0;
-            request_count      <= 15'd0;
-            current_part       <= 2'd0;
+            request_last       <= 1'b0;
         end else begin
             part_readout_valid <= request_send;
-            if (state == STATE_IDLE) begin
-                request_count <= 15'd0;
-            end else if (request_issue) begin
-                request_count <= request_count + 15'd1;
-                current_part  <= request_part;
-            end
+            request_last       <= (request_issue != 2'd0);
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pending <= 5'd0;
-        end else if (request_issue && !response) begin
-            pending <= pending + 5'd1;
-        end else if (response && !request_issue) begin
-            pending <= pending - 5'd1;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : request_count_half
+            wire answered = response_valid[half] || response_valid[half + 2];
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    request_count[half] <= 14'd0;
+                    pending[half]       <= 3'd0;
+                end else begin
+                    if (state == STATE_IDLE) begin
+                        request_count[half] <= 14'd0;
+                    end else if (request_issue[half]) begin
+                        request_count[half] <= request_count[half] + 14'd1;
+                    end
+
+                    if (request_issue[half] && !answered) begin
+                        pending[half] <= pending[half] + 3'd1;
+                    end else if (answered && !request_issue[half]) begin
+                        pending[half] <= pending[half] - 3'd1;
+                    end
+                end
+            end
         end
-    end
+    endgenerate
 
     generate
         for (part = 0; part < 4; part = part + 1) begin : request
             always @(posedge clk) begin
                 if (request_send[part]) begin
-                    request_addr[part] <= {request_y[5:0], request_x[5:0]};
+                    request_addr[part] <= {request_count[part % 2][11:6], request_count[part % 2][5:0]};
                 end
             end
 
@@ -223,65 +263,90 @@ module window_sequencer (
     endgenerate
 
     // ========================================================================
-    // Buffer
+    // Buffer writes
     // ========================================================================
 
-    // Responses are written as they arrive and win the port. At most one
-    // partition answers at a time.
-    wire [63:0] write_data = (response_valid[0] ? response_data[0] : 64'd0)
-                           | (response_valid[1] ? response_data[1] : 64'd0)
-                           | (response_valid[2] ? response_data[2] : 64'd0)
-                           | (response_valid[3] ? response_data[3] : 64'd0);
+    // Responses win the buffer port. Each partition answers at most every
+    // second cycle, so when both halves answer in one cycle the east word
+    // waits one cycle in the holding register, and a held word never meets
+    // a second one from its own half.
+    wire [1:0]  arrived = {response_valid[1] || response_valid[3], response_valid[0] || response_valid[2]};
+    wire [63:0] arrived_data [0:1];
+    wire        write_half;
+    wire [63:0] write_data;
+    wire [13:0] write_site;
 
+    assign arrived_data[0] = response_valid[0] ? response_data[0] : response_data[2];
+    assign arrived_data[1] = response_valid[1] ? response_data[1] : response_data[3];
+    assign write_valid = hold_valid || (arrived != 2'd0);
+    assign write_half  = hold_valid ? hold_half : !arrived[0];
+    assign write_data  = hold_valid ? hold_data : arrived_data[write_half];
+    assign write_site  = written[write_half];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_valid <= 1'b0;
+            hold_half  <= 1'b0;
+        end else begin
+            hold_valid <= hold_valid ? (arrived != 2'd0) : (arrived == 2'd3);
+            hold_half  <= hold_valid ? arrived[1] : 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        hold_data <= hold_valid ? arrived_data[arrived[1]] : arrived_data[1];
+    end
+
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : write_half_count
+            localparam [0:0] SIDE = half;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    written[half] <= 14'd0;
+                end else if (state == STATE_IDLE) begin
+                    written[half] <= 14'd0;
+                end else if (write_valid && (write_half == SIDE)) begin
+                    written[half] <= written[half] + 14'd1;
+                end
+            end
+        end
+    endgenerate
+
+    // ========================================================================
+    // Buffer reads
+    // ========================================================================
+
+    // The drain starts once the buffer holds its first 256 words, so that
+    // the requests run two rows ahead of the port for the rest of the frame.
     // A read is issued only when the output register and both skid entries
     // can hold every word between issue and transfer.
-    wire drain_issue = (state == STATE_STREAM) && !response && words_available && (reserved != 2'd3);
+    wire [6:0] read_row    = read_count[13:7];
+    wire       read_half   = read_count[6];
+    wire [5:0] read_column = read_count[5:0];
+    wire       read_ready  = ({1'b0, read_row, read_column} < written[read_half]);
+    wire       drain_issue = streaming && draining && !write_valid && !read_count[14] && read_ready &&
+                             (reserved != 2'd3);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_count <= 15'd0;
             read_count  <= 15'd0;
+            draining    <= 1'b0;
         end else if (state == STATE_IDLE) begin
             write_count <= 15'd0;
             read_count  <= 15'd0;
+            draining    <= 1'b0;
         end else begin
-            if (response) begin
+            if (write_valid) begin
                 write_count <= write_count + 15'd1;
             end
             if (drain_issue) begin
                 read_count <= read_count + 15'd1;
             end
-        end
-    end
-
-    // Buffer levels are kept as counts beside the word counters, so neither
-    // the request nor the drain decision compares two counters. slots_used
-    // reaches 256 only when every slot is taken.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            slots_used <= 9'd0;
-        end else if (state == STATE_IDLE) begin
-            slots_used <= 9'd0;
-        end else if (request_issue && !drain_issue) begin
-            slots_used <= slots_used + 9'd1;
-        end else if (drain_issue && !request_issue) begin
-            slots_used <= slots_used - 9'd1;
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            words_stored    <= 9'd0;
-            words_available <= 1'b0;
-        end else if (state == STATE_IDLE) begin
-            words_stored    <= 9'd0;
-            words_available <= 1'b0;
-        end else if (response) begin
-            words_stored    <= words_stored + 9'd1;
-            words_available <= 1'b1;
-        end else if (drain_issue) begin
-            words_stored    <= words_stored - 9'd1;
-            words_available <= (words_stored != 9'd1);
+            if (write_count[8]) begin
+                draining <= 1'b1;
+            end
         end
     end
 
@@ -294,14 +359,14 @@ module window_sequencer (
             buffer_wen <= 1'b0;
             buffer_ren <= 1'b0;
         end else begin
-            buffer_men <= response || drain_issue;
-            buffer_wen <= response;
+            buffer_men <= write_valid || drain_issue;
+            buffer_wen <= write_valid;
             buffer_ren <= drain_issue;
         end
     end
 
     always @(posedge clk) begin
-        buffer_addr <= response ? write_count[7:0] : read_count[7:0];
+        buffer_addr <= write_valid ? {write_site[6], write_half, write_site[5:0]} : read_count[7:0];
         buffer_din  <= write_data;
     end
 
