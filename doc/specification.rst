@@ -277,8 +277,8 @@ registered and ``feature_ready`` may fall in any cycle.
 Each word passes the buffer's single port twice, once written and once read, and the
 port therefore delivers at most one word every two cycles. With ``feature_ready``
 high and no event traffic, the words of a frame leave exactly two cycles apart, 32,766
-cycles from the first to the last, and the first word leaves about 340 cycles after
-the frame starts, once the buffer is full. During a frame each half's partition serves
+cycles from the first to the last, and the first word leaves 331 cycles after
+the sequencer starts the frame, once the buffer is full. During a frame each half's partition serves
 64 requests for each 128-word row, one request in 4 cycles of the 256-cycle row time,
 and 4 requests outstanding over a round trip of about 10 cycles serve up to 0.4 a
 cycle, which lets a half that fell behind catch up while the other half is read.
