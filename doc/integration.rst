@@ -57,8 +57,9 @@ floorplan fixes. The regions are given in the following table.
    North    166    Metal2   x from 1,609.68 to 2,310.00  ``event_*``, ``frame_in``, ``clk``, ``rst_n``,
                                                          ``rclk``, ``rrst_n``
    South    195    Metal2   x from 1,609.68 to 2,310.00  ``feature_*``, ``frame_out``
-   West     46     Metal3   y from 1,784.40 to 1,844.40  ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
-                                                         ``scan_en``, ``scan_in``, ``scan_out``
+   West     47     Metal3   y from 1,784.40 to 1,844.40  ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
+                                                         ``tdo_en``, ``scan_en``, ``scan_in``,
+                                                         ``scan_out``
    =======  =====  =======  ===========================  ===============================================
 
 The north and south regions span the spine (x 1,759.68 to 2,160.00 um) and 150 um
@@ -101,7 +102,8 @@ following table.
    ========  =====  ==============  ==========  ==========  ==============================
 
 In ``func`` and ``mbist`` the three clocks are asynchronous, and the chip need not
-relate their phases or frequencies. Every signal between them crosses inside the
+relate their phases or frequencies. Each may run slower than its rated frequency or
+stop, within the ``rrst_n`` rule of section `Resets`_. Every signal between them crosses inside the
 block through a synchronizer or a Gray-coded pointer (the specification's section
 Clocks and resets). In ``shift`` and ``capture`` the tester must drive ``clk`` and
 ``rclk`` at the same period and phase, because the scan chains cross between the two
@@ -138,9 +140,11 @@ grade).
 Resets
 ======
 
-Each clock has its own active-low reset, asserted asynchronously and released through
-a two-flop synchronizer in each domain that it resets. The chip may release a reset at
-any time in ``func`` and ``mbist``. What each reset does when it is asserted alone is
+Each clock has its own active-low reset, asserted asynchronously. ``rst_n`` and
+``rrst_n`` are released through a two-flop synchronizer in each domain that they reset,
+and the chip may release them at any time in ``func`` and ``mbist``. ``trst_n``
+releases the TAP's registers directly, as IEEE 1149.1 allows, and must rise as the
+rules below give. What each reset does when it is asserted alone is
 given in the following table, and in full in the Bracciano-SCE Interface and Register
 Map, section Resets.
 
@@ -161,15 +165,25 @@ Map, section Resets.
 
 The chip must meet the following rules:
 
-- ``rrst_n`` stays low for at least four ``rclk`` cycles (50 ns).
+- ``rrst_n`` stays low for at least four ``rclk`` cycles (50 ns) and at least two
+  ``clk`` cycles. A shorter pulse still empties both sides of the FIFO while ``clk``
+  runs faster than ``rclk``.
 - ``trst_n`` is low at power-up and held low while the TAP is unused, so that
   ``test_mode`` and the MBIST start bit cannot come up set.
+- ``trst_n`` must rise while ``tms`` is high, as IEEE 1149.1 recommends, or 0 to 20 ns
+  after a rising edge of ``tck``. Released just before a rising edge with ``tms`` low,
+  the TAP can leave Test-Logic-Reset for a wrong state.
+- The chip's TDO pad is enabled by ``tdo_en``.
 - ``event_ready`` is low while either ``rst_n`` or ``rrst_n`` is low, and
   ``feature_valid`` while ``rst_n`` is low. No port takes a transfer during a reset.
 - The frame bus has no reset. ``frame_out`` is unknown for two ``clk`` cycles after
   power-up and then follows ``frame_in`` whatever the resets do.
 - An MBIST run overwrites every memory, so the map must be cleared and ``rst_n``
-  pulsed before functional use.
+  pulsed before functional use, and the event port must be idle from the start of the
+  run to that pulse.
+- The map is kept through ``rst_n`` only while the first timestamp after it lies within
+  16,384 us of the timestamps sent before it (the Bracciano-SCE Interface and Register
+  Map, section Refresh). Otherwise the map must be cleared after ``rst_n``.
 
 In ``shift`` and ``capture`` (``test_mode`` high) the synchronizers are bypassed, and
 ``rst_n`` and ``rrst_n`` reach the flip-flops straight from their pins under the
@@ -195,13 +209,17 @@ Port budgets.
    ``feature_*``               ``clk``      4.5          16.0         16.0
    ``frame_in``                ``clk``      5.5          16.0         16.0
    ``frame_out``               ``clk``      5.0          16.0         16.0
-   ``tms``, ``tdi``, ``tdo``   ``tck``      20.0         20.0         20.0
+   ``tms``, ``tdi``            ``tck``      20.0         20.0         20.0
+   ``tdo``, ``tdo_en``         ``tck``      20.0         20.0         20.0
    ``scan_en``                 ``clk``      held at 0    16.0         held at 0
    ``scan_in``                 ``clk``      held static  16.0         16.0
    ``scan_out``                ``clk``      not read     16.0         16.0
    ==========================  ===========  ===========  ===========  ===========
 
-``tdo`` changes after the falling edge of ``tck`` and is taken on the rising edge.
+``tdo`` and ``tdo_en`` change after the falling edge of ``tck`` and are taken on the
+rising edge. ``tdo_en`` is high in Shift-IR and Shift-DR alone. The block has no pads,
+so the chip's TDO pad must be enabled by ``tdo_en`` and be inactive (high impedance)
+while it is low, as IEEE 1149.1 requires of TDO.
 The four top chains may start or end in the ``rclk`` domain, so ``scan_in[0:3]`` and
 ``scan_out[0:3]`` carry the same 16 ns against ``rclk`` as well. Outside the test
 modes the scan inputs must be held static, and each is bounded to 10 ns from its pin.

@@ -15,7 +15,10 @@ Clocks and resets
 =================
 
 The three clocks are asynchronous to each other. Each has its own active-low
-asynchronous reset, synchronized for deassertion inside its own domain.
+asynchronous reset. ``rst_n`` and ``rrst_n`` are synchronized for deassertion inside
+their own domains. ``trst_n`` releases the TAP's registers directly, as IEEE 1149.1
+allows, so it must rise while ``tms`` is high, as IEEE 1149.1 recommends, or 0 to
+20 ns after a rising edge of ``tck``.
 
 .. table:: Clocks and resets
 
@@ -28,7 +31,7 @@ asynchronous reset, synchronized for deassertion inside its own domain.
    ``tck``   ``trst_n``  20 MHz     TAP
    ========  ==========  =========  =======================================================
 
-Every control flip-flop of a domain is reset by that domain's synchronized reset.
+Every control flip-flop of a domain is reset by that domain's reset.
 Datapath registers, the frame bus stages and the bank contents hold no reset. The event FIFO is emptied by either ``rst_n``
 or ``rrst_n``.
 
@@ -192,7 +195,9 @@ Stream time
 -----------
 
 The stream must carry its timestamps in order, and two successive timestamps (of
-events or TIME packets) must lie within 16,384 us of each other. While no word arrives
+events or TIME packets) must lie within 16,384 us of each other. Every event and TIME
+packet sets the stream time to its own timestamp, even one older than the stream
+time. While no word arrives
 the top's idle time keeper advances the stream time itself: after each 1,024 us in
 which the FIFO is empty and the router holds no word (counted in ``tick`` cycles of
 ``clk``), the router sends every partition a time word 1,024 us after the last stream
@@ -244,10 +249,13 @@ A word is taken on a rising edge of ``rclk`` with ``event_valid`` and ``event_re
 both high. ``event_ready`` is registered and is low while ``rrst_n`` or ``rst_n`` is
 asserted. After the later of the two is released, away from an ``rclk`` edge, it rises
 on the third rising edge: two for the reset synchronizer and one for the register. ``event_valid`` may stay high across a
-low ``event_ready``. ``event_data`` is ignored without ``event_valid``.
+low ``event_ready``, and may also fall, with ``event_data`` changing, while
+``event_ready`` is low. ``event_data`` is ignored without ``event_valid``.
 
 The FIFO holds 512 words. Words leave it in order on ``clk`` at up to one a cycle,
-as the partitions' credits allow.
+as the partitions' credits allow. With the router stopped, the event port takes 512
+words and up to 8 more, held in the FIFO's output registers and the router, before
+``event_ready`` falls.
 
 Feature port
 ------------
@@ -257,7 +265,8 @@ A word is taken on a rising edge of ``clk`` with ``feature_valid`` and
 are registered and hold while ``feature_ready`` is low. The receiver may hold
 ``feature_ready`` low for any time. A frame is 16,384 words in raster order (row
 outer, column inner), the last with ``feature_last`` high. The port delivers at most
-one word every two cycles. A word is taken only after ``rst_n`` has been released and
+one word every two cycles: ``feature_valid`` is low in the cycle after each transfer,
+so no two words are taken on consecutive ``clk`` edges. A word is taken only after ``rst_n`` has been released and
 a FRAME packet has asked for it.
 
 Frame bus
@@ -309,19 +318,23 @@ start and inject from the shifted word and ignores the read-only bits. Bank ``b`
 partition holds the sites with ``x mod 2 = b mod 2`` and ``y mod 2 = b div 2``. The
 fail flags are valid once done reads 1. A run takes about 10,300 ``clk`` cycles. It
 overwrites every macro, so the map must be cleared and ``rst_n`` pulsed before
-functional use. Writing start 0 stops a run, clears done and the fail flags and returns
+functional use. The event port must be idle from the start of a run to that ``rst_n``
+pulse. Writing start 0 stops a run, clears done and the fail flags and returns
 the macros to functional access. ``trst_n`` clears start and inject.
 
 The inject field lets a tester prove the fail path. While it names a target, the
 expected bit of every March read of that target is inverted, so a run must end with
-done, fail and exactly that target's flags set (four bank flags for a partition).
+done, fail and exactly that target's flags set (four bank flags for a partition). A
+run uses the inject value written with its start, and a later write acts from the
+next start.
 
 Partition ports
 ===============
 
 Every functional input of the partition is registered on entry and every functional
 output leaves a register. ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
-and ``scan_out`` are not.
+and ``scan_out`` are not. The partition takes words, read requests and BIST commands
+from the third ``clk`` edge after ``rst_n`` rises, and none may come earlier.
 
 .. table:: quadrant ports
 
@@ -384,7 +397,8 @@ Read port
 
 The sequencer keeps at most 4 read requests outstanding per partition and regains one
 on each ``readout_credit`` pulse. Responses return in request order, each within 80 cycles
-of its request, and are never held back, because the sequencer has reserved their
+of its request, counted from the ``clk`` edge that takes ``readout_valid`` to the
+edge that takes ``readout_data_valid``, and are never held back, because the sequencer has reserved their
 buffer space.
 
 The partition serves the oldest request in the next even cycle in which the current
@@ -398,7 +412,8 @@ BIST port
 
 ``bist_en`` switches the four banks to their BIST ports, with ``bist_wen``,
 ``bist_ren``, ``bist_addr`` and ``bist_data`` replicated to every bit. Each read is
-compared with ``bist_data`` after the bank's read latency, and any mismatch sets that
+compared, after the bank's read latency, with the ``bist_data`` given with its
+``bist_ren``, and any mismatch sets that
 bank's sticky ``bist_fail`` bit until ``bist_clear`` or ``rst_n``.
 
 Outcome where requests meet
@@ -420,7 +435,10 @@ Outcome where requests meet
                                            in every bank in 2,048 cycles, then the
                                            event issues on the cleared map
    FRAME behind events                     each partition reports the marker when all
-                                           earlier words have written back; the frame
+                                           earlier words have written back, and
+                                           ``readout_frame_ready`` rises within 8
+                                           ``clk`` cycles of the last bank write of
+                                           the words ahead of the FRAME; the frame
                                            starts when all four have reported
    event behind a FRAME                    proceeds; the frame shows each site's value
                                            at the marker or after a later update,
@@ -504,7 +522,8 @@ oldest first, before the flush, and the rest are lost. How many it takes is free
 word is taken twice or out of order, and the first word that the router takes after
 the flush is the first word accepted on the event port after ``rrst_n`` rises.
 
-``rrst_n`` must stay low for at least four ``rclk`` cycles (50 ns). A shorter pulse
-still empties both sides, but ``event_ready`` may then rise some cycles later than
+``rrst_n`` must stay low for at least four ``rclk`` cycles (50 ns) and at least two
+``clk`` cycles. A shorter pulse still empties both sides while ``clk`` runs faster
+than ``rclk``, but ``event_ready`` may then rise some cycles later than
 section `Event port`_ gives, because the write side can briefly compare against the
 read side's pointer from before the flush.

@@ -103,11 +103,12 @@ domains cross in one of the ways given in the following table.
    ``rrst_n``                  pin          ``rclk``     reset synchronizer
    FIFO write-side reset       ``rclk``     ``clk``      two-flop synchronizer, flushes the FIFO's
                                                          read side at a ``clk`` edge
-   ``trst_n``                  pin          ``tck``      reset synchronizer
+   ``trst_n``                  pin          ``tck``      none: released straight into the TAP
    ==========================  ===========  ===========  ==========================================
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in
-each domain that it resets. ``rst_n`` has its own synchronizer at the top, which also
+``rst_n`` and ``rrst_n`` are asserted asynchronously and released through a two-flop
+synchronizer in each domain that they reset. ``trst_n`` releases the TAP's registers
+directly, as IEEE 1149.1 allows. ``rst_n`` has its own synchronizer at the top, which also
 resets the FIFO's read side with the router, and one inside each partition. It is also
 synchronized into ``rclk`` to empty the FIFO's write side and hold ``event_ready`` low.
 ``rrst_n`` resets only ``rclk`` logic. It empties the FIFO's read side through the
@@ -211,9 +212,10 @@ earlier at the latest. A word already in the queue stays valid until the flush a
 may be taken in order. The flush lasts until the release has crossed into ``clk``.
 The write side's reset is low for at least one ``rclk`` cycle, longer than the
 pointer's 0 needs to settle, so the first pointer value after the flush is one that
-was written after the release, and the read pointer starts again from 0. A pulse on
-``rrst_n`` too short for ``clk`` is stretched to that cycle by the write side's
-synchronizer, so the flush is never missed.
+was written after the release, and the read pointer starts again from 0. The write
+side's synchronizer stretches a short pulse to at least one ``rclk`` cycle, which a
+``clk`` faster than ``rclk`` always samples, and a pulse of two ``clk`` cycles is
+sampled at any ``clk`` frequency.
 
 Router and idle time keeper
 ---------------------------
@@ -731,7 +733,7 @@ The ports lie on the edges given in the following table.
    North    166    ``event_*``, ``frame_in``, ``clk``, ``rst_n``, ``rclk``,
                    ``rrst_n``
    South    195    ``feature_*``, ``frame_out``
-   West     46     ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
+   West     47     ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``,
                    ``scan_en``, ``scan_in``, ``scan_out``
    =======  =====  ======================================================
 
@@ -813,14 +815,15 @@ outside delay and the setup uncertainty.
    ``frame_in``         ``clk``     10 ns     5.5 ns       4.2 ns
    ``frame_out``        ``clk``     10 ns     5.0 ns       4.7 ns
    ``tms``, ``tdi``     ``tck``     50 ns     20 ns        28.5 ns
-   ``tdo``              ``tck``     50 ns     20 ns        3.5 ns from the
+   ``tdo``, ``tdo_en``  ``tck``     50 ns     20 ns        3.5 ns from the
                                                            falling edge
    all ports, shift     tester      40 ns     16 ns        22.8 ns
    all ports, capture   tester      20 ns     16 ns        3.4 ns
    ===================  ==========  ========  ===========  =====================
 
-Two of these set the floorplan. ``tdo`` changes on the falling edge at 25 ns and must
-reach the pin by 28.5 ns, which puts its flip-flop beside the west pin. In capture,
+Two of these set the floorplan. ``tdo`` and ``tdo_en`` change on the falling edge at
+25 ns and must reach their pins by 28.5 ns, which puts their flip-flops beside the west
+pins. In capture,
 3.4 ns is left from a chain's last flip-flop to its ``scan_out`` pin, and the partition
 chains therefore end in the retiming flip-flops beside the west pins. The ``scan_en`` tree cannot reach all
 flip-flops across the die in 3.4 ns, so capture holds ``scan_en`` at 0 by case analysis

@@ -59,14 +59,22 @@ delays of the Bracciano-SCE Integration Notes, section Port budgets.
    ====================================  =======  =======  ==============  ===================
    ``scan_en``, ``scan_in``,             tester   40 ns    0 to 16 ns      24 to 40 ns
    ``scan_out`` in shift
-   the same in capture                   tester   20 ns    0 to 16 ns      4 to 20 ns
-   ``tms``, ``tdi``, ``tdo``             ``tck``  50 ns    0 to 20 ns      ``tdo`` 30 to 50 ns
-   ``trst_n``, ``rst_n``, ``rrst_n``     none              asynchronous
+   ``scan_in``, ``scan_out`` in capture  tester   20 ns    0 to 16 ns      4 to 20 ns
+   ``scan_en`` in capture                tester   20 ns    held at 0
+   ``tms``, ``tdi``                      ``tck``  50 ns    0 to 20 ns
+   ``tdo``, ``tdo_en``                   ``tck``  50 ns                    30 to 50 ns
+   ``trst_n``                            ``tck``           0 to 20 ns, or
+                                                           while ``tms``
+                                                           is high
+   ``rst_n``, ``rrst_n``                 none              asynchronous
    ====================================  =======  =======  ==============  ===================
 
 In shift and capture, ``clk`` and ``rclk`` are one tester clock, driven on two channels
 at the same period and phase. Every other input is held static and every other output
-is ignored. ``tdo`` changes on the falling edge of ``tck``.
+is ignored. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and the TDO
+pad drives only while ``tdo_en`` is high, in Shift-IR and Shift-DR. ``trst_n`` releases
+the TAP's registers directly, so it must rise while ``tms`` is high, as IEEE 1149.1
+recommends, or 0 to 20 ns after a rising edge of ``tck``.
 
 Scan test
 =========
@@ -109,19 +117,21 @@ Shift and capture
 
 A load takes as many shift cycles as the longest chain has bits, and the unload of
 one pattern overlaps the load of the next. The capture and shift cycles are
-given in the following table. ``scan_en`` changes only between cycles, and is low for
-exactly one capture pulse.
+given in the following table. ``scan_en`` changes only between cycles. It falls only
+in a 40 ns cycle without a clock pulse before each capture pulse, rises in the first
+shift cycle after it, and is low for exactly one capture pulse.
 
 .. table:: Tester cycles
 
-   =========  ==========  ===========  =======  ========================================
-   Cycle      Clock       ``scan_en``  Period   Events
-   =========  ==========  ===========  =======  ========================================
-   shift      25 MHz      1            40 ns    ``scan_in`` applied, ``clk`` and ``rclk``
-                                                rise, ``scan_out`` strobed before the
-                                                next rise
-   capture    50 MHz      0            20 ns    one rising edge on ``clk`` and ``rclk``
-   =========  ==========  ===========  =======  ========================================
+   ===================  ==========  ===========  =======  ========================================
+   Cycle                Clock       ``scan_en``  Period   Events
+   ===================  ==========  ===========  =======  ========================================
+   shift                25 MHz      1            40 ns    ``scan_in`` applied, ``clk`` and ``rclk``
+                                                          rise, ``scan_out`` strobed before the
+                                                          next rise
+   ``scan_en`` fall     25 MHz      0            40 ns    no clock pulse
+   capture              50 MHz      0            20 ns    one rising edge on ``clk`` and ``rclk``
+   ===================  ==========  ===========  =======  ========================================
 
 Chain bits count from ``scan_in``. After a load of ``N`` shift cycles, the bit applied
 in cycle ``c`` sits in bit ``N - 1 - c``, so a chain shorter than ``N`` drops the bits of
