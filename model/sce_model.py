@@ -19,6 +19,7 @@ CMD_TICK = 5
 
 IDLE_PERIOD_US = 1024
 REFRESH_STEP_US = 16
+BLOCKS = 1024
 
 
 class ModelError(Exception):
@@ -127,6 +128,7 @@ class Partition:
         self.sites = [0] * (HALF * HALF)
         self.received = []
         self.refreshes = 0
+        self.catchups = 0
         self.reset()
 
     def reset(self):
@@ -135,6 +137,8 @@ class Partition:
         self.pointer = 0
         self.sweep = 0
         self.due = None
+        self.cleared = False
+        self.catchup_target = None
 
     def global_site(self, local_x, local_y):
         return (self.y0 + local_y) * ARRAY + self.x0 + local_x
@@ -144,28 +148,47 @@ class Partition:
         self.engine.site_written(self.global_site(local_x, local_y), word, cause, tag)
 
     def advance_time(self, stamp, cause, tag):
+        if self.catchup_target is not None:
+            self.catch_up(cause, tag)
         if self.due is None:
             if tag != "certain":
                 raise ModelError("an uncertain word would set the first due time")
-            self.due = (stamp + REFRESH_STEP_US) & 0xFFFF
+            if self.cleared:
+                self.due = (stamp + REFRESH_STEP_US) & 0xFFFF
+            else:
+                self.catchup_target = stamp
             return
-        while signed16(stamp - self.due) >= 0:
+        for _ in range(BLOCKS):
+            if signed16(stamp - self.due) < 0:
+                break
             if tag != "certain":
                 raise ModelError("an uncertain word would trigger a refresh")
-            self.refresh(cause, tag)
+            self.refresh(self.due, cause, tag)
+            self.refreshes += 1
+            self.due = (self.due + REFRESH_STEP_US) & 0xFFFF
 
-    def refresh(self, cause, tag):
+    # The first timestamp after rst_n issues before the catch-up, which runs
+    # ahead of the next word with a timestamp.
+    def catch_up(self, cause, tag):
+        if tag != "certain":
+            raise ModelError("an uncertain word would run the catch-up sweep")
+        target = self.catchup_target
+        for _ in range(BLOCKS):
+            self.refresh(target, cause, tag)
+        self.catchups += 1
+        self.catchup_target = None
+        self.due = (target + REFRESH_STEP_US) & 0xFFFF
+
+    def refresh(self, target, cause, tag):
         rounding = bitreverse10(self.sweep)
         base_x = 2 * (self.pointer % 32)
         base_y = 2 * (self.pointer // 32)
         for dy in range(2):
             for dx in range(2):
                 local = (base_y + dy) * HALF + base_x + dx
-                word = update_site(self.sites[local], self.due, self.half_life, rounding)
+                word = update_site(self.sites[local], target, self.half_life, rounding)
                 self.write(base_x + dx, base_y + dy, word, cause, tag)
-        self.refreshes += 1
-        self.due = (self.due + REFRESH_STEP_US) & 0xFFFF
-        self.pointer = (self.pointer + 1) % 1024
+        self.pointer = (self.pointer + 1) % BLOCKS
         if self.pointer == 0:
             self.sweep = (self.sweep + 1) % 1024
 
@@ -195,6 +218,10 @@ class Partition:
         value = word & 0xFFFF
         if command in (CMD_WEIGHT, CMD_DECAY) and tag != "certain":
             raise ModelError("an uncertain configuration write")
+        # Their order against a pending catch-up sweep is not specified, so a
+        # case must not depend on it.
+        if command in (CMD_DECAY, CMD_CLEAR, CMD_FRAME) and self.catchup_target is not None:
+            raise ModelError("command %d while %s waits for its catch-up sweep" % (command, NAMES[self.index]))
         if command == CMD_WEIGHT:
             polarity = (index >> 7) & 1
             offset = (index >> 3) & 15
@@ -211,6 +238,7 @@ class Partition:
             for local_y in range(HALF):
                 for local_x in range(HALF):
                     self.write(local_x, local_y, 0, cause, tag)
+            self.cleared = True
 
 
 # ----------------------------------------------------------------------------
@@ -315,7 +343,7 @@ class Engine:
             if self.stamp_uncertain[index] or tag != "certain":
                 # Either outcome must leave the partition unchanged.
                 due = partition.due
-                if due is not None and signed16(stamp - due) >= 0:
+                if partition.catchup_target is not None or (due is not None and signed16(stamp - due) >= 0):
                     raise ModelError("uncertain time word would refresh %s" % NAMES[index])
                 if send:
                     partition.take_time(stamp, cause, "maybe")

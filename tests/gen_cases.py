@@ -104,6 +104,7 @@ class Case:
         cause = self.count
         self.count += 1
         self.op(OP_WORD, gap, value)
+        sweeps = sum(partition.catchups for partition in self.engine.partitions)
         if tag == "either":
             if self.shadow is None:
                 raise sce.ModelError("an either word in a case without a shadow engine")
@@ -112,6 +113,8 @@ class Case:
             self.engine.take(value, cause, tag)
             if self.shadow is not None:
                 self.shadow.take(value, cause, tag)
+        if sum(partition.catchups for partition in self.engine.partitions) > sweeps:
+            self.cycles += 2 * sce.BLOCKS
         self.cycles += 2 + gap
         return cause
 
@@ -182,11 +185,16 @@ class Case:
         work = []
         for index, partition in enumerate(self.engine.partitions):
             events = sum(1 for item in partition.received[self.drained[index][0]:] if item[0] == "event")
-            refreshes = partition.refreshes - self.drained[index][1]
+            refreshes = self.refresh_count(partition) - self.drained[index][1]
             work.append(30 * events + 2.2 * refreshes)
         self.wait(int(max(work)) + CLEAR_CYCLES * self.clears + 300)
         self.clears = 0
-        self.drained = [(len(partition.received), partition.refreshes) for partition in self.engine.partitions]
+        self.drained = [(len(partition.received), self.refresh_count(partition))
+                        for partition in self.engine.partitions]
+
+    @staticmethod
+    def refresh_count(partition):
+        return partition.refreshes + sce.BLOCKS * partition.catchups
 
     def either_group(self):
         """Either events from here on up to the next group are taken oldest
@@ -798,6 +806,14 @@ def reset_case():
     case.reset(0, 40)
     case.frame()
     case.ready(0)
+
+    # The first stamp after rst_n sets the catch-up sweep going and the second
+    # runs it in every partition, so that the burst below meets a settled
+    # sweep. They wait for the frame's first word, because the sweep holds the
+    # reads back and the next frame's start is judged against this one's.
+    case.seen(1)
+    case.time((stamp + 200) & 0xFFFF)
+    case.time((stamp + 200) & 0xFFFF)
 
     # A second FRAME right behind that frame, cut short by rst_n once the
     # region of the burst between the two has been read
