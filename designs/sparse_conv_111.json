@@ -58,7 +58,10 @@
       "+test=reset",
       "+test=readout_reset",
       "+test=latency",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=reset_decay",
+      "+test=frame_rate",
+      "+test=tdo_enable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,6 +29,8 @@ module sparse_conv_tb;
   localparam logic [7:0] OP_BEHIND   = 8'h0E;
   localparam logic [7:0] OP_END      = 8'h0F;
   localparam logic [7:0] OP_EDGE     = 8'h10;
+  localparam logic [7:0] OP_PROBE    = 8'h11;
+  localparam logic [7:0] OP_RATE     = 8'h12;
 
   localparam logic [3:0] REC_PATCH   = 4'd1;
   localparam logic [3:0] REC_HISTORY = 4'd2;
@@ -50,6 +52,32 @@ module sparse_conv_tb;
 
   localparam int MBIST_FIRST_READ = 10800;
   localparam int MBIST_LIMIT      = 15000;
+
+  // TAP states, for the bench's own copy of the IEEE 1149.1 state machine
+  localparam int TAP_RESET      = 0;
+  localparam int TAP_IDLE       = 1;
+  localparam int TAP_SELECT_DR  = 2;
+  localparam int TAP_CAPTURE_DR = 3;
+  localparam int TAP_SHIFT_DR   = 4;
+  localparam int TAP_EXIT1_DR   = 5;
+  localparam int TAP_PAUSE_DR   = 6;
+  localparam int TAP_EXIT2_DR   = 7;
+  localparam int TAP_UPDATE_DR  = 8;
+  localparam int TAP_SELECT_IR  = 9;
+  localparam int TAP_CAPTURE_IR = 10;
+  localparam int TAP_SHIFT_IR   = 11;
+  localparam int TAP_EXIT1_IR   = 12;
+  localparam int TAP_PAUSE_IR   = 13;
+  localparam int TAP_EXIT2_IR   = 14;
+  localparam int TAP_UPDATE_IR  = 15;
+
+  // tms from Test-Logic-Reset through all 32 transitions of the state machine
+  localparam string TAP_WALK    = "001000100101101100010010110101111110110111010111101011";
+
+  // Feature port rate with feature_ready high
+  localparam int WORD_SPACING   = 2;
+  localparam int FRAME_SPAN     = WORD_SPACING * (SITES - 1);
+  localparam int PROBES         = 16;
 
   // Readout beside a blocked bank. A request is answered within 80 cycles at
   // the partition. The next request needs only the credit of the response
@@ -131,6 +159,7 @@ module sparse_conv_tb;
   logic         tms;
   logic         tdi;
   wire          tdo;
+  wire          tdo_en;
   logic         scan_en;
   logic [19:0]  scan_in;
   wire  [19:0]  scan_out;
@@ -154,6 +183,7 @@ module sparse_conv_tb;
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),
+    .tdo_en        (tdo_en),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
@@ -252,6 +282,22 @@ module sparse_conv_tb;
   bit           tap_busy;
   bit           tap_watch     = 1'b0;
   longint       mbist_worst;
+  int           tap_state     = TAP_RESET;
+
+  int           probe_count;
+  int           probe_frame   [PROBES];
+  int           probe_site    [PROBES];
+  int           probe_channel [PROBES];
+  logic [7:0]   probe_value   [PROBES];
+  bit           probe_seen    [PROBES];
+
+  bit           rate_armed;
+  int           rate_frame;
+  longint       rate_first;
+  longint       rate_previous;
+  longint       rate_shortest;
+  longint       rate_longest;
+  int           rate_uneven;
 
   // ==========================================================================
   // Helpers
@@ -405,6 +451,8 @@ module sparse_conv_tb;
                stretch_worst, READOUT_GAP_LIMIT);
       stretch_watch = 1'b0;
     end
+    if (rate_armed && frame_index == rate_frame)
+      judge_rate(abandoned);
     if (!abandoned)
       check_order();
     if (abandoned) begin
@@ -439,6 +487,54 @@ module sparse_conv_tb;
     start_latency = latency;
   endtask
 
+  task automatic check_probes(input int site, input logic [63:0] data);
+    logic [7:0] observed;
+    for (int index = 0; index < probe_count; index++) begin
+      if (probe_frame[index] != frame_index || probe_site[index] != site)
+        continue;
+      observed = data[8 * probe_channel[index] +: 8];
+      if (observed !== probe_value[index])
+        fail($sformatf("frame %0d %s: channel %0d reads %0d, expected %0d", frame_index, site_name(site),
+                       probe_channel[index], $signed(observed), $signed(probe_value[index])));
+      $display("[%0t] frame %0d %s: channel %0d reads %0d", $time, frame_index, site_name(site),
+               probe_channel[index], $signed(observed));
+      probe_seen[index] = 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Feature port rate
+  // ==========================================================================
+  task automatic time_transfer();
+    longint gap;
+    if (word_index == 0) begin
+      rate_first    = clk_count;
+      rate_shortest = longint'(FRAME_SPAN);
+      rate_longest  = 0;
+      rate_uneven   = 0;
+    end else begin
+      gap = clk_count - rate_previous;
+      rate_shortest = gap < rate_shortest ? gap : rate_shortest;
+      rate_longest  = gap > rate_longest ? gap : rate_longest;
+      if (gap != WORD_SPACING)
+        rate_uneven = rate_uneven + 1;
+    end
+    rate_previous = clk_count;
+  endtask
+
+  task automatic judge_rate(input bit abandoned);
+    longint span;
+    rate_armed = 1'b0;
+    if (abandoned)
+      fail($sformatf("frame %0d, whose rate is measured, was abandoned", frame_index));
+    span = rate_previous - rate_first;
+    $display("[%0t] frame %0d: %0d cycles from the first transfer to the last, transfers %0d to %0d cycles apart, %0d of %0d gaps not %0d cycles",
+             $time, frame_index, span, rate_shortest, rate_longest, rate_uneven, SITES - 1, WORD_SPACING);
+    if (rate_uneven != 0 || span != FRAME_SPAN)
+      fail($sformatf("frame %0d took %0d cycles from the first transfer to the last, expected %0d with every transfer %0d cycles after the one before",
+                     frame_index, span, FRAME_SPAN, WORD_SPACING));
+  endtask
+
   task automatic check_word(input logic [63:0] data, input logic last);
     int          site;
     bit          match;
@@ -446,6 +542,7 @@ module sparse_conv_tb;
     string       allowed;
     site  = word_index;
     match = 1'b0;
+    check_probes(site, data);
     if (taint[site]) begin
       match         = 1'b1;
       words_tainted = words_tainted + 1;
@@ -533,6 +630,8 @@ module sparse_conv_tb;
             watch_word();
           if (word_index == 0)
             start_frame();
+          if (rate_armed && frame_index == rate_frame)
+            time_transfer();
           check_word(feature_data, feature_last);
         end else if (stretch_watch && clk_count - stretch_origin > READOUT_GAP_LIMIT) begin
           fail($sformatf("no feature word for %0d cycles beside the blocked-bank events, frame %0d at word %0d",
@@ -838,13 +937,51 @@ module sparse_conv_tb;
   // TAP
   // ==========================================================================
   logic tdo_rise;
+  logic tdo_en_rise;
 
-  always @(posedge tck)
-    tdo_rise = tdo;
+  function automatic int tap_next(input int state, input logic tms_value);
+    case (state)
+      TAP_RESET:      return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  function automatic logic tap_shifting(input int state);
+    return state == TAP_SHIFT_DR || state == TAP_SHIFT_IR;
+  endfunction
+
+  // tdo_en follows the state entered on the last rising edge from the falling
+  // edge after it, so at a rising edge it still shows the state being left.
+  always @(negedge trst_n)
+    tap_state = TAP_RESET;
+
+  always @(posedge tck) begin
+    tdo_rise    = tdo;
+    tdo_en_rise = tdo_en;
+    if (tap_watch && trst_n && tdo_en !== tap_shifting(tap_state))
+      fail($sformatf("tdo_en %b in TAP state %0d", tdo_en, tap_state));
+    tap_state = trst_n ? tap_next(tap_state, tms) : TAP_RESET;
+  end
 
   always @(negedge tck) begin
     if (tap_watch && trst_n && tdo !== tdo_rise)
       fail("tdo changed on a rising edge of tck");
+    if (tap_watch && trst_n && tdo_en !== tdo_en_rise)
+      fail("tdo_en changed on a rising edge of tck");
   end
 
   task automatic tap_cycle(input bit tms_value, input bit tdi_value, output logic tdo_value);
@@ -1049,6 +1186,97 @@ module sparse_conv_tb;
     tap_busy = 1'b0;
   endtask
 
+  // tdo_en through every TAP state, and trst_n low in both shift states
+  task automatic check_tdo_en(input int state, input string when);
+    if (tdo_en !== tap_shifting(state))
+      fail($sformatf("tdo_en %b %s, TAP state %0d", tdo_en, when, state));
+  endtask
+
+  task automatic tap_enable_walk();
+    bit          state_seen [16];
+    bit          arc_seen   [16][2];
+    int          state;
+    int          states;
+    int          arcs;
+    logic        tms_value;
+    logic [63:0] data_out;
+    tap_busy = 1'b1;
+    for (int index = 0; index < 16; index++) begin
+      state_seen[index]  = 1'b0;
+      arc_seen[index][0] = 1'b0;
+      arc_seen[index][1] = 1'b0;
+    end
+
+    // walk from trst_n, checked after every falling edge
+    tms = 1'b1;
+    tdi = 1'b0;
+    @(negedge tck);
+    #7;
+    trst_n = 1'b0;
+    #1;
+    check_tdo_en(TAP_RESET, "with trst_n low");
+    repeat (2) @(negedge tck);
+    #5;
+    trst_n = 1'b1;
+    state  = TAP_RESET;
+    for (int index = 0; index <= TAP_WALK.len(); index++) begin
+      check_tdo_en(state, "after the falling edge");
+      state_seen[state] = 1'b1;
+      if (index == TAP_WALK.len())
+        break;
+      tms_value = TAP_WALK[index] == "1";
+      tms       = tms_value;
+      @(posedge tck);
+      arc_seen[state][tms_value] = 1'b1;
+      state = tap_next(state, tms_value);
+      @(negedge tck);
+      #1;
+    end
+    states = 0;
+    arcs   = 0;
+    for (int index = 0; index < 16; index++) begin
+      states = states + state_seen[index];
+      arcs   = arcs + arc_seen[index][0] + arc_seen[index][1];
+    end
+    if (states != 16 || arcs != 32)
+      fail($sformatf("the TAP walk reached %0d states and %0d transitions", states, arcs));
+    $display("[%0t] tdo_en checked in all 16 TAP states over all 32 transitions", $time);
+
+    // trst_n low in each shift state
+    for (int shift = 0; shift < 2; shift++) begin
+      repeat (5) tap_cycle(1'b1, 1'b0, data_out[0]);
+      tap_cycle(1'b0, 1'b0, data_out[0]);
+      tap_cycle(1'b1, 1'b0, data_out[0]);
+      if (shift == 1)
+        tap_cycle(1'b1, 1'b0, data_out[0]);
+      tap_cycle(1'b0, 1'b0, data_out[0]);
+      tap_cycle(1'b0, 1'b0, data_out[0]);
+      state = shift == 0 ? TAP_SHIFT_DR : TAP_SHIFT_IR;
+      @(negedge tck);
+      #1;
+      check_tdo_en(state, "in the shift state");
+      #6;
+      trst_n = 1'b0;
+      #1;
+      check_tdo_en(TAP_RESET, "right after trst_n fell");
+      repeat (2) begin
+        @(negedge tck);
+        #1;
+        check_tdo_en(TAP_RESET, "while trst_n is low");
+      end
+      #4;
+      trst_n = 1'b1;
+      @(negedge tck);
+      #1;
+      check_tdo_en(TAP_RESET, "after trst_n");
+      $display("[%0t] trst_n cleared tdo_en in %s", $time, shift == 0 ? "Shift-DR" : "Shift-IR");
+    end
+
+    tap_idle(1);
+    check_idcode("after the tdo_en walk");
+    tap_busy = 1'b0;
+  endtask
+
   // trst_n beside the event traffic
   always @(posedge tck) begin
     if (tap_request) begin
@@ -1140,7 +1368,16 @@ module sparse_conv_tb;
     tap_busy          = 1'b0;
     tap_watch         = 1'b0;
     tdo_rise          = 1'b0;
+    tdo_en_rise       = 1'b0;
     mbist_worst       = 0;
+    probe_count       = 0;
+    rate_armed        = 1'b0;
+    rate_frame        = 0;
+    rate_first        = 0;
+    rate_previous     = 0;
+    rate_shortest     = 0;
+    rate_longest      = 0;
+    rate_uneven       = 0;
     for (int partition = 0; partition < 4; partition++) begin
       part_count[partition] = 0;
       part_first[partition] = 0;
@@ -1260,10 +1497,14 @@ module sparse_conv_tb;
           if (op[39:32] == 0) begin
             tap_busy    = 1'b1;
             tap_request = 1'b1;
-          end else begin
+          end else if (op[39:32] == 1) begin
             release_port();
             idle_exempt = 1'b1;
             tap_suite();
+          end else begin
+            release_port();
+            idle_exempt = 1'b1;
+            tap_enable_walk();
           end
         end
         OP_WATCHDOG: begin
@@ -1286,6 +1527,22 @@ module sparse_conv_tb;
           behind_armed = 1'b1;
           behind_frame = int'(op[31:0]);
         end
+        OP_PROBE: begin
+          if (probe_count == PROBES)
+            fail("more direct channel checks than the bench keeps");
+          probe_frame[probe_count]   = int'(op[39:32]);
+          probe_site[probe_count]    = int'(op[13:0]);
+          probe_value[probe_count]   = op[23:16];
+          probe_channel[probe_count] = int'(op[26:24]);
+          probe_seen[probe_count]    = 1'b0;
+          probe_count = probe_count + 1;
+        end
+        OP_RATE: begin
+          if (ready_mode != 0)
+            fail("the feature port rate needs feature_ready high");
+          rate_armed = 1'b1;
+          rate_frame = int'(op[31:0]);
+        end
         OP_EDGE: begin
           release_port();
           edge_reset(int'(op[39:32]), int'(op[23:16]), real'($signed(op[15:0])) / 1000.0);
@@ -1303,6 +1560,11 @@ module sparse_conv_tb;
       @(posedge clk);
     if (behind_armed)
       fail($sformatf("frame %0d, requested behind a frame in progress, never came out", behind_frame));
+    if (rate_armed)
+      fail($sformatf("frame %0d, whose rate is measured, never came out", rate_frame));
+    for (int index = 0; index < probe_count; index++)
+      if (!probe_seen[index])
+        fail($sformatf("frame %0d never showed %s", probe_frame[index], site_name(probe_site[index])));
     repeat (400) @(posedge clk);
     $display("%0d words accepted, %0d frames (%0d abandoned), %0d feature words checked, %0d matched a later update, %0d skipped as unknown, %0d cycles",
              accepted, frames_done, frames_abandoned, words_checked, words_history, words_tainted, clk_count);

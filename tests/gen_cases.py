@@ -30,13 +30,15 @@ OP_IDLE = 0x06       # data: clk cycles after the last accepted word, without wo
 OP_LIMIT = 0x07      # data: longest allowed clk cycles between accepted words
 OP_MARK = 0x08       # start of a timed section
 OP_UNTIL = 0x09      # data: clk cycles after the mark
-OP_TAP = 0x0A        # arg 0: trst_n pulse and IDCODE, arg 1: TAP and MBIST suite
+OP_TAP = 0x0A        # arg 0: trst_n pulse and IDCODE, 1: TAP and MBIST suite, 2: tdo_en walk
 OP_WATCHDOG = 0x0B   # data: clk cycles for the whole run
 OP_SEEN = 0x0C       # arg: frame, data: its words delivered before going on
 OP_STRETCH = 0x0D    # arg 0: watch readout, data {bank, partition}; arg 1: count events; arg 2: rate check
 OP_BEHIND = 0x0E     # data: frame that must start late, behind the frame in progress
 OP_END = 0x0F
 OP_EDGE = 0x10       # arg: clk cycles held; data {delay[23:16], offset_ps[15:0]}: rrst_n near a clk edge
+OP_PROBE = 0x11      # arg: frame; data {channel[26:24], value[23:16], site[13:0]}: one channel read directly
+OP_RATE = 0x12       # data: frame whose transfers must come exactly two cycles apart
 
 # Expected records, {value[47:0], value[63:48], cause[31:18], site[17:4], type[3:0]}.
 # The stamp is rotated to the bottom so that zero channels cost no digits.
@@ -56,6 +58,8 @@ DENSE_LIMIT = 9000
 # Keep a stall between two accepted words well inside one idle period.
 IDLE_MARGIN = 0.6
 
+# Largest step between successive stream stamps, which issues at most 1,024
+# refreshes
 STAMP_SPREAD = 16384
 
 # The FIFO's 512 words and the partition queue lie between the port and the
@@ -121,7 +125,7 @@ class Case:
     def check_stamp(self, stamp, tag):
         if tag not in ("certain", "either") or self.stamp is None:
             return
-        if abs(sce.signed16(stamp - self.stamp)) >= STAMP_SPREAD:
+        if abs(sce.signed16(stamp - self.stamp)) > STAMP_SPREAD:
             raise sce.ModelError("stream stamps too far apart")
 
     def event(self, x, y, stamp, polarity=None, tag="certain", gap=0):
@@ -209,6 +213,10 @@ class Case:
 
     def seen(self, words):
         self.op(OP_SEEN, len(self.engine.frames) - 1, words)
+
+    def probe(self, site, channel, value):
+        """Checks one channel of a site in the next frame against a value of its own."""
+        self.op(OP_PROBE, len(self.engine.frames), (channel << 24) | ((value & 0xFF) << 16) | site)
 
     def ready(self, mode):
         self.op(OP_READY, 0, mode)
@@ -999,6 +1007,146 @@ def mbist():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Refresh across rst_n
+# ----------------------------------------------------------------------------
+
+DECAY_START = 1000
+DECAY_SITE = 63 * sce.ARRAY + 63
+
+
+def replay(case, resets=True, catch_up=True, clear_counts=True):
+    """The case's words through a fresh engine under another refresh rule"""
+    engine = sce.Engine()
+    for code, arg, data in case.ops:
+        if code == OP_WORD:
+            engine.take(data, 0)
+            if not clear_counts:
+                for partition in engine.partitions:
+                    partition.cleared = False
+        elif code == OP_RESET and arg != 1 and resets:
+            engine.reset_core()
+            if not catch_up:
+                for partition in engine.partitions:
+                    partition.cleared = True
+    return engine
+
+
+def channel_of(word, channel):
+    return sce.unpack_site(word)[0][channel]
+
+
+def reset_decay():
+    """A site kept through rst_n decays again, through the catch-up sweep or,
+    after a CLEAR, without it"""
+    case = Case("reset_decay", 21)
+    rng = case.rng
+    start = DECAY_START
+
+    # Channel 0 of the NW corner site is set to 100 and must decay to 0 across
+    # rst_n, as it does without the reset. The regular sweep alone would reach
+    # the site 32,784 us after its update, which the 16-bit age reads as 0.
+    case.reset(0, 2)
+    case.clear()
+    case.weight(0, 0, 0, 100)
+    for channel in range(6):
+        case.decay(channel, 12)
+    case.time(start)
+    case.time(start + 16384)
+    case.event(64, 64, start + 16384, polarity=0)
+    case.time(start + 32752)
+    case.drain()
+    case.reset(0, 2)
+    case.weight(0, 0, 0, 100)
+    for channel in range(6):
+        case.decay(channel, 12)
+    case.time(start + 32784)
+    case.time(start + 49168)
+    case.probe(DECAY_SITE, 0, 0)
+    case.frame()
+    case.wait_frames()
+
+    # CLEAR after rst_n: no catch-up, so the sweep starts at block 0 with
+    # rounding 0, and blocks that it has not reached keep the clear's stamp 0.
+    # Rows 0 to 3 of every partition are read.
+    stamp = start + 49168 + 200
+    case.reset(0, 2)
+    case.random_weights(-60, 60)
+    for channel, code in enumerate((4, 5, 6, 7, 8, 9)):
+        case.decay(channel, code)
+    case.clear()
+    case.time(stamp)
+    taken = []
+    for partition in range(4):
+        x0 = sce.HALF * (partition & 1)
+        y0 = sce.HALF * (partition >> 1)
+        centres = disjoint_centres(rng, 6, (x0 + 1, x0 + 62), (y0 + 1, y0 + 2), taken)
+        taken += centres
+    taken += disjoint_centres(rng, 30, (0, 127), (0, 127), taken)
+    for x, y in taken:
+        case.event(x, y, stamp + rng.randint(0, 10))
+    case.time(stamp + 16 * 20 + 5)
+    case.drain()
+    case.frame()
+    case.seen((sce.HALF + 4) * sce.ARRAY)
+
+    # rst_n with the sweep at block 20 and those sites holding values: every
+    # block decays to the first stamp, then the sweep goes on from block 0
+    # with the next rounding constant.
+    case.reset(0, 2)
+    for channel, code in enumerate((6, 7, 8, 9, 10, 11)):
+        case.decay(channel, code)
+    stamp += 16 * 20 + 5 + 700
+    case.time(stamp)
+    case.time(stamp)
+    case.time(stamp + 16 * 24 + 3)
+    case.frame()
+    case.wait_frames()
+
+    # Each part must tell its rule from the others.
+    frames = case.engine.frames
+    if channel_of(frames[0].image[DECAY_SITE], 0) != 0:
+        raise sce.ModelError("the NW corner site does not decay to 0")
+    if channel_of(replay(case, resets=False).frames[0].image[DECAY_SITE], 0) != 0:
+        raise sce.ModelError("without rst_n the NW corner site does not decay to 0")
+    rival = replay(case, catch_up=False)
+    if channel_of(rival.frames[0].image[DECAY_SITE], 0) != 100:
+        raise sce.ModelError("without the catch-up the NW corner site does not keep 100")
+    if rival.frames[2].image == frames[2].image:
+        raise sce.ModelError("the mid-sweep reset reads the same without the catch-up")
+    rows = slice(0, 4 * sce.ARRAY)
+    low = slice(sce.HALF * sce.ARRAY, (sce.HALF + 4) * sce.ARRAY)
+    for part in (rows, low):
+        if replay(case, clear_counts=False).frames[1].image[part] == frames[1].image[part]:
+            raise sce.ModelError("the rows read after the CLEAR are the same with a catch-up")
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Feature port rate
+# ----------------------------------------------------------------------------
+
+def frame_rate():
+    case = Case("frame_rate", 22)
+    case.reset(0, 20)
+    case.clear()
+    case.op(OP_RATE, 0, len(case.engine.frames))
+    case.frame()
+    case.wait_frames()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# TDO enable through every TAP state
+# ----------------------------------------------------------------------------
+
+def tdo_enable():
+    case = Case("tdo_enable", 23)
+    case.op(OP_TAP, 2, 0)
+    case.cycles += 5000
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "ordering": ordering,
@@ -1008,6 +1156,9 @@ BUILDERS = {
     "readout_reset": readout_reset,
     "latency": latency,
     "mbist": mbist,
+    "reset_decay": reset_decay,
+    "frame_rate": frame_rate,
+    "tdo_enable": tdo_enable,
 }
 
 
