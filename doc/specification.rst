@@ -1505,6 +1505,18 @@ document, not from the RTL. It has the runs given in the following table.
    ``mbist``            IDCODE, BYPASS and SCAN through the TAP, then an MBIST run for each
                         inject value. Checks done, the fail flags and the cycle count against
                         15,000.
+   ``reset_decay``      A site set to 100 in channel 0 and kept through ``rst_n`` without a CLEAR
+                        behind it, read 32,784 us later in a whole frame, where channel 0 must
+                        read 0. Then ``rst_n`` with a CLEAR behind it, read over rows 0 to 3 of
+                        every partition, and ``rst_n`` with the sweep at block 20 and values at
+                        sites across the map, read in a whole frame.
+   ``frame_rate``       A frame of the cleared map with ``feature_ready`` high. Every transfer
+                        must come two cycles after the one before, 32,766 cycles from the first
+                        to the last.
+   ``tdo_enable``       The TAP walked from ``trst_n`` through all 16 states and 32 transitions,
+                        with ``tdo_en`` checked after each falling edge of ``tck``, and
+                        ``trst_n`` asserted in Shift-DR and in Shift-IR. Every run that uses the
+                        TAP also checks ``tdo_en`` at each ``tck`` edge.
    ===================  ==========================================================================
 
 Every reset release of the testbench is placed against both clocks. It falls at a
