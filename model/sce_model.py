@@ -139,6 +139,7 @@ class Partition:
         self.due = None
         self.cleared = False
         self.catchup_target = None
+        self.catchup_cause = None
 
     def global_site(self, local_x, local_y):
         return (self.y0 + local_y) * ARRAY + self.x0 + local_x
@@ -149,7 +150,7 @@ class Partition:
 
     def advance_time(self, stamp, cause, tag):
         if self.catchup_target is not None:
-            self.catch_up(cause, tag)
+            self.catch_up(tag)
         if self.due is None:
             if tag != "certain":
                 raise ModelError("an uncertain word would set the first due time")
@@ -157,6 +158,7 @@ class Partition:
                 self.due = (stamp + REFRESH_STEP_US) & 0xFFFF
             else:
                 self.catchup_target = stamp
+                self.catchup_cause = cause
             return
         for _ in range(BLOCKS):
             if signed16(stamp - self.due) < 0:
@@ -168,13 +170,14 @@ class Partition:
             self.due = (self.due + REFRESH_STEP_US) & 0xFFFF
 
     # The first timestamp after rst_n issues before the catch-up, which runs
-    # ahead of the next word with a timestamp.
-    def catch_up(self, cause, tag):
+    # ahead of the next word with a timestamp. Its writes carry the first
+    # word's cause, because a frame may show them as soon as that word is in.
+    def catch_up(self, tag):
         if tag != "certain":
             raise ModelError("an uncertain word would run the catch-up sweep")
         target = self.catchup_target
         for _ in range(BLOCKS):
-            self.refresh(target, cause, tag)
+            self.refresh(target, self.catchup_cause, tag)
         self.catchups += 1
         self.catchup_target = None
         self.due = (target + REFRESH_STEP_US) & 0xFFFF
