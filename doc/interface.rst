@@ -168,9 +168,10 @@ and a due time ``due``, which ``rst_n`` resets. The first timestamp ``t`` that r
 the partition's issue stage after a reset of ``clk`` (an event's or a time word's)
 refreshes nothing itself. If a CLEAR has reached the issue stage since the reset, that
 timestamp sets ``due = t + 16``. Otherwise it starts a catch-up sweep, since the bank
-contents outlive ``rst_n`` but the sweep does not: before the later words with a
-timestamp, the partition refreshes addresses 0 to 1023 once each to the target time
-``t``, and then sets ``due = t + 16``. Before every later word with timestamp ``t``
+contents outlive ``rst_n`` but the sweep does not: the first word issues alone, and
+before the partition's next word with a timestamp it refreshes addresses 0 to 1023
+once each to the target time ``t`` and then sets ``due = t + 16``. Commands and FRAME
+markers between the two words go ahead of the catch-up. Before every later word with timestamp ``t``
 is issued, the partition issues refreshes while ``t - due``, as a signed 16-bit
 number, is 0 or more, at most 1,024 of them besides the catch-up. Each refresh updates
 the four sites of address ``p`` (the 2x2 block at local column ``2 * (p mod 32)`` and
@@ -478,8 +479,9 @@ Resets
                frame state), and both sides of the FIFO, which it empties. An MBIST run
                in progress starts again from its first element when ``rst_n`` ends,
                since start is still 1. Words in flight are lost. Bank contents and the
-               frame bus are kept, and the first timestamp after ``rst_n`` refreshes
-               every kept site to its own time (section `Refresh`_). ``event_ready`` is low. ``feature_valid`` is low. A
+               frame bus are kept. Unless a CLEAR comes first, the first timestamp
+               after ``rst_n`` starts a refresh of every site to that timestamp
+               (section `Refresh`_). ``event_ready`` is low. ``feature_valid`` is low. A
                frame in progress is abandoned.
    ``rrst_n``  Resets the FIFO's write side and empties the FIFO, and holds
                ``event_ready`` low. Words that the router has already taken are
