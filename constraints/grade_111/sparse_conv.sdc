@@ -112,12 +112,13 @@ set_output_delay {*}$core -max [expr {$test_modes ? 16.0 : 5.0}] $frame_outputs
 set_output_delay {*}$core -min 0.0                               $frame_outputs
 
 # TAP, west edge
-set tap_inputs [get_ports {tms tdi}]
+set tap_inputs  [get_ports {tms tdi}]
+set tap_outputs [get_ports {tdo tdo_en}]
 
 set_input_delay  {*}$tap -max 20.0 $tap_inputs
 set_input_delay  {*}$tap -min 0.0  $tap_inputs
-set_output_delay {*}$tap -max 20.0 [get_ports tdo]
-set_output_delay {*}$tap -min 0.0  [get_ports tdo]
+set_output_delay {*}$tap -max 20.0 $tap_outputs
+set_output_delay {*}$tap -min 0.0  $tap_outputs
 
 # Scan, west edge
 set top_chain_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
