@@ -394,7 +394,7 @@ if {$level eq "sparse_conv"} {
   set sides {
     north {event_* frame_in* clk rst_n rclk rrst_n}
     south {feature_* frame_out*}
-    west  {tck tms tdi tdo trst_n scan_*}
+    west  {tck tms tdi tdo tdo_en trst_n scan_*}
   }
   set misplaced {}
   foreach bterm [$block getBTerms] {

@@ -28,7 +28,7 @@ set channel_height    37.8
 set macro_halo        10.0
 # Band below the FIFO's halo that the placer leaves free with the channels
 set channel_mouth     40.0
-# The 46 test pins at 1.26 um need 58 um, centred on the 37.8 um channel
+# The 47 test pins at 1.26 um need 59 um, centred on the 37.8 um channel
 # between the partition rows, so that their drivers sit in its rows.
 set west_pin_span     60.0
 set partition_names   {u_quadrant_nw u_quadrant_ne u_quadrant_sw u_quadrant_se}
@@ -42,7 +42,7 @@ set frame_stage_pitch 20.16
 set bus_pin_span      150.0
 set north_pins        {event_* frame_in* clk rst_n rclk rrst_n}
 set south_pins        {feature_* frame_out*}
-set west_pins         {tck trst_n tms tdi tdo scan_*}
+set west_pins         {tck trst_n tms tdi tdo tdo_en scan_*}
 
 # ----------------------------------------------------------------------------
 # Placement
