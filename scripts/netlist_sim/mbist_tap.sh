@@ -81,9 +81,9 @@ for run in clean inject; do
   log=$out_dir/$run.log
   while IFS= read -r line; do
     note "$run: $line"
-  done < <(grep -E '(MISS|clock-to-Q|MBIST|tdo bits|^checks )' "$log" | sed 's/^ *//' | head -n 30)
+  done < <(grep -E '(MISS|clock-to-Q|MBIST|tdo bits|tdo_en samples|^checks )' "$log" | sed 's/^ *//' | head -n 30)
 
-  # Statements of the first wrong tdo bits
+  # Statements of the first wrong tdo and tdo_en bits
   while read -r vector; do
     note "$run: vector $vector lies in $(awk -v vector="$vector" \
       '$1 <= vector && vector < $1 + $2 { $1 = ""; $2 = ""; sub(/^  /, ""); print }' "$out_dir/$run.hex.map")"
@@ -93,6 +93,9 @@ for run in clean inject; do
   expected=$(grep -c '[89a-f]$' "$out_dir/$run.hex")
   grep -q "^run $run: $expected tdo bits compared" "$log" \
     || { note "FAIL: $run compared other than the $expected tdo bits of its vectors"; verdict=FAIL; }
+  expected=$(wc -l <"$out_dir/$run.hex")
+  grep -q "^run $run: $expected tdo_en samples" "$log" \
+    || { note "FAIL: $run sampled tdo_en other than once in each of its $expected vectors"; verdict=FAIL; }
   if ! grep -q '^MBIST_TAP PASS$' "$log"; then
     grep -q '^MBIST_TAP FAIL$' "$log" || note "FAIL: no verdict in $log"
     verdict=FAIL

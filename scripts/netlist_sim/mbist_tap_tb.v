@@ -70,6 +70,7 @@ module mbist_tap_tb;
     wire         feature_last;
     wire [127:0] frame_out;
     wire         tdo;
+    wire         tdo_en;
     wire [19:0]  scan_out;
 
     sparse_conv dut (
@@ -91,6 +92,7 @@ module mbist_tap_tb;
         .tms           (tms),
         .tdi           (tdi),
         .tdo           (tdo),
+        .tdo_en        (tdo_en),
         .scan_en       (scan_en),
         .scan_in       (scan_in),
         .scan_out      (scan_out)
@@ -128,32 +130,94 @@ module mbist_tap_tb;
             done_clk = clk_count;
 
     // ========================================================================
+    // TAP state, followed from tms
+    // ========================================================================
+    localparam [3:0] TEST_LOGIC_RESET = 4'd0;
+    localparam [3:0] RUN_TEST_IDLE    = 4'd1;
+    localparam [3:0] SELECT_DR        = 4'd2;
+    localparam [3:0] CAPTURE_DR       = 4'd3;
+    localparam [3:0] SHIFT_DR         = 4'd4;
+    localparam [3:0] EXIT1_DR         = 4'd5;
+    localparam [3:0] PAUSE_DR         = 4'd6;
+    localparam [3:0] EXIT2_DR         = 4'd7;
+    localparam [3:0] UPDATE_DR        = 4'd8;
+    localparam [3:0] SELECT_IR        = 4'd9;
+    localparam [3:0] CAPTURE_IR       = 4'd10;
+    localparam [3:0] SHIFT_IR         = 4'd11;
+    localparam [3:0] EXIT1_IR         = 4'd12;
+    localparam [3:0] PAUSE_IR         = 4'd13;
+    localparam [3:0] EXIT2_IR         = 4'd14;
+    localparam [3:0] UPDATE_IR        = 4'd15;
+
+    function automatic [3:0] tap_next(input [3:0] state, input mode_select);
+        case (state)
+            TEST_LOGIC_RESET: tap_next = mode_select ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+            RUN_TEST_IDLE:    tap_next = mode_select ? SELECT_DR        : RUN_TEST_IDLE;
+            SELECT_DR:        tap_next = mode_select ? SELECT_IR        : CAPTURE_DR;
+            CAPTURE_DR:       tap_next = mode_select ? EXIT1_DR         : SHIFT_DR;
+            SHIFT_DR:         tap_next = mode_select ? EXIT1_DR         : SHIFT_DR;
+            EXIT1_DR:         tap_next = mode_select ? UPDATE_DR        : PAUSE_DR;
+            PAUSE_DR:         tap_next = mode_select ? EXIT2_DR         : PAUSE_DR;
+            EXIT2_DR:         tap_next = mode_select ? UPDATE_DR        : SHIFT_DR;
+            UPDATE_DR:        tap_next = mode_select ? SELECT_DR        : RUN_TEST_IDLE;
+            SELECT_IR:        tap_next = mode_select ? TEST_LOGIC_RESET : CAPTURE_IR;
+            CAPTURE_IR:       tap_next = mode_select ? EXIT1_IR         : SHIFT_IR;
+            SHIFT_IR:         tap_next = mode_select ? EXIT1_IR         : SHIFT_IR;
+            EXIT1_IR:         tap_next = mode_select ? UPDATE_IR        : PAUSE_IR;
+            PAUSE_IR:         tap_next = mode_select ? EXIT2_IR         : PAUSE_IR;
+            EXIT2_IR:         tap_next = mode_select ? UPDATE_IR        : SHIFT_IR;
+            default:          tap_next = mode_select ? SELECT_DR        : RUN_TEST_IDLE;
+        endcase
+    endfunction
+
+    // ========================================================================
     // Vectors
     // ========================================================================
     // One vector a TCK cycle. tms, tdi and trst_n change on the falling edge,
     // and tdo, which the TAP changes on the falling edge, is compared on the
-    // rising edge.
+    // rising edge. tdo_en is compared there on every vector against the
+    // state that the vectors lead the TAP through, and must be high exactly
+    // in Shift-IR and Shift-DR.
     reg     [7:0]  vectors [0:MAX_VECTORS - 1];
     integer        vector_count;
-    integer        compared = 0;
-    integer        wrong    = 0;
+    integer        compared       = 0;
+    integer        wrong          = 0;
+    integer        enable_samples = 0;
+    integer        enable_high    = 0;
+    integer        enable_wrong   = 0;
     integer        result_bits;
     reg     [23:0] result_value;
     string         vector_file;
 
     task play();
         reg [7:0] word;
+        reg [3:0] state;
+        reg       shifting;
         result_bits  = -1;
         result_value = 24'd0;
+        state        = TEST_LOGIC_RESET;
         for (int index = 0; index < vector_count; index++) begin
             word = vectors[index];
             @(negedge tck);
             tms    = word[TMS_BIT];
             tdi    = word[TDI_BIT];
             trst_n = word[TRST_BIT];
+            if (!word[TRST_BIT])
+                state = TEST_LOGIC_RESET;
             if (word[START_MARK_BIT])
                 start_clk = clk_count;
             @(posedge tck);
+            shifting       = (state == SHIFT_IR) || (state == SHIFT_DR);
+            enable_samples = enable_samples + 1;
+            enable_high    = enable_high + shifting;
+            if (tdo_en !== shifting) begin
+                enable_wrong = enable_wrong + 1;
+                if (enable_wrong <= SHOWN)
+                    $display("%10.1f ns  MISS  vector %0d tdo_en %b, expected %b", $realtime, index, tdo_en,
+                             shifting);
+            end
+            if (word[TRST_BIT])
+                state = tap_next(state, word[TMS_BIT]);
             if (word[RESULT_MARK_BIT]) begin
                 result_clk  = clk_count;
                 result_bits = 0;
@@ -228,6 +292,9 @@ module mbist_tap_tb;
         $display("");
         $display("run %s: %0d tdo bits compared, %0d wrong", run_name, compared, wrong);
         check("tdo bits wrong", wrong, 0);
+        $display("run %s: %0d tdo_en samples, %0d high, %0d wrong", run_name, enable_samples, enable_high,
+                 enable_wrong);
+        check("tdo_en samples wrong", enable_wrong, 0);
         if (start_clk < 0 || result_clk < 0) begin
             $display("MISS the vectors hold no start or no result read");
             misses = misses + 1;
@@ -247,7 +314,7 @@ module mbist_tap_tb;
             end
         end
         $display("checks %0d, misses %0d", checks, misses);
-        if (misses == 0 && wrong == 0)
+        if (misses == 0 && wrong == 0 && enable_wrong == 0)
             $display("MBIST_TAP PASS");
         else
             $display("MBIST_TAP FAIL");

@@ -49,6 +49,7 @@ module reset_x_tb;
     wire         feature_last;
     wire [127:0] frame_out;
     wire         tdo;
+    wire         tdo_en;
     wire [19:0]  scan_out;
 
     sparse_conv dut (
@@ -70,6 +71,7 @@ module reset_x_tb;
         .tms           (tms),
         .tdi           (tdi),
         .tdo           (tdo),
+        .tdo_en        (tdo_en),
         .scan_en       (scan_en),
         .scan_in       (scan_in),
         .scan_out      (scan_out)
@@ -82,7 +84,7 @@ module reset_x_tb;
     // with NW in bit 0, then NE, SW and SE.
 `define ACROSS(port) {dut.u_quadrant_se.port, dut.u_quadrant_sw.port, dut.u_quadrant_ne.port, dut.u_quadrant_nw.port}
 
-    localparam ITEMS = 19;
+    localparam ITEMS = 20;
 
     string  item_name  [0:ITEMS-1];
     string  item_clock [0:ITEMS-1];
@@ -99,21 +101,22 @@ module reset_x_tb;
         item_name[1]  = "feature_valid";
         item_name[2]  = "feature_last";
         item_name[3]  = "tdo";
-        item_name[4]  = "frame_out[127:0]";
-        item_name[5]  = "u_quadrant_*.event_dequeue";
-        item_name[6]  = "u_quadrant_*.readout_data_valid";
-        item_name[7]  = "u_quadrant_*.readout_frame_ready";
-        item_name[8]  = "u_quadrant_*.readout_credit";
-        item_name[9]  = "u_quadrant_*.bist_fail[3:0]";
-        item_name[10] = "u_quadrant_*.event_valid";
-        item_name[11] = "u_quadrant_*.time_valid";
-        item_name[12] = "u_quadrant_*.readout_valid";
-        item_name[13] = "u_quadrant_*.readout_frame_done";
-        item_name[14] = "u_quadrant_*.bist_en";
-        item_name[15] = "u_quadrant_*.bist_wen";
-        item_name[16] = "u_quadrant_*.bist_ren";
-        item_name[17] = "u_quadrant_*.bist_clear";
-        item_name[18] = "u_quadrant_*.test_mode";
+        item_name[4]  = "tdo_en";
+        item_name[5]  = "frame_out[127:0]";
+        item_name[6]  = "u_quadrant_*.event_dequeue";
+        item_name[7]  = "u_quadrant_*.readout_data_valid";
+        item_name[8]  = "u_quadrant_*.readout_frame_ready";
+        item_name[9]  = "u_quadrant_*.readout_credit";
+        item_name[10] = "u_quadrant_*.bist_fail[3:0]";
+        item_name[11] = "u_quadrant_*.event_valid";
+        item_name[12] = "u_quadrant_*.time_valid";
+        item_name[13] = "u_quadrant_*.readout_valid";
+        item_name[14] = "u_quadrant_*.readout_frame_done";
+        item_name[15] = "u_quadrant_*.bist_en";
+        item_name[16] = "u_quadrant_*.bist_wen";
+        item_name[17] = "u_quadrant_*.bist_ren";
+        item_name[18] = "u_quadrant_*.bist_clear";
+        item_name[19] = "u_quadrant_*.test_mode";
         for (int item = 0; item < ITEMS; item++) begin
             item_clock[item] = "clk";
             samples[item]    = 0;
@@ -122,6 +125,7 @@ module reset_x_tb;
         end
         item_clock[0] = "rclk";
         item_clock[3] = "tck";
+        item_clock[4] = "tck";
     end
 
     task automatic judge(input integer item, input logic [127:0] value, input integer width);
@@ -150,8 +154,8 @@ module reset_x_tb;
         $display("MISS %0.1f ns: %s", $realtime, message);
     endtask
 
-    // Sample each signal in mid-cycle of its own clock. tdo changes on the
-    // falling edge of tck, so it is taken on the rising edge.
+    // Sample each signal in mid-cycle of its own clock. tdo and tdo_en change
+    // on the falling edge of tck, so they are taken on the rising edge.
     always @(negedge rclk) begin
         if (judging) begin
             judge(0, event_ready, 1);
@@ -166,29 +170,35 @@ module reset_x_tb;
             judge(2, feature_last, 1);
             if (feature_valid !== 1'b0)
                 value_miss($sformatf("feature_valid %b without a frame request", feature_valid));
-            judge(4, frame_out, 128);
+            judge(5, frame_out, 128);
             if (frame_out !== 128'd0)
                 value_miss("frame_out does not follow the idle frame_in");
-            judge(5, `ACROSS(event_dequeue), 4);
-            judge(6, `ACROSS(readout_data_valid), 4);
-            judge(7, `ACROSS(readout_frame_ready), 4);
-            judge(8, `ACROSS(readout_credit), 4);
-            judge(9, `ACROSS(bist_fail), 16);
-            judge(10, `ACROSS(event_valid), 4);
-            judge(11, `ACROSS(time_valid), 4);
-            judge(12, `ACROSS(readout_valid), 4);
-            judge(13, `ACROSS(readout_frame_done), 4);
-            judge(14, `ACROSS(bist_en), 4);
-            judge(15, `ACROSS(bist_wen), 4);
-            judge(16, `ACROSS(bist_ren), 4);
-            judge(17, `ACROSS(bist_clear), 4);
-            judge(18, `ACROSS(test_mode), 4);
+            judge(6, `ACROSS(event_dequeue), 4);
+            judge(7, `ACROSS(readout_data_valid), 4);
+            judge(8, `ACROSS(readout_frame_ready), 4);
+            judge(9, `ACROSS(readout_credit), 4);
+            judge(10, `ACROSS(bist_fail), 16);
+            judge(11, `ACROSS(event_valid), 4);
+            judge(12, `ACROSS(time_valid), 4);
+            judge(13, `ACROSS(readout_valid), 4);
+            judge(14, `ACROSS(readout_frame_done), 4);
+            judge(15, `ACROSS(bist_en), 4);
+            judge(16, `ACROSS(bist_wen), 4);
+            judge(17, `ACROSS(bist_ren), 4);
+            judge(18, `ACROSS(bist_clear), 4);
+            judge(19, `ACROSS(test_mode), 4);
         end
     end
 
+    // tms stays high, so the TAP rests in Test-Logic-Reset from trst_n on and
+    // the TDO pad must stay disabled.
     always @(posedge tck) begin
-        if (judging)
+        if (judging) begin
             judge(3, tdo, 1);
+            judge(4, tdo_en, 1);
+            if (tdo_en !== 1'b0)
+                value_miss($sformatf("tdo_en %b in Test-Logic-Reset", tdo_en));
+        end
     end
 
     // ========================================================================

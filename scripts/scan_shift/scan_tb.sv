@@ -121,6 +121,7 @@ module scan_tb;
     logic                      tms    = 1'b1;
     logic                      tdi    = 1'b0;
     wire                       tdo;
+    wire                       tdo_en;
     wire                       scan_en;
     wire [TOP_CHAINS-1:0]      scan_in;
     wire [TOP_CHAINS-1:0]      scan_out;
@@ -147,6 +148,7 @@ module scan_tb;
         .tms           (tms),
         .tdi           (tdi),
         .tdo           (tdo),
+        .tdo_en        (tdo_en),
         .scan_en       (scan_en),
         .scan_in       (scan_in),
         .scan_out      (scan_out)
@@ -171,6 +173,7 @@ module scan_tb;
         .tms           (tms),
         .tdi           (tdi),
         .tdo           (),
+        .tdo_en        (),
         .scan_en       (scan_en),
         .scan_in       (scan_in),
         .scan_out      (),
@@ -199,11 +202,39 @@ module scan_tb;
     // TAP
     // ========================================================================
 
-    task automatic tap_step(bit mode_select, bit data_in, output bit data_out);
+    typedef enum logic [3:0] {
+        TEST_LOGIC_RESET, RUN_TEST_IDLE,
+        SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+        SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+    } tap_state_t;
+
+    function automatic tap_state_t tap_next(tap_state_t state, bit mode_select);
+        case (state)
+            TEST_LOGIC_RESET: return mode_select ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+            RUN_TEST_IDLE:    return mode_select ? SELECT_DR        : RUN_TEST_IDLE;
+            SELECT_DR:        return mode_select ? SELECT_IR        : CAPTURE_DR;
+            CAPTURE_DR:       return mode_select ? EXIT1_DR         : SHIFT_DR;
+            SHIFT_DR:         return mode_select ? EXIT1_DR         : SHIFT_DR;
+            EXIT1_DR:         return mode_select ? UPDATE_DR        : PAUSE_DR;
+            PAUSE_DR:         return mode_select ? EXIT2_DR         : PAUSE_DR;
+            EXIT2_DR:         return mode_select ? UPDATE_DR        : SHIFT_DR;
+            UPDATE_DR:        return mode_select ? SELECT_DR        : RUN_TEST_IDLE;
+            SELECT_IR:        return mode_select ? TEST_LOGIC_RESET : CAPTURE_IR;
+            CAPTURE_IR:       return mode_select ? EXIT1_IR         : SHIFT_IR;
+            SHIFT_IR:         return mode_select ? EXIT1_IR         : SHIFT_IR;
+            EXIT1_IR:         return mode_select ? UPDATE_IR        : PAUSE_IR;
+            PAUSE_IR:         return mode_select ? EXIT2_IR         : PAUSE_IR;
+            EXIT2_IR:         return mode_select ? UPDATE_IR        : SHIFT_IR;
+            default:          return mode_select ? SELECT_DR        : RUN_TEST_IDLE;
+        endcase
+    endfunction
+
+    task automatic tap_step(bit mode_select, bit data_in, output bit data_out, output logic enable_out);
         tms = mode_select;
         tdi = data_in;
         #(TCK_HALF);
         data_out = tdo;
+        enable_out = tdo_en;
         tck = 1'b1;
         #(TCK_HALF);
         tck = 1'b0;
@@ -211,7 +242,9 @@ module scan_tb;
 
     // The SCAN entry vectors, one word a TCK cycle as scripts/mbist/svf.py
     // writes them: tms, tdi, trst_n, compare and expected tdo from bit 0 up.
-    // The TAP then rests in Run-Test/Idle with test_mode high.
+    // The TAP then rests in Run-Test/Idle with test_mode high. tdo_en is
+    // compared on every vector against the state that the vectors lead the
+    // TAP through, and must be high exactly in Shift-IR and Shift-DR.
     localparam int MAX_ENTRY = 256;
 
     task automatic load_scan_instruction();
@@ -220,9 +253,17 @@ module scan_tb;
         int         count;
         int         compared;
         int         wrong;
+        int         enable_high;
+        int         enable_wrong;
         bit         sampled;
+        logic       enable;
+        bit         shifting;
+        tap_state_t state;
         compared = 0;
         wrong = 0;
+        enable_high = 0;
+        enable_wrong = 0;
+        state = TEST_LOGIC_RESET;
         if (!$value$plusargs("scan_entry=%s", path) || !$value$plusargs("scan_entry_count=%d", count)
             || count < 1 || count > MAX_ENTRY) begin
             $display("ERROR no SCAN entry vectors (+scan_entry, +scan_entry_count)");
@@ -241,17 +282,33 @@ module scan_tb;
                 return;
             end
             trst_n = entry[index][2];
-            tap_step(entry[index][0], entry[index][1], sampled);
+            if (!entry[index][2]) begin
+                state = TEST_LOGIC_RESET;
+            end
+            tap_step(entry[index][0], entry[index][1], sampled, enable);
             if (entry[index][3]) begin
                 compared++;
                 if (sampled != entry[index][4]) begin
                     wrong++;
                 end
             end
+            shifting = (state == SHIFT_IR) || (state == SHIFT_DR);
+            enable_high += int'(shifting);
+            if (enable !== shifting) begin
+                enable_wrong++;
+            end
+            if (entry[index][2]) begin
+                state = tap_next(state, entry[index][0]);
+            end
         end
-        $display("TAP entry vectors=%0d compared=%0d wrong=%0d", count, compared, wrong);
+        $display("TAP entry vectors=%0d compared=%0d wrong=%0d enable_high=%0d enable_wrong=%0d", count, compared,
+                 wrong, enable_high, enable_wrong);
         if (wrong != 0 || compared == 0) begin
             $display("ERROR SCAN entry: %0d of %0d tdo bits wrong", wrong, compared);
+            failures++;
+        end
+        if (enable_wrong != 0 || enable_high == 0) begin
+            $display("ERROR SCAN entry: %0d of %0d tdo_en samples wrong", enable_wrong, count);
             failures++;
         end
     endtask

@@ -62,7 +62,7 @@ def main():
             errors.append(f"{level}: simulation verdict {verdicts[-1] if verdicts else 'missing'}")
         entries = [fields(line) for line in text if line.startswith("TAP entry ")]
         taps.extend(("SCAN entry", f"{entry['vectors']} TCK, {entry['compared']} tdo bits compared, "
-                     f"{entry['wrong']} wrong") for entry in entries)
+                     f"{entry['wrong']} wrong, tdo_en {entry['enable_wrong']} wrong") for entry in entries)
         if level == "sparse_conv" and len(entries) != 1:
             errors.append(f"{level}: SCAN entry through the TAP not reported")
         flushes = [fields(line) for line in text if line.startswith("FLUSH ")]
