@@ -61,7 +61,8 @@
       "+test=mbist",
       "+test=reset_decay",
       "+test=frame_rate",
-      "+test=tdo_enable"
+      "+test=tdo_enable",
+      "+test=half_turn"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1517,6 +1517,11 @@ document, not from the RTL. It has the runs given in the following table.
                         with ``tdo_en`` checked after each falling edge of ``tck``, and
                         ``trst_n`` asserted in Shift-DR and in Shift-IR. Every run that uses the
                         TAP also checks ``tdo_en`` at each ``tck`` edge.
+   ``half_turn``        Events centred on even columns and rows of NW, over its rows 39 to 63,
+                        from the frame's row 44 until well after the west half turns from row
+                        63 to row 64. NW answers its last reads of rows 62 and 63 late and SW
+                        answers at once, so a turn made before every NW response has arrived
+                        shows SW's words in NW's rows. The whole frame is checked.
    ===================  ==========================================================================
 
 Every reset release of the testbench is placed against both clocks. It falls at a

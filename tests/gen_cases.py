@@ -1147,6 +1147,51 @@ def tdo_enable():
     return case
 
 
+# ----------------------------------------------------------------------------
+# North-west reads held back at the west half's turn to the south
+# ----------------------------------------------------------------------------
+
+# NW's events start once the frame has read this many rows, and last past the
+# turn from row 63 to row 64 of the west half.
+TURN_START_ROW = 44
+TURN_EVENTS = 3000
+
+
+def half_turn():
+    """NW answers its last reads of rows 62 and 63 late while SW answers at
+    once, so a west half that turns to SW before every NW response is back
+    writes SW's words into NW's entries"""
+    case = Case("half_turn", 24)
+    case.clear()
+    stamp = 7000
+    case.time(stamp)
+
+    # Positive weights saturate NW's sites within a few events, which keeps
+    # the frame's list of later values short.
+    case.random_weights(16, 64)
+
+    # values on both sides of the turn
+    for y in (59, 62):
+        for x in range(1, 63, 3):
+            case.event(x, y, stamp)
+    for x in range(1, 63, 3):
+        case.event(x, 65, stamp)
+
+    # Every event is centred on an even column and row inside NW, so its
+    # window stays off SW and reads bank 3 in every slot, holding back each
+    # read of an odd column of row 63.
+    centres = [(x, y) for y in range(40, 63, 2) for x in range(2, 63, 2)]
+    case.frame()
+    case.seen(TURN_START_ROW * sce.ARRAY)
+    for _ in range(TURN_EVENTS):
+        x, y = case.interior(0, centres)
+        case.event(x, y, stamp)
+    if any(partition.refreshes for partition in case.engine.partitions):
+        raise sce.ModelError("a refresh inside the turn case")
+    case.wait_frames()
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "ordering": ordering,
@@ -1159,6 +1204,7 @@ BUILDERS = {
     "reset_decay": reset_decay,
     "frame_rate": frame_rate,
     "tdo_enable": tdo_enable,
+    "half_turn": half_turn,
 }
 
 
