@@ -1536,9 +1536,9 @@ prints each release's distance from the nearest ``rclk`` edge, and
 ``scripts/reset_release/run.sh`` runs ``reset`` at every period from 8.0 to 12.0 ns in
 0.1 ns steps against that clearance.
 
-The runs together take about 40 seconds, which the three whole frames of ``reset_decay``,
-``frame_rate`` and ``tdo_enable`` bring to the limit above which ``signoff`` notes that
-its gate-level and mutant runs grow slow. Each run must also pass on the synthesized
+The runs together take about 36 seconds on an idle machine (summed over the runs),
+under the 40 seconds above which ``signoff`` notes that its gate-level and mutant runs
+grow slow. Each run must also pass on the synthesized
 and the final netlists. The testbench sees only the top's ports, because ``signoff``
 refuses a bench that reaches inside the design. The latency of section `Latency`_ is
 therefore measured by the project's latency script, which builds the same testbench
