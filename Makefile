@@ -198,6 +198,54 @@ views-quadrant: $(VIEWS_STAGE)-quadrant
 	     FLOW_FROM=$(VIEWS_ODB) FLOW_CORNER=\$$corner $(RUN_ROAD) flow/views.tcl || exit 1; done"
 
 # ----------------------------------------------------------------------------
+# ECO of the 100 MHz levels
+# ----------------------------------------------------------------------------
+# Each level's ECO starts from its final database and writes a build folder
+# of its own, LEVEL_eco1, through flow/final.tcl and flow/gds.py as the final
+# stage does. Its start is extracted first, in a session of its own. The partition's views are written again from its ECO
+# database, and the top's ECO reads them with the partition's ECO GDS.
+eco1_dir            = $(BUILD_ROOT)/$(1)_eco1
+eco1_built          = $(call eco1_dir,$(1))/$(2)
+ECO1_SCRIPT_quadrant    = eco/jumper.py
+ECO1_SCRIPT_sparse_conv = eco/clock_pins.tcl
+ECO1_RUN_quadrant       = $(OPENROAD) -python -no_init eco/jumper.py
+ECO1_RUN_sparse_conv    = $(RUN_ROAD) eco/clock_pins.tcl
+ECO1_COPIES_quadrant    = synth.v scan_chains.txt
+ECO1_COPIES_sparse_conv = synth.v scan_chains.txt ring_taps.txt
+ECO1_PARTITION      = $(call eco1_dir,quadrant)
+eco1_views_quadrant    =
+eco1_views_sparse_conv = $(ECO1_PARTITION)/quadrant.lef $(CORNERS:%=$(ECO1_PARTITION)/quadrant_%.lib)
+eco1_gds_quadrant      =
+eco1_gds_sparse_conv   = $(ECO1_PARTITION)/final.gds
+eco1_partition_quadrant    = $(PARTITION_DIR)
+eco1_partition_sparse_conv = $(ECO1_PARTITION)
+
+.PHONY: eco1 views-eco1-quadrant
+eco1: eco1-sparse_conv
+eco1-sparse_conv: views-eco1-quadrant
+
+eco1-%: final-%
+	@PARTITION_DIR=$(eco1_partition_$*) $(STAGE) $*_eco1 eco1 \
+	  "$(ECO1_SCRIPT_$*) eco/util.tcl flow/extract.tcl flow/final.tcl flow/gds.py flow/port_nets.tcl $(call settings,$*) \
+	   $(call sdc,$*) $(call built,$*,final.odb) $(ECO1_COPIES_$*:%=$(call built,$*,%)) \
+	   $(eco1_views_$*) $(eco1_gds_$*)" \
+	  "final.odb final.def final.v final_pg.v final.gds final.png $(ECO1_COPIES_$*)" \
+	  "export FLOW_LEVEL=$* && \
+	   for file in $(ECO1_COPIES_$*); do cp $(call built,$*,\$$file) \$$BUILD_DIR/; done && \
+	   cp $(call built,$*,final.odb) \$$BUILD_DIR/start.odb && FLOW_FROM=start $(RUN_ROAD) flow/extract.tcl && \
+	   $(ECO1_RUN_$*) && $(RUN_ROAD) flow/final.tcl && \
+	   $(KLAYOUT_PY) flow/gds.py \$$BUILD_DIR $* $(eco1_gds_$*)"
+
+views-eco1-quadrant: eco1-quadrant
+	@$(STAGE) quadrant_eco1 views \
+	  "flow/abstract.tcl flow/views.tcl $(call settings,quadrant) $(call sdc,quadrant) \
+	   $(call eco1_built,quadrant,final.odb)" \
+	  "quadrant.lef $(CORNERS:%=quadrant_%.lib)" \
+	  "export FLOW_LEVEL=quadrant && FLOW_FROM=final $(RUN_ROAD) flow/abstract.tcl && \
+	   for corner in $(CORNERS); do \
+	     FLOW_FROM=final FLOW_CORNER=\$$corner $(RUN_ROAD) flow/views.tcl || exit 1; done"
+
+# ----------------------------------------------------------------------------
 # Release 1.2: the 111 MHz grade
 # ----------------------------------------------------------------------------
 # The grade runs the stage targets above as the levels quadrant_111 and
@@ -346,8 +394,9 @@ trial-sparse_conv: place-sparse_conv
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels to GDS at 100 MHz and at the 111 MHz grade, the sign-off runs
-# of both, then the project's own scripts on each, the two sets side by side.
+# Both levels to GDS at 100 MHz with their ECOs and at the 111 MHz grade,
+# the sign-off runs of both, then the project's own scripts on each, the two
+# sets side by side.
 # Sign-off runs go side by side with the layouts that they don't wait for
 # (make -j4).
 # Each step runs even when an earlier one fails, and the target fails at the
@@ -359,7 +408,7 @@ SIGNOFF_ARGS ?=
 # signs off the 100 MHz low-power build instead, which is not released.
 # Releases 1.1 to 1.3 are built at their tags.
 RELEASE            ?= 1.5
-SIGNOFF_NAMES_1.5   = quadrant sparse_conv quadrant_111 sparse_conv_111
+SIGNOFF_NAMES_1.5   = quadrant_eco1 sparse_conv_eco1 quadrant_111 sparse_conv_111
 SIGNOFF_NAMES_1.4   = quadrant_lp sparse_conv_lp
 OWN_CHECKS_1.5      = own-checks own-checks-111
 OWN_CHECKS_1.4      = own-checks-lp
@@ -384,6 +433,7 @@ signoff-runs: $(SIGNOFF_NAMES:%=signoff-run-%)
 # The top's LVS and levels checks read the partition's finished run, so the
 # top's run waits for it.
 signoff-run-sparse_conv: signoff-run-quadrant
+signoff-run-sparse_conv_eco1: signoff-run-quadrant_eco1
 signoff-run-sparse_conv_111: signoff-run-quadrant_111
 signoff-run-sparse_conv_lp: signoff-run-quadrant_lp
 
@@ -394,15 +444,19 @@ echo $$rc > $(SIGNOFF_OUT)/$(1).status; \
 echo "signoff run $(1): exit $$rc, log in $(SIGNOFF_OUT)/$(1).log"; tail -n 60 $(SIGNOFF_OUT)/$(1).log
 endef
 
+ECO1_RUNS = signoff-run-quadrant_eco1 signoff-run-sparse_conv_eco1
+$(ECO1_RUNS): signoff-run-%_eco1: eco1-%
+	$(call signoff_run,$*_eco1)
+
 signoff-run-%: final-%
 	$(call signoff_run,$*)
 
-# The own scripts judge the release 1.1 databases. OWN_SUFFIX= judges those
-# of release 1.0, and OWN_SUFFIX=_111 those of the 111 MHz grade, into a
-# folder of its own (make own-checks-111).
+# The own scripts judge the 100 MHz levels after their ECO. OWN_SUFFIX=
+# judges them before it, and OWN_SUFFIX=_111 the 111 MHz grade's databases,
+# into a folder of its own (make own-checks-111).
 GRADE_SUFFIX = _111
 LP_SUFFIX    = _lp
-OWN_SUFFIX   =
+OWN_SUFFIX   = _eco1
 OWN_GRADE    = $(filter $(GRADE_SUFFIX) $(LP_SUFFIX),$(OWN_SUFFIX))
 OWN_OUT      = $(BUILD_ROOT)/own$(OWN_GRADE)
 own_dir      = $(BUILD_ROOT)/$(1)$(OWN_SUFFIX)
@@ -486,7 +540,7 @@ own-checks-lp:
 
 # Workload power of both levels of each release by part of the design, from
 # their sign-off runs (scripts/power_breakdown)
-POWER_SUFFIX_1.5 = - $(GRADE_SUFFIX)
+POWER_SUFFIX_1.5 = _eco1 $(GRADE_SUFFIX)
 POWER_SUFFIX_1.4 = $(LP_SUFFIX)
 .PHONY: power-breakdown
 power-breakdown:
@@ -507,10 +561,12 @@ model:
 # Views of both levels from the final databases and the sign-off parasitics
 # of a release. They depend on those only as files, so that a missing
 # database stops the target rather than rebuilding the layout. The folders
-# default to the 100 MHz levels, and each folder can be named on its own.
+# default to the 100 MHz levels after their ECO; HANDOFF_RELEASE= (empty)
+# takes them before it, and each folder can be named on its own.
 # HANDOFF_RELEASE=_111 takes the 111 MHz grade's databases, settings and
 # constraints, and _lp (or RELEASE=1.4) those of the 100 MHz low-power
 # build.
+HANDOFF_RELEASE_1.5          = _eco1
 HANDOFF_RELEASE_1.4          = $(LP_SUFFIX)
 HANDOFF_RELEASE             ?= $(HANDOFF_RELEASE_$(RELEASE))
 HANDOFF_GRADE                = $(filter $(GRADE_SUFFIX) $(LP_SUFFIX),$(HANDOFF_RELEASE))

@@ -9,13 +9,14 @@ import tempfile
 
 import odb
 
-# The strict antenna deck of release 1.0 counted 238.0 at lane 3's A_ADDR[0]:
-# the net rose from the pin on a Metal4 run of 190 um across the channel and
-# met its driver only on Metal5, so the whole run charged the macro's gate.
+# The strict antenna deck counts 258.2 at lane 2's A_ADDR[8] (net2190): the
+# net rises from the pin on a Metal4 run of 189 um across the channel and
+# meets its driver only on Metal5, so the whole run charges the macro's gate.
 # A jumper to Metal5 near the pin cuts the run, so that only its first piece
 # is joined to the gate while Metal4 is etched, and the rest joins the gate
 # together with the driver. No other wire is touched, and no cell is added.
-JUMPER_NETS = ["net2042"]
+# Release 1.1 at v1.1 ran the same jumper on net2042 of release 1.0's layout.
+JUMPER_NETS = ["net2190"]
 JUMPER_VIA = "Via4_YX"
 SPACING_NM = 210
 GAP_TRACKS = 2

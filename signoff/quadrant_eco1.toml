@@ -20,7 +20,7 @@ gds   = "build/quadrant_eco1/final.gds"
 [frozen]
 start  = "build/quadrant/final.odb"
 keep   = ["ports", "logic", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes only the routing of nets at the bank macros' pins"
+reason = "the ECO changes only the routing of nets at the bank macros' pins"
 
 # ==============================================================================
 # Modes

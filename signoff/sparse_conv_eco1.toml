@@ -28,7 +28,7 @@ gds   = "build/sparse_conv_eco1/final.gds"
 [frozen]
 start  = "build/sparse_conv/final.odb"
 keep   = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 adds the clock buffers eco1_clk_* beside the partitions' clk pins, in place of fill"
+reason = "the ECO adds the clock buffers eco1_clk_* beside the partitions' clk pins, in place of fill"
 
 # ==============================================================================
 # Modes
