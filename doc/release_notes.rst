@@ -1010,3 +1010,46 @@ registers to the partitions' longer insertion.
   and ``sparse_conv_lp:levels`` while the partition fails.
 - No run from an empty build folder at a release commit, no hand-off, no ``signoff run
   --release`` and no own checks of release 1.4 yet.
+
+12 Release 1.5
+==============
+
+Release 1.5 mends three faults of the RTL that releases 1.1 and 1.3 laid out, and lays
+out both levels again at 100 MHz and at the 111 MHz grade from an empty build folder.
+The map decays again after ``rst_n``, an idle frame leaves the feature port with every
+word two cycles apart, and the new output ``tdo_en`` enables the chip's TDO pad in
+Shift-IR and Shift-DR alone. The causes, mends and testbench runs are in
+``runs/rtl_mends_1.rst``, and the layout and sign-off runs in ``runs/release_1_5.rst``.
+
+12.1 What changed
+-----------------
+
+The changes are given in the following table.
+
+.. list-table:: Changes for release 1.5
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - The first timestamp after ``rst_n`` starts a catch-up sweep that refreshes every
+       block to its time, unless a CLEAR came first.
+     - Sites kept through ``rst_n`` decay again. The interface gives the stream time rule
+       across ``rst_n``.
+   * - The window sequencer requests both halves of a row side by side and writes each
+       response to its own site's buffer entry, and drains once the buffer is full.
+     - An idle frame takes 32,766 cycles from the first word to the last, against
+       42,486, and its first word leaves 331 cycles after the frame starts.
+   * - New top output ``tdo_en``, on the west edge beside ``tdo``, with ``tdo``'s
+       constraints.
+     - The chip's TDO pad is inactive outside Shift-IR and Shift-DR.
+   * - Testbench runs ``reset_decay``, ``frame_rate``, ``tdo_enable`` and ``half_turn``,
+       and the reference model's catch-up sweep.
+     - The top's mutant check catches 26 of 30 and passes, so the mutant rows leave
+       the pending list.
+   * - The ECO of the 100 MHz partition puts Metal5 jumpers on ``net2189`` and
+       ``net2190`` of the new layout. The release 1.1 ECO scripts run at ``v1.1`` for
+       release 1.1's layout.
+     - The strict antenna deck's place over 220 at lane 2's ``A_ADDR[9]`` is cut.
+   * - The documents state the rules on ``rrst_n`` against a slow ``clk``, ``scan_en``
+       in capture and the release of ``trst_n``, and close eleven gaps of the interface.
+     - The interface, integration notes and test description agree with the design.

@@ -9,14 +9,15 @@ import tempfile
 
 import odb
 
-# The strict antenna deck counts 258.2 at lane 2's A_ADDR[8] (net2190): the
-# net rises from the pin on a Metal4 run of 189 um across the channel and
-# meets its driver only on Metal5, so the whole run charges the macro's gate.
-# A jumper to Metal5 near the pin cuts the run, so that only its first piece
-# is joined to the gate while Metal4 is etched, and the rest joins the gate
-# together with the driver. No other wire is touched, and no cell is added.
-# Release 1.1 at v1.1 ran the same jumper on net2042 of release 1.0's layout.
-JUMPER_NETS = ["net2190"]
+# The strict antenna deck counts 258.2 at lane 2's A_ADDR[9] (net2189) and
+# 202.1 at its A_ADDR[8] (net2190): each net rises from the pin on Metal4
+# runs of about 190 um across the channel and meets its driver only through
+# Metal5, so the whole run charges the macro's gate. A jumper to Metal5 near
+# the pin cuts the run, so that only its first piece is joined to the gate
+# while Metal4 is etched, and the rest joins the gate together with the
+# driver. No other wire is touched, and no cell is added. Release 1.1 at v1.1
+# ran the same jumper on net2042 of release 1.0's layout.
+JUMPER_NETS = ["net2189", "net2190"]
 JUMPER_VIA = "Via4_YX"
 SPACING_NM = 210
 GAP_TRACKS = 2

@@ -1,20 +1,20 @@
 name,figure,value
 quadrant,bench_cycles_per_event,8
 quadrant,bench_window_end_ns,48884
-quadrant,bench_window_start_ns,38985
-quadrant,cell_area_um2,503483
+quadrant,bench_window_start_ns,45715
+quadrant,cell_area_um2,500876
 quadrant,core_area_um2,2.86377e+06
 quadrant,die_area_um2,2.88473e+06
-quadrant,excepted_endpoints,4852
+quadrant,excepted_endpoints,4860
 quadrant,exceptions,7
-quadrant,hold_slack_ns,0.027061
+quadrant,hold_slack_ns,0.071729
 quadrant,max_delays_ns,10
 quadrant,period_ns,10
-quadrant,power_mw,35.2488
-quadrant,setup_slack_ns,0.205158
-quadrant,synth_cells,18347
-quadrant,timed_endpoints,40654
-quadrant,wire_length_um,2.17558e+06
+quadrant,power_mw,36.2343
+quadrant,setup_slack_ns,0.239206
+quadrant,synth_cells,18328
+quadrant,timed_endpoints,40680
+quadrant,wire_length_um,2.13295e+06
 quadrant_111,bench_cycles_per_event,7.99
 quadrant_111,bench_window_end_ns,44022
 quadrant_111,bench_window_start_ns,35104
