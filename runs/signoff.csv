@@ -15,22 +15,22 @@ quadrant,setup_slack_ns,0.239206
 quadrant,synth_cells,18328
 quadrant,timed_endpoints,40680
 quadrant,wire_length_um,2.13295e+06
-quadrant_111,bench_cycles_per_event,7.99
+quadrant_111,bench_cycles_per_event,8
 quadrant_111,bench_window_end_ns,44022
-quadrant_111,bench_window_start_ns,35104
-quadrant_111,cell_area_um2,520442
+quadrant_111,bench_window_start_ns,41162
+quadrant_111,cell_area_um2,520384
 quadrant_111,core_area_um2,2.86377e+06
 quadrant_111,die_area_um2,2.88473e+06
-quadrant_111,excepted_endpoints,4856
+quadrant_111,excepted_endpoints,4860
 quadrant_111,exceptions,7
-quadrant_111,hold_slack_ns,0.052249
+quadrant_111,hold_slack_ns,0.054121
 quadrant_111,max_delays_ns,19
 quadrant_111,period_ns,9
-quadrant_111,power_mw,40.7295
-quadrant_111,setup_slack_ns,0.037388
-quadrant_111,synth_cells,18599
-quadrant_111,timed_endpoints,42438
-quadrant_111,wire_length_um,2.12472e+06
+quadrant_111,power_mw,41.9434
+quadrant_111,setup_slack_ns,0.045178
+quadrant_111,synth_cells,18677
+quadrant_111,timed_endpoints,42462
+quadrant_111,wire_length_um,2.10713e+06
 quadrant_eco1,bench_cycles_per_event,8
 quadrant_eco1,bench_window_end_ns,48884
 quadrant_eco1,bench_window_start_ns,38985
