@@ -63,22 +63,22 @@ sparse_conv,setup_slack_ns,0.198405
 sparse_conv,synth_cells,4708
 sparse_conv,timed_endpoints,22045
 sparse_conv,wire_length_um,1.86549e+06
-sparse_conv_111,bench_cycles_per_event,7.99
+sparse_conv_111,bench_cycles_per_event,8
 sparse_conv_111,bench_window_end_ns,44022
-sparse_conv_111,bench_window_start_ns,35104
-sparse_conv_111,cell_area_um2,217008
+sparse_conv_111,bench_window_start_ns,41162
+sparse_conv_111,cell_area_um2,226951
 sparse_conv_111,core_area_um2,1.33287e+07
 sparse_conv_111,die_area_um2,1.42237e+07
-sparse_conv_111,excepted_endpoints,3084
+sparse_conv_111,excepted_endpoints,3192
 sparse_conv_111,exceptions,23
-sparse_conv_111,hold_slack_ns,0.052823
+sparse_conv_111,hold_slack_ns,0.050558
 sparse_conv_111,max_delays_ns,19
 sparse_conv_111,period_ns,9
-sparse_conv_111,power_mw,186.773
-sparse_conv_111,setup_slack_ns,0.04492
-sparse_conv_111,synth_cells,4689
-sparse_conv_111,timed_endpoints,22043
-sparse_conv_111,wire_length_um,1.83363e+06
+sparse_conv_111,power_mw,196.009
+sparse_conv_111,setup_slack_ns,0.004661
+sparse_conv_111,synth_cells,5356
+sparse_conv_111,timed_endpoints,22954
+sparse_conv_111,wire_length_um,1.91026e+06
 sparse_conv_eco1,bench_cycles_per_event,8
 sparse_conv_eco1,bench_window_end_ns,48884
 sparse_conv_eco1,bench_window_start_ns,38985
