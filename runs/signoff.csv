@@ -33,20 +33,20 @@ quadrant_111,timed_endpoints,42462
 quadrant_111,wire_length_um,2.10713e+06
 quadrant_eco1,bench_cycles_per_event,8
 quadrant_eco1,bench_window_end_ns,48884
-quadrant_eco1,bench_window_start_ns,38985
-quadrant_eco1,cell_area_um2,503483
+quadrant_eco1,bench_window_start_ns,45715
+quadrant_eco1,cell_area_um2,500876
 quadrant_eco1,core_area_um2,2.86377e+06
 quadrant_eco1,die_area_um2,2.88473e+06
-quadrant_eco1,excepted_endpoints,4852
+quadrant_eco1,excepted_endpoints,4860
 quadrant_eco1,exceptions,7
-quadrant_eco1,hold_slack_ns,0.027061
+quadrant_eco1,hold_slack_ns,0.071729
 quadrant_eco1,max_delays_ns,10
 quadrant_eco1,period_ns,10
-quadrant_eco1,power_mw,35.2488
-quadrant_eco1,setup_slack_ns,0.205158
-quadrant_eco1,synth_cells,18347
-quadrant_eco1,timed_endpoints,40654
-quadrant_eco1,wire_length_um,2.17558e+06
+quadrant_eco1,power_mw,36.2343
+quadrant_eco1,setup_slack_ns,0.239206
+quadrant_eco1,synth_cells,18328
+quadrant_eco1,timed_endpoints,40680
+quadrant_eco1,wire_length_um,2.13295e+06
 sparse_conv,bench_cycles_per_event,8
 sparse_conv,bench_window_end_ns,48884
 sparse_conv,bench_window_start_ns,38985

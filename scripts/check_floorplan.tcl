@@ -364,8 +364,8 @@ if {$level eq "sparse_conv"} {
     if {![string match u_scan_retime_* [$inst getName]]} continue
     if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
     incr retime
-    # Walk the net through repair's buffers: every load must be a buffer or
-    # the one scan_out port.
+    # Walk the net through repair's buffers: every load must be a buffer, an
+    # antenna diode or the one scan_out port.
     set nets [list [output_net $inst]]
     set ports 0
     set others 0
@@ -379,6 +379,7 @@ if {$level eq "sparse_conv"} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set load [$iterm getInst]
+        if {[[$load getMaster] getName] eq "sg13g2_antennanp"} continue
         if {[regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
           lappend nets [output_net_any $load]
         } else {
