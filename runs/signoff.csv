@@ -81,17 +81,17 @@ sparse_conv_111,timed_endpoints,22954
 sparse_conv_111,wire_length_um,1.91026e+06
 sparse_conv_eco1,bench_cycles_per_event,8
 sparse_conv_eco1,bench_window_end_ns,48884
-sparse_conv_eco1,bench_window_start_ns,38985
-sparse_conv_eco1,cell_area_um2,216594
+sparse_conv_eco1,bench_window_start_ns,45715
+sparse_conv_eco1,cell_area_um2,228166
 sparse_conv_eco1,core_area_um2,1.33287e+07
 sparse_conv_eco1,die_area_um2,1.42237e+07
-sparse_conv_eco1,excepted_endpoints,3088
+sparse_conv_eco1,excepted_endpoints,3184
 sparse_conv_eco1,exceptions,23
-sparse_conv_eco1,hold_slack_ns,0.067899
+sparse_conv_eco1,hold_slack_ns,-0.041424
 sparse_conv_eco1,max_delays_ns,10
 sparse_conv_eco1,period_ns,10
-sparse_conv_eco1,power_mw,162.254
-sparse_conv_eco1,setup_slack_ns,0.198353
-sparse_conv_eco1,synth_cells,4708
-sparse_conv_eco1,timed_endpoints,22045
-sparse_conv_eco1,wire_length_um,1.86462e+06
+sparse_conv_eco1,power_mw,170.061
+sparse_conv_eco1,setup_slack_ns,0.320096
+sparse_conv_eco1,synth_cells,5382
+sparse_conv_eco1,timed_endpoints,22950
+sparse_conv_eco1,wire_length_um,1.96327e+06
