@@ -1053,3 +1053,46 @@ The changes are given in the following table.
    * - The documents state the rules on ``rrst_n`` against a slow ``clk``, ``scan_en``
        in capture and the release of ``trst_n``, and close eleven gaps of the interface.
      - The interface, integration notes and test description agree with the design.
+
+12.2 Run
+--------
+
+Both flows built release 1.5 in one build folder started empty, and every stage is up
+to date at ``d6d124f`` (``STAGE_DRY=1``). Each level was signed off with ``make
+signoff-run-NAME SIGNOFF_ARGS="-j 4 --record"``, both partitions again with ``signoff
+run ... --release``, the own scripts ran with ``make own-checks`` and ``make
+own-checks-111``, and the grade was handed off with ``make handoff`` and checked with
+``make handoff-check`` (``runs/release_1_5.rst``). The verdicts are given in the
+following table.
+
+.. table:: Release 1.5 sign-off verdicts
+
+   ====================  =============  ================================================
+   Run                   Verdict        Checks
+   ====================  =============  ================================================
+   ``quadrant_eco1``     SIGNOFF PASS   30 passed, ``frozen`` among them; PASS with
+                                        ``--release``
+   ``sparse_conv_eco1``  SIGNOFF FAIL   hold -0.041 ns (49 endpoints at the fast
+                                        corner), one slew 0.3831 ns against 0.38 ns,
+                                        capture port skew 0.671 ns against 0.6 ns;
+                                        ``sdc`` open
+   ``quadrant_111``      SIGNOFF PASS   29 passed; PASS with ``--release``
+   ``sparse_conv_111``   SIGNOFF OPEN   29 passed; ``sdc`` open on ``tdo_en``
+   ====================  =============  ================================================
+
+The top's mutant check caught 26 of 30 mutants over all modules at both clocks and
+passed, so the top's ``mutants`` rows left the pending list. The grade's hand-off
+views agree with flat timing within 0.020 ns at the partition pins and 0.032 ns at the
+top ports in every mode and corner.
+
+12.3 Open items
+---------------
+
+- The 100 MHz top fails sign-off on hold in the window sequencer's skid, one window
+  buffer pin's slew and one router register's capture port skew. Release 1.1's flow
+  read the hold paths met. The 100 MHz levels are not handed off.
+- The grade's flat timing fails in capture by 0.221 ns at the slow corner, from
+  ``feature_ready`` to ``u_window.reserved``, while its top's sign-off passes.
+- The locked TAP port limit does not name ``tdo_en``, and five rows of
+  ``signoff/pending`` hold the ``sdc`` items that it leaves open.
+- Release 1.4's low-power build was not built on the mended RTL.

@@ -127,6 +127,11 @@ standard-cell area after placement.
    sparse_conv_lp   first 1.4 run, levels fail                     sign-off           +0.147    0          +0.051    0         clean  not read
    quadrant_lp      clock edges, trunk and leaves sized            sign-off           not read  not read   not read  0         clean  not read
    quadrant_lp      clock edges, leaves only                       sign-off           +0.051    0          +0.051    0         clean  506,004
+   quadrant         1.5 build, mended RTL, empty build folder      sign-off           +0.239    0          +0.072    0         clean  500,876
+   quadrant_eco1    1.5 jumpers on net2189 and net2190             sign-off           +0.239    0          +0.072    0         clean  500,876
+   sparse_conv      1.5 ECO1 top, hold misses in the skid          sign-off           +0.320    0          -0.041    0         clean  228,166
+   quadrant_111     1.5 build, mended RTL, empty build folder      sign-off           +0.045    0          +0.054    0         clean  520,384
+   sparse_conv_111  1.5 build, sdc open on tdo_en                  sign-off           +0.005    0          +0.051    0         clean  226,951
    ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -151,7 +156,7 @@ the feature output gate) ``top_signoff_3.rst`` (``make signoff`` at ``18dee39``)
 signoff`` again at ``v1.0``, and ``make handoff``). The pictures ``quadrant_placed.png``
 and ``sparse_conv_placed.png`` show the last placement of each level, and
 ``quadrant_routed.png`` and ``sparse_conv_routed.png`` the first routed layouts,
-``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones from ``make signoff``,
+``quadrant_final.png`` and ``sparse_conv_final.png`` the final ones of release 1.5's 100 MHz levels,
 and ``quadrant_1_0_jumper.png`` and ``quadrant_eco1_jumper.png`` the bank pin net of
 lane 3's ``A_ADDR[0]`` before and after the release 1.1 ECO (``eco1_antenna_1.rst``).
 Area in the rows from the ECO on is the final cell area.
@@ -172,7 +177,12 @@ buffers and the port delays' reference, with the partition's and the top's sign-
 buffer that cost the bank loop 0.84 ns, and the top's antenna split, and
 ``release_1_3.rst`` the release 1.3 run from an empty build folder with its hand-off.
 ``quadrant_111_final.png`` and ``sparse_conv_111_final.png`` show the grade's final
-layouts from that run.
+layouts from release 1.5's build.
+
+The rows marked 1.5 are release 1.5, the mended RTL of ``rtl_mends_1.rst`` laid out
+again at both clocks: ``release_1_5.rst`` records the build, the partition's antenna
+jumpers (``quadrant_1_5_jumper.png``), the sign-off runs, the own checks and the
+grade's hand-off.
 
 The rows of ``quadrant_lp`` and ``sparse_conv_lp`` are release 1.4, timed at 10.0 ns:
 ``power_breakdown_1.rst`` (workload power of release 1.1 and the grade by part),
