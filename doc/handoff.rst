@@ -47,11 +47,11 @@ library cells' own antenna areas and stated on the pin's layer.
 Sources
 -------
 
-The hand-off of release 1.1 is built from the ECO databases, which lie in build and
-sign-off folders of their own. Each folder is a variable of ``make handoff`` and
+The hand-off of the 100 MHz levels is built from their ECO databases, which lie in
+build and sign-off folders of their own. Each folder is a variable of ``make handoff`` and
 ``make handoff-check``, as given in the following table. ``HANDOFF_RELEASE`` is the
 folders' common suffix, so ``make handoff HANDOFF_RELEASE=`` builds the hand-off of
-release 1.0 from ``build/quadrant``, ``build/sparse_conv`` and their sign-off
+the levels before their ECO from ``build/quadrant``, ``build/sparse_conv`` and their sign-off
 folders, into ``build/handoff``.
 
 .. table:: Folders of the hand-off
@@ -70,7 +70,7 @@ folders, into ``build/handoff``.
 
 The 111 MHz grade's hand-off is built the same way from its own folders, with
 ``HANDOFF_RELEASE=_111``. ``make handoff`` and ``make handoff-check`` with no
-``HANDOFF_RELEASE`` build and check release 1.1's folder and then the grade's, each in
+``HANDOFF_RELEASE`` build and check the 100 MHz levels' folder and then the grade's, each in
 a make of its own; naming ``HANDOFF_RELEASE`` on the command line or in the
 environment serves that release alone. The grade reads ``build/quadrant_111``,
 ``build/sparse_conv_111`` and their sign-off folders ``build/signoff/quadrant_111`` and
@@ -79,7 +79,7 @@ check's sessions in ``build/own/handoff_views_111`` and those of the top's port 
 in ``build/own/handoff_top_111`` (``HANDOFF_TOP_CHECK_OUT``). Its sessions read the grade's settings and
 constraints (``constraints/grade_111``), so every Liberty view and SDC file of the
 grade is timed with ``clk`` at 9.0 ns in ``func`` and ``mbist``. The grade's files
-have the same names as release 1.1's, and chip integration takes them from the grade's
+have the same names as the 100 MHz levels', and chip integration takes them from the grade's
 folder. A release's manifest names a clean commit: ``scripts/handoff/manifest.sh``
 stops on a checkout with uncommitted changes, unless ``HANDOFF_DIRTY=allowed`` is set
 for a working hand-off, whose manifest then names the commit with ``-dirty``.

@@ -460,35 +460,46 @@ the same wiring.
 111 MHz grade
 =============
 
-Release 1.3 hands over the 111 MHz grade of the block, ``clk`` at 9.0 ns in ``func``
+Release 1.5 hands over the 111 MHz grade of the block, ``clk`` at 9.0 ns in ``func``
 and ``mbist``, from ``build/handoff_111`` (``make handoff HANDOFF_RELEASE=_111``), with
-the same outline, pins, supply taps, port budgets and test modes as release 1.1. The
-figures below are from the release 1.3 run at ``f530184`` (``runs/release_1_3.rst``).
+the same outline, supply taps, port budgets and test modes as the 100 MHz levels and the
+pins of section `Pin tables`_ but for their order along each edge. It holds the mended
+RTL, with ``tdo_en``. Release 1.5's 100 MHz top fails its sign-off and is not handed
+off, and release 1.1's hand-off does not have the mends. The grade's views serve a chip
+that runs ``clk`` at 100 MHz too, by reasoning rather than by a run: the port budgets
+are absolute, the setup uncertainty of 0.30 ns equals 3% of 10 ns, and hold does not
+depend on the period. ``tick`` then stays at 100. The figures below are from release
+1.5's build (``runs/release_1_5.rst``).
 
 - The partition ``quadrant_111`` is signed off (SIGNOFF PASS, and PASS with
-  ``--release``). The top ``sparse_conv_111`` is OPEN on the mutant check alone, under
-  the command's proof limits, with the same five survivors as release 1.1's top.
-- The chip must send a TICK packet with the value 111 after every ``rst_n`` (section
-  `Clocks`_).
-- Setup slack at the slow corner in ``func`` and ``mbist`` is +0.037 ns in the partition,
-  +0.045 ns at the top and +0.038 ns timed flat across both levels; hold is +0.052 ns
-  at the fast corner at both levels and flat.
+  ``--release``). The top ``sparse_conv_111`` is OPEN on the ``sdc`` check alone,
+  because the locked TAP port limit does not name ``tdo_en``.
+- At 111 MHz the chip must send a TICK packet with the value 111 after every ``rst_n``
+  (section `Clocks`_).
+- Setup slack at the slow corner in ``func`` and ``mbist`` is +0.045 ns in the
+  partition and +0.091 ns at the top, and +0.005 ns at the top in ``capture``; hold is
+  +0.054 ns in the partition and +0.051 ns at the top. Timed flat across both levels,
+  ``capture`` misses setup by 0.221 ns at the slow corner from ``feature_ready``, whose
+  16 ns count from the mean clock arrival over both levels, and every other mode and
+  corner meets.
 - The grade's views are timed with the standard cell Liberty that sign-off reads
   (revision 0.1.3 of the flow scripts' platform), not the kit's 0.1.4. A chip that
   times the block on the kit's revision reads slightly larger pin loads, about 1% a
   stage on the paths that were compared (``runs/grade_111_flow_2.rst``).
 - ``make handoff-check`` compares the partition's views with flat timing at its 648
-  pins, and the top's own Liberty views with flat timing at its ports, in every mode
-  at the slow and fast corners, within 0.05 ns: the partition pins within 0.027 ns and the top's 404 ports within 0.039 ns. The top's views carry
-  margins measured per clock (``doc/handoff.rst``). The typical-corner views are
-  compared with nothing.
-- Each partition ``clk`` pin is driven by an ``sg13g2_buf_8`` of the top's tree, as in
-  release 1.1: 93.6 to 101.7 ps of slew at the slow corner and 57.2 to 64.6 ps at the typical one, under the partition's own sign-off slew of 165.8 and 104.7 ps, and the skew between the levels is -0.157 to +0.076 ns at the slow corner and -0.070 to +0.009 ns at the fast one, against 0.30 ns.
-- Static IR drop at 1.25 times the grade's workload power: sign-off 0.050% in the
-  partition and 0.593% at the top (VDD), against shares of 0.5% and 1.1%. The
-  workload takes 40.73 mW a partition and 186.77 mW for the whole block at the typical
+  pins, and the top's own Liberty views with flat timing at its 405 ports, in every
+  mode at every corner, within 0.05 ns: the partition pins within 0.020 ns and the top
+  ports within 0.032 ns.
+- Each partition ``clk`` pin is driven by an ``sg13g2_buf_8`` of the top's tree: 81.2
+  to 86.7 ps of slew at the slow corner and 50.0 to 54.7 ps at the typical one, and the
+  skew between the levels is -0.175 to +0.091 ns at the slow corner and -0.053 to
+  +0.023 ns at the fast one, against 0.30 ns.
+- Static IR drop at 1.25 times the grade's workload power: sign-off 0.042% in the
+  partition and 0.616% at the top (VDD), against shares of 0.5% and 1.1%. The
+  workload takes 41.94 mW a partition and 196.01 mW for the whole block at the typical
   corner.
-- The strict antenna deck of section `Antennas at the boundary`_: no place at 200 or over in the partition's GDS or the top's.
+- The strict antenna deck of section `Antennas at the boundary`_ finds one place of
+  200.5 in the partition's GDS and none over 220.
 
 Rebuilding the views
 ====================

@@ -104,7 +104,7 @@ with `_111` for the grade or `_lp` for release 1.4.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command (about 10 minutes) |
-| `make signoff` | release 1.5 to GDS, both levels at 100 MHz with their ECO and at the grade, their sign-off runs and then every own script on them. `RELEASE=1.4` builds the low-power levels instead. Releases 1.1 to 1.3 are built at their tags. From an empty build folder on 15 cores, release 1.5 reached its last final database in 2 h 40 min, with sign-off runs and the ECO's jumper trials beside it (`runs/release_1_5.rst`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 1.5 to GDS, both levels at 100 MHz with their ECO and at the grade, their sign-off runs and then every own script on them. `RELEASE=1.4` builds the low-power levels instead. Releases 1.1 to 1.3 are built at their tags (`v1.1` is `94857fe`, `v1.3` is `b547fa3`). From an empty build folder on 15 cores, release 1.5 reached its last final database in 2 h 40 min, with sign-off runs and the ECO's jumper trials beside it (`runs/release_1_5.rst`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make grade`, `make lp` | the grade's or release 1.4's top to its final database, with its partition before it |
 | `make handoff` | the hand-off views of the 100 MHz levels into `build/handoff_eco1`, then the grade's into `build/handoff_111` (`HANDOFF_RELEASE=_eco1`, `_111`, `_lp` or empty, or `RELEASE=1.4`, serves one set alone), as `doc/handoff.rst` lists |
 | `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at every handed-off corner, and for the grade the top's own views at its ports |
@@ -123,7 +123,7 @@ The own scripts that are run by hand are given in the following table.
 | `scripts/strict_antenna/run.sh GDS TOPCELL OUT` | the stricter copy of the kit's antenna deck from `signoff help closing`, derived at run time, failing over 220 and listing places from 200 to 220 |
 | `scripts/reset_release/run.sh [OUT]` | `test=reset` at every `clk` period from 8.0 to 12.0 ns in 0.1 ns steps, each release at least 1.0 ns from an `rclk` edge (`FIGURE reset_release_nearest_ns`) |
 | `scripts/unknowns/run.sh [OUT]` | the `readout_reset` run in Icarus, four-state, with no unknown at a partition port or top output |
-| `scripts/mutant_proof/run.sh [OUT]` | SymbiYosys proofs of the top's mutant survivors, the issue unit's in `quadrant_issue` by default and the others with `MUTANT=mbist` or `MUTANT=bank` |
+| `scripts/mutant_proof/run.sh [OUT]` | SymbiYosys proofs of mutants that survived the top's check before release 1.5, the issue unit's in `quadrant_issue` by default and the others with `MUTANT=mbist` or `MUTANT=bank` |
 | `scripts/port_offset/run.sh [OUT]` | the flow's port timing against sign-off on the grade top's final database |
 | `scripts/rc_correlation/run.sh LEVEL ODB OUT` | extracted against estimated wire parasitics, the source of the flow's scale factors |
 | `scripts/route_detours.py DEF` | a report of routed nets over 1 mm and three times their pin box |
