@@ -202,14 +202,19 @@ views-quadrant: $(VIEWS_STAGE)-quadrant
 # ----------------------------------------------------------------------------
 # Each level's ECO starts from its final database and writes a build folder
 # of its own, LEVEL_eco1, through flow/final.tcl and flow/gds.py as the final
-# stage does. Its start is extracted first, in a session of its own. The partition's views are written again from its ECO
-# database, and the top's ECO reads them with the partition's ECO GDS.
+# stage does. Its start is extracted first, in a session of its own. The
+# partition's views are written again from its ECO database, and the top's
+# ECO reads them with the partition's ECO GDS. The top's clock buffers
+# (eco/clock_pins.tcl) are followed by a round on sign-off's cell views
+# (eco/top_repair.tcl): ties beside far macros, one scan chain head's clock
+# and hold repair.
 eco1_dir            = $(BUILD_ROOT)/$(1)_eco1
 eco1_built          = $(call eco1_dir,$(1))/$(2)
 ECO1_SCRIPT_quadrant    = eco/jumper.py
-ECO1_SCRIPT_sparse_conv = eco/clock_pins.tcl
+ECO1_SCRIPT_sparse_conv = eco/clock_pins.tcl eco/top_repair.tcl
 ECO1_RUN_quadrant       = $(OPENROAD) -python -no_init eco/jumper.py
-ECO1_RUN_sparse_conv    = $(RUN_ROAD) eco/clock_pins.tcl
+ECO1_RUN_sparse_conv    = $(RUN_ROAD) eco/clock_pins.tcl && FLOW_FROM=eco $(RUN_ROAD) flow/extract.tcl && \
+                          FLOW_FROM=eco FLOW_TO=eco $(RUN_ROAD) eco/top_repair.tcl
 ECO1_COPIES_quadrant    = synth.v scan_chains.txt
 ECO1_COPIES_sparse_conv = synth.v scan_chains.txt ring_taps.txt
 ECO1_PARTITION      = $(call eco1_dir,quadrant)
@@ -283,6 +288,16 @@ ECO_TCL_sparse_conv_111    = flow/grade/eco_top.tcl
 ECO_INPUTS_quadrant_111    = flow/grade/eco_partition.tcl flow/grade/eco.tcl
 ECO_INPUTS_sparse_conv_111 = flow/grade/eco_top.tcl flow/eco_guarded.tcl flow/grade/eco.tcl flow/latency.tcl \
                              flow/grade/antenna_split.tcl
+
+# The grade top's final stage starts with a round on the ECO's database that
+# repairs capture-mode setup to a 0.35 ns margin (eco/top_repair.tcl): flat
+# timing across the levels counts the feature_ready budget from a mean clock
+# arrival about 0.23 ns later than the top's own, and release 1.5's top met
+# that path by 0.005 ns alone.
+FINAL_INPUTS_sparse_conv_111 = eco/top_repair.tcl eco/util.tcl flow/lp/final.tcl flow/extract.tcl flow/port_nets.tcl
+FINAL_TCL_sparse_conv_111    = flow/lp/final.tcl
+FINAL_ROUNDS_sparse_conv_111 = FLOW_FROM=eco $(RUN_ROAD) flow/extract.tcl && \
+  FLOW_FROM=eco FLOW_TO=eco_repair $(RUN_ROAD) eco/top_repair.tcl && FLOW_FROM=eco_repair 
 
 %-quadrant_111 %-sparse_conv_111: export SDC_DIR = $(GRADE_SDC_DIR)
 %-quadrant_111 %-sparse_conv_111: export PARTITION_DIR = $(GRADE_PARTITION_DIR)

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The flow's final script reads the ECO stage's database. Release 1.4's
-# partition ends with rounds of its own after that stage, so the script runs
-# with its checkpoint name replaced.
+# partition and the grade's top end with rounds of their own after that
+# stage, so the script runs with its checkpoint name replaced.
 set handle [open flow/final.tcl]
 set text [read $handle]
 close $handle
