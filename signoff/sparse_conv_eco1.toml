@@ -21,14 +21,19 @@ gds   = "build/sparse_conv_eco1/final.gds"
 # ==============================================================================
 
 # The clock ECO adds one buffer of the tree beside each partition's clk pin,
-# and reroutes only the nets on them. The partitions' own ECO changes their
-# wires alone, so the top keeps every cell and place of release 1.0. The check
-# takes added buffers as logic and the fill they replace as no placement
+# and reroutes only the nets on them. The repair round on sign-off's cell
+# views (eco/top_repair.tcl) then gives each far load of the two ties that
+# reach macro pins a tie of its own, which takes those two ties out, moves
+# one scan chain head's clock pin up its gated tree and adds hold buffers;
+# it legalises only new cells and reroutes only nets with a changed pin. The
+# partitions' own ECO changes their wires alone. The check takes added
+# buffers and ties as logic and the fill they replace as no placement
 # change, and fails on except names that match no change.
 [frozen]
 start  = "build/sparse_conv/final.odb"
 keep   = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO adds the clock buffers eco1_clk_* beside the partitions' clk pins, in place of fill"
+except = ["sg13g2_tiehi_16", "sg13g2_tiehi_32"]
+reason = "the ECO adds the clock buffers eco1_clk_* beside the partitions' clk pins in place of fill, and its repair round replaces the ties sg13g2_tiehi_16 and sg13g2_tiehi_32, whose nets ran up to 2.9 mm from the event FIFO to the window buffer, by one tie beside each of their loads"
 
 # ==============================================================================
 # Modes
