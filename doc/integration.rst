@@ -464,12 +464,12 @@ Release 1.5 hands over the 111 MHz grade of the block, ``clk`` at 9.0 ns in ``fu
 and ``mbist``, from ``build/handoff_111`` (``make handoff HANDOFF_RELEASE=_111``), with
 the same outline, supply taps, port budgets and test modes as the 100 MHz levels and the
 pins of section `Pin tables`_ but for their order along each edge. It holds the mended
-RTL, with ``tdo_en``. Release 1.5's 100 MHz top fails its sign-off and is not handed
-off, and release 1.1's hand-off does not have the mends. The grade's views serve a chip
-that runs ``clk`` at 100 MHz too, by reasoning rather than by a run: the port budgets
-are absolute, the setup uncertainty of 0.30 ns equals 3% of 10 ns, and hold does not
-depend on the period. ``tick`` then stays at 100. The figures below are from release
-1.5's build (``runs/release_1_5.rst``).
+RTL, with ``tdo_en``. Release 1.5 hands over the 100 MHz levels of the same RTL from
+``build/handoff_eco1`` (``make handoff HANDOFF_RELEASE=_eco1``); their partition pins
+agree with flat timing within 0.046 ns in every mode and corner, and release 1.1's
+hand-off, which does not have the mends, is replaced. The figures below are from
+release 1.5's build, with each top's repair round on sign-off's cell views
+(``runs/release_1_5.rst``, ``runs/top_repair_1.rst``).
 
 - The partition ``quadrant_111`` is signed off (SIGNOFF PASS, and PASS with
   ``--release``). The top ``sparse_conv_111`` is OPEN on the ``sdc`` check alone,
@@ -477,11 +477,11 @@ depend on the period. ``tick`` then stays at 100. The figures below are from rel
 - At 111 MHz the chip must send a TICK packet with the value 111 after every ``rst_n``
   (section `Clocks`_).
 - Setup slack at the slow corner in ``func`` and ``mbist`` is +0.045 ns in the
-  partition and +0.091 ns at the top, and +0.005 ns at the top in ``capture``; hold is
+  partition and +0.090 ns at the top, and +0.425 ns at the top in ``capture``; hold is
   +0.054 ns in the partition and +0.051 ns at the top. Timed flat across both levels,
-  ``capture`` misses setup by 0.221 ns at the slow corner from ``feature_ready``, whose
-  16 ns count from the mean clock arrival over both levels, and every other mode and
-  corner meets.
+  every mode and corner meets: setup +0.045 ns (+0.199 ns in ``capture``, where
+  ``feature_ready``'s 16 ns count from the mean clock arrival over both levels) and
+  hold +0.032 ns.
 - The grade's views are timed with the standard cell Liberty that sign-off reads
   (revision 0.1.3 of the flow scripts' platform), not the kit's 0.1.4. A chip that
   times the block on the kit's revision reads slightly larger pin loads, about 1% a

@@ -1050,6 +1050,12 @@ The changes are given in the following table.
        ``net2190`` of the new layout. The release 1.1 ECO scripts run at ``v1.1`` for
        release 1.1's layout.
      - The strict antenna deck's place over 220 at lane 2's ``A_ADDR[9]`` is cut.
+   * - Each top ends with a round on sign-off's cell views (``eco/top_repair.tcl``):
+       the 100 MHz top's far tie loads get ties of their own, scan chain 3's head
+       takes its clock from its gate, and hold is repaired to 0.08 ns; the grade top's
+       capture setup is repaired to 0.35 ns.
+     - The 100 MHz top meets hold, slew and capture port skew, and both clocks'
+       flat timing meets in every mode and corner.
    * - The documents state the rules on ``rrst_n`` against a slow ``clk``, ``scan_en``
        in capture and the release of ``trst_n``, and close eleven gaps of the interface.
      - The interface, integration notes and test description agree with the design.
@@ -1058,11 +1064,12 @@ The changes are given in the following table.
 --------
 
 Both flows built release 1.5 in one build folder started empty, and every stage is up
-to date at ``d6d124f`` (``STAGE_DRY=1``). Each level was signed off with ``make
-signoff-run-NAME SIGNOFF_ARGS="-j 4 --record"``, both partitions again with ``signoff
-run ... --release``, the own scripts ran with ``make own-checks`` and ``make
-own-checks-111``, and the grade was handed off with ``make handoff`` and checked with
-``make handoff-check`` (``runs/release_1_5.rst``). The verdicts are given in the
+to date at ``c962909`` (``STAGE_DRY=1``). Each level was signed off with ``make
+signoff-run-NAME SIGNOFF_ARGS="--record"`` (``-j 4`` for the first runs), both
+partitions again with ``signoff run ... --release``, the own scripts ran with ``make
+own-checks`` and ``make own-checks-111``, and both clocks were handed off with ``make
+handoff`` and checked with ``make handoff-check`` (``runs/release_1_5.rst``,
+``runs/top_repair_1.rst``). The verdicts are given in the
 following table.
 
 .. table:: Release 1.5 sign-off verdicts
@@ -1072,27 +1079,32 @@ following table.
    ====================  =============  ================================================
    ``quadrant_eco1``     SIGNOFF PASS   30 passed, ``frozen`` among them; PASS with
                                         ``--release``
-   ``sparse_conv_eco1``  SIGNOFF FAIL   hold -0.041 ns (49 endpoints at the fast
-                                        corner), one slew 0.3831 ns against 0.38 ns,
-                                        capture port skew 0.671 ns against 0.6 ns;
-                                        ``sdc`` open
+   ``sparse_conv_eco1``  SIGNOFF OPEN   30 passed; ``sdc`` open on ``tdo_en``
    ``quadrant_111``      SIGNOFF PASS   29 passed; PASS with ``--release``
    ``sparse_conv_111``   SIGNOFF OPEN   29 passed; ``sdc`` open on ``tdo_en``
    ====================  =============  ================================================
 
+The tops' verdicts are those after their repair round on sign-off's cell views
+(``eco/top_repair.tcl``, ``runs/top_repair_1.rst``). Before it the 100 MHz top failed
+on hold in the window sequencer's skid (-0.041 ns, 49 endpoints at the fast corner),
+on one window buffer pin's slew (0.3831 ns against 0.38 ns, from a tie net of 2.9 mm)
+and on the capture port skew of scan chain 3's head (0.671 ns against 0.6 ns), which
+release 1.1's flow had read met on the kit's Liberty revision 0.1.4. The round gives
+the far loads of two tie nets ties of their own, clocks the chain head from its gate
+and repairs hold to 0.08 ns: hold +0.067 ns, capture port skew 0.407 ns. On the grade
+top it sizes up the one gate of ``feature_ready``'s path to ``u_window.reserved``, and
+capture setup goes from +0.005 ns to +0.425 ns.
+
 The top's mutant check caught 26 of 30 mutants over all modules at both clocks and
-passed, so the top's ``mutants`` rows left the pending list. The grade's hand-off
-views agree with flat timing within 0.020 ns at the partition pins and 0.032 ns at the
-top ports in every mode and corner.
+passed, so the top's ``mutants`` rows left the pending list. Both clocks are handed
+off. The 100 MHz hand-off views agree with flat timing within 0.046 ns at the
+partition pins in every mode and corner, and the grade's within 0.020 ns at the
+partition pins and 0.032 ns at the top ports. Every own check passed on both
+clocks.
 
 12.3 Open items
 ---------------
 
-- The 100 MHz top fails sign-off on hold in the window sequencer's skid, one window
-  buffer pin's slew and one router register's capture port skew. Release 1.1's flow
-  read the hold paths met. The 100 MHz levels are not handed off.
-- The grade's flat timing fails in capture by 0.221 ns at the slow corner, from
-  ``feature_ready`` to ``u_window.reserved``, while its top's sign-off passes.
 - The locked TAP port limit does not name ``tdo_en``, and five rows of
   ``signoff/pending`` hold the ``sdc`` items that it leaves open.
 - Release 1.4's low-power build was not built on the mended RTL.

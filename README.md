@@ -17,7 +17,8 @@ speed grade of both levels runs `clk` at 111 MHz (9.0 ns).
 
 <img src="runs/sparse_conv_111_final.png" width="420" alt="Final top of the 111 MHz grade">
 
-The picture is the final top of the 111 MHz grade from the release 1.5 build. It shows
+The picture is the final top of the 111 MHz grade from the release 1.5 build, after its
+repair round. It shows
 the four partitions around the spine, with the event FIFO at the spine's north end and
 the window buffer at its south end, both turned R90.
 
@@ -28,68 +29,58 @@ Every release's runs, verdicts and figures are in `doc/release_notes.rst`.
 Release 1.5 mends three faults of the RTL that releases 1.1 and 1.3 laid out (decay
 after `rst_n`, the feature port's rate, and the new TDO enable `tdo_en`) and lays out
 both levels again at 100 MHz and at the 111 MHz grade (`runs/rtl_mends_1.rst`,
-`runs/release_1_5.rst`). The following table gives the targets against both. Every
-figure comes from the release 1.5 build, in one build folder started empty, whose
-stages are all up to date at `d6d124f` (`STAGE_DRY=1`), and from its sign-off runs and
-own checks. Where a cell holds two unnamed figures, the first is the partition's and
-the second the top's.
+`runs/release_1_5.rst`). A repair round of each top on sign-off's cell views then
+closes the 100 MHz top and the grade's flat capture path (`runs/top_repair_1.rst`).
+The following table gives the targets against both. Every figure comes from the
+release 1.5 build, in one build folder started empty, whose stages are all up to date
+at `c962909` (`STAGE_DRY=1`), and from its sign-off runs, own checks and
+hand-off checks. Where a cell holds two unnamed figures, the first is the partition's
+and the second the top's.
 
 | Target | 100 MHz (`quadrant_eco1`, `sparse_conv_eco1`) | 111 MHz grade (`quadrant_111`, `sparse_conv_111`) |
 |---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 100 MHz (10.0 ns) | 111.1 MHz (9.0 ns) |
 | Setup slack, slow, func and mbist, at least 0 ns | partition +0.239 ns, top +0.320 ns | partition +0.045 ns, top +0.091 ns |
-| Setup slack, slow, capture and shift | partition +0.306 and +5.165 ns, top +0.494 and +3.454 ns | partition +1.386 and +4.888 ns, top +0.005 and +3.556 ns |
-| Hold slack, every mode and corner | partition +0.072 ns, **top -0.041 ns** (49 endpoints at the fast corner, in the window sequencer's skid) | partition +0.054 ns, top +0.051 ns |
-| Flat timing across the levels, every mode, slow and fast | **hold -0.066 ns** (59 endpoints), setup +0.016 ns | **capture setup -0.221 ns** (2 endpoints, `feature_ready` to `u_window.reserved`), hold +0.032 ns |
-| Skew between the levels, at most 0.30 ns | -0.162 to +0.288 ns slow | -0.175 to +0.091 ns slow, -0.053 to +0.023 ns fast |
+| Setup slack, slow, capture and shift | partition +0.306 and +5.165 ns, top +0.493 and +3.458 ns | partition +1.386 and +4.888 ns, top +0.425 and +3.556 ns |
+| Hold slack, every mode and corner | partition +0.072 ns, top +0.067 ns | partition +0.054 ns, top +0.051 ns |
+| Flat timing across the levels, every mode, slow and fast | setup +0.016 ns, hold +0.042 ns | setup +0.045 ns (capture +0.199 ns), hold +0.032 ns |
+| Skew between the levels, at most 0.30 ns | -0.144 to +0.288 ns slow, -0.058 to +0.094 ns fast | -0.175 to +0.091 ns slow, -0.053 to +0.023 ns fast |
 | Clock slew, typical, at most 150 ps | 100.5 ps and 141.0 ps | 81.9 ps and 96.1 ps |
-| Port skew, at most 0.5 ns, 0.6 ns in capture | partition 0.177 ns, **top 0.671 ns in capture** (`u_router.port[2].event_word[27]_reg`) | met at both levels, top 0.228 ns |
-| Electrical, slew, capacitance and fanout | partition met, **top one pin at 0.3831 ns against 0.38 ns** (fast corner) | met at both levels |
+| Port skew, at most 0.5 ns, 0.6 ns in capture | partition 0.177 ns, top 0.284 ns, 0.407 ns in capture | met at both levels, top 0.228 ns |
+| Electrical, slew, capacitance and fanout | met at both levels | met at both levels |
 | Cycles per event with every neighbor active (at most 8), last write after acceptance uncontended (at most 20 cycles) | 8, 19 | 8, 19 |
 | Feature port, idle frame, first word to last | 32,766 cycles | 32,766 cycles |
-| Workload power, typical corner (no limit set) | partition 36.23 mW, top 170.06 mW | partition 41.94 mW, top 196.01 mW |
-| Cell area, with the partition die at most 2,890,000 um2 | partition 500,876 um2 on a 2,884,731 um2 die, top 228,166 um2 | partition 520,384 um2 on the same die, top 226,951 um2 |
-| Static IR at 1.25 times the workload power, at most 0.5% partition and 1.1% top | sign-off 0.053% and 0.531%, own script 0.038% and 0.645% | sign-off 0.042% and 0.616%, own script 0.043% and 0.693% |
-| Hold buffers, under 10% of cell area at each level | partition 2.91%, top 6.16% | partition 2.05%, top 6.06% |
+| Workload power, typical corner (no limit set) | partition 36.23 mW, top 170.07 mW | partition 41.94 mW, top 196.01 mW |
+| Cell area, with the partition die at most 2,890,000 um2 | partition 500,876 um2 on a 2,884,731 um2 die, top 229,370 um2 | partition 520,384 um2 on the same die, top 226,951 um2 |
+| Static IR at 1.25 times the workload power, at most 0.5% partition and 1.1% top | sign-off 0.053% and 0.531%, own script 0.038% and 0.646% | sign-off 0.042% and 0.616%, own script 0.043% and 0.693% |
+| Hold buffers, under 10% of cell area at each level | partition 2.91%, top 6.64% | partition 2.05%, top 6.06% |
 | Scan chains, four a level, within 3%, at most 1,000 flops | partition 914 to 915, top 477 to 478 and 915 to 916 through each partition | partition 964 to 965, top 477 to 478 and 965 to 966 through each partition |
 | Scan shift and MBIST through the TAP on the final netlists | all chains shift, MBIST done at 10,279 cycles (limit 15,000), `tdo_en` right at every sample | the same |
 | Antennas, kit's deck and strict deck at most 220 | kit's deck clean, strict deck clean after the ECO's jumpers | kit's deck clean, strict deck clean |
 | DRC, LVS and clock crossings | clean and met at both levels | clean and met at both levels |
 | Mutants, at least 85% over all modules | 26 of 30 at the top | 26 of 30 at the top |
-| Hand-off views against flat timing, within 0.05 ns | not handed off | 648 partition pins within 0.020 ns, 405 top ports within 0.032 ns, every corner |
-| Sign-off | partition PASS (also with `--release`), **top FAIL** on hold, slew and capture port skew | partition PASS (also with `--release`), top OPEN on the two `tdo_en` items of `sdc` alone |
+| Hand-off views against flat timing, within 0.05 ns | 648 partition pins within 0.046 ns, every mode and corner | 648 partition pins within 0.020 ns, 405 top ports within 0.032 ns, every corner |
+| Sign-off | partition PASS (also with `--release`), top OPEN on the two `tdo_en` items of `sdc` alone | partition PASS (also with `--release`), top OPEN on the two `tdo_en` items of `sdc` alone |
 
 ## 2 Open items
 
-The design is not signed off. The grade's partition is signed off and its top is
-SIGNOFF OPEN on one locked limit, and the 100 MHz top fails. The open items are:
+The design is not signed off. Both partitions are signed off (SIGNOFF PASS, also with
+`--release`), and both tops are SIGNOFF OPEN on one locked limit alone. Both clocks are
+handed off (`make handoff`: `build/handoff_eco1` at 100 MHz, `build/handoff_111` for
+the grade). The open items are:
 
-- **The 100 MHz top fails sign-off.** Hold misses by up to 0.041 ns at the fast corner
-  on 49 endpoints of the window sequencer's skid (`u_window.first_data` to
-  `u_window.feature_data`), one window buffer pin has a slew of 0.3831 ns against
-  0.38 ns at the fast corner, and one router register's clock comes 0.671 ns after the
-  mean in capture, against 0.6 ns. Release 1.1's flow repairs the top on the kit's
-  older Liberty revision and its own extraction, which read hold +0.060 ns here. An
-  ECO on the routed database against sign-off's views is the next step.
-- **The grade's flat timing fails in capture** by 0.221 ns at the slow corner, from
-  `feature_ready` through an `sg13g2_nand2_1` with a 1.49 ns edge to
-  `u_window.reserved`. The flat analysis counts the port's 16 ns from the mean clock
-  arrival over both levels, which the partitions' longer insertion puts about 0.3 ns
-  after the top's own mean, against which the top's sign-off passes at +0.005 ns.
 - **`tdo_en` in the locked limits.** The locked TAP port limit names `tms`, `tdi` and
   `tdo`, so the `sdc` check finds no output budget for the new output in func and
   mbist (`sparse_conv:sdc`, `sparse_conv_eco1:sdc`, `sparse_conv_111:sdc` and the two
   `early/` rows of `signoff/pending`). The limit misstates the requirements, which ask
   for an IEEE 1149.1 TAP, and the constraints give `tdo_en` the 20 ns of `tdo`.
-- **No 100 MHz hand-off of release 1.5.** Release 1.1's hand-off carries the three
-  faults. The grade's hand-off serves a chip at 100 MHz by reasoning, not by a run:
-  its port budgets are absolute, its setup uncertainty (0.30 ns) equals 3% of 10 ns,
-  hold does not depend on the period, and `tick` stays at 100.
 - Release 1.4's low-power build (`RELEASE=1.4`) is not released, keeps its rows in
   `signoff/pending`, and was not built on the mended RTL.
 - Release 1.1's flow, which the 100 MHz levels use, keeps timing-driven placement off,
   reads the kit's Liberty revision 0.1.4, and writes top views that are not fit for
-  timing.
+  timing. The top's last round (`eco/top_repair.tcl`) reads sign-off's revision 0.1.3
+  and repairs what the flow read met: hold in the window sequencer's skid, one tie
+  net's slew and one scan chain head's capture port skew.
 
 ## 3 Building and testing
 
@@ -104,13 +95,13 @@ with `_111` for the grade or `_lp` for release 1.4.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command (about 10 minutes) |
-| `make signoff` | release 1.5 to GDS, both levels at 100 MHz with their ECO and at the grade, their sign-off runs and then every own script on them. `RELEASE=1.4` builds the low-power levels instead. Releases 1.1 to 1.3 are built at their tags (`v1.1` is `94857fe`, `v1.3` is `b547fa3`). From an empty build folder on 15 cores, release 1.5 reached its last final database in 2 h 40 min, with sign-off runs and the ECO's jumper trials beside it (`runs/release_1_5.rst`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 1.5 to GDS, both levels at 100 MHz with their ECO and at the grade, their sign-off runs and then every own script on them. `RELEASE=1.4` builds the low-power levels instead. Releases 1.1 to 1.3 are built at their tags (`v1.1` is `94857fe`, `v1.3` is `b547fa3`). From an empty build folder on 15 cores, release 1.5 reached its last final database in 2 h 40 min before the tops' repair round, which adds about 7 minutes of stages, with sign-off runs and the ECO's jumper trials beside it (`runs/release_1_5.rst`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make grade`, `make lp` | the grade's or release 1.4's top to its final database, with its partition before it |
 | `make handoff` | the hand-off views of the 100 MHz levels into `build/handoff_eco1`, then the grade's into `build/handoff_111` (`HANDOFF_RELEASE=_eco1`, `_111`, `_lp` or empty, or `RELEASE=1.4`, serves one set alone), as `doc/handoff.rst` lists |
 | `make handoff-check` | the top on the partition's hand-off views against flat timing at every partition pin, each mode at every handed-off corner, and for the grade the top's own views at its ports |
 | `make power-breakdown` | the workload power of both levels of each release (or of `RELEASE`) by part, from their sign-off runs, failing unless the parts add up to sign-off's figure (`scripts/power_breakdown`) |
 | `make ci` | the partition through global placement, with its scan chains |
-| `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `eco1-LEVEL` | a level through that stage, where `eco1` is the 100 MHz levels' ECO into `build/LEVEL_eco1` (`eco/jumper.py` and `eco/clock_pins.tcl`) |
+| `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `eco1-LEVEL` | a level through that stage, where `eco1` is the 100 MHz levels' ECO into `build/LEVEL_eco1` (`eco/jumper.py`, and `eco/clock_pins.tcl` with `eco/top_repair.tcl`), and the grade top's `final` starts with `eco/top_repair.tcl` |
 | `make views-quadrant` | the partition's abstract and one Liberty view a corner for the top |
 | `make own-checks`, `own-checks-111`, `own-checks-lp` | the project's own scripts on the 100 MHz levels, the grade or release 1.4 |
 | `make model` | the two Murphi protocol models (outside CI, about 6 minutes) |
@@ -145,7 +136,7 @@ The folders are given in the following table.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `tb/`, `tests/`, `model/` | Verilog, one module per file (`common/` wrappers, `quadrant/`, `top/`), the testbench with its case generator and cases, the bit-exact reference model and the Murphi models |
-| `constraints/`, `flow/`, `eco/` | SDC of each level by mode (with the grade's and release 1.4's own folders), the flow scripts by stage, and the 100 MHz levels' ECO scripts |
+| `constraints/`, `flow/`, `eco/` | SDC of each level by mode (with the grade's and release 1.4's own folders), the flow scripts by stage, and the ECO scripts of the 100 MHz levels and of both tops' repair round |
 | `signoff/`, `scripts/` | sign-off configurations, locked limits and the pending list, and the project's own checks |
 | `doc/` | specification, interface and register map, integration notes, test description, hand-off, design review record, release notes |
 | `runs/` | run table, run records and layout pictures |
