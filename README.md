@@ -18,9 +18,8 @@ speed grade of both levels runs `clk` at 111 MHz (9.0 ns).
 <img src="runs/sparse_conv_111_final.png" width="420" alt="Final top of the 111 MHz grade">
 
 The picture is the final top of the 111 MHz grade from the release 1.5 build, after its
-repair round. It shows
-the four partitions around the spine, with the event FIFO at the spine's north end and
-the window buffer at its south end, both turned R90.
+repair round. It shows the four partitions around the spine, with the event FIFO at
+the spine's north end and the window buffer at its south end, both turned R90.
 
 Every release's runs, verdicts and figures are in `doc/release_notes.rst`.
 
