@@ -119,6 +119,14 @@ and on the grade top:
    pass setup/capture/slow_1p08V_125C: 0.42452 ns (at least 0), feature_ready to
         u_window.state[1]_reg/D
 
+A ``make signoff`` started with ``STAGE_DRY=1`` at 00:09 UTC, meant as a dry run of
+the stages, ran the sign-off runs again: both partitions passed as before
+(``quadrant_eco1`` 31 and ``quadrant_111`` 30 items passed), and the tops' runs, stopped
+partway, were run again without ``--record`` at ``2f0d91c``. They gave the same
+verdicts and figures, and their ``record`` check found all 18 figures equal to
+``runs/signoff.csv``. ``make power-breakdown`` then passed on all four runs, the top's
+own part being 25.13 mW at 100 MHz and 28.24 mW at the grade.
+
 The 100 MHz top's setup slack is +0.320 ns, its hold slack +0.067 ns over all modes
 and corners, its workload power 170.07 mW and its cell area 229,370 um2. The grade
 top's figures besides capture setup are those of ``release_1_5.rst``: setup +0.090 ns,
