@@ -73,12 +73,12 @@ following table.
 
 .. table:: Round figures (ns)
 
-   ===================  ======  =========  =========  =========
-   Level                Mode    Setup      Hold slow  Hold fast
-   ===================  ======  =========  =========  =========
-   ``sparse_conv``      func    +0.3200    +0.1155    +0.0764
-   ``sparse_conv_111``  capture +0.4244    +0.1868    +0.0506
-   ===================  ======  =========  =========  =========
+   ===================  =======  =========  =========  =========
+   Level                Mode     Setup      Hold slow  Hold fast
+   ===================  =======  =========  =========  =========
+   ``sparse_conv``      func     +0.3200    +0.1155    +0.0764
+   ``sparse_conv_111``  capture  +0.4244    +0.1868    +0.0506
+   ===================  =======  =========  =========  =========
 
 The ``eco1`` stage took 446 s and the grade's ``final`` stage 191 s, both at
 ``c962909``. The frozen check of ``sparse_conv_eco1`` then failed on the two ties taken
