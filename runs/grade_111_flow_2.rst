@@ -118,7 +118,7 @@ Partition run
    Placement                   -0.616, -7.359     -0.561, -9.788
    After the tree              -0.306, -0.875     -0.245, -1.263
    Routed, extracted           -0.752, -5.280     +0.086, 0
-   ==========================  =================  =================
+   --------------------------  -----------------  -----------------
    After the ECO, extracted    +0.108 (sign-off)  +0.196, hold +0.043
    ==========================  =================  =================
 
