@@ -81,7 +81,7 @@ output_ns = [0.0, 5.0]
 
 # TAP, west edge, in every mode
 [[timing.port]]
-name      = ["tms", "tdi", "tdo"]
+name      = ["tms", "tdi", "tdo", "tdo_en"]
 modes     = ["func", "shift", "capture", "mbist"]
 input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
