@@ -169,15 +169,16 @@ the partition's issue stage after a reset of ``clk`` (an event's or a time word'
 refreshes nothing itself. If a CLEAR has reached the issue stage since the reset, that
 timestamp sets ``due = t + 16``. Otherwise it starts a catch-up sweep, since the bank
 contents outlive ``rst_n`` but the sweep does not: the first word issues alone, and
-before the partition's next word with a timestamp it refreshes addresses 0 to 1023
-once each to the target time ``t`` and then sets ``due = t + 16``. Commands and FRAME
-markers between the two words go ahead of the catch-up. Before every later word with timestamp ``t``
-is issued, the partition issues refreshes while ``t - due``, as a signed 16-bit
-number, is 0 or more, at most 1,024 of them besides the catch-up. Each refresh updates
-the four sites of address ``p`` (the 2x2 block at local column ``2 * (p mod 32)`` and
-row ``2 * (p div 32)``) to its target time, which is ``due`` outside the catch-up,
-with ``r = bitreverse10(s)``. Then ``p`` grows by 1, ``due`` by 16 outside the
-catch-up, and ``s`` by 1 when ``p`` wraps to 0.
+before the partition's next word whose timestamp ``u`` gives ``u - t``, as a signed
+16-bit number, of 0 or more, it refreshes addresses 0 to 1023 once each to the target
+time ``t`` and then sets ``due = t + 16``. Commands, FRAME markers and words with older
+timestamps between the two words go ahead of the catch-up. Before every later word
+with timestamp ``t`` is issued, the partition issues refreshes while ``t - due``, as a
+signed 16-bit number, is 0 or more, at most 1,024 of them besides the catch-up. Each
+refresh updates the four sites of address ``p`` (the 2x2 block at local column
+``2 * (p mod 32)`` and row ``2 * (p div 32)``) to its target time, which is ``due``
+outside the catch-up, with ``r = bitreverse10(s)``. Then ``p`` grows by 1, ``due`` by
+16 outside the catch-up, and ``s`` by 1 when ``p`` wraps to 0.
 
 A site's age at a refresh is within 32,767 us, and the map decays correctly, while
 successive timestamps lie within 16,384 us of each other, across ``rst_n`` too: the
