@@ -471,9 +471,9 @@ hand-off, which does not have the mends, is replaced. The figures below are from
 release 1.5's build, with each top's repair round on sign-off's cell views
 (``runs/release_1_5.rst``, ``runs/top_repair_1.rst``).
 
-- The partition ``quadrant_111`` is signed off (SIGNOFF PASS, and PASS with
-  ``--release``). The top ``sparse_conv_111`` is OPEN on the ``sdc`` check alone,
-  because the locked TAP port limit does not name ``tdo_en``.
+- The partition ``quadrant_111`` and the top ``sparse_conv_111`` are signed off
+  (SIGNOFF PASS, and PASS with ``--release``), as are the 100 MHz levels
+  ``quadrant_eco1`` and ``sparse_conv_eco1`` (``runs/signoff_tdo_en_1.rst``).
 - At 111 MHz the chip must send a TICK packet with the value 111 after every ``rst_n``
   (section `Clocks`_).
 - Setup slack at the slow corner in ``func`` and ``mbist`` is +0.045 ns in the

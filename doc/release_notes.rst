@@ -1059,6 +1059,14 @@ The changes are given in the following table.
    * - The documents state the rules on ``rrst_n`` against a slow ``clk``, ``scan_en``
        in capture and the release of ``trst_n``, and close eleven gaps of the interface.
      - The interface, integration notes and test description agree with the design.
+   * - The interface's Refresh section runs the catch-up sweep after ``rst_n`` ahead of
+       the partition's next word whose timestamp is not older than the first, with
+       older words, commands and FRAME markers ahead of it.
+     - The interface agrees with the issue unit.
+   * - The top's locked TAP port limit names ``tdo_en`` beside ``tms``, ``tdi`` and
+       ``tdo``, with the requirements' 20 ns against ``tck`` in every mode.
+     - The ``sdc`` check finds ``tdo_en``'s output budget, and five rows leave
+       ``signoff/pending``.
 
 12.2 Run
 --------
@@ -1069,7 +1077,9 @@ signoff-run-NAME SIGNOFF_ARGS="--record"`` (``-j 4`` for the first runs), both
 partitions again with ``signoff run ... --release``, the own scripts ran with ``make
 own-checks`` and ``make own-checks-111``, and both clocks were handed off with ``make
 handoff`` and checked with ``make handoff-check`` (``runs/release_1_5.rst``,
-``runs/top_repair_1.rst``). The verdicts are given in the
+``runs/top_repair_1.rst``). Once the locked TAP port limit named ``tdo_en``, both
+tops ran again with ``--release`` at ``05e1daf``, and both clocks were handed off
+again at ``d4a0df2`` (``runs/signoff_tdo_en_1.rst``). The verdicts are given in the
 following table.
 
 .. table:: Release 1.5 sign-off verdicts
@@ -1079,9 +1089,9 @@ following table.
    ====================  =============  ================================================
    ``quadrant_eco1``     SIGNOFF PASS   30 passed, ``frozen`` among them; PASS with
                                         ``--release``
-   ``sparse_conv_eco1``  SIGNOFF OPEN   30 passed; ``sdc`` open on ``tdo_en``
+   ``sparse_conv_eco1``  SIGNOFF PASS   32 passed with ``--release``
    ``quadrant_111``      SIGNOFF PASS   29 passed; PASS with ``--release``
-   ``sparse_conv_111``   SIGNOFF OPEN   29 passed; ``sdc`` open on ``tdo_en``
+   ``sparse_conv_111``   SIGNOFF PASS   31 passed with ``--release``
    ====================  =============  ================================================
 
 The tops' verdicts are those after their repair round on sign-off's cell views
@@ -1105,6 +1115,4 @@ clocks.
 12.3 Open items
 ---------------
 
-- The locked TAP port limit does not name ``tdo_en``, and five rows of
-  ``signoff/pending`` hold the ``sdc`` items that it leaves open.
 - Release 1.4's low-power build was not built on the mended RTL.

@@ -132,8 +132,10 @@ standard-cell area after placement.
    sparse_conv      1.5 ECO1 top, hold misses in the skid          sign-off           +0.320    0          -0.041    0         clean  228,166
    quadrant_111     1.5 build, mended RTL, empty build folder      sign-off           +0.045    0          +0.054    0         clean  520,384
    sparse_conv_111  1.5 build, sdc open on tdo_en                  sign-off           +0.005    0          +0.051    0         clean  226,951
-   sparse_conv      1.5 repair round on sign-off's cell views      sign-off           +0.320    0          +0.067    0         clean  229,370
+   sparse_conv      1.5 repair round on sign-off's cell views      sign-off           +0.320    0          +0.067    0         clean  229,369
    sparse_conv_111  1.5 repair round, capture setup +0.425         sign-off           +0.090    0          +0.051    0         clean  226,954
+   sparse_conv      1.5 release run, TAP limit names tdo_en        sign-off           +0.320    0          +0.067    0         clean  229,369
+   sparse_conv_111  1.5 release run, TAP limit names tdo_en        sign-off           +0.090    0          +0.051    0         clean  226,954
    ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -184,8 +186,10 @@ layouts from release 1.5's build.
 The rows marked 1.5 are release 1.5, the mended RTL of ``rtl_mends_1.rst`` laid out
 again at both clocks: ``release_1_5.rst`` records the build, the partition's antenna
 jumpers (``quadrant_1_5_jumper.png``), the sign-off runs, the own checks and the
-grade's hand-off, and ``top_repair_1.rst`` each top's repair round on sign-off's cell
-views, its sign-off runs, own checks and the hand-off of both clocks.
+grade's hand-off, ``top_repair_1.rst`` each top's repair round on sign-off's cell
+views, its sign-off runs, own checks and the hand-off of both clocks, and
+``signoff_tdo_en_1.rst`` both tops' release runs once the locked TAP port limit named
+``tdo_en``, with the hand-off that followed.
 
 The rows of ``quadrant_lp`` and ``sparse_conv_lp`` are release 1.4, timed at 10.0 ns:
 ``power_breakdown_1.rst`` (workload power of release 1.1 and the grade by part),

@@ -128,7 +128,7 @@ verdicts and figures, and their ``record`` check found all 18 figures equal to
 own part being 25.13 mW at 100 MHz and 28.24 mW at the grade.
 
 The 100 MHz top's setup slack is +0.320 ns, its hold slack +0.067 ns over all modes
-and corners, its workload power 170.07 mW and its cell area 229,370 um2. The grade
+and corners, its workload power 170.07 mW and its cell area 229,369 um2. The grade
 top's figures besides capture setup are those of ``release_1_5.rst``: setup +0.090 ns,
 hold +0.051 ns, 196.01 mW.
 

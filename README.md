@@ -30,16 +30,18 @@ after `rst_n`, the feature port's rate, and the new TDO enable `tdo_en`) and lay
 both levels again at 100 MHz and at the 111 MHz grade (`runs/rtl_mends_1.rst`,
 `runs/release_1_5.rst`). A repair round of each top on sign-off's cell views then
 closes the 100 MHz top and the grade's flat capture path (`runs/top_repair_1.rst`).
-The following table gives the targets against both. Every figure comes from the
-release 1.5 build, in one build folder started empty, whose stages are all up to date
-at `c962909` (`STAGE_DRY=1`), and from its sign-off runs, own checks and
-hand-off checks. Where a cell holds two unnamed figures, the first is the partition's
-and the second the top's.
+With the locked TAP port limit naming `tdo_en`, both levels are signed off at both
+clocks (`runs/signoff_tdo_en_1.rst`). The following table gives the targets against
+both. Every figure comes from the release 1.5 build, in one build folder started
+empty, whose stages are all up to date at `c962909` (`STAGE_DRY=1`), and from its
+sign-off runs, own checks and hand-off checks; the tops' release runs are those of
+`05e1daf` and the hand-off that of `d4a0df2`. Where a cell holds two unnamed figures,
+the first is the partition's and the second the top's.
 
 | Target | 100 MHz (`quadrant_eco1`, `sparse_conv_eco1`) | 111 MHz grade (`quadrant_111`, `sparse_conv_111`) |
 |---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 100 MHz (10.0 ns) | 111.1 MHz (9.0 ns) |
-| Setup slack, slow, func and mbist, at least 0 ns | partition +0.239 ns, top +0.320 ns | partition +0.045 ns, top +0.091 ns |
+| Setup slack, slow, func and mbist, at least 0 ns | partition +0.239 ns, top +0.320 ns | partition +0.045 ns, top +0.090 ns |
 | Setup slack, slow, capture and shift | partition +0.306 and +5.165 ns, top +0.493 and +3.458 ns | partition +1.386 and +4.888 ns, top +0.425 and +3.556 ns |
 | Hold slack, every mode and corner | partition +0.072 ns, top +0.067 ns | partition +0.054 ns, top +0.051 ns |
 | Flat timing across the levels, every mode, slow and fast | setup +0.016 ns, hold +0.042 ns | setup +0.045 ns (capture +0.199 ns), hold +0.032 ns |
@@ -50,7 +52,7 @@ and the second the top's.
 | Cycles per event with every neighbor active (at most 8), last write after acceptance uncontended (at most 20 cycles) | 8, 19 | 8, 19 |
 | Feature port, idle frame, first word to last | 32,766 cycles | 32,766 cycles |
 | Workload power, typical corner (no limit set) | partition 36.23 mW, top 170.07 mW | partition 41.94 mW, top 196.01 mW |
-| Cell area, with the partition die at most 2,890,000 um2 | partition 500,876 um2 on a 2,884,731 um2 die, top 229,370 um2 | partition 520,384 um2 on the same die, top 226,951 um2 |
+| Cell area, with the partition die at most 2,890,000 um2 | partition 500,876 um2 on a 2,884,731 um2 die, top 229,369 um2 | partition 520,384 um2 on the same die, top 226,954 um2 |
 | Static IR at 1.25 times the workload power, at most 0.5% partition and 1.1% top | sign-off 0.053% and 0.531%, own script 0.038% and 0.646% | sign-off 0.042% and 0.616%, own script 0.043% and 0.693% |
 | Hold buffers, under 10% of cell area at each level | partition 2.91%, top 6.64% | partition 2.05%, top 6.06% |
 | Scan chains, four a level, within 3%, at most 1,000 flops | partition 914 to 915, top 477 to 478 and 915 to 916 through each partition | partition 964 to 965, top 477 to 478 and 965 to 966 through each partition |
@@ -59,20 +61,15 @@ and the second the top's.
 | DRC, LVS and clock crossings | clean and met at both levels | clean and met at both levels |
 | Mutants, at least 85% over all modules | 26 of 30 at the top | 26 of 30 at the top |
 | Hand-off views against flat timing, within 0.05 ns | 648 partition pins within 0.046 ns, every mode and corner | 648 partition pins within 0.020 ns, 405 top ports within 0.032 ns, every corner |
-| Sign-off | partition PASS (also with `--release`), top OPEN on the two `tdo_en` items of `sdc` alone | partition PASS (also with `--release`), top OPEN on the two `tdo_en` items of `sdc` alone |
+| Sign-off | partition PASS and top PASS, each also with `--release` | partition PASS and top PASS, each also with `--release` |
 
 ## 2 Open items
 
-The design is not signed off. Both partitions are signed off (SIGNOFF PASS, also with
-`--release`), and both tops are SIGNOFF OPEN on one locked limit alone. Both clocks are
+Release 1.5 is signed off: `quadrant_eco1`, `sparse_conv_eco1`, `quadrant_111` and
+`sparse_conv_111` each give SIGNOFF PASS, also with `--release`, and both clocks are
 handed off (`make handoff`: `build/handoff_eco1` at 100 MHz, `build/handoff_111` for
-the grade). The open items are:
+the grade), with `make handoff-check` passing. What stays open is given below.
 
-- **`tdo_en` in the locked limits.** The locked TAP port limit names `tms`, `tdi` and
-  `tdo`, so the `sdc` check finds no output budget for the new output in func and
-  mbist (`sparse_conv:sdc`, `sparse_conv_eco1:sdc`, `sparse_conv_111:sdc` and the two
-  `early/` rows of `signoff/pending`). The limit misstates the requirements, which ask
-  for an IEEE 1149.1 TAP, and the constraints give `tdo_en` the 20 ns of `tdo`.
 - Release 1.4's low-power build (`RELEASE=1.4`) is not released, keeps its rows in
   `signoff/pending`, and was not built on the mended RTL.
 - Release 1.1's flow, which the 100 MHz levels use, keeps timing-driven placement off,
@@ -80,6 +77,8 @@ the grade). The open items are:
   timing. The top's last round (`eco/top_repair.tcl`) reads sign-off's revision 0.1.3
   and repairs what the flow read met: hold in the window sequencer's skid, one tie
   net's slew and one scan chain head's capture port skew.
+- The integration notes' outline, tap and keep-out tables name the release 1.0 build
+  of `77e718a`.
 
 ## 3 Building and testing
 
