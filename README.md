@@ -79,6 +79,12 @@ the grade), with `make handoff-check` passing. What stays open is given below.
   net's slew and one scan chain head's capture port skew.
 - The integration notes' outline, tap and keep-out tables name the release 1.0 build
   of `77e718a`.
+- The reference model (`model/sce_model.py`) runs the catch-up sweep after `rst_n`
+  ahead of the partition's next word with any timestamp, while the design lets a word
+  with an older timestamp go ahead of it (interface, section Refresh). The top never
+  sends such a word, since its idle time keeper waits for the first timestamp after
+  `rst_n`, so no testbench run tells the two apart; a run at a partition's own ports
+  with that order would find the model wrong.
 
 ## 3 Building and testing
 
