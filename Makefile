@@ -563,6 +563,17 @@ power-breakdown:
 	  scripts/power_breakdown/run.sh $(SIGNOFF_OUT) $(suffix) \
 	  $(BUILD_ROOT)/power/$(release)$(subst -,,$(suffix)) || status=1;)) exit $$status
 
+# The kit's TopMetal2 rule TM2.bR on each released level's final GDS, with
+# KLayout's shielding off (scripts/tm2_wide_space): as the kit's deck writes
+# it, the rule's wide lines share their edges with the layer, and shielding
+# hides every pair, so sign-off's DRC finds none
+TM2_LEVELS = quadrant_eco1 sparse_conv_eco1 quadrant_111 sparse_conv_111
+.PHONY: tm2-wide-space
+tm2-wide-space:
+	@status=0; for level in $(TM2_LEVELS); do echo "=== $$level"; \
+	  scripts/tm2_wide_space/run.sh $(BUILD_ROOT)/$$level/final.gds $${level%_*} \
+	    $(BUILD_ROOT)/tm2_wide_space/$$level || status=1; done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------

@@ -173,11 +173,11 @@ to_ns    = "window_end_ns"
 # upright TopMetal1 segments, where the power grid stage places them
 # (ring_taps.txt); the east side follows the die's width
 sources.VDD = [
-    ["TopMetal1",   22.00,  900.0],
-    ["TopMetal1",   22.00, 1800.0],
-    ["TopMetal1",   22.00, 2700.0],
-    ["TopMetal1", 3897.68, 1200.0],
-    ["TopMetal1", 3897.68, 2400.0],
+    ["TopMetal1",   21.00,  900.0],
+    ["TopMetal1",   21.00, 1800.0],
+    ["TopMetal1",   21.00, 2700.0],
+    ["TopMetal1", 3898.68, 1200.0],
+    ["TopMetal1", 3898.68, 2400.0],
 ]
 sources.VSS = [
     ["TopMetal1",   46.00,  900.0],

@@ -122,8 +122,13 @@ set clock_split_buffer sg13g2_buf_8
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# The ring's bands are 20 um wide, and its north and south sides run the die's
+# width on TopMetal2, where the kit's rule TM2.bR (SG13G2 layout rules,
+# TopMetal2) asks 5.0 um of space beside a line over 5.0 um wide along a run of
+# over 50 um. The space between the bands is that 5.0 um; the inner band keeps
+# its offset from the core, and the outer one lies 1 um further out than at 4 um.
 set ring_width        20.0
-set ring_spacing      4.0
+set ring_spacing      5.0
 set ring_offset       4.0
 set tm2_strap_width   10.0
 set tm2_strap_pitch   100.0
