@@ -25,6 +25,9 @@ for file in "$gds" "$rules"; do
   fi
 done
 mkdir -p "$outdir"
+# KLayout takes a relative report path from the layout's folder
+gds=$(realpath "$gds")
+outdir=$(realpath "$outdir")
 rm -f "$outdir/wide_space.lyrdb"
 
 klayout -b -r "$here/wide_space.drc" -rd input="$gds" -rd top_cell="$cell" \

@@ -3,8 +3,8 @@
 # test.sh : the TopMetal2 wide-line space check on drawn cases
 # ============================================================================
 # Draws each case (draw_cases.py), runs run.sh on it and expects its marker
-# count and exit status; then expects a failure for a cell that the layout
-# lacks and for a report that can't be read.
+# count and exit status, also with relative paths; then expects a failure for
+# a cell that the layout lacks and for a report that can't be read.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 work=$(mktemp -d)
@@ -36,6 +36,14 @@ while read -r name markers; do
   ok=$([ "$found" = "$markers" ] && [ "$status" -eq "$expected" ] && echo yes || echo no)
   verdict "$name" $ok "exit $status, $found of $markers markers"
 done <"$work/cases.txt"
+
+mkdir -p "$work/layouts"
+cp "$work/bands_4um_apart.gds" "$work/layouts/"
+(cd "$work" && "$here/run.sh" layouts/bands_4um_apart.gds case relative) >"$work/relative_paths.log" 2>&1
+status=$?
+found=$(sed -n 's/^FAIL TM2.bR \([0-9]*\)$/\1/p' "$work/relative_paths.log")
+verdict relative_paths $([ $status -eq 1 ] && [ "$found" = 1 ] && echo yes || echo no) \
+  "exit $status, ${found:-no} markers of 1"
 
 "$here/run.sh" "$work/bands_5um_apart.gds" no_such_cell "$work/no_cell" >"$work/no_cell.log" 2>&1
 status=$?
