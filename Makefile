@@ -566,13 +566,15 @@ power-breakdown:
 # The kit's TopMetal2 rule TM2.bR on each released level's final GDS, with
 # KLayout's shielding off (scripts/tm2_wide_space): as the kit's deck writes
 # it, the rule's wide lines share their edges with the layer, and shielding
-# hides every pair, so sign-off's DRC finds none
+# hides every pair, so sign-off's DRC finds none. SPOIL=1 checks copies whose
+# own TopMetal2 is grown by 0.5 um a side, into a folder of their own.
 TM2_LEVELS = quadrant_eco1 sparse_conv_eco1 quadrant_111 sparse_conv_111
+TM2_OUT    = $(BUILD_ROOT)/tm2_wide_space$(if $(filter 1,$(SPOIL)),_spoiled)
 .PHONY: tm2-wide-space
 tm2-wide-space:
 	@status=0; for level in $(TM2_LEVELS); do echo "=== $$level"; \
-	  scripts/tm2_wide_space/run.sh $(BUILD_ROOT)/$$level/final.gds $${level%_*} \
-	    $(BUILD_ROOT)/tm2_wide_space/$$level || status=1; done; exit $$status
+	  SPOIL=$(SPOIL) scripts/tm2_wide_space/run.sh $(BUILD_ROOT)/$$level/final.gds $${level%_*} \
+	    $(TM2_OUT)/$$level || status=1; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI

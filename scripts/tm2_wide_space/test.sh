@@ -3,8 +3,9 @@
 # test.sh : the TopMetal2 wide-line space check on drawn cases
 # ============================================================================
 # Draws each case (draw_cases.py), runs run.sh on it and expects its marker
-# count and exit status, also with relative paths; then expects a failure for
-# a cell that the layout lacks and for a report that can't be read.
+# count and exit status, also with relative paths and in the spoiled mode;
+# then expects a failure for a cell that the layout lacks and for a report that
+# can't be read.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 work=$(mktemp -d)
@@ -44,6 +45,12 @@ status=$?
 found=$(sed -n 's/^FAIL TM2.bR \([0-9]*\)$/\1/p' "$work/relative_paths.log")
 verdict relative_paths $([ $status -eq 1 ] && [ "$found" = 1 ] && echo yes || echo no) \
   "exit $status, ${found:-no} markers of 1"
+
+SPOIL=1 "$here/run.sh" "$work/bands_5um_apart.gds" case "$work/spoiled" >"$work/spoiled.log" 2>&1
+status=$?
+found=$(sed -n 's/^FAIL TM2.bR \([0-9]*\)$/\1/p' "$work/spoiled.log")
+verdict spoiled $([ $status -eq 1 ] && [ "$found" = 1 ] && echo yes || echo no) \
+  "exit $status, ${found:-no} markers of 1 on bands_5um_apart grown by 0.5 um"
 
 "$here/run.sh" "$work/bands_5um_apart.gds" no_such_cell "$work/no_cell" >"$work/no_cell.log" 2>&1
 status=$?
