@@ -24,7 +24,8 @@
 #                 register-to-register path of the other modes too.
 #
 # Every cell of the start keeps its place: only new and resized cells are
-# legalised, and only nets with a changed pin are routed again.
+# legalised, and only nets with a changed pin are routed again. A rerouted net
+# that breaks the antenna rules takes diodes, and its nets are routed again.
 
 source eco/util.tcl
 set source $::env(FLOW_FROM)
@@ -253,8 +254,49 @@ foreach name [dict keys $before] {
 }
 filler_placement $fill_cells
 reroute_nets [dict keys $touched]
+
+# A rerouted net that breaks the antenna rules takes diodes, with every other
+# cell locked in place, and the nets on them are routed again; three passes
+# at most, since a reroute can break the ratio of another net.
+set antenna_passes 3
+for {set pass 1} {$pass <= $antenna_passes} {incr pass} {
+  check_antennas
+  set nets [ant::antenna_violation_count]
+  utl::info FLW 122 "antenna pass $pass after the reroute: $nets violating nets"
+  if {!$nets} break
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set diodes_before [llength [get_cells -quiet -filter "ref_name == $antenna_diode" *]]
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells $antenna_diode]
+  hold_port_nets 0
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+  hold_port_nets 1
+  global_route -end_incremental
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set diodes [llength [get_cells -quiet -filter "ref_name == $antenna_diode" *]]
+  utl::info FLW 123 "[expr {$diodes - $diodes_before}] diodes added in pass $pass"
+  check_placement -verbose
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+  check_supplies
+}
+foreach name [dict keys $before] {
+  set inst [$block findInst $name]
+  lassign [dict get $before $name] master location
+  if {$inst ne "NULL" && $master eq [[$inst getMaster] getName] && $location ne [$inst getLocation]} {
+    utl::error FLW 124 "cell $name of the start moved in the antenna repair"
+  }
+}
 write_db $out/$target.odb
-check_antennas
+check_antennas -report_file $out/${target}_antenna.rpt
 if {[ant::antenna_violation_count]} {
   utl::error FLW 121 "[ant::antenna_violation_count] nets break the antenna rules after the reroute"
 }
