@@ -66,32 +66,32 @@ sparse_conv,wire_length_um,1.86549e+06
 sparse_conv_111,bench_cycles_per_event,8
 sparse_conv_111,bench_window_end_ns,44022
 sparse_conv_111,bench_window_start_ns,41162
-sparse_conv_111,cell_area_um2,226954
+sparse_conv_111,cell_area_um2,226991
 sparse_conv_111,core_area_um2,1.33287e+07
 sparse_conv_111,die_area_um2,1.42237e+07
 sparse_conv_111,excepted_endpoints,3192
 sparse_conv_111,exceptions,23
-sparse_conv_111,hold_slack_ns,0.050644
+sparse_conv_111,hold_slack_ns,0.050983
 sparse_conv_111,max_delays_ns,19
 sparse_conv_111,period_ns,9
-sparse_conv_111,power_mw,196.009
-sparse_conv_111,setup_slack_ns,0.090467
+sparse_conv_111,power_mw,196.005
+sparse_conv_111,setup_slack_ns,0.100048
 sparse_conv_111,synth_cells,5356
 sparse_conv_111,timed_endpoints,22954
-sparse_conv_111,wire_length_um,1.91029e+06
+sparse_conv_111,wire_length_um,1.91106e+06
 sparse_conv_eco1,bench_cycles_per_event,8
 sparse_conv_eco1,bench_window_end_ns,48884
 sparse_conv_eco1,bench_window_start_ns,45715
-sparse_conv_eco1,cell_area_um2,229369
+sparse_conv_eco1,cell_area_um2,229268
 sparse_conv_eco1,core_area_um2,1.33287e+07
 sparse_conv_eco1,die_area_um2,1.42237e+07
 sparse_conv_eco1,excepted_endpoints,3184
 sparse_conv_eco1,exceptions,23
-sparse_conv_eco1,hold_slack_ns,0.066912
+sparse_conv_eco1,hold_slack_ns,0.064554
 sparse_conv_eco1,max_delays_ns,10
 sparse_conv_eco1,period_ns,10
-sparse_conv_eco1,power_mw,170.069
-sparse_conv_eco1,setup_slack_ns,0.320046
+sparse_conv_eco1,power_mw,170.132
+sparse_conv_eco1,setup_slack_ns,0.265688
 sparse_conv_eco1,synth_cells,5382
 sparse_conv_eco1,timed_endpoints,22950
-sparse_conv_eco1,wire_length_um,1.96173e+06
+sparse_conv_eco1,wire_length_um,1.96246e+06
