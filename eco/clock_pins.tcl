@@ -21,12 +21,15 @@ set pin_buffer  sg13g2_buf_8
 set pin_reach   40.0
 
 # A new buffer takes its clock from the net ahead of the pin's old driver
-# (1) or from the old driver (0), whichever kept the pin's arrival at the
-# slow corner nearer release 1.0's in a trial of both on the 1.0 database.
-# The north partitions hang 877 and 1,182 um from a leaf buffer of the
-# centre, and their new buffers take its input net. The south partitions'
-# balance buffers stay and drive the new ones.
-set pin_taps {u_quadrant_nw 1 u_quadrant_ne 1 u_quadrant_sw 0 u_quadrant_se 0}
+# (1) or from the old driver (0). The north-west partition hangs from a leaf
+# buffer of the centre, and its new buffer takes that buffer's input net, as
+# a trial of both on the release 1.0 database chose. The north-east
+# partition's buffer is driven by its old leaf buffer: taking the leaf's input
+# net instead brought its pin to 1.503 ns at the slow corner in the own clock
+# check, 0.314 ns ahead of the top's registers less the partition's view (at
+# most 0.30 ns). The south partitions' balance buffers stay and drive the new
+# ones.
+set pin_taps {u_quadrant_nw 1 u_quadrant_ne 0 u_quadrant_sw 0 u_quadrant_se 0}
 
 proc report_pins {label} {
   foreach name $::partition_names {
