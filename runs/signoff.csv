@@ -82,16 +82,16 @@ sparse_conv_111,wire_length_um,1.91106e+06
 sparse_conv_eco1,bench_cycles_per_event,8
 sparse_conv_eco1,bench_window_end_ns,48884
 sparse_conv_eco1,bench_window_start_ns,45715
-sparse_conv_eco1,cell_area_um2,229268
+sparse_conv_eco1,cell_area_um2,228195
 sparse_conv_eco1,core_area_um2,1.33287e+07
 sparse_conv_eco1,die_area_um2,1.42237e+07
 sparse_conv_eco1,excepted_endpoints,3184
 sparse_conv_eco1,exceptions,23
-sparse_conv_eco1,hold_slack_ns,0.064554
+sparse_conv_eco1,hold_slack_ns,0.0672
 sparse_conv_eco1,max_delays_ns,10
 sparse_conv_eco1,period_ns,10
 sparse_conv_eco1,power_mw,170.132
-sparse_conv_eco1,setup_slack_ns,0.265688
+sparse_conv_eco1,setup_slack_ns,0.265687
 sparse_conv_eco1,synth_cells,5382
 sparse_conv_eco1,timed_endpoints,22950
-sparse_conv_eco1,wire_length_um,1.96246e+06
+sparse_conv_eco1,wire_length_um,1.96021e+06
