@@ -249,21 +249,21 @@ Power
 Grid
 ----
 
-The top is fed from a core ring of two 20 um bands, 4 um apart, on TopMetal1 on the
+The top is fed from a core ring of two 20 um bands, 5 um apart, on TopMetal1 on the
 west and east sides and TopMetal2 on the north and south. ``VDD`` is the outer band
 and ``VSS`` the inner one. The supply enters at five taps a rail, three on the west
 side and two on the east, each a 20 x 40 um TopMetal1 pin on the ring's upright side.
-The taps are given in the following table, from the top's grid stage in the clean
-``make signoff`` at ``77e718a`` (``ring_taps.txt``).
+The taps are given in the following table, from the top's grid stage built at
+``6105002`` (``ring_taps.txt``).
 
 .. table:: Supply taps (um)
 
    ======  ======  ===========  ==================
    Rail    Side    x of centre  y of centres
    ======  ======  ===========  ==================
-   VDD     west    22.00        900, 1,800, 2,700
+   VDD     west    21.00        900, 1,800, 2,700
    VSS     west    46.00        900, 1,800, 2,700
-   VDD     east    3,897.68     1,200, 2,400
+   VDD     east    3,898.68     1,200, 2,400
    VSS     east    3,873.68     1,200, 2,400
    ======  ======  ===========  ==================
 
@@ -466,37 +466,37 @@ the same outline, supply taps, port budgets and test modes as the 100 MHz levels
 pins of section `Pin tables`_ but for their order along each edge. It holds the mended
 RTL, with ``tdo_en``. Release 1.5 hands over the 100 MHz levels of the same RTL from
 ``build/handoff_eco1`` (``make handoff HANDOFF_RELEASE=_eco1``); their partition pins
-agree with flat timing within 0.046 ns in every mode and corner, and release 1.1's
+agree with flat timing within 0.045 ns in every mode and corner, and release 1.1's
 hand-off, which does not have the mends, is replaced. The figures below are from
-release 1.5's build, with each top's repair round on sign-off's cell views
-(``runs/release_1_5.rst``, ``runs/top_repair_1.rst``).
+release 1.5's build on the 5 um ring gap, with each top's repair round on sign-off's
+cell views (``runs/tm2_ring_space_1.rst``).
 
 - The partition ``quadrant_111`` and the top ``sparse_conv_111`` are signed off
   (SIGNOFF PASS, and PASS with ``--release``), as are the 100 MHz levels
-  ``quadrant_eco1`` and ``sparse_conv_eco1`` (``runs/signoff_tdo_en_1.rst``).
+  ``quadrant_eco1`` and ``sparse_conv_eco1`` (``runs/tm2_ring_space_1.rst``).
 - At 111 MHz the chip must send a TICK packet with the value 111 after every ``rst_n``
   (section `Clocks`_).
 - Setup slack at the slow corner in ``func`` and ``mbist`` is +0.045 ns in the
-  partition and +0.090 ns at the top, and +0.425 ns at the top in ``capture``; hold is
+  partition and +0.100 ns at the top, and +0.357 ns at the top in ``capture``; hold is
   +0.054 ns in the partition and +0.051 ns at the top. Timed flat across both levels,
-  every mode and corner meets: setup +0.045 ns (+0.199 ns in ``capture``, where
+  every mode and corner meets: setup +0.045 ns (+0.154 ns in ``capture``, where
   ``feature_ready``'s 16 ns count from the mean clock arrival over both levels) and
-  hold +0.032 ns.
+  hold +0.045 ns.
 - The grade's views are timed with the standard cell Liberty that sign-off reads
   (revision 0.1.3 of the flow scripts' platform), not the kit's 0.1.4. A chip that
   times the block on the kit's revision reads slightly larger pin loads, about 1% a
   stage on the paths that were compared (``runs/grade_111_flow_2.rst``).
 - ``make handoff-check`` compares the partition's views with flat timing at its 648
   pins, and the top's own Liberty views with flat timing at its 405 ports, in every
-  mode at every corner, within 0.05 ns: the partition pins within 0.020 ns and the top
-  ports within 0.032 ns.
+  mode at every corner, within 0.05 ns: the partition pins within 0.021 ns and the top
+  ports within 0.033 ns.
 - Each partition ``clk`` pin is driven by an ``sg13g2_buf_8`` of the top's tree: 81.2
-  to 86.7 ps of slew at the slow corner and 50.0 to 54.7 ps at the typical one, and the
-  skew between the levels is -0.175 to +0.091 ns at the slow corner and -0.053 to
-  +0.023 ns at the fast one, against 0.30 ns.
+  to 87.9 ps of slew at the slow corner and 50.0 to 55.8 ps at the typical one, and the
+  skew between the levels is -0.159 to +0.093 ns at the slow corner and -0.044 to
+  +0.010 ns at the fast one, against 0.30 ns.
 - Static IR drop at 1.25 times the grade's workload power: sign-off 0.042% in the
   partition and 0.616% at the top (VDD), against shares of 0.5% and 1.1%. The
-  workload takes 41.94 mW a partition and 196.01 mW for the whole block at the typical
+  workload takes 41.94 mW a partition and 196.00 mW for the whole block at the typical
   corner.
 - The strict antenna deck of section `Antennas at the boundary`_ finds one place of
   200.5 in the partition's GDS and none over 220.

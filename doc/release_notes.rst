@@ -1112,7 +1112,44 @@ partition pins in every mode and corner, and the grade's within 0.020 ns at the
 partition pins and 0.032 ns at the top ports. Every own check passed on both
 clocks.
 
-12.3 Open items
+12.3 Ring space on TopMetal2
+----------------------------
+
+The kit's TopMetal2 rule TM2.bR asks 5.0 um beside a line over 5.0 um wide along a run
+of over 50 um, and the core ring's 20 um bands were 4.0 um apart on its north and
+south sides, which are TopMetal2: two markers at each top, which sign-off's ``drc``
+did not report, since the kit's deck as KLayout runs it shields every pair of that
+rule. The bands are now 5.0 um apart, the outer ``VDD`` band 1 um further out, and
+both tops were laid out again in one build folder started empty, with both
+partitions as before (``runs/tm2_ring_space_1.rst``). On the new layouts the 100 MHz
+top's repair round gives diodes to the nets that its reroute takes over the antenna
+ratio, and its north-east partition's pin buffer is driven by its old leaf buffer,
+which brings the skew between the levels from +0.314 ns back within 0.30 ns. Every
+stage is up to date at ``b6da0ce``. The own check ``make tm2-wide-space`` runs the rule
+with shielding off and reads 0 markers on all four levels, and 2 at each top with its
+TopMetal2 grown by 0.5 um a side. The verdicts are given in the following table.
+
+.. table:: Release 1.5 sign-off verdicts on the 5 um ring gap
+
+   ====================  =============  ================================================
+   Run                   Verdict        Checks
+   ====================  =============  ================================================
+   ``quadrant_eco1``     SIGNOFF PASS   31 passed with ``--release``
+   ``sparse_conv_eco1``  SIGNOFF PASS   31 passed; 32 with ``--release``
+   ``quadrant_111``      SIGNOFF PASS   30 passed with ``--release``
+   ``sparse_conv_111``   SIGNOFF PASS   30 passed; 31 with ``--release``
+   ====================  =============  ================================================
+
+The 100 MHz top reads setup +0.266 ns, hold +0.067 ns, 170.13 mW and 228,195 um2 of
+cells, and the grade's top +0.100 ns, +0.051 ns, 196.00 mW and 226,991 um2. Timed flat
+across both levels every mode and corner meets (setup +0.016 ns and +0.045 ns, hold
++0.021 ns and +0.045 ns), and the skew between the levels is -0.146 to +0.170 ns and
+-0.159 to +0.093 ns at the slow corner. Both clocks were handed off again at
+``b6da0ce``, and ``make handoff-check`` passed: 0.045 ns at the 100 MHz partition
+pins, 0.021 ns at the grade's and 0.033 ns at its top ports. Every own check passed on both clocks; the 100 MHz top's strict antenna deck
+ran by hand beside its own-check run, and found no place over 220.
+
+12.4 Open items
 ---------------
 
 - Release 1.4's low-power build was not built on the mended RTL.

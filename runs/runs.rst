@@ -136,6 +136,9 @@ standard-cell area after placement.
    sparse_conv_111  1.5 repair round, capture setup +0.425         sign-off           +0.090    0          +0.051    0         clean  226,954
    sparse_conv      1.5 release run, TAP limit names tdo_en        sign-off           +0.320    0          +0.067    0         clean  229,369
    sparse_conv_111  1.5 release run, TAP limit names tdo_en        sign-off           +0.090    0          +0.051    0         clean  226,954
+   sparse_conv      1.5 on the 5 um ring gap, skew +0.314 ns       sign-off           +0.266    0          +0.065    0         clean  229,268
+   sparse_conv      1.5 ring gap, north-east pin buffer on leaf    sign-off           +0.266    0          +0.067    0         clean  228,195
+   sparse_conv_111  1.5 on the 5 um ring gap                       sign-off           +0.100    0          +0.051    0         clean  226,991
    ===============  =============================================  =================  ========  =========  ========  ========  =====  ===========
 
 The records behind them: ``channel_units.rst`` (the choice of ``CHANNEL_UNITS``),
@@ -189,7 +192,11 @@ jumpers (``quadrant_1_5_jumper.png``), the sign-off runs, the own checks and the
 grade's hand-off, ``top_repair_1.rst`` each top's repair round on sign-off's cell
 views, its sign-off runs, own checks and the hand-off of both clocks, and
 ``signoff_tdo_en_1.rst`` both tops' release runs once the locked TAP port limit named
-``tdo_en``, with the hand-off that followed.
+``tdo_en``, with the hand-off that followed, and ``tm2_ring_space_1.rst`` the 5 um gap
+between the ring's bands for the kit's TopMetal2 rule TM2.bR, its own check, and both
+tops laid out again from an empty build folder, signed off and handed off
+(``sparse_conv_ring_corner.png``). The final pictures of both tops now come from that
+build.
 
 The rows of ``quadrant_lp`` and ``sparse_conv_lp`` are release 1.4, timed at 10.0 ns:
 ``power_breakdown_1.rst`` (workload power of release 1.1 and the grade by part),
